@@ -1,0 +1,501 @@
+===================================
+Kippen-CBC interface specification
+===================================
+
+Kippen-CBC keeps compressed 16 KB host blocks in DRAM and finds them again.
+A host block is held in one frame of one to eight units of 2 KB. Two lookup
+ports take requests, a compressed stream brings the payload of every write and
+fill, a second stream returns the payload of every read hit, and an AXI4
+master on the NoC moves payload between the staging buffers and DRAM. An
+AHB-Lite slave gives access to the registers. This document states what is
+seen at the ports and registers of ``cbc_top`` and of the hardened slice
+partition ``cbc_slice``.
+
+1. Clocks and resets
+====================
+
+1.1 Clocks
+----------
+
+The design has two clocks, listed in the following table.
+
+============  ===========  ========================================  ==============================
+Clock         Period       Domain                                    Relation
+============  ===========  ========================================  ==============================
+``core_clk``  1.25 ns      everything except the AHB-Lite front end  asynchronous to ``fab_clk``
+``fab_clk``   2.5 ns       AHB-Lite front end and its bridge side    asynchronous to ``core_clk``
+============  ===========  ========================================  ==============================
+
+In scan shift both clocks run at 10 ns.
+
+1.2 Resets
+----------
+
+Both resets are active low and are asserted asynchronously. Each is released
+through a two-flop synchronizer in its own domain. The following table gives
+what each reset does when it is asserted alone.
+
+================  =====================================================================================
+Reset             Effect when asserted alone
+================  =====================================================================================
+``core_rst_n``    Every core-domain register returns to its reset value. Tags, links, staging contents,
+                  statistics and configuration registers are lost. ``lookup*_req_ready``,
+                  ``lookup*_rsp_valid``, ``stream_in_tready``, ``stream_out_tvalid`` and every NoC
+                  ``*valid`` and ``*ready`` output fall in the same cycle, because they are gated by the
+                  synchronizer output, which asserts asynchronously. The AHB-Lite front end keeps
+                  running and answers every access with ERROR while the core domain is in reset, and an
+                  access that is waiting when the core reset arrives ends with ERROR.
+``fab_rst_n``     The AHB-Lite front end and the fabric side of the register bridge are reset.
+                  ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during reset. The core domain
+                  keeps running; a register access in progress in the core domain completes, and its
+                  acknowledge is discarded.
+================  =====================================================================================
+
+The NoC and stream interfaces share ``core_rst_n`` with their partners, so a
+burst that is in flight when the core reset arrives is abandoned on both sides.
+
+After ``core_rst_n`` is released, the slices clear their tag ways and link
+banks, which takes 256 cycles. No lookup request and no stream beat is
+accepted until this clear has ended. After that, the first access in the cycle
+after the clear ends is served normally.
+
+Each domain sees the other domain's reset through its own reset
+synchronizer followed by two plain flops on the local clock, so that both edges
+of the other reset are synchronous where the AHB-Lite front end and the
+toggle logic use them.
+
+1.3 Test
+--------
+
+============  =========  ========================================================
+Port          Direction  Function
+============  =========  ========================================================
+``scan_en``   in         scan shift enable; also the test enable of every clock gate
+``test_mode`` in         bypasses the reset synchronizers with the reset ports
+``scan_in``   in [31:0]  scan chain inputs
+``scan_out``  out [31:0] scan chain outputs
+============  =========  ========================================================
+
+Chains 0 to 7 belong to the top, and chains ``8 + 6*s`` to ``13 + 6*s`` to
+slice ``s``. Each chain holds flops of one clock domain only.
+
+2. Lookup ports
+===============
+
+2.1 Handshake
+-------------
+
+Each of the two lookup ports has a request channel and a response channel with
+valid/ready handshakes in the AXI4-Stream sense: a transfer happens in a
+cycle in which both valid and ready are high at the rising edge of
+``core_clk``. Valid, once high, must stay high with stable data until the
+transfer. Ready may fall without a transfer.
+
+=======================  =========  ===========================================
+Port                     Direction  Function
+=======================  =========  ===========================================
+``lookupN_req_valid``    in         request valid
+``lookupN_req_ready``    out        request accepted in this cycle when valid
+``lookupN_req_data``     in [71:0]  request, table 2.2
+``lookupN_rsp_valid``    out        response valid
+``lookupN_rsp_ready``    in         response taken in this cycle when valid
+``lookupN_rsp_data``     out [31:0] response, table 2.3
+=======================  =========  ===========================================
+
+2.2 Request
+-----------
+
+The request has the fields in the following table.
+
+=======  =========  ===========================================================
+Bits     Field      Meaning
+=======  =========  ===========================================================
+42:0     block      host block number
+51:43    beats_m1   payload length in 32-byte beats, minus one (1 to 512 beats)
+53:52    op         0 READ, 1 WRITE, 2 FILL, 3 INVALIDATE
+65:54    id         request id, returned in the response and on ``stream_out_tid``
+71:66    reserved   ignored; should be zero
+=======  =========  ===========================================================
+
+The block number is split as follows. The slice is the XOR of the 2-bit fields
+of the block number, bit 42 counting as the low bit of a last field. The set
+index is ``block[9:2]`` and the tag is ``block[42:10]``.
+
+A request's size class is its number of units,
+``units = beats_m1[8:6] + 1``. ``beats_m1`` is used only by WRITE and FILL;
+READ and INVALIDATE ignore it.
+
+2.3 Response
+------------
+
+Every request gets exactly one response, on the port that accepted it. The
+response has the fields in the following table.
+
+=======  =========  ===========================================================
+Bits     Field      Meaning
+=======  =========  ===========================================================
+2:0      units_m1   units of the frame, minus one
+14:3     frame      first unit of the frame within the slice
+16:15    slice      slice that holds the block
+19:17    status     table 2.4
+31:20    id         request id
+=======  =========  ===========================================================
+
+``frame`` and ``units_m1`` are valid for the statuses HIT, INSTALLED and
+UPDATED, and are zero otherwise. ``slice`` is always valid.
+
+2.4 Status and outcome
+----------------------
+
+The following table gives the outcome of each operation.
+
+===========  ==============  ===================================================================
+Operation    Status          Outcome
+===========  ==============  ===================================================================
+READ         HIT (1)         The frame is streamed out on ``stream_out`` with ``tid`` set to the
+                             request id. The referenced bit is set.
+READ         MISS (0)        Nothing changes.
+WRITE        INSTALLED (2)   Miss: the packet is written to a new frame and the block is valid,
+                             dirty and referenced.
+WRITE        UPDATED (3)     Hit: the block is rewritten, dirty and referenced, with its new
+                             length. A rewrite whose size class is at most the old one stays in
+                             place and frees the units beyond its new class. A rewrite that grows
+                             moves to a new frame, and the old frame is freed.
+WRITE, FILL  ALLOC_FAIL (4)  No frame could be had. The packet is dropped and nothing changes;
+                             on a rewrite the old copy stays valid with its old length.
+FILL         INSTALLED (2)   Miss: as WRITE, but the block is clean.
+FILL         HIT (1)         Hit: nothing changes, because the cached copy may be newer than the
+                             fill. The packet is dropped.
+INVALIDATE   HIT (1)         The block is removed and its frame freed. A dirty copy is discarded.
+INVALIDATE   MISS (0)        Nothing changes.
+any          ECC_ERROR (5)   The set holds a way with an uncorrectable tag error and the block
+                             did not hit in another way. Nothing changes, except that an
+                             INVALIDATE clears the failing way (its units are lost). A WRITE or
+                             FILL packet is dropped.
+===========  ==============  ===================================================================
+
+A WRITE or FILL that misses takes an invalid way of its set if there is one,
+else the lowest-numbered way whose referenced bit is clear. If every
+referenced bit is set, all four are cleared and way 0 is taken. A valid victim
+is removed. A dirty victim is first copied to the writeback ring (section 5).
+
+Frames are allocated from eight free lists, one for each size class. When the
+asked class is empty, the largest nonempty class is split and its remainder
+returned to the list of its own size. When no class of at least the asked size
+is nonempty, a miss takes as victim the lowest-numbered valid way of its set
+whose frame is at least the asked size, and reuses that frame in place (its
+units beyond the asked size are freed). When there is no such way, the
+request ends with ALLOC_FAIL. A growing rewrite never uses this fallback.
+
+Freed units are never merged with their neighbours.
+
+2.5 Timing and throughput
+-------------------------
+
+A READ hit without contention is answered 10 cycles after the cycle in which
+its request was accepted (hit latency at most 11 cycles). Each slice accepts
+one lookup per cycle, less one cycle for every tag write. Tag writes come from
+READ hits that set the referenced bit, installs, rewrites, invalidates, victim
+aging and the scrubbing of a corrected tag word. Each lookup port accepts at
+most one request per cycle.
+
+A request waits only while an earlier WRITE or FILL of the same set still holds
+an in-flight entry, or while all in-flight entries of its slice are taken (for
+a WRITE or FILL). A waiting request also holds back later requests of its
+slice. Responses of different slices can return in any order, so the host
+must match responses by id. Responses of one slice on one port return in
+request order.
+
+2.6 Requests that meet
+----------------------
+
+Requests are served per slice in the order in which the ports accepted them,
+port 0 first within a cycle. The following table gives the outcome where
+requests meet on one block, set, frame or resource.
+
+============================================  ================================================================
+Case                                          Outcome
+============================================  ================================================================
+Two requests to the same block                The later one sees the effect of the earlier one, in acceptance
+                                              order.
+READ after WRITE of the same block            The READ hits and streams the written data. Its payload read
+                                              is issued only after the write has completed on the NoC.
+WRITE after READ of the same block            The rewrite's NoC write waits for the last read beat of the READ.
+                                              The READ streams the old data.
+FILL after WRITE of the same block            The FILL hits, changes nothing, and its packet is dropped.
+Requests to the same set, different blocks    Served in acceptance order. A request waits while an earlier
+                                              WRITE or FILL of the set holds an in-flight entry.
+Same frame or unit range                      A freed range is reused only after every earlier transfer that
+                                              overlaps it has completed on the NoC.
+Same slice from both ports in one cycle       Port 0's request is served first.
+WRITE and FILL packets on ``stream_in``       The n-th packet belongs to the n-th WRITE or FILL accepted,
+                                              counting both ports in acceptance order, port 0 first.
+Install and eviction on the NoC write channel Share the channel in the order the payload engine issues them.
+                                              The order between slices is free.
+Payload reads of different slices             Their packets leave ``stream_out`` in the order the payload
+                                              engine issues the reads; the order between slices is free.
+============================================  ================================================================
+
+3. Compressed streams
+=====================
+
+Both streams are AXI4-Stream, 256 bits wide, one beat every cycle at most.
+
+=========================  ===========  ========================================================
+Port                       Direction    Function
+=========================  ===========  ========================================================
+``stream_in_tdata``        in [255:0]   payload beat
+``stream_in_tkeep``        in [31:0]    ignored; payload is stored in whole beats
+``stream_in_tlast``        in           last beat of a packet
+``stream_in_tvalid``       in           beat valid
+``stream_in_tready``       out          beat accepted
+``stream_out_tdata``       out [255:0]  payload beat
+``stream_out_tkeep``       out [31:0]   all ones
+``stream_out_tlast``       out          last beat of a packet
+``stream_out_tid``         out [11:0]   id of the READ request
+``stream_out_tvalid``      out          beat valid
+``stream_out_tready``      in           beat accepted
+=========================  ===========  ========================================================
+
+The payload of every WRITE and FILL arrives on ``stream_in`` as one packet of
+exactly ``beats_m1 + 1`` beats, the last one with ``tlast``. A packet of
+another length is a protocol error whose outcome is not defined. The packet
+can arrive before or after its request. ``stream_in`` accepts beats into
+16 KB of ingress staging as long as there is room, so at least one whole
+packet is always taken without waiting for its request.
+
+A READ hit streams its frame as one packet of the stored length, with
+``tid`` set to the request id.
+
+4. NoC master
+=============
+
+The NoC master is an AXI4 master with a 40-bit address and 256-bit data. It
+uses one ID (the ID signals are absent), so responses return in order.
+Bursts are incrementing, of the full data width, at most 64 beats, and never
+cross a 2 KB boundary. ``AWSIZE``, ``AWBURST``, ``ARSIZE``, ``ARBURST`` and
+``WSTRB`` are absent and take their AXI4 defaults (full width, INCR, all
+bytes).
+
+=================  ===========  =============================================
+Port               Direction    Function
+=================  ===========  =============================================
+``noc_awaddr``     out [39:0]   write address
+``noc_awlen``      out [7:0]    beats minus one
+``noc_awqos``      out [3:0]    QoS from register QOS (install or eviction)
+``noc_awvalid``    out
+``noc_awready``    in
+``noc_wdata``      out [255:0]
+``noc_wlast``      out
+``noc_wvalid``     out
+``noc_wready``     in
+``noc_bresp``      in [1:0]     a response other than OKAY is counted
+``noc_bvalid``     in
+``noc_bready``     out
+``noc_araddr``     out [39:0]
+``noc_arlen``      out [7:0]
+``noc_arqos``      out [3:0]    QoS from register QOS
+``noc_arvalid``    out
+``noc_arready``    in
+``noc_rdata``      in [255:0]
+``noc_rresp``      in [1:0]     a response other than OKAY is counted
+``noc_rlast``      in
+``noc_rvalid``     in
+``noc_rready``     out
+=================  ===========  =============================================
+
+Unit ``u`` of slice ``s`` lies at ``{REGION_BASE_s[16:0], u[11:0], 11'b0}``.
+A frame of ``n`` units is moved as ``n`` bursts, one for each unit, the last
+holding the remaining beats. Eviction payload goes to the ring slot
+``{RING_BASE[17:0], slot[7:0], 14'b0}`` and its descriptor to
+``{RING_DESC_BASE[26:0], slot[7:0], 5'b0}``.
+
+5. Writeback ring
+=================
+
+A dirty block that is evicted is copied to the writeback ring before its frame
+is reused or freed. The ring has ``2**RING_SIZE`` slots of 16 KB (1 to 256
+slots). The payload engine writes the block's payload to the slot at
+``RING_HEAD`` modulo the ring size, then a one-beat descriptor, and advances
+``RING_HEAD`` once both writes have had their responses. The host consumes
+slots and advances ``RING_TAIL``. The ring is full when
+``RING_HEAD - RING_TAIL`` (16-bit) equals the ring size, and an eviction
+then waits.
+
+The descriptor beat has the fields in the following table. Other bits are
+zero.
+
+=======  =========  ==================================
+Bits     Field      Meaning
+=======  =========  ==================================
+42:0     block      host block number
+51:43    beats_m1   stored length in beats, minus one
+53:52    slice      slice that held the block
+=======  =========  ==================================
+
+A block that is evicted leaves the cache only when its copy is in the ring,
+because the evicting request holds its set until ``RING_HEAD`` has advanced.
+After a READ MISS, the host must look for the block in the unconsumed ring
+slots, from ``RING_TAIL`` to ``RING_HEAD``, before going to storage.
+
+6. Registers
+============
+
+6.1 AHB-Lite slave
+------------------
+
+The AHB-Lite slave runs on ``fab_clk``. Only 32-bit accesses to aligned
+addresses are supported. Every access is passed to the core domain and
+completes with wait states. An access with ``ahb_hsize`` other than 2, a
+misaligned address, an unmapped address or any access while the core domain
+is in reset gets a two-cycle ERROR response. Writes to read-only registers
+are ignored.
+
+=====================  ==========  ====================================
+Port                   Direction   Function
+=====================  ==========  ====================================
+``ahb_hsel``           in
+``ahb_haddr``          in [11:0]   byte address
+``ahb_htrans``         in [1:0]    IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``         in
+``ahb_hsize``          in [2:0]    must be 2
+``ahb_hwdata``         in [31:0]
+``ahb_hready``         in
+``ahb_hrdata``         out [31:0]
+``ahb_hreadyout``      out
+``ahb_hresp``          out         0 OKAY, 1 ERROR
+=====================  ==========  ====================================
+
+6.2 Register map
+----------------
+
+The registers are listed in the following table. Offsets are byte addresses.
+``s`` is the slice number (0 to 3).
+
+======================  =====  =====================================================================
+Offset                  Access Register
+======================  =====  =====================================================================
+0x000                   RO     ID: 0x4342_0001
+0x004                   RO     STATUS: [3:0] slice ready
+0x040 + 4*s             RW     REGION_BASE_s: [16:0] address bits 39:23 of slice s's frame region
+0x050                   RW     RING_BASE: [17:0] address bits 39:22 of the ring payload area
+0x054                   RW     RING_DESC_BASE: [26:0] address bits 39:13 of the descriptor area
+0x058                   RW     RING_SIZE: [3:0] log2 of the number of slots, 0 to 8
+0x05C                   RO     RING_HEAD: [15:0] slots written
+0x060                   RW     RING_TAIL: [15:0] slots consumed
+0x064                   RW     QOS: [3:0] install AWQOS, [7:4] eviction AWQOS, [11:8] ARQOS
+0x068                   RO     NOC_ERRORS: [31:0] responses other than OKAY
+0x06C                   RO     STAGING: [9:0] ingress beats held, [25:16] egress beats held
+0x080 + 0x20*s          RO     SLICE_STATUS_s: [12:0] free units, [16] busy, [17] empty,
+                               [18] idle, [19] link parity error seen, [20] ready, [21] injection armed
+0x084 + 0x20*s          RW     INJECT_LO_s: error mask bits 31:0
+0x088 + 0x20*s          RW     INJECT_HI_s: error mask bits 63:32
+0x08C + 0x20*s          WO     INJECT_GO_s: any write arms the mask
+0x090 + 0x20*s          RW     REBUILD_s: a write asks for a free-list rebuild; read [0] last accepted,
+                               [1] last refused
+0x100 + 0x40*s + 4*k    RO     STAT_s_k: 32-bit wrapping event counters, table 6.3
+======================  =====  =====================================================================
+
+All RW registers reset to zero. RING_SIZE must not be changed while RING_HEAD
+differs from RING_TAIL.
+
+``free units`` counts the units on the slice's free lists and in its queue of
+acknowledged frees. ``empty`` means that the slice holds no valid block.
+``idle`` means that it holds no request in its pipeline, no reserved in-flight
+entry, no unacknowledged free and no queued push. ``busy`` is high during
+the clear after reset and during a rebuild.
+
+6.3 Statistics
+--------------
+
+Each slice has the counters in the following table.
+
+===  =================  ===================================================================
+k    Counter            Counts
+===  =================  ===================================================================
+0    LOOKUPS            requests accepted by the slice
+1    HITS               requests that hit a valid way
+2    MISSES             requests that missed
+3    INSTALLS           WRITE and FILL requests that installed or moved a frame
+4    EVICTIONS          dirty victims copied to the ring
+5    ALLOC_FAILS        requests that ended with ALLOC_FAIL
+6    ECC_CORRECTED      tag words corrected (one per way and read)
+7    ECC_UNCORRECTED    tag words with an uncorrectable error (one per way and read)
+8    TAG_WRITES         cycles in which a tag write held issue at S0
+9    WAIT_CYCLES        cycles in which a request waited at the slice input
+===  =================  ===================================================================
+
+The sustained lookup rate of a slice is
+``100 * LOOKUPS / (WAIT_CYCLES - TAG_WRITES)`` over a window, where a cycle
+in which a request is accepted also counts as a waiting cycle.
+
+6.4 Error injection
+-------------------
+
+Writing INJECT_GO_s arms the 64-bit mask in INJECT_HI_s and INJECT_LO_s. The
+next tag write of slice ``s`` XORs the mask into every way word that it
+writes, and the mask is disarmed. A mask with one bit set gives a correctable
+error on the next read of that set, two bits an uncorrectable one. A
+correctable error is corrected on read, counted, and written back corrected
+(a scrub, which is a tag write).
+
+6.5 Free-list rebuild
+---------------------
+
+Writing REBUILD_s asks slice ``s`` to rebuild its free lists as after reset
+(every unit in class 8, 512 frames). The request is accepted only while the
+slice is empty and idle, and is refused otherwise; REBUILD_s then reads
+back which. During the rebuild, which takes 256 cycles, the slice accepts no
+request.
+
+7. Slice partition ports
+========================
+
+``cbc_slice`` is hardened once and placed four times. Its ports are plain
+vectors. Field layouts are those of ``cbc_pkg``.
+
+=================  ===========  ===========================================================
+Port               Direction    Function
+=================  ===========  ===========================================================
+``core_clk``       in           clock
+``rst_n``          in           synchronous reset from the top's synchronized core reset
+``scan_en``        in           scan shift enable
+``test_mode``      in           test mode
+``scan_in``        in [5:0]     scan chains
+``scan_out``       out [5:0]
+``ready``          out          the clear after reset has ended
+``req_valid``      in           request, ``slice_req_t``: port, op, id, beats_m1, set, tag
+``req_ready``      out
+``req_data``       in [64:0]
+``rsp_valid``      out          response, ``slice_rsp_t``: port, id, status, frame, units_m1;
+``rsp_data``       out [30:0]   never stalled, the top reserves room for it before it sends
+                                the request
+``cmd_valid``      out          payload command, ``slice_cmd_t``
+``cmd_ready``      in
+``cmd_data``       out [79:0]
+``free_ack``       in           pulse: the oldest unacknowledged FREE may be pushed
+``evict_ack``      in           pulse: the oldest unacknowledged EVICT is in the ring
+``reg_valid``      in           register access pulse
+``reg_write``      in
+``reg_addr``       in [2:0]     0 STATUS, 1 INJECT_LO, 2 INJECT_HI, 3 INJECT_GO, 4 REBUILD
+``reg_wdata``      in [31:0]
+``reg_ack``        out          pulse, one cycle after ``reg_valid``
+``reg_rdata``      out [31:0]   valid with ``reg_ack``
+``events``         out [9:0]    one pulse per statistics event, indexed as table 6.3
+=================  ===========  ===========================================================
+
+Payload commands are listed in the following table. Every WRITE and FILL gives
+exactly one INSTALL or DROP, in the slice's acceptance order, and the commands
+of one request leave in the order EVICT, FREE, INSTALL.
+
+=========  ==============================================================================
+Command    Meaning
+=========  ==============================================================================
+READ       stream ``beats_m1 + 1`` beats of frame ``frame`` to ``stream_out``, tid ``id``
+INSTALL    write this slice's next WRITE or FILL packet to frame ``frame``
+DROP       discard this slice's next WRITE or FILL packet
+EVICT      copy ``beats_m1 + 1`` beats of frame ``frame`` to the ring, block from ``tag`` and
+           ``set``; acknowledged by ``evict_ack`` once in the ring
+FREE       units ``frame`` to ``frame + units_m1`` are free once no earlier overlapping
+           transfer of this slice is outstanding; acknowledged by ``free_ack``
+=========  ==============================================================================

@@ -1,0 +1,34 @@
+// -----------------------------------------------------------------------------
+// cbc_sram_256x64.sv
+// 256 x 64 single-port SRAM with gated clock
+// -----------------------------------------------------------------------------
+module cbc_sram_256x64 (
+  input  logic           clk,
+  input  logic           test_enable,
+  input  logic           enable,
+  input  logic           write,
+  input  logic [7:0]     addr,
+  input  logic [63:0]    write_data,
+  output logic [63:0]    read_data
+);
+
+  logic macro_clk;
+
+  // The macro clock runs only in cycles with an access
+  cbc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk    (macro_clk),
+    .ce_in  (enable),
+    .we_in  (write),
+    .addr_in(addr),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
