@@ -38,7 +38,7 @@ module cbc_frame_alloc
   localparam int QUEUE_DEPTH       = 4;
   localparam int QUEUE_ENTRY_BITS  = FRAME_BITS + UNIT_BITS;
 
-  localparam logic [FRAME_BITS-1:0] LAST_FRAME = FRAME_BITS'(UNITS - CLASSES);
+  localparam logic [FRAME_BITS-1:0] INITIAL_TAIL = FRAME_BITS'(UNITS - CLASSES);
 
   typedef enum logic [1:0] {
     ALLOC_IDLE,
@@ -58,67 +58,67 @@ module cbc_frame_alloc
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
-  logic [FRAME_BITS-1:0] head [CLASSES];
-  logic [FRAME_BITS-1:0] tail [CLASSES];
-  logic [CLASSES-1:0]    nonempty;
-  logic [CLASSES-1:0]    last_frame;
+  logic [FRAME_BITS-1:0]         head [CLASSES];
+  logic [FRAME_BITS-1:0]         tail [CLASSES];
+  logic [CLASSES-1:0]            nonempty;
+  logic [CLASSES-1:0]            last_frame;
 
-  logic                  clearing;
+  logic                          clearing;
   logic [WORD_ADDRESS_BITS-1:0]  clear_address;
 
-  alloc_state_t          alloc_state;
-  logic                  accept;
-  logic                  direct_pop;
-  logic                  search_cycle;
-  logic                  search_found;
-  logic [UNIT_BITS-1:0]  search_class;
-  logic                  split_read;
-  logic                  update_cycle;
-  logic                  pop_read;
-  logic                  pop_window;
-  logic [UNIT_BITS-1:0]  pop_select;
-  logic [FRAME_BITS-1:0] pop_head;
-  logic [UNIT_BITS-1:0]  asked_class;
-  logic [UNIT_BITS-1:0]  pop_class;
-  logic [FRAME_BITS-1:0] pop_frame;
+  alloc_state_t                  alloc_state;
+  logic                          accept;
+  logic                          direct_pop;
+  logic                          search_cycle;
+  logic                          search_found;
+  logic [UNIT_BITS-1:0]          search_class;
+  logic                          split_read;
+  logic                          update_cycle;
+  logic                          pop_read;
+  logic                          pop_window;
+  logic [UNIT_BITS-1:0]          pop_select;
+  logic [FRAME_BITS-1:0]         pop_head;
+  logic [UNIT_BITS-1:0]          asked_class;
+  logic [UNIT_BITS-1:0]          pop_class;
+  logic [FRAME_BITS-1:0]         pop_frame;
 
-  logic [WORD_BITS-1:0]  pop_word;
-  logic [FRAME_BITS:0]   pop_lane;
-  logic [FRAME_BITS-1:0] next_head;
+  logic [WORD_BITS-1:0]          pop_word;
+  logic [FRAME_BITS:0]           pop_lane;
+  logic [FRAME_BITS-1:0]         next_head;
 
-  logic                  remainder_valid;
-  logic [FRAME_BITS-1:0] remainder_frame;
-  logic [UNIT_BITS-1:0]  remainder_class;
+  logic                          remainder_valid;
+  logic [FRAME_BITS-1:0]         remainder_frame;
+  logic [UNIT_BITS-1:0]          remainder_class;
 
-  logic                  push_accept;
-  logic                  queue_take;
-  logic                  queue_empty;
-  logic                  queue_full;
-  logic [QUEUE_ENTRY_BITS-1:0] queue_head;
+  logic                          push_accept;
+  logic                          queue_take;
+  logic                          queue_empty;
+  logic                          queue_full;
+  logic [QUEUE_ENTRY_BITS-1:0]   queue_head;
 
-  push_state_t           push_state;
-  logic                  push_free;
-  logic                  push_take;
-  logic                  push_to_tail;
-  logic                  push_read;
-  logic                  push_write;
-  logic                  push_commit;
-  logic [FRAME_BITS-1:0] push_entry_frame;
-  logic [UNIT_BITS-1:0]  push_entry_class;
-  logic                  push_bank;
-  logic [WORD_ADDRESS_BITS-1:0] push_word_address;
-  logic [FRAME_BITS-1:0] tail_unit;
-  logic [LANE_BITS-1:0]  new_lane;
-  logic [WORD_BITS-1:0]  tail_word;
-  logic [WORD_BITS-1:0]  merged_word;
-  logic                  link_word_clk;
-  logic [WORD_BITS-1:0]  link_word;
+  push_state_t                   push_state;
+  logic                          push_free;
+  logic                          push_take;
+  logic                          push_to_tail;
+  logic                          push_read;
+  logic                          push_write;
+  logic                          push_commit;
+  logic [FRAME_BITS-1:0]         push_entry_frame;
+  logic [UNIT_BITS-1:0]          push_entry_class;
+  logic                          push_bank;
+  logic [WORD_ADDRESS_BITS-1:0]  push_word_address;
+  logic [FRAME_BITS-1:0]         tail_unit;
+  logic [LANE_BITS-1:0]          new_lane;
+  logic [WORD_BITS-1:0]          tail_word;
+  logic [WORD_BITS-1:0]          merged_word;
+  logic                          link_word_clk;
+  logic [WORD_BITS-1:0]          link_word;
 
-  logic [BANKS-1:0]      bank_enable;
-  logic [BANKS-1:0]      bank_write;
+  logic [BANKS-1:0]              bank_enable;
+  logic [BANKS-1:0]              bank_write;
   logic [WORD_ADDRESS_BITS-1:0]  bank_address [BANKS];
-  logic [WORD_BITS-1:0]  bank_write_data [BANKS];
-  logic [WORD_BITS-1:0]  bank_read_data [BANKS];
+  logic [WORD_BITS-1:0]          bank_write_data [BANKS];
+  logic [WORD_BITS-1:0]          bank_read_data [BANKS];
 
   // ---------------------------------------------------------------------------
   // Link bank clear
@@ -173,7 +173,7 @@ module cbc_frame_alloc
     always_ff @(posedge clk) begin
       if (FULL_CLASS && (!rst_n || rebuild)) begin
         head_frame <= '0;
-        tail_frame <= LAST_FRAME;
+        tail_frame <= INITIAL_TAIL;
       end else begin
         if (pushed && !occupied) begin
           head_frame <= push_entry_frame;
@@ -204,7 +204,7 @@ module cbc_frame_alloc
   assign direct_pop   = nonempty[alloc_units_m1];
   assign update_cycle = alloc_state == ALLOC_POP || alloc_state == ALLOC_SPLIT;
 
-  // A split waits while the last remainder still holds the slot
+  // The search waits while the last remainder still holds the slot
   assign search_cycle = alloc_state == ALLOC_SEARCH && !remainder_valid;
 
   // Class search, from flops only
@@ -360,7 +360,7 @@ module cbc_frame_alloc
     end
   end
 
-  // The tail cannot move while its push is in flight, since only this engine moves tails
+  // Only this engine moves tails, so the tail holds while its push is in flight
   always_ff @(posedge clk) begin
     if (push_read) begin
       tail_unit <= tail[push_entry_class];
@@ -454,7 +454,7 @@ module cbc_frame_alloc
   // Assertions
   // ---------------------------------------------------------------------------
   rebuild_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    rebuild |-> alloc_state == ALLOC_IDLE && !push_pending);
+    rebuild |-> alloc_state == ALLOC_IDLE && !alloc_valid && !push_pending);
 
   no_free_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     free_units <= 13'(UNITS));
