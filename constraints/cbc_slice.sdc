@@ -1,0 +1,120 @@
+# -----------------------------------------------------------------------------
+# cbc_slice.sdc
+# Slice constraints for the func and shift modes
+# -----------------------------------------------------------------------------
+# Times in ps, loads in fF.
+#
+# SIGNOFF_MODE selects func or shift. Without it the flow's mode is used: the
+# func clock with scan_en and test_mode left free, so that placement and
+# repair also see the shift paths. SDC_NO_DRIVERS=1 leaves out the port
+# drivers, for writing the slice's timing views.
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists SIGNOFF_MODE]} {
+    set mode $SIGNOFF_MODE
+} else {
+    set mode flow
+}
+if {$mode ni {flow func shift}} {
+    error "cbc_slice.sdc: unknown mode $mode"
+}
+set views [expr {[info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS) eq "1"}]
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 1250
+}
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 38 [get_clocks core_clk]
+set_clock_uncertainty -hold   8 [get_clocks core_clk]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM Liberty has a typical view only, so both macros carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# -----------------------------------------------------------------------------
+# Test mode
+# -----------------------------------------------------------------------------
+if {$mode eq "shift"} {
+    # Shift mode: the chains shift and the clock gates are open
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: reset and synchronizer bypasses are on
+    set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "func"} {
+    # Functional mode: scan muxes pass the functional data
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: no test bypass
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# -----------------------------------------------------------------------------
+# Port environment
+# -----------------------------------------------------------------------------
+if {!$views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Each budget is the top's share of the period, counted from the mean clock
+# arrival at the slice's registers. The shares are derived from the top's T1
+# and T2 stages in Kippen-CBC slice floorplan and clocking, section 7.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set launch_at_pin   [expr {0.20 * $period}]
+set capture_at_pin  [expr {0.28 * $period}]
+set capture_in_top  [expr {0.36 * $period}]
+
+# Requests from T1
+set_input_delay  {*}$outside -max $launch_at_pin  [get_ports {req_valid req_data[*]}]
+set_input_delay  {*}$outside -min 0               [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$outside -max $capture_in_top [get_ports req_ready]
+set_output_delay {*}$outside -min 0               [get_ports req_ready]
+
+# Responses to T2
+set_output_delay {*}$outside -max $capture_at_pin [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -min 0               [get_ports {rsp_valid rsp_data[*]}]
+
+# Payload commands and acknowledgements
+set_output_delay {*}$outside -max $capture_in_top [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay {*}$outside -min 0               [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay  {*}$outside -max $launch_at_pin  [get_ports {cmd_ready free_ack evict_ack}]
+set_input_delay  {*}$outside -min 0               [get_ports {cmd_ready free_ack evict_ack}]
+
+# Register bus, status and events
+set_input_delay  {*}$outside -max $launch_at_pin  [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$outside -min 0               [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$outside -max $capture_in_top [get_ports {reg_ack reg_rdata[*] ready events[*]}]
+set_output_delay {*}$outside -min 0               [get_ports {reg_ack reg_rdata[*] ready events[*]}]
+
+# Reset from the top's synchronizer
+set_input_delay  {*}$outside -max $launch_at_pin  [get_ports rst_n]
+set_input_delay  {*}$outside -min 0               [get_ports rst_n]
+
+# Scan
+set_input_delay  {*}$outside -max $launch_at_pin  [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0               [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $capture_at_pin [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0               [get_ports {scan_out[*]}]
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -max $launch_at_pin [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -min 0              [get_ports {scan_en test_mode}]
+}

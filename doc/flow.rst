@@ -1,0 +1,231 @@
+==========================================
+Kippen-CBC slice floorplan and clocking
+==========================================
+
+The slice partition ``cbc_slice`` is hardened once and placed four times by
+the top level. It is dominated by its six SRAMs: four ``fakeram_256x64`` tag
+ways and two ``fakeram_256x128`` link banks, 5,618 um2 together. The SRAMs
+stand in four columns along the far edge, and a logic band runs along the
+spine edge, where the pins are. Orientations and edges are those of the
+slice at R0 (``u_slice0``), where the spine edge is south and the die centre
+lies to the east.
+
+1. Outline
+==========
+
+The outline follows from the standard-cell area measured after synthesis.
+Start utilization is that area over the core less the SRAMs and their 2 um
+halos, and is set to 46%. The four columns stand flush with the north edge,
+link bank 0 flush with the west edge, ways 1 and 3 flush with the east edge,
+and link bank 1 back to back with ways 0 and 2. The area that the SRAMs and
+their halos block is then
+
+    A_blocked = (4 w + 4 h) (84 + h) = 6,440 um2
+
+with the SRAM width w = 16.72 um and the halo h = 2 um, whatever the outline.
+The core area is A_cells / 0.46 + A_blocked. Its height keeps the planned
+aspect of 116 to 102, rounded up to an even number of rows (0.54 um) so that
+every orientation keeps the rails on the row grid, and is at least the
+column height, a halo and a 14 um logic band. The width is the area over the
+height, rounded up to a whole number of 0.432 um steps (8 sites and 9 M5
+tracks) plus half a step (0.216 um, 4 sites). A width of an odd number of
+half M5 tracks keeps the M5 pins on the top's M5 tracks when the slice is
+mirrored (MY and R180). Core and die are the same box.
+
+The following table gives the outline for the current RTL, with
+``IN_FLIGHT_ENTRIES`` = 12 and ``SCAN_CHAINS`` = 8.
+
+==============================  ===================
+Item                            Value
+==============================  ===================
+Cells, synthesis                20,303
+Registers                       7,498
+Standard-cell area, synthesis   3,297.5 um2
+SRAM area                       5,617.9 um2
+Halo area                       821.8 um2
+Core and die                    124.200 x 109.620 um
+Rows                            406
+Start utilization               46.0%
+Cell area over row area         46.1%
+==============================  ===================
+
+The synthesized cell area is 37% above the 2,400 um2 that the outline of
+116 x 102 um was sized for, and the outline grows with it until RTL freeze.
+
+2. SRAM columns
+===============
+
+The columns are 84 um high, one link bank or two ways each. Pins of the
+SRAMs are all on one edge on M4, so the orientation turns them towards a
+channel. Link bank 0 and link bank 1 face the allocator channel, and ways 0
+and 2 and ways 1 and 3 face the tag channel, where the four way words meet.
+The tag channel takes three fifths of the channel width. The column base lies
+on the M4 track grid (0.048 um), so that the SRAM pins sit on tracks.
+
+The following table gives the placement for the current outline.
+
+================  ================  ===========  ===================
+SRAM              Master            Orientation  Lower left (um)
+================  ================  ===========  ===================
+Link bank 0       fakeram_256x128   MY           0.000, 25.584
+Link bank 1       fakeram_256x128   R0           39.696, 25.584
+Way 0             fakeram_256x64    MY           56.416, 67.584
+Way 2             fakeram_256x64    MY           56.416, 25.584
+Way 1             fakeram_256x64    R0           107.480, 67.584
+Way 3             fakeram_256x64    R0           107.480, 25.584
+================  ================  ===========  ===================
+
+The allocator channel is 22.976 um wide and the tag channel 34.344 um. The
+logic band below the columns is 25.584 um high. Every SRAM has a halo of
+2 um, rows are cut 2 um around every SRAM, and taps are placed every 24 um
+or less.
+
+3. Reserved M6 bands
+====================
+
+One third of the slice's M6 tracks are reserved for the top's payload buses,
+which cross the slice from west to east. They form two horizontal bands of
+equal height over the SRAM columns, with equal gaps between the column base,
+the bands and the north edge. No slice wire, via or strap uses M6 in a band.
+Routing obstructions on M6 keep the router out, and the abstract is written
+without them. Outside the bands the slice routes on M6 itself, so the
+abstract blocks M6 there between its supply straps.
+
+The following table gives the bands for the current outline.
+
+=========================  =======================
+Item                       Value
+=========================  =======================
+M6 tracks (0.064 um)       1,713
+Reserved tracks            572 (286 a band)
+Band 1                     41.328 to 59.632 um
+Band 2                     75.440 to 93.744 um
+=========================  =======================
+
+4. Pins
+=======
+
+Signal pins are on M5 along the south edge, at its east end, which faces the
+die centre. The cluster is three tracks a pin long (82.272 to 123.168 um for
+the 283 signal pins), so that the slice interfaces cross as few cuts of the
+top's spine as they can. The pins are placed by wire length, two tracks
+apart at least, and keep clear of the M5 straps. ``core_clk`` takes the free
+M5 track nearest the median of the other pins, the middle of the cluster,
+and the others are then placed again around it. For the current RTL the
+median and ``core_clk`` lie at 97.596 um and 97.500 um. Supply pins are the
+M6 straps.
+
+5. Power grid
+=============
+
+The grid is sized for six SRAMs at 2.28 mW each and the logic. The slice is
+allowed 1% of the 3% drop budget per rail, which sign-off judges on the routed
+slice.
+
+The following table gives the grid.
+
+=====  ===========  ========  ========  ===========================================
+Layer  Direction    Width     Pitch     Use
+=====  ===========  ========  ========  ===========================================
+M1     horizontal   0.018 um  row       Rails along the cell rows
+M5     vertical     0.120 um  5.400 um  Straps over the whole slice, SRAMs included
+M6     horizontal   0.288 um  5.400 um  Straps outside the reserved bands, supply pins
+=====  ===========  ========  ========  ===========================================
+
+VDD and VSS straps alternate at half the pitch. The rails join the M5 straps
+through via stacks, the SRAMs' M4 supply bars join the M5 straps over them,
+and the M5 straps join the M6 straps. The top lands its M7 straps on the M6
+pins.
+
+6. Clock and scan
+=================
+
+The slice has one clock, ``core_clk``, and its registers, clock gates and
+SRAM clocks are all on it. The SRAM clocks and the register banks with an
+enable are gated by the ICG cells of the clock gate wrapper, whose test
+enable is ``scan_en``.
+
+Every flop is a scan flop. Synthesis maps registers to plain DFFHQN flops,
+which are replaced after the floorplan by SDFH flops of the same drive and
+name. ASAP7 SDFH flops have only an inverted output, so every chain inverts
+at each stage. The chains are stitched after a first global placement. The
+flops are split into strips of equal count from west to east, one chain a
+strip, and each chain runs north through the west half of its strip and back
+south through the east half, so both ends lie near the pins. A chain holds at
+most 1,000 flops and never ends on the first stage of a synchronizer. The
+number of chains is the width of ``scan_in`` and ``scan_out``, so
+``SCAN_CHAINS`` must be at least the flop count divided by 1,000. With 7,498
+flops and ``SCAN_CHAINS`` = 8 the chains hold 932 to 938 flops.
+
+7. Port budgets
+===============
+
+Every slice interface runs between a slice register next to the pins and a
+top register close to the slice pin cluster (the T1 and T2 stages of the tag
+pipeline, the command arbiter and the register bus at the die centre). Each
+budget is the top's share of the period, counted from the mean clock
+arrival at the slice's registers, and the slice keeps the rest.
+
+The top's share is estimated from the following parts, at SS with the 5% late
+derate:
+
+- Launch by a top register at the pins. Clock to output of a scan flop, 64 ps
+  at 2 fF, a port buffer and up to 20 um of wire, 60 ps, and the 30 ps of
+  skew allowed on interface paths, make 155 ps. The budget is 20% of the
+  period, which leaves about 95 ps for a repeater.
+- Capture by a top register at the pins. An input buffer (35 ps), a
+  four-way response select (60 ps), 20 um of wire (40 ps), setup (36 ps) and
+  the skew allowance (30 ps) make 200 ps. The budget is 28%.
+- Capture through top logic. The arbiter's grant or the request queue's full
+  test adds about six gates (150 ps) to the above. The budget is 36%.
+
+The following table gives the budgets in the func mode. The shift mode uses
+the same shares of its 10 ns period. Every minimum delay is 0.
+
+======================================  =========  ===================  =====  =======
+Ports                                   Direction  Top side             Share  Budget
+======================================  =========  ===================  =====  =======
+``req_valid``, ``req_data``             in         T1 register          20%    250 ps
+``req_ready``                           out        request queue        36%    450 ps
+``rsp_valid``, ``rsp_data``             out        T2 register          28%    350 ps
+``cmd_valid``, ``cmd_data``             out        command arbiter      36%    450 ps
+``cmd_ready``, ``free_ack``,            in         arbiter and          20%    250 ps
+``evict_ack``                                      acknowledge regs
+``reg_valid``, ``reg_write``,           in         register bus         20%    250 ps
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``,             out        register bus,        36%    450 ps
+``ready``, ``events``                              statistics
+``rst_n``                               in         reset synchronizer   20%    250 ps
+``scan_in``                             in         scan port register   20%    250 ps
+``scan_out``                            out        scan port register   28%    350 ps
+======================================  =========  ===================  =====  =======
+
+In the func mode ``scan_en`` and ``test_mode`` are held at 0 and in the
+shift mode at 1. The flow itself times the func clock with both left free,
+at 20% of the period, so that placement and repair also see the shift paths.
+Inputs are driven by BUFx2 in the flow and sign-off, and outputs carry 5 fF.
+The timing views are written without the input drivers, because the top
+drives the pins itself. They are written at SS, FF and TT, one corner a
+session.
+
+8. Placed results
+=================
+
+The following table gives the placed slice at SS in the func mode, with 5%
+OCV, 10% on the SRAMs, 38 ps of setup and 8 ps of hold uncertainty, scan
+flops and clock gates, ideal clocks and placement parasitics. The bound
+after placement is a worst setup slack of -62 ps. Hold is not repaired
+before the clock tree.
+
+===========================  ==================  ====================
+Figure                       Global placement    Detailed placement
+===========================  ==================  ====================
+Worst setup slack            +67.5 ps            +255.5 ps
+Total negative slack         0 ps                0 ps
+Worst hold slack             -4.9 ps             -4.6 ps
+Standard cells               not taken           22,189 (4,021.9 um2)
+Utilization (halos counted)  not taken           56.1%
+SLVT share                   not taken           1.0%
+===========================  ==================  ====================
+
+All figures rest on the typical-only SRAM views and are estimates.

@@ -1,0 +1,175 @@
+# -----------------------------------------------------------------------------
+# top.mk
+# Top-level floorplan, grid and placement stages
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Inputs
+# =============================================================================
+TOP_DIR       := $(ROOT)/$(BUILD)/cbc_top
+TOP_FLOW      := flow/top
+TOP_SDC       := constraints/cbc_top.sdc
+TOP_RTL       := $(SLICE_RTL) $(wildcard rtl/top/*.sv)
+TOP_NETLIST   := $(TOP_DIR)/synth.v
+TOP_SLICE_LEF := $(SLICE_LEF)
+TOP_SLICE_LIB := $(SLICE_LIB_SS)
+
+SCAN_SWAP_TCL   := $(TOP_FLOW)/scan_swap.tcl
+SCAN_STITCH_TCL := $(TOP_FLOW)/scan_stitch.tcl
+
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+TOP_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+TOP_VTS       := LVT RVT SLVT
+TOP_LIB_KINDS := INVBUF_%_SS_nldm_220122.lib.gz AO_%_SS_nldm_211120.lib.gz \
+                 OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
+                 SEQ_%_SS_nldm_220123.lib
+
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+            $(TOP_SLICE_LEF)
+TOP_LIBS := $(foreach vt,$(TOP_VTS),$(foreach kind,$(TOP_LIB_KINDS),$(TOP_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(kind)))) \
+            $(TOP_LIB_DIR)/fakeram_256x128.lib \
+            $(TOP_SLICE_LIB)
+
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS)
+
+# =============================================================================
+# Stage environment
+# =============================================================================
+TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) \
+           TOP_OUT=$(abspath $(TOP_DIR)) \
+           TOP_SDC=$(abspath $(TOP_SDC)) \
+           TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
+           TOP_LEFS="$(TOP_LEFS)" \
+           TOP_LIBS="$(TOP_LIBS)" \
+           SCAN_SWAP_TCL=$(abspath $(SCAN_SWAP_TCL)) \
+           SCAN_STITCH_TCL=$(abspath $(SCAN_STITCH_TCL)) \
+           FLOW_THREADS=$(FLOW_THREADS)
+
+# $(call top_stage,NAME,SCRIPT,INPUT_DB,EXTRA_INPUTS)
+# A stage redoes when the content of its inputs changes or its output is missing.
+define top_stage
+$(TOP_DIR)/$(1).stamp: $(3:%=$(TOP_DIR)/%.stamp) FORCE
+	@mkdir -p $(TOP_DIR)/logs
+	@$(HASHSTAMP) $$@ --text "$(PNR_VERSION)" --out $(TOP_DIR)/$(1).odb -- \
+	    $(2) $(4) $(TOP_COMMON) $(if $(3),$(TOP_DIR)/$(3).odb,$(TOP_NETLIST)) \
+	|| { echo "top: $(1)"; \
+	     $(TOP_ENV) $(call layout,$(2)) > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	     || { tail -40 $(TOP_DIR)/logs/$(1).log; exit 1; }; \
+	     $(HASHSTAMP) --write $$@ --text "$(PNR_VERSION)" --out $(TOP_DIR)/$(1).odb -- \
+	       $(2) $(4) $(TOP_COMMON) $(if $(3),$(TOP_DIR)/$(3).odb,$(TOP_NETLIST)); }
+endef
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+# The slices stay black boxes, timed by the placed slice's SS view.
+TOP_SYNTH_INPUTS = $(SYNTH_SCRIPT) $(TOP_SDC) $(SLICE_SDC_LIB) $(TOP_RTL) $(TOP_SLICE_LIB)
+
+$(TOP_DIR)/synth.stamp: $(SLICE_BUILD)/views.stamp FORCE
+	@mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
+	@$(HASHSTAMP) $@ --text "$(SYNTH_VERSION)" --out $(TOP_NETLIST) -- $(TOP_SYNTH_INPUTS) \
+	|| { echo "top: synthesis"; \
+	     rm -rf $(TOP_DIR)/synth/stages; \
+	     $(call synthesize,cbc_top,$(TOP_NETLIST),$(TOP_DIR)/synth,$(ROOT)/$(TOP_SDC),$(TOP_RTL),cbc_slice,$(TOP_SLICE_LIB)) \
+	       > $(TOP_DIR)/logs/synth.log 2>&1 \
+	     || { tail -40 $(TOP_DIR)/logs/synth.log; exit 1; }; \
+	     if grep -Eq '$(SYNTH_SDC_FAULT)' $(TOP_DIR)/logs/synth.log; then \
+	       grep -E '$(SYNTH_SDC_FAULT)' $(TOP_DIR)/logs/synth.log; exit 1; fi; \
+	     $(HASHSTAMP) --write $@ --text "$(SYNTH_VERSION)" --out $(TOP_NETLIST) -- $(TOP_SYNTH_INPUTS); }
+
+.PHONY: top-synth
+top-synth: $(TOP_DIR)/synth.stamp
+
+# =============================================================================
+# Stages
+# =============================================================================
+$(TOP_DIR)/1_floorplan.stamp: $(TOP_DIR)/synth.stamp
+$(eval $(call top_stage,1_floorplan,$(TOP_FLOW)/floorplan.tcl,,))
+$(eval $(call top_stage,2_pins,$(TOP_FLOW)/pins.tcl,1_floorplan,))
+$(eval $(call top_stage,3_pdn,$(TOP_FLOW)/pdn.tcl,2_pins,))
+$(eval $(call top_stage,4_place,$(TOP_FLOW)/place.tcl,3_pdn,$(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL)))
+
+.PHONY: top-floorplan top-pins top-pdn top-place top-check
+
+top-floorplan: $(TOP_DIR)/1_floorplan.stamp
+top-pins:      $(TOP_DIR)/2_pins.stamp
+top-pdn:       $(TOP_DIR)/3_pdn.stamp
+top-place:     $(TOP_DIR)/4_place.stamp
+
+# =============================================================================
+# Floorplan and scan checks
+# =============================================================================
+.PHONY: slice-floorplan-check floorplan-check
+top-check: $(TOP_DIR)/4_place.stamp
+	@CHECK_LEVEL=top CHECK_DESIGN=$(TOP_DIR)/4_place.odb CHECK_SETTINGS=$(TOP_FLOW)/settings.tcl \
+	    $(call layout,scripts/check_floorplan.tcl) > $(TOP_DIR)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|design|instances|spine|check_floorplan)' $(TOP_DIR)/logs/check_floorplan.log; \
+	    exit $$status
+
+slice-floorplan-check: $(SLICE_BUILD)/3_2_place.stamp
+	@CHECK_LEVEL=slice CHECK_DESIGN=$(SLICE_BUILD)/3_2_place.odb \
+	    $(call layout,scripts/check_floorplan.tcl) > $(SLICE_BUILD)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|design|instances|check_floorplan)' $(SLICE_BUILD)/logs/check_floorplan.log; \
+	    exit $$status
+
+floorplan-check: slice-floorplan-check top-check
+
+# =============================================================================
+# Early sign-off
+# =============================================================================
+# Each level on the DEF that it placed, each run in a folder of its own.
+.PHONY: early-slice early-top
+early-slice: $(SLICE_BUILD)/3_2_place.stamp
+	@signoff run signoff/cbc_slice.toml --early $(SLICE_BUILD)/3_2_place.def \
+	    --out $(BUILD)/signoff/cbc_slice.early > $(SLICE_BUILD)/logs/early.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(SLICE_BUILD)/logs/early.log; \
+	    grep -q '^SIGNOFF PARTIAL' $(SLICE_BUILD)/logs/early.log && exit $$status || exit 1
+
+early-top: $(TOP_DIR)/4_place.stamp $(SLICE_BUILD)/views.stamp
+	@signoff run signoff/cbc_top.toml --early $(TOP_DIR)/4_place.def \
+	    --out $(BUILD)/signoff/cbc_top.early > $(TOP_DIR)/logs/early.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(TOP_DIR)/logs/early.log; \
+	    grep -q '^SIGNOFF PARTIAL' $(TOP_DIR)/logs/early.log && exit $$status || exit 1
+
+# =============================================================================
+# Pictures
+# =============================================================================
+PICTURE_WIDTH ?= 640
+PICTURE_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: pictures
+pictures: $(SLICE_BUILD)/3_2_place.stamp $(TOP_DIR)/4_place.stamp
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PICTURE_LEFS)" \
+	    PICTURE_DEF=$(SLICE_BUILD)/3_2_place.def PICTURE_PNG=doc/images/cbc_slice_placed.png \
+	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1 \
+	 || { tail -5 $(SLICE_BUILD)/logs/picture.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PICTURE_LEFS) $(TOP_SLICE_LEF)" \
+	    PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_PNG=doc/images/cbc_top_placed.png \
+	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
+	 || { tail -5 $(TOP_DIR)/logs/picture.log; exit 1; }
+	@ls -l doc/images/cbc_slice_placed.png doc/images/cbc_top_placed.png
+
+# =============================================================================
+# CI
+# =============================================================================
+# Every step runs even after a failure, so that one run shows all misses,
+# and the target fails if any step failed.
+CI_FLOW_STEPS := ci-slice slice-place slice-views top-synth top-place \
+                 early-slice early-top slice-floorplan-check top-check
+
+.PHONY: ci-flow
+ci-flow:
+	@failed=""; \
+	 for step in $(CI_FLOW_STEPS); do \
+	   echo "ci-flow: $$step"; \
+	   $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "ci-flow: failed:$$failed"; exit 1; fi; \
+	 echo "ci-flow: passed"
+
+flow: top-place

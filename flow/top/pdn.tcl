@@ -1,0 +1,75 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl
+# Top power grid from rails to M9
+# -----------------------------------------------------------------------------
+
+set ::env(TOP_IN_DB) $::env(TOP_OUT)/2_pins.odb
+source [file join [file dirname [info script]] load.tcl]
+
+# =============================================================================
+# Supply nets
+# =============================================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Core grid
+# =============================================================================
+# M5 and M6 serve the rows only. Over a slice they are the slice's own, and
+# the top joins it from M7. M8 and M9 carry nothing but power.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.128 -pitch $m7_pitch -offset 3.6
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 0.4   -pitch $m8_pitch -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 0.4   -pitch $m9_pitch -offset 5.4
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen stacks M6 to M7 cuts 34 nm apart where the rules want 45, and its M8
+# to M9 arrays fail the layout checks, so both pairs take a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# =============================================================================
+# Staging SRAMs
+# =============================================================================
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+    -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# =============================================================================
+# Slices
+# =============================================================================
+# The slice power pins are its M6 straps. Top M7 straps land on them.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master \
+    -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+# The M6 bands over the slices carry no obstruction, so pdngen would run core
+# M6 straps through them. Block M6 over each slice while the grid is built and
+# free it afterwards for the payload buses.
+set block [ord::get_db_block]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set band_blocks {}
+foreach inst [find_macros $slice_master] {
+    set box [$inst getBBox]
+    lappend band_blocks [odb::dbObstruction_create $block $m6 \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+pdngen
+
+foreach obstruction $band_blocks {
+    odb::dbObstruction_destroy $obstruction
+}
+
+save_stage 3_pdn

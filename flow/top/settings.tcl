@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Top floorplan, grid and placement settings
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Outline
+# =============================================================================
+set die_aspect        1.6
+# The spine is 44 rows and the channel 27 steps of the macro grid.
+set spine_width       11.88
+set channel_width     11.664
+set channel_limit     12.0
+# Lowest common multiple of the site width (0.054) and the M5 pitch (0.048),
+# so that every macro corner is on the site grid and on the vertical tracks.
+set macro_grid        0.432
+set row_height        0.27
+set site_name         asap7sc7p5t
+
+# =============================================================================
+# Macros
+# =============================================================================
+set slice_master      cbc_slice
+set sram_master       fakeram_256x128
+set ingress_pattern   *ingress*
+set egress_pattern    *egress*
+set slice_orient      {0 R0 1 MY 2 MX 3 R180}
+set slice_halo        0.54
+set sram_halo         2.0
+set sram_edge_gap     2.16
+
+# =============================================================================
+# Pins
+# =============================================================================
+set pin_hor_layers    {M4 M6}
+set pin_ver_layers    {M5 M7}
+set clock_pin_layer   M4
+set lookup_span       26.0
+
+# =============================================================================
+# Routing
+# =============================================================================
+set signal_layers     {M2 M7}
+set power_only_layers {M8 M9}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+set rail_width        0.018
+set m5_width          0.12
+set m5_pitch          10.8
+set m6_width          0.288
+set m6_pitch          10.8
+set m7_width          0.544
+set m7_pitch          10.8
+set m8_width          1.6
+set m8_pitch          21.6
+set m9_width          1.6
+set m9_pitch          21.6
+set sram_m5_pitch     4.32
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# =============================================================================
+# Placement
+# =============================================================================
+set place_density     0.60
+
+# Payload bus ends, by register name: side of the spine, end and pattern.
+# The install bus runs over the north slices and the read bus over the south
+# slices, so each end of a bus is held to its side of the spine. The margin
+# keeps the registers clear of the spine rows.
+set payload_regions {
+    install_source  {north west {u_payload_engine.u_ingress.link_*}}
+    install_sink    {north east {u_payload_engine.u_install_receiver.*}}
+    read_source     {south east {u_payload_engine.u_egress.link_*}}
+    read_sink       {south west {u_payload_engine.u_stream_receiver.*}}
+}
+set region_margin     1.08
+
+# Payload bus registers, whose nets cross the slices unbuffered
+set payload_buses {
+    north {u_payload_engine.u_ingress.link_*}
+    south {u_payload_engine.u_egress.link_*}
+}
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL*}
+set place_wns_limit   -62
+set threads           4

@@ -1,0 +1,18 @@
+run,date,commit or state,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+top_pdn_bands,2026-12-22,uncommitted; top stand-in netlist and slice stand-in abstract,top,3_pdn,,,,,,,,20 core M6 strap pieces crossed the slice M6 bands; fixed by blocking M6 over the slices during pdngen
+top_place_first,2026-12-22,uncommitted; top stand-in netlist and slice stand-in abstract,top,4_place,96.7,0.0,20.6,,,1928,12864,SS with ideal clocks; spine cut 834 wires against 300
+slice_001,2026-12-22,e93e1ef with uncommitted slice RTL,cbc_slice,synthesis,,,,,,2830.5,17996,outline 119.664 x 105.300 um at 45.9% start utilization; 6206 registers
+slice_002,2026-12-22,e93e1ef with uncommitted slice RTL,cbc_slice,scan stitching,,,,,,2830.5,17996,stopped: 6206 flops need 7 chains of 1000 and the RTL has SCAN_CHAINS = 6
+slice_003,2026-12-22,slice_002 with SCAN_CHAINS = 7 in a scratch copy,cbc_slice,global placement,-178.3,-3198.5,-0.1,0.0997 (placement),,,,equivalent to the RTL; checks pass in flow func and shift; worst path install_slot to s5_code before repair
+slice_004,2026-12-22,slice_002 with SCAN_CHAINS = 7 in a scratch copy,cbc_slice,detailed placement,259.6,0.0,2.9,,,3448.1,19827,SLVT 1.1%; ideal clocks; views written
+slice_005,2026-12-22,9fb6021 with the working-tree cbc_frame_alloc.sv,cbc_slice,synthesis,,,,,,3297.5,20303,IN_FLIGHT_ENTRIES 12 and 7498 registers; outline 124.200 x 109.620 um at 46.0% start utilization; supersedes slice_001 to slice_004
+slice_005,2026-12-22,9fb6021 with the working-tree cbc_frame_alloc.sv,cbc_slice,global placement,67.5,0.0,-4.9,0.0992 (placement),,,,equivalent to the RTL; checks pass in flow func and shift; 8 chains of 932 to 938 flops
+slice_005,2026-12-22,9fb6021 with the working-tree cbc_frame_alloc.sv,cbc_slice,detailed placement,255.5,0.0,-4.6,,,4021.9,22189,SLVT 1.0%; ideal clocks; floorplan check passes at 56.1% placed utilization; views at SS FF TT
+slice_006,2026-12-22,slice_005,cbc_slice,early sign-off,,,,,,,,SIGNOFF FAIL on sdc alone: the configuration gives no port entries; a copy with them gives SIGNOFF PARTIAL
+top_synth_001,2026-12-22,9fb6021 with the working-tree payload engine,cbc_top,synthesis,,,,,,5876.5,37606,own cells against 16000 planned; 13007 registers; slices as black boxes timed by the slice SS view
+top_place_001,2026-12-22,top_synth_001 and slice outline of 124.416 um,cbc_top,detailed placement,-9.0,-15.1,7.3,,,8018.8,48940,no regions; spine cut 981 wires against 300
+top_place_001,2026-12-22,top_synth_001,cbc_top,detailed placement,-61.0,-91.3,-8.3,,,,,bus ends in quarter regions; repair buffered the buses onto the spine; spine cut 1622 wires (479 payload)
+top_place_001,2026-12-22,top_synth_001,cbc_top,detailed placement,-400.6,-591.0,-10.6,,,,,bus repeaters moved to the channel; spine cut 1348 wires
+top_place_001,2026-12-22,top_synth_001,cbc_top,detailed placement,-22.6,-97.5,0.4,0.0972 (placement),,7859.7,45886,sized regions and unbuffered buses; spine cut 1085 wires at 155.4 um (22 payload); 500 slew misses on the buses; top chains up to 1846 flops
+top_early_001,2026-12-22,top_place_001,cbc_top,early sign-off,,,,,,,,SIGNOFF FAIL on sdc alone: no port entries for resets and scan ports and none in shift; resets need a budget above 0
+ci_flow_001,2026-12-22,top_place_001,both,ci-flow,,,,,,,,5 min 58 s from a clean build on 8 threads; fails on both early runs and the top check; a misspelt SDC port fails it at synthesis
