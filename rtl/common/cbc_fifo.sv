@@ -17,7 +17,8 @@ module cbc_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
-  localparam int PTR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int PTR_BITS   = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH+1);
 
   logic [WIDTH-1:0]    storage [DEPTH];
   logic [PTR_BITS-1:0] write_ptr;
@@ -36,7 +37,7 @@ module cbc_fifo #(
       if (pop) begin
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      count <= count + (push ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
@@ -49,6 +50,6 @@ module cbc_fifo #(
 
   assign head_data = storage[read_ptr];
   assign empty     = (count == '0);
-  assign full      = (count == ($clog2(DEPTH+1))'(DEPTH));
+  assign full      = (count == COUNT_BITS'(DEPTH));
 
 endmodule

@@ -459,4 +459,11 @@ module cbc_frame_alloc
   no_free_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     free_units <= 13'(UNITS));
 
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      push_queue_room : assert (!(push_accept && queue_full))
+        else $error("push into a full push queue");
+    end
+  end
+
 endmodule

@@ -11,12 +11,16 @@ module cbc_free_queue
   input  logic                  rst_n,
   input  logic                  scan_en,
 
+  // Places claimed by requests that can free
+  input  logic                  claim,
+  input  logic [1:0]            unclaim,
+  output logic                  claim_room,
+
   // Frees that left the slice
   input  logic                  push,
   input  logic [FRAME_BITS-1:0] push_frame,
   input  logic [UNIT_BITS-1:0]  push_units_m1,
   input  logic                  free_ack,
-  output logic                  full,
   output logic                  empty,
   output logic [12:0]           acked_units,
 
@@ -34,6 +38,8 @@ module cbc_free_queue
   logic [POINTER_BITS:0] write_pointer;
   logic [POINTER_BITS:0] ack_pointer;
   logic [POINTER_BITS:0] read_pointer;
+  logic [POINTER_BITS:0] held;
+  logic [POINTER_BITS:0] claims;
   logic                  ack;
   logic                  take;
   logic [3:0]            acked_gain;
@@ -44,8 +50,33 @@ module cbc_free_queue
   assign ack       = free_ack && (ack_pointer != write_pointer);
   assign out_valid = (read_pointer != ack_pointer);
   assign take      = out_valid && out_ready;
-  assign full      = (write_pointer - read_pointer) == (POINTER_BITS+1)'(DEPTH);
+  assign held      = write_pointer - read_pointer;
   assign empty     = (write_pointer == read_pointer);
+
+  // ---------------------------------------------------------------------------
+  // Place claims
+  // ---------------------------------------------------------------------------
+  // free_ack cannot be refused, so a place is claimed before the request can
+  // make its FREE and is held until the allocator takes the free. The claim
+  // of the request now in S1 counts at once, because the counter lags it.
+  assign claim_room = (32'(claims) + 32'(claim)) < DEPTH;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claims <= '0;
+    end else begin
+      claims <= claims + (POINTER_BITS+1)'(claim) - (POINTER_BITS+1)'(unclaim) - (POINTER_BITS+1)'(take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      free_place_held : assert (!(push && ((held >= claims) || (held == (POINTER_BITS+1)'(DEPTH)))))
+        else $error("FREE sent without a claimed free queue place");
+      free_claims_balanced : assert ((32'(claims) + 32'(claim)) >= (32'(unclaim) + 32'(take)))
+        else $error("free queue place returned twice");
+    end
+  end
 
   assign out_frame    = frame_store[read_pointer[POINTER_BITS-1:0]];
   assign out_units_m1 = units_store[read_pointer[POINTER_BITS-1:0]];

@@ -50,6 +50,7 @@ module cbc_inflight_table
   output logic [WAYS-1:0]                  write_mask,
   output logic [WAYS-1:0][ENTRY_BITS-1:0]  write_words,
   output logic [WAYS-1:0]                  write_old_valid,
+  output logic                             write_remove,
   input  logic                             write_grant,
   output logic                             rsp_valid,
   output logic [ORDER_BITS-1:0]            rsp_order,
@@ -70,7 +71,10 @@ module cbc_inflight_table
   // Events
   output logic                             install_event,
   output logic                             eviction_event,
-  output logic                             alloc_fail_event
+  output logic                             alloc_fail_event,
+
+  // Free queue place of an entry that ends without a FREE
+  output logic                             free_unused
 );
 
   typedef struct packed {
@@ -205,6 +209,7 @@ module cbc_inflight_table
   plan_t                 current;
   tag_entry_t            old_word;
   logic                  fail;
+  logic                  remove;
   logic                  use_fallback;
   logic [1:0]            way;
   logic [UNIT_BITS-1:0]  units_m1;
@@ -237,6 +242,7 @@ module cbc_inflight_table
   // Plan resolution
   always_comb begin
     fail         = current.alloc && !granted[install_slot] && (current.hit || !current.fallback);
+    remove       = fail && current.hit;
     use_fallback = current.alloc && !granted[install_slot] && !current.hit && current.fallback;
     way          = use_fallback ? current.fallback_way : current.way;
     old_word     = current.words[way];
@@ -244,10 +250,11 @@ module cbc_inflight_table
     old_units_m1 = units_of(old_word.length);
     new_frame    = (current.alloc && granted[install_slot]) ? frame[install_slot] : old_word.frame;
     installs     = current.keep || (current.alloc && !fail);
-    need_write   = current.alloc && !fail;
+    need_write   = current.alloc && (!fail || remove);
     need_evict   = current.alloc && !current.hit && !fail && old_word.valid && old_word.dirty;
     partial_free = current.keep || use_fallback;
     need_free    = (current.alloc && granted[install_slot] && (current.hit || old_word.valid))
+                   || remove
                    || (partial_free && (old_units_m1 > units_m1));
   end
 
@@ -269,7 +276,8 @@ module cbc_inflight_table
     end
   end
 
-  assign write_valid = install_ready && need_write && !wrote;
+  assign write_valid  = install_ready && need_write && !wrote;
+  assign write_remove = remove;
 
   // Response
   assign rsp_valid    = install_ready && current.alloc && !responded;
@@ -337,6 +345,15 @@ module cbc_inflight_table
   assign install_event    = rsp_valid && !fail;
   assign alloc_fail_event = rsp_valid && fail;
   assign eviction_event   = command_valid && command_grant && evict_now;
+
+  // The claim is returned a cycle late, which only delays a later issue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_unused <= 1'b0;
+    end else begin
+      free_unused <= complete && !need_free;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Eviction acknowledgements, oldest first

@@ -132,6 +132,11 @@ module cbc_slice
   logic                  issue_permit;
   logic                  s0_entry;
   logic                  s0_command;
+  logic                  s0_frees;
+  logic                  free_claim;
+  logic                  free_unclaimed;
+  logic                  free_unused;
+  logic                  free_room;
   logic                  set_wait;
   logic                  entry_free;
   logic [SLOT_BITS-1:0]  free_slot;
@@ -146,6 +151,7 @@ module cbc_slice
 
   assign s0_entry   = (s0_request.op == OP_WRITE) || (s0_request.op == OP_FILL);
   assign s0_command = (s0_request.op == OP_READ) || (s0_request.op == OP_INVALIDATE);
+  assign s0_frees   = (s0_request.op != OP_READ);
 
   // Every READ and INVALIDATE in S1 to S4 holds a place in the command queue.
   // An entry command may take a place only while one is left for S0, and a
@@ -157,6 +163,7 @@ module cbc_slice
   assign issue_permit = !set_wait
                         && (!s0_entry || entry_free)
                         && (!s0_command || command_room)
+                        && (!s0_frees || free_room)
                         && !order_full
                         && !event_backlog;
 
@@ -194,6 +201,7 @@ module cbc_slice
   logic [WAYS-1:0]                 entry_write_mask;
   logic [WAYS-1:0][ENTRY_BITS-1:0] entry_write_words;
   logic [WAYS-1:0]                 entry_write_old_valid;
+  logic                            entry_write_remove;
   logic                            entry_write_grant;
 
   logic [CODE_BITS-1:0]            inject_mask;
@@ -227,6 +235,8 @@ module cbc_slice
     .issue_slot            (free_slot),
     .issue_order           (order_tail),
     .commands_reserved     (commands_reserved),
+    .free_claim            (free_claim),
+    .free_unclaimed        (free_unclaimed),
     .pipeline_busy         (pipeline_busy),
     .way_enable            (way_enable),
     .way_write             (way_write),
@@ -264,6 +274,7 @@ module cbc_slice
     .entry_write_mask      (entry_write_mask),
     .entry_write_words     (entry_write_words),
     .entry_write_old_valid (entry_write_old_valid),
+    .entry_write_remove    (entry_write_remove),
     .entry_write_grant     (entry_write_grant),
     .inject_mask           (inject_mask),
     .inject_armed          (inject_armed),
@@ -341,6 +352,7 @@ module cbc_slice
     .write_mask          (entry_write_mask),
     .write_words         (entry_write_words),
     .write_old_valid     (entry_write_old_valid),
+    .write_remove        (entry_write_remove),
     .write_grant         (entry_write_grant),
     .rsp_valid           (entry_rsp_valid),
     .rsp_order           (entry_rsp_order),
@@ -357,7 +369,8 @@ module cbc_slice
     .evict_ack           (evict_ack),
     .install_event       (install_event),
     .eviction_event      (eviction_event),
-    .alloc_fail_event    (alloc_fail_event)
+    .alloc_fail_event    (alloc_fail_event),
+    .free_unused         (free_unused)
   );
 
   // ---------------------------------------------------------------------------
@@ -400,7 +413,6 @@ module cbc_slice
   // ---------------------------------------------------------------------------
   logic                     command_empty;
   logic [COMMAND_WIDTH-1:0] command_head;
-  logic                     free_full;
   logic                     free_empty;
   logic [12:0]              acked_units;
 
@@ -433,8 +445,8 @@ module cbc_slice
 
   assign {head_command, head_slot} = command_head;
 
-  // A FREE leaves only with room to track its acknowledgement
-  assign cmd_valid = !command_empty && !((head_command.kind == CMD_FREE) && free_full);
+  // A FREE needs no check here, because its free queue place was claimed at issue
+  assign cmd_valid = !command_empty;
   assign cmd_data  = head_command;
   assign depart    = cmd_valid && cmd_ready;
 
@@ -456,11 +468,13 @@ module cbc_slice
     .clk           (core_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .claim         (free_claim),
+    .unclaim       (2'(free_unclaimed) + 2'(free_unused)),
+    .claim_room    (free_room),
     .push          (depart && (head_command.kind == CMD_FREE)),
     .push_frame    (head_command.frame),
     .push_units_m1 (head_command.units_m1),
     .free_ack      (free_ack),
-    .full          (free_full),
     .empty         (free_empty),
     .acked_units   (acked_units),
     .out_valid     (push_valid),

@@ -23,6 +23,8 @@ module cbc_tag_pipe
   input  logic [SLOT_BITS-1:0]                 issue_slot,
   input  logic [ORDER_BITS-1:0]                issue_order,
   output logic [2:0]                           commands_reserved,
+  output logic                                 free_claim,
+  output logic                                 free_unclaimed,
   output logic                                 pipeline_busy,
 
   // Tag ways
@@ -70,6 +72,7 @@ module cbc_tag_pipe
   input  logic [WAYS-1:0]                      entry_write_mask,
   input  logic [WAYS-1:0][ENTRY_BITS-1:0]      entry_write_words,
   input  logic [WAYS-1:0]                      entry_write_old_valid,
+  input  logic                                 entry_write_remove,
   output logic                                 entry_write_grant,
 
   // Error injection
@@ -536,6 +539,7 @@ module cbc_tag_pipe
   // S5, tag write register
   // ---------------------------------------------------------------------------
   logic                            load_write;
+  logic                            load_remove;
   logic [WAYS-1:0]                 load_mask;
   logic [SET_BITS-1:0]             load_set;
   logic [WAYS-1:0][ENTRY_BITS-1:0] load_words;
@@ -548,10 +552,14 @@ module cbc_tag_pipe
   logic [WAYS-1:0]                 s5_mask;
   logic [SET_BITS-1:0]             s5_set;
   logic [WAYS-1:0][CODE_BITS-1:0]  s5_code;
+  logic                            s5_remove;
+  logic [CODE_BITS-1:0]            flag_code;
+  logic [WAYS-1:0][CODE_BITS-1:0]  s5_data;
 
   // S4 writes cannot wait, so an entry write takes the cycles that S4 leaves
   assign entry_write_grant = entry_write_valid && !s4_write;
   assign load_write        = s4_write || entry_write_valid;
+  assign load_remove       = entry_write_grant && entry_write_remove;
   assign inject_consumed   = load_write && inject_armed;
 
   always_comb begin
@@ -599,12 +607,24 @@ module cbc_tag_pipe
   );
 
   always_ff @(posedge s5_clk) begin
-    s5_mask  <= load_mask;
-    s5_set   <= load_set;
-    s5_code  <= load_code;
-    fwd5_set <= s4_request.set;
-    fwd5     <= fwd4;
+    s5_mask   <= load_mask;
+    s5_set    <= load_set;
+    s5_code   <= load_code;
+    fwd5_set  <= s4_request.set;
+    fwd5      <= fwd4;
+    s5_remove <= load_remove;
   end
+
+  // An entry that removes its block writes its usual word, whose flags are
+  // all set. The code share of those flags is XORed out after the S5
+  // register, which leaves an invalid word and keeps the removal off the
+  // encoder path. Injected errors stay in the word.
+  cbc_secded_encode u_flag_code (
+    .data ({3'b111, (ENTRY_BITS - 3)'(0)}),
+    .code (flag_code)
+  );
+
+  assign s5_data = s5_remove ? (s5_code ^ {WAYS{flag_code}}) : s5_code;
 
   // ---------------------------------------------------------------------------
   // Valid way count
@@ -617,7 +637,7 @@ module cbc_tag_pipe
     for (int way = 0; way < WAYS; way++) begin
       tag_entry_t word;
       word           = load_words[way];
-      new_valid[way] = word.valid && !(inject_armed && inject_many);
+      new_valid[way] = word.valid && !(inject_armed && inject_many) && !load_remove;
       gained[way]    = load_mask[way] && new_valid[way] && !load_old_valid[way];
       lost[way]      = load_mask[way] && !new_valid[way] && load_old_valid[way];
     end
@@ -654,7 +674,7 @@ module cbc_tag_pipe
       way_enable     = s5_mask;
       way_write      = s5_mask;
       way_addr       = s5_set;
-      way_write_data = s5_code;
+      way_write_data = s5_data;
     end else begin
       way_enable     = {WAYS{issue}};
       way_write      = '0;
@@ -699,6 +719,11 @@ module cbc_tag_pipe
                            + 3'(needs_command(s2_valid, s2_request.op))
                            + 3'(needs_command(s3_valid, s3_request.op))
                            + 3'(needs_command(s4_valid, s4_request.op));
+
+  // Every request that can free claims a free queue place one cycle after
+  // issue. An INVALIDATE that misses returns its place from S4.
+  assign free_claim     = s1_valid && (s1_request.op != OP_READ);
+  assign free_unclaimed = s4_valid && (s4_request.op == OP_INVALIDATE) && !hit_any;
 
   assign pipeline_busy = s0_valid || s1_valid || s2_valid || s3_valid || s4_valid;
 

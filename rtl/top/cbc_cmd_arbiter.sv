@@ -5,7 +5,7 @@
 module cbc_cmd_arbiter
   import cbc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 2
+  parameter int QUEUE_DEPTH = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -5,7 +5,7 @@
 module cbc_egress_staging
   import cbc_pkg::*;
 #(
-  parameter int LINK_DEPTH  = 5,
+  parameter int LINK_DEPTH  = 7,
   parameter int EVICT_DEPTH = 4
 ) (
   input  logic          clk,

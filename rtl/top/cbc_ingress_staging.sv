@@ -8,7 +8,7 @@ module cbc_ingress_staging
   parameter int ORDER_DEPTH  = 32,
   parameter int LENGTH_DEPTH = 16,
   parameter int KIND_DEPTH   = 4,
-  parameter int LINK_DEPTH   = 5
+  parameter int LINK_DEPTH   = 7
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -5,7 +5,7 @@
 module cbc_noc_master
   import cbc_pkg::*;
 #(
-  parameter int LINK_DEPTH   = 5,
+  parameter int LINK_DEPTH   = 7,
   parameter int EGRESS_BEATS = 512
 ) (
   input  logic             clk,

@@ -5,7 +5,7 @@
 module cbc_payload_dispatch
   import cbc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH   = 2,
+  parameter int QUEUE_DEPTH   = 5,
   parameter int INSTALL_DEPTH = 4,
   parameter int READ_DEPTH    = 8,
   parameter int FREE_DEPTH    = 4,
@@ -61,6 +61,8 @@ module cbc_payload_dispatch
   input  logic [1:0]            evict_done_slice
 );
 
+  localparam int QUEUE_PTR_BITS     = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
   localparam int INSTALL_PTR_BITS   = $clog2(INSTALL_DEPTH);
   localparam int INSTALL_COUNT_BITS = $clog2(INSTALL_DEPTH + 1);
   localparam int READ_PTR_BITS      = $clog2(READ_DEPTH);
@@ -74,12 +76,15 @@ module cbc_payload_dispatch
   // Declarations
   // ---------------------------------------------------------------------------
   // Slice queues
-  logic [3:0][79:0]                      queue_head;
   logic [3:0]                            queue_empty;
+  logic [3:0]                            queue_has_second;
   logic [3:0]                            queue_pop;
   slice_cmd_t [3:0]                      head;
+  slice_cmd_t [3:0]                      second;
   logic [3:0][12:0]                      head_last;
+  logic [3:0][12:0]                      second_last;
   logic [3:0]                            head_blocked;
+  logic [3:0]                            second_blocked;
   logic [3:0]                            head_ok;
   logic [3:0]                            resource_ok;
   logic [3:0]                            dispatch_ready;
@@ -92,6 +97,7 @@ module cbc_payload_dispatch
   logic [3:0][INSTALL_DEPTH-1:0]         install_clear;
   logic [3:0]                            install_full;
   logic [3:0][INSTALL_DEPTH-1:0]         overlap_install;
+  logic [3:0][INSTALL_DEPTH-1:0]         second_overlap_install;
 
   // Read list
   logic [READ_DEPTH-1:0]                 read_pending;
@@ -104,6 +110,8 @@ module cbc_payload_dispatch
   logic [READ_DEPTH-1:0]                 read_clear;
   logic [READ_DEPTH-1:0]                 read_overlap;
   logic [3:0][READ_DEPTH-1:0]            overlap_read;
+  logic [READ_DEPTH-1:0]                 second_read_overlap;
+  logic [3:0][READ_DEPTH-1:0]            second_overlap_read;
   logic [READ_PTR_BITS-1:0]              read_write_ptr;
   logic [READ_PTR_BITS-1:0]              read_issue_ptr;
   logic [READ_PTR_BITS-1:0]              read_receive_ptr;
@@ -130,23 +138,70 @@ module cbc_payload_dispatch
   // ---------------------------------------------------------------------------
   // Slice command queues
   // ---------------------------------------------------------------------------
+  // The queues show their second entry as well as the head, so that the
+  // entry behind a dispatch is checked in the same cycle.
   for (genvar s = 0; s < 4; s++) begin : g_queue
-    cbc_payload_buffer #(
-      .WIDTH (80),
-      .DEPTH (QUEUE_DEPTH)
-    ) u_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (command_valid && command_slice == 2'(s)),
-      .push_data (command_data),
-      .pop       (queue_pop[s]),
-      .head_data (queue_head[s]),
-      .empty     (queue_empty[s]),
-      .count     ()
-    );
+    logic                                push;
+    logic [QUEUE_PTR_BITS-1:0]           write_ptr;
+    logic [QUEUE_DEPTH-1:0]              read_select;
+    logic [QUEUE_DEPTH-1:0]              second_select;
+    logic [QUEUE_COUNT_BITS-1:0]         count;
+    logic [QUEUE_DEPTH-1:0][79:0]        words;
+    logic [79:0]                         head_word;
+    logic [79:0]                         second_word;
 
-    assign head[s] = slice_cmd_t'(queue_head[s]);
+    assign push                = command_valid && command_slice == 2'(s);
+    assign second_select       = {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
+    assign queue_empty[s]      = count == '0;
+    assign queue_has_second[s] = count > QUEUE_COUNT_BITS'(1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_ptr   <= '0;
+        read_select <= QUEUE_DEPTH'(1);
+        count       <= '0;
+      end else begin
+        if (push) begin
+          write_ptr <= (write_ptr == QUEUE_PTR_BITS'(QUEUE_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        end
+        if (queue_pop[s]) begin
+          read_select <= second_select;
+        end
+        count <= count + QUEUE_COUNT_BITS'(push) - QUEUE_COUNT_BITS'(queue_pop[s]);
+      end
+    end
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_word
+      logic        word_clk;
+      logic [79:0] word;
+
+      cbc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (push && write_ptr == QUEUE_PTR_BITS'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= command_data;
+      end
+
+      assign words[i] = word;
+    end
+
+    always_comb begin
+      head_word = '0;
+      second_word = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        head_word |= words[i] & {80{read_select[i]}};
+        second_word |= words[i] & {80{second_select[i]}};
+      end
+    end
+
+    assign head[s] = slice_cmd_t'(head_word);
+    assign second[s] = slice_cmd_t'(second_word);
+
+    assert property (@(posedge clk) disable iff (!rst_n) push |-> count < QUEUE_COUNT_BITS'(QUEUE_DEPTH) || queue_pop[s]);
   end
 
   // ---------------------------------------------------------------------------
@@ -157,19 +212,33 @@ module cbc_payload_dispatch
   for (genvar s = 0; s < 4; s++) begin : g_range
     logic [12:0] head_first;
     logic [2:0]  head_units_m1;
+    logic [12:0] second_first;
+    logic [2:0]  second_units_m1;
+    logic        pair_overlap;
 
-    assign head_units_m1 = (head[s].kind == CMD_FREE) ? head[s].units_m1 : units_of(head[s].beats_m1);
-    assign head_first    = {1'b0, head[s].frame};
-    assign head_last[s]  = head_first + 13'(head_units_m1);
+    assign head_units_m1   = (head[s].kind == CMD_FREE) ? head[s].units_m1 : units_of(head[s].beats_m1);
+    assign head_first      = {1'b0, head[s].frame};
+    assign head_last[s]    = head_first + 13'(head_units_m1);
+
+    assign second_units_m1 = (second[s].kind == CMD_FREE) ? second[s].units_m1 : units_of(second[s].beats_m1);
+    assign second_first    = {1'b0, second[s].frame};
+    assign second_last[s]  = second_first + 13'(second_units_m1);
+
+    assign pair_overlap    = head_first <= second_last[s] && second_first <= head_last[s];
 
     for (genvar i = 0; i < INSTALL_DEPTH; i++) begin : g_install
       assign overlap_install[s][i] = install_valid[s][i]
                                   && head_first <= install_last[s][i]
                                   && {1'b0, install_frame[s][i]} <= head_last[s];
+
+      assign second_overlap_install[s][i] = install_valid[s][i]
+                                         && second_first <= install_last[s][i]
+                                         && {1'b0, install_frame[s][i]} <= second_last[s];
     end
 
     for (genvar j = 0; j < READ_DEPTH; j++) begin : g_read
-      assign overlap_read[s][j] = read_overlap[j] && read_slice[j] == 2'(s);
+      assign overlap_read[s][j]        = read_overlap[j] && read_slice[j] == 2'(s);
+      assign second_overlap_read[s][j] = second_read_overlap[j] && read_slice[j] == 2'(s);
     end
 
     always_comb begin
@@ -178,6 +247,18 @@ module cbc_payload_dispatch
         CMD_EVICT:   head_blocked[s] = |overlap_install[s];
         CMD_INSTALL: head_blocked[s] = |overlap_read[s];
         default:     head_blocked[s] = 1'b0;
+      endcase
+    end
+
+    // The second entry is also held back by the head, which enters the
+    // lists when it is dispatched.
+    always_comb begin
+      case (second[s].kind)
+        CMD_READ,
+        CMD_EVICT:   second_blocked[s] = |second_overlap_install[s] || (head[s].kind == CMD_INSTALL && pair_overlap);
+        CMD_INSTALL: second_blocked[s] = |second_overlap_read[s]
+                                      || ((head[s].kind == CMD_READ || head[s].kind == CMD_EVICT) && pair_overlap);
+        default:     second_blocked[s] = 1'b0;
       endcase
     end
 
@@ -193,24 +274,37 @@ module cbc_payload_dispatch
     end
   end
 
-  // Each read entry is compared with the head of its own slice only
+  // Each read entry is compared with the head and second entry of its own
+  // slice only
   for (genvar j = 0; j < READ_DEPTH; j++) begin : g_read_range
     logic [12:0] head_first;
+    logic [12:0] second_first;
 
-    assign head_first     = {1'b0, head[read_slice[j]].frame};
+    assign head_first   = {1'b0, head[read_slice[j]].frame};
+    assign second_first = {1'b0, second[read_slice[j]].frame};
+
     assign read_overlap[j] = read_pending[j]
                           && head_first <= read_last[j]
                           && {1'b0, read_frame[j]} <= head_last[read_slice[j]];
+
+    assign second_read_overlap[j] = read_pending[j]
+                                 && second_first <= read_last[j]
+                                 && {1'b0, read_frame[j]} <= second_last[read_slice[j]];
   end
 
-  // The check result is registered. A stale pass is safe, because only a
-  // dispatch of the same slice adds entries it could overlap, and that
-  // dispatch changes the head.
+  // The check result is registered. After a dispatch the new head takes the
+  // result of the second entry, which was also checked against the head
+  // being dispatched. A stale pass is otherwise safe, because only a
+  // dispatch of the same slice adds entries that it could overlap. An entry
+  // that becomes the head as it arrives waits one cycle for its check.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_ok <= '0;
     end else begin
-      head_ok <= ~queue_empty & ~queue_pop & ~head_blocked;
+      for (int s = 0; s < 4; s++) begin
+        head_ok[s] <= queue_pop[s] ? queue_has_second[s] && !second_blocked[s]
+                                   : !queue_empty[s] && !head_blocked[s];
+      end
     end
   end
 

@@ -79,9 +79,10 @@ module cbc_payload_engine
   // Sizes
   // ---------------------------------------------------------------------------
   // Bus depths cover the credit loop across the die at one beat a cycle.
-  localparam int QUEUE_DEPTH = 2;
+  // The payload loops include the channel stage in both directions.
+  localparam int QUEUE_DEPTH = 5;
   localparam int KIND_DEPTH  = 4;
-  localparam int LINK_DEPTH  = 5;
+  localparam int LINK_DEPTH  = 7;
   localparam int EVICT_DEPTH = 3;
 
   // ---------------------------------------------------------------------------
@@ -101,7 +102,13 @@ module cbc_payload_engine
   logic                kind_drop;
   logic [3:0]          kind_credit;
 
-  // Install bus
+  // Install bus, west and east of the channel stage
+  logic                ingress_beat_valid;
+  logic                ingress_beat_first;
+  logic [1:0]          ingress_beat_slice;
+  logic                ingress_link_valid;
+  logic [255:0]        ingress_link_data;
+  logic                ingress_link_credit;
   logic                install_beat_valid;
   logic                install_beat_first;
   logic [1:0]          install_beat_slice;
@@ -112,7 +119,12 @@ module cbc_payload_engine
   logic [255:0]        install_head;
   logic                install_data_pop;
 
-  // Stream bus
+  // Stream bus, east and west of the channel stage
+  logic                egress_link_valid;
+  logic                egress_link_last;
+  logic [11:0]         egress_link_id;
+  logic [255:0]        egress_link_data;
+  logic                egress_link_credit;
   logic                stream_link_valid;
   logic                stream_link_last;
   logic [11:0]         stream_link_id;
@@ -210,12 +222,12 @@ module cbc_payload_engine
     .kind_slice       (kind_slice),
     .kind_drop        (kind_drop),
     .kind_credit      (kind_credit),
-    .beat_valid       (install_beat_valid),
-    .beat_first       (install_beat_first),
-    .beat_slice       (install_beat_slice),
-    .link_valid       (install_link_valid),
-    .link_data        (install_link_data),
-    .link_credit      (install_link_credit),
+    .beat_valid       (ingress_beat_valid),
+    .beat_first       (ingress_beat_first),
+    .beat_slice       (ingress_beat_slice),
+    .link_valid       (ingress_link_valid),
+    .link_data        (ingress_link_data),
+    .link_credit      (ingress_link_credit),
     .held_beats       (ingress_beats)
   );
 
@@ -232,6 +244,45 @@ module cbc_payload_engine
     .head_valid  (stream_out_tvalid),
     .head_data   ({stream_out_tid, stream_out_tlast, stream_out_tdata}),
     .pop         (stream_out_tvalid && stream_out_tready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Channel between the slice columns
+  // ---------------------------------------------------------------------------
+  // Each payload bus is registered once more in the channel at the die
+  // centre, which halves its unbuffered run over the slices and keeps its
+  // slew within the limit. The beat announcement is staged with the install
+  // bus so that it stays one cycle ahead of the data.
+  cbc_channel_stage #(
+    .WIDTH        (256),
+    .CONTROL_BITS (5)
+  ) u_ingress_channel_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_control  ({ingress_beat_valid, ingress_beat_first, ingress_beat_slice, ingress_link_valid}),
+    .in_load     (ingress_link_valid),
+    .in_data     (ingress_link_data),
+    .out_control ({install_beat_valid, install_beat_first, install_beat_slice, install_link_valid}),
+    .out_data    (install_link_data),
+    .in_credit   (install_link_credit),
+    .out_credit  (ingress_link_credit)
+  );
+
+  cbc_channel_stage #(
+    .WIDTH        (269),
+    .CONTROL_BITS (1)
+  ) u_egress_channel_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_control  (egress_link_valid),
+    .in_load     (egress_link_valid),
+    .in_data     ({egress_link_id, egress_link_last, egress_link_data}),
+    .out_control (stream_link_valid),
+    .out_data    ({stream_link_id, stream_link_last, stream_link_data}),
+    .in_credit   (stream_link_credit),
+    .out_credit  (egress_link_credit)
   );
 
   // ---------------------------------------------------------------------------
@@ -320,11 +371,11 @@ module cbc_payload_engine
     .evict_data_valid       (evict_data_valid),
     .evict_data             (evict_data),
     .evict_data_pop         (evict_data_pop),
-    .link_valid             (stream_link_valid),
-    .link_last              (stream_link_last),
-    .link_id                (stream_link_id),
-    .link_data              (stream_link_data),
-    .link_credit            (stream_link_credit),
+    .link_valid             (egress_link_valid),
+    .link_last              (egress_link_last),
+    .link_id                (egress_link_id),
+    .link_data              (egress_link_data),
+    .link_credit            (egress_link_credit),
     .read_beat              (egress_read_beat),
     .held_beats             (egress_beats)
   );

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 module cbc_payload_receiver #(
   parameter int WIDTH = 256,
-  parameter int DEPTH = 5
+  parameter int DEPTH = 7
 ) (
   input  logic             clk,
   input  logic             rst_n,
