@@ -5,7 +5,7 @@
 ROOT  := $(abspath .)
 BUILD := build
 
-.PHONY: all test model sim flow signoff clean
+.PHONY: all test model sim flow signoff clean check
 all: flow
 
 -include tools/tools.mk
@@ -13,3 +13,9 @@ all: flow
 -include model/model.mk
 -include flow/slice.mk
 -include flow/top.mk
+
+# -----------------------------------------------------------------------------
+# Landing checks
+# -----------------------------------------------------------------------------
+check:
+	scripts/check.sh

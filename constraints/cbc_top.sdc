@@ -125,9 +125,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk]  -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk]  -to [get_clocks core_clk]
 
-# The zero input delays give each reset its own clock.
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock fab_clk  [get_ports fab_rst_n]
+# Each reset is timed on its own clock only from the port through the
+# synchronizer's clear to the gated handshake outputs; 100 ps stands for the
+# chip's reset distribution ahead of the pin.
+set_input_delay 100 -clock core_clk [get_ports core_rst_n]
+set_input_delay 100 -clock fab_clk  [get_ports fab_rst_n]
 
 # Resets assert asynchronously at their synchronizers and are released through
 # them, so the paths from the reset ports into registers are bounded by one

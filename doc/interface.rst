@@ -48,7 +48,8 @@ Reset             Effect when asserted alone
 ``fab_rst_n``     The AHB-Lite front end and the fabric side of the register bridge are reset.
                   ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during reset. The core domain
                   keeps running; a register access in progress in the core domain completes, and its
-                  acknowledge is discarded.
+                  acknowledge is discarded. The first transfer after release may start in the third
+                  ``fab_clk`` cycle after ``fab_rst_n`` rises, when the synchronized reset has ended.
 ================  =====================================================================================
 
 The NoC and stream interfaces share ``core_rst_n`` with their partners, so a
@@ -67,17 +68,17 @@ toggle logic use them.
 1.3 Test
 --------
 
-============  =========  ========================================================
-Port          Direction  Function
-============  =========  ========================================================
-``scan_en``   in         scan shift enable; also the test enable of every clock gate
-``test_mode`` in         bypasses the reset synchronizers with the reset ports
-``scan_in``   in [31:0]  scan chain inputs
-``scan_out``  out [31:0] scan chain outputs
-============  =========  ========================================================
+=============  ==========  ===========================================================
+Port           Direction   Function
+=============  ==========  ===========================================================
+``scan_en``    in          scan shift enable; also the test enable of every clock gate
+``test_mode``  in          bypasses the reset synchronizers with the reset ports
+``scan_in``    in [47:0]   scan chain inputs
+``scan_out``   out [47:0]  scan chain outputs
+=============  ==========  ===========================================================
 
-Chains 0 to 7 belong to the top, and chains ``8 + 6*s`` to ``13 + 6*s`` to
-slice ``s``. Each chain holds flops of one clock domain only.
+Chains 0 to 15 belong to the top, and chains ``16 + 8*s`` to ``23 + 8*s``
+to slice ``s``. Each chain holds flops of one clock domain only.
 
 2. Lookup ports
 ===============
@@ -161,8 +162,9 @@ WRITE        UPDATED (3)     Hit: the block is rewritten, dirty and referenced, 
                              length. A rewrite whose size class is at most the old one stays in
                              place and frees the units beyond its new class. A rewrite that grows
                              moves to a new frame, and the old frame is freed.
-WRITE, FILL  ALLOC_FAIL (4)  No frame could be had. The packet is dropped and nothing changes;
-                             on a rewrite the old copy stays valid with its old length.
+WRITE, FILL  ALLOC_FAIL (4)  No frame could be had and the packet is dropped. On a miss nothing
+                             changes. On a rewrite that grows, the old copy is removed and its
+                             frame freed, because the rejected write is newer than it.
 FILL         INSTALLED (2)   Miss: as WRITE, but the block is clean.
 FILL         HIT (1)         Hit: nothing changes, because the cached copy may be newer than the
                              fill. The packet is dropped.
@@ -185,7 +187,10 @@ returned to the list of its own size. When no class of at least the asked size
 is nonempty, a miss takes as victim the lowest-numbered valid way of its set
 whose frame is at least the asked size, and reuses that frame in place (its
 units beyond the asked size are freed). When there is no such way, the
-request ends with ALLOC_FAIL. A growing rewrite never uses this fallback.
+request ends with ALLOC_FAIL. A growing rewrite never uses this fallback. It
+allocates its new frame before the old one is freed, so a rewrite always ends
+either in a new frame or with the block removed, and never with a tag that
+points at a freed frame.
 
 Freed units are never merged with their neighbours.
 
@@ -199,9 +204,16 @@ READ hits that set the referenced bit, installs, rewrites, invalidates, victim
 aging and the scrubbing of a corrected tag word. Each lookup port accepts at
 most one request per cycle.
 
-A request waits only while an earlier WRITE or FILL of the same set still holds
+A request waits while an earlier WRITE or FILL of the same set still holds
 an in-flight entry, or while all in-flight entries of its slice are taken (for
-a WRITE or FILL). A waiting request also holds back later requests of its
+a WRITE or FILL). A slice also holds issue while 16 of its responses are
+outstanding, while its payload command queue has no room for the request's
+command, while a WRITE, FILL or INVALIDATE finds all 16 places of the free
+queue claimed (a free must never find the queue full, because its
+acknowledge cannot be refused), and for one cycle when a READ or INVALIDATE
+would pass an entry's blocked command. While the writeback ring is full,
+evictions wait and the slices soon stop accepting requests, so the host must
+consume ring slots without waiting for outstanding responses. A waiting request also holds back later requests of its
 slice. Responses of different slices can return in any order, so the host
 must match responses by id. Responses of one slice on one port return in
 request order.
@@ -236,6 +248,28 @@ Payload reads of different slices             Their packets leave ``stream_out``
                                               engine issues the reads; the order between slices is free.
 ============================================  ================================================================
 
+2.7 Host rules
+--------------
+
+The cache keeps the newest copy of a block only if the host keeps the rules
+in the following table. The protocol model of the plan's verification section
+found each rule necessary.
+
+====  =================================================================================
+Rule  The host
+====  =================================================================================
+H1    sends the payload packets in the order in which the ports accepted the WRITE and
+      FILL requests, port 0 first within a cycle, each of the request's length.
+H2    after a READ MISS, looks for the block in the unconsumed ring slots, from the slot
+      nearest RING_HEAD back to RING_TAIL, before it goes to storage.
+H3    sends a FILL only with data fetched after a READ MISS of that block, and drops the
+      FILL if it has issued a WRITE or INVALIDATE of the block since that READ.
+H4    after an ALLOC_FAIL of a WRITE, keeps the data itself (in storage). Before that
+      storage write it takes every copy of the block out of the unconsumed ring slots,
+      and it never lets that storage write replace a later WRITE of the same block.
+H5    consumes ring slots and advances RING_TAIL, so that evictions can proceed.
+====  =================================================================================
+
 3. Compressed streams
 =====================
 
@@ -261,8 +295,9 @@ The payload of every WRITE and FILL arrives on ``stream_in`` as one packet of
 exactly ``beats_m1 + 1`` beats, the last one with ``tlast``. A packet of
 another length is a protocol error whose outcome is not defined. The packet
 can arrive before or after its request. ``stream_in`` accepts beats into
-16 KB of ingress staging as long as there is room, so at least one whole
-packet is always taken without waiting for its request.
+16 KB of ingress staging as long as there is room and fewer than 16 whole
+packets wait for their requests, so at least one whole packet is always taken
+without waiting for its request.
 
 A READ hit streams its frame as one packet of the stored length, with
 ``tid`` set to the request id.
@@ -461,8 +496,8 @@ Port               Direction    Function
 ``rst_n``          in           synchronous reset from the top's synchronized core reset
 ``scan_en``        in           scan shift enable
 ``test_mode``      in           test mode
-``scan_in``        in [5:0]     scan chains
-``scan_out``       out [5:0]
+``scan_in``        in [7:0]     scan chains
+``scan_out``       out [7:0]
 ``ready``          out          the clear after reset has ended
 ``req_valid``      in           request, ``slice_req_t``: port, op, id, beats_m1, set, tag
 ``req_ready``      out

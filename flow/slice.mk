@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # slice.mk
-# Slice stages from synthesis to placement, views and CI
+# Slice stages from synthesis to GDS, views and CI
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
@@ -17,12 +17,15 @@ SLICE_NETLIST  := $(SLICE_BUILD)/synth.v
 SLICE_SETUP    := flow/slice_setup.tcl
 HASHSTAMP      := scripts/hashstamp
 
-# Placed views for the top level, one timing view a corner
+# Routed views for the top level, one timing view and SPEF a corner
 SLICE_LEF      := $(SLICE_BUILD)/views/cbc_slice.lef
 SLICE_LIB_SS   := $(SLICE_BUILD)/views/cbc_slice_SS.lib
 SLICE_LIB_FF   := $(SLICE_BUILD)/views/cbc_slice_FF.lib
 SLICE_LIB_TT   := $(SLICE_BUILD)/views/cbc_slice_TT.lib
+SLICE_SPEFS    := $(foreach corner,SS FF TT,$(SLICE_BUILD)/views/cbc_slice_$(corner).spef)
 SLICE_PLACED   := $(SLICE_BUILD)/3_2_place.def
+SLICE_FINAL    := $(SLICE_BUILD)/6_final
+SLICE_GDS      := $(SLICE_FINAL).gds
 
 ASAP7_NLDM     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLICE_LIBS     := $(foreach vt,LVT SLVT, \
@@ -95,26 +98,83 @@ slice-global:    $(SLICE_BUILD)/3_1_global.stamp
 slice-place:     $(SLICE_BUILD)/3_2_place.stamp
 
 # -----------------------------------------------------------------------------
+# Clock tree to final database
+# -----------------------------------------------------------------------------
+$(eval $(call slice_stage,4_1_cts,flow/slice_cts.tcl,3_2_place,4_1_cts))
+$(eval $(call slice_stage,4_2_cts_repair,flow/slice_cts_repair.tcl,4_1_cts,4_2_cts_repair))
+$(eval $(call slice_stage,4_3_hold,flow/slice_hold.tcl,4_2_cts_repair,4_3_hold))
+$(eval $(call slice_stage,5_1_grt,flow/slice_global_route.tcl,4_3_hold,5_1_grt))
+$(eval $(call slice_stage,5_2_route,flow/slice_detail_route.tcl,5_1_grt,5_2_route))
+$(eval $(call slice_stage,6_final,flow/slice_finish.tcl,5_2_route,6_final))
+
+.PHONY: slice-cts slice-cts-repair slice-hold slice-grt slice-route slice-final slice-gds
+slice-cts:        $(SLICE_BUILD)/4_1_cts.stamp
+slice-cts-repair: $(SLICE_BUILD)/4_2_cts_repair.stamp
+slice-hold:       $(SLICE_BUILD)/4_3_hold.stamp
+slice-grt:        $(SLICE_BUILD)/5_1_grt.stamp
+slice-route:      $(SLICE_BUILD)/5_2_route.stamp
+slice-final:      $(SLICE_BUILD)/6_final.stamp
+slice-gds:        $(SLICE_BUILD)/gds.stamp
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The final DEF with the kit's cell layouts, cells kept as instances, by the
+# platform's layer map. The SRAMs have no layout and stay empty cells.
+GDS_VERSION      := $(shell klayout -v 2>&1 | head -1)
+SLICE_GDS_LEFS    = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+                    $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                    $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram_256x128.lef
+SLICE_GDS_CELLS   = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+                    $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+SLICE_GDS_INPUTS  = flow/slice_gds.py $(SLICE_FINAL).def
+ASAP7_LEF        := $(FLOW_HOME)/platforms/asap7/lef
+
+$(SLICE_BUILD)/gds.stamp: $(SLICE_BUILD)/6_final.stamp FORCE
+	@$(HASHSTAMP) $@ --text "$(GDS_VERSION)" --out $(SLICE_GDS) -- $(SLICE_GDS_INPUTS) \
+	|| { echo "slice: gds"; \
+	     klayout -zz -r flow/slice_gds.py -rd def=$(SLICE_FINAL).def -rd gds=$(SLICE_GDS) \
+	       -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd top=cbc_slice \
+	       -rd lefs="$(SLICE_GDS_LEFS)" -rd cells="$(SLICE_GDS_CELLS)" \
+	       > $(SLICE_BUILD)/logs/gds.log 2>&1 \
+	     || { tail -20 $(SLICE_BUILD)/logs/gds.log; exit 1; }; \
+	     $(HASHSTAMP) --write $@ --text "$(GDS_VERSION)" --out $(SLICE_GDS) -- $(SLICE_GDS_INPUTS); }
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+.PHONY: slice-picture
+slice-picture: $(SLICE_BUILD)/6_final.stamp
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=640 PICTURE_LEFS="$(SLICE_GDS_LEFS)" \
+	    PICTURE_DEF=$(SLICE_FINAL).def PICTURE_PNG=doc/images/cbc_slice_routed.png \
+	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(SLICE_BUILD)/logs/picture_routed.log 2>&1 \
+	 || { tail -5 $(SLICE_BUILD)/logs/picture_routed.log; exit 1; }
+	@ls -l doc/images/cbc_slice_routed.png
+
+# -----------------------------------------------------------------------------
 # Views for the top level
 # -----------------------------------------------------------------------------
-# Each corner in a session of its own, from the SDC without port drivers.
-SLICE_VIEW_INPUTS = flow/slice_views.tcl $(SLICE_SETUP) $(SLICE_SDC) $(SLICE_SDC_LIB) $(SLICE_BUILD)/3_2_place.odb
+# Each corner in a session of its own, from the SDC without port drivers, on
+# the final database.
+SLICE_VIEW_INPUTS = flow/slice_views.tcl $(SLICE_SETUP) $(SLICE_SDC) $(SLICE_SDC_LIB) $(SLICE_FINAL).odb
+SLICE_VIEW_OUTS   = --out $(SLICE_LEF) --out $(SLICE_LIB_SS) --out $(SLICE_LIB_FF) --out $(SLICE_LIB_TT) \
+                    $(addprefix --out ,$(SLICE_SPEFS))
 
-$(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/3_2_place.stamp FORCE
-	@$(HASHSTAMP) $@ --text "$(PNR_VERSION)" --out $(SLICE_LEF) --out $(SLICE_LIB_SS) --out $(SLICE_LIB_FF) \
-	    --out $(SLICE_LIB_TT) -- $(SLICE_VIEW_INPUTS) \
+$(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/6_final.stamp FORCE
+	@$(HASHSTAMP) $@ --text "$(PNR_VERSION)" $(SLICE_VIEW_OUTS) -- $(SLICE_VIEW_INPUTS) \
 	|| { echo "slice: views"; \
 	     for corner in SS FF TT; do \
-	       $(SLICE_ENV) SDC_NO_DRIVERS=1 SLICE_CORNER=$$corner SLICE_VIEW_DB=$(SLICE_BUILD)/3_2_place.odb \
+	       $(SLICE_ENV) SDC_NO_DRIVERS=1 SLICE_CORNER=$$corner SLICE_VIEW_DB=$(SLICE_FINAL).odb \
 	         $(call layout,flow/slice_views.tcl) > $(SLICE_BUILD)/logs/views_$$corner.log 2>&1 \
 	       || { tail -40 $(SLICE_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	     done; \
-	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION)" --out $(SLICE_LEF) --out $(SLICE_LIB_SS) --out $(SLICE_LIB_FF) \
-	       --out $(SLICE_LIB_TT) -- $(SLICE_VIEW_INPUTS); }
+	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION)" $(SLICE_VIEW_OUTS) -- $(SLICE_VIEW_INPUTS); }
 
 slice-views: $(SLICE_BUILD)/views.stamp
 
-flow: slice-views
+flow: slice-views slice-gds
 
 # -----------------------------------------------------------------------------
 # CI

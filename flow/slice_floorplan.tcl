@@ -120,12 +120,18 @@ set x_link1  [expr {$macro_width + $alloc_channel}]
 set x_ways02 [expr {$x_link1 + $macro_width}]
 set x_ways13 [expr {$core_width - $macro_width}]
 
+# The lowest pins of an upper way lie 48 nm above its edge, closer to the
+# lower way's obstruction than the 72 nm that wide M4 needs, and the router
+# cannot reach them. The lower ways stand two M4 tracks lower to open the gap.
+set way_gap 0.096
+set y_ways23 [expr {$column_y - $way_gap}]
+
 place_macro -macro_name [[lindex $links 0] getName] -location [list 0 $column_y] -orientation MY -exact
 place_macro -macro_name [[lindex $links 1] getName] -location [list $x_link1 $column_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $ways 0] getName] -location [list $x_ways02 [expr {$column_y + $way_height}]] -orientation MY -exact
-place_macro -macro_name [[lindex $ways 2] getName] -location [list $x_ways02 $column_y] -orientation MY -exact
+place_macro -macro_name [[lindex $ways 2] getName] -location [list $x_ways02 $y_ways23] -orientation MY -exact
 place_macro -macro_name [[lindex $ways 1] getName] -location [list $x_ways13 [expr {$column_y + $way_height}]] -orientation R0 -exact
-place_macro -macro_name [[lindex $ways 3] getName] -location [list $x_ways13 $column_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $ways 3] getName] -location [list $x_ways13 $y_ways23] -orientation R0 -exact
 foreach inst [concat $links $ways] {
     $inst setPlacementStatus FIRM
     set margin [expr {round($halo * $dbu)}]

@@ -63,8 +63,13 @@ proc free_track {x straps pins pitch offset} {
 # core_clk first takes the middle of the half edge. Once the other pins are
 # placed, it moves to the median of their places, the middle of the cluster,
 # and the other pins are placed again around it.
+#
+# The location is the centre of the pin shape, so the pin stands half its
+# height above the edge to stay inside the die.
+set clock_size {0.024 0.192}
+set clock_y    [expr {[lindex $clock_size 1] / 2}]
 set clock_x [free_track [expr {($cluster_low + $cluster_high) / 2}] $straps {} $m5_pitch $m5_offset]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.0] -pin_size {0.024 0.192}
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $clock_y] -pin_size $clock_size
 
 set signal_pins {}
 foreach bterm [$block getBTerms] {
@@ -86,7 +91,7 @@ proc pin_centers {block names} {
 set xs [pin_centers $block $signal_pins]
 set median [lindex $xs [expr {[llength $xs] / 2}]]
 set clock_x [free_track $median $straps {} $m5_pitch $m5_offset]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.0] -pin_size {0.024 0.192}
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $clock_y] -pin_size $clock_size
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # No two pins closer than two tracks, core_clk included

@@ -120,6 +120,7 @@ set report [open $out_dir/reports/scan_chains.rpt w]
 puts $report [format "%-6s %-12s %-12s %7s  %s" chain scan_in scan_out flops last]
 
 set scan_en [[$block findBTerm scan_en] getNet]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach order $orders entry $scan_ins {
     set index [lindex $entry 0]
     if {[first_stage [lindex $order end] $first_stages]} {
@@ -137,12 +138,20 @@ foreach order $orders entry $scan_ins {
         }
     }
 
-    # The RTL ties scan_out low, so the tie cell and its buffers go.
+    # The RTL ties scan_out low, so the tie cell and its buffers go. The
+    # chain end then reaches the port through a buffer of its own, because
+    # the last flop may also drive logic and every port needs a buffer.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
     if {$old_net ne "NULL"} { remove_dead_driver $old_net }
-    $scan_out connect $previous
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
 
     puts $report [format "%-6d %-12s %-12s %7d  %s" $index "scan_in\[$index\]" "scan_out\[$index\]" \
         [llength $order] [[lindex $order end] getName]]

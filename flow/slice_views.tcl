@@ -1,18 +1,32 @@
 # -----------------------------------------------------------------------------
 # slice_views.tcl
-# Slice abstract and one corner's timing view
+# Slice abstract, parasitics and one corner's timing view
 # -----------------------------------------------------------------------------
 # One corner a session (SLICE_CORNER), read with an SDC that has no port
 # drivers, so that no view carries the slow clock-to-output or a driver's
 # delay. The SS session also writes the abstract.
 source [file join [file dirname [info script]] slice_setup.tcl]
+set ::clock_tree_built 1
 load_slice_stage $platform $nldm $corner $::env(SLICE_VIEW_DB)
 
 set block [ord::get_db_block]
 set views $out_dir/views
 file mkdir $views
 
-estimate_parasitics -placement
+# -----------------------------------------------------------------------------
+# Parasitics and timing view
+# -----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so the corners differ in their
+# libraries alone. Each corner still writes and reads its own SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/cbc_slice_$corner.spef
+read_spef $views/cbc_slice_$corner.spef
+
+report_worst_slack -max -digits 1 > $out_dir/reports/views_$corner.rpt
+report_worst_slack -min -digits 1 >> $out_dir/reports/views_$corner.rpt
+report_tns -max -digits 1 >> $out_dir/reports/views_$corner.rpt
+report_clock_latency -digits 1 >> $out_dir/reports/views_$corner.rpt
+
 write_timing_model -library_name cbc_slice_$corner -cell_name cbc_slice $views/cbc_slice_$corner.lib
 
 # -----------------------------------------------------------------------------

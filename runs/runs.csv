@@ -16,3 +16,10 @@ top_place_001,2026-12-22,top_synth_001,cbc_top,detailed placement,-400.6,-591.0,
 top_place_001,2026-12-22,top_synth_001,cbc_top,detailed placement,-22.6,-97.5,0.4,0.0972 (placement),,7859.7,45886,sized regions and unbuffered buses; spine cut 1085 wires at 155.4 um (22 payload); 500 slew misses on the buses; top chains up to 1846 flops
 top_early_001,2026-12-22,top_place_001,cbc_top,early sign-off,,,,,,,,SIGNOFF FAIL on sdc alone: no port entries for resets and scan ports and none in shift; resets need a budget above 0
 ci_flow_001,2026-12-22,top_place_001,both,ci-flow,,,,,,,,5 min 58 s from a clean build on 8 threads; fails on both early runs and the top check; a misspelt SDC port fails it at synthesis
+slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow,cbc_slice,clock tree,,,,,,,23442,637 LVT buffers; latency 249 to 262 ps and skew 12.4 ps at the registers; SRAM clock pins at 263 to 275 ps with their gates on the register tree
+slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow,cbc_slice,post-tree repair,185.9,0.0,-48.2,,,4153.5,23463,SS with the SDC read behind the tree; hold not yet repaired
+slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow,cbc_slice,hold repair,185.9,0.0,10.0,,,4488.3,28673,SS and FF loaded with a 10 ps margin; 5210 hold buffers; hold at FF
+slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow,cbc_slice,global route,169.3,0.0,17.5,0,,4488.3,28673,M2 to M6 at 25% adjustment; global-route estimates
+slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow,cbc_slice,detailed route,169.3,0.0,17.5,0,0,4488.3,28673,lower ways 96 nm down to clear two M4 markers at the upper ways' pins
+slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow,cbc_slice,sign-off,228.8,0.0,4.5,0,25,4488.3,28673,SIGNOFF FAIL: structure electrical drc gatesim mutants record; 25 V1.S.3 markers in 36 of 143 windows; IR drop 0.997% against 1%
+slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow; scan_out buffers and test_mode allowed,cbc_slice,sign-off (structure electrical routing slack drc),211.9,0.0,2.9,0,31,,,structure electrical routing slack pass; drc 31 V1.S.3 markers in 36 of 143 windows

@@ -25,10 +25,37 @@ array set target {
 set failures 0
 set lines    {}
 
+# Misses listed in signoff/pending under floorplan_LEVEL_ITEM stay open; a
+# listed item that passes is a stale row and fails.
+array set pending {}
+if {[file readable signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach row [split [read $handle] "\n"] {
+        if {[regexp {^(floorplan_\S+)\s+(.*)$} $row -> key reason]} {
+            set pending($key) $reason
+        }
+    }
+    close $handle
+}
+
 proc result {item ok measured {expected ""}} {
-    global failures
-    set verdict [expr {$ok ? "PASS" : "FAIL"}]
-    if {!$ok} { incr failures }
+    global failures pending
+    set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "unknown"}]
+    set key floorplan_${level}_$item
+    set listed [info exists pending($key)]
+    if {$ok && $listed} {
+        set verdict FAIL
+        set measured "$measured; passes but stands in signoff/pending as $key"
+        incr failures
+    } elseif {$ok} {
+        set verdict PASS
+    } elseif {$listed} {
+        set verdict OPEN
+        set measured "$measured; pending: $pending($key)"
+    } else {
+        set verdict FAIL
+        incr failures
+    }
     if {$expected ne ""} {
         puts [format "%-4s %-22s %s (target %s)" $verdict $item $measured $expected]
     } else {
@@ -42,7 +69,7 @@ proc finish {} {
         puts "check_floorplan: $failures item(s) failed"
         exit 1
     }
-    puts "check_floorplan: all items passed"
+    puts "check_floorplan: every item passed or is listed as open"
     exit 0
 }
 

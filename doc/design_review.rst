@@ -1,0 +1,122 @@
+===========================
+Kippen-CBC design review
+===========================
+
+The plan was reviewed before design work by reading it against the
+requirements, from three sides: ordinary operation; limits, errors and mode
+changes; and budgets. A second reading of the plan added the cases marked
+SR. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it.
+
+1. Findings
+===========
+
+The findings are listed in the following table. Bench runs are named by their
+plusargs, as in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Port 0 accepts WRITE X (512 beats) and port 1 WRITE Y (40 beats) in one cycle, both for slice 2. Round-robin gives Y first, so X's packet lands in Y's one-unit frame.
+     - Each slice takes its requests in acceptance order, port 0 first within a cycle.
+     - ``test=order``
+   * - DR-2
+     - high
+     - An entry counted at S0 but claimed at S5 lets six WRITE misses issue while five are still in S1 to S5. The ninth claim finds no entry, the request is lost and ``stream_in`` deadlocks.
+     - The entry is reserved at S0 and held until the request's INSTALL or DROP has left the slice.
+     - ``test=inflight``; assertion in the in-flight table; pipeline model
+   * - DR-3
+     - high
+     - A 40-beat rewrite of a 512-beat block stays in place and records class 1; INVALIDATE then frees one unit and seven are lost for good.
+     - A shrinking rewrite frees the units beyond its new class as a frame of their own. Frees and hazards compare unit ranges.
+     - ``test=frames``; protocol model
+   * - DR-4
+     - high
+     - READ X misses, WRITE X installs D1, FILL X with D0 overwrites D1 and may mark it clean.
+     - A FILL that hits changes nothing and its packet is dropped.
+     - ``test=order``
+   * - DR-5
+     - high
+     - Two READ hits of one block back to back wait five cycles at S0, so a hot block runs at one lookup in six.
+     - Tag writes of S5 are forwarded per way to younger same-set requests; only in-flight entries cause a wait.
+     - ``test=inflight``; ``slice_lookup_pct`` in ``test=workload``; pipeline model
+   * - DR-6
+     - high
+     - Incompressible blocks fill all 4096 units while half the ways are invalid; after many one-unit installs and invalidations every 7 and 8 unit request fails with all units free.
+     - A miss that cannot be served reuses a large enough victim frame of its set in place; a register command rebuilds an empty slice's free lists.
+     - ``test=frames``
+   * - DR-7
+     - medium
+     - ``core_rst_n`` falls just after an edge while a ready is high from a flop, and a request is accepted as T0 is reset. With the clock stopped in reset, AXI valids hold their old values.
+     - Every ready and valid output is gated by the asynchronously asserted reset synchronizer output.
+     - ``test=core_reset``
+   * - DR-8
+     - medium
+     - An AHB write is waiting when the core reset arrives, the bridge resets on both sides, and the write ends OKAY without landing.
+     - The AHB front end is reset by ``fab_rst_n`` alone, only the toggles reset from both sides, and a waiting access ends with ERROR.
+     - ``test=core_reset``
+   * - DR-9
+     - high
+     - About 400 horizontal wires in a 12 um spine against 437 long tracks before local nets, clock and pin clusters.
+     - Router and command arbiter at the die centre, one merged command bus east, registers on a narrow bus; at most 300 wires per spine cut.
+     - floorplan check script, spine wires per cut (open: 1,085 at the worst cut of the placed top); top global route (open: not yet run)
+   * - DR-10
+     - medium
+     - The SRAM Liberty gives 2.28 mW per SRAM clocked every cycle, twice the 1.2 mW assumed, and adding ``power.macro_mw`` would count it twice.
+     - The grid is sized for 2.28 mW per SRAM, SRAM clocks are gated when idle, and ``power.macro_mw`` is not set.
+     - sign-off ``ir`` at both levels (open: not yet run)
+   * - DR-11
+     - medium
+     - With halos counted, the planned slice starts at 41 to 44% utilization, not 46%.
+     - Halos are counted and the slice outline is set from the measured cell area.
+     - floorplan check script in CI
+   * - DR-12
+     - medium
+     - The platform's SRAM models OR a write into the old word, so clears, invalidates and link rewrites cannot clear bits.
+     - The project writes its own SRAM models, in which a write replaces the word.
+     - every bench run, with ``test=inflight`` and ``test=frames`` rewriting tag and link words; ``gatesim`` (open: not yet run)
+   * - SR-1
+     - high
+     - A growing rewrite that gets no frame has already freed its old frame, so the tag points at a freed frame that a later install reuses.
+     - The new frame is allocated before the old one is freed; on ALLOC_FAIL the block is removed and its frame freed, since the protocol model showed a kept old copy to go stale. The fallback victim serves misses only.
+     - ``test=frames``; protocol model
+   * - SR-2
+     - high
+     - A shrinking rewrite releases its entry at S5 while its INSTALL waits behind slower installs, so a READ of the block reaches the payload engine first and streams old data.
+     - The entry of every WRITE and FILL is held until its INSTALL or DROP has left the slice.
+     - ``test=inflight``
+   * - SR-3
+     - high
+     - An evicted dirty block is in neither the cache nor the visible ring while it is being copied, so a READ answers MISS and the host reads stale data from storage.
+     - The evicting request holds its entry until the ring write response has arrived and RING_HEAD has advanced; the host looks in the ring after a MISS.
+     - ``test=ring``
+   * - SR-4
+     - high
+     - A rebuild accepted while an INVALIDATE's free is unacknowledged puts the unit on two lists once the free is pushed.
+     - The rebuild needs an empty and idle slice: no request in the pipeline, no entry, no unacknowledged free, no queued push.
+     - ``test=frames``
+   * - SR-5
+     - medium
+     - The other domain's reset asserts asynchronously into running AHB logic, so some flops see it at an edge and others do not.
+     - The other domain's reset is seen through its synchronizer and two plain flops on the local clock, so both edges are synchronous where it is used.
+     - ``test=core_reset``, ``test=fab_reset``
+
+2. Sound on review
+==================
+
+The review found these parts of the plan sound: the 10-cycle hit latency
+against 11, the 57-bit tag entry in a (64,57) code, the address split, the link
+addressing of 4096 units, the post-reset clear in 256 cycles, the staging
+banks at 32 bytes per cycle each way, the sizes of both ECOs, the toggle
+bridge against one-sided reset release, wires across the die, the pin counts
+on the west and east edges, and the outline ratio and channels. Eviction and
+install writes share the AXI4 write channel, so the payload write figure is
+measured in a window without evictions.

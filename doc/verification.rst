@@ -1,0 +1,264 @@
+=================================
+Kippen-CBC verification
+=================================
+
+The design is verified at the top level by one self-checking testbench,
+``cbc_tb``, written from the Kippen-CBC interface specification. The bench
+drives every port of ``cbc_top`` the way its partners would. A transaction model
+of the whole cache predicts every response and payload. The same bench builds
+in the two-state simulator used by sign-off and runs in the four-state
+simulator named in ``tools/``.
+
+1. Testbench
+============
+
+1.1 Structure
+-------------
+
+The design is instantiated once as ``dut`` and is observed only at its ports.
+The bench consists of the parts in the following table.
+
+============================  =====================================================================
+File                          Part
+============================  =====================================================================
+``tb/cbc_tb.sv``              top module: clocks, resets, scoreboard, bench processes, the tests
+``tb/cbc_ref_model.sv``       transaction model of the four slices, used as the scoreboard
+``tb/cbc_tb_pkg.sv``          verdict, random numbers, payload patterns, register map
+``tb/cbc_lookup_driver.sv``   host side of one lookup port, with random response back-pressure
+``tb/cbc_stream_source.sv``   compression engine side of ``stream_in``, with random gaps
+``tb/cbc_stream_sink.sv``     compression engine side of ``stream_out``, with random back-pressure
+``tb/cbc_axi_slave.sv``       NoC memory with random latency, back-pressure and error responses
+``tb/cbc_ahb_master.sv``      AHB-Lite master, single transfers with an IDLE cycle between
+``tb/cbc_port_checker.sv``    gating of ready and valid outputs across resets and the clear
+``tb/runs.txt``               plusargs of the runs, one run a line
+``tb/tb.mk``                  build and run targets
+============================  =====================================================================
+
+``core_clk`` has the period given by ``+period_ns`` (1.25 ns by default) and
+``fab_clk`` runs at 2.5 ns, started 0.37 ns out of phase. Inputs change on the
+falling edge of their clock and outputs are sampled a tenth of a period before
+the rising edge. This keeps the bench free of races on zero-delay netlists,
+whose clock trees add delta cycles. The partners of the NoC and stream ports
+share ``core_rst_n`` with the design and drop their valids and abandon their
+transfers while it is low.
+
+Every check that fails prints the run, the step, the check and the case, and
+ends the run with ``BENCH FAIL`` (``+max_errors=N`` lets N failures print
+first). Every run has a watchdog on core cycles and every wait a limit of its
+own. ``+trace`` prints each response, ``stream_out`` packet and NoC transfer.
+
+1.2 Reference model
+-------------------
+
+Each accepted request is given to the model of its slice, in acceptance order
+with port 0 first within a cycle, and is executed when its response arrives.
+The model holds every tag way (tag, length, frame, valid, dirty and referenced
+bits, the version of the payload last written, and an error state for
+injected tag errors), the free frames of each slice, the expected statistics
+counters and the dirty victims owed to the writeback ring. It predicts the
+status of every response, the victim way, installs, rewrites in place or in a
+new frame, FILL hits, invalidates and ECC errors.
+
+Frame numbers depend on the allocator's list order and push timing, which
+the specification leaves to the design. The model therefore checks every
+allocated frame for consistency instead of predicting it. The frame must be a
+free frame of the asked size, or one end of a larger free frame when the
+asked class is empty and that frame is of the largest nonempty class. The
+rest of a split goes back to the free frames, and a freed range must not
+overlap a free one. A frame taken from units that a later request frees (a
+free may overtake an entry that waits for its frame) is held until that free
+and must be resolved by the next quiet point. At a quiet point every free is
+on its list, so ALLOC_FAIL and the fallback reuse in place are predicted
+exactly there and are only bounded while frees are still in flight.
+
+Payload is checked end to end. Every packet carries its own version number in
+every beat, the NoC memory applies a write only when its response is given,
+and a READ hit must stream exactly the beats of the version written last.
+Evicted blocks are read back from the ring slots by the host process of the
+bench and compared with the version that the model evicted.
+
+At quiet points, reached when all traffic is done, the NoC is idle and every
+slice reads idle in SLICE_STATUS, the bench compares SLICE_STATUS (free units,
+empty, idle, busy, ready, parity and armed bits), the counters LOOKUPS to
+ECC_UNCORRECTED of every slice, and STAGING with the model.
+
+1.3 Continuous checks
+---------------------
+
+The following checks run in every cycle of every run.
+
+=================================  ==============================================================================
+Interface                          Check
+=================================  ==============================================================================
+Lookup responses                   stable until taken; on the accepting port; in request order per slice and
+                                   port; the slice field; frame and units zero for statuses without a frame
+``stream_out``                     stable until taken; ``tkeep`` all ones; one ``tid`` per packet; the packet
+                                   belongs to a READ hit
+NoC                                AW, W and AR stable until taken; bursts aligned, at most 64 beats, never across
+                                   2 KB; WLAST; frame transfers start a unit; addresses inside a frame region or
+                                   the ring; AWQOS and ARQOS from QOS; no write to an unconsumed ring slot
+AHB-Lite                           zero-wait OKAY on an idle bus and during fabric reset; ERROR lasts two cycles;
+                                   no access waits more than 300 fabric cycles
+Resets                             every ready and valid output low 1 ps after ``core_rst_n`` falls and in every
+                                   cycle of core reset; no lookup or stream beat accepted in the 256-cycle clear
+=================================  ==============================================================================
+
+2. Runs
+=======
+
+The runs are listed in the following table, with the core cycles each takes.
+All eleven take about 19 s of processor time together.
+
+=========================  ======  ===================================================================================
+Run                        Cycles  Covers
+=========================  ======  ===================================================================================
+``+test=workload``         61,700  payload write and read windows, lookup-rate window with a hot set, then 1,200
+                                   random requests over all slices with evictions, for the power activity
+``+test=latency``          8,400   register reset values, RW and RO registers, ERROR for wrong size, misaligned and
+                                   unmapped accesses, READ hit latency on both ports and all slices
+``+test=order``            18,100  DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
+                                   write responses; WRITE after READ under slow reads; free and reuse of one frame
+                                   under a held READ; packets ahead of their requests and STAGING
+``+test=inflight``         6,900   DR-2; SR-2; DR-5 burst rate and same-set READ, WRITE, aging and INVALIDATE
+                                   sequences; DR-12 invalidate and re-install in one set
+``+test=frames``           30,300  DR-3; DR-12 link words; SR-4; DR-6 fragmentation, reuse in place, ALLOC_FAIL
+                                   and rebuild; SR-1
+``+test=ring``             6,300   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
+                                   descriptors, wrap of an eight-slot ring from all slices, clean victims, NOC_ERRORS
+``+test=ecc``              5,900   SEC-DED injection: corrected and scrubbed, errors in check and parity bits,
+                                   detected errors and ECC_ERROR for every operation, INVALIDATE of the failing way
+``+test=core_reset``       10,000  DR-7 at five phases, one with the clock stopped, and with AHB reads waiting;
+                                   DR-8; SR-5 for the core reset
+``+test=fab_reset``        6,200   SR-5 for the fabric reset at five phases, with an AHB write or read waiting or
+                                   an idle bus
+``+test=random +seed=1``   40,500  random traffic of 900 requests with random latency, back-pressure, gaps and
+                                   reserved bits, checked at a quiet point every 150 requests
+``+test=random +seed=2``   44,300  as above with another seed
+=========================  ======  ===================================================================================
+
+2.1 Design review rows
+----------------------
+
+Every row of the Kippen-CBC design review is covered as the following table
+shows. The steps are named as the runs print them.
+
+=====  =====================  =========================================================================================
+Row    Run                    Case
+=====  =====================  =========================================================================================
+DR-1   ``test=order``         WRITE and FILL pairs on both ports in one cycle to one slice, lengths 512/40, 40/300,
+                              1/257, 129/2 and four short pairs, one pair in one set; all read back. The run fails if
+                              no pair is accepted in one cycle.
+DR-2   ``test=inflight``      32 split-causing WRITE and FILL misses to one slice with ``stream_in`` held for 300
+                              cycles, then 24 more; every request answered, every packet taken, all read back
+DR-3   ``test=frames``        five blocks through grow, shrink, grow and invalidate; free units compared after each
+DR-4   ``test=order``         READ miss, WRITE D1, FILL D0 (hit, dropped), READ streams D1, on every slice and
+                              across both ports
+DR-5   ``test=inflight``,     32 back-to-back same-set lookups, a quarter READ hits in pairs on one block, must give
+       ``test=workload``      WAIT_CYCLES less TAG_WRITES equal to LOOKUPS; back-to-back READ, WRITE with aging,
+                              INVALIDATE and FILL in one set; the hot-set phase of the lookup-rate window
+DR-6   ``test=frames``        1,023 one-unit FILLs after one 8-unit WRITE leave no class above 6; a 7-unit WRITE
+                              reuses the 8-unit victim in place and evicts it; a 7-unit WRITE into a set of one-unit
+                              ways fails; with every unit free an 8-unit WRITE fails; the rebuild restores it;
+                              rebuilds refused while not empty and while not idle
+DR-7   ``test=core_reset``    core reset at 0.05, 0.3, 0.5, 0.75 and 0.9 of a period in mid-traffic, the 0.75 case with
+                              the clock stopped; lookups and a stream packet presented from the release are taken in
+                              the first ready cycle after the clear and served
+DR-8   ``test=core_reset``    continuous AHB reads of ID, each judged against the core reset windows; reads waiting
+                              when the reset arrives must end with ERROR
+DR-9   none                   layout run
+DR-10  none                   layout run
+DR-11  none                   layout run
+DR-12  ``test=inflight``,     invalidate and re-install in one set; frees and pops of classes 1 to 3 and pops of the
+       ``test=frames``        split remainders of classes 5 to 7, whose links share words with them; every run
+                              reads back SRAM contents that were rewritten
+SR-1   ``test=frames``        a one-unit block rewritten with 7 units while no class of 7 exists ends with
+                              ALLOC_FAIL, and the block is removed and its unit freed
+SR-2   ``test=inflight``      a READ right after a shrinking rewrite, behind six split-causing installs, on the same
+                              port and from the other port, streams the new data
+SR-3   ``test=ring``          a READ of a dirty block whose eviction waits on a full ring is not answered until the
+                              host advances RING_TAIL; the MISS comes after the descriptor's write response
+SR-4   ``test=frames``        a rebuild asked while an INVALIDATE's free waits behind a held READ of the same block
+                              is refused; SLICE_STATUS reads empty and not idle
+SR-5   ``test=core_reset``,   a core reset during an AHB read wait state ends the read with ERROR; a fabric reset
+       ``test=fab_reset``     during traffic with a read or write waiting, then a read of ID in the first cycle the
+                              front end takes, registers unchanged except for the cut write
+=====  =====================  =========================================================================================
+
+The model also runs in every other case: SEC-DED injection, allocation
+failure and splits, payload order on one frame, both ports and all slices,
+evictions, and the random runs.
+
+3. Figures
+==========
+
+The runs print the figures in the following table.
+
+==================================  ============  ===================================================================
+Figure                              Run           Measurement
+==================================  ============  ===================================================================
+``hit_latency_cycles``              latency       the largest of eight READ hits, one per port and slice, each alone:
+                                                  rising edges from the one that accepts the request to the first one
+                                                  with ``rsp_valid``; the run fails above 11
+``payload_write_bytes_per_cycle``   workload      16 installs of 256 beats into free ways, NoC with no added latency
+                                                  and no back-pressure; 32 times the W beats between the beat at one
+                                                  eighth and the beat at seven eighths, over the cycles between them
+``payload_read_bytes_per_cycle``    workload      the same over ``stream_out`` beats of 16 READ hits of those blocks
+``slice_lookup_pct``                workload      LOOKUPS, WAIT_CYCLES and TAG_WRITES of every slice read at quiet
+                                                  points around 1,600 lookups, most to slice 2 from both ports, the
+                                                  second half to one set; 100 times LOOKUPS over WAIT_CYCLES less
+                                                  TAG_WRITES, for the slice with most lookups
+``cycles``                          every run     core cycles of the run
+==================================  ============  ===================================================================
+
+The lookup-rate window uses one-beat blocks, and no more than a quarter of its
+lookups are READ hits. Heavier streams of small READ hits back up into the
+slice through the payload command queue, which the interface specification
+(section 2.5) counts as a wait.
+
+4. Building and running
+=======================
+
+``make test`` builds the bench and runs every line of ``tb/runs.txt`` with
+``+period_ns=1.25``. It fails when a run's last line is not ``BENCH PASS``.
+``make sim TEST=name ARGS=...`` runs one test, and ``make sim-4state
+TEST=name`` runs one in four states. The simulator command lines are set in
+``tools/tools.mk``. Output goes to ``build/tb/``.
+
+5. Choices where the specification is open
+==========================================
+
+The bench makes the choices in the following table.
+
+=============================================  ==================================================================
+Point                                          Choice of the bench
+=============================================  ==================================================================
+which invalid way an install takes             the lowest-numbered
+referenced bits after a reuse in place         unchanged
+MISSES for a request ending with ECC_ERROR     counted or not
+a growing rewrite that ends with ALLOC_FAIL    counted in HITS and ALLOC_FAILS
+a corrected error in an invalid way            counted in ECC_CORRECTED and scrubbed
+descriptor write QoS                           the eviction AWQOS
+which end of a split frame is allocated        either
+REBUILD_s after an accepted request            bit 0 set and bit 1 clear
+first AHB transfer after a fabric reset        in the third ``fab_clk`` cycle after ``fab_rst_n`` rises
+=============================================  ==================================================================
+
+6. Not covered
+==============
+
+The bench does not cover the following:
+
+- scan shift and test mode, which are held low;
+- other values of ``IN_FLIGHT_ENTRIES`` than the design's, because the bench
+  overrides no parameter;
+- exhaustion by 512 incompressible blocks and by 585 shrinking rewrites, which
+  take too long; exhaustion is reached by fragmentation instead;
+- errors of three or more bits, link parity errors and the parity status bit;
+- protocol errors of the host (packets of the wrong length, RING_SIZE changed
+  while slots are unconsumed) and the host rules H2 to H4, which the random
+  runs do not keep;
+- the exact values of WAIT_CYCLES and TAG_WRITES, which are used only in
+  figures;
+- burst, BUSY and back-to-back pipelined AHB transfers;
+- a fabric reset during the clear after a core reset;
+- the ECOs, which have their own bench patches.

@@ -1,0 +1,134 @@
+# -----------------------------------------------------------------------------
+# cbc_slice.toml
+# Sign-off configuration of the slice partition
+# -----------------------------------------------------------------------------
+include = "signoff/cbc_slice.limits.toml"
+design  = "designs/cbc_slice.json"
+
+[files]
+synth = "build/cbc_slice/synth.v"
+def   = "build/cbc_slice/6_final.def"
+gds   = "build/cbc_slice/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/cbc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cbc_slice.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# The slice has no reset synchronizer to bypass, so test_mode reaches no
+# logic. The port stays so that both levels share one test interface
+# (Kippen-CBC architecture plan, section 2).
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice keeps the common test port, but only the top's reset synchronizers read it"
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Port budgets, derived from the top's pipeline registers around the slice
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "req_ready"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "req_ready"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "cmd_valid"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "cmd_valid"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "cmd_data*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "cmd_data*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "reg_ack"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "reg_ack"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "ready"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ready"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "events*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "events*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]

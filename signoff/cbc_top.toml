@@ -1,0 +1,75 @@
+# -----------------------------------------------------------------------------
+# cbc_top.toml
+# Sign-off configuration of the top level
+# -----------------------------------------------------------------------------
+include = "signoff/cbc_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/cbc_top/synth.v"
+def   = "build/cbc_top/final.def"
+gds   = "build/cbc_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/cbc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cbc_top.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# The slice partition, by the views of its placed layout
+[[macro]]
+name = "cbc_slice"
+lef  = "build/cbc_slice/views/cbc_slice.lef"
+lib  = { slow = "build/cbc_slice/views/cbc_slice_SS.lib", typical = "build/cbc_slice/views/cbc_slice_TT.lib", fast = "build/cbc_slice/views/cbc_slice_FF.lib" }
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Reset and fabric crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n"]
+reason = "asynchronous resets, released through a synchronizer in each domain"
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# -----------------------------------------------------------------------------
+# Resets are bounded by one core period into registers; the budget below
+# covers their path through the synchronizer's clear to the gated outputs.
+[[timing.port]]
+name     = "core_rst_n"
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name     = "fab_rst_n"
+input_ns = [0.0, 0.1]
+
+# Scan ports in the functional mode carry no traffic but keep a budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Scan shift at 100 MHz, every port
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
