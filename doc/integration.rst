@@ -60,6 +60,6 @@ requirements assume, so the grids are sized for the higher figure.
 =======
 
 ``test_mode`` bypasses both reset synchronizers with the reset ports, and
-``scan_en`` shifts every chain and enables every clock gate. The top has 48
-scan chains: 0 to 15 of its own, and eight for each slice (interface
+``scan_en`` shifts every chain and enables every clock gate. The top has 50
+scan chains: 0 to 17 of its own, and eight for each slice (interface
 specification, section 1.3). Scan shift runs at 100 MHz.

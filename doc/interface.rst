@@ -73,11 +73,11 @@ Port           Direction   Function
 =============  ==========  ===========================================================
 ``scan_en``    in          scan shift enable; also the test enable of every clock gate
 ``test_mode``  in          bypasses the reset synchronizers with the reset ports
-``scan_in``    in [47:0]   scan chain inputs
-``scan_out``   out [47:0]  scan chain outputs
+``scan_in``    in [49:0]   scan chain inputs
+``scan_out``   out [49:0]  scan chain outputs
 =============  ==========  ===========================================================
 
-Chains 0 to 15 belong to the top, and chains ``16 + 8*s`` to ``23 + 8*s``
+Chains 0 to 17 belong to the top, and chains ``18 + 8*s`` to ``25 + 8*s``
 to slice ``s``. Each chain holds flops of one clock domain only.
 
 2. Lookup ports
@@ -92,16 +92,16 @@ cycle in which both valid and ready are high at the rising edge of
 ``core_clk``. Valid, once high, must stay high with stable data until the
 transfer. Ready may fall without a transfer.
 
-=======================  =========  ===========================================
-Port                     Direction  Function
-=======================  =========  ===========================================
-``lookupN_req_valid``    in         request valid
-``lookupN_req_ready``    out        request accepted in this cycle when valid
-``lookupN_req_data``     in [71:0]  request, table 2.2
-``lookupN_rsp_valid``    out        response valid
-``lookupN_rsp_ready``    in         response taken in this cycle when valid
-``lookupN_rsp_data``     out [31:0] response, table 2.3
-=======================  =========  ===========================================
+=======================  ===========  ===========================================
+Port                     Direction    Function
+=======================  ===========  ===========================================
+``lookupN_req_valid``    in           request valid
+``lookupN_req_ready``    out          request accepted in this cycle when valid
+``lookupN_req_data``     in [71:0]    request, table 2.2
+``lookupN_rsp_valid``    out          response valid
+``lookupN_rsp_ready``    in           response taken in this cycle when valid
+``lookupN_rsp_data``     out [31:0]   response, table 2.3
+=======================  ===========  ===========================================
 
 2.2 Request
 -----------
@@ -225,28 +225,28 @@ Requests are served per slice in the order in which the ports accepted them,
 port 0 first within a cycle. The following table gives the outcome where
 requests meet on one block, set, frame or resource.
 
-============================================  ================================================================
-Case                                          Outcome
-============================================  ================================================================
-Two requests to the same block                The later one sees the effect of the earlier one, in acceptance
-                                              order.
-READ after WRITE of the same block            The READ hits and streams the written data. Its payload read
-                                              is issued only after the write has completed on the NoC.
-WRITE after READ of the same block            The rewrite's NoC write waits for the last read beat of the READ.
-                                              The READ streams the old data.
-FILL after WRITE of the same block            The FILL hits, changes nothing, and its packet is dropped.
-Requests to the same set, different blocks    Served in acceptance order. A request waits while an earlier
-                                              WRITE or FILL of the set holds an in-flight entry.
-Same frame or unit range                      A freed range is reused only after every earlier transfer that
-                                              overlaps it has completed on the NoC.
-Same slice from both ports in one cycle       Port 0's request is served first.
-WRITE and FILL packets on ``stream_in``       The n-th packet belongs to the n-th WRITE or FILL accepted,
-                                              counting both ports in acceptance order, port 0 first.
-Install and eviction on the NoC write channel Share the channel in the order the payload engine issues them.
-                                              The order between slices is free.
-Payload reads of different slices             Their packets leave ``stream_out`` in the order the payload
-                                              engine issues the reads; the order between slices is free.
-============================================  ================================================================
+==============================================  ================================================================
+Case                                            Outcome
+==============================================  ================================================================
+Two requests to the same block                  The later one sees the effect of the earlier one, in acceptance
+                                                order.
+READ after WRITE of the same block              The READ hits and streams the written data. Its payload read
+                                                is issued only after the write has completed on the NoC.
+WRITE after READ of the same block              The rewrite's NoC write waits for the last read beat of the READ.
+                                                The READ streams the old data.
+FILL after WRITE of the same block              The FILL hits, changes nothing, and its packet is dropped.
+Requests to the same set, different blocks      Served in acceptance order. A request waits while an earlier
+                                                WRITE or FILL of the set holds an in-flight entry.
+Same frame or unit range                        A freed range is reused only after every earlier transfer that
+                                                overlaps it has completed on the NoC.
+Same slice from both ports in one cycle         Port 0's request is served first.
+WRITE and FILL packets on ``stream_in``         The n-th packet belongs to the n-th WRITE or FILL accepted,
+                                                counting both ports in acceptance order, port 0 first.
+Install and eviction on the NoC write channel   Share the channel in the order the payload engine issues them.
+                                                The order between slices is free.
+Payload reads of different slices               Their packets leave ``stream_out`` in the order the payload
+                                                engine issues the reads; the order between slices is free.
+==============================================  ================================================================
 
 2.7 Host rules
 --------------
@@ -407,29 +407,29 @@ Port                   Direction   Function
 The registers are listed in the following table. Offsets are byte addresses.
 ``s`` is the slice number (0 to 3).
 
-======================  =====  =====================================================================
-Offset                  Access Register
-======================  =====  =====================================================================
-0x000                   RO     ID: 0x4342_0001
-0x004                   RO     STATUS: [3:0] slice ready
-0x040 + 4*s             RW     REGION_BASE_s: [16:0] address bits 39:23 of slice s's frame region
-0x050                   RW     RING_BASE: [17:0] address bits 39:22 of the ring payload area
-0x054                   RW     RING_DESC_BASE: [26:0] address bits 39:13 of the descriptor area
-0x058                   RW     RING_SIZE: [3:0] log2 of the number of slots, 0 to 8
-0x05C                   RO     RING_HEAD: [15:0] slots written
-0x060                   RW     RING_TAIL: [15:0] slots consumed
-0x064                   RW     QOS: [3:0] install AWQOS, [7:4] eviction AWQOS, [11:8] ARQOS
-0x068                   RO     NOC_ERRORS: [31:0] responses other than OKAY
-0x06C                   RO     STAGING: [9:0] ingress beats held, [25:16] egress beats held
-0x080 + 0x20*s          RO     SLICE_STATUS_s: [12:0] free units, [16] busy, [17] empty,
-                               [18] idle, [19] link parity error seen, [20] ready, [21] injection armed
-0x084 + 0x20*s          RW     INJECT_LO_s: error mask bits 31:0
-0x088 + 0x20*s          RW     INJECT_HI_s: error mask bits 63:32
-0x08C + 0x20*s          WO     INJECT_GO_s: any write arms the mask
-0x090 + 0x20*s          RW     REBUILD_s: a write asks for a free-list rebuild; read [0] last accepted,
-                               [1] last refused
-0x100 + 0x40*s + 4*k    RO     STAT_s_k: 32-bit wrapping event counters, table 6.3
-======================  =====  =====================================================================
+======================  ======  =====================================================================
+Offset                  Access  Register
+======================  ======  =====================================================================
+0x000                   RO      ID: 0x4342_0001
+0x004                   RO      STATUS: [3:0] slice ready
+0x040 + 4*s             RW      REGION_BASE_s: [16:0] address bits 39:23 of slice s's frame region
+0x050                   RW      RING_BASE: [17:0] address bits 39:22 of the ring payload area
+0x054                   RW      RING_DESC_BASE: [26:0] address bits 39:13 of the descriptor area
+0x058                   RW      RING_SIZE: [3:0] log2 of the number of slots, 0 to 8
+0x05C                   RO      RING_HEAD: [15:0] slots written
+0x060                   RW      RING_TAIL: [15:0] slots consumed
+0x064                   RW      QOS: [3:0] install AWQOS, [7:4] eviction AWQOS, [11:8] ARQOS
+0x068                   RO      NOC_ERRORS: [31:0] responses other than OKAY
+0x06C                   RO      STAGING: [9:0] ingress beats held, [25:16] egress beats held
+0x080 + 0x20*s          RO      SLICE_STATUS_s: [12:0] free units, [16] busy, [17] empty,
+                                [18] idle, [19] link parity error seen, [20] ready, [21] injection armed
+0x084 + 0x20*s          RW      INJECT_LO_s: error mask bits 31:0
+0x088 + 0x20*s          RW      INJECT_HI_s: error mask bits 63:32
+0x08C + 0x20*s          WO      INJECT_GO_s: any write arms the mask
+0x090 + 0x20*s          RW      REBUILD_s: a write asks for a free-list rebuild; read [0] last accepted,
+                                [1] last refused
+0x100 + 0x40*s + 4*k    RO      STAT_s_k: 32-bit wrapping event counters, table 6.3
+======================  ======  =====================================================================
 
 All RW registers reset to zero. RING_SIZE must not be changed while RING_HEAD
 differs from RING_TAIL.

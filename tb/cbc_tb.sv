@@ -13,6 +13,7 @@ module cbc_tb;
   // ===========================================================================
   localparam real FAB_PERIOD = 2.5;
   localparam real FAB_OFFSET = 0.37;
+  localparam real POWER_ON   = 0.05;
 
   real  core_period = 1.25;
   bit   core_clk_run = 1;
@@ -20,14 +21,24 @@ module cbc_tb;
   logic core_sample = 0;
   logic fab_clk = 0;
   logic fab_sample = 0;
-  logic core_rst_n = 0;
-  logic fab_rst_n = 0;
+  logic core_rst_n = 1;
+  logic fab_rst_n = 1;
+
+  // Power-on: both resets fall shortly after time zero and ahead of the first
+  // clock edge, so that the asynchronous assertion of every reset
+  // synchronizer is seen from any starting state of the registers.
+  initial begin
+    #(POWER_ON);
+    core_rst_n = 0;
+    fab_rst_n = 0;
+  end
 
   // Inputs change on the falling edge and outputs are sampled a tenth of a
   // period ahead of the rising edge, which keeps the bench free of races on
   // zero-delay netlists whose clock trees add delta cycles.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    #(2 * POWER_ON);
     forever begin
       if (core_clk_run) begin
         core_clk = 1;
@@ -61,7 +72,7 @@ module cbc_tb;
   // ===========================================================================
   // Design
   // ===========================================================================
-  logic [47:0]          scan_out;
+  logic [49:0]          scan_out;
   logic                 lookup0_req_valid;
   logic                 lookup0_req_ready;
   logic [71:0]          lookup0_req_data;
@@ -340,7 +351,6 @@ module cbc_tb;
 
   initial begin
     model = new();
-    core_fall.push_back(0.0);
   end
 
   always @(negedge core_rst_n) begin

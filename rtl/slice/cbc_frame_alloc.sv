@@ -375,9 +375,15 @@ module cbc_frame_alloc
   assign new_lane  = {3'b000, ^push_entry_frame, push_entry_frame};
   assign tail_word = bank_read_data[tail_unit[3]];
 
+  // Each lane is chosen by a compare with a constant position, so that the
+  // merge reads the same in every tool: a part-select written at a computed
+  // offset became a shift by a negative amount in the sign-off reader's
+  // netlist, which simulated as a merge that wrote nothing.
   always_comb begin
-    merged_word = tail_word;
-    merged_word[tail_unit[2:0] * LANE_BITS +: LANE_BITS] = new_lane;
+    for (int lane = 0; lane < LANES; lane++) begin
+      merged_word[lane * LANE_BITS +: LANE_BITS] = tail_unit[2:0] == lane[2:0] ? new_lane
+                                                                              : tail_word[lane * LANE_BITS +: LANE_BITS];
+    end
   end
 
   cbc_clock_gate u_link_word_gate (

@@ -5,7 +5,7 @@
 module cbc_top
   import cbc_pkg::*;
 #(
-  parameter int SCAN_CHAINS = 48
+  parameter int SCAN_CHAINS = 50
 ) (
   // Clocks and resets
   input  logic                   core_clk,
@@ -96,7 +96,7 @@ module cbc_top
 );
 
   localparam int SLICE_CHAINS = 8;
-  localparam int TOP_CHAINS   = 16;
+  localparam int TOP_CHAINS   = 18;
 
   // ---------------------------------------------------------------------------
   // Reset synchronizers
