@@ -44,7 +44,7 @@ Item                       Before (``mut1``)    After (``mut2``)
 =========================  ===================  ===================
 Unmutated workload run     fails, cycle 33501   passes
 Mutants caught, all        not run              23 of 30 (76.7%)
-Mutants, control logic     not run              passes its bar
+Mutants, control logic     not run              19 of 20 (95%)
 =========================  ===================  ===================
 
 Seven mutants survive against a bar of 85%. They are listed in the
