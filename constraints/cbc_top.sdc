@@ -100,9 +100,6 @@ interface_budget fab_clk  ahb_*    1100
 # runs on either clock, so each port is timed against both, and the other
 # clock's paths fall under the crossing bound below.
 set scan_inputs [get_ports {scan_in[*]}]
-if {$mode eq ""} {
-    lappend scan_inputs [get_ports scan_en]
-}
 set scan_outputs [get_ports {scan_out[*]}]
 set add ""
 foreach clock {core_clk fab_clk} {
@@ -112,6 +109,14 @@ foreach clock {core_clk fab_clk} {
     set_output_delay {*}$outside -max 500 {*}$add $scan_outputs
     set_output_delay {*}$outside -min 0   -add_delay $scan_outputs
     set add -add_delay
+}
+
+# The layout flow times scan_en for hold repair only. It comes from a test
+# controller register beside the block, so it gets the resets' 100 ps and
+# reaches the slice pins inside their 250 ps budget.
+if {$mode eq ""} {
+    set_input_delay {*}[at_mean_arrival core_clk] -max 100 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0   -add_delay [get_ports scan_en]
 }
 
 # =============================================================================
@@ -128,8 +133,10 @@ set_false_path -hold -from [get_clocks fab_clk]  -to [get_clocks core_clk]
 # Each reset is timed on its own clock only from the port through the
 # synchronizer's clear to the gated handshake outputs; 100 ps stands for the
 # chip's reset distribution ahead of the pin.
-set_input_delay 100 -clock core_clk [get_ports core_rst_n]
-set_input_delay 100 -clock fab_clk  [get_ports fab_rst_n]
+set_input_delay -max 100 -clock core_clk [get_ports core_rst_n]
+set_input_delay -min 0   -clock core_clk [get_ports core_rst_n]
+set_input_delay -max 100 -clock fab_clk  [get_ports fab_rst_n]
+set_input_delay -min 0   -clock fab_clk  [get_ports fab_rst_n]
 
 # Resets assert asynchronously at their synchronizers and are released through
 # them, so the paths from the reset ports into registers are bounded by one

@@ -72,14 +72,8 @@ proc matching {patterns} {
     return $found
 }
 
-foreach {name rule} $payload_regions {
-    lassign $rule half end patterns
-    make_region $name $half [dict get $spans $end] [matching $patterns]
-}
-
-# The inverter that synthesis put between a bus register and its receivers
-# is the one cell on the way. It stands in the channel between the slice
-# columns, in the half that its bus crosses.
+# Nets of a bus register, from its output through the buffers and inverters
+# that synthesis put behind it
 proc bus_nets {net depth} {
     set found [list $net]
     if {$depth > 4} { return $found }
@@ -92,16 +86,30 @@ proc bus_nets {net depth} {
     }
     return $found
 }
-foreach {half patterns} $payload_buses {
-    set inverters {}
-    foreach inst [matching $patterns] {
-        foreach net [lrange [bus_nets [[$inst findITerm QN] getNet] 0] 1 end] {
+
+proc register_nets {inst} {
+    set out [$inst findITerm QN]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} { return {} }
+    return [bus_nets [$out getNet] 0]
+}
+
+# The inverter behind each bus register stands with the register, so that
+# it drives the long net over the slice and can be sized for it.
+proc with_repeaters {registers} {
+    set members $registers
+    foreach inst $registers {
+        foreach net [lrange [register_nets $inst] 1 end] {
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { lappend inverters [$iterm getInst] }
+                if {[$iterm isOutputSignal]} { lappend members [$iterm getInst] }
             }
         }
     }
-    make_region ${half}_channel $half [dict get $spans channel] [lsort -unique $inverters]
+    return [lsort -unique $members]
+}
+
+foreach {name rule} $payload_regions {
+    lassign $rule half end patterns
+    make_region $name $half [dict get $spans $end] [with_repeaters [matching $patterns]]
 }
 
 # =============================================================================
@@ -115,15 +123,16 @@ source $::env(SCAN_STITCH_TCL)
 # =============================================================================
 # Payload bus wires
 # =============================================================================
-# The only rows between the ends are those of the spine, so a repeater on a
-# payload bus would pull it down onto the spine. The bus nets, from each bus
-# register through the inverters that synthesis put behind it, are kept
-# from buffering and run over the slice bands unbroken. Their drivers may
+# The only rows between a bus end and the channel stage are those of the
+# spine, so a repeater on a payload bus would pull it down onto the spine.
+# The bus nets, from each bus register through the inverter that synthesis
+# put behind it, are kept from buffering and run over the slice bands
+# unbroken. Their drivers may
 # still be sized. Scan stitching connects to these nets, so it comes first.
 foreach {half patterns} $payload_buses {
     set kept 0
     foreach inst [matching $patterns] {
-        foreach net [bus_nets [[$inst findITerm QN] getNet] 0] {
+        foreach net [register_nets $inst] {
             $net setDoNotTouch 1
             incr kept
         }

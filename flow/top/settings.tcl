@@ -66,23 +66,28 @@ set tap_distance      25
 # =============================================================================
 set place_density     0.60
 
-# Payload bus ends, by register name: side of the spine, end and pattern.
+# Payload bus stages, by register name: side of the spine, span and patterns.
 # The install bus runs over the north slices and the read bus over the south
-# slices, so each end of a bus is held to its side of the spine. The margin
-# keeps the registers clear of the spine rows.
+# slices, each registered at its source, in the channel between the slice
+# columns and at its sink. Every stage is held to the side of its bus, and the
+# margin keeps it clear of the spine rows.
 set payload_regions {
-    install_source  {north west {u_payload_engine.u_ingress.link_*}}
-    install_sink    {north east {u_payload_engine.u_install_receiver.*}}
-    read_source     {south east {u_payload_engine.u_egress.link_*}}
-    read_sink       {south west {u_payload_engine.u_stream_receiver.*}}
+    install_source  {north west    {u_payload_engine.u_ingress.link_* u_payload_engine.u_ingress.beat_*}}
+    install_stage   {north channel {u_payload_engine.u_ingress_channel_stage.*}}
+    install_sink    {north east    {u_payload_engine.u_install_receiver.*}}
+    read_source     {south east    {u_payload_engine.u_egress.link_*}}
+    read_stage      {south channel {u_payload_engine.u_egress_channel_stage.*}}
+    read_sink       {south west    {u_payload_engine.u_stream_receiver.*}}
 }
 set region_margin     1.08
 
-# Payload bus registers, whose nets cross the slices unbuffered
+# Payload bus registers, whose nets cross a slice unbuffered
 set payload_buses {
-    north {u_payload_engine.u_ingress.link_*}
-    south {u_payload_engine.u_egress.link_*}
+    north {u_payload_engine.u_ingress.link_* u_payload_engine.u_ingress.beat_*
+           u_payload_engine.u_ingress_channel_stage.* u_payload_engine.u_install_receiver.link_credit*}
+    south {u_payload_engine.u_egress.link_* u_payload_engine.u_egress_channel_stage.*
+           u_payload_engine.u_stream_receiver.link_credit*}
 }
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL*}
 set place_wns_limit   -62
-set threads           4
+set threads           6
