@@ -49,3 +49,11 @@ equivalence    = $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) $(5) $(6) $(7) $(8) -- $(9)
 # -----------------------------------------------------------------------------
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate       = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# -----------------------------------------------------------------------------
+# Netlist simulation
+# -----------------------------------------------------------------------------
+# Scan shift of placed and routed netlists, two states from a random start
+SCAN_SIM_BUILD := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  --x-initial unique --x-assign unique -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+SCAN_SIM_RUN   := +verilator+rand+reset+2
