@@ -13,9 +13,20 @@ all: flow
 -include model/model.mk
 -include flow/slice.mk
 -include flow/top.mk
+-include tb/checks.mk
 
 # -----------------------------------------------------------------------------
 # Landing checks
 # -----------------------------------------------------------------------------
 check:
 	scripts/check.sh
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level is built first, then signed off slice first, one run at a time.
+SIGNOFF_THREADS ?= 8
+
+signoff: flow
+	signoff run signoff/cbc_slice.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/cbc_slice
+	signoff run signoff/cbc_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/cbc_top

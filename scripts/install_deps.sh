@@ -5,7 +5,7 @@
 # -----------------------------------------------------------------------------
 set -euo pipefail
 
-packages=(make git python3)
+packages=(make git python3 bc)
 missing=()
 for package in "${packages[@]}"; do
     dpkg -s "$package" > /dev/null 2>&1 || missing+=("$package")
