@@ -31,11 +31,16 @@ step() {
 }
 
 # Sign-off groups that need only the sources
-step top_function  signoff run signoff/cbc_top.toml   -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/check_top
+step top_function  signoff run signoff/cbc_top.toml   -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/check_top
 step slice_function signoff run signoff/cbc_slice.toml -j "$THREADS" --only lock,design,bench --out build/signoff/check_slice
 
 # Flow through global placement, equivalence, early sign-off, floorplan targets
 step flow make ci-flow FLOW_THREADS="$THREADS"
+
+# Project scripts: four-state reset check on the RTL, scan shift on the
+# routed slice and the placed top
+step reset_xcheck make reset-xcheck
+step scan_shift make scan-shift
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"

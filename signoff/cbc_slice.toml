@@ -5,10 +5,14 @@
 include = "signoff/cbc_slice.limits.toml"
 design  = "designs/cbc_slice.json"
 
+# Build folder, which -D build=FOLDER points at another copy
+[vars]
+build = "build"
+
 [files]
-synth = "build/cbc_slice/synth.v"
-def   = "build/cbc_slice/6_final.def"
-gds   = "build/cbc_slice/6_final.gds"
+synth = "$build/cbc_slice/synth.v"
+def   = "$build/cbc_slice/6_final.def"
+gds   = "$build/cbc_slice/6_final.gds"
 
 # Modes
 [[mode]]

@@ -5,10 +5,14 @@
 include = "signoff/cbc_top.limits.toml"
 design  = "design.json"
 
+# Build folder, which -D build=FOLDER points at another copy
+[vars]
+build = "build"
+
 [files]
-synth = "build/cbc_top/synth.v"
-def   = "build/cbc_top/final.def"
-gds   = "build/cbc_top/final.gds"
+synth = "$build/cbc_top/synth.v"
+def   = "$build/cbc_top/final.def"
+gds   = "$build/cbc_top/final.gds"
 
 # Modes
 [[mode]]
@@ -31,8 +35,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 # The slice partition, by the views of its placed layout
 [[macro]]
 name = "cbc_slice"
-lef  = "build/cbc_slice/views/cbc_slice.lef"
-lib  = { slow = "build/cbc_slice/views/cbc_slice_SS.lib", typical = "build/cbc_slice/views/cbc_slice_TT.lib", fast = "build/cbc_slice/views/cbc_slice_FF.lib" }
+lef  = "$build/cbc_slice/views/cbc_slice.lef"
+lib  = { slow = "$build/cbc_slice/views/cbc_slice_SS.lib", typical = "$build/cbc_slice/views/cbc_slice_TT.lib", fast = "$build/cbc_slice/views/cbc_slice_FF.lib" }
 
 # Scan is stitched after synthesis
 [[inserted]]
