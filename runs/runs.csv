@@ -23,3 +23,7 @@ slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow,cbc_
 slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow,cbc_slice,detailed route,169.3,0.0,17.5,0,0,4488.3,28673,lower ways 96 nm down to clear two M4 markers at the upper ways' pins
 slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow,cbc_slice,sign-off,228.8,0.0,4.5,0,25,4488.3,28673,SIGNOFF FAIL: structure electrical drc gatesim mutants record; 25 V1.S.3 markers in 36 of 143 windows; IR drop 0.997% against 1%
 slice_route_001,2026-12-22,f5a6c52 with the working-tree slice RTL and flow; scan_out buffers and test_mode allowed,cbc_slice,sign-off (structure electrical routing slack drc),211.9,0.0,2.9,0,31,,,structure electrical routing slack pass; drc 31 V1.S.3 markers in 36 of 143 windows
+slice_signoff_002,2026-12-22,c8460a2,cbc_slice,sign-off,211.9,0.0,2.9,0,31,4480.6,28589,SIGNOFF FAIL: mutants 24 of 30; drc 31 V1.S.3; record; gatesim passes; IR 0.93%
+slice_signoff_002,2026-12-22,321749e,cbc_slice,sign-off (slack electrical),208.7,0.0,12.7,,,,,hold repair margin 20 ps; flow hold +35.1 ps after route
+top_place_002,2026-12-22,b06d2c1,cbc_top,detailed placement,22.3,0.0,-11.3,,,,57808,scan_en at 100 ps; 18 top chains up to 912 flops; spine cut 891 wires at 54.9 um; SLVT 5.7%; 45019 own cells at synthesis
+mutants_001,2026-12-22,9869f7b,cbc_top,mutants,,,,,,,,23 of 30 caught and 19 of 20 in control logic after the link word merge fix
