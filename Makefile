@@ -14,6 +14,7 @@ all: flow
 -include flow/slice.mk
 -include flow/top.mk
 -include tb/checks.mk
+-include flow/flat.mk
 
 # -----------------------------------------------------------------------------
 # Landing checks

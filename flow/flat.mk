@@ -1,0 +1,43 @@
+# -----------------------------------------------------------------------------
+# flat.mk
+# Flat timing of the top with its slices
+# -----------------------------------------------------------------------------
+FLAT_DIR     := $(BUILD)/flat
+FLAT_CORNERS := SS FF
+FLAT_MODES   := func shift
+FLAT_TOP_DB  ?= $(TOP_DIR)/final.odb
+
+.PHONY: flat-timing
+
+# =============================================================================
+# Top netlist and parasitics
+# =============================================================================
+$(FLAT_DIR)/cbc_top.v: $(FLAT_TOP_DB)
+	@mkdir -p $(@D)
+	@NETLIST_DB=$< NETLIST_OUT=$@ $(call layout,scripts/write_netlist.tcl) > $(FLAT_DIR)/netlist.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/netlist.log; exit 1; }
+
+$(FLAT_DIR)/cbc_top.spef: $(FLAT_TOP_DB)
+	@mkdir -p $(@D)
+	@PARASITICS_DB=$< PARASITICS_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout,scripts/write_parasitics.tcl) > $(FLAT_DIR)/parasitics.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/parasitics.log; exit 1; }
+
+# =============================================================================
+# Timing
+# =============================================================================
+# Every corner and mode in a session of its own. The target fails on a
+# negative slack in any of them, after all have run.
+flat-timing: $(FLAT_DIR)/cbc_top.v $(FLAT_DIR)/cbc_top.spef $(SLICE_BUILD)/views.stamp
+	@failed=0; \
+	 for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	   FLAT_CORNER=$$corner FLAT_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
+	   FLAT_REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
+	   SLICE_NETLIST=$(SLICE_BUILD)/6_final.v SLICE_SPEF=$(SLICE_BUILD)/views/cbc_slice_$$corner.spef \
+	   TOP_NETLIST=$(FLAT_DIR)/cbc_top.v TOP_SPEF=$(FLAT_DIR)/cbc_top.spef TOP_SDC=$(TOP_SDC) \
+	   $(call layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 \
+	   || { echo "flat timing: $$corner $$mode did not run"; tail -5 $(FLAT_DIR)/$${corner}_$$mode.log; failed=1; continue; }; \
+	   sed -n 3,4p $(FLAT_DIR)/$${corner}_$$mode.rpt | sed "s/^/$$corner $$mode /"; \
+	   if sed -n 3,4p $(FLAT_DIR)/$${corner}_$$mode.rpt | grep -q 'worst -'; then failed=1; fi; \
+	 done; done; \
+	 exit $$failed
