@@ -102,7 +102,7 @@ slice-place:     $(SLICE_BUILD)/3_2_place.stamp
 # -----------------------------------------------------------------------------
 $(eval $(call slice_stage,4_1_cts,flow/slice_cts.tcl,3_2_place,4_1_cts))
 $(eval $(call slice_stage,4_2_cts_repair,flow/slice_cts_repair.tcl,4_1_cts,4_2_cts_repair))
-$(eval $(call slice_stage,4_3_hold,flow/slice_hold.tcl,4_2_cts_repair,4_3_hold,flow/slice_rail_vias.tcl))
+$(eval $(call slice_stage,4_3_hold,flow/slice_hold.tcl,4_2_cts_repair,4_3_hold,flow/rail_vias.tcl))
 $(eval $(call slice_stage,5_1_grt,flow/slice_global_route.tcl,4_3_hold,5_1_grt))
 $(eval $(call slice_stage,5_2_route,flow/slice_detail_route.tcl,5_1_grt,5_2_route))
 $(eval $(call slice_stage,6_final,flow/slice_finish.tcl,5_2_route,6_final))

@@ -21,7 +21,7 @@ estimate_parasitics -placement
 # of the top loses against the slice alone.
 repair_timing -hold -hold_margin 20 -max_buffer_percent 30
 detailed_placement
-source [file join [file dirname [info script]] slice_rail_vias.tcl]
+source [file join [file dirname [info script]] rail_vias.tcl]
 check_placement
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

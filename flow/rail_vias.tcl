@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# slice_rail_vias.tcl
+# rail_vias.tcl
 # Cells moved clear of the rails' V1 cuts
 # -----------------------------------------------------------------------------
 # The rail via stacks under the M5 straps put V1 cuts on the row boundary.
