@@ -479,9 +479,10 @@ correctable error is corrected on read, counted, and written back corrected
 
 Writing REBUILD_s asks slice ``s`` to rebuild its free lists as after reset
 (every unit in class 8, 512 frames). The request is accepted only while the
-slice is empty and idle, and is refused otherwise; REBUILD_s then reads
-back which. During the rebuild, which takes 256 cycles, the slice accepts no
-request.
+slice is empty and idle and ``busy`` is low, and is refused otherwise;
+REBUILD_s then reads back which. A request written during the clear after
+reset is therefore refused, although the slice is then empty and idle.
+During the rebuild, which takes 256 cycles, the slice accepts no request.
 
 7. Slice partition ports
 ========================

@@ -28,7 +28,7 @@ File                          Part
 ``tb/cbc_stream_source.sv``   compression engine side of ``stream_in``, with random gaps
 ``tb/cbc_stream_sink.sv``     compression engine side of ``stream_out``, with random back-pressure
 ``tb/cbc_axi_slave.sv``       NoC memory with random latency, back-pressure and error responses
-``tb/cbc_ahb_master.sv``      AHB-Lite master, single transfers with an IDLE cycle between
+``tb/cbc_ahb_master.sv``      AHB-Lite master, single or back-to-back transfers, random values in IDLE cycles
 ``tb/cbc_port_checker.sv``    gating of ready and valid outputs across resets and the clear
 ``tb/runs.txt``               plusargs of the runs, one run a line
 ``tb/tb.mk``                  build and run targets
@@ -71,6 +71,14 @@ and must be resolved by the next quiet point. At a quiet point every free is
 on its list, so ALLOC_FAIL and the fallback reuse in place are predicted
 exactly there and are only bounded while frees are still in flight.
 
+The reported frame is also held against the frame the design uses. The first
+beat of every unit of a packet is unique, so each install burst on the NoC
+names its request and its unit within the packet. The burst must land at unit
+``frame + k`` of its own slice's region, where ``frame`` is the one in the
+response and ``k`` is the unit within the packet, and a request that answered
+without a frame must write nothing. A READ hit must report the frame of the
+way it hit, so its frame is tied to the install address as well.
+
 Payload is checked end to end. Every packet carries its own version number in
 every beat, the NoC memory applies a write only when its response is given,
 and a READ hit must stream exactly the beats of the version written last.
@@ -96,9 +104,11 @@ Lookup responses                   stable until taken; on the accepting port; in
                                    belongs to a READ hit
 NoC                                AW, W and AR stable until taken; bursts aligned, at most 64 beats, never across
                                    2 KB; WLAST; frame transfers start a unit; addresses inside a frame region or
-                                   the ring; AWQOS and ARQOS from QOS; no write to an unconsumed ring slot
+                                   the ring; AWQOS and ARQOS from QOS; no write to an unconsumed ring slot;
+                                   every install burst at the unit that its response names
 AHB-Lite                           zero-wait OKAY on an idle bus and during fabric reset; ERROR lasts two cycles;
-                                   no access waits more than 300 fabric cycles
+                                   no access waits more than 300 fabric cycles; random HSEL, HADDR, HWRITE and
+                                   HSIZE in every IDLE cycle, random HWDATA outside write data phases
 Resets                             every ready and valid output low 1 ps after ``core_rst_n`` falls and in every
                                    cycle of core reset; no lookup or stream beat accepted in the 256-cycle clear
 =================================  ==============================================================================
@@ -107,22 +117,24 @@ Resets                             every ready and valid output low 1 ps after `
 =======
 
 The runs are listed in the following table, with the core cycles each takes.
-All eleven take about 19 s of processor time together.
+All eleven take about 9 s of processor time together.
 
 =========================  ======  ===================================================================================
 Run                        Cycles  Covers
 =========================  ======  ===================================================================================
 ``+test=workload``         61,700  payload write and read windows, lookup-rate window with a hot set, then 1,200
                                    random requests over all slices with evictions, for the power activity
-``+test=latency``          8,400   register reset values, RW and RO registers, ERROR for wrong size, misaligned and
-                                   unmapped accesses, READ hit latency on both ports and all slices
+``+test=latency``          11,700  register reset values, RW and RO registers, ERROR for wrong size, misaligned and
+                                   unmapped accesses, back-to-back transfers, READ hit latency on both ports and all
+                                   slices
 ``+test=order``            18,100  DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
                                    write responses; WRITE after READ under slow reads; free and reuse of one frame
                                    under a held READ; packets ahead of their requests and STAGING
-``+test=inflight``         6,900   DR-2; SR-2; DR-5 burst rate and same-set READ, WRITE, aging and INVALIDATE
-                                   sequences; DR-12 invalidate and re-install in one set
-``+test=frames``           30,300  DR-3; DR-12 link words; SR-4; DR-6 fragmentation, reuse in place, ALLOC_FAIL
-                                   and rebuild; SR-1
+``+test=inflight``         30,000  DR-2; SR-2; DR-5 burst rate and same-set READ, WRITE, aging and INVALIDATE
+                                   sequences; DR-12 invalidate and re-install in one set; every in-flight entry of
+                                   every slice in use; responses held back with frames at odd units
+``+test=frames``           41,900  DR-3; DR-12 link words; SR-4; DR-6 fragmentation on every slice, reuse in place,
+                                   ALLOC_FAIL and rebuild; SR-1
 ``+test=ring``             6,300   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
                                    descriptors, wrap of an eight-slot ring from all slices, clean victims, NOC_ERRORS
 ``+test=ecc``              5,900   SEC-DED injection: corrected and scrubbed, errors in check and parity bits,
@@ -149,17 +161,20 @@ DR-1   ``test=order``         WRITE and FILL pairs on both ports in one cycle to
                               1/257, 129/2 and four short pairs, one pair in one set; all read back. The run fails if
                               no pair is accepted in one cycle.
 DR-2   ``test=inflight``      32 split-causing WRITE and FILL misses to one slice with ``stream_in`` held for 300
-                              cycles, then 24 more; every request answered, every packet taken, all read back
+                              cycles, then 24 more; every request answered, every packet taken, all read back; then
+                              on every slice in turn 32 misses, each followed by a READ miss of another set, so
+                              that every entry holds a decided request while later ones pass the pipeline
 DR-3   ``test=frames``        five blocks through grow, shrink, grow and invalidate; free units compared after each
 DR-4   ``test=order``         READ miss, WRITE D1, FILL D0 (hit, dropped), READ streams D1, on every slice and
                               across both ports
 DR-5   ``test=inflight``,     32 back-to-back same-set lookups, a quarter READ hits in pairs on one block, must give
        ``test=workload``      WAIT_CYCLES less TAG_WRITES equal to LOOKUPS; back-to-back READ, WRITE with aging,
                               INVALIDATE and FILL in one set; the hot-set phase of the lookup-rate window
-DR-6   ``test=frames``        1,023 one-unit FILLs after one 8-unit WRITE leave no class above 6; a 7-unit WRITE
-                              reuses the 8-unit victim in place and evicts it; a 7-unit WRITE into a set of one-unit
-                              ways fails; with every unit free an 8-unit WRITE fails; the rebuild restores it;
-                              rebuilds refused while not empty and while not idle
+DR-6   ``test=frames``        1,023 one-unit FILLs after one 8-unit WRITE leave no class above 6 on every slice, so
+                              classes 8, 7 and 6 are split in turn; a 7-unit WRITE reuses the 8-unit way in place
+                              and evicts it, also where another way of the set is invalid; a 7-unit WRITE into a set
+                              of one-unit ways fails; with every unit free an 8-unit WRITE fails; the rebuild
+                              restores it; rebuilds refused while not empty and while not idle
 DR-7   ``test=core_reset``    core reset at 0.05, 0.3, 0.5, 0.75 and 0.9 of a period in mid-traffic, the 0.75 case with
                               the clock stopped; lookups and a stream packet presented from the release are taken in
                               the first ready cycle after the clear and served
@@ -172,7 +187,8 @@ DR-12  ``test=inflight``,     invalidate and re-install in one set; frees and po
        ``test=frames``        split remainders of classes 5 to 7, whose links share words with them; every run
                               reads back SRAM contents that were rewritten
 SR-1   ``test=frames``        a one-unit block rewritten with 7 units while no class of 7 exists ends with
-                              ALLOC_FAIL, and the block is removed and its unit freed
+                              ALLOC_FAIL, and the block is removed and its unit freed; the same with 8 units in a
+                              set whose way 0 holds an 8-unit block, which stays valid with its data
 SR-2   ``test=inflight``      a READ right after a shrinking rewrite, behind six split-causing installs, on the same
                               port and from the other port, streams the new data
 SR-3   ``test=ring``          a READ of a dirty block whose eviction waits on a full ring is not answered until the
@@ -259,6 +275,13 @@ The bench does not cover the following:
   runs do not keep;
 - the exact values of WAIT_CYCLES and TAG_WRITES, which are used only in
   figures;
-- burst, BUSY and back-to-back pipelined AHB transfers;
+- burst and BUSY AHB transfers;
 - a fabric reset during the clear after a core reset;
+- a REBUILD_s write during the clear after a core reset, which must be
+  refused;
+- two mutant survivors that no input can reach: ``ready_seen`` ignoring the
+  allocator's busy flag (the tag clear and the link clear start and end in
+  the same cycles, and a rebuild needs the slice ready), and the eviction
+  order queue reading empty while an acknowledge arrives (the top only
+  acknowledges an EVICT that has left the slice);
 - the ECOs, which have their own bench patches.

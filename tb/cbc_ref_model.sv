@@ -27,6 +27,9 @@ package cbc_ref_model;
     logic [31:0]     response;
     longint unsigned response_cycle;
 
+    int unsigned     landed_parts[$];
+    int unsigned     landed_units[$];
+
     bit              read_hit;
     int              read_version;
     int unsigned     read_beats_m1;

@@ -319,6 +319,9 @@ module cbc_tb;
   cbc_request       stream_expect[int];
   cbc_stream_packet stream_got[int];
   cbc_request       last_done[logic [42:0]];
+  cbc_request       version_owner[int];
+  int unsigned      unit_key[logic [31:0]];
+  int unsigned      installs_checked;
   bit               id_busy[4096];
   int unsigned      next_id;
   int unsigned      next_version = 1;
@@ -399,6 +402,10 @@ module cbc_tb;
         r.version = next_version++;
         u_source.push(r.version, r.beats_m1);
       end
+      version_owner[r.version] = r;
+      for (int k = 0; k <= r.beats_m1 / 64; k++) begin
+        unit_key[payload_beat(r.version, 64 * k)[31:0]] = r.version * 8 + k;
+      end
     end
     if (outstanding[port].exists(r.id)) begin
       cbc_report::fail("bench", $sformatf("id %0d is reused on port %0d while outstanding", r.id, port));
@@ -431,6 +438,9 @@ module cbc_tb;
     r.has_response = 1;
     r.response = data;
     r.response_cycle = cycle;
+    foreach (r.landed_units[i]) begin
+      check_install(r, r.landed_parts[i], r.landed_units[i]);
+    end
     model.advance(r.slice, done);
     foreach (done[i]) begin
       executed(done[i]);
@@ -516,6 +526,46 @@ module cbc_tb;
     return -1;
   endfunction
 
+  // An install burst carries the first beat of one unit of its packet, so it
+  // names the request and the unit within its frame.
+  function automatic void install_landed(int s, cbc_noc_transfer t);
+    logic [31:0] key = t.beats[0][31:0];
+    int unsigned version;
+    int unsigned part;
+    cbc_request  r;
+    if (!unit_key.exists(key)) begin
+      return;
+    end
+    version = unit_key[key] / 8;
+    part = unit_key[key] % 8;
+    unit_key.delete(key);
+    r = version_owner[version];
+    if (t.beats[0] !== payload_beat(version, 64 * part)) begin
+      return;
+    end
+    if (s != r.slice) begin
+      cbc_report::fail("noc", $sformatf("%s: unit %0d of its packet written to the region of slice %0d",
+                                        r.text(), part, s));
+    end else if (r.has_response) begin
+      check_install(r, part, t.address[22:11]);
+    end else begin
+      r.landed_parts.push_back(part);
+      r.landed_units.push_back(t.address[22:11]);
+    end
+  endfunction
+
+  function automatic void check_install(cbc_request r, int unsigned part, int unsigned unit);
+    int unsigned status = r.response[19:17];
+    installs_checked++;
+    if (status != ST_INSTALLED && status != ST_UPDATED) begin
+      cbc_report::fail("noc", $sformatf("%s answered %s, yet unit %0d of its packet was written to unit %0d",
+                                        r.text(), status_name(status), part, unit));
+    end else if (r.response[14:3] + part != unit) begin
+      cbc_report::fail("frame", $sformatf("%s answered frame %0d, unit %0d of its packet was written to unit %0d",
+                                          r.text(), r.response[14:3], part, unit));
+    end
+  endfunction
+
   function automatic void noc_write(cbc_noc_transfer t);
     int s = region_of(t.address);
     if (trace) begin
@@ -528,6 +578,7 @@ module cbc_tb;
       if (t.qos != qos[3:0]) begin
         cbc_report::fail("noc", $sformatf("install write AWQOS %0d, QOS gives %0d", t.qos, qos[3:0]));
       end
+      install_landed(s, t);
     end else if (t.address[39:22] == ring_base) begin
       int unsigned slot = t.address[21:14];
       if (t.qos != qos[7:4]) begin
@@ -642,6 +693,8 @@ module cbc_tb;
     stream_expect.delete();
     stream_got.delete();
     early_versions.delete();
+    version_owner.delete();
+    unit_key.delete();
     for (int i = 0; i < 4096; i++) begin
       id_busy[i] = 0;
     end
@@ -689,10 +742,40 @@ module cbc_tb;
         @(posedge fab_sample);
       end
       job = ahb_jobs.pop_front();
-      u_ahb.access(job.write, job.address, job.wdata, job.size, rdata, result, job.immediate);
-      job.rdata = rdata;
-      job.result = result;
-      job.done = 1;
+      if (job.group > 1) begin
+        cbc_ahb_job  jobs[$];
+        bit          writes[$];
+        logic [11:0] addresses[$];
+        logic [31:0] wdatas[$];
+        logic [31:0] rdatas[$];
+        int          results[$];
+
+        // Locals of an initial block are static, so each group starts empty
+        jobs.delete();
+        writes.delete();
+        addresses.delete();
+        wdatas.delete();
+        jobs.push_back(job);
+        while (jobs.size() < job.group && ahb_jobs.size() > 0) begin
+          jobs.push_back(ahb_jobs.pop_front());
+        end
+        foreach (jobs[i]) begin
+          writes.push_back(jobs[i].write);
+          addresses.push_back(jobs[i].address);
+          wdatas.push_back(jobs[i].wdata);
+        end
+        u_ahb.back_to_back(writes, addresses, wdatas, rdatas, results);
+        foreach (jobs[i]) begin
+          jobs[i].rdata = rdatas[i];
+          jobs[i].result = results[i];
+          jobs[i].done = 1;
+        end
+      end else begin
+        u_ahb.access(job.write, job.address, job.wdata, job.size, rdata, result, job.immediate);
+        job.rdata = rdata;
+        job.result = result;
+        job.done = 1;
+      end
     end
   end
 
@@ -814,6 +897,32 @@ module cbc_tb;
       end
       rdata = job.rdata;
       result = job.result;
+    endtask
+
+    // Transfers back to back, pipelined on the bus
+    task automatic reg_sequence(bit write[$], logic [11:0] address[$], logic [31:0] wdata[$],
+                                output logic [31:0] rdata[$], output int result[$]);
+      cbc_ahb_job jobs[$];
+      foreach (address[i]) begin
+        cbc_ahb_job job = new();
+        job.write = write[i];
+        job.address = address[i];
+        job.wdata = wdata[i];
+        job.group = (i == 0) ? address.size() : 1;
+        jobs.push_back(job);
+      end
+      foreach (jobs[i]) begin
+        ahb_jobs.push_back(jobs[i]);
+      end
+      rdata.delete();
+      result.delete();
+      foreach (jobs[i]) begin
+        while (!jobs[i].done) begin
+          @(posedge fab_sample);
+        end
+        rdata.push_back(jobs[i].rdata);
+        result.push_back(jobs[i].result);
+      end
     endtask
 
     task automatic reg_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
@@ -1351,6 +1460,67 @@ module cbc_tb;
         reg_expect(rw_address[i], 0, rw_mask[i], "RW register after refused accesses");
       end
 
+      step("back-to-back transfers");
+      begin
+        logic [31:0] held[$];
+        foreach (rw_address[i]) begin
+          held.push_back(0);
+        end
+        for (int round = 0; round < 6; round++) begin
+          bit          writes[$];
+          logic [11:0] addresses[$];
+          logic [31:0] wdatas[$];
+          logic [31:0] rdatas[$];
+          int          results[$];
+          logic [31:0] expected[$];
+          logic [31:0] masks[$];
+          int          outcomes[$];
+
+          // Five random mixes with refused accesses, then zeros written and read back
+          for (int n = 0; n < 2 * rw_address.size(); n++) begin
+            int unsigned pick = random.below(100);
+            int unsigned r = (round == 5) ? n % rw_address.size() : random.below(rw_address.size());
+            bit          write = (round == 5) ? n < rw_address.size() : pick < 40;
+            if (round < 5 && pick >= 90) begin
+              writes.push_back(random.chance(50));
+              addresses.push_back(bad_address[random.below(bad_address.size())]);
+              wdatas.push_back(random.next());
+              expected.push_back(0);
+              masks.push_back(0);
+              outcomes.push_back(1);
+              continue;
+            end
+            writes.push_back(write);
+            addresses.push_back(rw_address[r]);
+            if (write) begin
+              held[r] = (round == 5) ? 0 : (rw_address[r] == REG_RING_SIZE) ? random.below(9) : random.next();
+              wdatas.push_back(held[r]);
+            end else begin
+              wdatas.push_back(random.next());
+            end
+            expected.push_back(held[r]);
+            masks.push_back(write ? 32'h0 : rw_mask[r]);
+            outcomes.push_back(0);
+          end
+
+          reg_sequence(writes, addresses, wdatas, rdatas, results);
+          foreach (addresses[i]) begin
+            if (results[i] != outcomes[i]) begin
+              cbc_report::fail("ahb", $sformatf("back-to-back %s %0d of 0x%03h ended with %s, expected %s",
+                                                writes[i] ? "write" : "read", i, addresses[i],
+                                                results[i] == 0 ? "OKAY" : results[i] == 1 ? "ERROR" : "nothing",
+                                                outcomes[i] == 0 ? "OKAY" : "ERROR"));
+            end else if ((rdatas[i] & masks[i]) !== (expected[i] & masks[i])) begin
+              cbc_report::fail("register", $sformatf("back-to-back read %0d of 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h",
+                                                     i, addresses[i], rdatas[i], expected[i], masks[i]));
+            end
+          end
+        end
+      end
+      foreach (rw_address[i]) begin
+        reg_expect(rw_address[i], 0, rw_mask[i], "RW register after back-to-back transfers");
+      end
+
       program_registers();
 
       step("hit latency on both ports and every slice");
@@ -1724,6 +1894,98 @@ module cbc_tb;
       wait_quiet();
       expect_last(b, ST_MISS, "READ of the invalidated way");
       check_all_slices();
+
+      // The WRITE and FILL misses outnumber the entries, and a READ miss of
+      // another set follows each one, so every entry holds a decided request
+      // while later requests pass through the pipeline.
+      step("every in-flight entry of every slice held while stream_in waits");
+      blocks.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        u_source.valid_percent = 0;
+        for (int i = 0; i < 32; i++) begin
+          x = blk(s, 150 + i, 64'h900 + i);
+          send(i % 2, (i % 3 == 1) ? OP_FILL : OP_WRITE, x, 1 + 40 * (i % 4));
+          send(i % 2, OP_READ, blk(s, 190 + i, 64'h940 + i), 1 + 15 * i);
+          blocks.push_back(x);
+        end
+        cycles(300);
+        u_source.valid_percent = 100;
+        wait_done();
+      end
+      foreach (blocks[i]) begin
+        expect_last(blocks[i], ST_INSTALLED, "miss held in an in-flight entry");
+        send(i % 2, OP_READ, blocks[i]);
+      end
+      wait_quiet();
+      check_all_slices();
+
+      step("responses held back, frames that start on odd units");
+      begin
+        logic [42:0] odd[SLICES][$];
+
+        // A two-unit block rewritten with one beat frees its second unit,
+        // and one-unit FILLs then take every one-unit frame
+        for (int s = 0; s < SLICES; s++) begin
+          for (int i = 0; i < 8; i++) begin
+            send((s + i) % 2, OP_WRITE, blk(s, 100 + i, 64'hA00 + i), 65);
+          end
+        end
+        wait_quiet();
+        for (int s = 0; s < SLICES; s++) begin
+          for (int i = 0; i < 8; i++) begin
+            send((s + i) % 2, OP_WRITE, blk(s, 100 + i, 64'hA00 + i), 1);
+          end
+        end
+        wait_quiet();
+        for (int s = 0; s < SLICES; s++) begin
+          int unsigned count = model.slices[s].landed_count[1];
+          for (int k = 0; k < count && k < 120; k++) begin
+            send(k % 2, OP_FILL, blk(s, 110 + k % 30, 64'hB00 + k), 1);
+          end
+        end
+        wait_quiet();
+        for (int s = 0; s < SLICES; s++) begin
+          for (int k = 0; k < 120; k++) begin
+            x = blk(s, 110 + k % 30, 64'hB00 + k);
+            if (last_done.exists(x) && last_done[x].response[19:17] == ST_INSTALLED && frame_of(x) % 2 == 1) begin
+              odd[s].push_back(x);
+            end
+          end
+          if (odd[s].size() < 8) begin
+            cbc_report::fail("case", $sformatf("slice %0d holds %0d blocks at odd units, the case needs 8", s,
+                                               odd[s].size()));
+            return;
+          end
+        end
+
+        // Split-causing one-beat FILLs keep the oldest response of a slice
+        // waiting while the READ hits behind them are answered into the
+        // response order store. The run of READ hits ahead of the FILLs
+        // grows by one each round, so the FILLs start at every place of the
+        // store in turn.
+        u_port0.ready_percent = 40;
+        u_port1.ready_percent = 40;
+        for (int s = 0; s < SLICES; s++) begin
+          for (int round = 0; round < 16; round++) begin
+            int unsigned port = round % 2;
+            for (int j = 0; j < round; j++) begin
+              send(port, OP_READ, odd[s][(round + j) % odd[s].size()]);
+            end
+            for (int j = 0; j < 4; j++) begin
+              send(port, OP_FILL, blk(s, 224 + (4 * round + j) % 32, 64'hC00 + 4 * round + j), 1);
+            end
+            for (int j = 0; j < 10; j++) begin
+              send(port, OP_READ, odd[s][(3 * round + j) % odd[s].size()]);
+            end
+            throttle(8);
+          end
+        end
+        wait_done();
+        u_port0.ready_percent = 100;
+        u_port1.ready_percent = 100;
+        wait_quiet();
+        check_all_slices();
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -1830,24 +2092,88 @@ module cbc_tb;
       wait_quiet();
       check_slice(3);
 
+      step("DR-6: slices 1 to 3 emptied and rebuilt");
+      for (int s = 1; s < SLICES; s++) begin
+        for (int set = 0; set < SETS; set++) begin
+          for (int way = 0; way < WAYS; way++) begin
+            if (model.slices[s].ways[set][way].valid) begin
+              send(way % 2, OP_INVALIDATE, blk(s, set, model.slices[s].ways[set][way].tag));
+            end
+          end
+        end
+      end
+      wait_quiet();
+      for (int s = 1; s < SLICES; s++) begin
+        reg_write(slice_reg(REG_REBUILD, s), 1);
+        model.slices[s].rebuild();
+        reg_expect(slice_reg(REG_REBUILD, s), 1, 3, "rebuild of an emptied slice");
+      end
+
+      // Every slice gets the same pattern, so that each splits classes 8,
+      // 7 and 6 in turn
       step("DR-6: one-unit installs fragment every large class");
+      for (int s = 0; s < SLICES; s++) begin
+        send(s % 2, OP_WRITE, blk(s, 0, 64'hA00), 449);
+      end
       v = blk(0, 0, 64'hA00);
-      send(0, OP_WRITE, v, 449);
       wait_quiet();
       for (int set = 0; set < SETS; set++) begin
         for (int way = (set == 0) ? 1 : 0; way < WAYS; way++) begin
-          x = blk(0, set, 64'hB000 + 4 * set + way);
-          send((set + way) % 2, OP_FILL, x, 1);
-          fills.push_back(x);
+          for (int s = 0; s < SLICES; s++) begin
+            x = blk(s, set, 64'hB000 + 4 * set + way);
+            send((set + way + s) % 2, OP_FILL, x, 1);
+            if (s == 0) begin
+              fills.push_back(x);
+            end
+          end
           throttle(6);
         end
       end
       wait_quiet();
-      check_slice(0);
-      if (model.slices[0].largest_landed() != 6) begin
-        cbc_report::fail("case", $sformatf("largest free class of slice 0 is %0d, the case needs 6",
-                                           model.slices[0].largest_landed()));
+      check_all_slices();
+      for (int s = 0; s < SLICES; s++) begin
+        if (model.slices[s].largest_landed() != 6) begin
+          cbc_report::fail("case", $sformatf("largest free class of slice %0d is %0d, the case needs 6", s,
+                                             model.slices[s].largest_landed()));
+        end
       end
+
+      step("SR-1: a growing rewrite without a frame leaves the large way of its set alone");
+      for (int s = 1; s < SLICES; s++) begin
+        send(s % 2, OP_WRITE, blk(s, 0, 64'hB001), 449);
+        send(s % 2, OP_READ, blk(s, 0, 64'hA00));
+        send((s + 1) % 2, OP_READ, blk(s, 0, 64'hB001), 1, 4);
+      end
+      wait_quiet();
+      for (int s = 1; s < SLICES; s++) begin
+        expect_last(blk(s, 0, 64'hB001), ST_MISS, "READ after the refused rewrite");
+        expect_last(blk(s, 0, 64'hA00), ST_HIT, "READ of the 8-unit block in the same set");
+        if (model.slices[s].stat[EV_ALLOC_FAIL] != 1) begin
+          cbc_report::fail("case", $sformatf("the growing rewrite in slice %0d did not end with ALLOC_FAIL", s));
+        end
+      end
+      check_all_slices();
+
+      // The rewrite left way 1 invalid, which would be the victim of a miss
+      // that finds a frame; this one finds none, so it takes way 0's frame.
+      step("DR-6: a miss with no frame reuses the large way although another way is invalid");
+      for (int s = 1; s < SLICES; s++) begin
+        send(s % 2, OP_WRITE, blk(s, 0, 64'hA02), 400);
+        send(s % 2, OP_READ, blk(s, 0, 64'hA02));
+      end
+      wait_quiet();
+      ring_service();
+      for (int s = 1; s < SLICES; s++) begin
+        expect_last(blk(s, 0, 64'hA02), ST_HIT, "READ of the install by reuse in place");
+        if (frame_of(blk(s, 0, 64'hA02)) != frame_of(blk(s, 0, 64'hA00))) begin
+          cbc_report::fail("case", $sformatf("slice %0d: the 7-unit install got frame %0d, not the large way's frame %0d",
+                                             s, frame_of(blk(s, 0, 64'hA02)), frame_of(blk(s, 0, 64'hA00))));
+        end
+        send(s % 2, OP_READ, blk(s, 0, 64'hA00));
+      end
+      wait_quiet();
+      ring_service();
+      check_all_slices();
 
       step("DR-6: a miss with no large frame reuses its victim's frame in place");
       n = blk(0, 0, 64'hA01);
@@ -2398,9 +2724,10 @@ module cbc_tb;
       ring_service();
       model.final_ring_check();
       check_all_slices();
-      cbc_report::note($sformatf("statuses: MISS %0d HIT %0d INSTALLED %0d UPDATED %0d ALLOC_FAIL %0d ECC_ERROR %0d, %0d packets checked, %0d ring slots",
+      cbc_report::note($sformatf("statuses: MISS %0d HIT %0d INSTALLED %0d UPDATED %0d ALLOC_FAIL %0d ECC_ERROR %0d, %0d packets checked, %0d install bursts placed, %0d ring slots",
                                  model.status_count[0], model.status_count[1], model.status_count[2], model.status_count[3],
-                                 model.status_count[4], model.status_count[5], stream_packets_checked, ring_slots_read));
+                                 model.status_count[4], model.status_count[5], stream_packets_checked, installs_checked,
+                                 ring_slots_read));
       for (int k = 0; k < 4; k++) begin
         if (model.status_count[k] == 0) begin
           cbc_report::fail("case", $sformatf("random traffic gave no %s", status_name(k)));
@@ -2523,6 +2850,7 @@ module cbc_tb;
     u_sink.random = new(seed * 7 + 3);
     u_port0.random = new(seed * 7 + 4);
     u_port1.random = new(seed * 7 + 5);
+    u_ahb.random = new(seed * 7 + 6);
     $display("test %s seed %0d core period %0.3f ns", test, seed, core_period);
 
     case (test)

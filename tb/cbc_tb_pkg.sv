@@ -178,6 +178,7 @@ package cbc_tb_pkg;
     logic [31:0] wdata;
     logic [2:0]  size = 3'd2;
     bit          immediate;
+    int unsigned group = 1;
     logic [31:0] rdata;
     int          result;
     bit          done;
