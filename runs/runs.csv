@@ -27,3 +27,6 @@ slice_signoff_002,2026-12-22,c8460a2,cbc_slice,sign-off,211.9,0.0,2.9,0,31,4480.
 slice_signoff_002,2026-12-22,321749e,cbc_slice,sign-off (slack electrical),208.7,0.0,12.7,,,,,hold repair margin 20 ps; flow hold +35.1 ps after route
 top_place_002,2026-12-22,b06d2c1,cbc_top,detailed placement,22.3,0.0,-11.3,,,,57808,scan_en at 100 ps; 18 top chains up to 912 flops; spine cut 891 wires at 54.9 um; SLVT 5.7%; 45019 own cells at synthesis
 mutants_001,2026-12-22,9869f7b,cbc_top,mutants,,,,,,,,23 of 30 caught and 19 of 20 in control logic after the link word merge fix
+top_place_002,2026-12-22,321749e,cbc_top,detailed placement,15.8,0.0,-10.7,,,,,slice views with the 20 ps hold margin
+slice_route_002,2026-12-22,09acf76,cbc_slice,sign-off (all but bench coverage mutants),211.5,0.0,10.9,0,0,4701.5,,rail via clearance: drc passes on two window draws; IR and every layout check pass
+slice_mut4,2026-12-22,a81da83,cbc_slice,mutants,,,,,,,,25 of 30 caught (83.3%) with the new bench; survivors get tests
