@@ -117,7 +117,7 @@ Resets                             every ready and valid output low 1 ps after `
 =======
 
 The runs are listed in the following table, with the core cycles each takes.
-All eleven take about 9 s of processor time together.
+All eleven take about 10 s of processor time together.
 
 =========================  ======  ===================================================================================
 Run                        Cycles  Covers
@@ -130,15 +130,17 @@ Run                        Cycles  Covers
 ``+test=order``            18,100  DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
                                    write responses; WRITE after READ under slow reads; free and reuse of one frame
                                    under a held READ; packets ahead of their requests and STAGING
-``+test=inflight``         30,000  DR-2; SR-2; DR-5 burst rate and same-set READ, WRITE, aging and INVALIDATE
-                                   sequences; DR-12 invalidate and re-install in one set; every in-flight entry of
+``+test=inflight``         31,200  DR-2; SR-2; DR-5 burst rate and same-set READ, WRITE, aging and INVALIDATE
+                                   sequences; DR-12 invalidate and re-install in one set; aging installs held in
+                                   every entry, with bit 24 of a kept tag set and clear; every in-flight entry of
                                    every slice in use; responses held back with frames at odd units
 ``+test=frames``           41,900  DR-3; DR-12 link words; SR-4; DR-6 fragmentation on every slice, reuse in place,
                                    ALLOC_FAIL and rebuild; SR-1
 ``+test=ring``             6,300   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
                                    descriptors, wrap of an eight-slot ring from all slices, clean victims, NOC_ERRORS
-``+test=ecc``              5,900   SEC-DED injection: corrected and scrubbed, errors in check and parity bits,
-                                   detected errors and ECC_ERROR for every operation, INVALIDATE of the failing way
+``+test=ecc``              13,400  SEC-DED injection: corrected and scrubbed, errors in check and parity bits,
+                                   detected errors and ECC_ERROR for every operation, INVALIDATE of the failing way;
+                                   a data bit, a check bit and a double error in each of the four ways
 ``+test=core_reset``       10,000  DR-7 at five phases, one with the clock stopped, and with AHB reads waiting;
                                    DR-8; SR-5 for the core reset
 ``+test=fab_reset``        6,200   SR-5 for the fabric reset at five phases, with an AHB write or read waiting or
@@ -284,4 +286,9 @@ The bench does not cover the following:
   the same cycles, and a rebuild needs the slice ready), and the eviction
   order queue reading empty while an acknowledge arrives (the top only
   acknowledges an EVICT that has left the slice);
+- three slice mutant survivors that change only timing which the
+  specification does not bound: a rebuild that ends one cycle earlier, so
+  that busy falls and the first request is taken one cycle sooner, a READ
+  that may take the last command queue place ahead of a blocked install
+  command, and an install stage that spends one more cycle on every entry;
 - the ECOs, which have their own bench patches.

@@ -1895,6 +1895,40 @@ module cbc_tb;
       expect_last(b, ST_MISS, "READ of the invalidated way");
       check_all_slices();
 
+      // An aging install rewrites the other three ways from the words its
+      // entry keeps. Sixteen held installs reach every entry, and the tag of
+      // way 2 has bit 24 set in every other set.
+      step("aging installs held in every in-flight entry keep the other ways");
+      blocks.delete();
+      for (int i = 0; i < 16; i++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          x = blk(1, 60 + i, 64'h1000 + 4 * i + w + ((w == 2 && i % 2 == 0) ? 64'h100_0000 : 64'h0));
+          send(i % 2, OP_FILL, x, 1 + w);
+          if (w > 0) begin
+            blocks.push_back(x);
+          end
+        end
+      end
+      wait_quiet();
+      u_source.valid_percent = 0;
+      for (int i = 0; i < 16; i++) begin
+        x = blk(1, 60 + i, 64'h2000 + i);
+        send(i % 2, OP_WRITE, x, 2);
+        blocks.push_back(x);
+      end
+      cycles(300);
+      u_source.valid_percent = 100;
+      wait_done();
+      foreach (blocks[i]) begin
+        send(i % 2, OP_READ, blocks[i]);
+        throttle(6);
+      end
+      wait_quiet();
+      foreach (blocks[i]) begin
+        expect_last(blocks[i], ST_HIT, "READ of a way rewritten by an aging install");
+      end
+      check_slice(1);
+
       // The WRITE and FILL misses outnumber the entries, and a READ miss of
       // another set follows each one, so every entry holds a decided request
       // while later requests pass through the pipeline.
@@ -2440,6 +2474,66 @@ module cbc_tb;
       wait_quiet();
       if (model.slices[3].stat[EV_CORRECTED] != 1 || model.slices[1].stat[EV_UNCORRECTED] < 3) begin
         cbc_report::fail("case", "the injected errors were not all seen by the model");
+      end
+      check_all_slices();
+
+      // Each mask lands in one way through a rewrite in the same size
+      // class, which writes that way alone
+      step("single and double errors in every way");
+      begin
+        logic [42:0] full[WAYS];
+        logic [63:0] data_bit[WAYS]  = '{64'h1 << 3, 64'h1 << 21, 64'h1 << 45, 64'h1 << 62};
+        logic [63:0] check_bit[WAYS] = '{64'h1 << 1, 64'h1 << 4, 64'h1 << 16, 64'h1 << 32};
+        logic [63:0] double[WAYS]    = '{64'h0000_0000_0000_0060, 64'h0000_0400_0000_0800,
+                                         64'h0000_0000_0000_0104, 64'h0000_0000_0002_0001};
+        longint unsigned corrected = model.slices[2].stat[EV_CORRECTED];
+        longint unsigned uncorrected = model.slices[2].stat[EV_UNCORRECTED];
+        for (int w = 0; w < WAYS; w++) begin
+          full[w] = blk(2, 120, 64'h80 + w);
+          send(w % 2, OP_FILL, full[w], 1 + w);
+        end
+        wait_quiet();
+        for (int w = 0; w < WAYS; w++) begin
+          arm_injection(2, data_bit[w]);
+          send(0, OP_WRITE, full[w], 1 + w);
+          wait_quiet();
+          send(1, OP_READ, full[w]);
+          send(1, OP_READ, full[w]);
+          wait_quiet();
+          expect_last(full[w], ST_HIT, "READ after a corrected data bit");
+
+          arm_injection(2, check_bit[w]);
+          send(1, OP_WRITE, full[w], 2 + w);
+          wait_quiet();
+          send(0, OP_READ, full[(w + 1) % WAYS]);
+          send(0, OP_READ, full[w]);
+          wait_quiet();
+          expect_last(full[w], ST_HIT, "READ after a corrected check bit");
+          check_slice(2);
+
+          arm_injection(2, double[w]);
+          send(0, OP_WRITE, full[w], 1 + w);
+          wait_quiet();
+          send(1, OP_READ, full[w]);
+          send(1, OP_READ, full[(w + 1) % WAYS]);
+          wait_quiet();
+          expect_last(full[w], ST_ECC_ERROR, "READ of the block in the way with a double error");
+          expect_last(full[(w + 1) % WAYS], ST_HIT, "READ of a good way beside the double error");
+          send(0, OP_INVALIDATE, full[w]);
+          wait_quiet();
+          expect_last(full[w], ST_ECC_ERROR, "INVALIDATE of the block in the failing way");
+          send(0, OP_WRITE, full[w], 1 + w);
+          send(1, OP_READ, full[w], 1, 3);
+          wait_quiet();
+          expect_last(full[w], ST_HIT, "READ after the failing way was cleared and written again");
+          check_slice(2);
+        end
+        if (model.slices[2].stat[EV_CORRECTED] - corrected != 8
+            || model.slices[2].stat[EV_UNCORRECTED] - uncorrected < 12) begin
+          cbc_report::fail("case", $sformatf("slice 2 saw %0d corrected and %0d uncorrectable words, the case needs 8 and 12",
+                                             model.slices[2].stat[EV_CORRECTED] - corrected,
+                                             model.slices[2].stat[EV_UNCORRECTED] - uncorrected));
+        end
       end
       check_all_slices();
     endtask
