@@ -5,6 +5,11 @@
 ROOT  := $(abspath .)
 BUILD := build
 
+# Installed kit and flow, where the environment does not name them
+export FLOW_HOME  ?= /opt/orfs/flow
+export PDK_ROOT   ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
 .PHONY: all test model sim flow signoff clean check
 all: flow
 
