@@ -88,3 +88,8 @@ puts $out "hold  worst [format %.1f [sta::worst_slack -min]] ps total [format %.
 close $out
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+
+# Clock arrival over the registers of both levels
+report_clock_latency -digits 1 >> $report
+report_clock_skew -setup -digits 1 >> $report
+report_clock_skew -hold -digits 1 >> $report
