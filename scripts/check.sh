@@ -32,7 +32,7 @@ step() {
 
 # Sign-off groups that need only the sources
 step top_function  signoff run signoff/cbc_top.toml   -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/check_top
-step slice_function signoff run signoff/cbc_slice.toml -j "$THREADS" --only lock,design,bench --out build/signoff/check_slice
+step slice_function signoff run signoff/cbc_slice.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/check_slice
 
 # Flow through global placement, equivalence, early sign-off, floorplan targets
 step flow make ci-flow FLOW_THREADS="$THREADS"
