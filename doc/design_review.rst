@@ -67,12 +67,12 @@ plusargs, as in the verification plan.
      - high
      - About 400 horizontal wires in a 12 um spine against 437 long tracks before local nets, clock and pin clusters.
      - Router and command arbiter at the die centre, one merged command bus east, registers on a narrow bus; at most 300 wires per spine cut.
-     - floorplan check script, spine wires per cut (open: 1,085 at the worst cut of the placed top); top global route (open: not yet run)
+     - floorplan check script, spine wires per cut (open: 891 at the worst cut of the placed top, listed in the sign-off's pending list); top global route
    * - DR-10
      - medium
      - The SRAM Liberty gives 2.28 mW per SRAM clocked every cycle, twice the 1.2 mW assumed, and adding ``power.macro_mw`` would count it twice.
      - The grid is sized for 2.28 mW per SRAM, SRAM clocks are gated when idle, and ``power.macro_mw`` is not set.
-     - sign-off ``ir`` at both levels (open: not yet run)
+     - sign-off ``ir`` at both levels (slice: 0.93% against 1%; top: open)
    * - DR-11
      - medium
      - With halos counted, the planned slice starts at 41 to 44% utilization, not 46%.
@@ -82,7 +82,7 @@ plusargs, as in the verification plan.
      - medium
      - The platform's SRAM models OR a write into the old word, so clears, invalidates and link rewrites cannot clear bits.
      - The project writes its own SRAM models, in which a write replaces the word.
-     - every bench run, with ``test=inflight`` and ``test=frames`` rewriting tag and link words; ``gatesim`` (open: not yet run)
+     - every bench run, with ``test=inflight`` and ``test=frames`` rewriting tag and link words; sign-off ``gatesim`` of the slice (22 runs pass)
    * - SR-1
      - high
      - A growing rewrite that gets no frame has already freed its old frame, so the tag points at a freed frame that a later install reuses.
