@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # top.mk
-# Top-level floorplan, grid and placement stages
+# Top-level stages from synthesis to GDS
 # -----------------------------------------------------------------------------
 
 # =============================================================================
@@ -99,6 +99,50 @@ top-pdn:       $(TOP_DIR)/3_pdn.stamp
 top-place:     $(TOP_DIR)/4_place.stamp
 
 # =============================================================================
+# Clock tree to final database
+# =============================================================================
+# Stages behind placement time setup at SS and hold at SS and FF, so the FF
+# views join their inputs.
+TOP_FAST_LIBS    := $(subst _SS.lib,_FF.lib,$(subst _SS_,_FF_,$(TOP_LIBS)))
+TOP_STAGE_INPUTS := $(TOP_FLOW)/stage.tcl $(TOP_FAST_LIBS)
+
+$(eval $(call top_stage,5_1_cts,$(TOP_FLOW)/cts.tcl,4_place,$(TOP_STAGE_INPUTS)))
+$(eval $(call top_stage,5_2_cts_repair,$(TOP_FLOW)/cts_repair.tcl,5_1_cts,$(TOP_STAGE_INPUTS)))
+$(eval $(call top_stage,5_3_hold,$(TOP_FLOW)/hold.tcl,5_2_cts_repair,$(TOP_STAGE_INPUTS)))
+$(eval $(call top_stage,6_1_grt,$(TOP_FLOW)/global_route.tcl,5_3_hold,$(TOP_STAGE_INPUTS)))
+$(eval $(call top_stage,6_2_route,$(TOP_FLOW)/detail_route.tcl,6_1_grt,$(TOP_STAGE_INPUTS)))
+$(eval $(call top_stage,final,$(TOP_FLOW)/finish.tcl,6_2_route,$(TOP_STAGE_INPUTS) $(TOP_DIR)/1_floorplan.def))
+
+.PHONY: top-cts top-cts-repair top-hold top-grt top-route top-final top-gds
+
+top-cts:        $(TOP_DIR)/5_1_cts.stamp
+top-cts-repair: $(TOP_DIR)/5_2_cts_repair.stamp
+top-hold:       $(TOP_DIR)/5_3_hold.stamp
+top-grt:        $(TOP_DIR)/6_1_grt.stamp
+top-route:      $(TOP_DIR)/6_2_route.stamp
+top-final:      $(TOP_DIR)/final.stamp
+top-gds:        $(TOP_DIR)/gds.stamp
+
+# =============================================================================
+# GDS
+# =============================================================================
+# The final DEF with the kit's cell layouts and the slice's own GDS, cells
+# and slices kept as instances. The SRAMs have no layout and stay empty cells.
+TOP_GDS        := $(TOP_DIR)/final.gds
+TOP_GDS_CELLS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_INPUTS  = $(TOP_FLOW)/gds.py $(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_CELLS) $(SLICE_GDS)
+
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.stamp $(SLICE_BUILD)/gds.stamp FORCE
+	@$(HASHSTAMP) $@ --text "$(GDS_VERSION)" --out $(TOP_GDS) -- $(TOP_GDS_INPUTS) \
+	|| { echo "top: gds"; \
+	     klayout -zz -r $(TOP_FLOW)/gds.py -rd def=$(TOP_DIR)/final.def -rd gds=$(TOP_GDS) \
+	       -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=cbc_top -rd blocks=cbc_slice -rd block_gds=$(SLICE_GDS) \
+	       -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" \
+	       > $(TOP_DIR)/logs/gds.log 2>&1 \
+	     || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }; \
+	     $(HASHSTAMP) --write $@ --text "$(GDS_VERSION)" --out $(TOP_GDS) -- $(TOP_GDS_INPUTS); }
+
+# =============================================================================
 # Floorplan and scan checks
 # =============================================================================
 .PHONY: slice-floorplan-check floorplan-check
@@ -172,4 +216,4 @@ ci-flow:
 	 if [ -n "$$failed" ]; then echo "ci-flow: failed:$$failed"; exit 1; fi; \
 	 echo "ci-flow: passed"
 
-flow: top-place
+flow: top-gds

@@ -91,3 +91,18 @@ set payload_buses {
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL*}
 set place_wns_limit   -62
 set threads           6
+
+# =============================================================================
+# Clock tree and routing
+# =============================================================================
+# Clock wires are estimated on M5, where the trunk and branches are expected.
+set clock_layers      {M4 M7}
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew    25
+set clock_max_slew    45
+set route_adjustment  0.0
+set route_time_limit  3600
+set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
