@@ -30,3 +30,6 @@ mutants_001,2026-12-22,9869f7b,cbc_top,mutants,,,,,,,,23 of 30 caught and 19 of 
 top_place_002,2026-12-22,321749e,cbc_top,detailed placement,15.8,0.0,-10.7,,,,,slice views with the 20 ps hold margin
 slice_route_002,2026-12-22,09acf76,cbc_slice,sign-off (all but bench coverage mutants),211.5,0.0,10.9,0,0,4701.5,,rail via clearance: drc passes on two window draws; IR and every layout check pass
 slice_mut4,2026-12-22,a81da83,cbc_slice,mutants,,,,,,,,25 of 30 caught (83.3%) with the new bench; survivors get tests
+top_route_001,2026-12-22,41a0efc,cbc_top,hold repair,1.8,0.0,5.7,,,10506,63564,tree within 21 ps at SS over registers SRAMs and slice pins plus insertion; about 4800 hold buffers
+top_route_001,2026-12-22,41a0efc,cbc_top,global route,,,,12165,,,,stopped on overflow in the spine; 88 and 132 row spines route globally but break the 12 um channel bound
+top_route_001,2026-12-22,41a0efc with a router region,cbc_top,detailed placement,-65.6,-11230.6,,,,,,lookup router held in 180 um of spine at the centre; worst spine cut 3385 wires; dropped
