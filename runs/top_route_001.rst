@@ -20,8 +20,10 @@ Placement (ideal)   +78.3   0       -11.3             56,596  9,903
 Tree as built       -253.8  -1,324  -160.8   -98.1    58,374  10,209
 Post-tree repair    +44.4   0       -77.1    -75.8    58,764  10,118
 Hold repair         +1.8    0       +23.3    +5.7     63,564  10,506
-Global route        stopped: 12,165 tracks of overflow (GRT-0116)
+Global route        stop                              63,564  10,506
 ==================  ======  ======  =======  =======  ======  ==========
+
+Global route stopped with 12,165 tracks of overflow (GRT-0116).
 
 The tree puts the top's 15,508 registers at 439 to 460 ps at SS, the eight
 SRAM clock pins at 442 to 449 ps and the slice pins plus the slice's own
