@@ -196,26 +196,27 @@ the ends and spills into the spine and the channel.
 
 The following table gives the placed top at SS with 5% OCV, 10% on the
 SRAMs, 38 ps of setup uncertainty, scan flops and clock gates, ideal clocks
-and placement parasitics. The bound after placement is a worst setup slack
-of -62 ps.
+and placement parasitics (run ``top_place_002``). The bound after placement
+is a worst setup slack of -62 ps.
 
 =============================  ==========================
 Figure                         Value
 =============================  ==========================
-Cells at synthesis             37,606 of the top's own
-Registers                      13,007
-Standard cells placed          45,886 (7,859.7 um2)
-Utilization of the free area   50.1%
-SLVT share                     8.2%
-Worst setup slack              -22.6 ps
-Total negative slack           -97.5 ps
-Worst hold slack               +0.4 ps
-Top scan chains                8, longest 1,846 flops
-Worst spine cut                1,085 wires
+Cells at synthesis             45,019 of the top's own
+Registers                      15,586
+Standard cells placed          57,808
+Utilization of the free area   64.7%
+SLVT share                     5.7%
+Worst setup slack              +15.8 ps
+Total negative slack           0
+Worst hold slack               -10.7 ps (before the tree)
+Top scan chains                18, longest 912 flops
+Worst spine cut                891 wires
 =============================  ==========================
 
-The unbuffered bus nets break the slew limit of 320 ps at the receivers
-(worst 1,144 ps by the average signal-layer estimate), and the top chains
-are longer than 1,000 flops because ``TOP_CHAINS`` is 8. The slice and SRAM
-views rest on typical-only SRAM models, so every figure here is an
-estimate.
+The spine cut is three times the bound of 300 wires. The lookup router's
+3,382 cells cannot stand at the die centre, since they would fill about 28%
+of the spine's rows, so its per-slice queues and collectors spread west and
+their buses run along the spine. Global route of the top stops on this
+demand (run ``top_route_001``). The slice and SRAM views rest on
+typical-only SRAM models, so every figure here is an estimate.
