@@ -188,7 +188,7 @@ them. Most of the rest are the slice interfaces (command, request, response
 and register read data), which run from the 283 pins of each cluster to the
 router queues, the command arbiter and the response collection at the die
 centre, and the lookup requests on their way to the queues. The top has
-13,007 registers against the planned 16,000 cells in all, so its logic fills
+15,586 registers against the planned 16,000 cells in all, so its logic fills
 the ends and spills into the spine and the channel.
 
 8. Placed results
