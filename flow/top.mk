@@ -149,13 +149,13 @@ $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.stamp $(SLICE_BUILD)/gds.stamp FORCE
 top-check: $(TOP_DIR)/4_place.stamp
 	@CHECK_LEVEL=top CHECK_DESIGN=$(TOP_DIR)/4_place.odb CHECK_SETTINGS=$(TOP_FLOW)/settings.tcl \
 	    $(call layout,scripts/check_floorplan.tcl) > $(TOP_DIR)/logs/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|design|instances|spine|check_floorplan)' $(TOP_DIR)/logs/check_floorplan.log; \
+	    status=$$?; grep -E '^(PASS|FAIL|OPEN|design|instances|spine|check_floorplan)' $(TOP_DIR)/logs/check_floorplan.log; \
 	    exit $$status
 
 slice-floorplan-check: $(SLICE_BUILD)/3_2_place.stamp
 	@CHECK_LEVEL=slice CHECK_DESIGN=$(SLICE_BUILD)/3_2_place.odb \
 	    $(call layout,scripts/check_floorplan.tcl) > $(SLICE_BUILD)/logs/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|design|instances|check_floorplan)' $(SLICE_BUILD)/logs/check_floorplan.log; \
+	    status=$$?; grep -E '^(PASS|FAIL|OPEN|design|instances|check_floorplan)' $(SLICE_BUILD)/logs/check_floorplan.log; \
 	    exit $$status
 
 floorplan-check: slice-floorplan-check top-check
