@@ -34,3 +34,4 @@ top_route_001,2026-12-22,41a0efc,cbc_top,hold repair,1.8,0.0,5.7,,,10506,63564,t
 top_route_001,2026-12-22,41a0efc,cbc_top,global route,,,,12165,,,,stopped on overflow in the spine; 88 and 132 row spines route globally but break the 12 um channel bound
 top_route_001,2026-12-22,41a0efc with a router region,cbc_top,detailed placement,-65.6,-11230.6,,,,,,lookup router held in 180 um of spine at the centre; worst spine cut 3385 wires; dropped
 slice_signoff_003,2026-12-22,5deeea0,cbc_slice,sign-off,211.5,0.0,10.9,0,0,4701.5,30981,SIGNOFF PASS: 28 checks pass; mutants 27 of 30 and 17 of 20; coverage 99.7% lines 99.4% branches; IR 0.93%; figures recorded in runs/signoff.csv
+mutants_002,2026-12-22,a81da83,cbc_top,mutants,,,,,,,,29 of 30 caught (96.7%) and 19 of 20 in control logic with frames tied to install addresses and the AHB master's idle values
