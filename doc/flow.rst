@@ -229,3 +229,36 @@ SLVT share                   not taken           1.0%
 ===========================  ==================  ====================
 
 All figures rest on the typical-only SRAM views and are estimates.
+
+9. Clock tree, routing and sign-off
+===================================
+
+The tree is built from LVT buffers with its wires estimated on M5, and the
+SRAM clock pins are hung on the register tree. Setup is repaired behind the
+tree at SS, and hold at SS and FF together with a margin of 20 ps, because a
+margin of 10 ps left only +2.9 ps of hold at sign-off.
+
+After hold repair, every cell whose own V1 cuts come within 30 nm of the
+corner of a rail V1 cut is mirrored, shifted along its row, reordered with
+its neighbours or pushed into the nearest gap. The rail via stacks under the
+M5 straps put V1 cuts on the row boundaries, and the scan flops and clock
+gates have V1 cuts 27 nm from them. The router knows only the 18 nm spacing
+of V1, while the kit's rule V1.S.3 asks for 30 nm between corners without an
+M2 end-cap. The step moved 346 cells and cleared all 31 markers.
+
+The following table gives the routed slice at sign-off (run
+``slice_signoff_003``).
+
+===========================  ====================
+Figure                       Value
+===========================  ====================
+Worst setup slack, SS        +211.5 ps
+Worst hold slack, FF         +10.9 ps
+Clock latency, skew at SS    238 ps, 17 ps
+Static IR drop               0.93% (VDD)
+Standard cells placed        30,981 (4,701.5 um2)
+Power (workload, TT)         4.11 mW
+Verdict                      SIGNOFF PASS
+===========================  ====================
+
+The SRAM views are typical only, so the figures are estimates.
