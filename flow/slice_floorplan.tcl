@@ -76,7 +76,7 @@ set column_height [expr {max($link_height, 2 * $way_height)}]
 # so the halo area does not depend on the outline.
 set utilization  0.46
 set halo         2.0
-set aspect       [expr {116.0 / 102.0}]
+set aspect       1.0
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite asap7sc7p5t]
     if {$site ne "NULL"} break

@@ -19,7 +19,7 @@ estimate_parasitics -placement
 # The SRAM inputs ask about 50 ps of hold. The margin covers the spread
 # between this estimate and extracted wires, and the few ps that flat timing
 # of the top loses against the slice alone.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 detailed_placement
 source [file join [file dirname [info script]] rail_vias.tcl]
 check_placement

@@ -41,7 +41,7 @@ lappend spans [list $low $height]
 # -----------------------------------------------------------------------------
 # Straps are sized for six SRAMs at 2.28 mW each plus the logic. The 1% drop
 # allowed inside the slice is judged by sign-off.
-set m5_width  0.120
+set m5_width  0.216
 set m5_pitch  5.400
 set m6_width  0.288
 set m6_pitch  5.400
