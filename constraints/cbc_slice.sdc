@@ -79,15 +79,16 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set launch_at_pin   [expr {0.20 * $period}]
-set capture_at_pin  [expr {0.28 * $period}]
-set capture_in_top  [expr {0.36 * $period}]
+set launch_at_pin     [expr {0.20 * $period}]
+set launch_over_spine [expr {0.36 * $period}]
+set capture_at_pin    [expr {0.28 * $period}]
+set capture_in_top    [expr {0.36 * $period}]
 
-# Requests from T1
-set_input_delay  {*}$outside -max $launch_at_pin  [get_ports {req_valid req_data[*]}]
-set_input_delay  {*}$outside -min 0               [get_ports {req_valid req_data[*]}]
-set_output_delay {*}$outside -max $capture_in_top [get_ports req_ready]
-set_output_delay {*}$outside -min 0               [get_ports req_ready]
+# Request lanes from T0, across the spine
+set_input_delay  {*}$outside -max $launch_over_spine [get_ports {lane_valid[*] lane_data[*]}]
+set_input_delay  {*}$outside -min 0                  [get_ports {lane_valid[*] lane_data[*]}]
+set_output_delay {*}$outside -max $capture_in_top    [get_ports {queue_used[*]}]
+set_output_delay {*}$outside -min 0                  [get_ports {queue_used[*]}]
 
 # Responses to T2
 set_output_delay {*}$outside -max $capture_at_pin [get_ports {rsp_valid rsp_data[*]}]

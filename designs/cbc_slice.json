@@ -4,6 +4,7 @@
     "rtl/common/cbc_pkg.sv",
     "rtl/common/cbc_clock_gate.sv",
     "rtl/common/cbc_fifo.sv",
+    "rtl/common/cbc_reset_retime.sv",
     "rtl/common/cbc_reset_sync.sv",
     "rtl/common/cbc_sram_256x128.sv",
     "rtl/common/cbc_sram_256x64.sv",
@@ -13,6 +14,7 @@
     "rtl/slice/cbc_frame_alloc.sv",
     "rtl/slice/cbc_free_queue.sv",
     "rtl/slice/cbc_inflight_table.sv",
+    "rtl/slice/cbc_req_queue.sv",
     "rtl/slice/cbc_response_order.sv",
     "rtl/slice/cbc_secded_decode.sv",
     "rtl/slice/cbc_secded_encode.sv",
@@ -50,7 +52,6 @@
       "rtl/top/cbc_payload_registers.sv",
       "rtl/top/cbc_reg_block.sv",
       "rtl/top/cbc_reg_bridge.sv",
-      "rtl/top/cbc_req_queue.sv",
       "rtl/top/cbc_rsp_collect.sv",
       "rtl/top/cbc_stat_counters.sv",
       "rtl/top/cbc_top.sv",

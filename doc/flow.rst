@@ -176,8 +176,12 @@ derate:
 - Capture by a top register at the pins. An input buffer (35 ps), a
   four-way response select (60 ps), 20 um of wire (40 ps), setup (36 ps) and
   the skew allowance (30 ps) make 200 ps. The budget is 28%.
-- Capture through top logic. The arbiter's grant or the request queue's full
+- Capture through top logic. The arbiter's grant or the request queue's room
   test adds about six gates (150 ps) to the above. The budget is 36%.
+- Launch across the spine. The request lanes leave the router's T0 registers
+  at the west end and reach the slice pins over up to 200 um of buffered
+  wire, which takes about 150 ps more than a launch at the pins. The budget
+  is 36%.
 
 The following table gives the budgets in the func mode. The shift mode uses
 the same shares of its 10 ns period. Every minimum delay is 0.
@@ -185,8 +189,8 @@ the same shares of its 10 ns period. Every minimum delay is 0.
 ======================================  =========  ===================  =====  =======
 Ports                                   Direction  Top side             Share  Budget
 ======================================  =========  ===================  =====  =======
-``req_valid``, ``req_data``             in         T1 register          20%    250 ps
-``req_ready``                           out        request queue        36%    450 ps
+``lane_valid``, ``lane_data``           in         T0 registers         36%    450 ps
+``queue_used``                          out        room test, T0 ready  36%    450 ps
 ``rsp_valid``, ``rsp_data``             out        T2 register          28%    350 ps
 ``cmd_valid``, ``cmd_data``             out        command arbiter      36%    450 ps
 ``cmd_ready``, ``free_ack``,            in         arbiter and          20%    250 ps

@@ -59,7 +59,8 @@ requirements assume, so the grids are sized for the higher figure.
 5. Test
 =======
 
-``test_mode`` bypasses both reset synchronizers with the reset ports, and
-``scan_en`` shifts every chain and enables every clock gate. The top has 50
-scan chains: 0 to 17 of its own, and eight for each slice (interface
+``test_mode`` bypasses both reset synchronizers and the port gate copies with
+the reset ports, and
+``scan_en`` shifts every chain and enables every clock gate. The top has 51
+scan chains: 0 to 14 of its own, and nine for each slice (interface
 specification, section 1.3). Scan shift runs at 100 MHz.

@@ -41,8 +41,9 @@ Reset             Effect when asserted alone
 ``core_rst_n``    Every core-domain register returns to its reset value. Tags, links, staging contents,
                   statistics and configuration registers are lost. ``lookup*_req_ready``,
                   ``lookup*_rsp_valid``, ``stream_in_tready``, ``stream_out_tvalid`` and every NoC
-                  ``*valid`` and ``*ready`` output fall in the same cycle, because they are gated by the
-                  synchronizer output, which asserts asynchronously. The AHB-Lite front end keeps
+                  ``*valid`` and ``*ready`` output fall in the same cycle, because they are gated by a
+                  copy of the synchronized reset at each edge, which clears asynchronously from
+                  ``core_rst_n`` and is released one cycle after the core logic. The AHB-Lite front end keeps
                   running and answers every access with ERROR while the core domain is in reset, and an
                   access that is waiting when the core reset arrives ends with ERROR.
 ``fab_rst_n``     The AHB-Lite front end and the fabric side of the register bridge are reset.
@@ -73,11 +74,11 @@ Port           Direction   Function
 =============  ==========  ===========================================================
 ``scan_en``    in          scan shift enable; also the test enable of every clock gate
 ``test_mode``  in          bypasses the reset synchronizers with the reset ports
-``scan_in``    in [49:0]   scan chain inputs
-``scan_out``   out [49:0]  scan chain outputs
+``scan_in``    in [50:0]   scan chain inputs
+``scan_out``   out [50:0]  scan chain outputs
 =============  ==========  ===========================================================
 
-Chains 0 to 17 belong to the top, and chains ``18 + 8*s`` to ``25 + 8*s``
+Chains 0 to 14 belong to the top, and chains ``15 + 9*s`` to ``23 + 9*s``
 to slice ``s``. Each chain holds flops of one clock domain only.
 
 2. Lookup ports
@@ -490,6 +491,12 @@ During the rebuild, which takes 256 cycles, the slice accepts no request.
 ``cbc_slice`` is hardened once and placed four times. Its ports are plain
 vectors. Field layouts are those of ``cbc_pkg``.
 
+Both request lanes reach every slice, and each slice queues the requests that
+name it, lane 0 ahead of lane 1 within a cycle. The slice has no ready
+output. The router sends a request only while ``queue_used``, the requests
+on the lanes and two for each open port fit in the queue's seven places and
+its output register, so the queue never overflows.
+
 =================  ===========  ===========================================================
 Port               Direction    Function
 =================  ===========  ===========================================================
@@ -497,12 +504,13 @@ Port               Direction    Function
 ``rst_n``          in           synchronous reset from the top's synchronized core reset
 ``scan_en``        in           scan shift enable
 ``test_mode``      in           test mode
-``scan_in``        in [7:0]     scan chains
-``scan_out``       out [7:0]
+``scan_in``        in [8:0]     scan chains
+``scan_out``       out [8:0]
 ``ready``          out          the clear after reset has ended
-``req_valid``      in           request, ``slice_req_t``: port, op, id, beats_m1, set, tag
-``req_ready``      out
-``req_data``       in [64:0]
+``lane_valid``     in [1:0]     lane 0 and lane 1 carry a request for this slice
+``lane_data``      in [1:0]     request lanes, ``slice_req_t`` [64:0] each: port, op, id,
+                   [64:0]       beats_m1, set, tag; the same lanes reach every slice
+``queue_used``     out [3:0]    requests held in the slice's request queue (at most 8)
 ``rsp_valid``      out          response, ``slice_rsp_t``: port, id, status, frame, units_m1;
 ``rsp_data``       out [30:0]   never stalled, the top reserves room for it before it sends
                                 the request

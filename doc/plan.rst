@@ -39,7 +39,7 @@ The slice has one clock, ``core_clk``, and a synchronous reset input ``rst_n``
 driven by the top's synchronized core reset. Every flop outside the reset
 synchronizers has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset. Datapath registers have no reset. In ``test_mode`` the
-synchronizer outputs are bypassed by the reset ports.
+synchronizer outputs and the port gate copies are bypassed by the reset ports.
 
 2. Reset behaviour
 ==================
@@ -47,9 +47,10 @@ synchronizer outputs are bypassed by the reset ports.
 2.1 Core reset alone
 --------------------
 
-While ``core_rst_n`` is low the core domain is held in reset. The
-synchronizer output falls asynchronously and gates every ready and valid
-output of the lookup, stream and NoC interfaces, so that no transfer is
+While ``core_rst_n`` is low the core domain is held in reset. A copy of the
+synchronized reset at each edge of the die clears asynchronously and gates
+every ready and valid output of the lookup, stream and NoC interfaces. It is
+released one cycle after the core logic leaves reset, so that no transfer is
 accepted in the cycle in which the reset arrives and no valid stays high while
 the clock may be stopped. After release, the slices clear their tag ways and
 link banks in 256 cycles, all ways and both banks in parallel, and the ports
@@ -108,7 +109,7 @@ on the port.
 Cycle  Level  Stage
 =====  =====  =========================================================
 1      top    T0, port input register
-2      top    T1, slice hash and routing register next to the slice pins
+2      slice  T1, request queue output register; the queue takes both lanes
 3      slice  S0, slice input register, same-set check, SRAM address
 4      slice  S1, SRAM read
 5      slice  S2, raw way words registered
@@ -207,16 +208,19 @@ The top contains the units in the following table.
 =================  ===========================  ===============================================
 Unit               Place                        Function
 =================  ===========================  ===============================================
-Lookup router      west edge and die centre     port registers at the west edge, slice hash,
-                                                per-slice request queues and response
-                                                collection at the die centre
+Lookup router      west end                     port registers, slice hash, request lanes
+                                                and response collection; each slice holds
+                                                its own request queue
 Ingress staging    west end                     four ``fakeram_256x128`` as two 256-bit banks
 Egress staging     east end                     four ``fakeram_256x128`` as two 256-bit banks
 Payload engine     die centre and east end      command arbiter at the die centre; dispatch,
                                                 ordering, AXI4 master and writeback ring at
                                                 the east
-Register block     west end, north side         AHB-Lite slave on ``fab_clk``, register bridge,
-                                                core-domain registers and statistics
+Register block     west end, north side, and    AHB-Lite slave on ``fab_clk`` in the west;
+                   east end                     register bridge, core-domain registers and
+                                                statistics in the east
+Reset              die centre and both edges    core reset synchronizer at the die centre,
+                                                a port gate copy at each edge
 =================  ===========================  ===============================================
 
 The router passes each slice its requests in acceptance order, port 0 first
@@ -298,8 +302,8 @@ branches to both end regions. The staging SRAMs are clocked from the register
 tree. The ``fab_clk`` tree stays in the register block.
 
 Full scan uses SDFH flops stitched by location, one clock domain per chain, at
-most 1,000 flops a chain. Each slice has eight chains of its own on its scan
-ports, and the top has sixteen (interface specification, section 1.3). Register
+most 1,000 flops a chain. Each slice has nine chains of its own on its scan
+ports, and the top has fifteen (interface specification, section 1.3). Register
 banks with an enable and the SRAM clocks are gated by ICG cells behind the
 clock gate wrapper, whose test enable is ``scan_en``.
 

@@ -18,8 +18,8 @@ CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 MACRO_OUTPUTS = {"fakeram_256x64": {"rd_out"}, "fakeram_256x128": {"rd_out"}}
 
-TOP_OWN_CHAINS = 18
-SLICE_CHAINS = 8
+TOP_OWN_CHAINS = 15
+SLICE_CHAINS = 9
 
 # Cycles beyond the longest chain, and the fewest bits a match must cover
 MARGIN = 256

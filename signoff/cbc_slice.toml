@@ -68,12 +68,22 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.8]
 
 [[timing.port]]
-name = "req_ready"
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "queue_used*"
 modes = ["func"]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = "req_ready"
+name = "queue_used*"
 modes = ["shift"]
 output_ns = [0.0, 3.6]
 

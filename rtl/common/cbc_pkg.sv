@@ -74,6 +74,10 @@ package cbc_pkg;
     logic [TAG_BITS-1:0]   tag;
   } slice_req_t;
 
+  // Request queue in each slice, filled from both lookup lanes
+  localparam int REQ_QUEUE_DEPTH = 7;
+  localparam int REQ_USED_BITS   = $clog2(REQ_QUEUE_DEPTH + 2);
+
   // ---------------------------------------------------------------------------
   // Slice to top response; the top adds the slice number
   // ---------------------------------------------------------------------------

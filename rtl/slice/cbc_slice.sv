@@ -6,46 +6,46 @@ module cbc_slice
   import cbc_pkg::*;
 #(
   parameter int IN_FLIGHT_ENTRIES = 12,
-  parameter int SCAN_CHAINS       = 8
+  parameter int SCAN_CHAINS       = 9
 ) (
-  input  logic                   core_clk,
-  input  logic                   rst_n,
+  input  logic                         core_clk,
+  input  logic                         rst_n,
 
   // Test
-  input  logic                   scan_en,
-  input  logic                   test_mode,
-  input  logic [SCAN_CHAINS-1:0] scan_in,
-  output logic [SCAN_CHAINS-1:0] scan_out,
+  input  logic                         scan_en,
+  input  logic                         test_mode,
+  input  logic [SCAN_CHAINS-1:0]       scan_in,
+  output logic [SCAN_CHAINS-1:0]       scan_out,
 
   // Status
-  output logic                   ready,
+  output logic                         ready,
 
   // Requests from the router
-  input  logic                   req_valid,
-  output logic                   req_ready,
-  input  logic [64:0]            req_data,
+  input  logic [1:0]                   lane_valid,
+  input  logic [1:0][64:0]             lane_data,
+  output logic [REQ_USED_BITS-1:0]     queue_used,
 
   // Responses to the router, never stalled
-  output logic                   rsp_valid,
-  output logic [30:0]            rsp_data,
+  output logic                         rsp_valid,
+  output logic [30:0]                  rsp_data,
 
   // Payload commands to the command arbiter
-  output logic                   cmd_valid,
-  input  logic                   cmd_ready,
-  output logic [79:0]            cmd_data,
-  input  logic                   free_ack,
-  input  logic                   evict_ack,
+  output logic                         cmd_valid,
+  input  logic                         cmd_ready,
+  output logic [79:0]                  cmd_data,
+  input  logic                         free_ack,
+  input  logic                         evict_ack,
 
   // Register bus
-  input  logic                   reg_valid,
-  input  logic                   reg_write,
-  input  logic [2:0]             reg_addr,
-  input  logic [31:0]            reg_wdata,
-  output logic                   reg_ack,
-  output logic [31:0]            reg_rdata,
+  input  logic                         reg_valid,
+  input  logic                         reg_write,
+  input  logic [2:0]                   reg_addr,
+  input  logic [31:0]                  reg_wdata,
+  output logic                         reg_ack,
+  output logic [31:0]                  reg_rdata,
 
   // Statistics events
-  output logic [EVENTS-1:0]      events
+  output logic [EVENTS-1:0]            events
 );
 
   localparam int SLOT_BITS     = $clog2(IN_FLIGHT_ENTRIES);
@@ -218,6 +218,27 @@ module cbc_slice
   logic                            uncorrected_event;
   logic                            tag_write_event;
 
+  // ---------------------------------------------------------------------------
+  // Request queue
+  // ---------------------------------------------------------------------------
+  logic       req_valid;
+  logic       req_ready;
+  slice_req_t req_data;
+
+  cbc_req_queue #(
+    .DEPTH (REQ_QUEUE_DEPTH)
+  ) u_req_queue (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (lane_valid),
+    .in_data   (lane_data),
+    .out_valid (req_valid),
+    .out_ready (req_ready),
+    .out_data  (req_data),
+    .used      (queue_used)
+  );
+
   cbc_tag_pipe #(
     .SLOT_BITS  (SLOT_BITS),
     .ORDER_BITS (ORDER_BITS)
@@ -227,7 +248,7 @@ module cbc_slice
     .scan_en               (scan_en),
     .req_valid             (req_valid),
     .req_ready             (req_ready),
-    .req_data              (slice_req_t'(req_data)),
+    .req_data              (req_data),
     .run                   (run),
     .issue_permit          (issue_permit),
     .s0_request            (s0_request),

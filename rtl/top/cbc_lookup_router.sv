@@ -5,7 +5,6 @@
 module cbc_lookup_router
   import cbc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH    = 7,
   parameter int RESPONSE_DEPTH = 13
 ) (
   input  logic                            clk,
@@ -20,11 +19,11 @@ module cbc_lookup_router
   input  logic [1:0]                      rsp_ready,
   output logic [1:0][RSP_BITS-1:0]        rsp_data,
 
-  // Slices
-  input  logic [SLICES-1:0]               slice_ready,
-  output logic [SLICES-1:0]               slice_req_valid,
-  input  logic [SLICES-1:0]               slice_req_ready,
-  output logic [SLICES-1:0][64:0]         slice_req_data,
+  // Slices, each with its own request queue
+  input  logic [SLICES-1:0]                    slice_ready,
+  output logic [SLICES-1:0][1:0]               lane_valid,
+  output logic [1:0][64:0]                     lane_data,
+  input  logic [SLICES-1:0][REQ_USED_BITS-1:0] queue_used,
   input  logic [SLICES-1:0]               slice_rsp_valid,
   input  logic [SLICES-1:0][30:0]         slice_rsp_data,
 
@@ -36,8 +35,7 @@ module cbc_lookup_router
 
   localparam int CREDITS     = RESPONSE_DEPTH + 1;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
-  localparam int USED_BITS   = $clog2(QUEUE_DEPTH + 2);
-  localparam int DEMAND_BITS = $clog2(QUEUE_DEPTH + 8);
+  localparam int DEMAND_BITS = $clog2(REQ_QUEUE_DEPTH + 8);
 
   // ---------------------------------------------------------------------------
   // Port acceptance
@@ -110,40 +108,26 @@ module cbc_lookup_router
   end
 
   // ---------------------------------------------------------------------------
-  // Per-slice queues and T1
+  // Lanes to the slice queues
   // ---------------------------------------------------------------------------
-  logic [SLICES-1:0][1:0]           arrive;
-  logic [SLICES-1:0][USED_BITS-1:0] queue_used;
-  logic [SLICES-1:0]                room;
+  // Both T0 registers drive every slice, and each slice takes the requests
+  // that name it into its own queue. Two lanes cross the spine in place of a
+  // request bus for each slice.
+  logic [SLICES-1:0] room;
+
+  assign lane_data = t0_req;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    slice_req_t             queue_out;
     logic [DEMAND_BITS-1:0] demand;
 
-    assign arrive[s][0] = t0_valid[0] && (t0_slice[0] == 2'(s));
-    assign arrive[s][1] = t0_valid[1] && (t0_slice[1] == 2'(s));
-
-    cbc_req_queue #(
-      .DEPTH (QUEUE_DEPTH)
-    ) u_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (arrive[s]),
-      .in_data   (t0_req),
-      .out_valid (slice_req_valid[s]),
-      .out_ready (slice_req_ready[s]),
-      .out_data  (queue_out),
-      .used      (queue_used[s])
-    );
-
-    assign slice_req_data[s] = queue_out;
+    assign lane_valid[s][0] = t0_valid[0] && (t0_slice[0] == 2'(s));
+    assign lane_valid[s][1] = t0_valid[1] && (t0_slice[1] == 2'(s));
 
     // Room for what T0 holds, what the ports may take this cycle and what
     // they may take next cycle, two each, because req_ready is a register.
-    assign demand  = DEMAND_BITS'(queue_used[s]) + DEMAND_BITS'(arrive[s][0]) + DEMAND_BITS'(arrive[s][1])
+    assign demand  = DEMAND_BITS'(queue_used[s]) + DEMAND_BITS'(lane_valid[s][0]) + DEMAND_BITS'(lane_valid[s][1])
                    + DEMAND_BITS'(ready_q[0]) + DEMAND_BITS'(ready_q[1]) + DEMAND_BITS'(2);
-    assign room[s] = (demand <= DEMAND_BITS'(QUEUE_DEPTH + 1));
+    assign room[s] = (demand <= DEMAND_BITS'(REQ_QUEUE_DEPTH + 1));
   end
 
   // ---------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 module cbc_top
   import cbc_pkg::*;
 #(
-  parameter int SCAN_CHAINS = 50
+  parameter int SCAN_CHAINS = 51
 ) (
   // Clocks and resets
   input  logic                   core_clk,
@@ -95,8 +95,8 @@ module cbc_top
   output logic                   ahb_hresp
 );
 
-  localparam int SLICE_CHAINS = 8;
-  localparam int TOP_CHAINS   = 18;
+  localparam int SLICE_CHAINS = 9;
+  localparam int TOP_CHAINS   = 15;
 
   // ---------------------------------------------------------------------------
   // Reset synchronizers
@@ -118,13 +118,33 @@ module cbc_top
     .rst_out_n (fab_rst_sync_n)
   );
 
+  // Port gates at the west and east edges, each next to its ports
+  logic west_open_n;
+  logic east_open_n;
+
+  cbc_reset_retime u_west_reset (
+    .clk        (core_clk),
+    .rst_in_n   (core_rst_n),
+    .rst_sync_n (core_rst_sync_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (west_open_n)
+  );
+
+  cbc_reset_retime u_east_reset (
+    .clk        (core_clk),
+    .rst_in_n   (core_rst_n),
+    .rst_sync_n (core_rst_sync_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (east_open_n)
+  );
+
   // ---------------------------------------------------------------------------
   // Slices
   // ---------------------------------------------------------------------------
-  logic [SLICES-1:0]               slice_ready;
-  logic [SLICES-1:0]               slice_req_valid;
-  logic [SLICES-1:0]               slice_req_ready;
-  logic [SLICES-1:0][64:0]         slice_req_data;
+  logic [SLICES-1:0]                    slice_ready;
+  logic [SLICES-1:0][1:0]               lane_valid;
+  logic [1:0][64:0]                     lane_data;
+  logic [SLICES-1:0][REQ_USED_BITS-1:0] queue_used;
   logic [SLICES-1:0]               slice_rsp_valid;
   logic [SLICES-1:0][30:0]         slice_rsp_data;
   logic [SLICES-1:0]               slice_cmd_valid;
@@ -142,111 +162,111 @@ module cbc_top
   logic [31:0]                     reg_wdata;
 
   cbc_slice u_slice0 (
-    .core_clk  (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .scan_in   (scan_in[TOP_CHAINS + 0*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out  (scan_out[TOP_CHAINS + 0*SLICE_CHAINS +: SLICE_CHAINS]),
-    .ready     (slice_ready[0]),
-    .req_valid (slice_req_valid[0]),
-    .req_ready (slice_req_ready[0]),
-    .req_data  (slice_req_data[0]),
-    .rsp_valid (slice_rsp_valid[0]),
-    .rsp_data  (slice_rsp_data[0]),
-    .cmd_valid (slice_cmd_valid[0]),
-    .cmd_ready (slice_cmd_ready[0]),
-    .cmd_data  (slice_cmd_data[0]),
-    .free_ack  (slice_free_ack[0]),
-    .evict_ack (slice_evict_ack[0]),
-    .reg_valid (slice_reg_valid[0]),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr[2:0]),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (slice_reg_ack[0]),
-    .reg_rdata (slice_reg_rdata[0]),
-    .events    (slice_events[0])
+    .core_clk   (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[TOP_CHAINS + 0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS + 0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .ready      (slice_ready[0]),
+    .lane_valid (lane_valid[0]),
+    .lane_data  (lane_data),
+    .queue_used (queue_used[0]),
+    .rsp_valid  (slice_rsp_valid[0]),
+    .rsp_data   (slice_rsp_data[0]),
+    .cmd_valid  (slice_cmd_valid[0]),
+    .cmd_ready  (slice_cmd_ready[0]),
+    .cmd_data   (slice_cmd_data[0]),
+    .free_ack   (slice_free_ack[0]),
+    .evict_ack  (slice_evict_ack[0]),
+    .reg_valid  (slice_reg_valid[0]),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr[2:0]),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (slice_reg_ack[0]),
+    .reg_rdata  (slice_reg_rdata[0]),
+    .events     (slice_events[0])
   );
 
   cbc_slice u_slice1 (
-    .core_clk  (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .scan_in   (scan_in[TOP_CHAINS + 1*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out  (scan_out[TOP_CHAINS + 1*SLICE_CHAINS +: SLICE_CHAINS]),
-    .ready     (slice_ready[1]),
-    .req_valid (slice_req_valid[1]),
-    .req_ready (slice_req_ready[1]),
-    .req_data  (slice_req_data[1]),
-    .rsp_valid (slice_rsp_valid[1]),
-    .rsp_data  (slice_rsp_data[1]),
-    .cmd_valid (slice_cmd_valid[1]),
-    .cmd_ready (slice_cmd_ready[1]),
-    .cmd_data  (slice_cmd_data[1]),
-    .free_ack  (slice_free_ack[1]),
-    .evict_ack (slice_evict_ack[1]),
-    .reg_valid (slice_reg_valid[1]),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr[2:0]),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (slice_reg_ack[1]),
-    .reg_rdata (slice_reg_rdata[1]),
-    .events    (slice_events[1])
+    .core_clk   (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[TOP_CHAINS + 1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS + 1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .ready      (slice_ready[1]),
+    .lane_valid (lane_valid[1]),
+    .lane_data  (lane_data),
+    .queue_used (queue_used[1]),
+    .rsp_valid  (slice_rsp_valid[1]),
+    .rsp_data   (slice_rsp_data[1]),
+    .cmd_valid  (slice_cmd_valid[1]),
+    .cmd_ready  (slice_cmd_ready[1]),
+    .cmd_data   (slice_cmd_data[1]),
+    .free_ack   (slice_free_ack[1]),
+    .evict_ack  (slice_evict_ack[1]),
+    .reg_valid  (slice_reg_valid[1]),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr[2:0]),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (slice_reg_ack[1]),
+    .reg_rdata  (slice_reg_rdata[1]),
+    .events     (slice_events[1])
   );
 
   cbc_slice u_slice2 (
-    .core_clk  (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .scan_in   (scan_in[TOP_CHAINS + 2*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out  (scan_out[TOP_CHAINS + 2*SLICE_CHAINS +: SLICE_CHAINS]),
-    .ready     (slice_ready[2]),
-    .req_valid (slice_req_valid[2]),
-    .req_ready (slice_req_ready[2]),
-    .req_data  (slice_req_data[2]),
-    .rsp_valid (slice_rsp_valid[2]),
-    .rsp_data  (slice_rsp_data[2]),
-    .cmd_valid (slice_cmd_valid[2]),
-    .cmd_ready (slice_cmd_ready[2]),
-    .cmd_data  (slice_cmd_data[2]),
-    .free_ack  (slice_free_ack[2]),
-    .evict_ack (slice_evict_ack[2]),
-    .reg_valid (slice_reg_valid[2]),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr[2:0]),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (slice_reg_ack[2]),
-    .reg_rdata (slice_reg_rdata[2]),
-    .events    (slice_events[2])
+    .core_clk   (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[TOP_CHAINS + 2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS + 2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .ready      (slice_ready[2]),
+    .lane_valid (lane_valid[2]),
+    .lane_data  (lane_data),
+    .queue_used (queue_used[2]),
+    .rsp_valid  (slice_rsp_valid[2]),
+    .rsp_data   (slice_rsp_data[2]),
+    .cmd_valid  (slice_cmd_valid[2]),
+    .cmd_ready  (slice_cmd_ready[2]),
+    .cmd_data   (slice_cmd_data[2]),
+    .free_ack   (slice_free_ack[2]),
+    .evict_ack  (slice_evict_ack[2]),
+    .reg_valid  (slice_reg_valid[2]),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr[2:0]),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (slice_reg_ack[2]),
+    .reg_rdata  (slice_reg_rdata[2]),
+    .events     (slice_events[2])
   );
 
   cbc_slice u_slice3 (
-    .core_clk  (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .scan_in   (scan_in[TOP_CHAINS + 3*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out  (scan_out[TOP_CHAINS + 3*SLICE_CHAINS +: SLICE_CHAINS]),
-    .ready     (slice_ready[3]),
-    .req_valid (slice_req_valid[3]),
-    .req_ready (slice_req_ready[3]),
-    .req_data  (slice_req_data[3]),
-    .rsp_valid (slice_rsp_valid[3]),
-    .rsp_data  (slice_rsp_data[3]),
-    .cmd_valid (slice_cmd_valid[3]),
-    .cmd_ready (slice_cmd_ready[3]),
-    .cmd_data  (slice_cmd_data[3]),
-    .free_ack  (slice_free_ack[3]),
-    .evict_ack (slice_evict_ack[3]),
-    .reg_valid (slice_reg_valid[3]),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr[2:0]),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (slice_reg_ack[3]),
-    .reg_rdata (slice_reg_rdata[3]),
-    .events    (slice_events[3])
+    .core_clk   (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[TOP_CHAINS + 3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS + 3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .ready      (slice_ready[3]),
+    .lane_valid (lane_valid[3]),
+    .lane_data  (lane_data),
+    .queue_used (queue_used[3]),
+    .rsp_valid  (slice_rsp_valid[3]),
+    .rsp_data   (slice_rsp_data[3]),
+    .cmd_valid  (slice_cmd_valid[3]),
+    .cmd_ready  (slice_cmd_ready[3]),
+    .cmd_data   (slice_cmd_data[3]),
+    .free_ack   (slice_free_ack[3]),
+    .evict_ack  (slice_evict_ack[3]),
+    .reg_valid  (slice_reg_valid[3]),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr[2:0]),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (slice_reg_ack[3]),
+    .reg_rdata  (slice_reg_rdata[3]),
+    .events     (slice_events[3])
   );
 
   // Top chains are stitched after synthesis
@@ -273,9 +293,9 @@ module cbc_top
     .rsp_ready       ({lookup1_rsp_ready, lookup0_rsp_ready}),
     .rsp_data        (lookup_rsp_data),
     .slice_ready     (slice_ready),
-    .slice_req_valid (slice_req_valid),
-    .slice_req_ready (slice_req_ready),
-    .slice_req_data  (slice_req_data),
+    .lane_valid      (lane_valid),
+    .lane_data       (lane_data),
+    .queue_used      (queue_used),
     .slice_rsp_valid (slice_rsp_valid),
     .slice_rsp_data  (slice_rsp_data),
     .order_push      (order_push),
@@ -341,7 +361,7 @@ module cbc_top
     end
   end
 
-  assign stream_in_open = slices_ready && core_rst_sync_n;
+  assign stream_in_open = slices_ready && west_open_n;
 
   cbc_payload_engine u_payload_engine (
     .clk               (core_clk),
@@ -400,21 +420,21 @@ module cbc_top
   // The synchronized reset falls as soon as the reset port does, so these
   // gates refuse a transfer in the cycle in which a reset arrives and keep
   // every valid low while the clock is stopped in reset.
-  assign lookup0_req_ready = lookup_req_ready[0] && core_rst_sync_n;
-  assign lookup1_req_ready = lookup_req_ready[1] && core_rst_sync_n;
-  assign lookup0_rsp_valid = lookup_rsp_valid[0] && core_rst_sync_n;
-  assign lookup1_rsp_valid = lookup_rsp_valid[1] && core_rst_sync_n;
+  assign lookup0_req_ready = lookup_req_ready[0] && west_open_n;
+  assign lookup1_req_ready = lookup_req_ready[1] && west_open_n;
+  assign lookup0_rsp_valid = lookup_rsp_valid[0] && west_open_n;
+  assign lookup1_rsp_valid = lookup_rsp_valid[1] && west_open_n;
   assign lookup0_rsp_data  = lookup_rsp_data[0];
   assign lookup1_rsp_data  = lookup_rsp_data[1];
 
   assign stream_in_tready  = engine_in_tready && stream_in_open;
-  assign stream_out_tvalid = engine_out_tvalid && core_rst_sync_n;
+  assign stream_out_tvalid = engine_out_tvalid && west_open_n;
   assign stream_out_tkeep  = '1;
 
-  assign noc_awvalid = engine_awvalid && core_rst_sync_n;
-  assign noc_wvalid  = engine_wvalid && core_rst_sync_n;
-  assign noc_bready  = engine_bready && core_rst_sync_n;
-  assign noc_arvalid = engine_arvalid && core_rst_sync_n;
-  assign noc_rready  = engine_rready && core_rst_sync_n;
+  assign noc_awvalid = engine_awvalid && east_open_n;
+  assign noc_wvalid  = engine_wvalid && east_open_n;
+  assign noc_bready  = engine_bready && east_open_n;
+  assign noc_arvalid = engine_arvalid && east_open_n;
+  assign noc_rready  = engine_rready && east_open_n;
 
 endmodule

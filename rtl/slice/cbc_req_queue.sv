@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // cbc_req_queue.sv
-// Per-slice request queue with output register
+// Slice request queue with output register
 // -----------------------------------------------------------------------------
 module cbc_req_queue
   import cbc_pkg::*;
