@@ -161,6 +161,16 @@ slice-floorplan-check: $(SLICE_BUILD)/3_2_place.stamp
 floorplan-check: slice-floorplan-check top-check
 
 # =============================================================================
+# Power sources
+# =============================================================================
+# Bump feed points for the IR check, read from the grid on M9
+PYTHON ?= python3
+
+.PHONY: power-sources
+power-sources: $(TOP_DIR)/3_pdn.stamp
+	$(PYTHON) scripts/power_sources.py $(TOP_DIR)/3_pdn.def --out signoff/cbc_top.sources.toml
+
+# =============================================================================
 # Early sign-off
 # =============================================================================
 # Each level on the DEF that it placed, each run in a folder of its own.

@@ -2,7 +2,7 @@
 # cbc_top.toml
 # Sign-off configuration of the top level
 # -----------------------------------------------------------------------------
-include = "signoff/cbc_top.limits.toml"
+include = ["signoff/cbc_top.limits.toml", "signoff/cbc_top.sources.toml"]
 design  = "design.json"
 
 # Build folder, which -D build=FOLDER points at another copy
@@ -44,6 +44,29 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Ports that the interface leaves without function
+[[allow]]
+what   = "constant_output"
+names  = ["stream_out_tkeep"]
+reason = "stream_out carries whole beats, so every byte is valid and tkeep is all ones"
+
+[[allow]]
+what   = "unread_input"
+names  = ["stream_in_tkeep"]
+reason = "payload is stored in whole beats, so stream_in_tkeep is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lookup0_req_data[66]", "lookup0_req_data[67]", "lookup0_req_data[68]", "lookup0_req_data[69]",
+          "lookup0_req_data[70]", "lookup0_req_data[71]", "lookup1_req_data[66]", "lookup1_req_data[67]",
+          "lookup1_req_data[68]", "lookup1_req_data[69]", "lookup1_req_data[70]", "lookup1_req_data[71]"]
+reason = "request bits 71 to 66 are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "only htrans[1] tells a transfer from IDLE or BUSY, and NONSEQ and SEQ are served alike"
 
 # Reset and fabric crossings
 [[crossing]]

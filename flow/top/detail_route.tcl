@@ -15,7 +15,7 @@ file mkdir $out_dir/reports
 file delete $drc_report
 detailed_route -output_drc $drc_report \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -droute_time_limit $route_time_limit -verbose 1
+    -droute_time_limit $route_time_limit -droute_end_iter $route_end_iteration -verbose 1
 
 # The router writes one marker block a violation; an empty or missing
 # report after a full route means none are left.
@@ -39,5 +39,6 @@ close $out
 save_stage 6_2_route
 
 if {$violations > 0} {
-    error "detailed route left $violations violations, see $drc_report"
+    puts "FAULT detailed route left $violations violations, see $drc_report"
+    if {$stop_on_faults} { error "detailed route left $violations violations" }
 }

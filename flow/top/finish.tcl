@@ -143,5 +143,8 @@ close $out
 
 if {[llength $faults]} {
     foreach fault $faults { puts "FAULT $fault" }
-    error "top finish: [llength $faults] faults"
+    set out [open $out_dir/reports/final.rpt a]
+    foreach fault $faults { puts $out "FAULT $fault" }
+    close $out
+    if {$stop_on_faults} { error "top finish: [llength $faults] faults" }
 }

@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] stage.tcl]
 # =============================================================================
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 
-global_route -guide_file $out_dir/6_1_grt.guide \
+global_route -allow_congestion -guide_file $out_dir/6_1_grt.guide \
     -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -25,13 +25,13 @@ report_stage global_route
 # Limits are left to the earlier stages: a repair_design here buffered 14,000
 # nets that run over the slices for sharper edges, which no limit asks for,
 # and the 15,000 buffers took another 5,000 hold buffers.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 global_connect
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # =============================================================================
 # Report

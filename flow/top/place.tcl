@@ -15,21 +15,22 @@ set_wire_rc -clock -layer M5
 source $::env(SCAN_SWAP_TCL)
 global_connect
 
+# Port buffers come first, so that they join the units of their logic.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # =============================================================================
 # Payload regions
 # =============================================================================
 # Every region is closed to the cells of no region, so each box is only as
-# tall as its members need at half density, and stands next to the spine on
-# the side of its bus.
+# tall as its members need at half density.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set slices [find_macros $slice_master]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set margin [expr {round($region_margin * $dbu)}]
 set halo   [expr {round($slice_halo * $dbu)}]
-set north_low    [expr {[tcl::mathfunc::min {*}[lmap inst $slices {expr {[[$inst getBBox] yMin] > $middle ? [[$inst getBBox] yMin] : [$die yMax]}}]] + $margin}]
-set south_high   [expr {[tcl::mathfunc::max {*}[lmap inst $slices {expr {[[$inst getBBox] yMax] < $middle ? [[$inst getBBox] yMax] : 0}}]] - $margin}]
+set spine_high   [tcl::mathfunc::min {*}[lmap inst $slices {expr {[[$inst getBBox] yMin] > $middle ? [[$inst getBBox] yMin] : [$die yMax]}}]]
+set spine_low    [tcl::mathfunc::max {*}[lmap inst $slices {expr {[[$inst getBBox] yMax] < $middle ? [[$inst getBBox] yMax] : 0}}]]
 set west_high    [expr {[tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMin}]] - $halo}]
 set east_low     [expr {[tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] xMax}]] + $halo}]
 set channel_low  [expr {[tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMax}]] + $halo}]
@@ -39,19 +40,67 @@ set spans [dict create \
     east    [list $east_low [$die xMax]] \
     channel [list $channel_low $channel_high]]
 
+# Reserved M6 bands of the slices on one side of the spine, as {low high}
+# in die coordinates: the parts of the slice that its M6 obstructions leave
+# free.
+proc slice_bands {half} {
+    global slices middle
+    set bands {}
+    foreach inst $slices {
+        set box [$inst getBBox]
+        if {($half eq "north") != ([$box yMin] > $middle)} continue
+        set master [$inst getMaster]
+        set flip   [expr {[$inst getOrient] in {MX R180}}]
+        set taken {}
+        foreach obstruction [$master getObstructions] {
+            if {[[$obstruction getTechLayer] getName] ne "M6"} continue
+            lappend taken [list [$obstruction yMin] [$obstruction yMax]]
+        }
+        set reach 0
+        foreach span [lsort -integer -index 0 $taken] {
+            lassign $span low high
+            if {$low > $reach} {
+                set y0 [expr {$flip ? [$master getHeight] - $low : $reach}]
+                set y1 [expr {$flip ? [$master getHeight] - $reach : $low}]
+                lappend bands [list [expr {[$box yMin] + $y0}] [expr {[$box yMin] + $y1}]]
+            }
+            set reach [expr {max($reach, $high)}]
+        }
+    }
+    lsort -unique -integer -index 0 $bands
+}
+
+# A payload stage stands level with the band nearest the spine, so that its
+# bus runs straight over the slices on M6 and stays out of the spine.
 proc make_region {name half span members} {
-    global block dbu north_low south_high row_height
+    global block dbu row_height die
     set area 0.0
     foreach inst $members {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     lassign $span low high
-    set height [expr {max(round(4 * $row_height * $dbu), round(2.0 * $area / ($high - $low)))}]
-    if {$half eq "north"} {
-        set box [list $low $north_low $high [expr {$north_low + $height}]]
-    } else {
-        set box [list $low [expr {$south_high - $height}] $high $south_high]
+    set bands  [slice_bands $half]
+    if {![llength $bands]} { error "place: no M6 band on the $half side" }
+    set band   [lindex $bands [expr {$half eq "north" ? 0 : "end"}]]
+    set centre [expr {([lindex $band 0] + [lindex $band 1]) / 2}]
+
+    # The box grows until its rows outside the SRAMs and their halos hold
+    # the members at half density.
+    set height [expr {round(4 * $row_height * $dbu)}]
+    while 1 {
+        set bottom [expr {max([$die yMin], min([$die yMax] - $height, $centre - $height / 2))}]
+        set box    [list $low $bottom $high [expr {$bottom + $height}]]
+        set free   [expr {double($high - $low) * $height}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set macro [$inst getBBox]
+            set dx [expr {min($high, [$macro xMax]) - max($low, [$macro xMin])}]
+            set dy [expr {min($bottom + $height, [$macro yMax]) - max($bottom, [$macro yMin])}]
+            if {$dx > 0 && $dy > 0} { set free [expr {$free - double($dx) * $dy}] }
+        }
+        if {$free >= 2.0 * $area || $height >= [$die yMax] - [$die yMin]} break
+        set height [expr {$height + round($row_height * $dbu)}]
     }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -113,12 +162,167 @@ foreach {name rule} $payload_regions {
 }
 
 # =============================================================================
+# Units
+# =============================================================================
+# Each unit's registers are held to the end that the plan gives it, so that
+# only the buses between units cross the spine. The command arbiter closes a
+# valid to ready loop with every slice, so it stands at the die centre
+# between the pin clusters, with the logic in front of its registers.
+proc sequential {inst} {
+    regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]
+}
+
+proc fanin_cone {registers} {
+    set found [dict create]
+    set front $registers
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set source [$driver getInst]
+                    if {[[$source getMaster] isBlock] || [sequential $source]} continue
+                    if {[dict exists $found $source] || [$source getRegion] ne "NULL"} continue
+                    dict set found $source 1
+                    lappend next $source
+                }
+            }
+        }
+        set front $next
+    }
+    concat $registers [dict keys $found]
+}
+
+# Rows of an end that no payload region holds, as boxes
+proc free_boxes {span} {
+    global block die
+    lassign $span low high
+    set taken {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {[$box xMin] < $high && [$box xMax] > $low} { lappend taken [list [$box yMin] [$box yMax]] }
+        }
+    }
+    set boxes {}
+    set from [$die yMin]
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span y0 y1
+        if {$y0 > $from} { lappend boxes [list $low $from $high $y0] }
+        set from [expr {max($from, $y1)}]
+    }
+    if {$from < [$die yMax]} { lappend boxes [list $low $from $high [$die yMax]] }
+    return $boxes
+}
+
+# A region closes its rows to every other cell, so each remaining cell joins
+# the unit that most of its neighbours belong to, over nets of at most 32
+# pins, until no label changes. The spine and the channel belong to no end,
+# so global placement leaves them to the buffers of timing-driven placement
+# and of repair.
+proc spread_labels {labels} {
+    upvar $labels label
+    for {set round 0} {$round < 30} {incr round} {
+        set changed 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[info exists label($inst)] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            set votes [dict create]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+                set pins [$net getITerms]
+                if {[llength $pins] > 32} continue
+                foreach other $pins {
+                    set neighbour [$other getInst]
+                    if {[info exists label($neighbour)]} { dict incr votes $label($neighbour) }
+                }
+            }
+            if {![dict size $votes]} continue
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            set pending($inst) $best
+            incr changed
+        }
+        foreach inst [array names pending] { set label($inst) $pending($inst) }
+        array unset pending
+        if {!$changed} break
+    }
+}
+
+set centre_x   [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_box {}
+array set unit_of {}
+foreach {name side patterns} $unit_regions {
+    foreach inst [matching $patterns] {
+        if {[$inst getRegion] eq "NULL"} { set unit_of($inst) $name }
+    }
+}
+foreach {name side patterns} $unit_regions {
+    if {$side ne "centre"} continue
+    foreach inst [fanin_cone [lmap {inst unit} [array get unit_of] {expr {$unit eq $name ? $inst : [continue]}}]] {
+        set unit_of($inst) $name
+    }
+}
+foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] { set unit_of($inst) [$region getName] }
+}
+spread_labels unit_of
+
+# Cells next to a payload stage join the unit of that stage's end.
+set side_unit [dict create]
+foreach {name side patterns} $unit_regions { dict set side_unit $side $name }
+dict set side_unit channel [dict get $side_unit centre]
+foreach {name rule} $payload_regions {
+    dict set side_unit $name [dict get $side_unit [lindex $rule 1]]
+}
+set loose 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getRegion] ne "NULL"} continue
+    if {![info exists unit_of($inst)]} {
+        set unit_of($inst) [dict get $side_unit west]
+        incr loose
+    } elseif {[dict exists $side_unit $unit_of($inst)]} {
+        set unit_of($inst) [dict get $side_unit $unit_of($inst)]
+    }
+}
+puts "place: $loose cells joined to no unit go west"
+
+foreach {name side patterns} $unit_regions {
+    set members [lmap {inst unit} [array get unit_of] {
+        expr {$unit eq $name && [$inst getRegion] eq "NULL" ? $inst : [continue]}
+    }]
+    if {$side eq "centre"} {
+        set area 0.0
+        foreach inst $members {
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        set half [expr {round($area / $centre_density / ($spine_high - $spine_low) / 2)}]
+        set centre_box [list [expr {$centre_x - $half}] $spine_low [expr {$centre_x + $half}] $spine_high]
+        set boxes [list $centre_box]
+    } else {
+        set boxes [free_boxes [dict get $spans $side]]
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes { odb::dbBox_create $region {*}$box }
+    foreach inst $members { $region addInst $inst }
+    puts [format "place: unit region %s holds %d instances in %d boxes" $name [llength $members] [llength $boxes]]
+}
+
+# =============================================================================
 # Global placement and stitching
 # =============================================================================
 # Chains are stitched by location, so they follow a first placement.
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -density $place_density -skip_routability
 source $::env(SCAN_STITCH_TCL)
+
+# The end units have found their ends. They are released for timing-driven
+# placement, so that a cell between two units can move to the shorter side,
+# and only the centre unit stays held.
+foreach {name side patterns} $unit_regions {
+    if {$side ne "centre"} { odb::dbRegion_destroy [$block findRegion $name] }
+}
 
 # =============================================================================
 # Payload bus wires

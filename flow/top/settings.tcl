@@ -69,8 +69,7 @@ set place_density     0.60
 # Payload bus stages, by register name: side of the spine, span and patterns.
 # The install bus runs over the north slices and the read bus over the south
 # slices, each registered at its source, in the channel between the slice
-# columns and at its sink. Every stage is held to the side of its bus, and the
-# margin keeps it clear of the spine rows.
+# columns and at its sink. Every stage stands level with the band of its bus.
 set payload_regions {
     install_source  {north west    {u_payload_engine.u_ingress.link_* u_payload_engine.u_ingress.beat_*}}
     install_stage   {north channel {u_payload_engine.u_ingress_channel_stage.*}}
@@ -79,7 +78,18 @@ set payload_regions {
     read_stage      {south channel {u_payload_engine.u_egress_channel_stage.*}}
     read_sink       {south west    {u_payload_engine.u_stream_receiver.*}}
 }
-set region_margin     1.08
+
+# Units by end, from the plan's unit table. Registers already in a payload
+# region stay there.
+set unit_regions {
+    west_units   west   {u_lookup_router.* u_payload_engine.u_ingress.* u_reg_block.u_ahb_slave.*
+                         u_fab_reset_sync.* u_west_reset.*}
+    east_units   east   {u_payload_engine.u_dispatch.* u_payload_engine.u_noc_master.* u_payload_engine.u_egress.*
+                         u_payload_engine.u_registers.* u_reg_block.u_reg_bridge.* u_reg_block.u_stat_counters.*
+                         u_east_reset.*}
+    centre_units centre {u_payload_engine.u_cmd_arbiter.* u_core_reset_sync.*}
+}
+set centre_density    0.25
 
 # Payload bus registers, whose nets cross a slice unbuffered
 set payload_buses {
@@ -104,5 +114,10 @@ set clock_max_skew    25
 set clock_max_slew    45
 set route_adjustment  0.0
 set route_time_limit  3600
+# The spine is routed over its capacity (see the floorplan document), so the
+# router stops after a bounded number of passes and the flow goes on to GDS
+# with its faults reported, for sign-off to list.
+set route_end_iteration 8
+set stop_on_faults    0
 set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
