@@ -16,10 +16,10 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 # Cluster
 # -----------------------------------------------------------------------------
 # The pins sit at the east end of the south edge, which faces the die
-# centre at R0, in three M5 tracks a pin: two for the spacing and one spare
-# for the straps. A short cluster keeps the slice interfaces off most cuts
-# of the top's spine. The pins follow the grid, so the straps keep their
-# slots.
+# centre at R0, six M5 tracks a pin: two for the spacing, one spare for the
+# straps and three more, because at three tracks a pin the four clusters
+# left the top's router with most of its violations at the die centre. The
+# pins follow the grid, so the straps keep their slots.
 set m5_pitch     0.048
 set m5_offset    0.012
 set pin_count 0
@@ -27,7 +27,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} { incr pin_count }
 }
 set cluster_high [snap_down [expr {$width - 1.0}] $m5_pitch]
-set cluster_low  [snap_down [expr {max($width / 2, $cluster_high - 1.5 * 2 * $m5_pitch * $pin_count)}] $m5_pitch]
+set cluster_low  [snap_down [expr {max(1.0, $cluster_high - 3 * 2 * $m5_pitch * $pin_count)}] $m5_pitch]
 
 # M5 supply straps that reach the south edge, as {low high} in microns
 set straps {}
