@@ -34,6 +34,9 @@ SYNTH_SDC_FAULT := \[SDC-[0-9]+\]
 # $(call layout,SCRIPT)
 layout         = $(PNR) -exit $(1)
 
+# Extraction that keeps parasitics of a layout with routing faults
+PNR_EXTRACT_HOOK := $(ROOT)/tools/extract.tcl
+
 # The timer only warns of constraint names that match nothing.
 PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
 
