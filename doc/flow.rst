@@ -23,8 +23,8 @@ their halos block is then
     A_blocked = (4 w + 4 h) (84 + h) = 6,440 um2
 
 with the SRAM width w = 16.72 um and the halo h = 2 um, whatever the outline.
-The core area is A_cells / 0.46 + A_blocked. Its height keeps the planned
-aspect of 116 to 102, rounded up to an even number of rows (0.54 um) so that
+The core area is A_cells / 0.46 + A_blocked. The core is square, rounded up
+to an even number of rows (0.54 um) in height so that
 every orientation keeps the rails on the row grid, and is at least the
 column height, a halo and a 14 um logic band. The width is the area over the
 height, rounded up to a whole number of 0.432 um steps (8 sites and 9 M5
@@ -33,24 +33,28 @@ half M5 tracks keeps the M5 pins on the top's M5 tracks when the slice is
 mirrored (MY and R180). Core and die are the same box.
 
 The following table gives the outline for the current RTL, with
-``IN_FLIGHT_ENTRIES`` = 12 and ``SCAN_CHAINS`` = 8.
+``IN_FLIGHT_ENTRIES`` = 12 and ``SCAN_CHAINS`` = 9.
 
 ==============================  ===================
 Item                            Value
 ==============================  ===================
-Cells, synthesis                20,303
-Registers                       7,498
-Standard-cell area, synthesis   3,297.5 um2
+Cells, synthesis                22,063
+Registers                       8,035
+Standard-cell area, synthesis   3,557.8 um2
 SRAM area                       5,617.9 um2
 Halo area                       821.8 um2
-Core and die                    124.200 x 109.620 um
-Rows                            406
-Start utilization               46.0%
-Cell area over row area         46.1%
+Core and die                    119.016 x 119.340 um
+Rows                            442
+Start utilization               45.8%
+Cell area over row area         45.9%
 ==============================  ===================
 
-The synthesized cell area is 37% above the 2,400 um2 that the outline of
-116 x 102 um was sized for, and the outline grows with it until RTL freeze.
+The synthesized cell area is 48% above the 2,400 um2 that the plan's outline
+of 116 x 102 um was sized for, and the outline grows with it until RTL freeze.
+The plan's aspect of 116 to 102 left end regions of 55 um at the top, which
+did not hold the top's own logic, so that a third of it was placed in the
+spine and global route stopped on overflow there. At the same area a square
+slice gives ends of 75 um (run ``top_route_002``).
 
 2. SRAM columns
 ===============
@@ -67,16 +71,18 @@ The following table gives the placement for the current outline.
 ================  ================  ===========  ===================
 SRAM              Master            Orientation  Lower left (um)
 ================  ================  ===========  ===================
-Link bank 0       fakeram_256x128   MY           0.000, 25.584
-Link bank 1       fakeram_256x128   R0           39.696, 25.584
-Way 0             fakeram_256x64    MY           56.416, 67.584
-Way 2             fakeram_256x64    MY           56.416, 25.584
-Way 1             fakeram_256x64    R0           107.480, 67.584
-Way 3             fakeram_256x64    R0           107.480, 25.584
+Link bank 0       fakeram_256x128   MY           0.000, 35.328
+Link bank 1       fakeram_256x128   R0           37.590, 35.328
+Way 0             fakeram_256x64    MY           54.310, 77.328
+Way 2             fakeram_256x64    MY           54.310, 35.232
+Way 1             fakeram_256x64    R0           102.296, 77.328
+Way 3             fakeram_256x64    R0           102.296, 35.232
 ================  ================  ===========  ===================
 
-The allocator channel is 22.976 um wide and the tag channel 34.344 um. The
-logic band below the columns is 25.584 um high. Every SRAM has a halo of
+The allocator channel is 20.870 um wide and the tag channel 31.266 um. The
+logic band below the columns is 35.232 um high. The lower ways stand two M4
+tracks below the link banks, so that the lowest pins of the upper ways can
+be reached. Every SRAM has a halo of
 2 um, rows are cut 2 um around every SRAM, and taps are placed every 24 um
 or less.
 
@@ -96,24 +102,24 @@ The following table gives the bands for the current outline.
 =========================  =======================
 Item                       Value
 =========================  =======================
-M6 tracks (0.064 um)       1,713
-Reserved tracks            572 (286 a band)
-Band 1                     41.328 to 59.632 um
-Band 2                     75.440 to 93.744 um
+M6 tracks (0.064 um)       1,865
+Reserved tracks            622 (311 a band)
+Band 1                     50.032 to 69.936 um
+Band 2                     84.656 to 104.560 um
 =========================  =======================
 
 4. Pins
 =======
 
-Signal pins are on M5 along the south edge, at its east end, which faces the
-die centre. The cluster is three tracks a pin long (82.272 to 123.168 um for
-the 283 signal pins), so that the slice interfaces cross as few cuts of the
-top's spine as they can. The pins are placed by wire length, two tracks
-apart at least, and keep clear of the M5 straps. ``core_clk`` takes the free
-M5 track nearest the median of the other pins, the middle of the cluster,
-and the others are then placed again around it. For the current RTL the
-median and ``core_clk`` lie at 97.596 um and 97.500 um. Supply pins are the
-M6 straps.
+Signal pins are on M5 along the south edge, from its east end, which faces
+the die centre. The cluster is six tracks a pin long (15.744 to 117.984 um
+for the 354 signal pins). At three tracks a pin the four clusters met at the
+die centre in 40 um and held most of the top's routing violations (run
+``top_route_002``). The pins are placed by wire length, two tracks apart at
+least, and keep clear of the M5 straps. ``core_clk`` takes the free M5 track
+nearest the median of the other pins, and the others are then placed again
+around it. For the current RTL the median and ``core_clk`` lie at 75.900 um
+and 76.092 um. Supply pins are the M6 straps.
 
 5. Power grid
 =============
@@ -128,14 +134,16 @@ The following table gives the grid.
 Layer  Direction    Width     Pitch     Use
 =====  ===========  ========  ========  ===========================================
 M1     horizontal   0.018 um  row       Rails along the cell rows
-M5     vertical     0.120 um  5.400 um  Straps over the whole slice, SRAMs included
+M5     vertical     0.216 um  5.400 um  Straps over the whole slice, SRAMs included
 M6     horizontal   0.288 um  5.400 um  Straps outside the reserved bands, supply pins
 =====  ===========  ========  ========  ===========================================
 
 VDD and VSS straps alternate at half the pitch. The rails join the M5 straps
 through via stacks, the SRAMs' M4 supply bars join the M5 straps over them,
 and the M5 straps join the M6 straps. The top lands its M7 straps on the M6
-pins.
+pins. Over the reserved bands the current flows on M5 alone, and straps of
+0.120 um left 1.18% of static drop there once the bands grew with the square
+outline, so the straps are 0.216 um wide.
 
 6. Clock and scan
 =================
@@ -154,8 +162,8 @@ strip, and each chain runs north through the west half of its strip and back
 south through the east half, so both ends lie near the pins. A chain holds at
 most 1,000 flops and never ends on the first stage of a synchronizer. The
 number of chains is the width of ``scan_in`` and ``scan_out``, so
-``SCAN_CHAINS`` must be at least the flop count divided by 1,000. With 7,498
-flops and ``SCAN_CHAINS`` = 8 the chains hold 932 to 938 flops.
+``SCAN_CHAINS`` must be at least the flop count divided by 1,000. With 8,035
+flops and ``SCAN_CHAINS`` = 9 the chains hold 891 to 893 flops.
 
 7. Port budgets
 ===============
@@ -248,21 +256,25 @@ its neighbours or pushed into the nearest gap. The rail via stacks under the
 M5 straps put V1 cuts on the row boundaries, and the scan flops and clock
 gates have V1 cuts 27 nm from them. The router knows only the 18 nm spacing
 of V1, while the kit's rule V1.S.3 asks for 30 nm between corners without an
-M2 end-cap. The step moved 346 cells and cleared all 31 markers.
+M2 end-cap. On the current layout the step moves 773 cells.
 
 The following table gives the routed slice at sign-off (run
-``slice_signoff_003``).
+``slice_signoff_005``).
 
 ===========================  ====================
 Figure                       Value
 ===========================  ====================
-Worst setup slack, SS        +211.5 ps
-Worst hold slack, FF         +10.9 ps
-Clock latency, skew at SS    238 ps, 17 ps
-Static IR drop               0.93% (VDD)
-Standard cells placed        30,981 (4,701.5 um2)
-Power (workload, TT)         4.11 mW
-Verdict                      SIGNOFF PASS
+Worst setup slack, SS        +203.1 ps
+Worst hold slack, FF         +10.0 ps
+Clock latency, skew at SS    236 ps, 18 ps
+Static IR drop               0.75% (VSS)
+Standard cells placed        33,520 (5,055.4 um2)
+Power (workload, TT)         4.18 mW
+Verdict                      SIGNOFF OPEN, drc: two V1.S.3 markers
 ===========================  ====================
+
+The two markers lie between V1 cuts that the router put on pins of cells in
+neighbouring rows, 30 nm apart at the corners. The router does not know the
+rule, and the rail via step covers only the cuts of the rails.
 
 The SRAM views are typical only, so the figures are estimates.
