@@ -132,11 +132,12 @@ set_false_path -hold -from [get_clocks fab_clk]  -to [get_clocks core_clk]
 
 # Each reset is timed on its own clock only from the port through the
 # synchronizer's clear to the gated handshake outputs; 100 ps stands for the
-# chip's reset distribution ahead of the pin.
-set_input_delay -max 100 -clock core_clk [get_ports core_rst_n]
-set_input_delay -min 0   -clock core_clk [get_ports core_rst_n]
-set_input_delay -max 100 -clock fab_clk  [get_ports fab_rst_n]
-set_input_delay -min 0   -clock fab_clk  [get_ports fab_rst_n]
+# chip's reset distribution ahead of the pin. Like every port budget it is
+# counted from the mean clock arrival at the registers.
+set_input_delay {*}[at_mean_arrival core_clk] -max 100 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0   [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival fab_clk]  -max 100 [get_ports fab_rst_n]
+set_input_delay {*}[at_mean_arrival fab_clk]  -min 0   [get_ports fab_rst_n]
 
 # Resets assert asynchronously at their synchronizers and are released through
 # them, so the paths from the reset ports into registers are bounded by one

@@ -17,9 +17,9 @@ $(FLAT_DIR)/cbc_top.v: $(FLAT_TOP_DB)
 	@NETLIST_DB=$< NETLIST_OUT=$@ $(call layout,scripts/write_netlist.tcl) > $(FLAT_DIR)/netlist.log 2>&1 \
 	  || { tail -5 $(FLAT_DIR)/netlist.log; exit 1; }
 
-$(FLAT_DIR)/cbc_top.spef: $(FLAT_TOP_DB)
+$(FLAT_DIR)/cbc_top.spef: $(FLAT_TOP_DB) $(PNR_EXTRACT_HOOK)
 	@mkdir -p $(@D)
-	@PARASITICS_DB=$< PARASITICS_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	@PARASITICS_DB=$< PARASITICS_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_HOOK=$(PNR_EXTRACT_HOOK) \
 	  $(call layout,scripts/write_parasitics.tcl) > $(FLAT_DIR)/parasitics.log 2>&1 \
 	  || { tail -5 $(FLAT_DIR)/parasitics.log; exit 1; }
 

@@ -45,6 +45,7 @@ TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) \
            TOP_LIBS="$(TOP_LIBS)" \
            SCAN_SWAP_TCL=$(abspath $(SCAN_SWAP_TCL)) \
            SCAN_STITCH_TCL=$(abspath $(SCAN_STITCH_TCL)) \
+           EXTRACT_HOOK=$(PNR_EXTRACT_HOOK) \
            FLOW_THREADS=$(FLOW_THREADS)
 
 # $(call top_stage,NAME,SCRIPT,INPUT_DB,EXTRA_INPUTS)
@@ -111,7 +112,7 @@ $(eval $(call top_stage,5_2_cts_repair,$(TOP_FLOW)/cts_repair.tcl,5_1_cts,$(TOP_
 $(eval $(call top_stage,5_3_hold,$(TOP_FLOW)/hold.tcl,5_2_cts_repair,$(TOP_STAGE_INPUTS)))
 $(eval $(call top_stage,6_1_grt,$(TOP_FLOW)/global_route.tcl,5_3_hold,$(TOP_STAGE_INPUTS)))
 $(eval $(call top_stage,6_2_route,$(TOP_FLOW)/detail_route.tcl,6_1_grt,$(TOP_STAGE_INPUTS)))
-$(eval $(call top_stage,final,$(TOP_FLOW)/finish.tcl,6_2_route,$(TOP_STAGE_INPUTS) $(TOP_DIR)/1_floorplan.def))
+$(eval $(call top_stage,final,$(TOP_FLOW)/finish.tcl,6_2_route,$(TOP_STAGE_INPUTS) $(TOP_DIR)/1_floorplan.def $(PNR_EXTRACT_HOOK)))
 
 .PHONY: top-cts top-cts-repair top-hold top-grt top-route top-final top-gds
 
@@ -207,6 +208,20 @@ pictures: $(SLICE_BUILD)/3_2_place.stamp $(TOP_DIR)/4_place.stamp
 	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
 	 || { tail -5 $(TOP_DIR)/logs/picture.log; exit 1; }
 	@ls -l doc/images/cbc_slice_placed.png doc/images/cbc_top_placed.png
+
+# Routed pictures of both levels
+.PHONY: routed-pictures
+routed-pictures: $(SLICE_BUILD)/6_final.stamp $(TOP_DIR)/final.stamp
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PICTURE_LEFS)" \
+	    PICTURE_DEF=$(SLICE_FINAL).def PICTURE_PNG=doc/images/cbc_slice_routed.png \
+	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(SLICE_BUILD)/logs/routed_picture.log 2>&1 \
+	 || { tail -5 $(SLICE_BUILD)/logs/routed_picture.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PICTURE_LEFS) $(TOP_SLICE_LEF)" \
+	    PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=doc/images/cbc_top_routed.png \
+	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
+	 || { tail -5 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
+	@ls -l doc/images/cbc_slice_routed.png doc/images/cbc_top_routed.png
 
 # =============================================================================
 # CI

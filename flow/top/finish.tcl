@@ -132,7 +132,8 @@ foreach name [dict keys $intruders] {
 # =============================================================================
 # Report
 # =============================================================================
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+source $::env(EXTRACT_HOOK)
+extract_routed $platform_dir/rcx_patterns.rules
 report_stage final
 report_clock_arrivals $out_dir/reports/final.rpt
 set out [open $out_dir/reports/final.rpt a]

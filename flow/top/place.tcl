@@ -166,8 +166,10 @@ foreach {name rule} $payload_regions {
 # =============================================================================
 # Each unit's registers are held to the end that the plan gives it, so that
 # only the buses between units cross the spine. The command arbiter closes a
-# valid to ready loop with every slice, so it stands at the die centre
-# between the pin clusters, with the logic in front of its registers.
+# valid to ready loop with every slice, so it stands at the die centre, in
+# the channel just north of the spine, with the logic in front of its
+# registers. Placed on the spine rows it added to the routing violations
+# among the pin clusters there.
 proc sequential {inst} {
     regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]
 }
@@ -249,7 +251,6 @@ proc spread_labels {labels} {
     }
 }
 
-set centre_x   [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_box {}
 array set unit_of {}
 foreach {name side patterns} $unit_regions {
@@ -297,8 +298,8 @@ foreach {name side patterns} $unit_regions {
             set master [$inst getMaster]
             set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
         }
-        set half [expr {round($area / $centre_density / ($spine_high - $spine_low) / 2)}]
-        set centre_box [list [expr {$centre_x - $half}] $spine_low [expr {$centre_x + $half}] $spine_high]
+        set height [expr {round($area / $centre_density / ($channel_high - $channel_low))}]
+        set centre_box [list $channel_low $spine_high $channel_high [expr {$spine_high + $height}]]
         set boxes [list $centre_box]
     } else {
         set boxes [free_boxes [dict get $spans $side]]

@@ -6,6 +6,7 @@
 
 set block [ord::get_db_block]
 set max_chain_length 1000
+set scan_out_buffer  BUFx2_ASAP7_75t_L
 set first_stages {*sync*stage1* *sync*stage_1*}
 
 proc inst_center {inst} {
@@ -189,12 +190,20 @@ foreach order $orders clock $clocks entry $scan_ins {
         }
     }
 
-    # The RTL ties the top's scan outputs low, so the tie cell goes.
+    # The RTL ties the top's scan outputs low, so the tie cell goes. A
+    # buffer at the last flop drives the port, so that the port does not sit
+    # on the flop's functional net.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
     if {$old_net ne "NULL"} { remove_dead_driver $old_net }
-    $scan_out connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_${index}_buffer"]
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
 
     puts $report [format "%-6d %-10s %7d  %s" $index $clock [llength $order] [[lindex $order end] getName]]
 }

@@ -46,9 +46,11 @@ set power_only_layers {M8 M9}
 # =============================================================================
 # Power grid
 # =============================================================================
+# M5 feeds the rails of the 12 um channel, where the payload channel stages
+# draw most. At a pitch of 10.8 um the channel read 2.02% of static drop.
 set rail_width        0.018
 set m5_width          0.12
-set m5_pitch          10.8
+set m5_pitch          5.4
 set m6_width          0.288
 set m6_pitch          10.8
 set m7_width          0.544
@@ -117,7 +119,7 @@ set route_time_limit  3600
 # The spine is routed over its capacity (see the floorplan document), so the
 # router stops after a bounded number of passes and the flow goes on to GDS
 # with its faults reported, for sign-off to list.
-set route_end_iteration 8
+set route_end_iteration 12
 set stop_on_faults    0
 set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
