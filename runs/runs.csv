@@ -35,3 +35,14 @@ top_route_001,2026-12-22,41a0efc,cbc_top,global route,,,,12165,,,,stopped on ove
 top_route_001,2026-12-22,41a0efc with a router region,cbc_top,detailed placement,-65.6,-11230.6,,,,,,lookup router held in 180 um of spine at the centre; worst spine cut 3385 wires; dropped
 slice_signoff_003,2026-12-22,5deeea0,cbc_slice,sign-off,211.5,0.0,10.9,0,0,4701.5,30981,SIGNOFF PASS: 28 checks pass; mutants 27 of 30 and 17 of 20; coverage 99.7% lines 99.4% branches; IR 0.93%; figures recorded in runs/signoff.csv
 mutants_002,2026-12-22,a81da83,cbc_top,mutants,,,,,,,,29 of 30 caught (96.7%) and 19 of 20 in control logic with frames tied to install addresses and the AHB master's idle values
+top_route_002 e1,2026-12-22,ec8bd72 with a square slice and a soft spine blockage,cbc_top,global route,-588,,,258,,,,ends of 75 um; detailed route diverged (108085 then 233495 violations) and was stopped
+top_route_002 e6,2026-12-22,e1 with the request queues in the slices,cbc_top,detailed placement,-268.3,-698.9,17.9,858,,8713,48609,placer put the command arbiter and dispatch in the west end
+top_route_002 e8,2026-12-22,e6 with units held by region and payload stages at the bands,cbc_top,global route,-169.9,-41318,26.1,0,,,,global route demand 1.69 million segments against 2.12
+top_route_002 e9,2026-12-22,e8 with the reset synchronizers in the west,cbc_top,detailed route,-173.9,-29583,26.6,1,18919,,,eight passes; violations within 40 um of the die centre
+top_route_002 e14,2026-12-22,12ff7b1,cbc_top,global route,-36.8,-87.9,2.6,0,,8345,47334,timing-driven placement with the end units released; placed +89.8 ps
+top_route_003,2026-12-22,12ff7b1,cbc_top,final (extracted),-38.8,-110.2,-7.3,0,15110,9360,56968,first full top run to GDS; 10099 of the router violations within 80 x 50 um at the die centre
+flat_001,2026-12-22,12ff7b1 layout with the extraction hook of c85ff30,cbc_top,flat timing SS and FF,-51.0,-217.8,-10.1,,,,,all four slice netlists with their SPEF; shift mode hold -66.3 ps at FF
+top_signoff_001,2026-12-22,12ff7b1,cbc_top,sign-off,0.8,,-44.7,,,9360,,19 checks pass; crossings routing ir drc lvs parasitics slack electrical sdc fail; IR 2.02%
+top_route_004,2026-12-22,a0a7bb7,cbc_top,final (extracted),-25.5,-31.4,-4.4,0,16877,9543,57235,arbiter in the channel and M5 at 5.4 um; router stopped at its time limit after seven passes
+flat_002,2026-12-22,a0a7bb7 (layout of top_route_004),cbc_top,flat timing SS and FF,-140.5,-32556,-4.4,,,,,setup misses are reset port paths into the far slices; hold miss on a payload bus net kept from buffering
+top_signoff_002,2026-12-22,a0a7bb7,cbc_top,sign-off,-21.7,,-12.3,,,9543,57235,21 checks pass incl. ir (0.97%) sdc mutants coverage; crossings routing drc lvs parasitics slack electrical fail, each in signoff/pending

@@ -70,9 +70,36 @@ reason = "only htrans[1] tells a transfer from IDLE or BUSY, and NONSEQ and SEQ 
 
 # Reset and fabric crossings
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_west_reset.stage", "u_east_reset.stage"]
+reason = "port gate copies: cleared at once by the reset port and released one cycle after the synchronized reset, which is their data input"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fab_rst_n"]
 reason = "asynchronous resets, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_block.u_ahb_slave.req_toggle", "u_reg_block.u_reg_bridge.ack_toggle"]
+reason = "register bridge request and acknowledge toggles, each through two flops in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2", "u_fab_reset_sync.stage2"]
+reason = "each domain sees the other's synchronized reset through its own synchronizer and two plain flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.u_ahb_slave.req_addr", "u_reg_block.u_ahb_slave.req_write", "u_reg_block.u_ahb_slave.req_wdata"]
+reason = "held by the AHB-Lite slave until the acknowledge, and taken by the bridge when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.u_reg_bridge.ack_rdata"]
+to     = ["u_reg_block.u_ahb_slave.read_data"]
+reason = "held by the bridge until the next request, and taken by the slave when the synchronized acknowledge toggle changes"
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
