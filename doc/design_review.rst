@@ -5,7 +5,9 @@ Kippen-CBC design review
 The plan was reviewed before design work by reading it against the
 requirements, from three sides: ordinary operation; limits, errors and mode
 changes; and budgets. A second reading of the plan added the cases marked
-SR. Each row gives the failing case, its severity, the fix now in the
+SR. The changes that the top's routing called for (the square slice, the
+request queues in the slices, the units held to their ends and the port gate
+copies) were reviewed in the same way and added the cases marked CR. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it.
 
 1. Findings
@@ -56,7 +58,7 @@ plusargs, as in the verification plan.
    * - DR-7
      - medium
      - ``core_rst_n`` falls just after an edge while a ready is high from a flop, and a request is accepted as T0 is reset. With the clock stopped in reset, AXI valids hold their old values.
-     - Every ready and valid output is gated by the asynchronously asserted reset synchronizer output.
+     - Every ready and valid output is gated by a copy of the synchronized reset at its edge, which clears asynchronously from the reset port.
      - ``test=core_reset``
    * - DR-8
      - medium
@@ -67,12 +69,12 @@ plusargs, as in the verification plan.
      - high
      - About 400 horizontal wires in a 12 um spine against 437 long tracks before local nets, clock and pin clusters.
      - Router and command arbiter at the die centre, one merged command bus east, registers on a narrow bus; at most 300 wires per spine cut.
-     - floorplan check script, spine wires per cut (open: 891 at the worst cut of the placed top, listed in the sign-off's pending list); top global route
+     - floorplan check script, spine wires per cut (open: 796 at the worst cut of the placed top, listed in the sign-off's pending list); top global route without overflow (run ``top_route_002``)
    * - DR-10
      - medium
      - The SRAM Liberty gives 2.28 mW per SRAM clocked every cycle, twice the 1.2 mW assumed, and adding ``power.macro_mw`` would count it twice.
      - The grid is sized for 2.28 mW per SRAM, SRAM clocks are gated when idle, and ``power.macro_mw`` is not set.
-     - sign-off ``ir`` at both levels (slice: 0.93% against 1%; top: open)
+     - sign-off ``ir`` at both levels (slice: 0.75% against 1%, run ``slice_signoff_005``; top: 0.97% against 2%, run ``top_signoff_002``)
    * - DR-11
      - medium
      - With halos counted, the planned slice starts at 41 to 44% utilization, not 46%.
@@ -108,6 +110,31 @@ plusargs, as in the verification plan.
      - The other domain's reset asserts asynchronously into running AHB logic, so some flops see it at an edge and others do not.
      - The other domain's reset is seen through its synchronizer and two plain flops on the local clock, so both edges are synchronous where it is used.
      - ``test=core_reset``, ``test=fab_reset``
+   * - CR-1
+     - high
+     - ``queue_used`` of a far slice crosses the spine to the router's room test at the west end and into ``ready_q``. At 0.83 ps/um the 36% budget (450 ps) is exceeded by 35 to 97 ps when the router stands 182 to 257 um from the pin.
+     - The router is held to the west end, and the path meets at the routed top: only two endpoints miss setup there, both on the command arbiter's grant (run ``top_signoff_002``). A thermometer of the registered fill would take the adder off the path if it is needed.
+     - top sign-off ``slack``; flat timing
+   * - CR-2
+     - high
+     - The slice reset, the register bus and the responses launch or capture at top registers that the unit regions put in the ends, up to 180 um from the far slice pins, against budgets of 20% and 28%.
+     - The core reset synchronizer stands at the die centre. Timing-driven placement moves the register bridge to the die centre (run ``top_route_002``, trial ``e14``). The response registers stay with the router in the west. These paths meet at the routed top (run ``top_signoff_002``), but flat timing finds the reset ports' paths into the far slices 140 ps over their bound (run ``flat_002``, open).
+     - top sign-off ``slack``; flat timing
+   * - CR-3
+     - high
+     - With the units in the ends the spine cuts carry 368 to 415 wires by count, over the bound of 300.
+     - Open. The placed top carries 413 to 774 wires a cut; global route finds room over the slices without overflow, and the router leaves violations in the spine (run ``top_route_004``).
+     - floorplan check, spine wires (pending list); top global and detailed route
+   * - CR-4
+     - medium
+     - Plan, interface and flow documents still described the router queues, the port gating and the slice outline of the earlier plan.
+     - Documents brought in line, with the lane order and the queue limit stated for the slice ports.
+     - document review
+   * - CR-5
+     - low
+     - The east port gate joined the west units by its neighbours and was placed in the west end.
+     - Both port gates are named in their unit regions.
+     - placed location in the floorplan check log
 
 2. Sound on review
 ==================

@@ -5,8 +5,9 @@ Top floorplan
 The top level ``cbc_top`` holds the four slices 2x2 around a west-east spine,
 the ingress staging SRAMs and the port logic in a west end region, and the
 egress staging SRAMs and the NoC master in an east end region. Its own logic
-fills the rows of the ends, the spine and the channel between the slice
-columns.
+fills the rows of the ends, with the command arbiter and the core reset
+synchronizer at the die centre. The spine and the channel carry wires and
+repeaters.
 
 1. Outline
 ==========
@@ -14,23 +15,23 @@ columns.
 The die is a 1.6:1 rectangle whose height is set by the slice abstract. Two
 slice rows and the spine make up the height, and the width follows from the
 ratio. The core equals the die, so every row runs to the die edge. The
-following table gives the outline for slices of 124.200 x 109.620 um (406
+following table gives the outline for slices of 119.016 x 119.340 um (442
 rows, an even count, so that every orientation keeps the rails on the row
 grid).
 
 ================================  ==========================================
 Item                              Value
 ================================  ==========================================
-Die and core                      369.792 x 231.120 um (85,466 um2)
+Die and core                      400.896 x 250.560 um (100,449 um2)
 Spine between north and south     11.880 um (44 rows)
 Channel between west and east     11.880 um
-West end width                    54.864 um
-East end width                    54.648 um
+West end width                    75.600 um
+East end width                    75.384 um
 Macro placement grid              0.432 um (site width and M5 pitch)
 ================================  ==========================================
 
-The height is 2 x 109.620 + 11.880 = 231.120 um and the width 1.6 x 231.120
-= 369.792 um. The east column stands on the macro grid at least 11.664 um
+The height is 2 x 119.340 + 11.880 = 250.560 um and the width 1.6 x 250.560
+= 400.896 um. The east column stands on the macro grid at least 11.664 um
 (27 grid steps) east of the west column. Because the slice width is half a
 grid step over a grid multiple, the channel comes to 11.880 um. The ends take
 what is left after two slice widths and the channel.
@@ -45,21 +46,21 @@ outline).
 ===========  =========  ===========  ====================
 Instance     Quadrant   Orientation  Origin (um)
 ===========  =========  ===========  ====================
-u_slice0     NW         R0           54.864, 121.500
-u_slice1     NE         MY           190.944, 121.500
-u_slice2     SW         MX           54.864, 0.000
-u_slice3     SE         R180         190.944, 0.000
+u_slice0     NW         R0           75.600, 131.220
+u_slice1     NE         MY           206.496, 131.220
+u_slice2     SW         MX           75.600, 0.000
+u_slice3     SE         R180         206.496, 0.000
 ===========  =========  ===========  ====================
 
 Each end holds two columns of two staging SRAMs (``fakeram_256x128``, 16.72
 x 84 um), found by master and by the ``ingress`` or ``egress`` in their
 instance names. The outer column is mirrored (MY) and the inner one is not,
 so both pin edges face the logic channel between them. The SRAMs stand
-2.16 um from the die edges (columns at x = 2.160 and 35.424 um in the west
-and 317.952 and 350.784 um in the east, rows at y = 2.160 and 144.960 um),
-which leaves a band of about 55 um at spine height in each end for the port
-registers. The west logic channel is 16.544 um wide and the east one
-16.112 um, measured between SRAM edges.
+2.16 um from the die edges (columns at x = 2.160 and 56.160 um in the west
+and 328.320 and 381.888 um in the east, rows at y = 2.160 and 164.400 um),
+which leaves a band of about 76 um at spine height in each end for the port
+registers. The west logic channel is 37.280 um wide and the east one
+36.848 um, measured between SRAM edges.
 
 Halos keep standard cells off the macros: 2.0 um round every SRAM and
 0.54 um (two rows) round every slice. Utilization counts the union of the
@@ -74,13 +75,13 @@ following table gives the ranges along each edge.
 =======================================  ======  ====================  ==========
 Ports                                    Edge    Range (um)            Layers
 =======================================  ======  ====================  ==========
-``core_clk``                             west    115.56 (spine)        M4
-``lookup0_*``, ``lookup1_*``, reset      west    102.56 to 128.56      M4, M6
-``stream_in_*``                          west    129.56 to 230.12      M4, M6
-``stream_out_*``                         west    1.00 to 101.56        M4, M6
-``noc_*``                                east    1.00 to 230.12        M4, M6
-``ahb_*``, ``fab_clk``, ``fab_rst_n``    north   1.00 to 53.86         M5, M7
-``scan_*``, ``test_mode``                south   179.56 to 190.44      M5, M7
+``core_clk``                             west    125.28 (spine)        M4
+``lookup0_*``, ``lookup1_*``, reset      west    112.32 to 138.27      M4, M6
+``stream_in_*``                          west    139.30 to 249.53      M4, M6
+``stream_out_*``                         west    22.08 to 111.29       M4, M6
+``noc_*``                                east    7.55 to 240.31        M4, M6
+``ahb_*``, ``fab_clk``, ``fab_rst_n``    north   1.02 to 74.53         M5, M7
+``scan_*``, ``test_mode``                south   195.17 to 205.98      M5, M7
 =======================================  ======  ====================  ==========
 
 The lookup ports sit around the spine, where their wires turn east to the
@@ -95,7 +96,7 @@ top's M5 tracks in all four orientations.
 
 Top signals route on M2 to M7, with M1 for cell pins only. M8 and M9 carry
 power alone. Over a slice, M1 to M5 and M6 outside the reserved bands belong
-to the slice. The two bands of 18.304 um (286 tracks each) carry the payload
+to the slice. The two bands of 19.904 um (311 tracks each) carry the payload
 buses: the install bus (256 data bits and its valid) crosses the north
 slices and the read bus (256 data bits, id, last and valid) the south slices.
 
@@ -110,113 +111,131 @@ Layer  Direction   Width um   Pitch um   Use
 =====  ==========  =========  =========  ==========================================
 M1     horizontal  0.018      row        rails
 M2     horizontal  0.018      row        rails
-M5     vertical    0.12       10.8       top rows and SRAMs (M4 pins)
+M5     vertical    0.12       5.4        top rows and SRAMs (M4 pins)
 M6     horizontal  0.288      10.8       top rows, never over a slice
 M7     vertical    0.544      10.8       whole die, lands on the slice M6 pins
 M8     horizontal  1.6        21.6       whole die
 M9     vertical    1.6        21.6       whole die, grid pins
 =====  ==========  =========  =========  ==========================================
 
-M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias 0.114 um. M6 is
+M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias 0.114 um. M5
+feeds the rails of the 12 um channel, where the payload channel stages draw
+most, and at a pitch of 10.8 um the channel read 2.02% of static drop (run
+``top_signoff_001``), so M5 runs at 5.4 um. M6 is
 blocked over the slices while the grid is built, because the bands have no
 M6 obstruction in the slice abstract.
 
-6. Placement of the payload buses
-=================================
+6. Placement by unit
+====================
 
-Each payload bus is registered at both ends and crosses the slices in one
-band. The only rows between the ends are those of the spine, so a repeater
-on a bus would be legalized onto the spine. The bus nets are therefore kept
-from buffering, and global placement holds the cells at their ends by
-regions found by instance name. The following table gives the regions.
+The top's registers are held by global placement regions to the end that
+the plan gives their unit, and every other cell joins the unit of most of
+its neighbours, over nets of up to 32 pins, before the first global
+placement. The following table gives the units.
+
+==============  ===========  ==========================================================
+Region          Place        Members
+==============  ===========  ==========================================================
+west_units      west end     lookup router, ingress staging, AHB-Lite slave, fabric
+                             reset synchronizer, west port gate
+east_units      east end     dispatch, NoC master, egress staging, payload registers,
+                             register bridge, statistics, east port gate
+centre_units    die centre   command arbiter with the logic in front of its registers,
+                             core reset synchronizer
+==============  ===========  ==========================================================
+
+The end regions cover every row of their end outside the payload stages.
+They hold the first global placement only, and timing-driven placement then
+moves cells freely, so that a cell between two units can go to the shorter
+side. The centre region is a box in the channel just north of the spine,
+25% full, and holds its members until legalization, because the arbiter's
+grant closes a loop through all four slices. On the spine rows it added to
+the routing violations among the slice pin clusters (run ``top_route_003``). The spine and the channel belong to
+no region, so that repair can put repeaters there.
+
+Each payload bus is registered at its source, in the channel between the
+slice columns and at its sink. The bus nets are kept from buffering, and the
+stages stand level with the reserved M6 band nearest the spine on their
+side, so that the buses run straight over the slices. The following table
+gives the stage regions.
 
 ==================  ======  =======  ========================================
 Region              Side    End      Members
 ==================  ======  =======  ========================================
 install_source      north   west     ``u_payload_engine.u_ingress.link_*``
+install_stage       north   channel  ``u_payload_engine.u_ingress_channel_stage``
 install_sink        north   east     ``u_payload_engine.u_install_receiver.*``
 read_source         south   east     ``u_payload_engine.u_egress.link_*``
+read_stage          south   channel  ``u_payload_engine.u_egress_channel_stage``
 read_sink           south   west     ``u_payload_engine.u_stream_receiver.*``
-north_channel       north   channel  inverter behind each install register
-south_channel       south   channel  inverter behind each read register
 ==================  ======  =======  ========================================
 
-Every region starts 1.08 um clear of the spine and is as tall as its members
-need at half density, because the placer closes every region to the cells of
-no region. The regions are removed before legalization, which keeps other
-cells out of them too.
+Each stage region is as tall as its members need at half density in the rows
+that the SRAMs leave free. The regions are removed before legalization.
 
 7. Spine wires per cut
 ======================
 
-The spine offers about 437 long horizontal tracks (250 on M4 and 187 on M6),
-and no cut may carry more than 300 signal wires. A net counts at a vertical
-cut when its pins lie on both sides of the cut and its pin box reaches the
-spine rows. Nets whose pins all lie north or all south of the spine are
-taken to cross the slices on the M6 bands. The following table derives the
-count from the port and package widths, for the organisation of the top
-units in the plan.
+The spine offers about 437 long horizontal tracks on M4 and M6, and the plan
+bounds every cut at 300 signal wires. A net counts at a vertical cut when its
+pins lie on both sides of the cut and its pin box reaches the spine rows.
+The following table derives the count from the port widths for the units as
+placed. The command bus and its acknowledges meet at the centre, the register
+bus runs from the bridge in the east.
 
 =======================================  ===============  ===============
 Bundle                                   West half cuts   East half cuts
 =======================================  ===============  ===============
-Lookup requests, 2 x (66 bits + valid)   134
-Lookup responses, 2 x (32 bits + valid)  66
-Lookup ready, 2 x 2                      4
-Register bus out (valid, write, 3 + 32)  37               37
-Register bus back (ack, 32)              33               33
-Command bus (80 bits, slice, valid)                       83
-Command ready and acknowledges                            9
-Clock, reset, scan enable, test mode     4                4
-**Total**                                **278**          **166**
+Request lanes, 2 x 65, valids            138
+Queue fill and slice ready               20
+Slice responses, 4 x 32                  128
+Merged command bus and acknowledges                       92
+Register bus and read data, 4 slices     70               170
+Statistics events, 4 x 10                20               40
+AHB-Lite slave to bridge                 77
+Clock, resets, scan enable, test mode    5                5
+**Total**                                **458**          **307**
 =======================================  ===============  ===============
 
-The floorplan check counts the placed netlist at every half micron between
-the west and east slice edges. The following table gives the count of the
-placed top at every twelfth of that span.
+The following table gives the count of the placed top (run
+``top_route_004``) at every twelfth of the spine.
 
 =========  ======  ======  ======  ======  ======  ======
-x (um)     54.9    76.9    98.4    120.4   141.9   163.4
-Wires      710     605     677     818     918     916
-x (um)     185.4   206.9   228.9   250.4   271.9   293.9
-Wires      578     714     479     598     630     636
+x (um)     75.6    96.6    117.6   138.1   159.1   180.1
+Wires      425     446     413     453     601     639
+x (um)     200.6   221.6   242.6   263.1   284.1   305.1
+Wires      572     744     634     474     493     533
 =========  ======  ======  ======  ======  ======  ======
 
-The worst cut carries 1,085 wires at x = 155.4 um, inside the pin clusters
-of the west slices, so the count fails. The payload buses account for 22 of
-them. Most of the rest are the slice interfaces (command, request, response
-and register read data), which run from the 283 pins of each cluster to the
-router queues, the command arbiter and the response collection at the die
-centre, and the lookup requests on their way to the queues. The top has
-15,586 registers against the planned 16,000 cells in all, so its logic fills
-the ends and spills into the spine and the channel.
+Every cut carries more than 300 wires, and the worst one, 774 at x = 206.1
+um, lies among the pin clusters at the die centre, where the slice pins
+escape into the spine. Global route finds room for the excess over the
+slices, on M7 and the M6 bands, without overflow, at the cost of longer
+wires.
 
-8. Placed results
-=================
+8. Placed and routed results
+============================
 
-The following table gives the placed top at SS with 5% OCV, 10% on the
-SRAMs, 38 ps of setup uncertainty, scan flops and clock gates, ideal clocks
-and placement parasitics (run ``top_place_002``). The bound after placement
-is a worst setup slack of -62 ps.
+The following table gives the top at SS with 5% OCV, 10% on the SRAMs,
+38 ps of setup uncertainty, scan flops and clock gates (run
+``top_route_004``). Placement figures use ideal clocks and placement
+parasitics, the routed ones the extracted layout.
 
 =============================  ==========================
 Figure                         Value
 =============================  ==========================
-Cells at synthesis             45,019 of the top's own
-Registers                      15,586
-Standard cells placed          57,808
-Utilization of the free area   64.7%
-SLVT share                     5.7%
-Worst setup slack              +15.8 ps
-Total negative slack           0
-Worst hold slack               -10.7 ps (before the tree)
-Top scan chains                18, longest 912 flops
-Worst spine cut                891 wires
+Cells at synthesis             38,584 of the top's own
+Registers                      13,468
+Standard cells placed          47,742
+Utilization of the free area   29.6%
+SLVT share, placed             6.4%
+Worst setup slack, placed      +41.6 ps
+Top scan chains                15, longest 956 flops
+Global route overflow          0
+Worst setup slack, routed      -25.5 ps (total -31.4 ps)
+Worst hold slack at FF, routed -4.4 ps
+Router violations              16,877
 =============================  ==========================
 
-The spine cut is three times the bound of 300 wires. The lookup router's
-3,382 cells cannot stand at the die centre, since they would fill about 28%
-of the spine's rows, so its per-slice queues and collectors spread west and
-their buses run along the spine. Global route of the top stops on this
-demand (run ``top_route_001``). The slice and SRAM views rest on
-typical-only SRAM models, so every figure here is an estimate.
+The slice and SRAM views rest on typical-only SRAM models, so every figure
+here is an estimate.
