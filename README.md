@@ -77,9 +77,12 @@ Open, each listed in `signoff/pending` where a check judges it:
   the far slices 140 ps over their one-period bound.
 - Two V1.S.3 markers in the slice, between via cuts that the router put on
   pins of neighbouring rows.
-- RTL freeze is not declared: the design review of the late changes
-  (rows CR-1 to CR-3) finds slice port budgets and spine counts that the
-  placement by end does not meet.
+- The synchronized core reset asserts asynchronously into clock gate
+  enables (sign-off crossings); a synchronous assertion for the logic is
+  the fix, an RTL change.
+- RTL freeze is not declared and the outlines are not frozen, because the
+  spine count, the reset assertion and the reset ports' timing still call
+  for RTL work (design review rows CR-1 to CR-3).
 
 ## Building and testing
 
