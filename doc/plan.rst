@@ -297,9 +297,10 @@ the SRAM clocks are gated when the macro is idle.
 ===============================
 
 The ``core_clk`` pin is on the west edge at the spine. The top's tree runs
-along the spine to the die centre, where the four slice clock pins lie, and
-branches to both end regions. The staging SRAMs are clocked from the register
-tree. The ``fab_clk`` tree stays in the register block.
+along the spine past the four slice clock pins, which lie on the spine edge
+of each slice towards the die centre, and branches to both end regions. The
+staging SRAMs are clocked from the register tree. The ``fab_clk`` tree stays
+in the register block.
 
 Full scan uses SDFH flops stitched by location, one clock domain per chain, at
 most 1,000 flops a chain. Each slice has nine chains of its own on its scan
