@@ -87,7 +87,7 @@ reason = "register bridge request and acknowledge toggles, each through two flop
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset_sync.stage2", "u_fab_reset_sync.stage2"]
+from   = ["u_core_reset_sync.g_sync_assert.stage3", "u_fab_reset_sync.stage2"]
 reason = "each domain sees the other's synchronized reset through its own synchronizer and two plain flops"
 
 [[crossing]]

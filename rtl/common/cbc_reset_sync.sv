@@ -2,7 +2,14 @@
 // cbc_reset_sync.sv
 // Reset synchronizer, asynchronous assert and synchronous release
 // -----------------------------------------------------------------------------
-module cbc_reset_sync (
+// With SYNC_ASSERT set, a plain flop follows the two cleared stages, so that
+// the output asserts on the first clock edge after the reset input and the
+// raw reset reaches no logic beyond the synchronizer (clock gate enables
+// included). Port gates that must close at once take the raw reset
+// themselves (cbc_reset_retime).
+module cbc_reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -11,6 +18,7 @@ module cbc_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic synced;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -22,7 +30,19 @@ module cbc_reset_sync (
     end
   end
 
+  if (SYNC_ASSERT) begin : g_sync_assert
+    logic stage3;
+
+    always_ff @(posedge clk) begin
+      stage3 <= stage2;
+    end
+
+    assign synced = stage3;
+  end else begin : g_async_assert
+    assign synced = stage2;
+  end
+
   // Scan needs the reset under port control, so test mode bypasses the flops
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  assign rst_out_n = test_mode ? rst_in_n : synced;
 
 endmodule

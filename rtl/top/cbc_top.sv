@@ -104,7 +104,14 @@ module cbc_top
   logic core_rst_sync_n;
   logic fab_rst_sync_n;
 
-  cbc_reset_sync u_core_reset_sync (
+  // The core logic's reset asserts on a clock edge: it reaches clock gate
+  // enables, which the raw reset must not reach (sign-off crossings, run
+  // top_signoff_002), and it leaves the reset ports' paths local to the
+  // synchronizer (flat timing, run flat_002). The port gates below close at
+  // once on the raw reset.
+  cbc_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
