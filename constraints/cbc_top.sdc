@@ -141,10 +141,13 @@ set_input_delay {*}[at_mean_arrival fab_clk]  -min 0   [get_ports fab_rst_n]
 
 # Resets assert asynchronously at their synchronizers and are released through
 # them, so the paths from the reset ports into registers are bounded by one
-# core period. A reset also reaches the gated handshake outputs through the
-# synchronizer's asynchronous clear, and those port-to-port paths stay timed
-# on the reset's clock against the interface budget, hold included.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers]
+# core period of the mode: in func the ports reach only the synchronizers and
+# the port gates, and in shift, where test mode bypasses the synchronizers,
+# every register, at the shift clock. A reset also reaches the gated
+# handshake outputs through the port gates' asynchronous clear, and those
+# port-to-port paths stay timed on the reset's clock against the interface
+# budget, hold included.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers]
 # Reset release is synchronized, so reset paths into registers have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers]
 
