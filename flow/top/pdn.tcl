@@ -23,7 +23,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.128 -pitch $m7_pitch -offset 3.6
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 0.4   -pitch $m8_pitch -offset 5.4
@@ -64,6 +64,48 @@ foreach inst [find_macros $slice_master] {
     set box [$inst getBBox]
     lappend band_blocks [odb::dbObstruction_create $block $m6 \
         [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The spine's rows hold only the repeaters of the long spine nets, which draw
+# little, so beside the slices its M5 straps stand at $spine_m5_pitch in place
+# of $m5_pitch, and leave the spine's M2 to M4 tracks to the slice
+# interfaces: each M5 strap stacks vias through them on every rail (run
+# top_route_004). Between those windows the M5 straps are kept off the spine
+# while the grid is built. The channel's straps cross the spine at their own
+# pitch.
+set slice_boxes [lmap inst [find_macros $slice_master] {$inst getBBox}]
+set die_box  [$block getDieArea]
+set die_mid  [expr {([$die_box yMin] + [$die_box yMax]) / 2}]
+set spine_y0 [tcl::mathfunc::max {*}[lmap box $slice_boxes {expr {[$box yMax] < $die_mid ? [$box yMax] : 0}}]]
+set spine_y1 [tcl::mathfunc::min {*}[lmap box $slice_boxes {expr {[$box yMin] > $die_mid ? [$box yMin] : [$die_box yMax]}}]]
+set dbu      [$block getDbUnitsPerMicron]
+set m5_layer [[[ord::get_db] getTech] findLayer M5]
+set every    [expr {round($spine_m5_pitch / $m5_pitch)}]
+if {abs($every * $m5_pitch - $spine_m5_pitch) > 1e-6} {
+    error "pdn: spine M5 pitch $spine_m5_pitch is no multiple of $m5_pitch"
+}
+# A window holds one VDD and VSS strap pair, with a margin on each side.
+set pair   [expr {round((2 * $m5_width + $m5_spacing) * $dbu)}]
+set margin [expr {round(0.2 * $dbu)}]
+foreach box $slice_boxes {
+    if {[$box yMax] > $die_mid} continue
+    set from [$box xMin]
+    set index 0
+    while {1} {
+        set strap [expr {[$die_box xMin] + round(($m5_offset + $index * $m5_pitch) * $dbu)}]
+        if {$strap > [$box xMax]} break
+        if {$strap - $margin >= [$box xMin] && $index % $every == 0} {
+            if {$strap - $margin > $from} {
+                lappend band_blocks [odb::dbObstruction_create $block $m5_layer \
+                    $from $spine_y0 [expr {$strap - $margin}] $spine_y1]
+            }
+            set from [expr {$strap + $pair + $margin}]
+        }
+        incr index
+    }
+    if {$from < [$box xMax]} {
+        lappend band_blocks [odb::dbObstruction_create $block $m5_layer $from $spine_y0 [$box xMax] $spine_y1]
+    }
 }
 
 pdngen

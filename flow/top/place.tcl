@@ -314,6 +314,16 @@ foreach {name side patterns} $unit_regions {
 # =============================================================================
 # Global placement and stitching
 # =============================================================================
+# The spine between the ends is kept for wires and for the repeaters that
+# repair puts on them. End logic placed on its rows took the spine's tracks
+# among the slice pin clusters (run top_route_004), and with no rows there
+# every repeater of a spine net crowded into the channel at the die centre,
+# with 911 pins over the slew limit (run top_route_005). So the spine is
+# closed to global placement and opened again for repair.
+set spine_block [odb::dbBlockage_create $block \
+    [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMin}]] $spine_low \
+    [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] xMax}]] $spine_high]
+
 # Chains are stitched by location, so they follow a first placement.
 global_placement -density $place_density -skip_routability
 source $::env(SCAN_STITCH_TCL)
@@ -353,6 +363,7 @@ global_connect
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+odb::dbBlockage_destroy $spine_block
 
 # =============================================================================
 # Repair

@@ -50,7 +50,11 @@ set power_only_layers {M8 M9}
 # draw most. At a pitch of 10.8 um the channel read 2.02% of static drop.
 set rail_width        0.018
 set m5_width          0.12
+set m5_spacing        0.072
 set m5_pitch          5.4
+set m5_offset         1.2
+# Beside the slices the spine's rows hold repeaters only (see place.tcl).
+set spine_m5_pitch    21.6
 set m6_width          0.288
 set m6_pitch          10.8
 set m7_width          0.544
