@@ -33,6 +33,16 @@ module cbc_tb;
     fab_rst_n = 0;
   end
 
+  // The core logic's reset asserts on a core clock edge, so up to the first
+  // edge it holds its unknown starting value and the registers behind it hold
+  // theirs. The design's assertions are checked from the second edge on, when
+  // the logic reset has been asserted from any starting state.
+  initial begin
+    $assertoff(0, dut);
+    repeat (2) @(posedge core_clk);
+    $asserton(0, dut);
+  end
+
   // Inputs change on the falling edge and outputs are sampled a tenth of a
   // period ahead of the rising edge, which keeps the bench free of races on
   // zero-delay netlists whose clock trees add delta cycles.
