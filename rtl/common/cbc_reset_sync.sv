@@ -42,7 +42,14 @@ module cbc_reset_sync #(
     assign synced = stage2;
   end
 
-  // Scan needs the reset under port control, so test mode bypasses the flops
-  assign rst_out_n = test_mode ? rst_in_n : synced;
+  // Scan needs the reset under port control, so test mode bypasses the flops.
+  // The bypass term is a kept gate of its own: with test_mode held at 0 it is
+  // a constant, so timing sees no path from the reset port through the
+  // select. A mux built as one complex gate can hold a consensus term of the
+  // port and the flop, which no constant on the select blocks.
+  (* keep *) logic bypass;
+
+  assign bypass    = test_mode & rst_in_n;
+  assign rst_out_n = bypass | (!test_mode & synced);
 
 endmodule
