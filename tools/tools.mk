@@ -37,6 +37,9 @@ layout         = $(PNR) -exit $(1)
 # Extraction that keeps parasitics of a layout with routing faults
 PNR_EXTRACT_HOOK := $(ROOT)/tools/extract.tcl
 
+# Repairs of a routed layout for the ECO stage
+PNR_ECO_HOOK     := $(ROOT)/tools/eco.tcl
+
 # The timer only warns of constraint names that match nothing.
 PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
 
