@@ -46,6 +46,7 @@ TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) \
            SCAN_SWAP_TCL=$(abspath $(SCAN_SWAP_TCL)) \
            SCAN_STITCH_TCL=$(abspath $(SCAN_STITCH_TCL)) \
            EXTRACT_HOOK=$(PNR_EXTRACT_HOOK) \
+           ECO_HOOK=$(PNR_ECO_HOOK) \
            FLOW_THREADS=$(FLOW_THREADS)
 
 # $(call top_stage,NAME,SCRIPT,INPUT_DB,EXTRA_INPUTS)
@@ -112,15 +113,17 @@ $(eval $(call top_stage,5_2_cts_repair,$(TOP_FLOW)/cts_repair.tcl,5_1_cts,$(TOP_
 $(eval $(call top_stage,5_3_hold,$(TOP_FLOW)/hold.tcl,5_2_cts_repair,$(TOP_STAGE_INPUTS)))
 $(eval $(call top_stage,6_1_grt,$(TOP_FLOW)/global_route.tcl,5_3_hold,$(TOP_STAGE_INPUTS)))
 $(eval $(call top_stage,6_2_route,$(TOP_FLOW)/detail_route.tcl,6_1_grt,$(TOP_STAGE_INPUTS)))
-$(eval $(call top_stage,final,$(TOP_FLOW)/finish.tcl,6_2_route,$(TOP_STAGE_INPUTS) $(TOP_DIR)/1_floorplan.def $(PNR_EXTRACT_HOOK)))
+$(eval $(call top_stage,6_3_eco,$(TOP_FLOW)/eco.tcl,6_2_route,$(TOP_STAGE_INPUTS) $(PNR_EXTRACT_HOOK) $(PNR_ECO_HOOK)))
+$(eval $(call top_stage,final,$(TOP_FLOW)/finish.tcl,6_3_eco,$(TOP_STAGE_INPUTS) $(TOP_DIR)/1_floorplan.def $(PNR_EXTRACT_HOOK)))
 
-.PHONY: top-cts top-cts-repair top-hold top-grt top-route top-final top-gds
+.PHONY: top-cts top-cts-repair top-hold top-grt top-route top-eco top-final top-gds
 
 top-cts:        $(TOP_DIR)/5_1_cts.stamp
 top-cts-repair: $(TOP_DIR)/5_2_cts_repair.stamp
 top-hold:       $(TOP_DIR)/5_3_hold.stamp
 top-grt:        $(TOP_DIR)/6_1_grt.stamp
 top-route:      $(TOP_DIR)/6_2_route.stamp
+top-eco:        $(TOP_DIR)/6_3_eco.stamp
 top-final:      $(TOP_DIR)/final.stamp
 top-gds:        $(TOP_DIR)/gds.stamp
 

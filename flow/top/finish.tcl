@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-set ::env(TOP_IN_DB) $::env(TOP_OUT)/6_2_route.odb
+set ::env(TOP_IN_DB) $::env(TOP_OUT)/6_3_eco.odb
 source [file join [file dirname [info script]] stage.tcl]
 
 set block [ord::get_db_block]

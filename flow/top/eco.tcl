@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Top ECO on the routed database: router markers, then timing and limits
+# -----------------------------------------------------------------------------
+# The last setup, hold, slew and capacitance misses of the routed top are
+# repaired here on extracted parasitics, with only the touched nets routed
+# again, and the router's remaining markers are mended before and after.
+# The repairs themselves come from the layout tool's hook (ECO_HOOK).
+
+set ::clock_tree_built 1
+set ::env(TOP_IN_DB) $::env(TOP_OUT)/6_2_route.odb
+source [file join [file dirname [info script]] stage.tcl]
+source $::env(ECO_HOOK)
+source $::env(EXTRACT_HOOK)
+
+set rules $platform_dir/rcx_patterns.rules
+
+# Slack to aim for, in ps, and rounds of repair. They stand here and not in
+# the common settings, which every stage reads. Sign-off read hold 6 ps worse
+# than the flow's own extraction on the scan paths between the payload
+# dispatch's queue words (runs top_route_009 and top_signoff_003), so hold
+# aims at 15 ps.
+set eco_setup_margin 5
+set eco_hold_margin  15
+set eco_rounds       3
+
+# =============================================================================
+# Router markers
+# =============================================================================
+set before [eco_mend_route]
+puts "eco: $before router markers left after the first mend"
+
+# =============================================================================
+# Timing and limits
+# =============================================================================
+eco_repair_routed $rules $eco_setup_margin $eco_hold_margin $eco_rounds
+
+set after [eco_mend_route]
+puts "eco: $after router markers left after the repair"
+
+# =============================================================================
+# Report
+# =============================================================================
+extract_routed $rules
+report_stage eco
+set out [open $out_dir/reports/eco.rpt a]
+puts $out "router markers $before after the first mend, $after at the end"
+close $out
+
+save_stage 6_3_eco
