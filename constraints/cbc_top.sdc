@@ -140,14 +140,22 @@ set_input_delay {*}[at_mean_arrival fab_clk]  -max 100 [get_ports fab_rst_n]
 set_input_delay {*}[at_mean_arrival fab_clk]  -min 0   [get_ports fab_rst_n]
 
 # Resets assert asynchronously at their synchronizers and are released through
-# them, so the paths from the reset ports into registers are bounded by one
-# core period of the mode: in func the ports reach only the synchronizers and
-# the port gates, and in shift, where test mode bypasses the synchronizers,
-# every register, at the shift clock. A reset also reaches the gated
-# handshake outputs through the port gates' asynchronous clear, and those
-# port-to-port paths stay timed on the reset's clock against the interface
-# budget, hold included.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers]
-# Reset release is synchronized, so reset paths into registers have no hold check.
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers]
+# them, so in func the paths from the reset ports into registers, which reach
+# only the synchronizers and the port gates, are bounded by one core period.
+# A reset also reaches the gated handshake outputs through the port gates'
+# asynchronous clear, and those port-to-port paths stay timed on the reset's
+# clock against the interface budget, hold included.
+#
+# In shift both resets are held inactive while the chains shift, as the scan
+# shift simulation holds them, so they are constants there. Test mode
+# bypasses the synchronizers, so a timed reset would reach every register
+# and the fabric domain's synchronizers as a crossing, under a bound of one
+# functional core period that the locked limits set for every mode.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports {core_rst_n fab_rst_n}]
+} else {
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers]
+    # Reset release is synchronized, so reset paths into registers have no hold check.
+    set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers]
+}
 
