@@ -165,6 +165,20 @@ slice-floorplan-check: $(SLICE_BUILD)/3_2_place.stamp
 floorplan-check: slice-floorplan-check top-check
 
 # =============================================================================
+# Well taps of the merged GDS
+# =============================================================================
+# Every n-well of each level's GDS, read flat through the slice copies in
+# their orientations, must hold a tap; it stands in for sign-off's well item
+# at the top (signoff/pending). WELL_BREAK=1 drops the slice's tap cells from
+# the top's copy in memory, to see the check fail.
+WELL_BREAK ?=
+
+.PHONY: well-taps
+well-taps: $(SLICE_BUILD)/gds.stamp $(TOP_DIR)/gds.stamp
+	@$(PYTHON_EXE) scripts/check_well_taps.py $(SLICE_GDS)
+	@$(PYTHON_EXE) scripts/check_well_taps.py $(TOP_GDS) $(if $(WELL_BREAK),--break cbc_slice)
+
+# =============================================================================
 # Power sources
 # =============================================================================
 # Bump feed points for the IR check, read from the grid on M9
