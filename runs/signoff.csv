@@ -11,7 +11,7 @@ cbc_slice,excepted_endpoints,0
 cbc_slice,exceptions,4
 cbc_slice,hold_slack_ns,0.010047
 cbc_slice,period_ns,1.25
-cbc_slice,power_mw,4.17815
+cbc_slice,power_mw,4.17837
 cbc_slice,setup_slack_ns,0.203113
 cbc_slice,synth_cells,22057
 cbc_slice,timed_endpoints,33846
@@ -21,16 +21,16 @@ cbc_top,bench_hit_latency_cycles,10
 cbc_top,bench_payload_read_bytes_per_cycle,32
 cbc_top,bench_payload_write_bytes_per_cycle,32
 cbc_top,bench_slice_lookup_pct,100
-cbc_top,cell_area_um2,9542.52
+cbc_top,cell_area_um2,10134.3
 cbc_top,core_area_um2,100449
 cbc_top,die_area_um2,100449
-cbc_top,excepted_endpoints,9384
-cbc_top,exceptions,10
-cbc_top,hold_slack_ns,-0.012348
+cbc_top,excepted_endpoints,772
+cbc_top,exceptions,11
+cbc_top,hold_slack_ns,-0.019466
 cbc_top,max_delays_ns,1.25
 cbc_top,period_ns,1.25
-cbc_top,power_mw,17.9117
-cbc_top,setup_slack_ns,-0.021827
-cbc_top,synth_cells,38572
-cbc_top,timed_endpoints,59418
-cbc_top,wire_length_um,912028
+cbc_top,power_mw,17.918
+cbc_top,setup_slack_ns,-0.02242
+cbc_top,synth_cells,38335
+cbc_top,timed_endpoints,59406
+cbc_top,wire_length_um,1.00167e+06
