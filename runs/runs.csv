@@ -46,3 +46,15 @@ top_signoff_001,2026-12-22,12ff7b1,cbc_top,sign-off,0.8,,-44.7,,,9360,,19 checks
 top_route_004,2026-12-22,a0a7bb7,cbc_top,final (extracted),-25.5,-31.4,-4.4,0,16877,9543,57235,arbiter in the channel and M5 at 5.4 um; router stopped at its time limit after seven passes
 flat_002,2026-12-22,a0a7bb7 (layout of top_route_004),cbc_top,flat timing SS and FF,-140.5,-32556,-4.4,,,,,setup misses are reset port paths into the far slices; hold miss on a payload bus net kept from buffering
 top_signoff_002,2026-12-22,a0a7bb7,cbc_top,sign-off,-21.7,,-12.3,,,9543,57235,21 checks pass incl. ir (0.97%) sdc mutants coverage; crossings routing drc lvs parasitics slack electrical fail, each in signoff/pending
+top_route_005,2026-12-23,cfd2f54 with no spine rows and no M5 or M6 straps beside the slices,cbc_top,final (extracted),-40.8,,,23,6348,,,1270 repeaters crowded in the channel at the die centre and 911 pins over the slew limit; dropped
+top_route_006,2026-12-23,top_route_005 with the slice abstract closed on M1 to M5,cbc_top,global route,-272.9,,,1322,,,,detailed route over 30000 violations and stopped; the top needs the slice's M2 to M5 gaps
+top_route_007,2026-12-23,cfd2f54 with spine rows for repeaters only and M5 straps at 21.6 um,cbc_top,final (extracted),16.5,,1.9,2,12118,,,taken into the flow (c43df59); violations at x = 225 to 250 um where the east slices' pins meet the spine
+top_route_008,2026-12-23,top_route_007 with M5 straps at 5.4 um,cbc_top,detailed route,-135.1,,,1,10080,,,setup lost after the route; dropped
+flat_003,2026-12-23,c43df59 (layout of top_route_007),cbc_top,flat timing SS and FF,-121.6,,1.9,,,,,five reset port paths through an OA222 consensus term of the test-mode bypass into the slices' reset; shift setup +68.8 ps
+top_route_009,2026-12-23,107ffd7,cbc_top,final (extracted),-15.5,-15.5,-3.3,1,17200,10132,61860,first top run with the synchronous logic reset and the kept bypass gate; 941 wires at the worst spine cut
+slice_signoff_006,2026-12-23,4770159 (slice netlist of 12ff7b1),cbc_slice,sign-off,203.1,0.0,10.0,,2,5055.4,22057,SIGNOFF OPEN: 27 checks pass; drc open on 2 V1.S.3 markers; IR 0.75%; mutants 90% and 90%
+top_signoff_003,2026-12-23,107ffd7 (layout of top_route_009),cbc_top,sign-off,-20.4,,-9.3,,,10132,61860,20 checks pass incl. crossings but its stale pending row and gatesim 22 of 22; sdc fails on the 10 ns shift bound; routing drc lvs parasitics slack electrical open
+flat_004,2026-12-23,107ffd7 (layout of top_route_009),cbc_top,flat timing SS and FF,-15.0,-15.0,-3.3,,,,,reset port paths meet by 261.5 ps; worst setup on the command arbiter path into u_slice3
+top_route_010,2026-12-23,57adf24,cbc_top,final (extracted) after the ECO stage,-17.4,-17.4,-2.8,1,15567,10134,61882,ECO rounds 1 and 2 taken back and round 3 kept; 199 pins over slew or load limits
+top_signoff_004,2026-12-23,57adf24 (layout of top_route_010),cbc_top,sign-off,-22.4,,-19.5,,,10134,61882,SIGNOFF OPEN: 22 checks pass incl. crossings sdc gatesim ir (0.99%) coverage mutants; routing drc lvs parasitics slack electrical open and listed
+flat_005,2026-12-23,57adf24 (layout of top_route_010),cbc_top,flat timing SS and FF,-16.8,-16.8,-2.8,,,,,shift setup +21.1 ps; hold miss on one dispatch queue word at FF
