@@ -113,17 +113,17 @@ plusargs, as in the verification plan.
    * - CR-1
      - high
      - ``queue_used`` of a far slice crosses the spine to the router's room test at the west end and into ``ready_q``. At 0.83 ps/um the 36% budget (450 ps) is exceeded by 35 to 97 ps when the router stands 182 to 257 um from the pin.
-     - The router is held to the west end, and the path meets at the routed top: only two endpoints miss setup there, both on the command arbiter's grant (run ``top_signoff_002``). A thermometer of the registered fill would take the adder off the path if it is needed.
+     - The router is held to the west end, and the path meets at the routed top: only one endpoint misses setup there, on the command arbiter's grant loop through the slices, by 22.4 ps (run ``top_signoff_004``). A thermometer of the registered fill would take the adder off the path if it is needed.
      - top sign-off ``slack``; flat timing
    * - CR-2
      - high
      - The slice reset, the register bus and the responses launch or capture at top registers that the unit regions put in the ends, up to 180 um from the far slice pins, against budgets of 20% and 28%.
-     - The core reset synchronizer stands at the die centre. Timing-driven placement moves the register bridge to the die centre (run ``top_route_002``, trial ``e14``). The response registers stay with the router in the west. These paths meet at the routed top (run ``top_signoff_002``), but flat timing finds the reset ports' paths into the far slices 140 ps over their bound (run ``flat_002``, open).
+     - The core reset synchronizer stands at the die centre. Timing-driven placement moves the register bridge to the die centre (run ``top_route_002``, trial ``e14``). The response registers stay with the router in the west. These paths meet at the routed top (run ``top_signoff_004``). Flat timing found the reset ports' paths into the far slices 140 ps over their bound (run ``flat_002``); the logic reset now asserts on a clock edge and the test-mode bypass is a kept gate, so the ports reach only the synchronizers and port gates, and those paths meet by over 250 ps (runs ``flat_004`` and ``flat_005``).
      - top sign-off ``slack``; flat timing
    * - CR-3
      - high
      - With the units in the ends the spine cuts carry 368 to 415 wires by count, over the bound of 300.
-     - Open. The placed top carries 413 to 774 wires a cut; global route finds room over the slices without overflow, and the router leaves violations in the spine (run ``top_route_004``).
+     - Open. The placed top carries 406 to 941 wires a cut; global route finds room over the slices with one track of overflow, and the router leaves about 15,600 markers over the east slices' pin clusters and in the spine there (runs ``top_route_009`` and ``top_route_010``).
      - floorplan check, spine wires (pending list); top global and detailed route
    * - CR-4
      - medium
@@ -135,6 +135,11 @@ plusargs, as in the verification plan.
      - The east port gate joined the west units by its neighbours and was placed in the west end.
      - Both port gates are named in their unit regions.
      - placed location in the floorplan check log
+   * - CR-6
+     - high
+     - The synchronized core reset asserted through the synchronizer's asynchronous clear, so the raw ``core_rst_n`` reached clock gate enables and nearly every core register as an unsynchronized crossing (sign-off crossings, run ``top_signoff_002``).
+     - A third, plain flop behind the core reset synchronizer: the logic's reset asserts on the first clock edge, and only the two port gates keep the asynchronous clear. The bench checks the design's assertions from the second edge, since the logic reset holds its starting value until the first.
+     - sign-off crossings and gate simulations (run ``top_signoff_004``); ``test=core_reset``; ``make reset-xcheck``
 
 2. Sound on review
 ==================

@@ -111,7 +111,8 @@ Layer  Direction   Width um   Pitch um   Use
 =====  ==========  =========  =========  ==========================================
 M1     horizontal  0.018      row        rails
 M2     horizontal  0.018      row        rails
-M5     vertical    0.12       5.4        top rows and SRAMs (M4 pins)
+M5     vertical    0.12       5.4        top rows and SRAMs (M4 pins); 21.6 in
+                                         the spine beside the slices
 M6     horizontal  0.288      10.8       top rows, never over a slice
 M7     vertical    0.544      10.8       whole die, lands on the slice M6 pins
 M8     horizontal  1.6        21.6       whole die
@@ -121,9 +122,13 @@ M9     vertical    1.6        21.6       whole die, grid pins
 M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias 0.114 um. M5
 feeds the rails of the 12 um channel, where the payload channel stages draw
 most, and at a pitch of 10.8 um the channel read 2.02% of static drop (run
-``top_signoff_001``), so M5 runs at 5.4 um. M6 is
-blocked over the slices while the grid is built, because the bands have no
-M6 obstruction in the slice abstract.
+``top_signoff_001``), so M5 runs at 5.4 um. In the spine beside the slices
+M5 runs at 21.6 um: there every strap stacked vias from the rails through M2
+to M4, which cut the spine's horizontal tracks every 5.4 um, while the
+spine's few repeaters draw little (runs ``top_route_004`` to
+``top_route_008``, record ``runs/top_route_005.rst``). M6 is blocked over
+the slices while the grid is built, because the bands have no M6
+obstruction in the slice abstract.
 
 6. Placement by unit
 ====================
@@ -151,7 +156,12 @@ side. The centre region is a box in the channel just north of the spine,
 25% full, and holds its members until legalization, because the arbiter's
 grant closes a loop through all four slices. On the spine rows it added to
 the routing violations among the slice pin clusters (run ``top_route_003``). The spine and the channel belong to
-no region, so that repair can put repeaters there.
+no region. The spine is closed to global placement by a blockage, which is
+removed with the regions before repair, so that it holds only the repeaters
+of spine nets and clock buffers: with the end units' cells on its rows the
+router left 16,877 violations there (run ``top_route_004``), and with no
+rows at all 1,270 repeaters crowded the channel at the die centre and 911
+pins broke the slew limit (run ``top_route_005``).
 
 Each payload bus is registered at its source, in the channel between the
 slice columns and at its sink. The bus nets are kept from buffering, and the
@@ -198,44 +208,61 @@ Clock, resets, scan enable, test mode    5                5
 =======================================  ===============  ===============
 
 The following table gives the count of the placed top (run
-``top_route_004``) at every twelfth of the spine.
+``top_route_009``, the same placement as ``top_route_010``) at every twelfth
+of the spine.
 
 =========  ======  ======  ======  ======  ======  ======
 x (um)     75.6    96.6    117.6   138.1   159.1   180.1
-Wires      425     446     413     453     601     639
+Wires      409     441     406     460     595     642
 x (um)     200.6   221.6   242.6   263.1   284.1   305.1
-Wires      572     744     634     474     493     533
+Wires      478     928     802     595     563     472
 =========  ======  ======  ======  ======  ======  ======
 
-Every cut carries more than 300 wires, and the worst one, 774 at x = 206.1
-um, lies among the pin clusters at the die centre, where the slice pins
-escape into the spine. Global route finds room for the excess over the
-slices, on M7 and the M6 bands, without overflow, at the cost of longer
-wires.
+Every cut carries more than 300 wires, and the worst one, 941 at x = 207.1
+um, lies where the east slices begin, beside their pin clusters: the east
+slices' command buses into the arbiter (140 wires), the two request lanes
+from the lookup router (115), the arbiter's merged link bus (53) and the
+register and response read data cross it. With the spine closed to the end
+units' cells (section 6), more cuts count the wires of nets whose cells
+stand beside the spine. Global route finds room for the excess over the
+slices, on M7, the M6 bands and the slices' free M2 to M5 tracks, with one
+track of overflow, but it already finds 11% of the die asking for more
+than detailed routing can fill, up to 167% over the SE slice beside its pin
+cluster.
 
 8. Placed and routed results
 ============================
 
 The following table gives the top at SS with 5% OCV, 10% on the SRAMs,
 38 ps of setup uncertainty, scan flops and clock gates (run
-``top_route_004``). Placement figures use ideal clocks and placement
-parasitics, the routed ones the extracted layout.
+``top_route_010``, sign-off ``top_signoff_004``). Placement figures use
+ideal clocks and placement parasitics, the routed ones the extracted
+layout.
 
 =============================  ==========================
 Figure                         Value
 =============================  ==========================
-Cells at synthesis             38,584 of the top's own
-Registers                      13,468
-Standard cells placed          47,742
-Utilization of the free area   29.6%
-SLVT share, placed             6.4%
-Worst setup slack, placed      +41.6 ps
+Cells at synthesis             38,347 of the top's own
+Registers                      13,469
+Standard cells placed          48,837
+Utilization of the free area   31.3%
+SLVT share, placed             6.5%
+Worst setup slack, placed      +10.1 ps
 Top scan chains                15, longest 956 flops
-Global route overflow          0
-Worst setup slack, routed      -25.5 ps (total -31.4 ps)
-Worst hold slack at FF, routed -4.4 ps
-Router violations              16,877
+Global route overflow          1 track
+Router violations, route       17,200
+Router markers after the ECO   15,567
+Worst setup slack, final       -17.4 ps (flow), -22.4 ps (sign-off)
+Worst hold slack, final        -2.8 ps at FF (flow), -19.5 ps (sign-off)
+Standard cells, final          61,882, 5.0% SLVT
 =============================  ==========================
+
+The ECO stage (``6_3_eco``) repairs timing and limits on the routed
+database and routes only the touched nets again. Of its three rounds the
+first two brought new router markers and were taken back; the third stands.
+Sign-off's worst hold path starts on a net that the router left open, and
+about 200 pins break the slew limit on nets through the unfinished regions
+(record ``runs/top_route_009.rst``).
 
 The slice and SRAM views rest on typical-only SRAM models, so every figure
 here is an estimate.

@@ -32,8 +32,10 @@ In scan shift both clocks run at 10 ns.
 ----------
 
 Both resets are active low and are asserted asynchronously. Each is released
-through a two-flop synchronizer in its own domain. The following table gives
-what each reset does when it is asserted alone.
+through a two-flop synchronizer in its own domain. The port gates close in
+the same cycle as the reset arrives; the core logic behind them takes its
+reset at the first ``core_clk`` edge after ``core_rst_n`` falls. The following
+table gives what each reset does when it is asserted alone.
 
 ================  =====================================================================================
 Reset             Effect when asserted alone

@@ -291,4 +291,9 @@ The bench does not cover the following:
   that busy falls and the first request is taken one cycle sooner, a READ
   that may take the last command queue place ahead of a blocked install
   command, and an install stage that spends one more cycle on every entry;
+- the design's own assertions before the second ``core_clk`` edge of a
+  run: the core logic's reset asserts on the first edge, so until then it
+  holds its unknown starting value, and the bench switches the assertions on
+  after the second edge (random-start runs of the netlists fired them on
+  garbage state at edge 1);
 - the ECOs, which have their own bench patches.
