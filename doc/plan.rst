@@ -39,7 +39,8 @@ The slice has one clock, ``core_clk``, and a synchronous reset input ``rst_n``
 driven by the top's synchronized core reset. Every flop outside the reset
 synchronizers has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset. Datapath registers have no reset. In ``test_mode`` the
-synchronizer outputs and the port gate copies are bypassed by the reset ports.
+synchronizer outputs and the port gate copies are bypassed by the reset ports,
+each through a gate of its own that is constant while ``test_mode`` is low.
 
 2. Reset behaviour
 ==================
@@ -47,7 +48,11 @@ synchronizer outputs and the port gate copies are bypassed by the reset ports.
 2.1 Core reset alone
 --------------------
 
-While ``core_rst_n`` is low the core domain is held in reset. A copy of the
+While ``core_rst_n`` is low the core domain is held in reset. The core
+logic's reset, which the slices and the top's units take, asserts on the
+first ``core_clk`` edge after ``core_rst_n`` falls: a third, plain flop
+follows the synchronizer's two cleared stages, so that the raw reset reaches
+no logic beyond the synchronizer and the port gates. A copy of the
 synchronized reset at each edge of the die clears asynchronously and gates
 every ready and valid output of the lookup, stream and NoC interfaces. It is
 released one cycle after the core logic leaves reset, so that no transfer is
@@ -322,4 +327,22 @@ writes while the egress staging occupancy, in 64-byte units, exceeds it.
 8. Status
 =========
 
-RTL freeze has not been declared. The floorplan outlines are not yet frozen.
+RTL freeze is declared on the RTL as of commit 107ffd7. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. The outlines below are frozen and can join the limits.
+
+==========  ======================  ======================  ==============  =========================================
+Level       Die (um)                Core (um)               Area (um2)      Derived from
+==========  ======================  ======================  ==============  =========================================
+Slice       119.016 x 119.340       119.016 x 119.340       14,203.4        46% start utilization of the synthesized
+                                    (442 rows)                              cells (45.8% at 22,057 cells)
+Top         400.896 x 250.560       400.896 x 250.560       100,448.5       four slices 2x2, 11.88 um spine and
+                                                                            channel, 1.6:1
+==========  ======================  ======================  ==============  =========================================
+
+Die and core coincide at both levels. The top's detailed route is still
+open: up to 941 wires cross a spine cut against 300, and the router leaves
+its markers over the east slices' pin clusters (records
+``runs/top_route_009.rst`` and the pending list). The remedy is sought in
+the layout first, with the slice interfaces spread over more of the die or
+their wires led round the die centre.
