@@ -105,7 +105,7 @@ reset ports' paths, 121.6 ps short in ``flat_003``, now meet by 261.5 ps.
   trial on this layout, in a worktree, took the router's markers from
   17,200 to 15,567, flow hold at FF from -3.3 to -2.8 ps and setup at SS
   from -15.5 to -17.4 ps, and left 199 pins over their slew or load limit.
-  The layout tool's own diagnosis (DRT-9984) names the cause: too many wires
+  The layout tool's own diagnosis (tools/excerpts.rst) names the cause: too many wires
   over the blocks, most over ``u_slice1``. The ECO stage stays in the flow
   for the last misses; the wire count over the east slices stays open.
 
