@@ -29,3 +29,10 @@ uncertainty_ns = [0.008, 0.038]
 [[goal]]
 figure = "bench_slice_lookup_pct"
 min = 100.0
+
+# Outline frozen at RTL freeze: 119.016 x 119.340 um, die and core alike;
+# the band is narrower than one site column or one row
+[[goal]]
+figure = "die_area_um2"
+min = 14200.5
+max = 14206.0

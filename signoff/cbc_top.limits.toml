@@ -96,3 +96,10 @@ min = 32.0
 [[goal]]
 figure = "bench_payload_read_bytes_per_cycle"
 min = 32.0
+
+# Outline frozen at RTL freeze: 400.896 x 250.560 um (1.6:1), die and core alike;
+# the band is narrower than one site column or one row
+[[goal]]
+figure = "die_area_um2"
+min = 100445.0
+max = 100452.0
