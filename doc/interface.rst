@@ -545,3 +545,127 @@ EVICT      copy ``beats_m1 + 1`` beats of frame ``frame`` to the ring, block fro
 FREE       units ``frame`` to ``frame + units_m1`` are free once no earlier overlapping
            transfer of this slice is outstanding; acknowledged by ``free_ack``
 =========  ==============================================================================
+
+8. Stepping B
+=============
+
+8.1 Steppings
+-------------
+
+Stepping A is the design as frozen at netlist freeze. Stepping B carries two
+functional changes on top of it, the best-fit split in the slice and the
+eviction QoS at the top. Ports, pins, timing, reset values and every register
+of stepping A are the same in stepping B, except as stated in this section.
+Software can tell the steppings apart by an access to 0x070, which ends with
+ERROR in stepping A and completes with OKAY in stepping B.
+
+8.2 Best-fit split
+------------------
+
+When the asked class is empty, stepping B splits the smallest nonempty class
+larger than the asked one, where stepping A splits the largest. The rest of
+the allocation is unchanged. The split takes one cycle more than a direct pop,
+the first ``asked`` units of the frame are allocated, and the remainder of
+``split - asked`` units is pushed onto the list of its own class. The split
+fails, and the fallback victim or ALLOC_FAIL of section 2.4 follows, exactly
+when it fails in stepping A, because both steppings find a class under the same
+condition (some class of at least the asked size is nonempty).
+
+The class search reads the nonempty flags of the free lists in its own cycle.
+Frees and split remainders reach their lists from the push queue in the
+background, so the split class is the smallest class above the asked one that
+holds a frame in that cycle. A class that held a frame when the request was
+accepted still holds one at the search, because only the allocation itself
+pops. The following table gives the outcome for an asked class ``a`` and the
+free lists of one slice.
+
+===========================================  ===============================================
+Free lists when the allocation is made       Outcome in stepping B
+===========================================  ===============================================
+class ``a`` nonempty                         direct pop of class ``a``, as in stepping A
+class ``a`` empty, some larger class         the smallest such class ``c`` is split, and a
+nonempty                                     frame of ``c - a`` units is pushed onto class
+                                             ``c - a``
+no class of at least ``a`` units nonempty    fallback victim, else ALLOC_FAIL, as in
+                                             stepping A
+===========================================  ===============================================
+
+For example, with classes 2, 5 and 8 nonempty and a 3-unit WRITE missing,
+stepping A splits a class 8 frame and pushes 5 units onto class 5, and stepping
+B splits a class 5 frame and pushes 2 units onto class 2. The free-unit count
+of SLICE_STATUS_s is the same in both.
+
+8.3 Eviction QoS
+----------------
+
+Stepping B raises AWQOS on the write bursts of an eviction while the egress
+staging holds more than a programmed amount of payload, so that evictions
+drain the staging buffer ahead of other NoC traffic. The threshold register is
+added to the payload engine's window, as listed in the following table.
+
+======  ======  ==========================================================================
+Offset  Access  Register
+======  ======  ==========================================================================
+0x070   RW      EVICT_QOS_THRESHOLD: [7:0] threshold, in 64-byte units of egress staging
+======  ======  ==========================================================================
+
+The register has the fields in the following table.
+
+======  ==========  =====  ==================================================================
+Bits    Field       Reset  Meaning
+======  ==========  =====  ==================================================================
+7:0     THRESHOLD   0x00   AWQOS of eviction bursts rises while the egress occupancy exceeds
+                           this value; 0 turns the rise off
+31:8    reserved    0      read as zero, writes ignored
+======  ==========  =====  ==================================================================
+
+The register is reset by ``core_rst_n`` like every RW register, so that
+stepping B behaves as stepping A until the threshold is written. Offsets 0x074
+to 0x07C stay unmapped and end with ERROR.
+
+The egress occupancy is the count of egress beats held that STAGING[25:16]
+returns, halved and rounded down (STAGING[25:17]), so it runs from 0 to 256
+units of 64 bytes. For every write burst of an eviction, payload bursts and
+descriptor alike, the payload engine compares this occupancy with THRESHOLD
+once, in the cycle in which it queues the burst's write address. The
+following table gives the AWQOS that the burst then carries.
+
+=======================================================  =================================
+Condition in the cycle in which the burst is queued      ``noc_awqos`` of the burst
+=======================================================  =================================
+THRESHOLD = 0, or occupancy at most THRESHOLD            QOS[7:4], as in stepping A
+THRESHOLD > 0 and occupancy greater than THRESHOLD       15
+=======================================================  =================================
+
+The write address queue holds two bursts, so a burst is queued at least one
+cycle before ``noc_awvalid`` rises for it and at most one earlier burst waits
+ahead of it. AWQOS of a burst is decided at queueing and stays stable from
+``noc_awvalid`` to the AW handshake, as AXI4 requires, however the occupancy
+moves in between. Install bursts keep QOS[3:0] and reads keep QOS[11:8] in
+both steppings. A read of EVICT_QOS_THRESHOLD returns the written value, and
+a read of QOS returns QOS, never the raised value.
+
+8.4 Requests that meet
+----------------------
+
+The following table gives the outcome in stepping B where requests meet on
+one register or resource.
+
+==============================================  ================================================================
+Case                                            Outcome
+==============================================  ================================================================
+THRESHOLD or QOS written while an eviction is   Each burst uses the values in force in the cycle in which it
+being written                                   is queued. A burst queued after the AHB-Lite write has
+                                                completed uses the new value. For a burst queued while the
+                                                write is still waiting, the order is free, so bursts of one
+                                                eviction can carry different AWQOS values.
+Occupancy crossing THRESHOLD during an          Each burst is judged on its own at queueing, so payload
+eviction                                        bursts and the descriptor of one eviction can carry
+                                                different AWQOS values.
+Install and eviction bursts waiting together    They still alternate by burst as in stepping A. A raised
+                                                AWQOS changes only what the NoC sees, not the order in which
+                                                the payload engine issues the bursts.
+Free or split remainder pushed while an         The search sees the frame only once it is on its list. Whether
+allocation of the same slice waits              it sees a frame freed after the request was accepted is free,
+                                                so the split class can be that frame's class or a larger one.
+==============================================  ================================================================
