@@ -23,8 +23,8 @@ configurations and the locked limits.
 ======================  ===============================================================
 Item                    Value
 ======================  ===============================================================
-Slice module            ``cbc_slice``: ``u_slice0`` (NW, R0), ``u_slice1`` (NE, MY),
-                        ``u_slice2`` (SW, MX), ``u_slice3`` (SE, R180)
+Slice module            ``cbc_slice``: ``u_slice0`` (NW, R0), ``u_slice1`` (NE, R0),
+                        ``u_slice2`` (SW, MX), ``u_slice3`` (SE, MX)
 Top module              ``cbc_top``
 Core clock              ``core_clk``: 1.25 ns in ``func``, 10 ns in ``shift``
 Fabric clock            ``fab_clk``: 2.5 ns in ``func``, 10 ns in ``shift``; asynchronous
@@ -125,6 +125,13 @@ Cycle  Level  Stage
 10     top    T3, port output register, ``rsp_valid`` high
 =====  =====  =========================================================
 
+T0, T2 and T3 belong to the lookup router in the west end region. T1 is the
+output register of the slice's own request queue, which takes both request
+lanes at the slice's lookup pins, so no stage of the pipeline stands at the
+die centre. The east slices' lookup pins face the west end from the west end
+of their own column, no farther from it than the pins of the first pass, so
+the latency holds in every copy.
+
 The budget is 11 cycles, so one cycle is spare for a repeater register that
 placement may call for. A tag write takes the SRAM port for one cycle and
 holds issue at S0 for that cycle, so a slice accepts one lookup per cycle less
@@ -208,25 +215,43 @@ pending could be put on two lists by the rebuild and by the late push.
 4.1 Units
 ---------
 
-The top contains the units in the following table.
+The top contains the units in the following table. Each unit stands in the
+end region that faces the slice pins it serves: the lookup group of every
+slice lies at the slice's west end and its payload group at its east end
+(section 6.2).
 
-=================  ===========================  ===============================================
-Unit               Place                        Function
-=================  ===========================  ===============================================
-Lookup router      west end                     port registers, slice hash, request lanes
-                                                and response collection; each slice holds
-                                                its own request queue
-Ingress staging    west end                     four ``fakeram_256x128`` as two 256-bit banks
-Egress staging     east end                     four ``fakeram_256x128`` as two 256-bit banks
-Payload engine     die centre and east end      command arbiter at the die centre; dispatch,
-                                                ordering, AXI4 master and writeback ring at
-                                                the east
-Register block     west end, north side, and    AHB-Lite slave on ``fab_clk`` in the west;
-                   east end                     register bridge, core-domain registers and
-                                                statistics in the east
-Reset              die centre and both edges    core reset synchronizer at the die centre,
-                                                a port gate copy at each edge
-=================  ===========================  ===============================================
+=================  ============  =====================================================
+Unit               Place         Function
+=================  ============  =====================================================
+Lookup router      west end      port registers T0 and T3, slice hash, request lanes,
+                                 response collection T2 and the port response queues
+Ingress staging    west end      four ``fakeram_256x128`` as two 256-bit banks, order
+                                 queue and packet pairing
+Stream receiver    west end      receive buffer of the read bus, ``stream_out`` head
+Register block     west end,     AHB-Lite slave on ``fab_clk``, register bridge and
+                   north side    statistics counters
+Command arbiter    east end      an input buffer for each slice, round-robin grant,
+                                 acknowledge registers
+Payload dispatch   east end      command queues for each slice, unit range ordering,
+                                 install entries, read list and free queues
+Install receiver   east end      receive buffer of the install bus
+Egress staging     east end      four ``fakeram_256x128`` as two 256-bit banks,
+                                 eviction buffer and ring descriptors
+NoC master         east end      AXI4 channels, burst planning and write responses
+Payload registers  east end      region bases, ring registers, QoS and status
+Channel stages     channel       one register stage on each payload bus
+Reset              west end,     fabric reset synchronizer in the west, core reset
+                   die centre,   synchronizer at the die centre, whose output the
+                   both edges    slices and the units receive, a port gate copy at
+                                 each edge
+Register stage     die centre    ``u_reg_stage``, one register on every line of every
+                                 register link
+=================  ============  =====================================================
+
+The spine and the channel hold repeaters, the two channel stages, and at the
+die centre the core reset synchronizer and ``u_reg_stage``. No other
+unit stands there, because the 12 um spine and channel have room for a few
+dozen flops but not for a unit of thousands of cells.
 
 The router passes each slice its requests in acceptance order, port 0 first
 within a cycle, and records the slice of every accepted WRITE and FILL in an
@@ -247,11 +272,57 @@ back only the later commands of its own slice.
 4.3 Registers and clock crossing
 --------------------------------
 
-Every register lives in the core domain and is reached over a narrow register
-bus. The AHB-Lite slave passes each access to the core by a toggle request
-with qualified address and data, and waits for a toggle acknowledge with the
-read data, so every access has wait states. Crossing paths are bounded by
-``set_max_delay`` of one core period.
+Every register lives in the core domain. The AHB-Lite slave passes each access
+to the register bridge beside it by a toggle request with qualified address
+and data, and waits for a toggle acknowledge with the read data, so every
+access has wait states. Crossing paths are bounded by ``set_max_delay`` of
+one core period.
+
+The bridge serves its own registers and the statistics counters directly,
+because both stand beside it in the west end, the counters on a parallel read
+bus of their own. Every other target has a register link of its own: the four
+slices and the payload registers in the east end, five links in all. A link
+is a request line and a response line of five wires each (a valid and four
+data bits), on which an access travels as a frame of nibbles. Only one access
+is outstanding on a link, so valid and data can pass any number of plain
+register stages. Every line of every link passes one register of
+``u_reg_stage`` at the die centre. The frame format and the cycles of an
+access are given in the interface specification, section 7.
+
+4.4 Slice interfaces
+--------------------
+
+The slice interfaces are registered on both sides, so that no combinational
+path runs from one slice's pins to another's, or from a slice input pin to a
+slice output pin through the top. The following table lists them with the
+top unit at the far end.
+
+===================  ========================================  ==========================
+Interface            Pins                                      Top side
+===================  ========================================  ==========================
+Request lanes        ``lane_valid``, ``lane_data``,            router T0 and room test,
+                     ``queue_used``, ``ready``                 west end
+Responses            ``rsp_valid``, ``rsp_data``               router T2, west end
+Payload commands     ``cmd_valid``, ``cmd_ready``,             command arbiter, east end
+                     ``cmd_data``
+Acknowledges         ``free_ack``, ``evict_ack``               arbiter's acknowledge
+                                                               registers, east end
+Register link        ``reg_req_*``, ``reg_rsp_*``              ``u_reg_stage``, die centre
+Events               ``events``                                statistics counters, west
+                                                               end
+Reset                ``rst_n``                                 core reset synchronizer,
+                                                               die centre
+===================  ========================================  ==========================
+
+The command handshake is registered at the arbiter. Each slice's
+``cmd_valid`` and ``cmd_data`` go into an input buffer of its own with two
+entries, and the slice's ``cmd_ready`` is a flop that shows room in that
+buffer. The grant then chooses among the buffer heads. Because the ready is
+a register, a slice learns one cycle late that the buffer is full, and the
+second entry holds the command that it sends in that cycle. With two entries
+a slice can send one command every cycle while the grant takes it. The
+round-robin grant and the credits towards dispatch are those of the first
+pass.
 
 5. Sizes and budgets
 ====================
@@ -266,12 +337,79 @@ issue cycle. Payload moves 32 bytes per cycle each way, because each staging
 buffer alternates its two banks by beat, so that the writer and the reader
 each find a free bank in every cycle once they are out of phase.
 
-5.2 Staging and queues
-----------------------
+5.2 Staging, queues and buffers
+-------------------------------
 
 Each staging buffer holds 16 KB, which is one packet of the largest size (512
 beats), so that a whole packet can always be taken on ``stream_in`` without
 waiting for its request.
+
+The flop arrays of the top are sized from the loops that they close. A loop
+is counted in core cycles, from the cycle in which a sender spends a credit
+to the first cycle in which the returned credit can be spent again, and the
+far end needs one entry for each cycle of the loop to take one transfer
+every cycle. The following table gives the large arrays and their origin.
+
+==========================  ==============  =======  ===============================================
+Array                       Entries         Bits     Depth from
+==========================  ==============  =======  ===============================================
+Install receive buffer      7               256      credit loop of the install bus, 7 cycles
+Stream receive buffer       7               269      credit loop of the read bus, 7 cycles
+Dispatch command queues     5 a slice       80       credit loop of the command bus, 5 cycles
+Arbiter input buffers       2 a slice       80       registered ``cmd_ready`` (section 4.4)
+Read list                   8               78       egress space, 512 beats over bursts of 64
+Eviction buffer             3               256      room test one cycle behind the write channel
+Port response queues        13 a port       32       14 response credits, less the output register
+Statistics counters         10 a slice      32       one register word each
+==========================  ==============  =======  ===============================================
+
+Both payload buses have the same loop. The sender spends a credit in the
+cycle in which it reads the beat from its staging SRAM (cycle 0). The beat is
+on the sender's bus register in cycle 2, in the channel stage in cycle 3 and
+in the receive buffer in cycle 4, where it can leave at once. Its credit is
+registered at the receiver in cycle 5 and in the channel stage in cycle 6,
+and the sender can spend it in cycle 7. Seven beats leave before the first
+credit is back, so seven words keep either bus at one beat (32 bytes) a
+cycle.
+
+The command arbiter spends a slice's credit in the grant cycle (cycle 0). The
+command is on the bus register in cycle 1 and in its queue word in cycle 2,
+the registered head check lets it dispatch in cycle 3, its credit is
+registered in cycle 4, and the arbiter can spend it in cycle 5. Five words
+for each slice let one slice alone send a command every cycle. The arbiter
+and dispatch both stand in the east end, and the loop keeps its five cycles.
+
+A read entry lives from dispatch until its last beat has left egress
+staging. The NoC master reserves egress space for a whole burst of at most
+64 beats before it asks for it, and the staging holds 512 beats, so no more
+than eight bursts are in flight. Eight entries cover eight reads of one unit,
+and a larger read needs fewer.
+
+Egress staging reads an eviction beat only while the eviction buffer has
+room for it, counting the beat still in the SRAM read, and a word that the
+write channel takes frees its place one cycle later. Three words hold the
+word being taken, the word in flight and the new beat, so that a beat is read
+every cycle while the write channel takes one every cycle.
+
+A lookup port accepts a request only while it holds a response credit, and
+gets the credit back when the host takes the response. At the 10-cycle hit
+latency a port accepts 11 requests before the first credit is back, so 11
+credits keep it at one request a cycle. Each port has 14, because a response
+can wait up to three cycles behind the responses of the other three slices
+that reach the same port in the same cycle. The queue holds every response
+that the credits allow (13 entries and the output register), so a host that
+stops taking responses loses none.
+
+Each slice has ten counters of 32 bits, one register word each (interface
+specification, section 6.3), 1,280 flops for the four slices. A counter
+counts at most once a cycle, so it wraps no sooner than 2^32 cycles, 5.4 s at
+800 MHz. The 40 event lines are registered once at the counters, because
+they arrive from slices across the die.
+
+The install entries of dispatch (four a slice, each held from dispatch to the
+write response of the install's last burst) and its free queues (four a
+slice) are the RTL's figures and are not derived from a loop. The payload
+write figure of 32 bytes a cycle was measured with them (``test=workload``).
 
 5.3 Budgets for the flow
 ------------------------
@@ -288,7 +426,9 @@ Port delay  streams 500 ps, lookup 560 ps, NoC 625 ps, AHB-Lite 1.1 ns, from
             the mean clock arrival
 Vt          LVT for flops and clock buffers, SLVT at most 32% of cells
 Layers      slice M1 to M6 with a third of M6 reserved; top M1 to M7 for
-            signals, M8 and M9 for power
+            signals, M8 and M9 for power; over a slice the top has M7 and
+            the reserved M6 bands only (section 6.3)
+Cells       slice about 22,000; top 38,335 of its own (section 5.4)
 Channels    at most 12 um between slices
 IR drop     3% per rail, shared as 1% in the slice and 2% at the top
 ==========  ==================================================================
@@ -298,14 +438,133 @@ SRAM Liberty charges 2.7 pJ a clock cycle and 0.13 mW of leakage, 2.28 mW for
 an SRAM clocked every cycle, so the grids are sized for 2.28 mW per SRAM and
 the SRAM clocks are gated when the macro is idle.
 
-6. Clock, scan and clock gating
+5.4 Top size
+------------
+
+The top's own cells at synthesis are 38,335, 13,469 of them registers
+(synthesis of run ``top_route_010``, on the RTL of stepping A), against the
+16,000 of the first estimate. The difference lies in the flop arrays of
+section 5.2 with their write and read logic, and in the 40 statistics
+counters with their read multiplexer. No function is cut to meet the first
+estimate. Sign-off holds the synthesized cells to 48,000, 1.5 times the
+locked setting of 32,000.
+
+The following table gives the cells by unit, grouped by place. Registers are
+counted by their names in the netlist. Every other cell is given to the unit
+of most of the cells with which it shares a net of up to 32 pins, as
+placement does before its first pass, so the split of combinational cells
+between neighbouring units is an estimate.
+
+=======  ====================================  ======  =========  =================================
+Place    Unit                                  Cells   Registers  Largest array
+=======  ====================================  ======  =========  =================================
+west     Response collection (T2, T3, queues)  4,081   1,050      port response queues, 2 x 13 x 32
+west     Lookup router (T0, lanes, credits)    490     146        T0 registers, 2 x 65
+west     Ingress staging                       2,778   857        input and bus registers, 2 x 256
+west     Stream receiver                       3,316   1,897      receive buffer, 7 x 269
+west     Statistics counters                   5,677   1,353      counters, 40 x 32
+west     Register bridge                       332     97
+west     AHB-Lite slave, fabric reset          299     86
+channel  Channel stages                        808     533        bus registers, 256 and 269
+centre   Core reset synchronizer               13      3
+east     Command arbiter                       454     105        bus register, 80
+east     Payload dispatch                      9,818   3,177      command queues, 4 x 5 x 80
+east     Install receiver                      3,162   1,806      receive buffer, 7 x 256
+east     Egress staging                        3,218   1,425      eviction buffer, 3 x 256
+east     NoC master                            2,575   628        write data register, 256
+east     Payload registers                     1,249   303
+other    Port gates, ready register, ties      65      3
+all      **Total**                             38,335  13,469
+=======  ====================================  ======  =========  =================================
+
+With the units on the sides of section 4.1, the west end holds 16,973 cells
+(5,486 registers) and the east end 20,476 (7,444 registers). Against stepping
+A, the revision of the slice interface moves the register bridge and the
+statistics counters west and the command arbiter east, adds
+the arbiter's input buffers (about 650 registers) and ``u_reg_stage`` (50
+registers), and replaces the 32-bit register bus by the register links. The
+synthesis of the revised RTL will follow, and its figures replace these.
+
+6. Floorplan
+============
+
+6.1 Outline and orientations
+----------------------------
+
+The top is a 1.6:1 rectangle of 400.896 x 250.560 um. The four slices stand
+2x2 around a west-east spine of 11.88 um, with a channel of 11.88 um between
+the west and east columns, and the two end regions hold the top's units and
+its eight staging SRAMs. The north slices are placed R0 and the south slices
+MX, so no copy is mirrored in x: a slice pin lies at the same distance from
+its slice's west edge in all four copies, and the pins of a north slice and of
+the south slice below it face each other across the spine at the same x. The
+slice height of 442 rows keeps the rails on the row grid in both
+orientations. The top floorplan document gives the places, halos and regions.
+
+6.2 Slice pins
+--------------
+
+The slice's signal pins lie on M5 along its spine edge (south at R0), in the
+groups of the following table, from west to east.
+
+=============  =====================================================  ===========================
+Group          Pins                                                   Faces
+=============  =====================================================  ===========================
+Lookup         ``lane_valid``, ``lane_data``, ``queue_used``,         west end region
+               ``rsp_valid``, ``rsp_data``, ``ready``
+Middle         ``core_clk`` (mid-edge), ``rst_n``, ``reg_req_*``,     the spine
+               ``reg_rsp_*``, ``events``, ``scan_in``,
+               ``scan_out``, ``scan_en``, ``test_mode``
+Payload        ``cmd_valid``, ``cmd_ready``, ``cmd_data``,            east end region
+               ``free_ack``, ``evict_ack``
+=============  =====================================================  ===========================
+
+The west slices' lookup groups then face the west end directly, and the east
+slices' payload groups the east end. The two other groups, the east slices'
+lookup groups and the west slices' payload groups, face the far end across
+the other column, and their wires cross that column in the reserved bands
+(section 6.4). Both groups take the far share of the period, 36%, in every
+copy, because the slice is hardened once and each group faces the far end in
+one of the columns.
+
+6.3 Layer contract
+------------------
+
+The slice abstract obstructs M1 to M5 over the whole slice and M6 everywhere
+outside the two reserved bands. Top nets cross a slice only on M7 and in the
+bands, and reach the slice pins on the spine edge from outside the slice. The
+band nearer the spine carries the payload bus of its row (the install bus
+over the north slices, the read bus over the south slices), and the band
+farther from the spine carries the bundles that cross the other column. The
+floorplan check fails on an abstract that leaves M1 to M5, or M6 outside the
+bands, open.
+
+6.4 Spine and bands
+-------------------
+
+No spine cut may carry more than 300 signal wires, and no band more than 70%
+of its tracks, counted from the top's global route guides or routed wires.
+The spine keeps the local groups at each end (the west slices' lookup groups
+and the east slices' payload groups), the register links, the clock, the
+resets and the test wires. The east slices' lookup groups with their events
+run west over the west slices, and the west slices' payload groups run east
+over the east slices, each in the free band of its row, reached on M7 over
+the slice where their pins lie. The top floorplan document derives the count
+for every bundle and cut. The payload buses fill 84% and 87% of the tracks of
+their own bands, as in the first pass, so the 70% bound holds only for the
+free bands, and the payload bands stand open against it.
+
+7. Clock, scan and clock gating
 ===============================
 
-The ``core_clk`` pin is on the west edge at the spine. The top's tree runs
-along the spine past the four slice clock pins, which lie on the spine edge
-of each slice towards the die centre, and branches to both end regions. The
-staging SRAMs are clocked from the register tree. The ``fab_clk`` tree stays
-in the register block.
+The ``core_clk`` pin is on the west edge at the spine. The top's tree runs its
+trunk along the spine past the four slice clock pins, which lie mid-edge
+between the pin groups of each slice, about 131 um apart in each row (at x =
+135.1 and 266.0 um), and branches to both end regions. The top's registers
+are balanced against the slice clock pins plus the slice's insertion delay,
+so that interface paths see no more than 30 ps of skew. The staging SRAMs are
+clocked from the register tree. The ``fab_clk`` tree stays in the register
+block in the west end.
 
 Full scan uses SDFH flops stitched by location, one clock domain per chain, at
 most 1,000 flops a chain. Each slice has nine chains of its own on its scan
@@ -313,7 +572,7 @@ ports, and the top has fifteen (interface specification, section 1.3). Register
 banks with an enable and the SRAM clocks are gated by ICG cells behind the
 clock gate wrapper, whose test enable is ``scan_en``.
 
-7. Provisions for the functional ECOs
+8. Provisions for the functional ECOs
 =====================================
 
 Both ECOs change stepping A's routed databases by script, with floorplan, pins,
@@ -321,15 +580,21 @@ macros, power grid and clock tree frozen. ECO 1 replaces the largest-class
 search by the smallest nonempty class larger than the asked one. The search
 reads only flops, and the head-update endpoints keep at least 150 ps of setup
 slack in stepping A so that the new search fits. ECO 2 adds an 8-bit threshold
-register on the payload engine's register bus and raises AWQOS on eviction
-writes while the egress staging occupancy, in 64-byte units, exceeds it.
+register to the payload registers, which are reached over their own register
+link, and raises AWQOS on eviction writes while the egress staging occupancy,
+in 64-byte units, exceeds it. ECO 1 stays within the slice and ECO 2 within
+the east end, so neither touches the spine or the bands.
 
-8. Status
+9. Status
 =========
 
 RTL freeze is declared on the RTL as of commit 107ffd7. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. The outlines below are frozen and can join the limits.
+commit. The revision of the slice interface (sections 4.3, 4.4 and 6)
+changes the RTL of both levels, with the spine count of run
+``top_route_010`` and the setup miss of run ``top_signoff_004`` as its
+reasons (design review, RV-1 to RV-4). The outlines below are frozen and
+can join the limits.
 
 ==========  ======================  ======================  ==============  =========================================
 Level       Die (um)                Core (um)               Area (um2)      Derived from
@@ -340,9 +605,9 @@ Top         400.896 x 250.560       400.896 x 250.560       100,448.5       four
                                                                             channel, 1.6:1
 ==========  ======================  ======================  ==============  =========================================
 
-Die and core coincide at both levels. The top's detailed route is still
-open: up to 941 wires cross a spine cut against 300, and the router leaves
-its markers over the east slices' pin clusters (records
-``runs/top_route_009.rst`` and the pending list). The remedy is sought in
-the layout first, with the slice interfaces spread over more of the die or
-their wires led round the die centre.
+Die and core coincide at both levels. The top's detailed route of the first
+pass is open: up to 941 wires cross a spine cut against 300, and the router
+leaves its markers over the east slices' pin clusters (records
+``runs/top_route_009.rst`` and the pending list). The floorplan of section 6
+is the remedy. Its spine and band counts are derived from the pin map before
+the first placement and are still to be measured on a placed top.
