@@ -91,7 +91,7 @@ $(TOP_DIR)/1_floorplan.stamp: $(TOP_DIR)/synth.stamp
 $(eval $(call top_stage,1_floorplan,$(TOP_FLOW)/floorplan.tcl,,))
 $(eval $(call top_stage,2_pins,$(TOP_FLOW)/pins.tcl,1_floorplan,))
 $(eval $(call top_stage,3_pdn,$(TOP_FLOW)/pdn.tcl,2_pins,))
-$(eval $(call top_stage,4_place,$(TOP_FLOW)/place.tcl,3_pdn,$(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL)))
+$(eval $(call top_stage,4_place,$(TOP_FLOW)/place.tcl,3_pdn,$(TOP_FLOW)/crossing.tcl $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL)))
 
 .PHONY: top-floorplan top-pins top-pdn top-place top-check
 

@@ -165,11 +165,9 @@ foreach {name rule} $payload_regions {
 # Units
 # =============================================================================
 # Each unit's registers are held to the end that the plan gives it, so that
-# only the buses between units cross the spine. The command arbiter closes a
-# valid to ready loop with every slice, so it stands at the die centre, in
-# the channel just north of the spine, with the logic in front of its
-# registers. Placed on the spine rows it added to the routing violations
-# among the pin clusters there.
+# only the buses between units cross the spine. The few retiming flops at
+# the die centre stand in the channel just north of the spine, with the
+# logic in front of them, and stay there until legalization.
 proc sequential {inst} {
     regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]
 }
@@ -310,6 +308,11 @@ foreach {name side patterns} $unit_regions {
     foreach inst $members { $region addInst $inst }
     puts [format "place: unit region %s holds %d instances in %d boxes" $name [llength $members] [llength $boxes]]
 }
+
+# =============================================================================
+# Crossing groups
+# =============================================================================
+source [file join [file dirname [info script]] crossing.tcl]
 
 # =============================================================================
 # Global placement and stitching

@@ -24,7 +24,9 @@ set slice_master      cbc_slice
 set sram_master       fakeram_256x128
 set ingress_pattern   *ingress*
 set egress_pattern    *egress*
-set slice_orient      {0 R0 1 MY 2 MX 3 R180}
+# No copy is mirrored in x, so a slice pin lies at the same distance from
+# the slice's west edge in every quadrant.
+set slice_orient      {0 R0 1 R0 2 MX 3 MX}
 set slice_halo        0.54
 set sram_halo         2.0
 set sram_edge_gap     2.16
@@ -85,17 +87,26 @@ set payload_regions {
     read_sink       {south west    {u_payload_engine.u_stream_receiver.*}}
 }
 
-# Units by end, from the plan's unit table. Registers already in a payload
-# region stay there.
+# Units by end. The lookup side of the slices faces west and the payload
+# side east, so every unit talks to the slices from the end of its group.
+# Registers already in a payload region stay there.
 set unit_regions {
     west_units   west   {u_lookup_router.* u_payload_engine.u_ingress.* u_reg_block.u_ahb_slave.*
+                         u_reg_block.u_reg_bridge.* u_reg_block.u_stat_counters.*
                          u_fab_reset_sync.* u_west_reset.*}
-    east_units   east   {u_payload_engine.u_dispatch.* u_payload_engine.u_noc_master.* u_payload_engine.u_egress.*
-                         u_payload_engine.u_registers.* u_reg_block.u_reg_bridge.* u_reg_block.u_stat_counters.*
-                         u_east_reset.*}
-    centre_units centre {u_payload_engine.u_cmd_arbiter.* u_core_reset_sync.*}
+    east_units   east   {u_payload_engine.u_cmd_arbiter.* u_payload_engine.u_dispatch.*
+                         u_payload_engine.u_noc_master.* u_payload_engine.u_egress.*
+                         u_payload_engine.u_registers.* u_east_reset.*}
+    centre_units centre {u_core_reset_sync.*}
 }
 set centre_density    0.25
+
+# Slice pin groups by name. The east slices' lookup groups and events and
+# the west slices' payload groups cross the column gap on band repeaters.
+set lookup_pins       {lane_valid* lane_data* queue_used* rsp_valid rsp_data* ready events*}
+set payload_pins      {cmd_valid cmd_ready cmd_data* free_ack evict_ack}
+set band_buffer       BUFx4_ASAP7_75t_L
+set band_box_width    6.0
 
 # Payload bus registers, whose nets cross a slice unbuffered
 set payload_buses {
