@@ -32,11 +32,15 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# The slice partition, by the views of its placed layout
+# The slice partition, by the views and GDS of its routed layout. The top
+# passes only on the slice's own whole run on the same GDS and RTL, which
+# make signoff writes beside the build it signs off.
 [[macro]]
-name = "cbc_slice"
-lef  = "$build/cbc_slice/views/cbc_slice.lef"
-lib  = { slow = "$build/cbc_slice/views/cbc_slice_SS.lib", typical = "$build/cbc_slice/views/cbc_slice_TT.lib", fast = "$build/cbc_slice/views/cbc_slice_FF.lib" }
+name   = "cbc_slice"
+lef    = "$build/cbc_slice/views/cbc_slice.lef"
+gds    = "$build/cbc_slice/6_final.gds"
+lib    = { slow = "$build/cbc_slice/views/cbc_slice_SS.lib", typical = "$build/cbc_slice/views/cbc_slice_TT.lib", fast = "$build/cbc_slice/views/cbc_slice_FF.lib" }
+report = "$build/signoff/cbc_slice/report.json"
 
 # Scan is stitched after synthesis
 [[inserted]]
