@@ -46,8 +46,8 @@ branch of more or fewer than two commits or one that changes files outside
 ``rtl/``, and writes each patch with ``git diff``. Each patch starts with a
 few lines that name the commit it was made from, which ``patch`` skips. When
 stepping A's RTL changes on ``main``, the branch is rebased onto it and the
-patches are written again. The bench patches are made against stepping A's
-``tb/`` and ``designs/`` with the RTL patch of their ECO applied.
+patches are written again. Each bench patch is made against the copy as the
+patches ahead of it in the order leave it.
 
 3. Make targets
 ===============
