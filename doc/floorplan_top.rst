@@ -3,11 +3,18 @@ Top floorplan
 =============
 
 The top level ``cbc_top`` holds the four slices 2x2 around a west-east spine,
-the ingress staging SRAMs and the port logic in a west end region, and the
-egress staging SRAMs and the NoC master in an east end region. Its own logic
-fills the rows of the ends, with the command arbiter and the core reset
-synchronizer at the die centre. The spine and the channel carry wires and
-repeaters.
+none of them mirrored in x: the north slices stand in R0 and the south slices
+in MX. Every slice has its pins on its spine edge in two groups, the lookup
+group at its west end and the payload group at its east end. The west end
+region holds the units that the lookup groups talk to (lookup router,
+response collection, ingress staging, AHB-Lite slave, register bridge and
+statistics counters) with the ingress staging SRAMs, and the east end region
+those that the payload groups talk to (command arbiter, dispatch, NoC master,
+egress staging and payload registers) with the egress staging SRAMs. The
+spine and the channel carry wires, repeaters and the two payload channel
+stages, and at the die centre the core reset synchronizer and the register
+link stage ``u_reg_stage``. Top nets cross a slice only on M7 and in the two
+reserved M6 bands.
 
 1. Outline
 ==========
@@ -16,7 +23,7 @@ The die is a 1.6:1 rectangle whose height is set by the slice abstract. Two
 slice rows and the spine make up the height, and the width follows from the
 ratio. The core equals the die, so every row runs to the die edge. The
 following table gives the outline for slices of 119.016 x 119.340 um (442
-rows, an even count, so that every orientation keeps the rails on the row
+rows, an even count, so that both orientations keep the rails on the row
 grid).
 
 ================================  ==========================================
@@ -47,10 +54,16 @@ outline).
 Instance     Quadrant   Orientation  Origin (um)
 ===========  =========  ===========  ====================
 u_slice0     NW         R0           75.600, 131.220
-u_slice1     NE         MY           206.496, 131.220
+u_slice1     NE         R0           206.496, 131.220
 u_slice2     SW         MX           75.600, 0.000
-u_slice3     SE         R180         206.496, 0.000
+u_slice3     SE         MX           206.496, 0.000
 ===========  =========  ===========  ====================
+
+Because no copy is mirrored in x, a slice pin lies at the same distance from
+its slice's west edge in all four copies, and the pins of a north slice and of
+the south slice below it face each other across the spine at the same x. Both
+column origins are on the macro grid, so the slice pins lie on the top's M5
+tracks in every copy.
 
 Each end holds two columns of two staging SRAMs (``fakeram_256x128``, 16.72
 x 84 um), found by master and by the ``ingress`` or ``egress`` in their
@@ -66,41 +79,84 @@ Halos keep standard cells off the macros: 2.0 um round every SRAM and
 0.54 um (two rows) round every slice. Utilization counts the union of the
 halos.
 
-3. Pins
-=======
+3. Slice pins
+=============
+
+The slice's signal pins lie on M5 along its spine edge in three regions. The
+lookup and payload groups start 1 um inside the slice corners at six M5
+tracks (0.288 um) a pin, and the middle pins share the room between them,
+with ``core_clk`` on the free track nearest the middle of the edge. The
+following table gives the regions along the edge, in slice coordinates and
+in the die for each column.
+
+=======  ====  ===================================================  ==================  ==================  ==================
+Group    Pins  Ports                                                Slice (um)          West column (um)    East column (um)
+=======  ====  ===================================================  ==================  ==================  ==================
+Lookup   169   ``lane_valid``, ``lane_data``, ``queue_used``,       1.008 to 49.680     76.608 to 125.280   207.504 to 256.176
+               ``rsp_valid``, ``rsp_data``, ``ready``
+Middle   42    ``core_clk``, ``rst_n``, ``reg_req_*``,              49.776 to 93.696    125.376 to 169.296  256.272 to 300.192
+               ``reg_rsp_*``, ``events``, ``scan_*``,
+               ``test_mode``
+Payload  84    ``cmd_valid``, ``cmd_ready``, ``cmd_data``,          93.792 to 117.984   169.392 to 193.584  300.288 to 324.480
+               ``free_ack``, ``evict_ack``
+=======  ====  ===================================================  ==================  ==================  ==================
+
+The clock pins stand near x = 135.1 um in the west column and 266.0 um in the
+east column, 130.9 um apart in each row. The placed slice's pin report gives
+the exact spans.
+
+4. Top ports
+============
 
 Ports are placed by interface on the edge that faces their logic. The
-following table gives the ranges along each edge.
+following table gives the ranges along each edge (run ``top_route_010``).
 
 =======================================  ======  ====================  ==========
 Ports                                    Edge    Range (um)            Layers
 =======================================  ======  ====================  ==========
-``core_clk``                             west    125.28 (spine)        M4
-``lookup0_*``, ``lookup1_*``, reset      west    112.32 to 138.27      M4, M6
-``stream_in_*``                          west    139.30 to 249.53      M4, M6
-``stream_out_*``                         west    22.08 to 111.29       M4, M6
-``noc_*``                                east    7.55 to 240.31        M4, M6
-``ahb_*``, ``fab_clk``, ``fab_rst_n``    north   1.02 to 74.53         M5, M7
-``scan_*``, ``test_mode``                south   195.17 to 205.98      M5, M7
+``core_clk``                             west    125.29 (spine)        M4
+``lookup0_*``, ``lookup1_*``, reset      west    112.33 to 138.26      M4, M6
+``stream_in_*``                          west    139.31 to 249.52      M4, M6
+``stream_out_*``                         west    23.31 to 111.28       M4, M6
+``noc_*``                                east    8.72 to 240.53        M4, M6
+``ahb_*``, ``fab_clk``, ``fab_rst_n``    north   1.04 to 74.51         M5, M7
+``scan_*``, ``test_mode``                south   195.18 to 205.97      M5, M7
 =======================================  ======  ====================  ==========
 
 The lookup ports sit around the spine, where their wires turn east to the
 router. Install data leaves the ingress SRAMs over the north slices and read
 data arrives over the south slices, so ``stream_in`` takes the north part
-of the west edge and ``stream_out`` the south part. The scan ports leave
-through the channel between the south slices. The slice pins lie on the
-top's M5 tracks in all four orientations.
+of the west edge and ``stream_out`` the south part. The AHB-Lite ports face
+the register block in the north of the west end. The scan ports leave
+through the channel between the south slices, from where the slice chains
+run along the spine to the middle pins of each slice.
 
-4. Routing layers
+5. Routing layers
 =================
 
 Top signals route on M2 to M7, with M1 for cell pins only. M8 and M9 carry
-power alone. Over a slice, M1 to M5 and M6 outside the reserved bands belong
-to the slice. The two bands of 19.904 um (311 tracks each) carry the payload
-buses: the install bus (256 data bits and its valid) crosses the north
-slices and the read bus (256 data bits, id, last and valid) the south slices.
+power alone. The slice abstract obstructs M1 to M5 over the whole slice and
+M6 everywhere outside its two reserved bands, so top nets cross a slice only
+on M7 and in the bands. The following table gives the bands in the die.
 
-5. Power grid
+=========  ======================  ======================  ================================
+Row        Band nearer the spine   Band farther out        Use
+=========  ======================  ======================  ================================
+North      y = 181.252 to 201.156  y = 215.876 to 235.780  install bus; crossing bundles
+South      y = 49.404 to 69.308    y = 14.780 to 34.684    read bus; crossing bundles
+=========  ======================  ======================  ================================
+
+Each band is 19.904 um high, 311 M6 tracks over a slice. The band nearer the
+spine carries the payload bus of its row: the install bus (256 data bits, 5
+control bits and the returning credit, 262 wires) over the north slices and
+the read bus (256 data bits, id, last, valid and the credit, 271 wires) over
+the south slices. The band farther out, which the payload bus leaves free,
+carries the bundles that cross the other column (section 8). Where a band
+crosses the channel and the end regions, the top's own M6 straps take some
+of its tracks: two strap pairs in the north bands and the south payload band
+leave about 287 tracks, and one pair in the south free band about 299.
+
+6. Power grid
 =============
 
 The supply is VDD and VSS. The grid runs from the M1 and M2 rails to M9,
@@ -127,47 +183,46 @@ M5 runs at 21.6 um: there every strap stacked vias from the rails through M2
 to M4, which cut the spine's horizontal tracks every 5.4 um, while the
 spine's few repeaters draw little (runs ``top_route_004`` to
 ``top_route_008``, record ``runs/top_route_005.rst``). M6 is blocked over
-the slices while the grid is built, because the bands have no M6
-obstruction in the slice abstract.
+the slices while the grid is built, so that no top strap enters a band.
 
-6. Placement by unit
+7. Placement by unit
 ====================
 
 The top's registers are held by global placement regions to the end that
-the plan gives their unit, and every other cell joins the unit of most of
-its neighbours, over nets of up to 32 pins, before the first global
+the specification gives their unit, and every other cell joins the unit of
+most of its neighbours, over nets of up to 32 pins, before the first global
 placement. The following table gives the units.
 
 ==============  ===========  ==========================================================
 Region          Place        Members
 ==============  ===========  ==========================================================
-west_units      west end     lookup router, ingress staging, AHB-Lite slave, fabric
-                             reset synchronizer, west port gate
-east_units      east end     dispatch, NoC master, egress staging, payload registers,
-                             register bridge, statistics, east port gate
-centre_units    die centre   command arbiter with the logic in front of its registers,
-                             core reset synchronizer
+west_units      west end     lookup router with response collection, ingress staging,
+                             AHB-Lite slave, register bridge, statistics counters,
+                             fabric reset synchronizer, west port gate
+east_units      east end     command arbiter, dispatch, NoC master, egress staging,
+                             payload registers, east port gate
+centre_units    die centre   core reset synchronizer and ``u_reg_stage``
 ==============  ===========  ==========================================================
 
 The end regions cover every row of their end outside the payload stages.
 They hold the first global placement only, and timing-driven placement then
 moves cells freely, so that a cell between two units can go to the shorter
 side. The centre region is a box in the channel just north of the spine,
-25% full, and holds its members until legalization, because the arbiter's
-grant closes a loop through all four slices. On the spine rows it added to
-the routing violations among the slice pin clusters (run ``top_route_003``). The spine and the channel belong to
-no region. The spine is closed to global placement by a blockage, which is
-removed with the regions before repair, so that it holds only the repeaters
-of spine nets and clock buffers: with the end units' cells on its rows the
-router left 16,877 violations there (run ``top_route_004``), and with no
-rows at all 1,270 repeaters crowded the channel at the die centre and 911
-pins broke the slew limit (run ``top_route_005``).
+25% full, and holds its few retiming flops until legalization, so that the
+slices' reset and the register link lines keep their short paths to the
+die centre. The spine and the channel belong to no region. The spine is
+closed to global placement by a blockage, which is removed with the regions
+before repair, so that it holds only the repeaters of spine nets and clock
+buffers: with the end units' cells on its rows the router left 16,877
+violations there (run ``top_route_004``), and with no rows at all 1,270
+repeaters crowded the channel at the die centre and 911 pins broke the slew
+limit (run ``top_route_005``).
 
 Each payload bus is registered at its source, in the channel between the
 slice columns and at its sink. The bus nets are kept from buffering, and the
-stages stand level with the reserved M6 band nearest the spine on their
-side, so that the buses run straight over the slices. The following table
-gives the stage regions.
+stages stand level with the band nearer the spine on their side, so that the
+buses run straight over the slices. The following table gives the stage
+regions.
 
 ==================  ======  =======  ========================================
 Region              Side    End      Members
@@ -183,33 +238,161 @@ read_sink           south   west     ``u_payload_engine.u_stream_receiver.*``
 Each stage region is as tall as its members need at half density in the rows
 that the SRAMs leave free. The regions are removed before legalization.
 
-7. Spine wires per cut
-======================
+The nets of the groups that face the far end (the east slices' lookup groups
+and events, the west slices' payload groups) get a pair of fixed repeaters at
+the height of their row's free band, one in the channel and one at the far
+end, and the net between them is kept from buffering, so that it runs over
+the other column's slice in the band and not along the spine.
 
-The spine offers about 437 long horizontal tracks on M4 and M6, and the plan
-bounds every cut at 300 signal wires. A net counts at a vertical cut when its
-pins lie on both sides of the cut and its pin box reaches the spine rows.
-The following table derives the count from the port widths for the units as
-placed. The command bus and its acknowledges meet at the centre, the register
-bus runs from the bridge in the east.
+8. Spine and band tracks per cut
+================================
 
-=======================================  ===============  ===============
-Bundle                                   West half cuts   East half cuts
-=======================================  ===============  ===============
-Request lanes, 2 x 65, valids            138
-Queue fill and slice ready               20
-Slice responses, 4 x 32                  128
-Merged command bus and acknowledges                       92
-Register bus and read data, 4 slices     70               170
-Statistics events, 4 x 10                20               40
-AHB-Lite slave to bridge                 77
-Clock, resets, scan enable, test mode    5                5
-**Total**                                **458**          **307**
-=======================================  ===============  ===============
+The spine offers about 437 long horizontal tracks on M4 and M6, and the
+specification bounds every spine cut at 300 signal wires and every band at
+70% of its tracks. A net counts at a vertical cut when its route crosses the
+cut on the spine's tracks or in a band, counted from the global route guides
+or the routed wires. This section derives the counts from the pin map of
+section 3 before the first placement, and the floorplan check measures them
+on the placed and routed top.
 
-The following table gives the count of the placed top (run
-``top_route_009``, the same placement as ``top_route_010``) at every twelfth
-of the spine.
+8.1 Bundles
+-----------
+
+The wires between the slices and the top's units, and between the two ends,
+form the bundles in the following table. A net that reaches the same pin of
+a north slice and of the slice below it (a lane bit, the reset, ``scan_en``
+or ``test_mode``) runs along the spine once, because the two pins stand at
+the same x.
+
+=========================  ============  ===========================================  ===================
+Bundle                     Wires         Ends                                         Route
+=========================  ============  ===========================================  ===================
+Lane pair, west slices     130           router T0 to the west lookup groups          spine
+Lane 0, east slices        65            router T0 to ``u_slice1``, across the        north free band
+                                         spine to ``u_slice3``
+Lane 1, east slices        65            router T0 to ``u_slice3``, across the        south free band
+                                         spine to ``u_slice1``
+Lookup wires of a slice    7 a slice     ``lane_valid``, ``queue_used``, ``ready``    west slices: spine;
+                                         to and from the router                       east: free band
+Responses of a slice       32 a slice    ``rsp_*`` to router T2                       west slices: spine;
+                                                                                      east: free band
+Events of a slice          10 a slice    middle pins to the statistics counters       free band of the row
+Payload group of a slice   84 a slice    payload pins to and from the arbiter         east slices: spine;
+                                                                                      west: free band
+Register links             10 a target   bridge to ``u_reg_stage``, then to the       spine
+                                         slice's middle pins or the payload
+                                         registers
+Clock                      1             ``core_clk`` trunk                           spine
+Resets                     2             ``core_rst_n`` to the synchronizer and the   spine
+                                         east port gate; synchronized reset to the
+                                         units and slices
+Test                       2, 72, 30     ``scan_en`` and ``test_mode``; slice         spine
+                                         chains from the scan ports in the channel;
+                                         the top's 15 chains
+Packet kinds               8             dispatch to ingress staging and credits      spine
+                                         back
+Ingress occupancy          10            ingress staging to the payload registers     south free band
+=========================  ============  ===========================================  ===================
+
+The lane pair is split by row, one lane in each free band. Each lane bit
+drops to its pin of one east slice and crosses the spine to the same pin of
+the other. Both lanes in one band would put 130 lane wires there, and with
+the east slice's own 49 wires and the west slice's payload group that band
+would carry 263 wires, 85% of its tracks.
+
+8.2 Spine
+---------
+
+The following table gives the count at the spine's west end (x = 76.0 um,
+west of every west slice pin), at the ends of the pin groups, at the die
+centre (just west of ``u_reg_stage``) and at the spine's east end (x = 325.0
+um, east of every east slice pin). The top's chains are counted as 7 in the
+west end and 8 in the east end, in proportion to the registers there, and
+the scan ports are taken to lie on the side of the die centre that their
+chains run to.
+
+=========================  =======  =======  =======  =======  =======  =======  =======
+Bundle in the spine        76.0     125.3    169.3    200.4    256.2    300.2    325.0
+=========================  =======  =======  =======  =======  =======  =======  =======
+Lane pair, west slices     130
+Lookup wires, west slices  14
+Responses, west slices     64
+Payload, east slices                                                               168
+Register links             50       50       70       70       30       10       10
+Clock                      1        1        1        1        1        1        1
+Resets                     2        2        2        2        2        2        2
+Test                       16       16       52       2        54       18       18
+Packet kinds               8        8        8        8        8        8        8
+**Total**                  **285**  **77**   **133**  **83**   **95**   **39**   **207**
+=========================  =======  =======  =======  =======  =======  =======  =======
+
+Every cut stays under 300. The west slices' lookup groups (208 wires) are
+the largest load, and they end at x = 125.3 um, so the west part of the spine
+carries them for 50 um only. The east slices' payload groups (168 wires) take
+the last 25 um before the east end. No cut holds both, and between them only
+the register links, the clock, the resets, the test wires and the packet
+kinds remain. The bundles that take the free bands instead (the east slices'
+lookup groups with the lane pair, all events, the west slices' payload groups
+and the ingress occupancy) would add 406 wires at the die centre if they ran
+in the spine, 489 in all. The worst cut keeps a margin of 15 wires, so
+little else can join the spine at its west end.
+
+8.3 Bands
+---------
+
+The following table gives the count in each band at the same cuts. The
+share is taken of 311 tracks over a slice and of the tracks that the top's
+M6 straps leave in the channel (section 5) at x = 200.4 um.
+
+=====================  =========  =========  =========  ===========  =========  =========  =========
+Band                   76.0       125.3      169.3      200.4        256.2      300.2      325.0
+=====================  =========  =========  =========  ===========  =========  =========  =========
+North free band        124 (40%)  124 (40%)  114 (37%)  198 (69.0%)  94 (30%)   84 (27%)   84 (27%)
+South free band        134 (43%)  134 (43%)  124 (40%)  208 (69.6%)  104 (33%)  94 (30%)   94 (30%)
+North payload band     262 (84%)  262 (84%)  262 (84%)  262 (91.3%)  262 (84%)  262 (84%)  262 (84%)
+South payload band     271 (87%)  271 (87%)  271 (87%)  271 (94.4%)  271 (87%)  271 (87%)  271 (87%)
+=====================  =========  =========  =========  ===========  =========  =========  =========
+
+The free bands are fullest where both crossing bundles run side by side,
+from the west slices' payload groups (x = 169.4 um) to the east slices'
+lookup groups (x = 256.2 um). Over the slices there the north free band
+holds 198 of 311 tracks (63.7%) and the south one 208 (66.9%). In the
+channel the top's M6 straps leave 287 and 299 tracks, and the same wires take
+69.0% and 69.6% of them, a margin of two wires and one wire against 70%.
+The bands are reached on M7 over the slice where the pins lie. In the east
+slices' lookup groups 104 wires drop through 48.7 um of M7 (about 700 free
+tracks between the M7 straps), and in the west slices' payload groups 84
+rise through 24.2 um (about 350).
+
+The payload bands carry their buses at 84% and 87% of their tracks over the
+slices, and at 91% and 94% in the channel, as in the first pass, where the
+buses routed. They do not meet the 70% bound, which the free bands meet.
+
+8.4 Open points
+---------------
+
+The counts rest on the following assumptions, each to be confirmed by the
+floorplan check on the placed and globally routed top (to be run):
+
+- the wires between a crossing group's pins and its band leave on M7 over
+  the pin's own slice, and do not run along the spine to the channel;
+- one lane a row as in section 8.1, not a copy of the lane pair for each
+  east slice;
+- the scan ports of the chains that run west stand west of the die centre,
+  and those that run east stand east of it;
+- the top's own M6 straps in the channel, which leave the free bands a margin
+  of one or two wires there; leaving them out of the free bands in the channel
+  would give those bands 311 tracks there, and would need a new IR check of
+  the channel.
+
+9. First pass
+=============
+
+The first pass of the top (stepping A before this floorplan) placed slices 1
+and 3 mirrored in x (MY and R180), so that all four pin clusters met at the
+die centre, and the command arbiter stood there. The following table gives
+the spine count of that placed top (run ``top_route_009``, the same
+placement as ``top_route_010``) at every twelfth of the spine.
 
 =========  ======  ======  ======  ======  ======  ======
 x (um)     75.6    96.6    117.6   138.1   159.1   180.1
@@ -218,22 +401,16 @@ x (um)     200.6   221.6   242.6   263.1   284.1   305.1
 Wires      478     928     802     595     563     472
 =========  ======  ======  ======  ======  ======  ======
 
-Every cut carries more than 300 wires, and the worst one, 941 at x = 207.1
-um, lies where the east slices begin, beside their pin clusters: the east
+Every cut carried more than 300 wires, and the worst one, 941 at x = 207.1
+um, lay where the east slices began, beside their pin clusters: the east
 slices' command buses into the arbiter (140 wires), the two request lanes
 from the lookup router (115), the arbiter's merged link bus (53) and the
-register and response read data cross it. With the spine closed to the end
-units' cells (section 6), more cuts count the wires of nets whose cells
-stand beside the spine. Global route finds room for the excess over the
-slices, on M7, the M6 bands and the slices' free M2 to M5 tracks, with one
-track of overflow, but it already finds 11% of the die asking for more
-than detailed routing can fill, up to 167% over the SE slice beside its pin
-cluster.
+register and response read data crossed it. Global route found room for the
+excess over the slices, on M7, the M6 bands and the slices' free M2 to M5
+tracks, with one track of overflow. With the abstract closed on M1 to M5 it
+overflowed by 1,322 tracks (run ``top_route_006``).
 
-8. Placed and routed results
-============================
-
-The following table gives the top at SS with 5% OCV, 10% on the SRAMs,
+The following table gives that top at SS with 5% OCV, 10% on the SRAMs,
 38 ps of setup uncertainty, scan flops and clock gates (run
 ``top_route_010``, sign-off ``top_signoff_004``). Placement figures use
 ideal clocks and placement parasitics, the routed ones the extracted
@@ -242,7 +419,7 @@ layout.
 =============================  ==========================
 Figure                         Value
 =============================  ==========================
-Cells at synthesis             38,347 of the top's own
+Cells at synthesis             38,335 of the top's own
 Registers                      13,469
 Standard cells placed          48,837
 Utilization of the free area   31.3%
