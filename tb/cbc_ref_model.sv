@@ -78,6 +78,29 @@ package cbc_ref_model;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Timing rules
+  // ---------------------------------------------------------------------------
+  // Register link frames, in core cycles
+  localparam int LINK_REQUEST_CYCLES   = 10;
+  localparam int LINK_RESPONSE_CYCLES  = 8;
+
+  // Cycles with no issue after the one that takes REBUILD_s
+  localparam int REBUILD_HOLD_CYCLES   = 258;
+
+  // Issue at S0 to rsp_valid at the lookup port
+  localparam int ISSUE_RESPONSE_CYCLES = 7;
+
+  // Cycles between WRITE or FILL misses in a stream
+  localparam int POP_INSTALL_CYCLES    = 2;
+  localparam int SPLIT_INSTALL_CYCLES  = 5;
+  localparam int VICTIM_INSTALL_CYCLES = 2;
+
+  // Only READs issued before a WRITE's install step, and one more, may send
+  // their commands ahead of its INSTALL. With the WRITE alone in the entries
+  // of its slice that is about a dozen, so 16 bounds it with some room.
+  localparam int LATER_READS_AHEAD     = 16;
+
+  // ---------------------------------------------------------------------------
   // One slice
   // ---------------------------------------------------------------------------
   class cbc_slice_model;

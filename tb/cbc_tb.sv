@@ -362,6 +362,14 @@ module cbc_tb;
   real              core_fall[$];
   real              core_rise[$];
 
+  // Install burst and NoC reads watched by one step
+  bit               install_watch;
+  logic [42:0]      install_watch_block;
+  longint unsigned  install_watch_cycle;
+  bit               read_watch;
+  logic [39:0]      read_watch_address[$];
+  longint unsigned  read_watch_cycle[$];
+
   initial begin
     model = new();
   end
@@ -553,6 +561,9 @@ module cbc_tb;
     if (t.beats[0] !== payload_beat(version, 64 * part)) begin
       return;
     end
+    if (install_watch && r.block == install_watch_block && install_watch_cycle == 0) begin
+      install_watch_cycle = core_cycle;
+    end
     if (s != r.slice) begin
       cbc_report::fail("noc", $sformatf("%s: unit %0d of its packet written to the region of slice %0d",
                                         r.text(), part, s));
@@ -628,6 +639,10 @@ module cbc_tb;
   function automatic void noc_read(cbc_noc_transfer t);
     if (trace) begin
       $display("cycle %0d: NoC read of %0d beats from 0x%010h", core_cycle, t.len + 1, t.address);
+    end
+    if (read_watch) begin
+      read_watch_address.push_back(t.address);
+      read_watch_cycle.push_back(core_cycle);
     end
     if (region_of(t.address) < 0) begin
       cbc_report::fail("noc", $sformatf("read of %0d beats from 0x%010h, outside every frame region", t.len + 1, t.address));
@@ -1383,6 +1398,78 @@ module cbc_tb;
       return 32.0 * real'(last - first + 1) / real'(beat_cycles[last] - beat_cycles[first] + 1);
     endfunction
 
+    // Mean cycles between events over the middle three quarters of a window
+    function automatic real cycle_interval(longint unsigned event_cycles[$]);
+      int unsigned first = event_cycles.size() / 8;
+      int unsigned last = event_cycles.size() - 1 - event_cycles.size() / 8;
+      event_cycles.sort();
+      if (event_cycles.size() < 8) begin
+        return 0.0;
+      end
+      return real'(event_cycles[last] - event_cycles[first]) / real'(last - first);
+    endfunction
+
+    // Misses sent back to back from both ports, and the mean cycles between
+    // their responses, which leave with the install step, held to a limit
+    task automatic install_window(string name, logic [42:0] blocks[$], real limit);
+      longint unsigned response_cycles[$];
+      int unsigned     first = accepted_count;
+      real             interval;
+      foreach (blocks[i]) begin
+        send(i % 2, OP_FILL, blocks[i], 1);
+      end
+      wait_quiet();
+      foreach (blocks[i]) begin
+        if (!last_done.exists(blocks[i]) || last_done[blocks[i]].seq < first) begin
+          cbc_report::fail("case", $sformatf("%s: block 0x%011h has no response", name, blocks[i]));
+          return;
+        end
+        if (last_done[blocks[i]].response[19:17] != ST_INSTALLED) begin
+          cbc_report::fail("case", $sformatf("%s: block 0x%011h answered %s, the case needs INSTALLED", name, blocks[i],
+                                             status_name(last_done[blocks[i]].response[19:17])));
+          return;
+        end
+        response_cycles.push_back(last_done[blocks[i]].response_cycle);
+      end
+      interval = cycle_interval(response_cycles);
+      cbc_report::note($sformatf("%s: %0d requests, one every %0.2f cycles", name, blocks.size(), interval));
+      if (interval > limit) begin
+        cbc_report::fail("install rate", $sformatf("%s: one every %0.2f cycles, the limit is %0.2f", name, interval,
+                                                   limit));
+      end
+    endtask
+
+    // REBUILD_s of an empty idle slice, and a READ sent as the write ends.
+    // The slice takes the write after the request frame and at least a
+    // response frame before the AHB transfer ends, which bounds the READ's
+    // response from both sides.
+    task automatic timed_rebuild(int unsigned s, logic [42:0] probe);
+      longint unsigned start;
+      longint unsigned finish;
+      longint unsigned earliest;
+      longint unsigned latest;
+      longint unsigned answered;
+      start = core_cycle;
+      reg_write(slice_reg(REG_REBUILD, s), 1);
+      finish = core_cycle;
+      model.slices[s].rebuild();
+      send(0, OP_READ, probe);
+      wait_done();
+      answered = last_done[probe].response_cycle;
+      earliest = start + LINK_REQUEST_CYCLES + REBUILD_HOLD_CYCLES + ISSUE_RESPONSE_CYCLES + 1;
+      latest = finish - LINK_RESPONSE_CYCLES + REBUILD_HOLD_CYCLES + ISSUE_RESPONSE_CYCLES + 1;
+      if (last_done[probe].cycle + 3 + ISSUE_RESPONSE_CYCLES > latest) begin
+        latest = last_done[probe].cycle + 3 + ISSUE_RESPONSE_CYCLES;
+      end
+      cbc_report::note($sformatf("slice %0d rebuild: AHB write cycles %0d to %0d, READ accepted at %0d answered at %0d, bounds %0d to %0d",
+                                 s, start, finish, last_done[probe].cycle, answered, earliest, latest));
+      if (answered < earliest || answered > latest) begin
+        cbc_report::fail("rebuild", $sformatf("slice %0d: READ sent as REBUILD_s was written answered at cycle %0d, outside %0d to %0d",
+                                              s, answered, earliest, latest));
+      end
+      reg_expect(slice_reg(REG_REBUILD, s), 1, 3, "rebuild of an empty idle slice");
+    endtask
+
     // -------------------------------------------------------------------------
     // test=latency: hit latency and the register map
     // -------------------------------------------------------------------------
@@ -1745,6 +1832,55 @@ module cbc_tb;
       send(0, OP_READ, s1);
       send(1, OP_READ, s2);
       wait_quiet();
+
+      // Slow NoC reads back the READ commands up into the slice, which must
+      // still let the INSTALL of a WRITE in the stream leave
+      step("READs of other sets do not hold an INSTALL back");
+      begin
+        logic [42:0] reads[$];
+        logic [42:0] w = blk(0, 255, 64'h6FFF);
+        int unsigned read_of_unit[int];
+        int unsigned ahead = 0;
+        for (int i = 0; i < 120; i++) begin
+          reads.push_back(blk(0, 130 + i, 64'h6000 + i));
+          send(i % 2, OP_WRITE, reads[i], 1);
+        end
+        wait_quiet();
+        foreach (reads[i]) begin
+          read_of_unit[frame_of(reads[i])] = i;
+        end
+        u_noc.read_latency_min = 40;
+        u_noc.read_latency_max = 40;
+        read_watch = 1;
+        read_watch_address.delete();
+        read_watch_cycle.delete();
+        install_watch = 1;
+        install_watch_block = w;
+        install_watch_cycle = 0;
+        foreach (reads[i]) begin
+          if (i == 40) begin
+            send(i % 2, OP_WRITE, w, 1);
+          end
+          send(i % 2, OP_READ, reads[i]);
+        end
+        wait_quiet();
+        read_watch = 0;
+        install_watch = 0;
+        u_noc.read_latency_min = 0;
+        u_noc.read_latency_max = 0;
+        foreach (read_watch_address[k]) begin
+          int unsigned unit = read_watch_address[k][22:11];
+          if (read_watch_cycle[k] < install_watch_cycle && read_of_unit.exists(unit) && read_of_unit[unit] >= 40) begin
+            ahead++;
+          end
+        end
+        cbc_report::note($sformatf("INSTALL written at cycle %0d, %0d of the 80 later READs read ahead of it",
+                                   install_watch_cycle, ahead));
+        if (install_watch_cycle == 0 || ahead > LATER_READS_AHEAD) begin
+          cbc_report::fail("order", $sformatf("%0d of the 80 READs accepted after the WRITE read ahead of its install, the limit is %0d",
+                                              ahead, LATER_READS_AHEAD));
+        end
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -2152,6 +2288,53 @@ module cbc_tb;
         model.slices[s].rebuild();
         reg_expect(slice_reg(REG_REBUILD, s), 1, 3, "rebuild of an emptied slice");
       end
+
+      // Slice 1 is rebuilt afterwards, so that the pattern below finds it as
+      // the others
+      step("install rate: splits, a stocked class and clean victims");
+      begin
+        logic [42:0] installs[$];
+        logic [42:0] stock[$];
+        for (int i = 0; i < 64; i++) begin
+          installs.push_back(blk(1, i, 64'hE00 + i));
+        end
+        install_window("one-unit FILLs that split a frame", installs, SPLIT_INSTALL_CYCLES + 0.25);
+        foreach (installs[i]) begin
+          send(i % 2, OP_INVALIDATE, installs[i]);
+        end
+        wait_quiet();
+        for (int i = 0; i < 48; i++) begin
+          stock.push_back(blk(1, 64 + i, 64'hE40 + i));
+        end
+        install_window("one-unit FILLs from a stocked class", stock, POP_INSTALL_CYCLES + 0.25);
+
+        // Each miss sends its victim's FREE and then its INSTALL
+        installs.delete();
+        for (int i = 0; i < 14; i++) begin
+          for (int way = 0; way < WAYS; way++) begin
+            send(way % 2, OP_FILL, blk(1, 112 + i, 64'hE80 + way), 1);
+          end
+          installs.push_back(blk(1, 112 + i, 64'hE90));
+        end
+        foreach (stock[i]) begin
+          send(i % 2, OP_INVALIDATE, stock[i]);
+        end
+        wait_quiet();
+        install_window("one-unit FILLs that free a clean victim", installs, VICTIM_INSTALL_CYCLES + 0.25);
+        for (int set = 0; set < SETS; set++) begin
+          for (int way = 0; way < WAYS; way++) begin
+            if (model.slices[1].ways[set][way].valid) begin
+              send(way % 2, OP_INVALIDATE, blk(1, set, model.slices[1].ways[set][way].tag));
+            end
+          end
+        end
+        wait_quiet();
+      end
+
+      step("rebuild: no request issues for 258 cycles after the slice takes REBUILD_s");
+      timed_rebuild(1, blk(1, 250, 64'hEFF));
+      wait_quiet();
+      check_slice(1);
 
       // Every slice gets the same pattern, so that each splits classes 8,
       // 7 and 6 in turn
