@@ -7,8 +7,15 @@ requirements, from three sides: ordinary operation; limits, errors and mode
 changes; and budgets. A second reading of the plan added the cases marked
 SR. The changes that the top's routing called for (the square slice, the
 request queues in the slices, the units held to their ends and the port gate
-copies) were reviewed in the same way and added the cases marked CR. Each row gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it.
+copies) were reviewed in the same way and added the cases marked CR. The
+first full pass of both levels to sign-off was then reviewed against its run
+records and reports, which added the cases marked RV. The revision of the
+slice interface and top floorplan that answers them (Kippen-CBC architecture
+plan, section 11) was reviewed by reading, from one side: whether it routes
+within the layer plan and meets timing without breaking what worked. That
+reading added DR-13 to DR-15. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. A run
+that has not yet been made is marked "to be run".
 
 1. Findings
 ===========
@@ -68,8 +75,8 @@ plusargs, as in the verification plan.
    * - DR-9
      - high
      - About 400 horizontal wires in a 12 um spine against 437 long tracks before local nets, clock and pin clusters.
-     - Router and command arbiter at the die centre, one merged command bus east, registers on a narrow bus; at most 300 wires per spine cut.
-     - floorplan check script, spine wires per cut (open: 796 at the worst cut of the placed top, listed in the sign-off's pending list); top global route without overflow (run ``top_route_002``)
+     - Router and command arbiter at the die centre, one merged command bus east, registers on a narrow bus; at most 300 wires per spine cut. Replaced by the fix of RV-1 and DR-13.
+     - floorplan check script, spine wires per cut (open in stepping A: 941 at the worst cut, run ``top_route_010``); top global route without overflow (run ``top_route_002``)
    * - DR-10
      - medium
      - The SRAM Liberty gives 2.28 mW per SRAM clocked every cycle, twice the 1.2 mW assumed, and adding ``power.macro_mw`` would count it twice.
@@ -118,12 +125,12 @@ plusargs, as in the verification plan.
    * - CR-2
      - high
      - The slice reset, the register bus and the responses launch or capture at top registers that the unit regions put in the ends, up to 180 um from the far slice pins, against budgets of 20% and 28%.
-     - The core reset synchronizer stands at the die centre. Timing-driven placement moves the register bridge to the die centre (run ``top_route_002``, trial ``e14``). The response registers stay with the router in the west. These paths meet at the routed top (run ``top_signoff_004``). Flat timing found the reset ports' paths into the far slices 140 ps over their bound (run ``flat_002``); the logic reset now asserts on a clock edge and the test-mode bypass is a kept gate, so the ports reach only the synchronizers and port gates, and those paths meet by over 250 ps (runs ``flat_004`` and ``flat_005``).
+     - The core reset synchronizer stands at the die centre. Timing-driven placement moves the register bridge to the die centre (run ``top_route_002``, trial ``e14``). The response registers stay with the router in the west. These paths meet at the routed top (run ``top_signoff_004``). Flat timing found the reset ports' paths into the far slices 140 ps over their bound (run ``flat_002``); the logic reset now asserts on a clock edge and the test-mode bypass is a kept gate, so the ports reach only the synchronizers and port gates, and those paths meet by over 250 ps (runs ``flat_004`` and ``flat_005``). In the revision the bridge moves west (RV-4), and a core reset copy and the register link stage stand at the die centre (DR-14).
      - top sign-off ``slack``; flat timing
    * - CR-3
      - high
      - With the units in the ends the spine cuts carry 368 to 415 wires by count, over the bound of 300.
-     - Open. The placed top carries 406 to 941 wires a cut; global route finds room over the slices with one track of overflow, and the router leaves about 15,600 markers over the east slices' pin clusters and in the spine there (runs ``top_route_009`` and ``top_route_010``).
+     - Open in stepping A. The placed top carries 406 to 941 wires a cut; global route finds room over the slices with one track of overflow, and the router leaves about 15,600 markers over the east slices' pin clusters and in the spine there (runs ``top_route_009`` and ``top_route_010``). The revision of RV-1 and DR-13 replaces this floorplan.
      - floorplan check, spine wires (pending list); top global and detailed route
    * - CR-4
      - medium
@@ -140,6 +147,66 @@ plusargs, as in the verification plan.
      - The synchronized core reset asserted through the synchronizer's asynchronous clear, so the raw ``core_rst_n`` reached clock gate enables and nearly every core register as an unsynchronized crossing (sign-off crossings, run ``top_signoff_002``).
      - A third, plain flop behind the core reset synchronizer: the logic's reset asserts on the first clock edge, and only the two port gates keep the asynchronous clear. The bench checks the design's assertions from the second edge, since the logic reset holds its starting value until the first.
      - sign-off crossings and gate simulations (run ``top_signoff_004``); ``test=core_reset``; ``make reset-xcheck``
+   * - RV-1
+     - high
+     - Slices 1 and 3 are mirrored in x (MY and R180), so the pin cluster of every slice ends at the die centre, while the units that the slices talk to stand in the two end regions. Every slice interface runs along the spine: 406 to 941 wires a cut against 300 (top floorplan, section 9), and the router's markers gather at x = 215 to 250 um, where the east slices' pins meet the spine (run ``top_route_010``).
+     - North slices in R0 and south slices in MX. Slice pins in two groups by destination (lookup group at the slice's west end, payload group at its east end), top units by side, and the two bundles that cross the column gap routed over the other column in band tracks reached on M7 (DR-13). Slice port budgets are set from the new pin map, up to 36% (DR-14).
+     - derived spine and band counts (top floorplan, section 8); floorplan check, spine and band tracks per cut, on the placed and globally routed top (to be run); top detailed route without markers (to be run)
+   * - RV-2
+     - high
+     - The top routed through free M2 to M5 tracks inside the slices, which the layer plan does not give it. With the abstract closed on M1 to M5, global route overflowed by 1,322 tracks (run ``top_route_006``).
+     - The abstract is closed: M1 to M5 are obstructed over the whole slice and M6 outside the two reserved bands. The floorplan check fails on an abstract that leaves any of these open.
+     - floorplan check of the slice abstract (to be run); top global route without overflow on the closed abstract (to be run)
+   * - RV-3
+     - high
+     - The command arbiter's grant closes a combinational path from one slice's ``cmd_valid`` to another slice's ``cmd_ready``. It misses setup by 22.4 ps at sign-off (run ``top_signoff_004``) and by 16.8 ps flat (run ``flat_005``).
+     - The arbiter takes each slice's command into an input buffer of its own (two entries, so that one command a cycle can be taken), and ``cmd_ready`` comes from flops. No combinational path runs from one slice's pins to another's, or from a slice input pin to a slice output pin through the top.
+     - top sign-off ``slack`` and flat timing (to be run); the payload figures of ``test=workload`` at 32 bytes a cycle and the random runs, whose commands come from all four slices
+   * - RV-4
+     - medium
+     - The register bus carries 32-bit write and read data to every slice from a bridge in the east, and the AHB-Lite slave to bridge path crosses the die: 240 and 77 wires at the spine cuts.
+     - The register bridge stands beside the AHB-Lite slave in the west. Each target (the four slices and the payload registers) has a register link of its own, a 5-wire request line and a 5-wire response line, with one register stage on every line at the die centre.
+     - register accesses of ``test=latency``, ``test=ecc`` and ``test=frames`` to every slice and the payload registers; spine count of the floorplan check (to be run)
+   * - RV-5
+     - medium
+     - The top's sign-off does not tie its verdict to the slice's: its ``levels`` item reads N/A, because the slice's macro entry names no GDS.
+     - The slice's macro entry in the top's sign-off configuration gives its LEF, GDS and Liberty views.
+     - top sign-off ``levels`` (to be run)
+   * - RV-6
+     - medium
+     - The layout flow's extraction reads hold several picoseconds more optimistic than sign-off: -2.8 ps at FF in the flow against -19.5 ps at sign-off on the same database (runs ``top_route_010`` and ``top_signoff_004``).
+     - The difference between the two is measured on the routed top and the flow's hold margin is set from it.
+     - comparison of flow and sign-off hold on one routed top (to be run)
+   * - RV-7
+     - medium
+     - The top's own cells are 38,335 at synthesis, 13,469 of them registers, against the plan's 16,000. The planned size did not count the flop arrays that the 256-bit buses, the dispatch queues and the statistics need.
+     - The planned size is corrected in the specification with a table by unit (section 5.4), and the depth of each large flop array is derived from the pipeline and the protocols (section 5.2). No function is cut to meet the old estimate and nothing is added.
+     - specification, sections 5.2 and 5.4 (synthesis of run ``top_route_010``); synthesis of the revised RTL (to be run)
+   * - RV-8
+     - high
+     - The workload run does not finish in the four-state simulator, so the sustained run has no four-state result.
+     - The cause is to be found. Until then the run stays in as a listed miss.
+     - ``test=workload`` in four states (to be run)
+   * - RV-9
+     - medium
+     - Three behaviours were left open in the interface specification: where the rebuild's count of cycles starts, the bound on how long an install can be held back, and the install throughput.
+     - Each is settled in the interface specification and in the reference model, with a bench check.
+     - bench checks of the three behaviours (to be run)
+   * - DR-13
+     - high
+     - With the east slices' lookup groups running west and the west slices' payload groups running east in the spine, both bundles cross the channel: about 420 wires at x = 200 um, about 340 at the spine's west end where all four lookup groups converge, and about 355 at its east end, against 300 and 432 long tracks.
+     - The two crossing bundles route over the other column's slices in the free band tracks (311 a row), reached on M7. The spine count is taken from global route guides or routed wires, not from pin boxes, and band use is counted as well. Derived from the pin map, the spine peaks at 285 wires and the free bands at 69.6%, with one lane of the pair in each row (top floorplan, section 8).
+     - floorplan check, spine and band tracks at every cut including x = 76, 200 and 325 um, on the placed and globally routed top (to be run); global route without overflow (to be run)
+   * - DR-14
+     - medium
+     - The slice gives the top 250 ps on ``cmd_ready``, the acknowledges, ``rst_n`` and the register inputs. From the arbiter in the east end to the west slices' payload pins is 131 to 155 um, about 247 to 267 ps; a reset or register line launched in the west end reaches the east slices' pins over 155 to 180 um, about 267 to 288 ps.
+     - Slice port budgets are set from the new pin map, up to 36% for far pins. A core reset copy and the register link stage stand at the die centre. A difference of one cycle in reset release between the slices and the top, if any, is stated in the interface specification.
+     - flat timing across both levels at SS and FF (to be run); ``test=core_reset``, ``test=fab_reset`` and register access to every slice
+   * - DR-15
+     - medium
+     - Sections 4.2, 5.1 and 8 of the architecture plan still put T1, the slice hash, response collection, the command arbiter and the four slice clock pins at the die centre, which would bring back the path that the revision removes.
+     - The specification gives T1 as the slices' own request queue, the units by side and the slice clock pins mid-edge between the pin groups (specification, sections 3.2, 4.1, 6.2 and 7).
+     - this specification and the top floorplan; placement by region per unit (to be run)
 
 2. Sound on review
 ==================
@@ -152,3 +219,13 @@ bridge against one-sided reset release, wires across the die, the pin counts
 on the west and east edges, and the outline ratio and channels. Eviction and
 install writes share the AXI4 write channel, so the payload write figure is
 measured in a window without evictions.
+
+The reading of the revision found these parts sound: the R0 and MX column
+origins on the 0.432 um grid, with the rails aligned in 442 rows; band
+heights that are the same in every copy, so that the payload buses and their
+channel stages stay as they are; M7 straps that land on the slice's M6 straps
+in either orientation; the hit latency of 10 cycles; the arbiter's input
+buffers, which remove the 22.4 ps miss and leave the command path at about
+260 ps of its 450 ps budget; end regions that place their units at about
+43%; ECO 2 within the east end and ECO 1 within the slice; and the 77 AHB-Lite
+wires and 240 register bus wires, which leave the spine.
