@@ -17,11 +17,13 @@ proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 # Pin groups
 # -----------------------------------------------------------------------------
 # Pins are sorted by name, west to east: the lookup group, which faces the
-# west end of the top, the pins that the die-centre stage drives or takes
-# (reset and register link) around core_clk, every other pin (events and
-# test), and the payload group, which faces the east end. The register link
-# is matched by its prefix, so the map serves both register interfaces.
+# west end of the top, the events, which go to the statistics counters
+# there, the pins that the die-centre stage drives or takes (reset and
+# register link) round core_clk, the test pins, and the payload group, which
+# faces the east end. The register link is matched by its prefix, so the map
+# serves both register interfaces.
 set lookup_patterns  {lane_valid* lane_data* queue_used* rsp_valid rsp_data* ready}
+set event_patterns   {events*}
 set centre_patterns  {rst_n reg_*}
 set payload_patterns {cmd_valid cmd_ready cmd_data* free_ack evict_ack}
 
@@ -32,7 +34,7 @@ proc matches {name patterns} {
     return 0
 }
 
-set groups {lookup centre other payload}
+set groups {lookup event centre other payload}
 foreach group $groups { set ${group}_pins {} }
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -41,6 +43,8 @@ foreach bterm [$block getBTerms] {
         lappend lookup_pins $name
     } elseif {[matches $name $payload_patterns]} {
         lappend payload_pins $name
+    } elseif {[matches $name $event_patterns]} {
+        lappend event_pins $name
     } elseif {[matches $name $centre_patterns]} {
         lappend centre_pins $name
     } else {
@@ -111,20 +115,23 @@ place_pin -pin_name core_clk -layer M5 -location [list $clock_x $clock_y] -pin_s
 # Each group gets six M5 tracks a pin: two for the spacing, one spare for the
 # straps and three more, because at three tracks a pin the top's router left
 # most of its violations where the pins met the spine. The end groups start
-# 1 um inside the corners, the centre group is centred on core_clk, and the
-# other pins take the room from there to the payload group. Neighbouring
-# groups keep two tracks apart.
+# 1 um inside the corners and the events follow the lookup group. The centre
+# group is centred on core_clk where the events leave room, and the test pins
+# take the room from there to the payload group. Neighbouring groups keep two
+# tracks apart.
 set pin_share [expr {6 * $m5_pitch}]
 set group_gap [expr {2 * $m5_pitch}]
 
 set lookup_low   [snap_up 1.0 $m5_pitch]
 set lookup_high  [snap_up [expr {$lookup_low + $pin_share * [llength $lookup_pins]}] $m5_pitch]
+set event_low    [expr {$lookup_high + $group_gap}]
+set event_high   [snap_up [expr {$event_low + $pin_share * [llength $event_pins]}] $m5_pitch]
 set payload_high [snap_down [expr {$width - 1.0}] $m5_pitch]
 set payload_low  [snap_down [expr {$payload_high - $pin_share * [llength $payload_pins]}] $m5_pitch]
 
 set centre_length [expr {$pin_share * [llength $centre_pins]}]
 set centre_low    [snap_down [expr {$clock_x - $centre_length / 2}] $m5_pitch]
-set centre_low    [expr {max($centre_low, $lookup_high + $group_gap)}]
+set centre_low    [expr {max($centre_low, $event_high + $group_gap)}]
 set centre_high   [snap_up [expr {$centre_low + $centre_length}] $m5_pitch]
 set other_low     [expr {$centre_high + $group_gap}]
 set other_high    [expr {$payload_low - $group_gap}]
