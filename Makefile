@@ -20,6 +20,7 @@ all: flow
 -include flow/top.mk
 -include tb/checks.mk
 -include flow/flat.mk
+-include flow/measure.mk
 -include eco/eco.mk
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,26 @@
+# -----------------------------------------------------------------------------
+# measure.mk
+# Spine cut and M6 band measurements
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Spine cuts and M6 bands
+# =============================================================================
+# SPINE_DB may name any top database or routed DEF, which is then read as it
+# stands and nothing is built.
+SPINE_DB     ?= $(TOP_DIR)/6_1_grt.odb
+SPINE_REPORT ?= $(TOP_DIR)/reports/spine_count.rpt
+SPINE_LOG     = $(SPINE_REPORT:.rpt=.log)
+SPINE_STEP   ?= 0.5
+SPINE_CUTS   ?= 76 200 325
+
+.PHONY: spine-count
+spine-count: $(if $(filter $(TOP_DIR)/6_1_grt.odb,$(SPINE_DB)),$(TOP_DIR)/6_1_grt.stamp)
+	@mkdir -p $(dir $(SPINE_REPORT))
+	@SPINE_DESIGN=$(SPINE_DB) SPINE_LEFS="$(TOP_LEFS)" SPINE_REPORT=$(SPINE_REPORT) \
+	    SPINE_STEP=$(SPINE_STEP) SPINE_CUTS="$(SPINE_CUTS)" \
+	    $(call layout,scripts/spine_count.tcl) > $(SPINE_LOG) 2>&1; \
+	    status=$$?; \
+	    grep -E '^(PASS|FAIL|OPEN|design|source|spine|slice abstract|cut|worst|  |report)' $(SPINE_LOG); \
+	    grep -q '^spine_count:' $(SPINE_LOG) || tail -20 $(SPINE_LOG); \
+	    exit $$status
