@@ -213,13 +213,47 @@ a WRITE or FILL). A slice also holds issue while 16 of its responses are
 outstanding, while its payload command queue has no room for the request's
 command, while a WRITE, FILL or INVALIDATE finds all 16 places of the free
 queue claimed (a free must never find the queue full, because its
-acknowledge cannot be refused), and for one cycle when a READ or INVALIDATE
-would pass an entry's blocked command. While the writeback ring is full,
-evictions wait and the slices soon stop accepting requests, so the host must
-consume ring slots without waiting for outstanding responses. A waiting request also holds back later requests of its
-slice. Responses of different slices can return in any order, so the host
-must match responses by id. Responses of one slice on one port return in
+acknowledge cannot be refused), and while a READ or INVALIDATE would pass a
+command of an earlier WRITE or FILL that finds no room in the command queue
+(below). While the writeback ring is full, evictions wait and the slices soon
+stop accepting requests, so the host must consume ring slots without waiting
+for outstanding responses. A waiting request also holds back later requests
+of its slice. Responses of different slices can return in any order, so the
+host must match responses by id. Responses of one slice on one port return in
 request order.
+
+WRITE and FILL requests of a slice pass its install step one at a time, in
+acceptance order, after their frame has been allocated. The step writes the
+tag, gives the response of a miss and sends the request's commands in
+consecutive cycles (EVICT, FREE, then INSTALL or DROP). A class that holds a
+frame gives it two cycles after the request reaches the allocator, and a
+split takes three. A split waits until the remainder of the previous split is
+on its list. Frees and remainders are put on their lists by one push engine,
+which takes four cycles for a frame that goes behind the tail of a class
+(one cycle for an empty class) and gives way to every pop. The following
+table gives the resulting rates of a stream of one-unit misses to one slice.
+
+==================================================  ==================
+Stream of one-unit misses                           Cycles per miss
+==================================================  ==================
+into free ways, the class holds frames              2
+into free ways, every allocation splits a frame     5
+each miss frees a clean victim, the class holds     2, while the free
+frames                                              queue has room
+==================================================  ==================
+
+In a long stream in which every miss frees a frame, the push engine sets the
+rate at one miss every four cycles or more.
+
+READ and INVALIDATE commands go into the same queue when they leave S5,
+which is earlier than the install step, so those of later requests to other
+sets can leave the slice ahead of a WRITE's or FILL's commands. Only the ones
+that issue before the install step can do so, and one more. A command of the
+install step that finds the queue without room holds back every READ and
+INVALIDATE at the slice input until it has been taken, and at most one of
+them issues in the cycle in which the command first finds no room. A stream
+of READs of other sets therefore never holds an INSTALL or DROP back beyond
+the time that the commands already queued take to leave.
 
 2.6 Requests that meet
 ----------------------
@@ -482,10 +516,18 @@ correctable error is corrected on read, counted, and written back corrected
 
 Writing REBUILD_s asks slice ``s`` to rebuild its free lists as after reset
 (every unit in class 8, 512 frames). The request is accepted only while the
-slice is empty and idle and ``busy`` is low, and is refused otherwise;
+slice is empty and idle and ``busy`` is low, and is refused otherwise.
 REBUILD_s then reads back which. A request written during the clear after
 reset is therefore refused, although the slice is then empty and idle.
-During the rebuild, which takes 256 cycles, the slice accepts no request.
+
+The rebuild is counted from the core cycle in which the slice takes the write
+from its register link (section 7.1). In the 258 cycles that follow, the
+slice issues no request and ``busy`` is high: one cycle to start the clear,
+the 256 cycles in which both link banks are written, and one to end it.
+Requests that reach the slice meanwhile wait in its request queue, and the
+lookup ports take requests for it only while that queue has room. The AHB
+transfer ends after the response frame, so at least 8 cycles of the rebuild
+have passed when it ends.
 
 7. Slice partition ports
 ========================
@@ -521,12 +563,10 @@ Port               Direction    Function
 ``cmd_data``       out [79:0]
 ``free_ack``       in           pulse: the oldest unacknowledged FREE may be pushed
 ``evict_ack``      in           pulse: the oldest unacknowledged EVICT is in the ring
-``reg_valid``      in           register access pulse
-``reg_write``      in
-``reg_addr``       in [2:0]     0 STATUS, 1 INJECT_LO, 2 INJECT_HI, 3 INJECT_GO, 4 REBUILD
-``reg_wdata``      in [31:0]
-``reg_ack``        out          pulse, one cycle after ``reg_valid``
-``reg_rdata``      out [31:0]   valid with ``reg_ack``
+``reg_req_valid``  in           register link request line, section 7.1
+``reg_req_data``   in [3:0]
+``reg_rsp_valid``  out          register link response line, section 7.1
+``reg_rsp_data``   out [3:0]
 ``events``         out [9:0]    one pulse per statistics event, indexed as table 6.3
 =================  ===========  ===========================================================
 
@@ -545,6 +585,34 @@ EVICT      copy ``beats_m1 + 1`` beats of frame ``frame`` to the ring, block fro
 FREE       units ``frame`` to ``frame + units_m1`` are free once no earlier overlapping
            transfer of this slice is outstanding; acknowledged by ``free_ack``
 =========  ==============================================================================
+
+7.1 Register link
+-----------------
+
+Each slice and the payload registers are reached over a register link of
+their own, a request line from the top's register bridge and a response line
+back, each a valid and four data bits on ``core_clk``. An access is a request
+frame and, once the access has completed, a response frame. Each frame is
+sent in consecutive cycles with its valid high, and only one access is
+outstanding on a link. Valid and data travel together, so a line can pass
+any number of plain register stages. At the top, every line of every link
+passes one register of ``u_reg_stage`` at the die centre.
+
+The request frame has 10 nibbles, listed in the following table.
+
+=========  ==================================================================
+Nibble     Content
+=========  ==================================================================
+0          word address [3:0]
+1          ``{3'b000, write}``
+2 to 9     write data [3:0], [7:4], up to [31:28]; zero for a read
+=========  ==================================================================
+
+The response frame has 8 nibbles, the read data [3:0] first, and is zero for
+a write. A slice uses word address [2:0] and bit 3 is zero: 0 SLICE_STATUS,
+1 INJECT_LO, 2 INJECT_HI, 3 INJECT_GO and 4 REBUILD. The payload registers use
+all four bits, with word address ``(offset - 0x040) / 4`` for the offsets
+0x040 to 0x06C of table 6.2.
 
 8. Stepping B
 =============
