@@ -74,48 +74,52 @@ set_load 5 [all_outputs]
 # Port budgets
 # -----------------------------------------------------------------------------
 # Each budget is the top's share of the period, counted from the mean clock
-# arrival at the slice's registers. The shares are derived from the top's T1
-# and T2 stages in Kippen-CBC slice floorplan and clocking, section 7.
+# arrival at the slice's registers. The shares follow from the pin map and
+# the top floorplan in Kippen-CBC slice floorplan and clocking, section 7.
+# The lookup and payload groups take the far share in every copy, because
+# each group faces the far end of the die in one column.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set launch_at_pin     [expr {0.20 * $period}]
-set launch_over_spine [expr {0.36 * $period}]
-set capture_at_pin    [expr {0.28 * $period}]
-set capture_in_top    [expr {0.36 * $period}]
+set launch_near  [expr {0.20 * $period}]
+set capture_near [expr {0.28 * $period}]
+set far_end      [expr {0.36 * $period}]
 
-# Request lanes from T0, across the spine
-set_input_delay  {*}$outside -max $launch_over_spine [get_ports {lane_valid[*] lane_data[*]}]
-set_input_delay  {*}$outside -min 0                  [get_ports {lane_valid[*] lane_data[*]}]
-set_output_delay {*}$outside -max $capture_in_top    [get_ports {queue_used[*]}]
-set_output_delay {*}$outside -min 0                  [get_ports {queue_used[*]}]
+# The register link is matched by its prefix and direction, so that the
+# constraints serve both register interfaces of the slice.
+set register_inputs  [get_ports -filter {direction == input} reg_*]
+set register_outputs [get_ports -filter {direction == output} reg_*]
 
-# Responses to T2
-set_output_delay {*}$outside -max $capture_at_pin [get_ports {rsp_valid rsp_data[*]}]
-set_output_delay {*}$outside -min 0               [get_ports {rsp_valid rsp_data[*]}]
+# Lookup group, to and from the west end
+set_input_delay  {*}$outside -max $far_end [get_ports {lane_valid[*] lane_data[*]}]
+set_input_delay  {*}$outside -min 0        [get_ports {lane_valid[*] lane_data[*]}]
+set_output_delay {*}$outside -max $far_end [get_ports {queue_used[*] rsp_valid rsp_data[*] ready}]
+set_output_delay {*}$outside -min 0        [get_ports {queue_used[*] rsp_valid rsp_data[*] ready}]
 
-# Payload commands and acknowledgements
-set_output_delay {*}$outside -max $capture_in_top [get_ports {cmd_valid cmd_data[*]}]
-set_output_delay {*}$outside -min 0               [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay  {*}$outside -max $launch_at_pin  [get_ports {cmd_ready free_ack evict_ack}]
-set_input_delay  {*}$outside -min 0               [get_ports {cmd_ready free_ack evict_ack}]
+# Payload group, to and from the east end
+set_output_delay {*}$outside -max $far_end [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay {*}$outside -min 0        [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay  {*}$outside -max $far_end [get_ports {cmd_ready free_ack evict_ack}]
+set_input_delay  {*}$outside -min 0        [get_ports {cmd_ready free_ack evict_ack}]
 
-# Register bus, status and events
-set_input_delay  {*}$outside -max $launch_at_pin  [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay  {*}$outside -min 0               [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$outside -max $capture_in_top [get_ports {reg_ack reg_rdata[*] ready events[*]}]
-set_output_delay {*}$outside -min 0               [get_ports {reg_ack reg_rdata[*] ready events[*]}]
+# Register link and reset, from the die-centre stage
+set_input_delay  {*}$outside -max $launch_near  $register_inputs
+set_input_delay  {*}$outside -min 0             $register_inputs
+set_output_delay {*}$outside -max $capture_near $register_outputs
+set_output_delay {*}$outside -min 0             $register_outputs
+set_input_delay  {*}$outside -max $launch_near  [get_ports rst_n]
+set_input_delay  {*}$outside -min 0             [get_ports rst_n]
 
-# Reset from the top's synchronizer
-set_input_delay  {*}$outside -max $launch_at_pin  [get_ports rst_n]
-set_input_delay  {*}$outside -min 0               [get_ports rst_n]
+# Statistics events, to the counters in the west end
+set_output_delay {*}$outside -max $far_end [get_ports {events[*]}]
+set_output_delay {*}$outside -min 0        [get_ports {events[*]}]
 
 # Scan
-set_input_delay  {*}$outside -max $launch_at_pin  [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0               [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $capture_at_pin [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0               [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max $launch_near  [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0             [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $capture_near [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0             [get_ports {scan_out[*]}]
 if {$mode eq "flow"} {
-    set_input_delay {*}$outside -max $launch_at_pin [get_ports {scan_en test_mode}]
-    set_input_delay {*}$outside -min 0              [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -max $launch_near [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -min 0            [get_ports {scan_en test_mode}]
 }

@@ -111,15 +111,48 @@ Band 2                     84.656 to 104.560 um
 4. Pins
 =======
 
-Signal pins are on M5 along the south edge, from its east end, which faces
-the die centre. The cluster is six tracks a pin long (15.744 to 117.984 um
-for the 354 signal pins). At three tracks a pin the four clusters met at the
-die centre in 40 um and held most of the top's routing violations (run
-``top_route_002``). The pins are placed by wire length, two tracks apart at
-least, and keep clear of the M5 straps. ``core_clk`` takes the free M5 track
-nearest the median of the other pins, and the others are then placed again
-around it. For the current RTL the median and ``core_clk`` lie at 75.900 um
-and 76.092 um. Supply pins are the M6 straps.
+Signal pins are on M5 along the south edge, which faces the spine in every
+copy, because the north slices are placed R0 and the south slices MX. A pin
+is 24 nm wide and stands on an M5 track (0.048 um pitch) at least 84 nm
+from every M5 strap edge, which keeps the 72 nm that wide M5 needs from a
+minimum-width wire. The pins are sorted into groups by name, west to east,
+as the following table gives for the current RTL (``reports/pins.rpt``).
+
+=======  ==============================================  =================  ====
+Group    Pins                                            x (um)             Pins
+=======  ==============================================  =================  ====
+Lookup   ``lane_valid``, ``lane_data``, ``queue_used``,  1.020 to 49.644    169
+         ``rsp_valid``, ``rsp_data``, ``ready``
+Events   ``events``                                      50.172 to 52.428   10
+Centre   ``rst_n`` and the register link (``reg_*``)     52.860 to 73.164   71
+Test     ``scan_in``, ``scan_out``, ``scan_en``,         73.308 to 93.660   20
+         ``test_mode``
+Payload  ``cmd_valid``, ``cmd_ready``, ``cmd_data``,     93.804 to 117.948  84
+         ``free_ack``, ``evict_ack``
+=======  ==============================================  =================  ====
+
+``core_clk`` takes the free track nearest the middle of the edge
+(59.484 um), so that the four clock pins stand at the same place on each
+spine edge, 130.896 um apart in a row. The middle of the edge is also as far
+from the die centre in a west slice as in an east one, which is why the
+reset and register link pins, which the die-centre stage drives and takes,
+are centred on the clock pin. Any pin that no group names joins the test
+group, so the map does not depend on the register interface.
+
+Each group has a region of six tracks a pin. At three tracks a pin the
+clusters of the first top floorplan held most of the top's routing
+violations (run ``top_route_002``). The lookup and payload groups start 1 um
+inside the corners, the events follow the lookup group, the centre group is
+centred on the clock pin where the events leave room, and the test pins take
+the room between it and the payload group. Neighbouring regions keep two
+tracks apart. The pins are first placed by wire length inside their regions,
+and each group is then spread evenly over the free tracks of its region in
+that order, because the placer alone packed the 84 payload pins into 9 um.
+No two pins are closer than three tracks. Supply pins are the M6 straps.
+
+With the register link of 10 pins the centre group shrinks to 3.2 um round
+the clock pin and the test pins move west behind it. The lookup, events and
+payload groups keep their places.
 
 5. Power grid
 =============
@@ -169,56 +202,85 @@ flops and ``SCAN_CHAINS`` = 9 the chains hold 891 to 893 flops.
 ===============
 
 Every slice interface runs between a slice register next to the pins and a
-top register close to the slice pin cluster (the T1 and T2 stages of the tag
-pipeline, the command arbiter and the register bus at the die centre). Each
-budget is the top's share of the period, counted from the mean clock
-arrival at the slice's registers, and the slice keeps the rest.
+top register in an end region or at the die centre. Each budget is the top's
+share of the period, counted from the mean clock arrival at the slice's
+registers, and the slice keeps the rest. Because one abstract serves all
+four copies, a group takes the share of the copy in which it lies farthest
+from its top unit.
 
-The top's share is estimated from the following parts, at SS with the 5% late
-derate:
+The distances follow from the pin map of section 4 and the top floorplan,
+in which the west slices span x = 75.600 to 194.616 um, the east slices
+206.496 to 325.512 um, and the die centre lies at 200.448 um. The following
+table gives the worst copy of each group.
 
-- Launch by a top register at the pins. Clock to output of a scan flop, 64 ps
-  at 2 fF, a port buffer and up to 20 um of wire, 60 ps, and the 30 ps of
-  skew allowed on interface paths, make 155 ps. The budget is 20% of the
-  period, which leaves about 95 ps for a repeater.
-- Capture by a top register at the pins. An input buffer (35 ps), a
-  four-way response select (60 ps), 20 um of wire (40 ps), setup (36 ps) and
-  the skew allowance (30 ps) make 200 ps. The budget is 28%.
-- Capture through top logic. The arbiter's grant or the request queue's room
-  test adds about six gates (150 ps) to the above. The budget is 36%.
-- Launch across the spine. The request lanes leave the router's T0 registers
-  at the west end and reach the slice pins over up to 200 um of buffered
-  wire, which takes about 150 ps more than a launch at the pins. The budget
-  is 36%.
+=========  ===========  ============================================  ==========  ==========
+Group      Worst copy   Top side                                      Wire (um)   Wire (ps)
+=========  ===========  ============================================  ==========  ==========
+Lookup     east slices  router and response collection, west end      132 to 181  238 to 325
+Events     east slices  statistics counters, west end                 181 to 183  326 to 330
+Payload    west slices  command arbiter and acknowledges, east end    132 to 156  238 to 281
+Centre     either       register link stage and reset copy at the     52 to 79    94 to 142
+                        die centre
+=========  ===========  ============================================  ==========  ==========
+
+Buffered wire is taken at 1.8 ps/um at SS, a scan flop's clock to output at
+64 ps (2 fF), setup at 36 ps and the skew allowed on interface paths at
+30 ps. The budgets are then as follows.
+
+- Launch from the far end (``lane_*``, ``cmd_ready``, ``free_ack``,
+  ``evict_ack``). Clock to output, up to 325 ps of wire and the skew make
+  419 ps. The budget is 36% of the period.
+- Capture at the far end (``queue_used``, ``rsp_*``, ``ready``, ``events``,
+  ``cmd_valid``, ``cmd_data``). Up to 330 ps of wire, setup and the skew
+  make 396 ps, which leaves about 50 ps for logic ahead of the top's
+  register. The budget is 36%.
+- Launch from the die centre (``rst_n`` and the register link inputs).
+  Clock to output, up to 142 ps of wire and the skew make 236 ps. The budget
+  is 20%.
+- Capture at the die centre (register link outputs). Up to 142 ps of wire,
+  setup and the skew make 208 ps. The budget is 28%.
+- Scan. ``scan_in`` and ``scan_out`` are timed in the shift mode, at 20% and
+  28% of its period.
 
 The following table gives the budgets in the func mode. The shift mode uses
 the same shares of its 10 ns period. Every minimum delay is 0.
 
-======================================  =========  ===================  =====  =======
-Ports                                   Direction  Top side             Share  Budget
-======================================  =========  ===================  =====  =======
-``lane_valid``, ``lane_data``           in         T0 registers         36%    450 ps
-``queue_used``                          out        room test, T0 ready  36%    450 ps
-``rsp_valid``, ``rsp_data``             out        T2 register          28%    350 ps
-``cmd_valid``, ``cmd_data``             out        command arbiter      36%    450 ps
-``cmd_ready``, ``free_ack``,            in         arbiter and          20%    250 ps
-``evict_ack``                                      acknowledge regs
-``reg_valid``, ``reg_write``,           in         register bus         20%    250 ps
-``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``,             out        register bus,        36%    450 ps
-``ready``, ``events``                              statistics
-``rst_n``                               in         reset synchronizer   20%    250 ps
-``scan_in``                             in         scan port register   20%    250 ps
-``scan_out``                            out        scan port register   28%    350 ps
-======================================  =========  ===================  =====  =======
+======================================  =========  =====  =======
+Ports                                   Direction  Share  Budget
+======================================  =========  =====  =======
+``lane_valid``, ``lane_data``           in         36%    450 ps
+``queue_used``, ``rsp_valid``,          out        36%    450 ps
+``rsp_data``, ``ready``
+``cmd_valid``, ``cmd_data``             out        36%    450 ps
+``cmd_ready``, ``free_ack``,            in         36%    450 ps
+``evict_ack``
+``events``                              out        36%    450 ps
+Register link inputs (``reg_*``),       in         20%    250 ps
+``rst_n``
+Register link outputs (``reg_*``)       out        28%    350 ps
+``scan_in``                             in         20%    250 ps
+``scan_out``                            out        28%    350 ps
+======================================  =========  =====  =======
 
-In the func mode ``scan_en`` and ``test_mode`` are held at 0 and in the
-shift mode at 1. The flow itself times the func clock with both left free,
-at 20% of the period, so that placement and repair also see the shift paths.
-Inputs are driven by BUFx2 in the flow and sign-off, and outputs carry 5 fF.
-The timing views are written without the input drivers, because the top
-drives the pins itself. They are written at SS, FF and TT, one corner a
-session.
+Note that the far shares leave the top little room for logic at the far
+corner of the lookup group. The four-way response select (about 60 ps) and
+the request queue's room test (about 150 ps) do not fit there ahead of a
+register, so at the west end they must follow the top's first register on
+these pins. Flat timing across both levels checks the split.
+
+The centre group spans 52 to 79 um from the die centre with the present
+register bus of 71 pins. With the register link of 10 pins it lies within
+about 67 um in every copy.
+
+The register link is constrained by its prefix and direction, so the same
+constraints serve the present register bus and the register link of
+10 wires. In the func mode ``scan_en`` and ``test_mode`` are held at 0 and
+in the shift mode at 1. The flow itself times the func clock with both left
+free, at 20% of the period, so that placement and repair also see the shift
+paths. Inputs are driven by BUFx2 in the flow and sign-off, and outputs
+carry 5 fF. The timing views are written without the input drivers, because
+the top drives the pins itself. They are written at SS, FF and TT, one
+corner a session.
 
 8. Placed results
 =================

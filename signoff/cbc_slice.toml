@@ -48,8 +48,11 @@ stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # -----------------------------------------------------------------------------
-# Port budgets, derived from the top's pipeline registers around the slice
+# Port budgets, from the pin map and the top floorplan
 # -----------------------------------------------------------------------------
+# The default rows hold the register link, reset and scan, which the top
+# drives or takes near the slice. The lookup and payload groups and the
+# events run to an end of the die and take 36% of the period.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
@@ -88,6 +91,26 @@ modes = ["shift"]
 output_ns = [0.0, 3.6]
 
 [[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "ready"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ready"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
 name = "cmd_valid"
 modes = ["func"]
 output_ns = [0.0, 0.45]
@@ -108,34 +131,34 @@ modes = ["shift"]
 output_ns = [0.0, 3.6]
 
 [[timing.port]]
-name = "reg_ack"
+name = "cmd_ready"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = "reg_ack"
+name = "cmd_ready"
 modes = ["shift"]
-output_ns = [0.0, 3.6]
+input_ns = [0.0, 3.6]
 
 [[timing.port]]
-name = "reg_rdata*"
+name = "free_ack"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = "reg_rdata*"
+name = "free_ack"
 modes = ["shift"]
-output_ns = [0.0, 3.6]
+input_ns = [0.0, 3.6]
 
 [[timing.port]]
-name = "ready"
+name = "evict_ack"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = "ready"
+name = "evict_ack"
 modes = ["shift"]
-output_ns = [0.0, 3.6]
+input_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = "events*"
