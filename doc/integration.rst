@@ -3,41 +3,82 @@ Kippen-CBC integration notes
 =============================
 
 Kippen-CBC is delivered as one hardened top level, ``cbc_top``, that contains
-four copies of the hardened slice partition ``cbc_slice``. The chip places
-two instances, one for each DDR5 controller pair. These notes give what the
-chip integration needs beyond the interface specification.
+four copies of the hardened slice partition ``cbc_slice`` and eight staging
+SRAMs. The chip places two instances, one for each DDR5 controller pair.
+These notes give what the chip integration needs beyond the interface
+specification.
 
-1. Views
-========
+1. Outline
+==========
 
-The following table lists the hand-off views and where the build leaves them.
+The block is a rectangle of 400.896 x 250.560 um (100,448.5 um2) with its
+origin at the lower left corner. Die and core coincide, and the standard-cell
+rows (0.27 um) fill the die to its edges, so no keep-out is left inside the
+outline. The block has no I/O cells and no seal ring. It was built and
+checked in R0 only.
 
-==============  ===========================================  ======================================
-View            Level                                        Made by
-==============  ===========================================  ======================================
-GDS             ``cbc_top`` with the slices merged           ``make gds``
-LEF abstract    ``cbc_top``, ``cbc_slice``                   ``make views``
-Liberty         ``cbc_top``, ``cbc_slice``, SS and FF        ``make views``, one corner a session
-Netlist         both levels, after routing                   ``make views``
-SPEF            both levels, SS and FF extraction            ``make views``
-SDC             both levels, modes ``func`` and ``shift``    ``constraints/``
-==============  ===========================================  ======================================
+The block uses M1 to M7 for its signals and M8 and M9 for its power grid over
+the whole die, so chip wires do not cross it. They reach its ports at the
+edges.
 
-The Liberty views are written one corner at a time, from an SDC without a
-driving cell on the clock port, because a view written with several corners
-loaded carries the slow clock-to-output into the fast view.
+2. Pins
+=======
 
-2. Clocks and resets
+Signal ports are placed by ``flow/top/pins.tcl`` on the edge that faces
+their logic, on the two horizontal layers at the west and east edges and the
+two vertical ones at the north and south edges. The following table gives
+them as placed in the routed top of run ``top_route_010``.
+
+=========================================  =====  ======  ====================  ==========
+Ports                                      Count  Edge    Range (um)            Layers
+=========================================  =====  ======  ====================  ==========
+``core_clk``                               1      west    y = 125.29            M4
+``core_rst_n``                             1      west    y = 135.95            M4
+``lookup0_*``, ``lookup1_*``               216    west    y = 112.33 to 138.26  M4, M6
+``stream_in_*``                            291    west    y = 139.31 to 249.52  M4, M6
+``stream_out_*``                           303    west    y = 23.31 to 111.28   M4, M6
+``noc_*``                                  632    east    y = 8.72 to 240.53    M4, M6
+``ahb_*``, ``fab_clk``, ``fab_rst_n``      88     north   x = 1.04 to 74.51     M5, M7
+``scan_*``, ``test_mode``                  104    south   x = 195.18 to 205.97  M5, M7
+=========================================  =====  ======  ====================  ==========
+
+The lookup ports and ``core_rst_n`` sit around the spine at the middle of the
+west edge, ``stream_in`` above them and ``stream_out`` below. ``fab_clk``
+stands at x = 71.34 um on M5 and ``fab_rst_n`` at x = 69.65 um on M7. The
+scan ports leave through the channel between the south slices.
+
+The supply pins are the block's M9 straps: 19 for VDD at x = 5.4 + 21.6k um
+and 19 for VSS at x = 7.4 + 21.6k um (k = 0 to 18), each 1.6 um wide and as
+tall as the die.
+
+3. Clocks and resets
 ====================
 
-``core_clk`` enters on the west edge at the spine and ``fab_clk`` on the north
-edge. The two clocks are asynchronous to each other. Both resets may be
-asserted at any time and independently. The stream and NoC partners must share
-``core_rst_n`` with the block, because a burst in flight when the core reset
-arrives is abandoned. The host must wait for STATUS[3:0] to read all ones
-before it sends lookups; until then the lookup ports do not accept.
+The clocks are listed in the following table. The two are asynchronous to
+each other, and every crossing between them is inside the block.
 
-3. Host duties
+============  ==========  ==========  ==============================================
+Clock         ``func``    ``shift``   Tree
+============  ==========  ==========  ==============================================
+``core_clk``  1.25 ns     10 ns       trunk along the spine past the four slice
+                                      clock pins, branches into both end regions
+``fab_clk``   2.5 ns      10 ns       inside the register block in the west end
+============  ==========  ==========  ==============================================
+
+Port budgets are counted from the mean clock arrival at the block's
+registers: streams 500 ps, lookup 560 ps, NoC 625 ps and AHB-Lite 1.1 ns in
+``func``, 100 ps on both reset ports, and 500 ps for every port in
+``shift``. Inputs are assumed driven
+by a BUFx2 cell and outputs loaded with 5 fF.
+
+Both resets are active low, may be asserted at any time and independently,
+and are released through a synchronizer in their own domain. The stream and
+NoC partners must share ``core_rst_n`` with the block, because a burst in
+flight when the core reset arrives is abandoned. The host must wait for
+STATUS[3:0] to read all ones before it sends lookups; until then the lookup
+ports do not accept.
+
+4. Host duties
 ==============
 
 The host must keep the rules of the interface specification, section 2.7:
@@ -46,21 +87,110 @@ fetch, the storage write after an ALLOC_FAIL, and the consumption of the ring.
 Frame regions and the ring must not overlap, and RING_SIZE must be set before
 the first eviction.
 
-4. Power
+5. Power
 ========
 
 The supply is 0.7 V nominal. The static IR-drop budget of 3% per rail is
 shared as 1% inside each slice and 2% at the top, because the drops add. The
-top is fed at M9 points that model the chip's bump array; the sign-off
-configuration lists them as the power sources. The SRAMs are taken at
-2.28 mW each when clocked every cycle, which is above the 1.2 mW that the
-requirements assume, so the grids are sized for the higher figure.
+grid runs from the M1 and M2 rails through M5 to M9 straps across the whole
+die, and the slices take their supply from M7 straps that land on their M6
+straps.
 
-5. Test
+The drop at the top is computed with the block fed only at its M9 straps,
+under a bump array that the chip is assumed to provide. The feed points are
+listed in ``signoff/cbc_top.sources.toml``, which ``scripts/power_sources.py``
+writes from the placed grid (``make power-sources``). The bumps stand on a
+25 um lattice centred on the die, VDD and VSS alternating, so each rail has a
+bump every 50 um in x and y, with VSS offset by 25 um in both. Each pad is
+16 um square and at least 8 um inside the die. A bump feeds every M9 strap
+whose centre line lies under its pad, at points 4 um apart along the strap.
+Where no strap lies under a pad, the nearest strap is fed instead, which
+applies to 10 of the 40 VDD bumps and 8 of the 28 VSS bumps. With this feed,
+sign-off read 0.99% on VDD and 0.92% on VSS at the top (run
+``top_signoff_004``) and 0.74% and 0.75% in the slice (run
+``slice_signoff_006``). A coarser bump array or a feed from the die edge
+alone is not covered by these figures.
+
+The SRAMs are taken at 2.28 mW each when clocked every cycle, which is above
+the 1.2 mW that the requirements assume, so the grids are sized for the
+higher figure.
+
+6. Layers over the slices
+=========================
+
+Each slice is covered by its abstract: M1 to M5 are obstructed over the whole
+slice and M6 everywhere outside two reserved bands of 19.904 um. The top's
+nets cross a slice only on M7 and in these bands. The band nearer the spine
+carries the payload bus of its slice row, and the band farther out carries
+the slice interface wires that cross the other column. Anything added at the
+top in an ECO must keep to the same layers over the slices.
+
+7. SRAM models
+==============
+
+The 32 SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) are the platform's
+abstract memories. They have a typical timing view only, which setup analysis
+derates by 10% at every corner, so every timing figure through an SRAM is an
+estimate. They have no layout and stay empty cells in the GDS, so the chip
+must place real memories of the same size and pins there and check them
+again. The simulation models are the project's own, because the platform's
+models merge a write into the old word.
+
+8. Steppings and views
+======================
+
+Stepping A is the frozen design. Stepping B carries ECO 1 (best-fit split)
+and ECO 2 (eviction QoS), which are patches in ``eco/`` that make applies to a
+copy of stepping A's sources (``make stepping-b-sources``). Their layout is to
+be made by scripts on stepping A's routed databases.
+
+The following table gives the hand-off views of stepping A and the make
+target that writes each. The paths of built views are under ``build/``.
+
+=============  ===============================================  ===============================================
+View           ``cbc_slice``                                    ``cbc_top``
+=============  ===============================================  ===============================================
+GDS            ``cbc_slice/6_final.gds`` (``make slice-gds``)   ``cbc_top/final.gds``, merged with the slice
+                                                                GDS (``make top-gds``)
+LEF abstract   ``cbc_slice/views/cbc_slice.lef``                not built by make
+               (``make slice-views``)
+Liberty        ``cbc_slice/views/cbc_slice_SS.lib``, ``_TT``    not built by make
+               and ``_FF``, one corner a session
+               (``make slice-views``)
+Netlist        ``cbc_slice/6_final.v`` (``make slice-final``)   ``flat/cbc_top.v``, written from the final
+                                                                database for flat timing
+                                                                (``make flat-timing``)
+SPEF           ``cbc_slice/views/cbc_slice_SS.spef``, ``_TT``   ``flat/cbc_top.spef``, one extraction for
+               and ``_FF`` (``make slice-views``)               every corner (``make flat-timing``)
+SDC            ``constraints/cbc_slice.sdc``, both modes        ``constraints/cbc_top.sdc``, both modes
+=============  ===============================================  ===============================================
+
+The kit has one set of extraction rules, so the three SPEF files of the slice
+hold the same parasitics and the corners differ in their libraries alone.
+The slice's Liberty views are written from an SDC without a driving cell on
+the clock port, one corner a session, because a view written with several
+corners loaded carries the slow clock-to-output into the fast view. Each SDC
+serves both modes from one file: the mode is chosen by ``SIGNOFF_MODE``
+(``func`` or ``shift``), and no file is written for each mode.
+
+The following views are not yet built by make:
+
+- every view of stepping B, at both levels: ``eco/`` builds its sources and
+  bench only;
+- the top's LEF abstract and its Liberty at SS, TT and FF;
+- the top's netlist and SPEF as hand-off targets of their own; the files of
+  ``make flat-timing`` serve its timing run, and the SPEF is one extraction,
+  not one for each corner;
+- an SDC file for each mode.
+
+Stepping A's views will be written again once the revised RTL of the slice
+interface is routed, and the views of the first pass (run ``top_route_010``)
+are then replaced.
+
+9. Test
 =======
 
 ``test_mode`` bypasses both reset synchronizers and the port gate copies with
-the reset ports, and
-``scan_en`` shifts every chain and enables every clock gate. The top has 51
-scan chains: 0 to 14 of its own, and nine for each slice (interface
-specification, section 1.3). Scan shift runs at 100 MHz.
+the reset ports, and ``scan_en`` shifts every chain and enables every clock
+gate. The top has 51 scan chains: 0 to 14 of its own, and nine for each slice
+(interface specification, section 1.3). Scan shift runs at 100 MHz.
