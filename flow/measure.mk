@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # measure.mk
-# Spine cut and M6 band measurements
+# Spine, band and slice abstract measurements
 # -----------------------------------------------------------------------------
 
 # =============================================================================
@@ -23,4 +23,21 @@ spine-count: $(if $(filter $(TOP_DIR)/6_1_grt.odb,$(SPINE_DB)),$(TOP_DIR)/6_1_gr
 	    status=$$?; \
 	    grep -E '^(PASS|FAIL|OPEN|design|source|spine|slice abstract|cut|worst|  |report)' $(SPINE_LOG); \
 	    grep -q '^spine_count:' $(SPINE_LOG) || tail -20 $(SPINE_LOG); \
+	    exit $$status
+
+# =============================================================================
+# Slice abstract
+# =============================================================================
+ABSTRACT_LEF ?= $(SLICE_LEF)
+ABSTRACT_LOG ?= $(SLICE_BUILD)/logs/check_abstract.log
+
+.PHONY: abstract-check
+abstract-check: $(if $(filter $(SLICE_LEF),$(ABSTRACT_LEF)),$(SLICE_BUILD)/views.stamp)
+	@mkdir -p $(dir $(ABSTRACT_LOG))
+	@CHECK_LEVEL=abstract CHECK_DESIGN=$(ABSTRACT_LEF) \
+	    CHECK_LEFS=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(call layout,scripts/check_floorplan.tcl) > $(ABSTRACT_LOG) 2>&1; \
+	    status=$$?; \
+	    grep -E '^(PASS|FAIL|OPEN|abstract|check_floorplan)' $(ABSTRACT_LOG); \
+	    grep -q '^check_floorplan:' $(ABSTRACT_LOG) || tail -20 $(ABSTRACT_LOG); \
 	    exit $$status

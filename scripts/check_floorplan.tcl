@@ -20,6 +20,7 @@ array set target {
     top_util_max_pct     70.0
     band_share           0.3333
     sram_halo_um         2.0
+    pin_clearance_um     0.2
 }
 
 set failures 0
@@ -86,12 +87,158 @@ proc need {name} {
 # =============================================================================
 set level  [need CHECK_LEVEL]
 set design [need CHECK_DESIGN]
-if {$level ni {top slice}} {
-    result input 0 "CHECK_LEVEL is '$level', not top or slice"
+if {$level ni {top slice abstract}} {
+    result input 0 "CHECK_LEVEL is '$level', not top, slice or abstract"
     finish
 }
 if {![file readable $design]} {
     result input 0 "cannot read $design"
+    finish
+}
+
+# =============================================================================
+# Slice abstract
+# =============================================================================
+# Shapes of a master on one layer as {x0 y0 x1 y1}. Signal pins grow by the
+# clearance, which leaves room to cut the obstruction back for pin access.
+proc master_shapes {master layer_name clearance} {
+    set shapes {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach mterm [$master getMTerms] {
+        set grow [expr {[$mterm getSigType] in {POWER GROUND} ? 0 : $clearance}]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+                lappend shapes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                                     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Area of the box 0 0 WIDTH HEIGHT that no shape covers, with the first open
+# box found, by a sweep over the shapes' horizontal edges
+proc open_area {shapes width height} {
+    set clipped {}
+    set edges [list 0 $height]
+    foreach shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        set x0 [expr {max($x0, 0)}]
+        set y0 [expr {max($y0, 0)}]
+        set x1 [expr {min($x1, $width)}]
+        set y1 [expr {min($y1, $height)}]
+        if {$x1 <= $x0 || $y1 <= $y0} continue
+        lappend clipped [list $x0 $y0 $x1 $y1]
+        lappend edges $y0 $y1
+    }
+    set clipped [lsort -integer -index 1 $clipped]
+    set edges [lsort -integer -unique $edges]
+    set area 0
+    set example {}
+    set active {}
+    set next 0
+    foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+        while {$next < [llength $clipped] && [lindex $clipped $next 1] <= $bottom} {
+            lappend active [lindex $clipped $next]
+            incr next
+        }
+        set active [lmap shape $active {expr {[lindex $shape 3] > $bottom ? $shape : [continue]}}]
+        set reach 0
+        foreach shape [lsort -integer -index 0 $active] {
+            lassign $shape x0 - x1
+            if {$x0 > $reach} {
+                set area [expr {$area + ($x0 - $reach) * ($top - $bottom)}]
+                if {$example eq ""} { set example [list $reach $bottom $x0 $top] }
+            }
+            set reach [expr {max($reach, $x1)}]
+        }
+        if {$reach < $width} {
+            set area [expr {$area + ($width - $reach) * ($top - $bottom)}]
+            if {$example eq ""} { set example [list $reach $bottom $width $top] }
+        }
+    }
+    list $area $example
+}
+
+# The slice owns M1 to M5 over its whole outline and M6 outside the two
+# reserved bands, so its abstract must obstruct them there.
+proc check_abstract {master} {
+    global target
+    set tech  [[ord::get_db] getTech]
+    set dbu   [$tech getDbUnitsPerMicron]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set clearance [expr {round($target(pin_clearance_um) * $dbu)}]
+    set to_um [list apply {{dbu box} {join [lmap value $box {format %.3f [expr {double($value) / $dbu}]}] " "}} $dbu]
+    puts [format "abstract %s, %.3f x %.3f um" [$master getName] [expr {double($width) / $dbu}] \
+        [expr {double($height) / $dbu}]]
+
+    set open {}
+    foreach layer {M1 M2 M3 M4 M5} {
+        lassign [open_area [master_shapes $master $layer $clearance] $width $height] area example
+        if {$area > 0} {
+            lappend open [format "%s %.1f um2 (such as %s)" $layer [expr {double($area) / $dbu / $dbu}] \
+                [{*}$to_um $example]]
+        }
+    }
+    result slice_m1_m5 [expr {![llength $open]}] \
+        [expr {[llength $open] ? "open: [join $open {, }]" : "M1 to M5 obstructed over the whole slice"}] \
+        "no open area beyond $target(pin_clearance_um) um of a signal pin"
+
+    # Band openings are spans of the height that no M6 shape reaches.
+    set pitch [[$tech findLayer M6] getPitch]
+    set shapes [master_shapes $master M6 $clearance]
+    set openings {}
+    set reach 0
+    foreach shape [lsort -integer -index 1 $shapes] {
+        lassign $shape - low - high
+        if {$low - $reach >= $pitch} { lappend openings [list $reach $low] }
+        set reach [expr {max($reach, $high)}]
+    }
+    if {$height - $reach >= $pitch} { lappend openings [list $reach $height] }
+    set sizes [lmap span $openings {expr {[lindex $span 1] - [lindex $span 0]}}]
+    set bands [join [lmap span $openings {format "%.3f to %.3f" {*}[lmap value $span {expr {double($value) / $dbu}}]}] ", "]
+    if {[llength $openings] != 2} {
+        result slice_m6 0 "[llength $openings] M6 openings ([expr {$bands eq "" ? "none" : $bands}] um)" \
+            "two bands, M6 obstructed elsewhere"
+        return
+    }
+    foreach span $openings {
+        lappend shapes [list 0 [lindex $span 0] $width [lindex $span 1]]
+    }
+    lassign [open_area $shapes $width $height] area example
+    set share [expr {double([lindex $sizes 0] + [lindex $sizes 1]) / $height}]
+    set equal [expr {abs([lindex $sizes 0] - [lindex $sizes 1]) <= $pitch}]
+    set ok [expr {$area == 0 && $equal && $share >= $target(band_share) - double($pitch) / $height}]
+    set measured [format "bands at %s um, %.1f%% of the height" $bands [expr {100 * $share}]]
+    if {$area > 0} {
+        append measured [format ", %.1f um2 open outside them (such as %s)" [expr {double($area) / $dbu / $dbu}] \
+            [{*}$to_um $example]]
+    }
+    result slice_m6 $ok $measured "two equal bands, a third of M6, obstructed elsewhere"
+}
+
+if {$level eq "abstract"} {
+    if {[catch {
+        foreach lef [need CHECK_LEFS] { read_lef $lef }
+        read_lef $design
+    } message]} {
+        result input 0 "cannot read $design: $message"
+        finish
+    }
+    set master [[ord::get_db] findMaster cbc_slice]
+    if {$master eq "NULL" || $master eq ""} {
+        result input 0 "$design holds no cbc_slice macro"
+        finish
+    }
+    check_abstract $master
     finish
 }
 
@@ -371,7 +518,9 @@ result sram_orientation [expr {[llength $srams] > 0 && ![llength $lonely]}] \
 set die_mid_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_mid_y [expr {([$die yMin] + [$die yMax]) / 2}]
 if {$level eq "top"} {
-    set expected {0 {NW R0} 1 {NE MY} 2 {SW MX} 3 {SE R180}}
+    # No copy is mirrored in x, so a pin lies at the same distance from its
+    # slice's west edge in every quadrant.
+    set expected {0 {NW R0} 1 {NE R0} 2 {SW MX} 3 {SE MX}}
     set wrong {}
     set seen {}
     foreach inst $slices {
@@ -391,7 +540,7 @@ if {$level eq "top"} {
     }
     result slice_orientation [expr {[lsort $seen] eq {0 1 2 3} && ![llength $wrong]}] \
         [expr {[llength $wrong] ? [join $wrong {, }] : "4 slices in place, pins on the spine"}] \
-        "u_slice0 NW R0, u_slice1 NE MY, u_slice2 SW MX, u_slice3 SE R180"
+        [join [lmap {index place} $expected {string cat u_slice$index " " [join $place " "]}] ", "]
 }
 
 # =============================================================================
@@ -602,6 +751,7 @@ if {$level eq "top"} {
             }
         }
         result top_m6_over_slices [expr {$intrusions == 0}] "$intrusions top M6 supply shapes over slices" "none"
+        check_abstract $master
     }
 } else {
     # In the slice the bands are its M6 routing obstructions, which the
