@@ -287,7 +287,7 @@ data bits), on which an access travels as a frame of nibbles. Only one access
 is outstanding on a link, so valid and data can pass any number of plain
 register stages. Every line of every link passes one register of
 ``u_reg_stage`` at the die centre. The frame format and the cycles of an
-access are given in the interface specification, section 7.
+access are given in the interface specification, section 7.1.
 
 4.4 Slice interfaces
 --------------------
