@@ -252,8 +252,9 @@ specification bounds every spine cut at 300 signal wires and every band at
 70% of its tracks. A net counts at a vertical cut when its route crosses the
 cut on the spine's tracks or in a band, counted from the global route guides
 or the routed wires. This section derives the counts from the pin map of
-section 3 before the first placement, and the floorplan check measures them
-on the placed and routed top.
+section 3 before the first placement. ``make spine-count`` measures them on
+the globally routed or routed top, at every 0.5 um of the spine and at the
+named cuts x = 76, 200 and 325 um.
 
 8.1 Bundles
 -----------
@@ -371,8 +372,8 @@ buses routed. They do not meet the 70% bound, which the free bands meet.
 8.4 Open points
 ---------------
 
-The counts rest on the following assumptions, each to be confirmed by the
-floorplan check on the placed and globally routed top (to be run):
+The counts rest on the following assumptions, each to be confirmed by
+``make spine-count`` on the globally routed top (to be run):
 
 - the wires between a crossing group's pins and its band leave on M7 over
   the pin's own slice, and do not run along the spine to the channel;
