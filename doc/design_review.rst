@@ -151,7 +151,7 @@ plusargs, as in the verification plan.
      - high
      - Slices 1 and 3 are mirrored in x (MY and R180), so the pin cluster of every slice ends at the die centre, while the units that the slices talk to stand in the two end regions. Every slice interface runs along the spine: 406 to 941 wires a cut against 300 (top floorplan, section 9), and the router's markers gather at x = 215 to 250 um, where the east slices' pins meet the spine (run ``top_route_010``).
      - North slices in R0 and south slices in MX. Slice pins in two groups by destination (lookup group at the slice's west end, payload group at its east end), top units by side, and the two bundles that cross the column gap routed over the other column in band tracks reached on M7 (DR-13). Slice port budgets are set from the new pin map, up to 36% (DR-14).
-     - derived spine and band counts (top floorplan, section 8); floorplan check, spine and band tracks per cut, on the placed and globally routed top (to be run); top detailed route without markers (to be run)
+     - derived spine and band counts (top floorplan, section 8); ``make spine-count`` on the globally routed top (to be run); top detailed route without markers (to be run)
    * - RV-2
      - high
      - The top routed through free M2 to M5 tracks inside the slices, which the layer plan does not give it. With the abstract closed on M1 to M5, global route overflowed by 1,322 tracks (run ``top_route_006``).
@@ -166,7 +166,7 @@ plusargs, as in the verification plan.
      - medium
      - The register bus carries 32-bit write and read data to every slice from a bridge in the east, and the AHB-Lite slave to bridge path crosses the die: 240 and 77 wires at the spine cuts.
      - The register bridge stands beside the AHB-Lite slave in the west. Each target (the four slices and the payload registers) has a register link of its own, a 5-wire request line and a 5-wire response line, with one register stage on every line at the die centre.
-     - register accesses of ``test=latency``, ``test=ecc`` and ``test=frames`` to every slice and the payload registers; spine count of the floorplan check (to be run)
+     - register accesses of ``test=latency``, ``test=ecc`` and ``test=frames`` to every slice and the payload registers; ``make spine-count`` (to be run)
    * - RV-5
      - medium
      - The top's sign-off does not tie its verdict to the slice's: its ``levels`` item reads N/A, because the slice's macro entry names no GDS.
@@ -190,13 +190,13 @@ plusargs, as in the verification plan.
    * - RV-9
      - medium
      - Three behaviours were left open in the interface specification: where the rebuild's count of cycles starts, the bound on how long an install can be held back, and the install throughput.
-     - Each is settled in the interface specification and in the reference model, with a bench check.
+     - Each is settled in the interface specification (sections 2.5 and 6.5) and in the reference model, with a bench check.
      - bench checks of the three behaviours (to be run)
    * - DR-13
      - high
      - With the east slices' lookup groups running west and the west slices' payload groups running east in the spine, both bundles cross the channel: about 420 wires at x = 200 um, about 340 at the spine's west end where all four lookup groups converge, and about 355 at its east end, against 300 and 432 long tracks.
      - The two crossing bundles route over the other column's slices in the free band tracks (311 a row), reached on M7. The spine count is taken from global route guides or routed wires, not from pin boxes, and band use is counted as well. Derived from the pin map, the spine peaks at 285 wires and the free bands at 69.6%, with one lane of the pair in each row (top floorplan, section 8).
-     - floorplan check, spine and band tracks at every cut including x = 76, 200 and 325 um, on the placed and globally routed top (to be run); global route without overflow (to be run)
+     - ``make spine-count``, spine and band tracks at every 0.5 um of the spine and at x = 76, 200 and 325 um, on the globally routed top (to be run); global route without overflow (to be run)
    * - DR-14
      - medium
      - The slice gives the top 250 ps on ``cmd_ready``, the acknowledges, ``rst_n`` and the register inputs. From the arbiter in the east end to the west slices' payload pins is 131 to 155 um, about 247 to 267 ps; a reset or register line launched in the west end reaches the east slices' pins over 155 to 180 um, about 267 to 288 ps.
