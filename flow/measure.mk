@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # measure.mk
-# Spine, band and slice abstract measurements
+# Spine, band, abstract and ECO measurements
 # -----------------------------------------------------------------------------
 
 # =============================================================================
@@ -41,3 +41,17 @@ abstract-check: $(if $(filter $(SLICE_LEF),$(ABSTRACT_LEF)),$(SLICE_BUILD)/views
 	    grep -E '^(PASS|FAIL|OPEN|abstract|check_floorplan)' $(ABSTRACT_LOG); \
 	    grep -q '^check_floorplan:' $(ABSTRACT_LOG) || tail -20 $(ABSTRACT_LOG); \
 	    exit $$status
+
+# =============================================================================
+# ECO bounds
+# =============================================================================
+# ECO_DEF_A and ECO_DEF_B are DEFs of one level in steppings A and B.
+ECO_DEF_A  ?=
+ECO_DEF_B  ?=
+ECO_REPORT ?= $(basename $(ECO_DEF_B)).eco_bounds.rpt
+
+.PHONY: eco-bounds
+eco-bounds:
+	@test -n "$(ECO_DEF_A)" -a -n "$(ECO_DEF_B)" \
+	    || { echo "eco-bounds: set ECO_DEF_A and ECO_DEF_B to the DEFs of one level in steppings A and B"; exit 1; }
+	@tclsh scripts/eco_bounds.tcl $(ECO_DEF_A) $(ECO_DEF_B) $(ECO_REPORT)
