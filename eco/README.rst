@@ -58,15 +58,19 @@ is ``$(BUILD)/stepping_b``.
 ==========================  ==========================================================================
 Target                      Result
 ==========================  ==========================================================================
-``stepping-b-sources``      a fresh copy of ``rtl/``, ``tb/``, ``designs/`` and ``design.json`` in
-                            ``STEPPING_B`` with every patch applied, the design files rewritten to
-                            name the copy, and sign-off configurations ``cbc_slice_b.toml`` and
-                            ``cbc_top_b.toml`` in ``STEPPING_B/signoff``
+``stepping-b-sources``      a fresh copy of ``rtl/``, ``tb/``, ``designs/``, ``design.json`` and the
+                            two sign-off configurations, as committed at ``STEPPING_A_REF``
+                            (``HEAD``), in ``STEPPING_B`` with every patch applied, the design files
+                            rewritten to name the copy, and sign-off configurations
+                            ``cbc_slice_b.toml`` and ``cbc_top_b.toml`` in ``STEPPING_B/signoff``
 ``stepping-b-test``         every run of stepping B's run list, built from the copy
 ``stepping-b-bench``        the sign-off's design and bench checks of both levels on stepping B
 ==========================  ==========================================================================
 
-``stepping-b-sources`` fails when a hunk does not apply with its whole
+The copy is taken from a commit, so that edits in the working tree that are
+not committed yet never reach stepping B. An empty ``STEPPING_A_REF`` takes
+the working tree instead. ``stepping-b-sources`` fails when a hunk does not
+apply with its whole
 context, when a patch was applied before, or when a patch is missing or not
 in the order. The generated configurations differ from stepping A's only in
 the design file that they name, so they serve the function checks. A full

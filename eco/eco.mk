@@ -18,8 +18,11 @@ ECO_RTL     := $(ECO_DIR)/eco1_best_fit.patch $(ECO_DIR)/eco2_eviction_qos.patch
 ECO_PATCHES := $(foreach name,$(ECO_ORDER),$(wildcard $(ECO_DIR)/$(name).patch))
 ECO_UNKNOWN := $(filter-out $(foreach name,$(ECO_ORDER),$(ECO_DIR)/$(name).patch),$(wildcard $(ECO_DIR)/*.patch))
 
-# Stepping A's files that the copy takes
-STEPPING_A_FILES := rtl tb designs design.json
+# Stepping A's files that the copy takes, from the commit STEPPING_A_REF so
+# that edits not yet committed stay out of it. An empty STEPPING_A_REF takes
+# the files of the working tree instead.
+STEPPING_A_FILES := rtl tb designs design.json signoff/cbc_slice.toml signoff/cbc_top.toml
+STEPPING_A_REF   ?= HEAD
 
 # =============================================================================
 # Stepping B sources
@@ -34,7 +37,10 @@ stepping-b-sources:
 	done
 	rm -rf $(STEPPING_B)
 	mkdir -p $(STEPPING_B)
-	cp -R $(STEPPING_A_FILES) $(STEPPING_B)/
+	$(if $(STEPPING_A_REF),git archive $(STEPPING_A_REF) $(STEPPING_A_FILES) | tar -x -C $(STEPPING_B),tar -c $(STEPPING_A_FILES) | tar -x -C $(STEPPING_B))
+	@for file in $(STEPPING_A_FILES); do \
+	  test -e $(STEPPING_B)/$$file || { echo "ERROR: $$file of stepping A was not copied"; exit 1; }; \
+	done
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -d $(STEPPING_B) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
@@ -62,10 +68,9 @@ stepping-b-designs:
 	  sed -E -i 's#"(rtl|tb)/#"$(STEPPING_B)/\1/#g' $$design; \
 	  if grep -q -E '"(rtl|tb)/' $$design; then echo "ERROR: $$design still names stepping A"; exit 1; fi; \
 	done
-	mkdir -p $(STEPPING_B)/signoff
-	sed -E 's#^design( *)= .*#design\1= "$(STEPPING_B)/designs/cbc_slice.json"#' signoff/cbc_slice.toml \
+	sed -E 's#^design( *)= .*#design\1= "$(STEPPING_B)/designs/cbc_slice.json"#' $(STEPPING_B)/signoff/cbc_slice.toml \
 	    > $(STEPPING_B)/signoff/cbc_slice_b.toml
-	sed -E 's#^design( *)= .*#design\1= "$(STEPPING_B)/design.json"#' signoff/cbc_top.toml \
+	sed -E 's#^design( *)= .*#design\1= "$(STEPPING_B)/design.json"#' $(STEPPING_B)/signoff/cbc_top.toml \
 	    > $(STEPPING_B)/signoff/cbc_top_b.toml
 	@for config in cbc_slice_b cbc_top_b; do \
 	  grep -q '^design *= "$(STEPPING_B)/' $(STEPPING_B)/signoff/$$config.toml \
