@@ -70,9 +70,10 @@ Target                      Result
 The copy is taken from a commit, so that edits in the working tree that are
 not committed yet never reach stepping B. An empty ``STEPPING_A_REF`` takes
 the working tree instead. ``stepping-b-sources`` fails when a hunk does not
-apply with its whole
-context, when a patch was applied before, or when a patch is missing or not
-in the order. The generated configurations differ from stepping A's only in
-the design file that they name, so they serve the function checks. A full
-sign-off of stepping B also needs its own netlist, layout and ``[frozen]``
-table, which these configurations do not yet give.
+apply with its whole context, when a patch was applied before, or when a
+patch is missing or not in the order.
+
+The generated configurations differ from stepping A's only in the design file
+that they name, so they serve the function checks. A full sign-off of
+stepping B also needs its own netlist, layout and ``[frozen]`` table, which
+these configurations do not yet give.
