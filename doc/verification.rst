@@ -297,3 +297,170 @@ The bench does not cover the following:
   after the second edge (random-start runs of the netlists fired them on
   garbage state at edge 1);
 - the ECOs, which have their own bench patches.
+
+7. Floorplan and ECO measurements
+=================================
+
+Three scripts of the project measure the floorplan and ECO targets that
+sign-off does not judge. Each prints one verdict line an item and exits
+non-zero on a miss and on an input that it cannot read whole. A miss listed
+in ``signoff/pending`` under the item's key is reported as open, and a listed
+item that passes fails as a stale row. The following table gives the
+scripts and their targets.
+
+========================  ===============================  ==================================================
+Target                    Script                           Reads
+========================  ===============================  ==================================================
+``make spine-count``      ``scripts/spine_count.tcl``      the top after global route (``6_1_grt.odb``), or
+                                                           any top database or routed DEF as ``SPINE_DB``
+``make abstract-check``   ``scripts/check_floorplan.tcl``  the slice abstract, or the LEF ``ABSTRACT_LEF``
+``make top-check``        ``scripts/check_floorplan.tcl``  the placed top with its slice master
+``make eco-bounds``       ``scripts/eco_bounds.tcl``       the DEFs ``ECO_DEF_A`` and ``ECO_DEF_B`` of one
+                                                           level in steppings A and B
+========================  ===============================  ==================================================
+
+7.1 Spine and band count
+------------------------
+
+The spine is the gap between the north and south slice rows, read from the
+boxes of the slice instances, and runs from the west edge of the west slices
+to the east edge of the east slices (x = 75.600 to 325.512 um). A vertical
+cut is placed every 0.5 um along it (``SPINE_STEP``), both ends included,
+and the die centre and the cuts at x = 76, 200 and 325 um of design review
+row DR-13 are added (``SPINE_CUTS``). A signal net counts once at a cut when
+one of its horizontal runs that reaches into the spine rows crosses the cut.
+A routed wire runs between the centres of its ends, and a global route guide
+between the centres of its first and last gcell, so a guide of one gcell
+crosses no cut. Nets are read from their routed wires where they have them
+and from their guides otherwise. Supply nets are left out, and clock nets
+count.
+
+The bands are the spans of the slice height that no M6 obstruction or pin
+shape of the slice abstract reaches, placed with the orientation of each
+copy. Band 1 is the one nearer the spine. The capacity of a band is the
+number of the top's M6 tracks that fit in it, and its use is the largest
+number of nets with M6 runs in the band at any cut across the slice. The
+report (``reports/spine_count.rpt`` of the top, or ``SPINE_REPORT``) lists
+every cut by layer, the nets at the worst cut grouped by the slice pins,
+register units or ports that they connect through repeaters, and each band.
+The following table gives the items and their limits (specification,
+section 6.4).
+
+==================  ===================================  ================================
+Item                Limit                                Key in ``signoff/pending``
+==================  ===================================  ================================
+``cut_wires``       300 signal wires at every cut        ``spine_count_cut_wires``
+``band_SLICE_N``    70% of the M6 tracks of the band     ``spine_count_band_SLICE_N``
+==================  ===================================  ================================
+
+The count was run on the databases of the following table. Run
+``top_route_010`` has the first floorplan, with the east slices mirrored in
+x. The third database is a copy of its global route in which two nets of
+every three lost their guides, made to see the count pass, and was not kept.
+
+================================  =======  ==============  ===============  ==============  =======
+Database                          Source   Worst cut       x = 76, 200.448  Bands over 70%  Verdict
+                                                           and 325 um
+================================  =======  ==============  ===============  ==============  =======
+``top_route_010``, global route   guides   676 at 227.5    361, 302, 401    5 of 8, up to   fail
+                                                                            99.4%
+``top_route_010``, routed         wires    675 at 226.5    373, 280, 383    5 of 8, up to   fail
+                                                                            100.0%
+global route with a third of the  guides   238 at 226.0    119, 105, 133    none, up to     pass
+guides kept                                                                 36.1%
+================================  =======  ==============  ===============  ==============  =======
+
+The guides and the routed wires of the same layout agree within 22 wires at
+every named cut and within one at the worst. The worst cut of 941 wires that
+the top floorplan document gives (section 7) counts the pin boxes of the
+placed nets, which give every net the whole span of its pins, and the
+floorplan check's ``spine_wires`` item still counts that way. The bands
+nearer the spine carry the payload buses and use 87.1 to 99.4% of their
+tracks by the guides of run ``top_route_010``.
+
+7.2 Slice abstract and orientations
+-----------------------------------
+
+The slice owns M1 to M5 over its whole outline and M6 outside the two
+reserved bands (specification, section 6.3). The floorplan check reads the
+slice abstract alone at the level ``abstract`` and, at the top, as the master
+of the placed slices. On each of M1 to M5 no area of the outline may be left
+without an obstruction or a pin shape, except within 0.2 um of a signal pin,
+where the obstruction can stand back so that the top's wire reaches the pin.
+On M6 the spans of the height that no shape reaches must be exactly two
+bands, of equal height within one pitch and a third of the height together,
+and every point outside them must be covered. The top check also holds the
+slices to their orientations. The following table gives the items.
+
+=====================  ==========================================================================
+Item                   Rule
+=====================  ==========================================================================
+``slice_m1_m5``        no open area on M1 to M5 farther than 0.2 um from a signal pin
+``slice_m6``           two equal M6 bands, a third of the height, and M6 covered outside them
+``slice_orientation``  ``u_slice0`` NW R0, ``u_slice1`` NE R0, ``u_slice2`` SW MX, ``u_slice3`` SE
+                       MX, each with its pins on the spine edge
+=====================  ==========================================================================
+
+The abstract items were seen on the abstracts of the following table. The
+last three are copies of the first, edited to see each rule pass and fail,
+and were not kept.
+
+==================================================  ===================================  ========================
+Abstract                                            ``slice_m1_m5``                      ``slice_m6``
+==================================================  ===================================  ========================
+slice views of run ``top_route_010``                fail, 780 (M4) to 6,265 um2 (M5)     pass, bands at 50.032 to
+                                                    open a layer                         69.936 and 84.656 to
+                                                                                         104.560 um, 33.4%
+the same with M1 to M5 obstructed over the slice    pass                                 pass
+the latter with one M6 obstruction cut to half      pass                                 fail, 2,647 um2 open
+the width
+the latter without the M6 obstruction between the   pass                                 fail, five openings
+bands
+==================================================  ===================================  ========================
+
+The placed top of run ``top_route_010``, with ``u_slice1`` in MY and
+``u_slice3`` in R180, fails ``slice_orientation``, and a copy of that
+placement with the two turned to R0 and MX passes it.
+
+7.3 ECO bounds
+--------------
+
+The specification limits each ECO to 150 added gates, 10 added flops and 1%
+of the instances moved (Kippen-CBC requirements, section 5). ECO 1 changes
+only the slice and ECO 2 only the top, so the DEFs of one level in steppings
+A and B measure one ECO. Instances are matched by name. The following table gives the
+counts.
+
+===================  =============================================================================
+Count                Definition
+===================  =============================================================================
+gates added          instances of B that A does not have, of kit cells other than fill, tap and
+                     decap cells; buffers, inverters and flops are gates
+flops added          gates added that are flip-flops or latches (``DFF``, ``SDF``, ``ASYNC_DFF``,
+                     ``DHL`` and ``DLL`` cells)
+instances moved      instances of A other than fill and decap cells that B places at another
+                     location or orientation or no longer has, as a share of those instances
+===================  =============================================================================
+
+A cell that B resizes in place is reported and not counted. Fill and decap
+cells are not counted as moved, because an ECO may take them out to make
+room. The items are ``gates``, ``flops`` and ``moved``, with the keys
+``eco_bounds_DESIGN_ITEM`` in ``signoff/pending``. No stepping B layout
+exists yet, and the script was seen on the DEFs of the following table. The
+edited copies were made in a build folder and were not kept.
+
+==========================================  ================================  =====  =====  ===============  =======
+Stepping A                                  Stepping B                        Gates  Flops  Moved            Verdict
+==========================================  ================================  =====  =====  ===============  =======
+``top_route_010``, detailed route           ``top_route_010`` after the       22     0      55 (0.08%)       pass
+                                            flow's ECO stage
+``top_route_010`` after the ECO stage       the same with 200 buffers added   200    0      0                fail
+the same                                    the same with 11 flops added      11     11     0                fail
+the same                                    the same with 700 cells moved     0      0      700 (1.02%)      fail
+                                            by one site
+the same                                    the same with 140 buffers and 9   149    9      600 (0.87%)      pass
+                                            flops added and 600 cells moved
+==========================================  ================================  =====  =====  ===============  =======
+
+The flow's ECO stage repairs timing and is not a functional ECO. Its row
+shows the counts on a real change of a routed database.
