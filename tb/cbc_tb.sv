@@ -2984,6 +2984,243 @@ module cbc_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // test=registers: every register link, back to back and across resets
+    // -------------------------------------------------------------------------
+    // Nibbles that differ in every position show a frame taken out of order
+    function automatic logic [31:0] link_pattern(int unsigned target, int unsigned round);
+      logic [31:0] value;
+      for (int nibble = 0; nibble < 8; nibble++) begin
+        value[4 * nibble +: 4] = 4'((nibble + 3 * target + 5 * round) % 16);
+      end
+      return (round % 2 == 1) ? ~value : value;
+    endfunction
+
+    // Target 0 to 3 are the slices, 4 the payload registers
+    function automatic logic [11:0] link_register(int unsigned target, int unsigned round);
+      logic [11:0] payload[6] = '{REG_REGION_BASE, REG_REGION_BASE + 12'h4, REG_RING_BASE, REG_RING_DESC_BASE,
+                                  REG_RING_TAIL, REG_QOS};
+      if (target < SLICES) begin
+        return slice_reg((round % 2 == 0) ? REG_INJECT_LO : REG_INJECT_HI, target);
+      end
+      return payload[round % 6];
+    endfunction
+
+    function automatic logic [31:0] link_mask(logic [11:0] address);
+      case (address)
+        REG_REGION_BASE, REG_REGION_BASE + 12'h4: return 32'h1_FFFF;
+        REG_RING_BASE:                            return 32'h3_FFFF;
+        REG_RING_DESC_BASE:                       return 32'h7FF_FFFF;
+        REG_RING_TAIL:                            return 32'hFFFF;
+        REG_QOS:                                  return 32'hFFF;
+        default:                                  return '1;
+      endcase
+    endfunction
+
+    // Payload registers written by this run are put back as programmed
+    task automatic restore_payload_registers();
+      for (int s = 0; s < SLICES; s++) begin
+        reg_write(REG_REGION_BASE + 12'(4 * s), 32'(region_base[s]));
+      end
+      reg_write(REG_RING_BASE, 32'(ring_base));
+      reg_write(REG_RING_DESC_BASE, 32'(ring_desc_base));
+      reg_write(REG_RING_TAIL, 32'(ring_seen));
+      reg_write(REG_QOS, 32'(qos));
+    endtask
+
+    // An access to one link target, cut by a reset of one domain a given
+    // number of core cycles into its wait states
+    task automatic link_access_cut(int unsigned target, bit core, int unsigned delay);
+      logic [11:0] address = link_register(target, delay);
+      logic [31:0] cut_value = link_pattern(target, delay + 7);
+      logic [31:0] data;
+      int          result;
+      bit          done = 0;
+      real         finish;
+      real         cut;
+      int          outcome;
+      string       domain = "fabric";
+      string       where = "the payload registers";
+
+      if (core) begin
+        domain = "core";
+      end
+      if (target < SLICES) begin
+        where = $sformatf("slice %0d", target);
+      end
+      step($sformatf("%s reset %0d cycles into a write to %s", domain, delay, where));
+      reg_write(address, link_pattern(target, delay));
+      fork
+        begin
+          logic [31:0] unused;
+          reg_access(1, address, cut_value, unused, outcome);
+          finish = $realtime;
+          done = 1;
+        end
+      join_none
+      while (!(u_ahb.data_phase && !ahb_hreadyout)) begin
+        @(posedge fab_sample);
+      end
+      cycles(delay);
+      @(posedge core_clk);
+      #(core_period * 0.4);
+      cut = $realtime;
+      if (core) begin
+        core_rst_n = 0;
+        cycles(8);
+        @(posedge core_clk);
+        #(core_period * 0.6);
+        core_rst_n = 1;
+      end else begin
+        fab_rst_n = 0;
+        fab_cycles(4);
+        @(posedge fab_clk);
+        #(0.2);
+        fab_rst_n = 1;
+      end
+      while (!done) begin
+        @(posedge fab_sample);
+      end
+      // The fabric side sees a core reset a few of its cycles late
+      if (finish <= cut && outcome != 0) begin
+        cbc_report::fail("register link", $sformatf("write to 0x%03h done ahead of the %s reset did not end OKAY",
+                                                    address, domain));
+      end else if (finish > cut + (core ? FAB_PERIOD * ARRIVAL_GRACE : 0.0) && outcome == 0) begin
+        cbc_report::fail("register link", $sformatf("write to 0x%03h cut by the %s reset ended OKAY", address, domain));
+      end
+
+      // First access after the fabric reset in the third fabric cycle; the
+      // same target must still answer, with the old or the cut value
+      if (core) begin
+        wait_slices_ready();
+        reg_expect(address, 0, link_mask(address), "register after the core reset");
+        program_registers();
+      end else begin
+        fab_cycles(2);
+        #(FAB_PERIOD * 0.3);
+        reg_access_sized(0, address, '0, 3'd2, 1, data, result);
+        if (result != 0 || ((data & link_mask(address)) !== (link_pattern(target, delay) & link_mask(address))
+                            && (data & link_mask(address)) !== (cut_value & link_mask(address)))) begin
+          cbc_report::fail("register link", $sformatf("0x%03h read in the third cycle after the fabric reset: %s with 0x%08h",
+                                                      address, result == 0 ? "OKAY" : result == 1 ? "ERROR" : "nothing", data));
+        end
+      end
+      reg_write(address, ~cut_value);
+      reg_expect(address, ~cut_value, link_mask(address), "register written after the reset");
+      if (target == SLICES) begin
+        restore_payload_registers();
+      end else begin
+        reg_write(address, 0);
+      end
+    endtask
+
+    task automatic test_registers();
+      logic [31:0]     data;
+      longint unsigned start;
+      int unsigned     longest[SLICES+1];
+      watchdog_cycles = 40000;
+      build_pool(3, 6);
+      start_up();
+
+      // The ring host writes RING_TAIL, so it runs only with the traffic
+      ring_auto = 0;
+      step("every link target holds what is written, in every nibble");
+      for (int round = 0; round < 6; round++) begin
+        for (int target = 0; target <= SLICES; target++) begin
+          logic [11:0] address = link_register(target, round);
+          start = core_cycle;
+          reg_write(address, link_pattern(target, round));
+          longest[target] = (core_cycle - start > longest[target]) ? core_cycle - start : longest[target];
+        end
+        for (int target = 0; target <= SLICES; target++) begin
+          logic [11:0] address = link_register(target, round);
+          start = core_cycle;
+          reg_expect(address, link_pattern(target, round), link_mask(address), "register link");
+          longest[target] = (core_cycle - start > longest[target]) ? core_cycle - start : longest[target];
+        end
+      end
+      for (int target = 0; target <= SLICES; target++) begin
+        cbc_report::note($sformatf("%s: the longest access took %0d core cycles",
+                                   target < SLICES ? $sformatf("slice %0d", target) : "payload registers",
+                                   longest[target]));
+      end
+      restore_payload_registers();
+      for (int s = 0; s < SLICES; s++) begin
+        reg_expect(slice_reg(REG_SLICE_STATUS, s), 32'h0016_1000, 32'h003F_1FFF, "SLICE_STATUS of an empty slice");
+        reg_expect(slice_reg(REG_REBUILD, s), 0, 3, "REBUILD before any rebuild");
+        reg_write(slice_reg(REG_INJECT_LO, s), 0);
+        reg_write(slice_reg(REG_INJECT_HI, s), 0);
+      end
+
+      // An all-zero mask armed and consumed by one tag write changes nothing
+      step("INJECT_GO reaches every slice");
+      for (int s = 0; s < SLICES; s++) begin
+        reg_write(slice_reg(REG_INJECT_GO, s), 32'hFFFF_FFFF);
+        model.slices[s].inject_armed = 1;
+        reg_expect(slice_reg(REG_SLICE_STATUS, s), 32'h0020_0000, 32'h0020_0000, "armed after INJECT_GO");
+        send(s % 2, OP_FILL, blk(s, 3, 64'h7700 + s), 1);
+        wait_quiet();
+        model.slices[s].inject_armed = 0;
+        reg_expect(slice_reg(REG_SLICE_STATUS, s), 0, 32'h0020_0000, "disarmed by the next tag write");
+      end
+
+      // The payload registers steer the traffic, so they are only read here
+      step("back-to-back transfers to every target in turn, under lookup traffic");
+      ring_auto = 1;
+      traffic_on = 1;
+      traffic_allowed = 1;
+      for (int round = 0; round < 4; round++) begin
+        bit          writes[$];
+        logic [11:0] addresses[$];
+        logic [31:0] wdatas[$];
+        logic [31:0] rdatas[$];
+        int          results[$];
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int target = 0; target <= SLICES; target++) begin
+            writes.push_back(pass == 0 && target < SLICES);
+            addresses.push_back((target < SLICES) ? link_register(target, round + target) : REG_QOS);
+            wdatas.push_back(link_pattern(target, round + 11));
+          end
+          writes.push_back(0);
+          addresses.push_back(pass == 0 ? REG_ID : stat_reg(round, EV_LOOKUP));
+          wdatas.push_back('0);
+        end
+        reg_sequence(writes, addresses, wdatas, rdatas, results);
+        foreach (addresses[i]) begin
+          int unsigned target = i % (SLICES + 2);
+          if (results[i] != 0) begin
+            cbc_report::fail("register link", $sformatf("back-to-back %s %0d of 0x%03h did not end OKAY",
+                                                        writes[i] ? "write" : "read", i, addresses[i]));
+          end else if (!writes[i] && target < SLICES && rdatas[i] !== link_pattern(target, round + 11)) begin
+            cbc_report::fail("register link", $sformatf("back-to-back read %0d of 0x%03h gave 0x%08h, written 0x%08h",
+                                                        i, addresses[i], rdatas[i], link_pattern(target, round + 11)));
+          end else if (!writes[i] && addresses[i] == REG_QOS && rdatas[i] !== 32'(qos)) begin
+            cbc_report::fail("register link", $sformatf("back-to-back read of QOS gave 0x%08h, programmed 0x%03h",
+                                                        rdatas[i], qos));
+          end else if (!writes[i] && addresses[i] == REG_ID && rdatas[i] !== ID_VALUE) begin
+            cbc_report::fail("register link", $sformatf("back-to-back read of ID gave 0x%08h", rdatas[i]));
+          end
+        end
+      end
+      traffic_on = 0;
+      wait_quiet();
+      ring_service();
+      ring_auto = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        reg_write(slice_reg(REG_INJECT_LO, s), 0);
+        reg_write(slice_reg(REG_INJECT_HI, s), 0);
+      end
+
+      // Delays that put the reset in the request frame, at the target and in
+      // the response frame
+      for (int target = 0; target <= SLICES; target++) begin
+        link_access_cut(target, 1, (longest[target] * (1 + 2 * target)) / 12);
+        link_access_cut(target, 0, (longest[target] * (2 + 2 * target)) / 12);
+      end
+      wait_quiet();
+      check_all_slices();
+    endtask
+
+    // -------------------------------------------------------------------------
     // test=random: random traffic against the model
     // -------------------------------------------------------------------------
     task automatic test_random();
@@ -3150,6 +3387,7 @@ module cbc_tb;
       "ecc":        bench.test_ecc();
       "core_reset": bench.test_core_reset();
       "fab_reset":  bench.test_fab_reset();
+      "registers":  bench.test_registers();
       "random":     bench.test_random();
       default:      cbc_report::fail("bench", $sformatf("no test named %s", test));
     endcase
