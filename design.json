@@ -4,6 +4,9 @@
     "rtl/common/cbc_pkg.sv",
     "rtl/common/cbc_clock_gate.sv",
     "rtl/common/cbc_fifo.sv",
+    "rtl/common/cbc_reg_initiator.sv",
+    "rtl/common/cbc_reg_stage.sv",
+    "rtl/common/cbc_reg_target.sv",
     "rtl/common/cbc_reset_retime.sv",
     "rtl/common/cbc_reset_sync.sv",
     "rtl/common/cbc_sram_256x128.sv",

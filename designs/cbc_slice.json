@@ -4,6 +4,7 @@
     "rtl/common/cbc_pkg.sv",
     "rtl/common/cbc_clock_gate.sv",
     "rtl/common/cbc_fifo.sv",
+    "rtl/common/cbc_reg_target.sv",
     "rtl/common/cbc_reset_retime.sv",
     "rtl/common/cbc_reset_sync.sv",
     "rtl/common/cbc_sram_256x128.sv",
@@ -38,6 +39,8 @@
   "bench": {
     "top": "cbc_tb",
     "files": [
+      "rtl/common/cbc_reg_initiator.sv",
+      "rtl/common/cbc_reg_stage.sv",
       "rtl/top/cbc_ahb_slave.sv",
       "rtl/top/cbc_channel_stage.sv",
       "rtl/top/cbc_cmd_arbiter.sv",

@@ -36,13 +36,11 @@ module cbc_slice
   input  logic                         free_ack,
   input  logic                         evict_ack,
 
-  // Register bus
-  input  logic                         reg_valid,
-  input  logic                         reg_write,
-  input  logic [2:0]                   reg_addr,
-  input  logic [31:0]                  reg_wdata,
-  output logic                         reg_ack,
-  output logic [31:0]                  reg_rdata,
+  // Register link
+  input  logic                         reg_req_valid,
+  input  logic [3:0]                   reg_req_data,
+  output logic                         reg_rsp_valid,
+  output logic [3:0]                   reg_rsp_data,
 
   // Statistics events
   output logic [EVENTS-1:0]            events
@@ -527,8 +525,32 @@ module cbc_slice
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
-  logic busy;
-  logic idle;
+  logic                      reg_valid;
+  logic                      reg_write;
+  logic [SREG_ADDR_BITS-1:0] reg_addr;
+  logic [31:0]               reg_wdata;
+  logic                      reg_ack;
+  logic [31:0]               reg_rdata;
+  logic                      busy;
+  logic                      idle;
+
+  cbc_reg_target #(
+    .ADDR_BITS  (SREG_ADDR_BITS),
+    .WRITE_BITS (32)
+  ) u_reg_target (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .req_valid (reg_req_valid),
+    .req_data  (reg_req_data),
+    .rsp_valid (reg_rsp_valid),
+    .rsp_data  (reg_rsp_data),
+    .reg_valid (reg_valid),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
 
   assign busy = !clear_done || alloc_busy || rebuilding;
   assign idle = !pipeline_busy && order_empty && !any_reserved && command_empty

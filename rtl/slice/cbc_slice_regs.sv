@@ -49,6 +49,7 @@ module cbc_slice_regs
   logic rebuild_seen_busy;
   logic low_clk;
   logic high_clk;
+  logic read_clk;
   logic [31:0] inject_low;
   logic [31:0] inject_high;
 
@@ -171,7 +172,16 @@ module cbc_slice_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read data is taken with the access and held until the next one, because
+  // the register link sends it out a nibble at a time.
+  cbc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     case (reg_addr)
       SREG_STATUS: begin
         reg_rdata <= {10'd0, inject_armed, ready, parity_error, idle, empty, busy, 3'd0, free_units};

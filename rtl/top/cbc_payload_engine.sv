@@ -66,13 +66,11 @@ module cbc_payload_engine
   input  logic              noc_rvalid,
   output logic              noc_rready,
 
-  // Register bus
-  input  logic              reg_valid,
-  input  logic              reg_write,
-  input  logic [3:0]        reg_addr,
-  input  logic [31:0]       reg_wdata,
-  output logic              reg_ack,
-  output logic [31:0]       reg_rdata
+  // Register link
+  input  logic              reg_req_valid,
+  input  logic [3:0]        reg_req_data,
+  output logic              reg_rsp_valid,
+  output logic [3:0]        reg_rsp_data
 );
 
   // ---------------------------------------------------------------------------
@@ -178,6 +176,14 @@ module cbc_payload_engine
   logic [1:0]          error_count;
   logic [9:0]          ingress_beats;
   logic [9:0]          egress_beats;
+
+  // Register access
+  logic                reg_valid;
+  logic                reg_write;
+  logic [3:0]          reg_addr;
+  logic [26:0]         reg_wdata;
+  logic                reg_ack;
+  logic [31:0]         reg_rdata;
 
   // ---------------------------------------------------------------------------
   // Die centre
@@ -441,6 +447,24 @@ module cbc_payload_engine
     .error_count            (error_count)
   );
 
+  cbc_reg_target #(
+    .ADDR_BITS  (4),
+    .WRITE_BITS (27)
+  ) u_reg_target (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (reg_req_valid),
+    .req_data  (reg_req_data),
+    .rsp_valid (reg_rsp_valid),
+    .rsp_data  (reg_rsp_data),
+    .reg_valid (reg_valid),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
   cbc_payload_registers u_registers (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -448,7 +472,7 @@ module cbc_payload_engine
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
+    .reg_wdata      ({5'b0, reg_wdata}),
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .region_base    (region_base),

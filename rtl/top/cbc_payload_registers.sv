@@ -73,8 +73,7 @@ module cbc_payload_registers
   // ---------------------------------------------------------------------------
   // Access register
   // ---------------------------------------------------------------------------
-  // The bus arrives from the register block across the die, so it is taken
-  // into a register first and answered one cycle later.
+  // The access is taken into a register first and answered one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;

@@ -97,6 +97,7 @@ module cbc_top
 
   localparam int SLICE_CHAINS = 9;
   localparam int TOP_CHAINS   = 15;
+  localparam int REG_LINKS    = SLICES + 1;
 
   // ---------------------------------------------------------------------------
   // Reset synchronizers
@@ -159,121 +160,117 @@ module cbc_top
   logic [SLICES-1:0][79:0]         slice_cmd_data;
   logic [SLICES-1:0]               slice_free_ack;
   logic [SLICES-1:0]               slice_evict_ack;
-  logic [SLICES-1:0]               slice_reg_valid;
-  logic [SLICES-1:0]               slice_reg_ack;
-  logic [SLICES-1:0][31:0]         slice_reg_rdata;
   logic [SLICES-1:0][EVENTS-1:0]   slice_events;
 
-  logic                            reg_write;
-  logic [3:0]                      reg_addr;
-  logic [31:0]                     reg_wdata;
+  // Register links, one a slice and the last for the payload engine, on
+  // the bridge side and the target side of the die-centre stage
+  logic [REG_LINKS-1:0]            bridge_req_valid;
+  logic [REG_LINKS-1:0][3:0]       bridge_req_data;
+  logic [REG_LINKS-1:0]            bridge_rsp_valid;
+  logic [REG_LINKS-1:0][3:0]       bridge_rsp_data;
+  logic [REG_LINKS-1:0]            target_req_valid;
+  logic [REG_LINKS-1:0][3:0]       target_req_data;
+  logic [REG_LINKS-1:0]            target_rsp_valid;
+  logic [REG_LINKS-1:0][3:0]       target_rsp_data;
 
   cbc_slice u_slice0 (
-    .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .scan_in    (scan_in[TOP_CHAINS + 0*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out   (scan_out[TOP_CHAINS + 0*SLICE_CHAINS +: SLICE_CHAINS]),
-    .ready      (slice_ready[0]),
-    .lane_valid (lane_valid[0]),
-    .lane_data  (lane_data),
-    .queue_used (queue_used[0]),
-    .rsp_valid  (slice_rsp_valid[0]),
-    .rsp_data   (slice_rsp_data[0]),
-    .cmd_valid  (slice_cmd_valid[0]),
-    .cmd_ready  (slice_cmd_ready[0]),
-    .cmd_data   (slice_cmd_data[0]),
-    .free_ack   (slice_free_ack[0]),
-    .evict_ack  (slice_evict_ack[0]),
-    .reg_valid  (slice_reg_valid[0]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr[2:0]),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (slice_reg_ack[0]),
-    .reg_rdata  (slice_reg_rdata[0]),
-    .events     (slice_events[0])
+    .core_clk      (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[TOP_CHAINS + 0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .ready         (slice_ready[0]),
+    .lane_valid    (lane_valid[0]),
+    .lane_data     (lane_data),
+    .queue_used    (queue_used[0]),
+    .rsp_valid     (slice_rsp_valid[0]),
+    .rsp_data      (slice_rsp_data[0]),
+    .cmd_valid     (slice_cmd_valid[0]),
+    .cmd_ready     (slice_cmd_ready[0]),
+    .cmd_data      (slice_cmd_data[0]),
+    .free_ack      (slice_free_ack[0]),
+    .evict_ack     (slice_evict_ack[0]),
+    .reg_req_valid (target_req_valid[0]),
+    .reg_req_data  (target_req_data[0]),
+    .reg_rsp_valid (target_rsp_valid[0]),
+    .reg_rsp_data  (target_rsp_data[0]),
+    .events        (slice_events[0])
   );
 
   cbc_slice u_slice1 (
-    .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .scan_in    (scan_in[TOP_CHAINS + 1*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out   (scan_out[TOP_CHAINS + 1*SLICE_CHAINS +: SLICE_CHAINS]),
-    .ready      (slice_ready[1]),
-    .lane_valid (lane_valid[1]),
-    .lane_data  (lane_data),
-    .queue_used (queue_used[1]),
-    .rsp_valid  (slice_rsp_valid[1]),
-    .rsp_data   (slice_rsp_data[1]),
-    .cmd_valid  (slice_cmd_valid[1]),
-    .cmd_ready  (slice_cmd_ready[1]),
-    .cmd_data   (slice_cmd_data[1]),
-    .free_ack   (slice_free_ack[1]),
-    .evict_ack  (slice_evict_ack[1]),
-    .reg_valid  (slice_reg_valid[1]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr[2:0]),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (slice_reg_ack[1]),
-    .reg_rdata  (slice_reg_rdata[1]),
-    .events     (slice_events[1])
+    .core_clk      (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[TOP_CHAINS + 1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .ready         (slice_ready[1]),
+    .lane_valid    (lane_valid[1]),
+    .lane_data     (lane_data),
+    .queue_used    (queue_used[1]),
+    .rsp_valid     (slice_rsp_valid[1]),
+    .rsp_data      (slice_rsp_data[1]),
+    .cmd_valid     (slice_cmd_valid[1]),
+    .cmd_ready     (slice_cmd_ready[1]),
+    .cmd_data      (slice_cmd_data[1]),
+    .free_ack      (slice_free_ack[1]),
+    .evict_ack     (slice_evict_ack[1]),
+    .reg_req_valid (target_req_valid[1]),
+    .reg_req_data  (target_req_data[1]),
+    .reg_rsp_valid (target_rsp_valid[1]),
+    .reg_rsp_data  (target_rsp_data[1]),
+    .events        (slice_events[1])
   );
 
   cbc_slice u_slice2 (
-    .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .scan_in    (scan_in[TOP_CHAINS + 2*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out   (scan_out[TOP_CHAINS + 2*SLICE_CHAINS +: SLICE_CHAINS]),
-    .ready      (slice_ready[2]),
-    .lane_valid (lane_valid[2]),
-    .lane_data  (lane_data),
-    .queue_used (queue_used[2]),
-    .rsp_valid  (slice_rsp_valid[2]),
-    .rsp_data   (slice_rsp_data[2]),
-    .cmd_valid  (slice_cmd_valid[2]),
-    .cmd_ready  (slice_cmd_ready[2]),
-    .cmd_data   (slice_cmd_data[2]),
-    .free_ack   (slice_free_ack[2]),
-    .evict_ack  (slice_evict_ack[2]),
-    .reg_valid  (slice_reg_valid[2]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr[2:0]),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (slice_reg_ack[2]),
-    .reg_rdata  (slice_reg_rdata[2]),
-    .events     (slice_events[2])
+    .core_clk      (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[TOP_CHAINS + 2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .ready         (slice_ready[2]),
+    .lane_valid    (lane_valid[2]),
+    .lane_data     (lane_data),
+    .queue_used    (queue_used[2]),
+    .rsp_valid     (slice_rsp_valid[2]),
+    .rsp_data      (slice_rsp_data[2]),
+    .cmd_valid     (slice_cmd_valid[2]),
+    .cmd_ready     (slice_cmd_ready[2]),
+    .cmd_data      (slice_cmd_data[2]),
+    .free_ack      (slice_free_ack[2]),
+    .evict_ack     (slice_evict_ack[2]),
+    .reg_req_valid (target_req_valid[2]),
+    .reg_req_data  (target_req_data[2]),
+    .reg_rsp_valid (target_rsp_valid[2]),
+    .reg_rsp_data  (target_rsp_data[2]),
+    .events        (slice_events[2])
   );
 
   cbc_slice u_slice3 (
-    .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .scan_in    (scan_in[TOP_CHAINS + 3*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out   (scan_out[TOP_CHAINS + 3*SLICE_CHAINS +: SLICE_CHAINS]),
-    .ready      (slice_ready[3]),
-    .lane_valid (lane_valid[3]),
-    .lane_data  (lane_data),
-    .queue_used (queue_used[3]),
-    .rsp_valid  (slice_rsp_valid[3]),
-    .rsp_data   (slice_rsp_data[3]),
-    .cmd_valid  (slice_cmd_valid[3]),
-    .cmd_ready  (slice_cmd_ready[3]),
-    .cmd_data   (slice_cmd_data[3]),
-    .free_ack   (slice_free_ack[3]),
-    .evict_ack  (slice_evict_ack[3]),
-    .reg_valid  (slice_reg_valid[3]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr[2:0]),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (slice_reg_ack[3]),
-    .reg_rdata  (slice_reg_rdata[3]),
-    .events     (slice_events[3])
+    .core_clk      (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[TOP_CHAINS + 3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out      (scan_out[TOP_CHAINS + 3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .ready         (slice_ready[3]),
+    .lane_valid    (lane_valid[3]),
+    .lane_data     (lane_data),
+    .queue_used    (queue_used[3]),
+    .rsp_valid     (slice_rsp_valid[3]),
+    .rsp_data      (slice_rsp_data[3]),
+    .cmd_valid     (slice_cmd_valid[3]),
+    .cmd_ready     (slice_cmd_ready[3]),
+    .cmd_data      (slice_cmd_data[3]),
+    .free_ack      (slice_free_ack[3]),
+    .evict_ack     (slice_evict_ack[3]),
+    .reg_req_valid (target_req_valid[3]),
+    .reg_req_data  (target_req_data[3]),
+    .reg_rsp_valid (target_rsp_valid[3]),
+    .reg_rsp_data  (target_rsp_data[3]),
+    .events        (slice_events[3])
   );
 
   // Top chains are stitched after synthesis
@@ -313,10 +310,6 @@ module cbc_top
   // ---------------------------------------------------------------------------
   // Register block
   // ---------------------------------------------------------------------------
-  logic        engine_reg_valid;
-  logic        engine_reg_ack;
-  logic [31:0] engine_reg_rdata;
-
   cbc_reg_block u_reg_block (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_sync_n),
@@ -335,15 +328,31 @@ module cbc_top
     .ahb_hresp        (ahb_hresp),
     .slice_ready      (slice_ready),
     .slice_events     (slice_events),
-    .reg_write        (reg_write),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
-    .slice_reg_valid  (slice_reg_valid),
-    .slice_reg_ack    (slice_reg_ack),
-    .slice_reg_rdata  (slice_reg_rdata),
-    .engine_reg_valid (engine_reg_valid),
-    .engine_reg_ack   (engine_reg_ack),
-    .engine_reg_rdata (engine_reg_rdata)
+    .slice_req_valid  (bridge_req_valid[SLICES-1:0]),
+    .slice_req_data   (bridge_req_data[SLICES-1:0]),
+    .slice_rsp_valid  (bridge_rsp_valid[SLICES-1:0]),
+    .slice_rsp_data   (bridge_rsp_data[SLICES-1:0]),
+    .engine_req_valid (bridge_req_valid[SLICES]),
+    .engine_req_data  (bridge_req_data[SLICES]),
+    .engine_rsp_valid (bridge_rsp_valid[SLICES]),
+    .engine_rsp_data  (bridge_rsp_data[SLICES])
+  );
+
+  // The register links run from the west end to every slice and to the east
+  // end, so each line is registered once at the die centre.
+  cbc_reg_stage #(
+    .LINKS (REG_LINKS)
+  ) u_reg_stage (
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .req_in_valid  (bridge_req_valid),
+    .req_in_data   (bridge_req_data),
+    .req_out_valid (target_req_valid),
+    .req_out_data  (target_req_data),
+    .rsp_in_valid  (target_rsp_valid),
+    .rsp_in_data   (target_rsp_data),
+    .rsp_out_valid (bridge_rsp_valid),
+    .rsp_out_data  (bridge_rsp_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -413,12 +422,10 @@ module cbc_top
     .noc_rlast         (noc_rlast),
     .noc_rvalid        (noc_rvalid),
     .noc_rready        (engine_rready),
-    .reg_valid         (engine_reg_valid),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_ack           (engine_reg_ack),
-    .reg_rdata         (engine_reg_rdata)
+    .reg_req_valid     (target_req_valid[SLICES]),
+    .reg_req_data      (target_req_data[SLICES]),
+    .reg_rsp_valid     (target_rsp_valid[SLICES]),
+    .reg_rsp_data      (target_rsp_data[SLICES])
   );
 
   // ---------------------------------------------------------------------------
