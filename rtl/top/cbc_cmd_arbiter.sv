@@ -31,6 +31,10 @@ module cbc_cmd_arbiter
 
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
 
+  logic [3:0]                  held;
+  logic [3:0]                  take;
+  logic [3:0]                  send;
+  logic [3:0][79:0]            head;
   logic [3:0][CREDIT_BITS-1:0] credits;
   logic [3:0]                  eligible;
   logic [1:0]                  last_grant;
@@ -39,10 +43,68 @@ module cbc_cmd_arbiter
   logic                        link_clk;
 
   // ---------------------------------------------------------------------------
+  // Input buffers
+  // ---------------------------------------------------------------------------
+  // Each slice's command is taken into a buffer of two words, and cmd_ready is
+  // a register that is high while a word is free at the coming edge. The grant
+  // below then works on registers alone, so no combinational path runs from
+  // one slice's pins to another's. Two words keep one command a cycle.
+  for (genvar s = 0; s < 4; s++) begin : g_buffer
+    logic             nonempty;
+    logic             room;
+    logic             write_select;
+    logic             read_select;
+    logic [1:0][79:0] words;
+    logic [1:0]       count;
+    logic [1:0]       count_next;
+
+    assign held[s]      = nonempty;
+    assign cmd_ready[s] = room;
+    assign take[s]      = cmd_valid[s] && room;
+    assign count        = nonempty ? (room ? 2'd1 : 2'd2) : 2'd0;
+    assign count_next   = count + 2'(take[s]) - 2'(send[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        nonempty     <= 1'b0;
+        room         <= 1'b0;
+        write_select <= 1'b0;
+        read_select  <= 1'b0;
+      end else begin
+        nonempty <= count_next != 2'd0;
+        room     <= count_next != 2'd2;
+        if (take[s]) begin
+          write_select <= !write_select;
+        end
+        if (send[s]) begin
+          read_select <= !read_select;
+        end
+      end
+    end
+
+    for (genvar w = 0; w < 2; w++) begin : g_word
+      logic word_clk;
+
+      cbc_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (take[s] && write_select == 1'(w)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        words[w] <= cmd_data[s];
+      end
+    end
+
+    assign head[s] = words[read_select];
+  end
+
+  // ---------------------------------------------------------------------------
   // Round-robin grant
   // ---------------------------------------------------------------------------
   for (genvar s = 0; s < 4; s++) begin : g_eligible
-    assign eligible[s] = cmd_valid[s] && (credits[s] != '0);
+    assign eligible[s] = held[s] && (credits[s] != '0);
   end
 
   always_comb begin
@@ -57,8 +119,8 @@ module cbc_cmd_arbiter
   end
 
   always_comb begin
-    cmd_ready = '0;
-    cmd_ready[grant_slice] = grant_any;
+    send = '0;
+    send[grant_slice] = grant_any;
   end
 
   // ---------------------------------------------------------------------------
@@ -73,7 +135,7 @@ module cbc_cmd_arbiter
       link_valid <= 1'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        credits[s] <= credits[s] - CREDIT_BITS'(cmd_ready[s]) + CREDIT_BITS'(link_credit[s]);
+        credits[s] <= credits[s] - CREDIT_BITS'(send[s]) + CREDIT_BITS'(link_credit[s]);
       end
       if (grant_any) begin
         last_grant <= grant_slice;
@@ -94,7 +156,7 @@ module cbc_cmd_arbiter
 
   always_ff @(posedge link_clk) begin
     link_slice <= grant_slice;
-    link_data  <= cmd_data[grant_slice];
+    link_data  <= head[grant_slice];
   end
 
   // ---------------------------------------------------------------------------
@@ -108,6 +170,15 @@ module cbc_cmd_arbiter
       free_ack  <= east_free_ack;
       evict_ack <= east_evict_ack;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // The east returns no credit that was not taken
+  for (genvar s = 0; s < 4; s++) begin : g_check
+    a_credit_range : assert property (@(posedge clk) disable iff (!rst_n)
+      credits[s] <= CREDIT_BITS'(QUEUE_DEPTH));
   end
 
 endmodule
