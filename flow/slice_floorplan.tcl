@@ -91,14 +91,22 @@ set blocked_area  [expr {$blocked_width * ($column_height + $halo)}]
 set halo_area     [expr {$blocked_area - $macro_area}]
 set core_target   [expr {$cell_area / $utilization + $blocked_area}]
 
-set core_height [expr {sqrt($core_target / $aspect)}]
-set core_height [expr {max($core_height, $column_height + $halo + $min_band)}]
-set core_height [snap_up $core_height [expr {2 * $row_height}]]
+set derived_height [expr {sqrt($core_target / $aspect)}]
+set derived_height [expr {max($derived_height, $column_height + $halo + $min_band)}]
+set derived_height [snap_up $derived_height [expr {2 * $row_height}]]
 # The width is a whole number of sites and half a width step over a step
 # multiple, so that the M5 pins stay on the top's M5 tracks in the mirrored
 # orientations (MY, R180) too.
-set core_width  [expr {[snap_up [expr {$core_target / $core_height - $width_step / 2}] $width_step] + $width_step / 2}]
+set derived_width  [expr {[snap_up [expr {$core_target / $derived_height - $width_step / 2}] $width_step] + $width_step / 2}]
+
+# The outline was frozen at RTL freeze from this derivation at 22,057 cells.
+# Later netlists keep it, and the derived outline is only reported.
+set core_width  119.016
+set core_height 119.340
 set rows        [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || $rows % 2} {
+    error "floorplan: the frozen height of $core_height um is not an even number of rows"
+}
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
@@ -182,6 +190,7 @@ puts $report [format "%-24s %12.1f um2" cell_area $cell_area]
 puts $report [format "%-24s %12.1f um2" macro_area $macro_area]
 puts $report [format "%-24s %12.1f um2" halo_area $halo_area]
 puts $report [format "%-24s %12.3f x %.3f um" core $core_width $core_height]
+puts $report [format "%-24s %12.3f x %.3f um" derived_core $derived_width $derived_height]
 puts $report [format "%-24s %12d" rows $rows]
 puts $report [format "%-24s %12.1f um2" row_area $row_area]
 puts $report [format "%-24s %12.1f %%" start_utilization [expr {100 * $cell_area / ($core_width * $core_height - $blocked_area)}]]
