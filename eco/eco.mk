@@ -85,11 +85,14 @@ stepping-b-designs:
 stepping-b-test: stepping-b-sources
 	$(MAKE) --no-print-directory -C $(STEPPING_B) -f tb/tb.mk BUILD=build test
 
-# The sign-off's design and bench checks of both levels on stepping B
+# The sign-off's design and bench checks on stepping B. The top is run after
+# a failure of the slice too, and the target fails if either fails.
 STEPPING_B_SIGNOFF_THREADS ?= 3
 
 stepping-b-bench: stepping-b-sources
-	signoff run $(STEPPING_B)/signoff/cbc_slice_b.toml -j $(STEPPING_B_SIGNOFF_THREADS) \
-	    --only design,bench --out $(STEPPING_B)/signoff/cbc_slice_b
-	signoff run $(STEPPING_B)/signoff/cbc_top_b.toml -j $(STEPPING_B_SIGNOFF_THREADS) \
-	    --only design,bench --out $(STEPPING_B)/signoff/cbc_top_b
+	@status=0; \
+	for level in cbc_slice cbc_top; do \
+	  signoff run $(STEPPING_B)/signoff/$${level}_b.toml -j $(STEPPING_B_SIGNOFF_THREADS) \
+	      --only design,bench --out $(STEPPING_B)/signoff/$${level}_b || status=1; \
+	done; \
+	exit $$status
