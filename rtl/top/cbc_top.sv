@@ -5,7 +5,7 @@
 module cbc_top
   import cbc_pkg::*;
 #(
-  parameter int SCAN_CHAINS = 51
+  parameter int SCAN_CHAINS = 53
 ) (
   // Clocks and resets
   input  logic                   core_clk,
@@ -96,7 +96,7 @@ module cbc_top
 );
 
   localparam int SLICE_CHAINS = 9;
-  localparam int TOP_CHAINS   = 15;
+  localparam int TOP_CHAINS   = 17;
   localparam int REG_LINKS    = SLICES + 1;
 
   // ---------------------------------------------------------------------------
