@@ -80,9 +80,8 @@ package cbc_ref_model;
   // ---------------------------------------------------------------------------
   // Timing rules
   // ---------------------------------------------------------------------------
-  // Register link frames, in core cycles
-  localparam int LINK_REQUEST_CYCLES   = 10;
-  localparam int LINK_RESPONSE_CYCLES  = 8;
+  // Cycle after the release of core_rst_n in which the ports are first ready
+  localparam int FIRST_READY_CYCLE     = 262;
 
   // Cycles with no issue after the one that takes REBUILD_s
   localparam int REBUILD_HOLD_CYCLES   = 258;

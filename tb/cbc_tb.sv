@@ -705,6 +705,38 @@ module cbc_tb;
     end
   end
 
+  // No unknown control output once each domain has been reset, and no
+  // unknown payload while its valid is high. Only the four-state simulator
+  // can fail this.
+  bit core_was_reset;
+  bit fab_was_reset;
+
+  always @(posedge core_sample) begin
+    if (!core_rst_n) begin
+      core_was_reset <= 1;
+    end else if (core_was_reset) begin
+      if ($isunknown({lookup0_req_ready, lookup0_rsp_valid, lookup1_req_ready, lookup1_rsp_valid, stream_in_tready,
+                      stream_out_tvalid, noc_awvalid, noc_wvalid, noc_bready, noc_arvalid, noc_rready})) begin
+        cbc_report::fail("unknown", "a ready or valid output of the core domain is unknown");
+      end
+      if ((lookup0_rsp_valid && $isunknown(lookup0_rsp_data)) || (lookup1_rsp_valid && $isunknown(lookup1_rsp_data))
+          || (stream_out_tvalid && $isunknown({stream_out_tdata, stream_out_tlast, stream_out_tid}))
+          || (noc_awvalid && $isunknown({noc_awaddr, noc_awlen, noc_awqos}))
+          || (noc_wvalid && $isunknown({noc_wdata, noc_wlast}))
+          || (noc_arvalid && $isunknown({noc_araddr, noc_arlen, noc_arqos}))) begin
+        cbc_report::fail("unknown", "an output is unknown while its valid is high");
+      end
+    end
+  end
+
+  always @(posedge fab_sample) begin
+    if (!fab_rst_n) begin
+      fab_was_reset <= 1;
+    end else if (fab_was_reset && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+      cbc_report::fail("unknown", "HREADYOUT or HRESP is unknown");
+    end
+  end
+
   // A core reset loses everything in flight and every register
   always @(negedge core_rst_n) begin
     reset_epoch++;
@@ -1439,35 +1471,98 @@ module cbc_tb;
       end
     endtask
 
-    // REBUILD_s of an empty idle slice, and a READ sent as the write ends.
-    // The slice takes the write after the request frame and at least a
-    // response frame before the AHB transfer ends, which bounds the READ's
-    // response from both sides.
-    task automatic timed_rebuild(int unsigned s, logic [42:0] probe);
-      longint unsigned start;
-      longint unsigned finish;
-      longint unsigned earliest;
-      longint unsigned latest;
-      longint unsigned answered;
+    // REBUILD_s of an empty idle slice with a READ miss sent a given number
+    // of cycles into the transfer. The transfer starts on a fabric clock
+    // edge, so that the slice takes the write at the same offset every time.
+    task automatic rebuild_with_read(int unsigned s, int unsigned delay, logic [42:0] probe, output bit accepted,
+                                     output longint unsigned start);
+      logic [31:0]     result;
+      bit              written = 0;
+      // Queued just after a fabric sample point, the job starts at the next
+      @(posedge fab_sample);
+      #0.1;
       start = core_cycle;
-      reg_write(slice_reg(REG_REBUILD, s), 1);
-      finish = core_cycle;
-      model.slices[s].rebuild();
+      fork
+        begin
+          reg_write(slice_reg(REG_REBUILD, s), 1);
+          written = 1;
+        end
+      join_none
+      cycles(delay);
       send(0, OP_READ, probe);
+      while (!written) begin
+        @(posedge core_sample);
+      end
+      reg_read(slice_reg(REG_REBUILD, s), result);
+      accepted = result[1:0] == 2'b01;
+      if (result[1:0] != 2'b01 && result[1:0] != 2'b10) begin
+        cbc_report::fail("rebuild", $sformatf("slice %0d REBUILD_s reads 0x%08h, neither accepted nor refused", s, result));
+      end
+      if (accepted) begin
+        model.slices[s].rebuild();
+      end
       wait_done();
-      answered = last_done[probe].response_cycle;
-      earliest = start + LINK_REQUEST_CYCLES + REBUILD_HOLD_CYCLES + ISSUE_RESPONSE_CYCLES + 1;
-      latest = finish - LINK_RESPONSE_CYCLES + REBUILD_HOLD_CYCLES + ISSUE_RESPONSE_CYCLES + 1;
-      if (last_done[probe].cycle + 3 + ISSUE_RESPONSE_CYCLES > latest) begin
-        latest = last_done[probe].cycle + 3 + ISSUE_RESPONSE_CYCLES;
+      expect_last(probe, ST_MISS, "READ sent into a rebuild");
+      do begin
+        reg_read(slice_reg(REG_SLICE_STATUS, s), result);
+      end while (result[16] && !cbc_report::finished);
+    endtask
+
+    // A READ sent long after the take waits in the request queue, and its
+    // answer gives the take cycle if the hold is as specified. A READ that
+    // the port takes two cycles before the take reaches S0 in the cycle after
+    // it, which leaves the slice idle for the write, and waits there. One
+    // taken a cycle earlier is in S0 during the take, so the rebuild is
+    // refused. A hold of another length moves the first answer, and the pair
+    // then fails.
+    task automatic rebuild_hold(int unsigned s, longint unsigned tag);
+      localparam int FROM_QUEUE = REBUILD_HOLD_CYCLES + 2 + ISSUE_RESPONSE_CYCLES;
+      localparam int FROM_S0    = REBUILD_HOLD_CYCLES + 1 + ISSUE_RESPONSE_CYCLES;
+      bit              accepted;
+      bit              ring_was_auto = ring_auto;
+      longint unsigned start;
+      longint unsigned take;
+      int unsigned     delay;
+      int unsigned     send_lag;
+      logic [42:0]     probe;
+
+      // The ring host's accesses would delay the write by their own length
+      ring_auto = 0;
+      while (ring_busy) begin
+        @(posedge core_sample);
       end
-      cbc_report::note($sformatf("slice %0d rebuild: AHB write cycles %0d to %0d, READ accepted at %0d answered at %0d, bounds %0d to %0d",
-                                 s, start, finish, last_done[probe].cycle, answered, earliest, latest));
-      if (answered < earliest || answered > latest) begin
-        cbc_report::fail("rebuild", $sformatf("slice %0d: READ sent as REBUILD_s was written answered at cycle %0d, outside %0d to %0d",
-                                              s, answered, earliest, latest));
+
+      delay = 60;
+      probe = blk(s, 250, tag);
+      rebuild_with_read(s, delay, probe, accepted, start);
+      send_lag = last_done[probe].cycle - start - delay;
+      take = last_done[probe].response_cycle - FROM_QUEUE;
+      cbc_report::note($sformatf("slice %0d rebuild: READ accepted %0d cycles into the transfer, answered at %0d, take at %0d by the hold",
+                                 s, last_done[probe].cycle - start, last_done[probe].response_cycle - start, take - start));
+      if (!accepted || take <= start + send_lag + 3) begin
+        cbc_report::fail("rebuild", $sformatf("slice %0d: READ %0d cycles into the transfer %s, answered at %0d",
+                                              s, delay, accepted ? "accepted" : "refused the rebuild",
+                                              last_done[probe].response_cycle));
+        ring_auto = ring_was_auto;
+        return;
       end
-      reg_expect(slice_reg(REG_REBUILD, s), 1, 3, "rebuild of an empty idle slice");
+
+      // The take stands at the same offset into every transfer
+      take -= start;
+      for (int early = 0; early < 2; early++) begin
+        delay = take - 2 - early - send_lag;
+        probe = blk(s, 250, tag + 1 + early);
+        rebuild_with_read(s, delay, probe, accepted, start);
+        if (accepted != (early == 0) || last_done[probe].cycle != start + take - 2 - early) begin
+          cbc_report::fail("rebuild", $sformatf("slice %0d: READ taken %0d cycles into the transfer, %0d before the take by the hold, %s the rebuild",
+                                                s, last_done[probe].cycle - start, start + take - last_done[probe].cycle,
+                                                accepted ? "let the slice take" : "made the slice refuse"));
+        end else if (accepted && last_done[probe].response_cycle - (start + take) != FROM_S0) begin
+          cbc_report::fail("rebuild", $sformatf("slice %0d: READ that reached S0 after the take answered %0d cycles after it, not %0d",
+                                                s, last_done[probe].response_cycle - (start + take), FROM_S0));
+        end
+      end
+      ring_auto = ring_was_auto;
     endtask
 
     // -------------------------------------------------------------------------
@@ -2332,7 +2427,7 @@ module cbc_tb;
       end
 
       step("rebuild: no request issues for 258 cycles after the slice takes REBUILD_s");
-      timed_rebuild(1, blk(1, 250, 64'hEFF));
+      rebuild_hold(1, 64'hF00);
       wait_quiet();
       check_slice(1);
 
@@ -2849,6 +2944,12 @@ module cbc_tb;
       wait_done();
       expect_last(first0, ST_MISS, "READ waiting at the port through the clear");
       expect_last(first1, ST_MISS, "INVALIDATE waiting at the port through the clear");
+      cbc_report::note($sformatf("lookup port 0 first ready in cycle %0d after the core reset ended",
+                                 u_checker.first_ready_cycle));
+      if (u_checker.first_ready_cycle != FIRST_READY_CYCLE) begin
+        cbc_report::fail("clear", $sformatf("lookup port 0 first ready in cycle %0d after the core reset, not in cycle %0d",
+                                            u_checker.first_ready_cycle, FIRST_READY_CYCLE));
+      end
       if (last_done.exists(first0) && last_done[first0].cycle != u_checker.first_ready_at) begin
         cbc_report::fail("DR-7", $sformatf("READ waiting since the reset ended was accepted at cycle %0d, the port was first ready at %0d",
                                            last_done[first0].cycle, u_checker.first_ready_at));
