@@ -60,8 +60,11 @@ burst that is in flight when the core reset arrives is abandoned on both sides.
 
 After ``core_rst_n`` is released, the slices clear their tag ways and link
 banks, which takes 256 cycles. No lookup request and no stream beat is
-accepted until this clear has ended. After that, the first access in the cycle
-after the clear ends is served normally.
+accepted until this clear has ended. The lookup ports are first ready in the
+262nd ``core_clk`` cycle after ``core_rst_n`` rises, the first being the
+cycle that ends with the first rising edge after the release. A request that
+waits at a port from the release is accepted in that cycle and served
+normally.
 
 Each domain sees the other domain's reset through its own reset
 synchronizer followed by two plain flops on the local clock, so that both edges
@@ -418,7 +421,11 @@ slots, from ``RING_TAIL`` to ``RING_HEAD``, before going to storage.
 
 The AHB-Lite slave runs on ``fab_clk``. Only 32-bit accesses to aligned
 addresses are supported. Every access is passed to the core domain and
-completes with wait states. An access with ``ahb_hsize`` other than 2, a
+completes with wait states. The slice and payload registers are reached over
+register links (section 7.1), which add the two frames and the die-centre
+stage to the crossing. With ``core_clk`` at 1.25 ns and ``fab_clk`` at 2.5 ns
+in the testbench's phase, a read of ID or STATUS has 7 wait states, an access
+to a slice register 18 and one to a payload register 19. An access with ``ahb_hsize`` other than 2, a
 misaligned address, an unmapped address or any access while the core domain
 is in reset gets a two-cycle ERROR response. Writes to read-only registers
 are ignored.
@@ -521,13 +528,16 @@ REBUILD_s then reads back which. A request written during the clear after
 reset is therefore refused, although the slice is then empty and idle.
 
 The rebuild is counted from the core cycle in which the slice takes the write
-from its register link (section 7.1). In the 258 cycles that follow, the
-slice issues no request and ``busy`` is high: one cycle to start the clear,
-the 256 cycles in which both link banks are written, and one to end it.
-Requests that reach the slice meanwhile wait in its request queue, and the
-lookup ports take requests for it only while that queue has room. The AHB
-transfer ends after the response frame, so at least 8 cycles of the rebuild
-have passed when it ends.
+from its register link (section 7.1). The slice must then be idle, so a
+request in S0 or later stages in that cycle makes it refuse the write. In the
+258 cycles that follow, the slice issues no request and takes none from its
+request queue, and ``busy`` is high: one cycle to start the clear, the 256
+cycles in which both link banks are written, and one to end it. A request
+that reached S0 before the hold waits there and issues in the next cycle,
+259 cycles after the take. One that waits in the request queue enters S0 then
+and issues a cycle later. The lookup ports take requests for the slice only
+while its queue has room. The AHB transfer ends after the response frame, so
+at least 8 cycles of the rebuild have passed when it ends.
 
 7. Slice partition ports
 ========================
@@ -609,7 +619,9 @@ Nibble     Content
 =========  ==================================================================
 
 The response frame has 8 nibbles, the read data [3:0] first, and is zero for
-a write. A slice uses word address [2:0] and bit 3 is zero: 0 SLICE_STATUS,
+a write. At its own pins, a slice takes the access in the cycle after the
+last request nibble, and its response frame starts two cycles after that.
+The payload registers start theirs three cycles after the take. A slice uses word address [2:0] and bit 3 is zero: 0 SLICE_STATUS,
 1 INJECT_LO, 2 INJECT_HI, 3 INJECT_GO and 4 REBUILD. The payload registers use
 all four bits, with word address ``(offset - 0x040) / 4`` for the offsets
 0x040 to 0x06C of table 6.2.

@@ -110,44 +110,87 @@ AHB-Lite                           zero-wait OKAY on an idle bus and during fabr
                                    no access waits more than 300 fabric cycles; random HSEL, HADDR, HWRITE and
                                    HSIZE in every IDLE cycle, random HWDATA outside write data phases
 Resets                             every ready and valid output low 1 ps after ``core_rst_n`` falls and in every
-                                   cycle of core reset; no lookup or stream beat accepted in the 256-cycle clear
+                                   cycle of core reset; no lookup or stream beat accepted in the 256-cycle clear;
+                                   lookup port 0 first ready in the 262nd cycle after the release
+Unknown values                     after each domain's first reset, no ready or valid output, HREADYOUT or HRESP
+                                   unknown, and no response, stream or NoC payload unknown while its valid is
+                                   high; only the four-state simulator can fail it
 =================================  ==============================================================================
+
+1.4 Timing checks
+-----------------
+
+Three behaviours of a slice are timed, with the limits that the reference
+model takes from the interface specification (sections 2.5 and 6.5). The
+following table gives them.
+
+==============================  ======  =====================================================================
+Check                           Run     Case and limit
+==============================  ======  =====================================================================
+Rebuild hold                    frames  REBUILD_s of an empty slice with one READ miss, each transfer started
+                                        on a fabric clock edge so that the slice takes the write at the same
+                                        offset: a READ sent long after the take gives the take cycle from its
+                                        answer (267 cycles later); a READ that the port takes two cycles
+                                        before it must leave the rebuild accepted and be answered 266 cycles
+                                        after the take, and one taken a cycle earlier must make the slice
+                                        refuse it
+Install rate                    frames  mean cycles between the responses of one-unit FILL misses to slice 1,
+                                        over the middle three quarters of each stream: 64 that split a frame
+                                        (at most 5.25), 48 from a stocked class (2.25) and 14 that each free
+                                        a clean victim (2.25)
+INSTALL among later READs       order   80 READ hits of slice 0 follow a WRITE while NoC reads take 40
+                                        cycles, so that the READ commands back up into the slice; at most 16
+                                        of them may read on the NoC before the WRITE's install burst lands
+==============================  ======  =====================================================================
+
+Each check was seen to fail on a copy of the RTL broken for it: a rebuild
+that ends one cycle early and a link clear four cycles short (the READ taken
+two cycles before the take made the slice refuse), an install step that
+spends one more cycle on every request (one miss every 3.00 cycles), and a
+blocked install command that no longer holds READs back (all 80 READs read
+ahead of the install).
 
 2. Runs
 =======
 
 The runs are listed in the following table, with the core cycles each takes.
-All eleven take about 10 s of processor time together.
+All twelve take about 13 s of processor time together (run ``make test`` on
+commit 6af32c4 and the bench of this document).
 
 =========================  ======  ===================================================================================
 Run                        Cycles  Covers
 =========================  ======  ===================================================================================
-``+test=workload``         61,700  payload write and read windows, lookup-rate window with a hot set, then 1,200
+``+test=workload``         64,900  payload write and read windows, lookup-rate window with a hot set, then 1,200
                                    random requests over all slices with evictions, for the power activity
-``+test=latency``          11,700  register reset values, RW and RO registers, ERROR for wrong size, misaligned and
+``+test=latency``          21,400  register reset values, RW and RO registers, ERROR for wrong size, misaligned and
                                    unmapped accesses, back-to-back transfers, READ hit latency on both ports and all
                                    slices
-``+test=order``            18,100  DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
+``+test=order``            22,400  DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
                                    write responses; WRITE after READ under slow reads; free and reuse of one frame
-                                   under a held READ; packets ahead of their requests and STAGING
-``+test=inflight``         31,200  DR-2; SR-2; DR-5 burst rate and same-set READ, WRITE, aging and INVALIDATE
+                                   under a held READ; packets ahead of their requests and STAGING; an INSTALL among
+                                   later READs
+``+test=inflight``         34,400  DR-2; SR-2; DR-5 burst rate and same-set READ, WRITE, aging and INVALIDATE
                                    sequences; DR-12 invalidate and re-install in one set; aging installs held in
                                    every entry, with bit 24 of a kept tag set and clear; every in-flight entry of
                                    every slice in use; responses held back with frames at odd units
-``+test=frames``           41,900  DR-3; DR-12 link words; SR-4; DR-6 fragmentation on every slice, reuse in place,
-                                   ALLOC_FAIL and rebuild; SR-1
-``+test=ring``             6,300   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
+``+test=frames``           51,600  DR-3; DR-12 link words; SR-4; install rates; rebuild hold; DR-6 fragmentation
+                                   on every slice, reuse in place, ALLOC_FAIL and rebuild; SR-1
+``+test=ring``             8,500   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
                                    descriptors, wrap of an eight-slot ring from all slices, clean victims, NOC_ERRORS
-``+test=ecc``              13,400  SEC-DED injection: corrected and scrubbed, errors in check and parity bits,
+``+test=ecc``              23,800  SEC-DED injection: corrected and scrubbed, errors in check and parity bits,
                                    detected errors and ECC_ERROR for every operation, INVALIDATE of the failing way;
                                    a data bit, a check bit and a double error in each of the four ways
-``+test=core_reset``       10,000  DR-7 at five phases, one with the clock stopped, and with AHB reads waiting;
+``+test=core_reset``       13,400  DR-7 at five phases, one with the clock stopped, and with AHB reads waiting;
                                    DR-8; SR-5 for the core reset
-``+test=fab_reset``        6,200   SR-5 for the fabric reset at five phases, with an AHB write or read waiting or
+``+test=fab_reset``        8,200   SR-5 for the fabric reset at five phases, with an AHB write or read waiting or
                                    an idle bus
-``+test=random +seed=1``   40,500  random traffic of 900 requests with random latency, back-pressure, gaps and
+``+test=registers``        18,800  DR-14: every slice and the payload registers written and read over their
+                                   register links with a different nibble in every place, INJECT_GO in every slice,
+                                   back-to-back transfers to all five targets under lookup traffic, and a write to
+                                   each target cut by a core reset and by a fabric reset
+``+test=random +seed=1``   42,700  random traffic of 900 requests with random latency, back-pressure, gaps and
                                    reserved bits, checked at a quiet point every 150 requests
-``+test=random +seed=2``   44,300  as above with another seed
+``+test=random +seed=2``   47,000  as above with another seed
 =========================  ======  ===================================================================================
 
 2.1 Design review rows
@@ -188,6 +231,15 @@ DR-11  none                   layout run
 DR-12  ``test=inflight``,     invalidate and re-install in one set; frees and pops of classes 1 to 3 and pops of the
        ``test=frames``        split remainders of classes 5 to 7, whose links share words with them; every run
                               reads back SRAM contents that were rewritten
+DR-13  none                   layout run
+DR-14  ``test=registers``,    every slice and the payload registers over their own register links, back to back
+       ``test=core_reset``,   and under traffic, with an access to each cut by each reset; each reset alone in
+       ``test=fab_reset``     mid-traffic; the first ready cycle after the core reset
+DR-15  none                   documents
+RV-8   every run, in four     all twelve runs in four states, with the unknown-value check (section 4.1)
+       states
+RV-9   ``test=frames``,       the rebuild hold, the install rates and an INSTALL among later READs (section 1.4)
+       ``test=order``
 SR-1   ``test=frames``        a one-unit block rewritten with 7 units while no class of 7 exists ends with
                               ALLOC_FAIL, and the block is removed and its unit freed; the same with 8 units in a
                               set whose way 0 holds an 8-unit block, which stays valid with its data
@@ -242,6 +294,23 @@ slice through the payload command queue, which the interface specification
 TEST=name`` runs one in four states. The simulator command lines are set in
 ``tools/tools.mk``. Output goes to ``build/tb/``.
 
+4.1 Four states
+---------------
+
+The workload run was reported not to finish in four states (design review
+finding RV-8). It was not seen to hang. ``make sim-4state TEST=workload``
+ended with BENCH PASS on commit 0ee5d81 at simulator seeds 1 to 6 and bench
+seeds 1 to 4, and on commit 6af32c4, with the register links and the
+registered command handshake, at seeds 1 to 3, in about 2 s each. The other
+eleven runs also pass in four states on commit 6af32c4. The design was not
+found to read an unknown value into a control decision. The bench now fails
+on any unknown control output (section 1.3), which was seen to fire on an RTL
+copy whose response collection register keeps its unknown start value through
+reset. A four-state run of the workload takes about 430 cycles fewer than the same
+run in two states (61,091 against 61,517 on commit 0ee5d81). The runs part
+in the start-up, where the first step begins 4 cycles later in four states.
+The cause of that was not traced, and no unknown output was seen in it.
+
 5. Choices where the specification is open
 ==========================================
 
@@ -286,11 +355,9 @@ The bench does not cover the following:
   the same cycles, and a rebuild needs the slice ready), and the eviction
   order queue reading empty while an acknowledge arrives (the top only
   acknowledges an EVICT that has left the slice);
-- three slice mutant survivors that change only timing which the
-  specification does not bound: a rebuild that ends one cycle earlier, so
-  that busy falls and the first request is taken one cycle sooner, a READ
-  that may take the last command queue place ahead of a blocked install
-  command, and an install stage that spends one more cycle on every entry;
+- a slice mutant survivor in a long counter: bit 10 of the class-1 frame
+  count stuck at 0 on a pop, which shows only when a pop finds more than
+  1,024 one-unit frames on the list;
 - the design's own assertions before the second ``core_clk`` edge of a
   run: the core logic's reset asserts on the first edge, so until then it
   holds its unknown starting value, and the bench switches the assertions on
