@@ -7,26 +7,22 @@
 #
 # The east slices' lookup groups and events talk to the west end and the
 # west slices' payload groups to the east end. Each such net gets a pair of
-# fixed repeaters at the height of the free band of its slice row: one in
-# the channel between the slice columns and one at the far end, just
-# outside the macros there. The net between them can only run straight over
-# the other column's slice in that band, so it never enters the spine, and
-# it is kept from further buffering. The short nets from the channel
-# repeater to the slice pins and from the far repeater to the logic stay
-# open to repair.
+# fixed repeaters at the height of one band of a slice row: one in the
+# channel between the slice columns and one at the far end, just outside
+# the macros there. The net between them can only run straight over the
+# other column's slice in that band, so it never enters the spine, and it is
+# kept from further buffering. The short nets from the channel repeater to
+# the slice pins and from the far repeater to the logic stay open to repair.
+#
+# The nets alternate between the two bands of a row, which the payload bus
+# shares. A request lane net reaches both east slices, so it crosses once,
+# in either row, and its channel repeater drives the pins of both.
 
 # =============================================================================
 # Places
 # =============================================================================
 proc overlaps {a0 a1 b0 b1} {
     expr {$a0 < $b1 && $b0 < $a1}
-}
-
-# Free band of a slice row, the one that the payload bus leaves free
-proc free_band {half} {
-    set bands [slice_bands $half]
-    if {[llength $bands] < 2} { error "crossing: fewer than two M6 bands on the $half side" }
-    lindex $bands [expr {$half eq "north" ? "end" : 0}]
 }
 
 # Macro boxes with their halos, in die coordinates
@@ -107,7 +103,8 @@ proc free_places {box width count} {
         }
     }
     if {[llength $places] < $count} {
-        error "crossing: [llength $places] places for $count repeaters in [lmap v $box {expr {double($v) / [ord::get_db_block] getDbUnitsPerMicron}}]"
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        error "crossing: [llength $places] places for $count repeaters in [lmap v $box {expr {double($v) / $dbu}}] um"
     }
     return $places
 }
@@ -115,9 +112,9 @@ proc free_places {box width count} {
 # =============================================================================
 # Nets of the crossing groups
 # =============================================================================
-# Each entry: slice half, far end, direction and the slice pins, in the
-# order of their place along the slice edge.
-set crossings {}
+# One job for each net and far end: its slice pins, the direction and the
+# slice rows they lie in.
+set jobs [dict create]
 foreach inst $slices {
     set box  [$inst getBBox]
     set half [expr {[$box yMin] > $middle ? "north" : "south"}]
@@ -130,8 +127,38 @@ foreach inst $slices {
         set hit 0
         foreach pattern $patterns { if {[string match $pattern $name]} { set hit 1; break } }
         if {!$hit} continue
-        lappend crossings [list $half $far [expr {[$iterm isInputSignal] ? "in" : "out"}] $iterm [[$iterm getBBox] xMin]]
+        set direction [expr {[$iterm isInputSignal] ? "in" : "out"}]
+        set key [expr {$direction eq "in" ? "[[$iterm getNet] getName] $far" : "[$inst getName]/$name"}]
+        dict lappend jobs $key [list $half $far $direction $iterm [[$iterm getBBox] xMin]]
     }
+}
+
+# Rows and bands: a net whose pins lie in both rows takes the rows in turn,
+# and the nets of a row and far end take its bands in turn.
+set lanes {}
+foreach half {north south} {
+    foreach far {west east} {
+        foreach band [slice_bands $half] { dict set lanes [list $half $far $band] {} }
+    }
+}
+set turn [dict create]
+set order [lsort -command {apply {{a b} {
+    expr {[lindex $a 1 0 4] < [lindex $b 1 0 4] ? -1 : [lindex $a 1 0 4] > [lindex $b 1 0 4]}
+}}} [lmap {key entries} $jobs {list $key $entries}]]
+foreach job $order {
+    lassign $job key entries
+    set halves [lsort -unique [lmap entry $entries {lindex $entry 0}]]
+    set far [lindex $entries 0 1]
+    if {[llength $halves] > 1} {
+        dict incr turn shared
+        set half [lindex {north south} [expr {[dict get $turn shared] % 2}]]
+    } else {
+        set half [lindex $halves 0]
+    }
+    set bands [slice_bands $half]
+    dict incr turn "$half $far"
+    set band  [lindex $bands [expr {[dict get $turn "$half $far"] % [llength $bands]}]]
+    dict lappend lanes [list $half $far $band] $entries
 }
 
 # =============================================================================
@@ -156,58 +183,97 @@ proc output_net {inst} {
     [$inst findITerm Y] getNet
 }
 
-set band_nets 0
+set band_nets  0
 set band_cells {}
-foreach half {north south} {
-    set band [free_band $half]
-    foreach far {west east} {
-        set group [lsort -integer -index 4 [lmap entry $crossings {
-            expr {[lindex $entry 0] eq $half && [lindex $entry 1] eq $far ? $entry : [continue]}
-        }]]
-        if {![llength $group]} continue
-        set channel [list [lindex [dict get $spans channel] 0] [lindex $band 0] \
-                          [lindex [dict get $spans channel] 1] [lindex $band 1]]
-        set near_places [free_places $channel $band_width [llength $group]]
-        set far_places  [free_places [end_box $far $band] $band_width [llength $group]]
-        set index 0
-        foreach entry $group near $near_places remote $far_places {
-            lassign $entry - - direction iterm
-            set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set tag  [format "band_%s_%s_%d" $half $far $index]
-            set location [lmap v [lrange $near 0 1] {expr {double($v) / $dbu}}]
-            set far_location [lmap v [lrange $remote 0 1] {expr {double($v) / $dbu}}]
-            if {$direction eq "in"} {
-                # Far end drives: the channel repeater drives the slice pin
-                # and the far repeater drives the channel repeater.
-                set exit [insert_buffer -buffer_cell $band_buffer -load_pins $pin -location $location \
-                    -buffer_name ${tag}_near -net_name ${tag}_pin]
-                set near_inst [place_fixed [get_full_name $exit] $near]
-                set far_inst [insert_buffer -buffer_cell $band_buffer \
-                    -load_pins [get_pins [$near_inst getName]/A] -location $far_location \
-                    -buffer_name ${tag}_far -net_name ${tag}_run]
-                set far_inst [place_fixed [get_full_name $far_inst] $remote]
-                set run [output_net $far_inst]
-            } else {
-                # The slice pin drives: the channel repeater takes it and the
-                # far repeater drives the far logic.
-                set net_name [[$iterm getNet] getName]
-                set first [insert_buffer -buffer_cell $band_buffer -net [get_nets $net_name] -location $location \
-                    -buffer_name ${tag}_near -net_name ${tag}_run]
-                set near_inst [place_fixed [get_full_name $first] $near]
-                set far_inst [insert_buffer -buffer_cell $band_buffer -net [get_nets [[output_net $near_inst] getName]] \
-                    -location $far_location -buffer_name ${tag}_far -net_name ${tag}_load]
-                set far_inst [place_fixed [get_full_name $far_inst] $remote]
-                set run [output_net $near_inst]
-            }
-            $run setDoNotTouch 1
-            lappend band_cells [get_cells [$near_inst getName]] [get_cells [$far_inst getName]]
-            incr band_nets
-            incr index
+set index      0
+dict for {lane group} $lanes {
+    if {![llength $group]} continue
+    lassign $lane half far band
+    set channel [list [lindex [dict get $spans channel] 0] [lindex $band 0] \
+                      [lindex [dict get $spans channel] 1] [lindex $band 1]]
+    set near_places [free_places $channel $band_width [llength $group]]
+    set far_places  [free_places [end_box $far $band] $band_width [llength $group]]
+    foreach entries $group near $near_places remote $far_places {
+        set direction [lindex $entries 0 2]
+        set tag [format "band_%s_%s_%d" $half $far $index]
+        set location     [lmap value [lrange $near 0 1] {expr {double($value) / $dbu}}]
+        set far_location [lmap value [lrange $remote 0 1] {expr {double($value) / $dbu}}]
+        if {$direction eq "in"} {
+            # The far end drives: the channel repeater drives the slice pins
+            # and the far repeater drives the channel repeater.
+            set pins [lmap entry $entries {
+                set iterm [lindex $entry 3]
+                get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }]
+            set near_inst [insert_buffer -buffer_cell $band_buffer -load_pins $pins -location $location \
+                -buffer_name ${tag}_near -net_name ${tag}_pin]
+            set near_inst [place_fixed [get_full_name $near_inst] $near]
+            set far_inst [insert_buffer -buffer_cell $band_buffer \
+                -load_pins [get_pins [$near_inst getName]/A] -location $far_location \
+                -buffer_name ${tag}_far -net_name ${tag}_run]
+            set far_inst [place_fixed [get_full_name $far_inst] $remote]
+            set run [output_net $far_inst]
+        } else {
+            # The slice pin drives: the channel repeater takes it and the
+            # far repeater drives the far logic.
+            set net_name [[[lindex $entries 0 3] getNet] getName]
+            set near_inst [insert_buffer -buffer_cell $band_buffer -net [get_nets $net_name] -location $location \
+                -buffer_name ${tag}_near -net_name ${tag}_run]
+            set near_inst [place_fixed [get_full_name $near_inst] $near]
+            set far_inst [insert_buffer -buffer_cell $band_buffer -net [get_nets [[output_net $near_inst] getName]] \
+                -location $far_location -buffer_name ${tag}_far -net_name ${tag}_load]
+            set far_inst [place_fixed [get_full_name $far_inst] $remote]
+            set run [output_net $near_inst]
         }
-        puts [format "crossing: %d %s nets of the %s row over the %s band at %.1f to %.1f um" \
-            [llength $group] [expr {$far eq "west" ? "lookup" : "payload"}] $half $half \
-            [expr {double([lindex $band 0]) / $dbu}] [expr {double([lindex $band 1]) / $dbu}]]
+        $run setDoNotTouch 1
+        lappend band_cells [get_cells [$near_inst getName]] [get_cells [$far_inst getName]]
+        incr band_nets
+        incr index
     }
+    puts [format "crossing: %3d nets to the %s end over the %s band at %.1f to %.1f um" \
+        [llength $group] $far $half [expr {double([lindex $band 0]) / $dbu}] [expr {double([lindex $band 1]) / $dbu}]]
 }
 set_dont_touch $band_cells
 puts "crossing: $band_nets band nets kept from buffering"
+
+# =============================================================================
+# Slice chain port buffers
+# =============================================================================
+# A slice chain's port stands on the die edge over its slice, and its port
+# buffer joins no unit. It is fixed in the spine row next to the slice pin,
+# so that port, buffer and pin line up on M7 and the chain wire never runs
+# along the spine.
+set spine_low  [tcl::mathfunc::max {*}[lmap inst $slices {
+    expr {[[$inst getBBox] yMax] < $middle ? [[$inst getBBox] yMax] : [$die yMin]}}]]
+set spine_high [tcl::mathfunc::min {*}[lmap inst $slices {
+    expr {[[$inst getBBox] yMin] > $middle ? [[$inst getBBox] yMin] : [$die yMax]}}]]
+set reach [expr {round($band_box_width / 2 * $dbu)}]
+set depth [expr {round(8 * $row_height * $dbu)}]
+set chain_buffers 0
+foreach inst $slices {
+    set north [expr {[[$inst getBBox] yMin] > $middle}]
+    foreach iterm [$inst getITerms] {
+        if {![string match scan_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] eq "scan_en"} continue
+        set buffer ""
+        foreach other [[$iterm getNet] getITerms] {
+            set candidate [$other getInst]
+            if {$candidate eq $inst || ![regexp {^BUF} [[$candidate getMaster] getName]]} continue
+            foreach pin [$candidate getITerms] {
+                if {[$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]]} { set buffer $candidate }
+            }
+        }
+        if {$buffer eq ""} continue
+        set x [[$iterm getBBox] xMin]
+        set box [expr {$north ? [list [expr {$x - $reach}] [expr {$spine_high - $depth}] [expr {$x + $reach}] $spine_high]
+                              : [list [expr {$x - $reach}] $spine_low [expr {$x + $reach}] [expr {$spine_low + $depth}]]}]
+        set place [lindex [free_places $box [[$buffer getMaster] getWidth] 1] 0]
+        if {[$buffer getRegion] ne "NULL"} { [$buffer getRegion] removeInst $buffer }
+        lassign $place px py orient
+        $buffer setOrient $orient
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus FIRM
+        incr chain_buffers
+    }
+}
+puts "crossing: $chain_buffers slice chain port buffers fixed in the spine by their pins"

@@ -76,28 +76,13 @@ save_stage final
 # =============================================================================
 # Reserved M6 bands
 # =============================================================================
-# The bands are the parts of each slice that its M6 obstructions leave free.
-# Only the payload bus nets, kept from buffering at placement, may use them.
+# The bands are the parts of each slice that its M6 obstructions leave free,
+# less the gaps over its supply straps. The payload buses and the crossing
+# groups, both kept from buffering at placement, use them, and other top
+# nets may take their free tracks.
 set bands {}
 foreach inst [find_macros $slice_master] {
-    set box    [$inst getBBox]
-    set master [$inst getMaster]
-    set flip   [expr {[$inst getOrient] in {MX R180}}]
-    set taken {}
-    foreach obstruction [$master getObstructions] {
-        if {[[$obstruction getTechLayer] getName] ne "M6"} continue
-        lappend taken [list [$obstruction yMin] [$obstruction yMax]]
-    }
-    set reach 0
-    foreach span [lsort -integer -index 0 $taken] {
-        lassign $span low high
-        if {$low > $reach} {
-            set y0 [expr {$flip ? [$master getHeight] - $low : $reach}]
-            set y1 [expr {$flip ? [$master getHeight] - $reach : $low}]
-            lappend bands [list [$box xMin] [expr {[$box yMin] + $y0}] [$box xMax] [expr {[$box yMin] + $y1}]]
-        }
-        set reach [expr {max($reach, $high)}]
-    }
+    lappend bands {*}[band_boxes $inst]
 }
 
 set intruders {}
@@ -138,7 +123,7 @@ report_stage final
 report_clock_arrivals $out_dir/reports/final.rpt
 set out [open $out_dir/reports/final.rpt a]
 puts $out "taps [dict size $planned] in place, antenna violations $antennas"
-puts $out "M6 bands: $payload payload nets, [llength $others] other nets"
+puts $out "M6 bands: $payload payload and crossing nets, [llength $others] other nets"
 foreach name [lrange $others 0 19] { puts $out "  band net $name" }
 close $out
 

@@ -52,3 +52,32 @@ proc find_macros {master} {
     }
     return $found
 }
+
+# Reserved M6 bands of a slice copy as {x0 y0 x1 y1} in die coordinates: the
+# parts of the slice that its M6 obstructions leave free, less the gaps over
+# its supply straps, which are under a micron.
+proc band_boxes {inst} {
+    global band_min_height
+    set least  [expr {round($band_min_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set box    [$inst getBBox]
+    set master [$inst getMaster]
+    set flip   [expr {[$inst getOrient] in {MX R180}}]
+    set taken {}
+    foreach obstruction [$master getObstructions] {
+        if {[[$obstruction getTechLayer] getName] ne "M6"} continue
+        lappend taken [list [$obstruction yMin] [$obstruction yMax]]
+    }
+    lappend taken [list [$master getHeight] [$master getHeight]]
+    set bands {}
+    set reach 0
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span low high
+        if {$low - $reach >= $least} {
+            set y0 [expr {$flip ? [$master getHeight] - $low : $reach}]
+            set y1 [expr {$flip ? [$master getHeight] - $reach : $low}]
+            lappend bands [list [$box xMin] [expr {[$box yMin] + $y0}] [$box xMax] [expr {[$box yMin] + $y1}]]
+        }
+        set reach [expr {max($reach, $high)}]
+    }
+    return $bands
+}

@@ -88,9 +88,63 @@ set_io_pin_constraint -pin_names [port_names noc_*] \
 set_io_pin_constraint -pin_names [port_names ahb_* fab_clk fab_rst_n] \
     -region [format "top:%.3f-%.3f" 1 [expr {$west_end - 1}]]
 
-# Scan ports leave through the channel between the south slices, next to the
-# slice scan pins at the die centre.
-set_io_pin_constraint -pin_names [port_names scan_* test_mode] \
+# =============================================================================
+# Slice chain ports
+# =============================================================================
+# The ports of a slice's own chains stand on the die edge beyond that slice,
+# over its scan pins, and reach them on M7 across the slice. Left in the
+# channel they put 72 wires along the spine to the mid-edge scan pins. Each
+# port takes the M7 track nearest its pin that keeps two tracks from the
+# other ports and clear of the M7 supply straps.
+set m7        [[[ord::get_db] getTech] findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set m7_step   [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
+set strap_pair [expr {round((2 * $m7_width + $m7_spacing) * $dbu)}]
+set strap_keep [expr {2 * $m7_step}]
+proc near_strap {x} {
+    global dbu m7_offset m7_pitch strap_pair strap_keep
+    set pitch [expr {round($m7_pitch * $dbu)}]
+    set left  [expr {round($m7_offset * $dbu) + (($x - round($m7_offset * $dbu)) / $pitch) * $pitch}]
+    expr {($x > $left - $strap_keep && $x < $left + $strap_pair + $strap_keep)
+          || $x > $left + $pitch - $strap_keep}
+}
+
+set chain_ports {}
+set taken {}
+foreach inst [find_macros $slice_master] {
+    set box   [$inst getBBox]
+    set north [expr {[$box yMin] * 2 > [$die yMax]}]
+    set y     [expr {$north ? $die_height : 0.0}]
+    set pins  {}
+    foreach iterm [$inst getITerms] {
+        if {![string match scan_in* [[$iterm getMTerm] getName]] &&
+            ![string match scan_out* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] != 1} continue
+        lappend pins [list [[$iterm getBBox] xMin] [[lindex [$net getBTerms] 0] getName]]
+    }
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin x name
+        set index [lsearch -sorted -integer -bisect $m7_tracks $x]
+        set index [expr {max(0, $index)}]
+        while {[near_strap [lindex $m7_tracks $index]] ||
+               [llength [lmap used $taken {expr {abs($used - [lindex $m7_tracks $index]) < $strap_keep ? 1 : [continue]}}]]} {
+            incr index
+        }
+        set track [lindex $m7_tracks $index]
+        lappend taken $track
+        place_pin -pin_name $name -layer M7 -location [list [expr {double($track) / $dbu}] $y] -force_to_die_boundary
+        lappend chain_ports $name
+    }
+}
+puts "pins: [llength $chain_ports] slice chain ports over their slices"
+
+# The top's own chains, scan enable and test mode leave through the channel
+# between the south slices.
+set channel_ports [lmap name [port_names scan_* test_mode] {
+    expr {$name in $chain_ports ? [continue] : $name}
+}]
+set_io_pin_constraint -pin_names $channel_ports \
     -region [format "bottom:%.3f-%.3f" [expr {$channel_low + 0.5}] [expr {$channel_high - 0.5}]]
 
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers

@@ -16,6 +16,11 @@ source $::env(SCAN_SWAP_TCL)
 global_connect
 
 # Port buffers come first, so that they join the units of their logic.
+# test_mode is held at 0 by case analysis, which keeps the port buffer and
+# the limit repair off its net, while sign-off still holds the slew of the
+# net that reaches every slice and both end regions (over 600 ps unbuffered).
+# The case is lifted until the limit repair is done.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
 # =============================================================================
@@ -41,37 +46,21 @@ set spans [dict create \
     channel [list $channel_low $channel_high]]
 
 # Reserved M6 bands of the slices on one side of the spine, as {low high}
-# in die coordinates: the parts of the slice that its M6 obstructions leave
-# free.
+# in die coordinates
 proc slice_bands {half} {
     global slices middle
     set bands {}
     foreach inst $slices {
-        set box [$inst getBBox]
-        if {($half eq "north") != ([$box yMin] > $middle)} continue
-        set master [$inst getMaster]
-        set flip   [expr {[$inst getOrient] in {MX R180}}]
-        set taken {}
-        foreach obstruction [$master getObstructions] {
-            if {[[$obstruction getTechLayer] getName] ne "M6"} continue
-            lappend taken [list [$obstruction yMin] [$obstruction yMax]]
-        }
-        set reach 0
-        foreach span [lsort -integer -index 0 $taken] {
-            lassign $span low high
-            if {$low > $reach} {
-                set y0 [expr {$flip ? [$master getHeight] - $low : $reach}]
-                set y1 [expr {$flip ? [$master getHeight] - $reach : $low}]
-                lappend bands [list [expr {[$box yMin] + $y0}] [expr {[$box yMin] + $y1}]]
-            }
-            set reach [expr {max($reach, $high)}]
-        }
+        if {($half eq "north") != ([[$inst getBBox] yMin] > $middle)} continue
+        foreach box [band_boxes $inst] { lappend bands [list [lindex $box 1] [lindex $box 3]] }
     }
     lsort -unique -integer -index 0 $bands
 }
 
-# A payload stage stands level with the band nearest the spine, so that its
-# bus runs straight over the slices on M6 and stays out of the spine.
+# A payload stage stands level with the two bands of its side, so that its
+# bus runs straight over the slices on M6, stays out of the spine and can
+# split over both bands. One band alone would hold the 257 install wires at
+# 83% of its tracks, against 70%.
 proc make_region {name half span members} {
     global block dbu row_height die
     set area 0.0
@@ -82,12 +71,13 @@ proc make_region {name half span members} {
     lassign $span low high
     set bands  [slice_bands $half]
     if {![llength $bands]} { error "place: no M6 band on the $half side" }
-    set band   [lindex $bands [expr {$half eq "north" ? 0 : "end"}]]
-    set centre [expr {([lindex $band 0] + [lindex $band 1]) / 2}]
+    set band_low  [tcl::mathfunc::min {*}[lmap band $bands {lindex $band 0}]]
+    set band_high [tcl::mathfunc::max {*}[lmap band $bands {lindex $band 1}]]
+    set centre    [expr {($band_low + $band_high) / 2}]
 
     # The box grows until its rows outside the SRAMs and their halos hold
     # the members at half density.
-    set height [expr {round(4 * $row_height * $dbu)}]
+    set height [expr {$band_high - $band_low}]
     while 1 {
         set bottom [expr {max([$die yMin], min([$die yMax] - $height, $centre - $height / 2))}]
         set box    [list $low $bottom $high [expr {$bottom + $height}]]
@@ -331,12 +321,11 @@ set spine_block [odb::dbBlockage_create $block \
 global_placement -density $place_density -skip_routability
 source $::env(SCAN_STITCH_TCL)
 
-# The end units have found their ends. They are released for timing-driven
-# placement, so that a cell between two units can move to the shorter side,
-# and only the centre unit stays held.
-foreach {name side patterns} $unit_regions {
-    if {$side ne "centre"} { odb::dbRegion_destroy [$block findRegion $name] }
-}
+# Every unit stays held through timing-driven placement. Every slice
+# interface is registered at both ends, so no path gains from a unit cell
+# in the channel, and released there, 88 command arbiter registers of the
+# NE slice's buffer moved into the channel between the south slices and
+# drew its command bus along the spine.
 
 # =============================================================================
 # Payload bus wires
@@ -373,6 +362,7 @@ odb::dbBlockage_destroy $spine_block
 # =============================================================================
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100
 
 detailed_placement

@@ -60,6 +60,8 @@ set spine_m5_pitch    21.6
 set m6_width          0.288
 set m6_pitch          10.8
 set m7_width          0.544
+set m7_spacing        0.128
+set m7_offset         3.6
 set m7_pitch          10.8
 set m8_width          1.6
 set m8_pitch          21.6
@@ -91,13 +93,13 @@ set payload_regions {
 # side east, so every unit talks to the slices from the end of its group.
 # Registers already in a payload region stay there.
 set unit_regions {
-    west_units   west   {u_lookup_router.* u_payload_engine.u_ingress.* u_reg_block.u_ahb_slave.*
-                         u_reg_block.u_reg_bridge.* u_reg_block.u_stat_counters.*
+    west_units   west   {u_lookup_router.* u_payload_engine.u_ingress.* u_reg_block.*
                          u_fab_reset_sync.* u_west_reset.*}
     east_units   east   {u_payload_engine.u_cmd_arbiter.* u_payload_engine.u_dispatch.*
                          u_payload_engine.u_noc_master.* u_payload_engine.u_egress.*
-                         u_payload_engine.u_registers.* u_east_reset.*}
-    centre_units centre {u_core_reset_sync.*}
+                         u_payload_engine.u_registers.* u_payload_engine.u_reg_target.*
+                         u_east_reset.*}
+    centre_units centre {u_core_reset_sync.* u_reg_stage.*}
 }
 set centre_density    0.25
 
@@ -105,6 +107,9 @@ set centre_density    0.25
 # the west slices' payload groups cross the column gap on band repeaters.
 set lookup_pins       {lane_valid* lane_data* queue_used* rsp_valid rsp_data* ready events*}
 set payload_pins      {cmd_valid cmd_ready cmd_data* free_ack evict_ack}
+# A gap between the slice's M6 obstructions is a band when it is at least
+# this tall. The gaps over its supply straps are under 1 um.
+set band_min_height   10.0
 set band_buffer       BUFx4_ASAP7_75t_L
 set band_box_width    6.0
 
@@ -130,6 +135,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew    25
 set clock_max_slew    45
 set route_adjustment  0.0
+# Signal wires that any cut of the spine may carry, on its horizontal layers
+set spine_layers      {M2 M4 M6}
+set spine_wires       290
+# Share of a band's M6 tracks that the router may fill
+set band_share        0.70
 set route_time_limit  3600
 # The spine is routed over its capacity (see the floorplan document), so the
 # router stops after a bounded number of passes and the flow goes on to GDS
