@@ -79,11 +79,11 @@ Port           Direction   Function
 =============  ==========  ===========================================================
 ``scan_en``    in          scan shift enable; also the test enable of every clock gate
 ``test_mode``  in          bypasses the reset synchronizers with the reset ports
-``scan_in``    in [50:0]   scan chain inputs
-``scan_out``   out [50:0]  scan chain outputs
+``scan_in``    in [52:0]   scan chain inputs
+``scan_out``   out [52:0]  scan chain outputs
 =============  ==========  ===========================================================
 
-Chains 0 to 14 belong to the top, and chains ``15 + 9*s`` to ``23 + 9*s``
+Chains 0 to 16 belong to the top, and chains ``17 + 9*s`` to ``25 + 9*s``
 to slice ``s``. Each chain holds flops of one clock domain only.
 
 2. Lookup ports

@@ -82,7 +82,7 @@ module cbc_tb;
   // ===========================================================================
   // Design
   // ===========================================================================
-  logic [50:0]          scan_out;
+  logic [52:0]          scan_out;
   logic                 lookup0_req_valid;
   logic                 lookup0_req_ready;
   logic [71:0]          lookup0_req_data;

@@ -91,7 +91,7 @@ module reset_xcheck;
   logic [31:0]   ahb_hrdata;
   logic          ahb_hreadyout;
   logic          ahb_hresp;
-  logic [50:0]   scan_out;
+  logic [52:0]   scan_out;
 
   logic          lookup0_req_valid = 1'b0;
   logic [71:0]   lookup0_req_data  = '0;
