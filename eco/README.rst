@@ -77,3 +77,122 @@ The generated configurations differ from stepping A's only in the design file
 that they name, so they serve the function checks. A full sign-off of
 stepping B also needs its own netlist, layout and ``[frozen]`` table, which
 these configurations do not yet give.
+
+4. Stepping B bench
+===================
+
+Stepping B's bench is stepping A's bench with the two bench patches. The
+reference model splits by the rule of the stepping under test, and every
+eviction burst's AWQOS is checked against EVICT_QOS_THRESHOLD and the egress
+occupancy. With ``+stepping=A`` the patched bench holds stepping A's rules
+instead, so that one workload can be run on both steppings. The patches add
+what the following table lists.
+
+======================  ==========================================================================
+Patch                   Content
+======================  ==========================================================================
+``eco1_bench.patch``    best-fit split rule and first-unit allocation in the reference model; run
+                        ``best_fit`` (smallest larger class while class 8 is free too, only class
+                        8 free, none free, with the fallback and ALLOC_FAIL cases that need it);
+                        the ``frames`` and ``inflight`` runs made to reach their cases under best
+                        fit; the fragmentation trace; ``+test=best_fit`` in ``tb/runs.txt`` and
+                        in both design files
+``eco2_bench.patch``    AWQOS of eviction payload and descriptor bursts; EVICT_QOS_THRESHOLD in
+                        the register map checks; cases at, one below and one above the threshold
+                        on eviction and install bursts, run at the end of ``ring`` (and alone as
+                        ``+test=evict_qos``); the QoS trace
+======================  ==========================================================================
+
+4.1 Eviction QoS check
+----------------------
+
+The bench cannot see the occupancy register, so it bounds the occupancy from
+the ports over every cycle in which a burst can have been queued, from the AW
+handshake of the burst two ahead of it to the cycle before AWVALID rises for
+it. R beats count in, and stream_out beats and eviction payload W beats count
+out. The lower bound takes R beats 4 cycles late and 32 beats less, for beats
+that have left the staging but not yet reached a port. These two margins are
+the bench's own. A burst whose lower bound exceeds THRESHOLD must carry 15,
+one whose upper bound is at most THRESHOLD must carry QOS[7:4], and in between
+either value passes. The directed cases hold the occupancy still, read it
+from STAGING and decide every payload burst exactly. Stepping B's runs write
+THRESHOLD = 24 at start-up, so that every run checks the rule.
+
+4.2 Traces
+----------
+
+The traces are made in the copy, where the bench is built a second time on
+stepping A's RTL, named by an absolute path:
+
+::
+
+    make stepping-b-sources
+    make -C build/stepping_b -f tb/tb.mk BUILD=build TRACE_RTL_A=$PWD/rtl trace
+
+Each trace run is checked like any other run and prints its table as lines
+that start with ``CSV``. The target fails when a run does not end with BENCH
+PASS or a table has no rows. The tables are written to
+``build/stepping_b/build/tb/trace`` as listed in the following table.
+
+=======================  ==================================================================================
+File                     Run
+=======================  ==================================================================================
+``fragmentation_a.csv``  ``+test=fragmentation +stepping=A`` on stepping A's RTL
+``fragmentation_b.csv``  ``+test=fragmentation`` on stepping B's RTL, with the same requests
+``evict_qos_b.csv``      ``+test=evict_qos_trace`` on stepping B's RTL
+=======================  ==================================================================================
+
+The fragmentation workload sends 3,600 requests to slice 2, drawn from the
+seed alone: WRITEs of 1 to 8 units (weights 5, 10, 15, 15, 15, 15, 15 and 10
+percent) and 15% INVALIDATEs, over 1,024 blocks, four in each set. A row is
+written every 100 requests at a quiet point, after the free units and the
+statistics of the slice have been compared with SLICE_STATUS_2 and its
+counters. Its columns are listed in the following table.
+
+==========================  ===========================================================
+Column                      Content
+==========================  ===========================================================
+``stepping``                A or B
+``requests``                requests sent so far
+``cycle``                   core cycle of the row
+``held_units``              units of valid blocks
+``free_units``              units on the free lists
+``free_units_classN``       units in free frames of class N, for N = 1 to 8
+``largest_free_class``      largest class with a free frame
+``allocations``             frames taken from the free lists
+``splits``                  allocations that split a larger frame
+``alloc_fails``             requests that ended with ALLOC_FAIL
+``fallback_reuses``         misses served by reusing a victim's frame in place
+==========================  ===========================================================
+
+The QoS trace runs random traffic on every slice in five phases of 300
+requests, with THRESHOLD at 0, 8, 24, 48 and 96 and stream_out ready in 25%
+of the cycles, so that READ payload builds up in egress staging while
+evictions are written. Each write burst is a row with the columns in the
+following table.
+
+==========================  ===========================================================
+Column                      Content
+==========================  ===========================================================
+``kind``                    install, eviction (payload) or descriptor
+``awvalid_cycle``           first cycle of AWVALID for the burst
+``aw_handshake_cycle``      cycle of the AW handshake
+``beats``                   burst length
+``awqos``                   AWQOS of the burst
+``qos_field``               QOS[3:0] for installs, QOS[7:4] for evictions
+``threshold``               THRESHOLD in force
+``occupancy_low_units``     lower bound of the egress occupancy, in 64-byte units
+``occupancy_high_units``    upper bound of the egress occupancy, in 64-byte units
+``expected``                base, raised or either, as judged by section 4.1
+==========================  ===========================================================
+
+4.3 Making the bench patches
+----------------------------
+
+The bench patches are made with ``git diff`` from a branch of two commits on
+``main`` (``eco-bench``), ECO 1's bench first, which change nothing outside
+``tb/``, ``design.json`` and ``designs/``. The first patch is the diff from
+``main`` to the first commit and the second the diff between the two commits,
+each written below a few lines that name the commits. When stepping A's bench
+changes, the branch is rebased onto ``main`` and both patches are written
+again.
