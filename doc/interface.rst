@@ -64,7 +64,8 @@ accepted until this clear has ended. The lookup ports are first ready in the
 262nd ``core_clk`` cycle after ``core_rst_n`` rises, the first being the
 cycle that ends with the first rising edge after the release. A request that
 waits at a port from the release is accepted in that cycle and served
-normally.
+normally. The slices and the top's units take one synchronized core reset
+and leave reset in the same cycle.
 
 Each domain sees the other domain's reset through its own reset
 synchronizer followed by two plain flops on the local clock, so that both edges

@@ -355,9 +355,11 @@ The bench does not cover the following:
   the same cycles, and a rebuild needs the slice ready), and the eviction
   order queue reading empty while an acknowledge arrives (the top only
   acknowledges an EVICT that has left the slice);
-- a slice mutant survivor in a long counter: bit 10 of the class-1 frame
-  count stuck at 0 on a pop, which shows only when a pop finds more than
-  1,024 one-unit frames on the list;
+- a slice mutant survivor in a long counter: bit 10 of the frame count of
+  the two-unit class stuck at 0 on a pop, which shows only when a pop finds
+  more than 1,024 two-unit frames on the list. Freeing that many takes more
+  than 1,024 installs of at least 65 beats, about 67,000 stream cycles,
+  which no run affords;
 - the design's own assertions before the second ``core_clk`` edge of a
   run: the core logic's reset asserts on the first edge, so until then it
   holds its unknown starting value, and the bench switches the assertions on
