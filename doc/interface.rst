@@ -246,12 +246,12 @@ each miss frees a clean victim, the class holds     2, while the free
 frames                                              queue has room
 ==================================================  ==================
 
-In a long stream in which every miss frees a frame, the push engine sets the
-rate at one miss every four cycles or more.
+In a longer stream in which every miss frees a frame, the free queue fills,
+and the push engine then sets the rate near one miss every four cycles.
 
 READ and INVALIDATE commands go into the same queue when they leave S5,
 which is earlier than the install step, so those of later requests to other
-sets can leave the slice ahead of a WRITE's or FILL's commands. Only the ones
+sets can leave the slice ahead of a WRITE's or FILL's commands. Only those
 that issue before the install step can do so, and one more. A command of the
 install step that finds the queue without room holds back every READ and
 INVALIDATE at the slice input until it has been taken, and at most one of
@@ -622,7 +622,9 @@ Nibble     Content
 The response frame has 8 nibbles, the read data [3:0] first, and is zero for
 a write. At its own pins, a slice takes the access in the cycle after the
 last request nibble, and its response frame starts two cycles after that.
-The payload registers start theirs three cycles after the take. A slice uses word address [2:0] and bit 3 is zero: 0 SLICE_STATUS,
+The payload registers start theirs three cycles after the take.
+
+A slice uses word address [2:0] and bit 3 is zero: 0 SLICE_STATUS,
 1 INJECT_LO, 2 INJECT_HI, 3 INJECT_GO and 4 REBUILD. The payload registers use
 all four bits, with word address ``(offset - 0x040) / 4`` for the offsets
 0x040 to 0x06C of table 6.2.
