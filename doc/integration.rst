@@ -139,53 +139,129 @@ models merge a write into the old word.
 8. Steppings and views
 ======================
 
-Stepping A is the frozen design. Stepping B carries ECO 1 (best-fit split)
-and ECO 2 (eviction QoS), which are patches in ``eco/`` that make applies to a
-copy of stepping A's sources (``make stepping-b-sources``). Their layout is to
-be made by scripts on stepping A's routed databases.
+Stepping A is the frozen design. Stepping B carries ECO 1 (best-fit split) and
+ECO 2 (eviction QoS), which are patches in ``eco/`` that make applies to a
+copy of stepping A's sources (``make stepping-b-sources``). Its layout is made
+by scripts on stepping A's routed databases (``eco/layout.mk``).
 
-The following table gives the hand-off views of stepping A and the make
-target that writes each. The paths of built views are under ``build/``.
+8.1 Files
+---------
 
-=============  ===============================================  ===============================================
-View           ``cbc_slice``                                    ``cbc_top``
-=============  ===============================================  ===============================================
-GDS            ``cbc_slice/6_final.gds`` (``make slice-gds``)   ``cbc_top/final.gds``, merged with the slice
-                                                                GDS (``make top-gds``)
-LEF abstract   ``cbc_slice/views/cbc_slice.lef``                not built by make
-               (``make slice-views``)
-Liberty        ``cbc_slice/views/cbc_slice_SS.lib``, ``_TT``    not built by make
-               and ``_FF``, one corner a session
-               (``make slice-views``)
-Netlist        ``cbc_slice/6_final.v`` (``make slice-final``)   ``flat/cbc_top.v``, written from the final
-                                                                database for flat timing
-                                                                (``make flat-timing``)
-SPEF           ``cbc_slice/views/cbc_slice_SS.spef``, ``_TT``   ``flat/cbc_top.spef``, one extraction for
-               and ``_FF`` (``make slice-views``)               every corner (``make flat-timing``)
-SDC            ``constraints/cbc_slice.sdc``, both modes        ``constraints/cbc_top.sdc``, both modes
-=============  ===============================================  ===============================================
+The hand-off views are written by ``make handoff`` for stepping A and by
+``make handoff-b`` for stepping B. Each target builds the final stages of
+both levels first, then writes one folder a level under ``build/handoff/A``
+or ``build/handoff/B`` and checks it (section 8.3). The following table gives
+the files of a level folder, where LEVEL is ``cbc_slice`` or ``cbc_top``.
 
-The kit has one set of extraction rules, so the three SPEF files of the slice
+=========================================  ==================================================================
+File                                       Content
+=========================================  ==================================================================
+``LEVEL.gds``                              layout with the top cell LEVEL; the top's holds the slice layout as
+                                           cell ``cbc_slice``, placed four times
+``LEVEL.lef``                              abstract
+``LEVEL_SS.lib``, ``_TT``, ``_FF``         timing model, one corner a session
+``LEVEL.v``                                netlist without supply pins, fillers, taps and decaps
+``LEVEL_pg.v``                             netlist with VDD and VSS and every cell
+``LEVEL_SS.spef``, ``_TT``, ``_FF``        parasitics, one extraction a session
+``LEVEL.sdc``, ``sdc.tcl``                 the level's constraints and the port-budget procedures they source
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``    the constraints of one mode
+``manifest.txt``                           size, SHA-256 checksum and commit of every file above
+=========================================  ==================================================================
+
+The slice folder takes the abstract, timing views and SPEF files that the
+slice flow wrote (``make slice-views``), because these are the views that
+the top was built and signed off on. The slice's Liberty views are written
+from an SDC without a driving cell on the clock port, one corner a session,
+because a view written with several corners loaded carries the slow
+clock-to-output into the fast view.
+
+The top's views are written from its final database in the same way: the
+timing models from a copy of ``constraints/cbc_top.sdc`` without its
+``set_driving_cell`` line, since that file has no switch for it, and each
+corner in a session of its own. A model of the whole top takes about ten
+seconds a corner. Both levels' models are written in the layout flow's mode,
+with the ``func`` periods and ``scan_en`` free, and ``test_mode`` is held at 0
+at the top and left free in the slice. Path exceptions with ``-through`` or
+``-to`` are not carried into a model, so a model can be tighter than its
+level's own timing.
+
+The top's abstract keeps the drawn shapes within 1 um of the die edge, where
+the chip's wires reach the ports. Inside that band it closes M1 to M7, it
+closes M8 over the whole die, and it closes M9 everywhere but on the 38
+supply straps, which are the pins VDD and VSS. Neither abstract carries
+antenna areas, so the chip's antenna check does not see the gates behind a
+block pin.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics and the corners differ in their libraries alone.
-The slice's Liberty views are written from an SDC without a driving cell on
-the clock port, one corner a session, because a view written with several
-corners loaded carries the slow clock-to-output into the fast view. Each SDC
-serves both modes from one file: the mode is chosen by ``SIGNOFF_MODE``
-(``func`` or ``shift``), and no file is written for each mode.
+The top is extracted in the mode that keeps grounded parasitics of a layout
+with opens or shorts, which the top's route still has (section 8.4).
 
-The following views are not yet built by make:
+The netlists without supplies leave out the cells that have supply pins
+alone, so that a timer links them with the kit's Liberty. The top's netlist
+instantiates the slices as ``cbc_slice`` (``u_slice0`` to ``u_slice3``).
 
-- every view of stepping B, at both levels: ``eco/`` builds its sources and
-  bench only;
-- the top's LEF abstract and its Liberty at SS, TT and FF;
-- the top's netlist and SPEF as hand-off targets of their own; the files of
-  ``make flat-timing`` serve its timing run, and the SPEF is one extraction,
-  not one for each corner;
-- an SDC file for each mode.
+8.2 Constraints
+---------------
 
-Stepping A's views will be written again once the revised RTL of the slice
-interface is routed, and the views of the first pass (run ``top_route_010``)
-are then replaced.
+Each level's SDC serves both modes and reads the mode from ``SIGNOFF_MODE``
+(``func`` or ``shift``). A mode file sets ``SIGNOFF_MODE``, marks the clock
+tree as built and sources ``LEVEL.sdc`` from its own folder, which sources
+``sdc.tcl`` beside it. Because the tree is marked as built, the port budgets
+are counted from the registers' mean clock arrival in the netlist that is
+read. The mode files therefore serve the routed netlist and the SPEF of the
+same folder, read before them, and not a netlist without a clock tree.
+
+The clock periods of the two modes are those of section 3. ``shift`` holds
+``scan_en`` and ``test_mode`` at 1, and ``func`` holds them at 0.
+
+8.3 Checks
+----------
+
+Every hand-off is checked before the target ends. The following table gives
+the checks, which all run, and the target fails if any of them fails.
+
+==============  ===========  ===========================================================================
+Check           Tool         Fails on
+==============  ===========  ===========================================================================
+GDS             KLayout      a top cell other than LEVEL, or a top that places no slice cell or an
+                             empty one
+Abstract        layout tool  a read error or warning, a class other than BLOCK, supply pins other than
+                             VDD and VSS
+Liberty         OpenSTA      a read error or warning, a missing cell or timing arc, pins that differ
+                             between the corners
+SPEF            OpenSTA      an unannotated driver whose net has a load, or a partly annotated driver,
+                             at any corner
+SDC             OpenSTA      any message on the handed-off files, read in ``func`` at SS, TT and FF
+                             and in ``shift`` at SS
+Pins            make         abstract pins, Liberty pins and netlist ports that differ
+Slice abstract  layout tool  a handed-off slice abstract whose outline, pins or obstructions differ
+                             from the slice master in the top's final database
+Manifest        make         a view that is missing or empty, a file that no view names, or a view
+                             changed after the manifest was written
+==============  ===========  ===========================================================================
+
+A routed netlist leaves a driver unannotated where its net has no wire,
+which is the case only for an output that drives nothing. In the hand-off of
+the databases of run ``top_route_010``, top and slice, every check passed,
+and the unannotated drivers were 138 in the slice and 34 at the top, all of
+them the unused inverted carry output (CON) of a full adder.
+
+8.4 Open items
+--------------
+
+The following items are not covered by the views:
+
+- Stepping B's views are written by ``make handoff-b`` from the ECO stages
+  of ``eco/layout.mk`` and have not been built yet.
+- The top's route still has opens and shorts, and its sign-off is open
+  (``signoff/pending``), so the top's SPEF and timing models hold the
+  parasitics of an unfinished route.
+- The SRAMs have a typical timing view only and no layout (section 7), so
+  every timing model is an estimate and the GDS holds empty SRAM cells.
+- Stepping A's views will be written again once the revised RTL of the slice
+  interface is routed, and the views of the first pass (run
+  ``top_route_010``) are then replaced.
 
 9. Test
 =======
