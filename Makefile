@@ -22,6 +22,7 @@ all: flow
 -include flow/flat.mk
 -include flow/measure.mk
 -include eco/eco.mk
+-include eco/layout.mk
 -include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
