@@ -43,6 +43,7 @@ lappend spans [list $low $height]
 # allowed inside the slice is judged by sign-off.
 set m5_width  0.216
 set m5_pitch  5.400
+set m5_offset 1.350
 set m6_width  0.288
 set m6_pitch  5.400
 set m6_space  [expr {$m6_pitch / 2 - $m6_width}]
@@ -50,8 +51,50 @@ set edge_room 0.500
 
 define_pdn_grid -name core -starts_with POWER -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 1.350 \
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
     -spacing [expr {$m5_pitch / 2 - $m5_width}] -extend_to_boundary
+
+# Rows in the two channels end at the SRAM halos. Where the last strap of a
+# net stands more than half a pitch short of such an end, the rails dead-end
+# up to 4.5 um from their feed, and a clock buffer cluster there drew VSS
+# down by 1.09% (run slice_signoff_007). A strap of that net is added inside
+# the end, no nearer the other net's strap than half their distance.
+proc strap_centres {net low high} {
+    set first [expr {$::m5_offset + ($net eq "VDD" ? 0 : $::m5_pitch / 2)}]
+    set centres {}
+    for {set x $first} {$x < $high} {set x [expr {$x + $::m5_pitch}]} {
+        if {$x > $low} { lappend centres $x }
+    }
+    return $centres
+}
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low  [expr {double([$box xMin]) / $dbu}]
+    set high [expr {double([$box xMax]) / $dbu}]
+    if {$low > 0} { lappend row_ends [list $low $high 1] }
+    if {$high < double([$core xMax]) / $dbu} { lappend row_ends [list $high $low -1] }
+}
+set end_straps {}
+foreach row_end [lsort -unique $row_ends] {
+    lassign $row_end end far inward
+    set near {}
+    foreach net {VDD VSS} {
+        set centres [strap_centres $net [expr {min($end, $far)}] [expr {max($end, $far)}]]
+        dict set near $net [tcl::mathfunc::min {*}[lmap x $centres { expr {abs($x - $end)} }]]
+    }
+    foreach net {VDD VSS} other {VSS VDD} {
+        if {[dict get $near $net] <= $m5_pitch / 2} continue
+        set inset [expr {min(1.0, [dict get $near $other] / 2)}]
+        lappend end_straps [list $net [expr {round(($end + $inward * $inset) / 0.012) * 0.012}]]
+    }
+}
+foreach strap [lsort -unique $end_straps] {
+    lassign $strap net centre
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $centre \
+        -number_of_straps 1 -nets $net -extend_to_boundary
+}
+
 foreach span $spans {
     lassign $span low high
     set room  [expr {$high - $low - 2 * $edge_room - 2 * $m6_width - $m6_space}]
