@@ -425,8 +425,9 @@ addresses are supported. Every access is passed to the core domain and
 completes with wait states. The slice and payload registers are reached over
 register links (section 7.1), which add the two frames and the die-centre
 stage to the crossing. With ``core_clk`` at 1.25 ns and ``fab_clk`` at 2.5 ns
-in the testbench's phase, a read of ID or STATUS has 7 wait states, an access
-to a slice register 18 and one to a payload register 19. An access with ``ahb_hsize`` other than 2, a
+in the testbench's phase, a read of ID has 7 wait states, an access to a
+slice register at most 18 and one to a payload register at most 19 (testbench
+run ``test=registers`` on commit 771c96e). An access with ``ahb_hsize`` other than 2, a
 misaligned address, an unmapped address or any access while the core domain
 is in reset gets a two-cycle ERROR response. Writes to read-only registers
 are ignored.

@@ -143,7 +143,7 @@ INSTALL among later READs       order   80 READ hits of slice 0 follow a WRITE w
                                         of them may read on the NoC before the WRITE's install burst lands
 ==============================  ======  =====================================================================
 
-Each check was seen to fail on a copy of the RTL broken for it: a rebuild
+Each timing check was seen to fail on a copy of the RTL broken for it: a rebuild
 that ends one cycle early and a link clear four cycles short (the READ taken
 two cycles before the take made the slice refuse), an install step that
 spends one more cycle on every request (one miss every 3.00 cycles), and a
@@ -187,11 +187,17 @@ Run                        Cycles  Covers
 ``+test=registers``        18,800  DR-14: every slice and the payload registers written and read over their
                                    register links with a different nibble in every place, INJECT_GO in every slice,
                                    back-to-back transfers to all five targets under lookup traffic, and a write to
-                                   each target cut by a core reset and by a fabric reset
+                                   each target cut by a core reset and by a fabric reset; prints the AHB wait
+                                   states of each target
 ``+test=random +seed=1``   42,700  random traffic of 900 requests with random latency, back-pressure, gaps and
                                    reserved bits, checked at a quiet point every 150 requests
 ``+test=random +seed=2``   47,000  as above with another seed
 =========================  ======  ===================================================================================
+
+The registers run was seen to fail, with the design's assertions off, on a
+copy of the RTL whose link target keeps its nibble count through a core reset
+(a read of slice 2 then waited over 300 fabric cycles). The core reset run
+passes on that copy.
 
 2.1 Design review rows
 ----------------------

@@ -37,6 +37,7 @@ module cbc_ahb_master
   logic [1:0]  htrans_q;
   int unsigned accesses;
   int unsigned error_responses;
+  int unsigned last_wait_states;
 
   // The master shares fab_rst_n, so it is idle while the fabric is in reset
   assign hsel   = hsel_q & rst_n;
@@ -145,6 +146,7 @@ module cbc_ahb_master
     data_phase = 0;
     busy = 0;
     accesses++;
+    last_wait_states = waited;
     rdata = hrdata;
     if (hresp) begin
       error_responses++;

@@ -3216,7 +3216,6 @@ module cbc_tb;
 
     task automatic test_registers();
       logic [31:0]     data;
-      longint unsigned start;
       int unsigned     longest[SLICES+1];
       watchdog_cycles = 40000;
       build_pool(3, 6);
@@ -3228,19 +3227,19 @@ module cbc_tb;
       for (int round = 0; round < 6; round++) begin
         for (int target = 0; target <= SLICES; target++) begin
           logic [11:0] address = link_register(target, round);
-          start = core_cycle;
           reg_write(address, link_pattern(target, round));
-          longest[target] = (core_cycle - start > longest[target]) ? core_cycle - start : longest[target];
+          longest[target] = (u_ahb.last_wait_states > longest[target]) ? u_ahb.last_wait_states : longest[target];
         end
         for (int target = 0; target <= SLICES; target++) begin
           logic [11:0] address = link_register(target, round);
-          start = core_cycle;
           reg_expect(address, link_pattern(target, round), link_mask(address), "register link");
-          longest[target] = (core_cycle - start > longest[target]) ? core_cycle - start : longest[target];
+          longest[target] = (u_ahb.last_wait_states > longest[target]) ? u_ahb.last_wait_states : longest[target];
         end
       end
+      reg_expect(REG_ID, ID_VALUE, '1, "ID");
+      cbc_report::note($sformatf("ID read: %0d wait states", u_ahb.last_wait_states));
       for (int target = 0; target <= SLICES; target++) begin
-        cbc_report::note($sformatf("%s: the longest access took %0d core cycles",
+        cbc_report::note($sformatf("%s: at most %0d wait states",
                                    target < SLICES ? $sformatf("slice %0d", target) : "payload registers",
                                    longest[target]));
       end
@@ -3314,8 +3313,8 @@ module cbc_tb;
       // Delays that put the reset in the request frame, at the target and in
       // the response frame
       for (int target = 0; target <= SLICES; target++) begin
-        link_access_cut(target, 1, (longest[target] * (1 + 2 * target)) / 12);
-        link_access_cut(target, 0, (longest[target] * (2 + 2 * target)) / 12);
+        link_access_cut(target, 1, (2 * longest[target] * (1 + 2 * target)) / 12);
+        link_access_cut(target, 0, (2 * longest[target] * (2 + 2 * target)) / 12);
       end
       wait_quiet();
       check_all_slices();
