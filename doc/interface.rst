@@ -535,9 +535,9 @@ request in S0 or later stages in that cycle makes it refuse the write. In the
 258 cycles that follow, the slice issues no request and takes none from its
 request queue, and ``busy`` is high: one cycle to start the clear, the 256
 cycles in which both link banks are written, and one to end it. A request
-that reached S0 before the hold waits there and issues in the next cycle,
-259 cycles after the take. One that waits in the request queue enters S0 then
-and issues a cycle later. The lookup ports take requests for the slice only
+that reaches S0 in the first cycle of the hold waits there and issues in the
+cycle after the hold, 259 cycles after the take. One that waits in the
+request queue enters S0 in that cycle and issues one cycle later. The lookup ports take requests for the slice only
 while its queue has room. The AHB transfer ends after the response frame, so
 at least 8 cycles of the rebuild have passed when it ends.
 

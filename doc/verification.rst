@@ -154,8 +154,8 @@ ahead of the install).
 =======
 
 The runs are listed in the following table, with the core cycles each takes.
-All twelve take about 13 s of processor time together (run ``make test`` on
-commit 6af32c4 and the bench of this document).
+All twelve take about 13 s of processor time together (``make test`` on
+commit 3438dce).
 
 =========================  ======  ===================================================================================
 Run                        Cycles  Covers
