@@ -7,16 +7,19 @@
 #
 # The east slices' lookup groups and events talk to the west end and the
 # west slices' payload groups to the east end. Each such net gets a pair of
-# fixed repeaters at the height of one band of a slice row: one in the
-# channel between the slice columns and one at the far end, just outside
-# the macros there. The net between them can only run straight over the
-# other column's slice in that band, so it never enters the spine, and it is
-# kept from further buffering. The short nets from the channel repeater to
-# the slice pins and from the far repeater to the logic stay open to repair.
+# fixed repeaters: one in the spine row next to its slice pins, and one at
+# the far end at the height of a band of the slice row, just outside the
+# macros there. The net between them rises on M7 over the pin's slice and
+# runs in the band over the other column's slice, and it is kept from
+# further buffering. With the first repeater in the channel at band height
+# the nets from it to the pins ran along the spine, up to 366 wires a cut
+# beside the channel (run top_route_011). The nets from the far repeater to
+# the logic stay open to repair.
 #
 # The nets alternate between the two bands of a row, which the payload bus
-# shares. A request lane net reaches both east slices, so it crosses once,
-# in either row, and its channel repeater drives the pins of both.
+# shares. A request lane net reaches both east slices, whose pins face each
+# other across the spine, so it crosses once, in either row, and its first
+# repeater drives the pins of both.
 
 # =============================================================================
 # Places
@@ -164,6 +167,28 @@ foreach job $order {
 # =============================================================================
 # Repeaters
 # =============================================================================
+set spine_low  [tcl::mathfunc::max {*}[lmap inst $slices {
+    expr {[[$inst getBBox] yMax] < $middle ? [[$inst getBBox] yMax] : [$die yMin]}}]]
+set spine_high [tcl::mathfunc::min {*}[lmap inst $slices {
+    expr {[[$inst getBBox] yMin] > $middle ? [[$inst getBBox] yMin] : [$die yMax]}}]]
+set reach [expr {round($band_box_width / 2 * $dbu)}]
+set depth [expr {round(8 * $row_height * $dbu)}]
+
+# Spine rows next to the pins of a job: those beside its slice row, or the
+# whole spine for pins in both rows
+proc spine_box {entries} {
+    global spine_low spine_high reach depth
+    set xs [lmap entry $entries {lindex $entry 4}]
+    set x  [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set halves [lsort -unique [lmap entry $entries {lindex $entry 0}]]
+    if {[llength $halves] > 1} {
+        return [list [expr {$x - $reach}] $spine_low [expr {$x + $reach}] $spine_high]
+    } elseif {$halves eq "north"} {
+        return [list [expr {$x - $reach}] [expr {$spine_high - $depth}] [expr {$x + $reach}] $spine_high]
+    }
+    return [list [expr {$x - $reach}] $spine_low [expr {$x + $reach}] [expr {$spine_low + $depth}]]
+}
+
 set band_master [[ord::get_db] findMaster $band_buffer]
 if {$band_master eq "NULL"} { error "crossing: no master $band_buffer" }
 set band_width [$band_master getWidth]
@@ -189,18 +214,16 @@ set index      0
 dict for {lane group} $lanes {
     if {![llength $group]} continue
     lassign $lane half far band
-    set channel [list [lindex [dict get $spans channel] 0] [lindex $band 0] \
-                      [lindex [dict get $spans channel] 1] [lindex $band 1]]
-    set near_places [free_places $channel $band_width [llength $group]]
-    set far_places  [free_places [end_box $far $band] $band_width [llength $group]]
-    foreach entries $group near $near_places remote $far_places {
+    set far_places [free_places [end_box $far $band] $band_width [llength $group]]
+    foreach entries $group remote $far_places {
+        set near [lindex [free_places [spine_box $entries] $band_width 1] 0]
         set direction [lindex $entries 0 2]
         set tag [format "band_%s_%s_%d" $half $far $index]
         set location     [lmap value [lrange $near 0 1] {expr {double($value) / $dbu}}]
         set far_location [lmap value [lrange $remote 0 1] {expr {double($value) / $dbu}}]
         if {$direction eq "in"} {
-            # The far end drives: the channel repeater drives the slice pins
-            # and the far repeater drives the channel repeater.
+            # The far end drives: the spine repeater drives the slice pins
+            # and the far repeater drives the spine repeater.
             set pins [lmap entry $entries {
                 set iterm [lindex $entry 3]
                 get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -214,7 +237,7 @@ dict for {lane group} $lanes {
             set far_inst [place_fixed [get_full_name $far_inst] $remote]
             set run [output_net $far_inst]
         } else {
-            # The slice pin drives: the channel repeater takes it and the
+            # The slice pin drives: the spine repeater takes it and the
             # far repeater drives the far logic.
             set net_name [[[lindex $entries 0 3] getNet] getName]
             set near_inst [insert_buffer -buffer_cell $band_buffer -net [get_nets $net_name] -location $location \
@@ -243,12 +266,6 @@ puts "crossing: $band_nets band nets kept from buffering"
 # buffer joins no unit. It is fixed in the spine row next to the slice pin,
 # so that port, buffer and pin line up on M7 and the chain wire never runs
 # along the spine.
-set spine_low  [tcl::mathfunc::max {*}[lmap inst $slices {
-    expr {[[$inst getBBox] yMax] < $middle ? [[$inst getBBox] yMax] : [$die yMin]}}]]
-set spine_high [tcl::mathfunc::min {*}[lmap inst $slices {
-    expr {[[$inst getBBox] yMin] > $middle ? [[$inst getBBox] yMin] : [$die yMax]}}]]
-set reach [expr {round($band_box_width / 2 * $dbu)}]
-set depth [expr {round(8 * $row_height * $dbu)}]
 set chain_buffers 0
 foreach inst $slices {
     set north [expr {[[$inst getBBox] yMin] > $middle}]

@@ -94,13 +94,13 @@ set_io_pin_constraint -pin_names [port_names ahb_* fab_clk fab_rst_n] \
 # The ports of a slice's own chains stand on the die edge beyond that slice,
 # over its scan pins, and reach them on M7 across the slice. Left in the
 # channel they put 72 wires along the spine to the mid-edge scan pins. Each
-# port takes the M7 track nearest its pin that keeps two tracks from the
-# other ports and clear of the M7 supply straps.
+# port takes the M7 track nearest its pin that keeps the edge pin margin
+# from the other ports and from the M7 supply straps.
 set m7        [[[ord::get_db] getTech] findLayer M7]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set m7_step   [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
 set strap_pair [expr {round((2 * $m7_width + $m7_spacing) * $dbu)}]
-set strap_keep [expr {2 * $m7_step}]
+set strap_keep [expr {round($pin_strap_margin * $dbu)}]
 proc near_strap {x} {
     global dbu m7_offset m7_pitch strap_pair strap_keep
     set pitch [expr {round($m7_pitch * $dbu)}]
@@ -147,6 +147,32 @@ set channel_ports [lmap name [port_names scan_* test_mode] {
 set_io_pin_constraint -pin_names $channel_ports \
     -region [format "bottom:%.3f-%.3f" [expr {$channel_low + 0.5}] [expr {$channel_high - 0.5}]]
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+# =============================================================================
+# Supply straps at the edges
+# =============================================================================
+# The grid comes after the pins, and its M6 straps reach the west and east
+# edges and its M5 and M7 straps the north and south edges. A pin beside a
+# strap end broke end-of-line rules with it (run top_route_011), so the
+# stretches of edge in front of every strap pair are closed to pins.
+proc strap_stretches {edge length offset width spacing pitch} {
+    global pin_strap_margin
+    set stretches {}
+    for {set start $offset} {$start < $length} {set start [expr {$start + $pitch}]} {
+        set low  [expr {max(0.0, $start - $pin_strap_margin)}]
+        set high [expr {min($length, $start + 2 * $width + $spacing + $pin_strap_margin)}]
+        lappend stretches -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+    }
+    return $stretches
+}
+set excluded {}
+foreach edge {left right} {
+    lappend excluded {*}[strap_stretches $edge $die_height $m6_offset $m6_width $m6_spacing $m6_pitch]
+}
+foreach edge {top bottom} {
+    lappend excluded {*}[strap_stretches $edge $die_width $m5_offset $m5_width $m5_spacing $m5_pitch]
+    lappend excluded {*}[strap_stretches $edge $die_width $m7_offset $m7_width $m7_spacing $m7_pitch]
+}
+
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers {*}$excluded
 
 save_stage 2_pins

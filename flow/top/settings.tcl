@@ -38,6 +38,8 @@ set pin_hor_layers    {M4 M6}
 set pin_ver_layers    {M5 M7}
 set clock_pin_layer   M4
 set lookup_span       26.0
+# Room kept between an edge pin and a supply strap on the same edge
+set pin_strap_margin  0.5
 
 # =============================================================================
 # Routing
@@ -54,18 +56,25 @@ set rail_width        0.018
 set m5_width          0.12
 set m5_spacing        0.072
 set m5_pitch          5.4
-set m5_offset         1.2
+# At an offset of 1.2 um the last strap pair stood on the east edge and past
+# it, and its via stacks shorted the NoC pins there (run top_route_011).
+set m5_offset         2.7
 # Beside the slices the spine's rows hold repeaters only (see place.tcl).
 set spine_m5_pitch    21.6
 set m6_width          0.288
+set m6_spacing        0.096
+set m6_offset         2.7
 set m6_pitch          10.8
 set m7_width          0.544
 set m7_spacing        0.128
 set m7_offset         3.6
 set m7_pitch          10.8
 set m8_width          1.6
+# Straps of 1.6 um want 1.0 um beside a parallel run of 1.8 um or more.
+set m8_spacing        1.0
 set m8_pitch          21.6
 set m9_width          1.6
+set m9_spacing        1.0
 set m9_pitch          21.6
 set sram_m5_pitch     4.32
 set tap_master        TAPCELL_ASAP7_75t_R
