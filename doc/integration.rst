@@ -178,12 +178,12 @@ clock-to-output into the fast view.
 The top's views are written from its final database in the same way: the
 timing models from a copy of ``constraints/cbc_top.sdc`` without its
 ``set_driving_cell`` line, since that file has no switch for it, and each
-corner in a session of its own. A model of the whole top takes about ten
-seconds a corner. Both levels' models are written in the layout flow's mode,
-with the ``func`` periods and ``scan_en`` free, and ``test_mode`` is held at 0
-at the top and left free in the slice. Path exceptions with ``-through`` or
-``-to`` are not carried into a model, so a model can be tighter than its
-level's own timing.
+corner in a session of its own. Such a session, extraction included, takes
+under half a minute for the whole top. Both levels' models are written in the
+layout flow's mode, with the ``func`` periods and ``scan_en`` free, and
+``test_mode`` is held at 0 at the top and left free in the slice. Path
+exceptions with ``-through`` or ``-to`` are not carried into a model, so a
+model can be tighter than its level's own timing.
 
 The top's abstract keeps the drawn shapes within 1 um of the die edge, where
 the chip's wires reach the ports. Inside that band it closes M1 to M7, it
