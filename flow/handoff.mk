@@ -151,7 +151,7 @@ define handoff_check
 	logs=$(HANDOFF_DIR)/$(1)/logs/check_$(2); \
 	summary=$(HANDOFF_DIR)/$(1)/$(2)_check.txt; \
 	rm -rf $$logs; mkdir -p $$logs; : > $$summary; \
-	fail() { echo "FAIL $$*" | tee -a $$summary; failed=1; }; \
+	fail() { echo "FAIL $$*" >> $$summary; failed=1; }; \
 	$(PYTHON_EXE) flow/handoff/check_gds.py $$folder/$(2).gds $(2) $(4) > $$logs/gds.log 2>&1 \
 	  && cat $$logs/gds.log >> $$summary || { cat $$logs/gds.log; fail "$(2) GDS"; }; \
 	HANDOFF_CELL=$(2) HANDOFF_LEF=$$folder/$(2).lef HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_PINS=$$logs/pins_lef.txt \
