@@ -40,6 +40,9 @@ PNR_EXTRACT_HOOK := $(ROOT)/tools/extract.tcl
 # Repairs of a routed layout for the ECO stage
 PNR_ECO_HOOK     := $(ROOT)/tools/eco.tcl
 
+# Layer ranges that the routers keep nets to
+PNR_ROUTE_HOOK   := $(ROOT)/tools/route.tcl
+
 # The timer only warns of constraint names that match nothing.
 PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
 
