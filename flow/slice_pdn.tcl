@@ -57,7 +57,7 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m
 # Rows in the two channels end at the SRAM halos. Where the last strap of a
 # net stands more than half a pitch short of such an end, the rails dead-end
 # up to 4.5 um from their feed, and a clock buffer cluster there drew VSS
-# down by 1.09% (run slice_signoff_007). A strap of that net is added inside
+# down by 1.09% (run slice_signoff_008). A strap of that net is added inside
 # the end, no nearer the other net's strap than half their distance.
 proc strap_centres {net low high} {
     set first [expr {$::m5_offset + ($net eq "VDD" ? 0 : $::m5_pitch / 2)}]
