@@ -119,6 +119,42 @@ proc eco_rail_keepouts {block layer_name margin} {
     return $keepouts
 }
 
+# A keep-out that a cut of stepping A's wiring already comes into would have
+# the router rework that wiring, and the net beside it, so such keep-outs
+# are taken out again. The report is that of a check of the unchanged
+# wiring with all keep-outs in. Returns the keep-outs that stay.
+proc eco_drop_crossed_keepouts {keepouts report} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set crossed {}
+    if {[file exists $report]} {
+        set in [open $report]
+        foreach line [split [read $in] \n] {
+            if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+                lappend crossed [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+            }
+        }
+        close $in
+    }
+    set kept {}
+    foreach keepout $keepouts {
+        set box [$keepout getBBox]
+        set hit 0
+        foreach marker $crossed {
+            lassign $marker x0 y0 x1 y1
+            if {$x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin]} {
+                set hit 1
+                break
+            }
+        }
+        if {$hit} {
+            odb::dbObstruction_destroy $keepout
+        } else {
+            lappend kept $keepout
+        }
+    }
+    return $kept
+}
+
 # The router writes one marker block a violation, and no report after a
 # clean route.
 proc eco_route_violations {report} {

@@ -67,9 +67,17 @@ global_route -end_incremental
 # The deck asks 23 to 30 nm between the corners of two V1 cuts, and the
 # router knows only the 18 nm of V1.S.1, so each rail via array gets a V1
 # blockage 12 nm wider all round for the route, as in stepping A's route.
+# Stepping A's wiring was routed with the same blockages but may reach into
+# them by its patches, and each blockage that it reaches into is dropped, so
+# that the router leaves stepping A's wires alone.
 set keepouts [eco_rail_keepouts $block V1 0.012]
-puts "rail cut keep-out: [llength $keepouts] V1 blockages"
 if {![llength $keepouts]} { error "rail cut keep-out: no rail V1 cut found" }
+set crossing_report $out_dir/reports/eco_keepout_check.rpt
+file delete $crossing_report
+detailed_route -check_only -output_drc $crossing_report -bottom_routing_layer M2 -top_routing_layer M6
+set placed_keepouts [llength $keepouts]
+set keepouts [eco_drop_crossed_keepouts $keepouts $crossing_report]
+puts "rail cut keep-out: [llength $keepouts] of $placed_keepouts V1 blockages kept"
 
 set drc_report $out_dir/reports/eco_route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1

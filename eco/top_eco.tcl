@@ -60,10 +60,12 @@ set rerouted [eco_unwire_touched $block $added $wired_a]
 puts "eco: [llength $rerouted] nets to route again"
 global_route -end_incremental -allow_congestion
 
-# Stepping A's top leaves router markers of its own. With stepping A's
-# twelve passes the router reworked their regions and left 18,685, against
-# 15,567 in stepping A, so the route stops after its first repair pass, and
-# the markers are counted, not refused.
+# Stepping A's top leaves router markers of its own, and each repair pass
+# of the router reworks their regions. With stepping A's twelve passes the
+# route left 18,685 markers and with one 18,565, against 14,397 that the
+# router counts in stepping A, and with none 11,871 (run eco_002). The route
+# therefore ends after its first round on the touched nets, and its markers
+# are counted, not refused.
 set eco_route_end_iteration 0
 set drc_report $out_dir/reports/eco_route_drc.rpt
 file delete $drc_report
