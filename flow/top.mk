@@ -47,6 +47,7 @@ TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) \
            SCAN_STITCH_TCL=$(abspath $(SCAN_STITCH_TCL)) \
            EXTRACT_HOOK=$(PNR_EXTRACT_HOOK) \
            ECO_HOOK=$(PNR_ECO_HOOK) \
+           ROUTE_HOOK=$(PNR_ROUTE_HOOK) \
            FLOW_THREADS=$(FLOW_THREADS)
 
 # $(call top_stage,NAME,SCRIPT,INPUT_DB,EXTRA_INPUTS)
@@ -106,7 +107,7 @@ top-place:     $(TOP_DIR)/4_place.stamp
 # Stages behind placement time setup at SS and hold at SS and FF, so the FF
 # views join their inputs.
 TOP_FAST_LIBS    := $(subst _SS.lib,_FF.lib,$(subst _SS_,_FF_,$(TOP_LIBS)))
-TOP_STAGE_INPUTS := $(TOP_FLOW)/stage.tcl $(TOP_FAST_LIBS)
+TOP_STAGE_INPUTS := $(TOP_FLOW)/stage.tcl $(TOP_FAST_LIBS) $(PNR_ROUTE_HOOK)
 
 $(eval $(call top_stage,5_1_cts,$(TOP_FLOW)/cts.tcl,4_place,$(TOP_STAGE_INPUTS)))
 $(eval $(call top_stage,5_2_cts_repair,$(TOP_FLOW)/cts_repair.tcl,5_1_cts,$(TOP_STAGE_INPUTS)))
@@ -126,6 +127,25 @@ top-route:      $(TOP_DIR)/6_2_route.stamp
 top-eco:        $(TOP_DIR)/6_3_eco.stamp
 top-final:      $(TOP_DIR)/final.stamp
 top-gds:        $(TOP_DIR)/gds.stamp
+
+# =============================================================================
+# Hold spread against sign-off
+# =============================================================================
+# The flow's own hold slack on the worst hold paths of a sign-off run of the
+# routed top, in both modes, from which the hold repair margin is set. It
+# reads the final database as it stands and builds nothing.
+HOLD_SIGNOFF ?= $(BUILD)/signoff/cbc_top
+
+.PHONY: top-hold-spread
+top-hold-spread:
+	@test -f $(TOP_DIR)/final.odb || { echo "top-hold-spread: no $(TOP_DIR)/final.odb"; exit 1; }
+	@for mode in func shift; do \
+	   $(TOP_ENV) SIGNOFF_MODE=$$mode HOLD_SIGNOFF=$(abspath $(HOLD_SIGNOFF)) \
+	   HOLD_REPORT=$(TOP_DIR)/reports/hold_spread_$$mode.rpt \
+	   $(call layout,$(TOP_FLOW)/hold_spread.tcl) > $(TOP_DIR)/logs/hold_spread_$$mode.log 2>&1 \
+	   || { tail -20 $(TOP_DIR)/logs/hold_spread_$$mode.log; exit 1; }; \
+	   grep '^hold spread' $(TOP_DIR)/logs/hold_spread_$$mode.log; \
+	 done
 
 # =============================================================================
 # GDS

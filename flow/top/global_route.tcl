@@ -13,7 +13,9 @@ source [file join [file dirname [info script]] stage.tcl]
 # The spine between the slice rows may carry at most $spine_wires signal
 # wires at any cut. Its horizontal layers keep that share of their tracks
 # for the router, so that a cut that would carry more overflows, and the
-# router takes the excess over the slices on the bands and M7.
+# router takes the excess over the slices on the bands and M7. Its M6 is
+# closed: the band runs keep to M6 and M7, and with spine M6 open 68 of the
+# 228 west-going runs took the spine to the west end (run top_route_013).
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
@@ -38,6 +40,7 @@ set spine_box  [lmap value [list $spine_west $spine_low $spine_east $spine_high]
 foreach name $spine_layers {
     set_global_routing_region_adjustment $spine_box -layer $name -adjustment [expr {1.0 - $spine_keep}]
 }
+set_global_routing_region_adjustment $spine_box -layer $spine_closed -adjustment 1.0
 puts [format "global route: the spine keeps %d of its %d tracks on %s (%.0f%%)" \
     $spine_wires $tracks $spine_layers [expr {100 * $spine_keep}]]
 

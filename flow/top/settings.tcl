@@ -119,7 +119,9 @@ set payload_pins      {cmd_valid cmd_ready cmd_data* free_ack evict_ack}
 # A gap between the slice's M6 obstructions is a band when it is at least
 # this tall. The gaps over its supply straps are under 1 um.
 set band_min_height   10.0
-set band_buffer       BUFx4_ASAP7_75t_L
+# The band runs are up to 260 um of M6 and M7 with no room for a repeater,
+# and BUFx4 left 69 of their pins over the slew limit (run top_route_012).
+set band_buffer       BUFx12f_ASAP7_75t_L
 set band_box_width    6.0
 
 # Payload bus registers, whose nets cross a slice unbuffered
@@ -144,9 +146,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew    25
 set clock_max_slew    45
 set route_adjustment  0.0
-# Signal wires that any cut of the spine may carry, on its horizontal layers
-set spine_layers      {M2 M4 M6}
+# Signal wires that any cut of the spine may carry, on its horizontal layers.
+# M6 in the spine is closed to the router, and the band runs keep to M6 and
+# M7, so that no band run can take the spine.
+set spine_layers      {M2 M4}
+set spine_closed      M6
 set spine_wires       290
+set band_run_layers   M6-M7
 # Share of a band's M6 tracks that the router may fill
 set band_share        0.70
 set route_time_limit  3600

@@ -27,6 +27,15 @@ source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Band runs of the crossing groups keep to the band layers in every stage
+# that routes, so that none of them takes the spine, which has no M6 for
+# the router (see global_route.tcl).
+source $::env(ROUTE_HOOK)
+set band_runs [get_nets -quiet band_*_run*]
+if {[llength $band_runs]} {
+    keep_net_layers $band_runs $band_run_layers
+}
+
 # =============================================================================
 # Stage report
 # =============================================================================
