@@ -93,6 +93,7 @@
       "+test=ecc",
       "+test=core_reset",
       "+test=fab_reset",
+      "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -239,27 +239,23 @@ package cbc_ref_model;
       free_pending.delete(start);
     endfunction
 
-    // Start of the free frame that holds unit, or -1
+    // Start of the free frame that holds unit, or -1. Verilator's prev()
+    // finds nothing for an index that the array does not hold, so the
+    // CLASSES starts that can cover the unit are looked up one by one.
     function int free_frame_at(int unit);
-      int key = unit;
-      if (free_size.exists(unit)) begin
-        return unit;
-      end
-      if (free_size.prev(key)) begin
-        if (key + free_size[key] > unit) begin
-          return key;
+      for (int start = unit; start >= 0 && start > unit - CLASSES; start--) begin
+        if (free_size.exists(start)) begin
+          return (start + free_size[start] > unit) ? start : -1;
         end
       end
       return -1;
     endfunction
 
     function bit overlaps_free(int start, int last);
-      int key = last;
-      if (free_size.exists(last)) begin
-        return 1;
-      end
-      if (free_size.prev(key)) begin
-        return key + free_size[key] > start;
+      for (int unit = start; unit <= last; unit++) begin
+        if (free_frame_at(unit) >= 0) begin
+          return 1;
+        end
       end
       return 0;
     endfunction
