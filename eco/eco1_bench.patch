@@ -1,37 +1,35 @@
 ECO 1, stepping B bench
-Made with git diff of tb/, design.json and designs/ from 9ea43f2 to 4ffd45f Stepping B bench, ECO 1: best-fit split rule in the model, best_fit run and fragmentation trace
+Made with git diff of tb/, design.json and designs/ from b9324a2 to 2e056db Stepping B bench, ECO 1: best-fit split rule in the model, best_fit run and fragmentation trace
 on branch eco-bench. Applied by eco/eco.mk after eco1_best_fit.patch.
 
 diff --git a/design.json b/design.json
-index cf5ef66..beb5195 100644
+index 2447251..71fbc7f 100644
 --- a/design.json
 +++ b/design.json
-@@ -94,7 +94,8 @@
-       "+test=core_reset",
+@@ -95,7 +95,7 @@
        "+test=fab_reset",
+       "+test=registers",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
-+      "+test=random +seed=2",
 +      "+test=best_fit"
      ]
    },
    "spec": "doc/plan.rst",
 diff --git a/designs/cbc_slice.json b/designs/cbc_slice.json
-index eea0a18..13acca0 100644
+index d97a17f..b4f4cd3 100644
 --- a/designs/cbc_slice.json
 +++ b/designs/cbc_slice.json
-@@ -82,7 +82,8 @@
-       "+test=core_reset",
+@@ -83,7 +83,7 @@
        "+test=fab_reset",
+       "+test=registers",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
-+      "+test=random +seed=2",
 +      "+test=best_fit"
      ],
      "instance": "dut.u_slice0"
    },
 diff --git a/tb/cbc_ref_model.sv b/tb/cbc_ref_model.sv
-index 5d40ab6..fc9fa58 100644
+index db0097e..fc9fa58 100644
 --- a/tb/cbc_ref_model.sv
 +++ b/tb/cbc_ref_model.sv
 @@ -209,6 +209,16 @@ package cbc_ref_model;
@@ -51,45 +49,7 @@ index 5d40ab6..fc9fa58 100644
      function int largest_any();
        for (int c = CLASSES; c >= 1; c--) begin
          if (landed_count[c] + pending_count[c] > 0) begin
-@@ -239,27 +249,23 @@ package cbc_ref_model;
-       free_pending.delete(start);
-     endfunction
- 
--    // Start of the free frame that holds unit, or -1
-+    // Start of the free frame that holds unit, or -1. Verilator's prev()
-+    // finds nothing for an index that the array does not hold, so the
-+    // CLASSES starts that can cover the unit are looked up one by one.
-     function int free_frame_at(int unit);
--      int key = unit;
--      if (free_size.exists(unit)) begin
--        return unit;
--      end
--      if (free_size.prev(key)) begin
--        if (key + free_size[key] > unit) begin
--          return key;
-+      for (int start = unit; start >= 0 && start > unit - CLASSES; start--) begin
-+        if (free_size.exists(start)) begin
-+          return (start + free_size[start] > unit) ? start : -1;
-         end
-       end
-       return -1;
-     endfunction
- 
-     function bit overlaps_free(int start, int last);
--      int key = last;
--      if (free_size.exists(last)) begin
--        return 1;
--      end
--      if (free_size.prev(key)) begin
--        return key + free_size[key] > start;
-+      for (int unit = start; unit <= last; unit++) begin
-+        if (free_frame_at(unit) >= 0) begin
-+          return 1;
-+        end
-       end
-       return 0;
-     endfunction
-@@ -299,14 +305,24 @@ package cbc_ref_model;
+@@ -295,14 +305,24 @@ package cbc_ref_model;
                                              what, frame, units, start, size));
          return 1;
        end
@@ -116,7 +76,7 @@ index 5d40ab6..fc9fa58 100644
        remove_free(start);
        if (size != units) begin
 diff --git a/tb/cbc_tb.sv b/tb/cbc_tb.sv
-index 740ac86..365f281 100644
+index 9480578..22320fd 100644
 --- a/tb/cbc_tb.sv
 +++ b/tb/cbc_tb.sv
 @@ -320,6 +320,7 @@ module cbc_tb;
@@ -473,7 +433,7 @@ index 740ac86..365f281 100644
      // -------------------------------------------------------------------------
      // test=ring: evictions, the full ring and its descriptors
      // -------------------------------------------------------------------------
-@@ -3466,6 +3777,11 @@ module cbc_tb;
+@@ -3465,6 +3776,11 @@ module cbc_tb;
        test = "latency";
      end
      void'($value$plusargs("seed=%d", seed));
@@ -485,7 +445,7 @@ index 740ac86..365f281 100644
      void'($value$plusargs("max_errors=%d", cbc_report::max_errors));
      trace = $test$plusargs("trace");
      cbc_report::test_name = test;
-@@ -3476,7 +3792,7 @@ module cbc_tb;
+@@ -3475,7 +3791,7 @@ module cbc_tb;
      u_port0.random = new(seed * 7 + 4);
      u_port1.random = new(seed * 7 + 5);
      u_ahb.random = new(seed * 7 + 6);
@@ -494,7 +454,7 @@ index 740ac86..365f281 100644
  
      case (test)
        "workload":   bench.test_workload();
-@@ -3490,6 +3806,8 @@ module cbc_tb;
+@@ -3489,6 +3805,8 @@ module cbc_tb;
        "fab_reset":  bench.test_fab_reset();
        "registers":  bench.test_registers();
        "random":     bench.test_random();

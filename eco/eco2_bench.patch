@@ -1,5 +1,5 @@
 ECO 2, stepping B bench
-Made with git diff of tb/, design.json and designs/ from 4ffd45f to dfec5a5 Stepping B bench, ECO 2: eviction AWQOS against THRESHOLD and egress occupancy, directed cases in the ring run, QoS trace
+Made with git diff of tb/, design.json and designs/ from 2e056db to ebc3ce2 Stepping B bench, ECO 2: eviction AWQOS against THRESHOLD and egress occupancy, directed cases in the ring run, QoS trace
 on branch eco-bench. Applied by eco/eco.mk after eco2_eviction_qos.patch.
 
 diff --git a/tb/cbc_axi_slave.sv b/tb/cbc_axi_slave.sv
@@ -90,7 +90,7 @@ index da43b39..049740c 100644
  
        // A valid stays up until it is taken
 diff --git a/tb/cbc_tb.sv b/tb/cbc_tb.sv
-index 365f281..1cc4f8c 100644
+index 22320fd..8acdfc9 100644
 --- a/tb/cbc_tb.sv
 +++ b/tb/cbc_tb.sv
 @@ -533,6 +533,128 @@ module cbc_tb;
@@ -575,7 +575,7 @@ index 365f281..1cc4f8c 100644
      // -------------------------------------------------------------------------
      // test=ecc: SEC-DED correction and detection by error injection
      // -------------------------------------------------------------------------
-@@ -3808,6 +4212,8 @@ module cbc_tb;
+@@ -3807,6 +4211,8 @@ module cbc_tb;
        "random":     bench.test_random();
        "best_fit":   bench.test_best_fit();
        "fragmentation": bench.test_fragmentation();
