@@ -58,3 +58,9 @@ flat_004,2026-12-23,107ffd7 (layout of top_route_009),cbc_top,flat timing SS and
 top_route_010,2026-12-23,57adf24,cbc_top,final (extracted) after the ECO stage,-17.4,-17.4,-2.8,1,15567,10134,61882,ECO rounds 1 and 2 taken back and round 3 kept; 199 pins over slew or load limits
 top_signoff_004,2026-12-23,57adf24 (layout of top_route_010),cbc_top,sign-off,-22.4,,-19.5,,,10134,61882,SIGNOFF OPEN: 22 checks pass incl. crossings sdc gatesim ir (0.99%) coverage mutants; routing drc lvs parasitics slack electrical open and listed
 flat_005,2026-12-23,57adf24 (layout of top_route_010),cbc_top,flat timing SS and FF,-16.8,-16.8,-2.8,,,,,shift setup +21.1 ps; hold miss on one dispatch queue word at FF
+slice_route_002,2026-12-23,f0b06b4,cbc_slice,views (extracted),184.3,0.0,20.7,0,0,5013.2,33413,pin groups with the closed abstract and the V1 keep-out on the parallel register bus; no router V1 cut within 30 nm of a rail cut
+slice_signoff_007,2026-12-23,f0b06b4 (layout of slice_route_002),cbc_slice,sign-off,194.6,0.0,8.7,,0,5013.2,22096,SIGNOFF FAIL: 27 checks pass; V1.S.3 markers gone and drc fails on the stale pending row; record off on power
+slice_route_003,2026-12-23,a9d6a3c,cbc_slice,views (extracted),155.1,0.0,16.4,0,0,5052.6,33356,register link; outline held at the frozen 119.016 x 119.340 um
+slice_signoff_008,2026-12-23,a9d6a3c (layout of slice_route_003),cbc_slice,sign-off,167.1,0.0,10.1,,0,5052.6,22183,SIGNOFF FAIL: ir 1.09% on VSS at an allocator channel end; design failed on an uncommitted bench edit; stale pending row
+slice_route_004,2026-12-23,2ddc3af,cbc_slice,views (extracted),172.6,0.0,19.8,0,0,5076.8,33694,four channel-end M5 straps; IR 0.54% by --only power and ir
+slice_signoff_009,2026-12-23,2ddc3af (layout of slice_route_004),cbc_slice,sign-off,183.9,0.0,12.6,,0,5076.8,22183,27 checks pass; drc fails only on the stale pending row for V1.S.3; figures recorded
