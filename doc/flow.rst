@@ -30,23 +30,27 @@ column height, a halo and a 14 um logic band. The width is the area over the
 height, rounded up to a whole number of 0.432 um steps (8 sites and 9 M5
 tracks) plus half a step (0.216 um, 4 sites). A width of an odd number of
 half M5 tracks keeps the M5 pins on the top's M5 tracks when the slice is
-mirrored (MY and R180). Core and die are the same box.
+mirrored in x, which the plan's first floorplan did. Core and die are the
+same box.
 
-The following table gives the outline for the current RTL, with
-``IN_FLIGHT_ENTRIES`` = 12 and ``SCAN_CHAINS`` = 9.
+The outline was frozen at RTL freeze from this derivation at 22,057 cells,
+and the floorplan keeps it for every later netlist. Its report gives the
+derived outline beside the frozen one, 119.448 x 119.340 um for the current
+netlist. The following table gives the outline for the current RTL, with
+``IN_FLIGHT_ENTRIES`` = 12, ``SCAN_CHAINS`` = 9 and the register link.
 
 ==============================  ===================
 Item                            Value
 ==============================  ===================
-Cells, synthesis                22,063
-Registers                       8,035
-Standard-cell area, synthesis   3,557.8 um2
+Cells, synthesis                22,183
+Registers                       8,082
+Standard-cell area, synthesis   3,577.7 um2
 SRAM area                       5,617.9 um2
 Halo area                       821.8 um2
-Core and die                    119.016 x 119.340 um
+Core and die (frozen)           119.016 x 119.340 um
 Rows                            442
-Start utilization               45.8%
-Cell area over row area         45.9%
+Start utilization               46.1%
+Cell area over row area         46.2%
 ==============================  ===================
 
 The synthesized cell area is 48% above the 2,400 um2 that the plan's outline
@@ -124,8 +128,8 @@ Group    Pins                                            x (um)             Pins
 Lookup   ``lane_valid``, ``lane_data``, ``queue_used``,  1.020 to 49.644    169
          ``rsp_valid``, ``rsp_data``, ``ready``
 Events   ``events``                                      50.172 to 52.428   10
-Centre   ``rst_n`` and the register link (``reg_*``)     52.860 to 73.164   71
-Test     ``scan_in``, ``scan_out``, ``scan_en``,         73.308 to 93.660   20
+Centre   ``rst_n`` and the register link (``reg_*``)     58.284 to 61.020   11
+Test     ``scan_in``, ``scan_out``, ``scan_en``,         61.164 to 93.660   20
          ``test_mode``
 Payload  ``cmd_valid``, ``cmd_ready``, ``cmd_data``,     93.804 to 117.948  84
          ``free_ack``, ``evict_ack``
@@ -150,9 +154,9 @@ and each group is then spread evenly over the free tracks of its region in
 that order, because the placer alone packed the 84 payload pins into 9 um.
 No two pins are closer than three tracks. Supply pins are the M6 straps.
 
-With the register link of 10 pins the centre group shrinks to 3.2 um round
-the clock pin and the test pins move west behind it. The lookup, events and
-payload groups keep their places.
+With the parallel register bus of the earlier RTL the centre group held 71
+pins, from 52.860 to 73.164 um, and the other groups stood where they stand
+now (run ``slice_route_002``).
 
 5. Power grid
 =============
@@ -171,7 +175,14 @@ M5     vertical     0.216 um  5.400 um  Straps over the whole slice, SRAMs inclu
 M6     horizontal   0.288 um  5.400 um  Straps outside the reserved bands, supply pins
 =====  ===========  ========  ========  ===========================================
 
-VDD and VSS straps alternate at half the pitch. The rails join the M5 straps
+VDD and VSS straps alternate at half the pitch. The rows of the allocator
+and tag channels end at the SRAM halos, and at each of the four channel ends
+the last strap of one net stood 3.9 to 4.5 um short of the end, where it is
+2.7 um at most in the open rows. A clock buffer cluster at such an end drew
+VSS down by 1.09% (run ``slice_signoff_008``). Every channel end where a net
+falls short by more than half the pitch therefore gets one more strap of
+that net, 0.6 to 0.9 um inside the end, at x = 19.500 (VDD), 34.668 (VSS),
+73.656 (VDD) and 99.420 um (VSS). The rails join the M5 straps
 through via stacks, the SRAMs' M4 supply bars join the M5 straps over them,
 and the M5 straps join the M6 straps. The top lands its M7 straps on the M6
 pins. Over the reserved bands the current flows on M5 alone, and straps of
@@ -195,8 +206,8 @@ strip, and each chain runs north through the west half of its strip and back
 south through the east half, so both ends lie near the pins. A chain holds at
 most 1,000 flops and never ends on the first stage of a synchronizer. The
 number of chains is the width of ``scan_in`` and ``scan_out``, so
-``SCAN_CHAINS`` must be at least the flop count divided by 1,000. With 8,035
-flops and ``SCAN_CHAINS`` = 9 the chains hold 891 to 893 flops.
+``SCAN_CHAINS`` must be at least the flop count divided by 1,000. With 8,082
+flops and ``SCAN_CHAINS`` = 9 the chains hold 898 flops each.
 
 7. Port budgets
 ===============
@@ -219,7 +230,7 @@ Group      Worst copy   Top side                                      Wire (um) 
 Lookup     east slices  router and response collection, west end      132 to 181  238 to 325
 Events     east slices  statistics counters, west end                 181 to 183  326 to 330
 Payload    west slices  command arbiter and acknowledges, east end    132 to 156  238 to 281
-Centre     either       register link stage and reset copy at the     52 to 79    94 to 142
+Centre     either       register link stage and reset copy at the     64 to 67    115 to 121
                         die centre
 =========  ===========  ============================================  ==========  ==========
 
@@ -235,10 +246,10 @@ Buffered wire is taken at 1.8 ps/um at SS, a scan flop's clock to output at
   make 396 ps, which leaves about 50 ps for logic ahead of the top's
   register. The budget is 36%.
 - Launch from the die centre (``rst_n`` and the register link inputs).
-  Clock to output, up to 142 ps of wire and the skew make 236 ps. The budget
+  Clock to output, up to 121 ps of wire and the skew make 215 ps. The budget
   is 20%.
-- Capture at the die centre (register link outputs). Up to 142 ps of wire,
-  setup and the skew make 208 ps. The budget is 28%.
+- Capture at the die centre (register link outputs). Up to 121 ps of wire,
+  setup and the skew make 187 ps. The budget is 28%.
 - Scan. ``scan_in`` and ``scan_out`` are timed in the shift mode, at 20% and
   28% of its period.
 
@@ -268,13 +279,8 @@ the request queue's room test (about 150 ps) do not fit there ahead of a
 register, so at the west end they must follow the top's first register on
 these pins. Flat timing across both levels checks the split.
 
-The centre group spans 52 to 79 um from the die centre with the present
-register bus of 71 pins. With the register link of 10 pins it lies within
-about 67 um in every copy.
-
-The register link is constrained by its prefix and direction, so the same
-constraints serve the present register bus and the register link of
-10 wires. In the func mode ``scan_en`` and ``test_mode`` are held at 0 and
+The register link is constrained by its prefix and direction
+(``reg_*``). In the func mode ``scan_en`` and ``test_mode`` are held at 0 and
 in the shift mode at 1. The flow itself times the func clock with both left
 free, at 20% of the period, so that placement and repair also see the shift
 paths. Inputs are driven by BUFx2 in the flow and sign-off, and outputs
@@ -287,20 +293,19 @@ corner a session.
 
 The following table gives the placed slice at SS in the func mode, with 5%
 OCV, 10% on the SRAMs, 38 ps of setup and 8 ps of hold uncertainty, scan
-flops and clock gates, ideal clocks and placement parasitics. The bound
-after placement is a worst setup slack of -62 ps. Hold is not repaired
-before the clock tree.
+flops and clock gates, ideal clocks and placement parasitics (run
+``slice_route_004``). Hold is not repaired before the clock tree.
 
-===========================  ==================  ====================
-Figure                       Global placement    Detailed placement
-===========================  ==================  ====================
-Worst setup slack            +67.5 ps            +255.5 ps
-Total negative slack         0 ps                0 ps
-Worst hold slack             -4.9 ps             -4.6 ps
-Standard cells               not taken           22,189 (4,021.9 um2)
-Utilization (halos counted)  not taken           56.1%
-SLVT share                   not taken           1.0%
-===========================  ==================  ====================
+=========================  ==================  ====================
+Figure                     Global placement    Detailed placement
+=========================  ==================  ====================
+Worst setup slack          +160.4 ps           +143.8 ps
+Total negative slack       0 ps                0 ps
+Worst hold slack           -11.5 ps            -11.5 ps
+Standard cells             not taken           25,025 (4,362.9 um2)
+Cell area over row area    not taken           56.3%
+SLVT share                 not taken           1.8%
+=========================  ==================  ====================
 
 All figures rest on the typical-only SRAM views and are estimates.
 
@@ -312,31 +317,84 @@ SRAM clock pins are hung on the register tree. Setup is repaired behind the
 tree at SS, and hold at SS and FF together with a margin of 20 ps, because a
 margin of 10 ps left only +2.9 ps of hold at sign-off.
 
-After hold repair, every cell whose own V1 cuts come within 30 nm of the
-corner of a rail V1 cut is mirrored, shifted along its row, reordered with
-its neighbours or pushed into the nearest gap. The rail via stacks under the
-M5 straps put V1 cuts on the row boundaries, and the scan flops and clock
-gates have V1 cuts 27 nm from them. The router knows only the 18 nm spacing
-of V1, while the kit's rule V1.S.3 asks for 30 nm between corners without an
-M2 end-cap. On the current layout the step moves 773 cells.
+The rail via stacks under the M5 straps put V1 cuts on the row boundaries.
+The kit asks 23 to 30 nm between the corners of two V1 cuts, by their M2
+end-caps (V1.S.2 to V1.S.4), while the router knows only the 18 nm of
+V1.S.1. Two steps keep other cuts clear of the rail cuts.
+
+- After hold repair, every cell whose own V1 cuts (scan flops and clock
+  gates, 27 nm from the boundary) come within 30 nm of a rail cut is
+  mirrored, shifted along its row, reordered with its neighbours or pushed
+  into the nearest gap. On the current layout the step moves 860 cells.
+- For the detailed route, each of the 6,166 rail via arrays is covered by a
+  V1 blockage 12 nm wider all round, so that the router's own pin vias stay
+  30 nm from the rail cuts. The blockages are removed once the route is
+  done. Without them the router put 1,967 pin vias within 30 nm of a rail
+  cut, and two of them broke V1.S.3 (run ``slice_signoff_006``).
 
 The following table gives the routed slice at sign-off (run
-``slice_signoff_005``).
+``slice_signoff_009``).
 
 ===========================  ====================
 Figure                       Value
 ===========================  ====================
-Worst setup slack, SS        +203.1 ps
-Worst hold slack, FF         +10.0 ps
-Clock latency, skew at SS    236 ps, 18 ps
-Static IR drop               0.75% (VSS)
-Standard cells placed        33,520 (5,055.4 um2)
-Power (workload, TT)         4.18 mW
-Verdict                      SIGNOFF OPEN, drc: two V1.S.3 markers
+Worst setup slack, SS        +183.9 ps
+Worst hold slack, FF         +12.6 ps
+Clock latency, skew at SS    244 ps, 17 ps
+Static IR drop               0.54% (VDD)
+Standard cells placed        33,694 (5,076.8 um2)
+Power (workload, TT)         4.26 mW
+Wire length                  202,633 um
 ===========================  ====================
 
-The two markers lie between V1 cuts that the router put on pins of cells in
-neighbouring rows, 30 nm apart at the corners. The router does not know the
-rule, and the rail via step covers only the cuts of the rails.
+Every check passes but drc, whose only fault is the pending row of the two
+V1.S.3 markers, which no marker fills any more. The deck also found none
+with two other draws of its windows (``--seed 1`` and ``--seed 2``).
+
+ECO 1 puts a best-fit class search into the head-update cycle of the frame
+allocator, and its endpoints must keep 150 ps of setup slack at SS. The
+views session reports them on extracted parasitics
+(``reports/eco1_provision.rpt``) and fails under that margin. The following
+table gives the figures of the current layout.
+
+=====================================================  ========  ========================================
+Endpoints                                              Slack     Worst endpoint
+=====================================================  ========  ========================================
+Pop class, popped frame, state and link bank inputs,   +240.1    ``u_link_bank1.u_macro/addr_in[5]``
+from the empty flags and the asked class
+Class heads, counts and empty flags                    +305.8    ``gen_class[0].count[12]``
+=====================================================  ========  ========================================
 
 The SRAM views are typical only, so the figures are estimates.
+
+10. Abstract and views
+======================
+
+The top crosses a slice only on M7 and in the two reserved M6 bands, so the
+abstract obstructs the following, and the writer's own obstructions on
+these layers are replaced.
+
+=====  ===================================================================
+Layer  Obstruction
+=====  ===================================================================
+M1-M4  The whole die
+M5     The whole die, less a cut-back round each signal pin from the south
+       edge, 72 nm beyond the pin on each side and above it
+M6     The die outside the two bands, between the M6 supply straps, which
+       stay pins
+V1-V4  The rail via stacks of the north and south rows, which reach up to
+       17 nm past the die on V1 to V4 and M2 to M5, as drawn
+=====  ===================================================================
+
+The cut-back keeps the 72 nm that wide M5 needs from a minimum-width wire,
+so the top's router can come in on a pin's own track from the south and end
+its wire anywhere on the pin. Where cut-backs of neighbouring pins meet they
+are merged. The views script reads the abstract back and fails if an M6
+shape lies in a band or if any M1 to M5 area is open beyond the cut-backs.
+Two scratch tops showed the access: one with two copies of the abstract,
+R0 and MX, across an 11.88 um spine, and one that led every pin of a copy
+out sideways below it. All 295 nets of each routed with no violation.
+
+The timing views are written at SS, FF and TT, each in a session of its own
+with that corner's libraries alone, from the constraints without the port
+drivers. Each session extracts and writes its own SPEF.
