@@ -62,5 +62,13 @@ The ECO 1 endpoints keep +240.1 ps (class search) and +305.8 ps (class
 update) of setup slack at SS, the flow's own figure on extracted
 parasitics. Sign-off gives no figure for them.
 
-Not run here: the project's scan shift and four-state reset checks, and
-flat timing with the top, which needs a top built on these views.
+The project's own checks were run on the same build. The scan shift of the
+routed slice (``make BUILD=build/h_slice scan-shift-slice``) passed all 9
+chains of 898 flops, every n-well of the GDS holds a tap
+(``scripts/check_well_taps.py``, 380 n-wells), and the floorplan and
+abstract checks (``slice-floorplan-check``, ``abstract-check``) passed every
+item. The early sign-off of the placed DEF passed its 5 checks, and
+equivalence of the placed netlist to the RTL passed.
+
+Not run here: the four-state reset check and flat timing with the top,
+which needs a top built on these views.
