@@ -568,7 +568,7 @@ block in the west end.
 
 Full scan uses SDFH flops stitched by location, one clock domain per chain, at
 most 1,000 flops a chain. Each slice has nine chains of its own on its scan
-ports, and the top has fifteen (interface specification, section 1.3). Register
+ports, and the top has seventeen (interface specification, section 1.3). Register
 banks with an enable and the SRAM clocks are gated by ICG cells behind the
 clock gate wrapper, whose test enable is ``scan_en``.
 
