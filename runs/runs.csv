@@ -64,3 +64,4 @@ slice_route_003,2026-12-23,a9d6a3c,cbc_slice,views (extracted),155.1,0.0,16.4,0,
 slice_signoff_008,2026-12-23,a9d6a3c (layout of slice_route_003),cbc_slice,sign-off,167.1,0.0,10.1,,0,5052.6,22183,SIGNOFF FAIL: ir 1.09% on VSS at an allocator channel end; design failed on an uncommitted bench edit; stale pending row
 slice_route_004,2026-12-23,2ddc3af,cbc_slice,views (extracted),172.6,0.0,19.8,0,0,5076.8,33694,four channel-end M5 straps; IR 0.54% by --only power and ir
 slice_signoff_009,2026-12-23,2ddc3af (layout of slice_route_004),cbc_slice,sign-off,183.9,0.0,12.6,,0,5076.8,22183,27 checks pass; drc fails only on the stale pending row for V1.S.3; figures recorded
+slice_signoff_010,2026-12-23,c77d064 (layout of slice_route_004; slice sources of cb9cec9),cbc_slice,sign-off,183.9,0.0,12.6,,0,5076.8,22183,SIGNOFF PASS: 29 checks pass in both modes
