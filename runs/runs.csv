@@ -65,3 +65,9 @@ slice_signoff_008,2026-12-23,a9d6a3c (layout of slice_route_003),cbc_slice,sign-
 slice_route_004,2026-12-23,2ddc3af,cbc_slice,views (extracted),172.6,0.0,19.8,0,0,5076.8,33694,four channel-end M5 straps; IR 0.54% by --only power and ir
 slice_signoff_009,2026-12-23,2ddc3af (layout of slice_route_004),cbc_slice,sign-off,183.9,0.0,12.6,,0,5076.8,22183,27 checks pass; drc fails only on the stale pending row for V1.S.3; figures recorded
 slice_signoff_010,2026-12-23,c77d064 (layout of slice_route_004; slice sources of cb9cec9),cbc_slice,sign-off,183.9,0.0,12.6,,0,5076.8,22183,SIGNOFF PASS: 29 checks pass in both modes
+top_route_011,2026-12-23,ce083c9 to a6d2ede,cbc_top,detailed route,23.5,0,-6.7,0,38,,,slices R0 and MX with band repeaters in the channel; 255 then 38 router violations at the edge pins and M8/M9 straps; spine 420 wires at x = 75.6 um
+top_route_012,2026-12-23,7d679cf,cbc_top,final (extracted) after the ECO stage,23.1,0,10.0,0,0,10054.5,58510,first repeater beside the slice pins; router clean; sign-off routing parasitics slack clocks pass; 79 slew pins on band runs
+top_route_013,2026-12-23,7d679cf with BUFx12f band repeaters,cbc_top,final (extracted) after the ECO stage,30.4,0,10.5,0,0,10277.5,58997,43 slew pins; 68 of 228 west-going band runs took the spine; routed spine 454 wires at the west end
+top_route_014,2026-12-23,8d6628a,cbc_top,final (extracted) after the ECO stage,39.5,0,5.8,0,0,10318.3,59300,spine M6 closed and band runs on M6-M7; routed spine 118 at the centre and 424 at the west end; 22 slew pins on runs up to 367 um
+top_route_015,2026-12-23,8d6628a with channel band repeaters,cbc_top,final (extracted) after the ECO stage,18.3,0,6.1,0,0,11419.6,70729,sign-off slack routing parasitics pass; 3 slew pins; lvs wells open on the east slices; spine 393 at the west end and 64 at the centre; 7 bands over 70%
+flat_006,2026-12-23,layout of top_route_015,cbc_top,flat timing SS and FF,18.9,0.0,6.1,,,,,SS func hold +21.2 ps; shift setup +123.1 ps; every corner and mode met
