@@ -6,15 +6,18 @@
 # die, slices, spans and slice_bands defined there.
 #
 # The east slices' lookup groups and events talk to the west end and the
-# west slices' payload groups to the east end. Each such net gets a pair of
-# fixed repeaters: one in the spine row next to its slice pins, and one at
-# the far end at the height of a band of the slice row, just outside the
-# macros there. The net between them rises on M7 over the pin's slice and
-# runs in the band over the other column's slice, and it is kept from
-# further buffering. With the first repeater in the channel at band height
-# the nets from it to the pins ran along the spine, up to 366 wires a cut
-# beside the channel (run top_route_011). The nets from the far repeater to
-# the logic stay open to repair.
+# west slices' payload groups to the east end. Each such net gets three
+# fixed repeaters: one in the spine row next to its slice pins, one in the
+# channel between the slice columns and one at the far end, both at the
+# height of a band of the slice row, the last just outside the macros of
+# its end. From the spine the net rises on M7 over the pin's slice to the
+# channel, and from there it runs straight in the band over the other
+# column's slice. Both runs are kept from further buffering and to M6 and
+# M7. With the first repeater in the channel the nets from it to the pins
+# ran along the spine, up to 366 wires a cut beside the channel (run
+# top_route_011), and with no channel repeater runs of up to 367 um broke
+# the slew limit (run top_route_014). The nets from the far repeater to the
+# logic stay open to repair.
 #
 # The nets alternate between the two bands of a row, which the payload bus
 # shares. A request lane net reaches both east slices, whose pins face each
@@ -214,42 +217,50 @@ set index      0
 dict for {lane group} $lanes {
     if {![llength $group]} continue
     lassign $lane half far band
+    set channel [list [lindex [dict get $spans channel] 0] [lindex $band 0] \
+                      [lindex [dict get $spans channel] 1] [lindex $band 1]]
     set far_places [free_places [end_box $far $band] $band_width [llength $group]]
-    foreach entries $group remote $far_places {
+    set mid_places [free_places $channel $band_width [llength $group]]
+    foreach entries $group remote $far_places middle_place $mid_places {
         set near [lindex [free_places [spine_box $entries] $band_width 1] 0]
         set direction [lindex $entries 0 2]
         set tag [format "band_%s_%s_%d" $half $far $index]
-        set location     [lmap value [lrange $near 0 1] {expr {double($value) / $dbu}}]
-        set far_location [lmap value [lrange $remote 0 1] {expr {double($value) / $dbu}}]
+        set places [dict create near $near mid $middle_place far $remote]
+        set insts  {}
         if {$direction eq "in"} {
-            # The far end drives: the spine repeater drives the slice pins
-            # and the far repeater drives the spine repeater.
-            set pins [lmap entry $entries {
+            # The far end drives: each repeater drives the next one towards
+            # the slice pins, and the new net is the one it drives.
+            set loads [lmap entry $entries {
                 set iterm [lindex $entry 3]
                 get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
             }]
-            set near_inst [insert_buffer -buffer_cell $band_buffer -load_pins $pins -location $location \
-                -buffer_name ${tag}_near -net_name ${tag}_pin]
-            set near_inst [place_fixed [get_full_name $near_inst] $near]
-            set far_inst [insert_buffer -buffer_cell $band_buffer \
-                -load_pins [get_pins [$near_inst getName]/A] -location $far_location \
-                -buffer_name ${tag}_far -net_name ${tag}_run]
-            set far_inst [place_fixed [get_full_name $far_inst] $remote]
-            set run [output_net $far_inst]
+            foreach {stage net} [list near ${tag}_pin mid ${tag}_run far ${tag}_run_band] {
+                set place [dict get $places $stage]
+                set inst [insert_buffer -buffer_cell $band_buffer -load_pins $loads \
+                    -location [lmap value [lrange $place 0 1] {expr {double($value) / $dbu}}] \
+                    -buffer_name ${tag}_$stage -net_name $net]
+                set inst [place_fixed [get_full_name $inst] $place]
+                dict set insts $stage $inst
+                set loads [get_pins [$inst getName]/A]
+            }
+            set runs [list [output_net [dict get $insts mid]] [output_net [dict get $insts far]]]
         } else {
-            # The slice pin drives: the spine repeater takes it and the
-            # far repeater drives the far logic.
-            set net_name [[[lindex $entries 0 3] getNet] getName]
-            set near_inst [insert_buffer -buffer_cell $band_buffer -net [get_nets $net_name] -location $location \
-                -buffer_name ${tag}_near -net_name ${tag}_run]
-            set near_inst [place_fixed [get_full_name $near_inst] $near]
-            set far_inst [insert_buffer -buffer_cell $band_buffer -net [get_nets [[output_net $near_inst] getName]] \
-                -location $far_location -buffer_name ${tag}_far -net_name ${tag}_load]
-            set far_inst [place_fixed [get_full_name $far_inst] $remote]
-            set run [output_net $near_inst]
+            # The slice pin drives: each repeater goes in after the last one,
+            # and the new net is the one that feeds it.
+            set driven [[[lindex $entries 0 3] getNet] getName]
+            foreach {stage net} [list near ${tag}_pin mid ${tag}_run far ${tag}_run_band] {
+                set place [dict get $places $stage]
+                set inst [insert_buffer -buffer_cell $band_buffer -net [get_nets $driven] \
+                    -location [lmap value [lrange $place 0 1] {expr {double($value) / $dbu}}] \
+                    -buffer_name ${tag}_$stage -net_name $net]
+                set inst [place_fixed [get_full_name $inst] $place]
+                dict set insts $stage $inst
+                set driven [[output_net $inst] getName]
+            }
+            set runs [list [output_net [dict get $insts near]] [output_net [dict get $insts mid]]]
         }
-        $run setDoNotTouch 1
-        lappend band_cells [get_cells [$near_inst getName]] [get_cells [$far_inst getName]]
+        foreach run $runs { $run setDoNotTouch 1 }
+        foreach stage {near mid far} { lappend band_cells [get_cells [[dict get $insts $stage] getName]] }
         incr band_nets
         incr index
     }
