@@ -398,3 +398,102 @@ out sideways below it. All 295 nets of each routed with no violation.
 The timing views are written at SS, FF and TT, each in a session of its own
 with that corner's libraries alone, from the constraints without the port
 drivers. Each session extracts and writes its own SPEF.
+
+11. Top layout stages
+=====================
+
+The top is laid out in the stages below, each saving a database that the
+next one reads (``make top-floorplan`` to ``make top-gds``). The slices are
+the abstract and timing views of section 10.
+
+==============  ==============================================================
+Stage           Work
+==============  ==============================================================
+1_floorplan     Die, slices (north R0, south MX), staging SRAMs, rows, taps
+2_pins          Ports by interface and edge, slice chain ports over their
+                slices, edge stretches in front of the strap ends closed
+3_pdn           Grid from the rails to M9, M6 kept out of the bands
+4_place         Scan swap, port buffers, band repeaters, unit and payload
+                regions, placement, scan stitching, repair
+5_1 to 5_3      Clock tree, setup repair on the tree, hold repair at SS and FF
+6_1_grt         Global route with the spine and band capacities, repair
+6_2_route       Detailed route
+6_3_eco         Repair on extracted parasitics, touched nets routed again
+final, gds      Filler, layout checks, final database, GDS merge
+==============  ==============================================================
+
+12. Crossing groups
+===================
+
+The east slices' lookup groups and events talk to the west end, and the
+west slices' payload groups to the east end. Their nets cross the column
+gap over the other column's slice, in a band, and never along the spine.
+Each such net gets three repeaters, fixed before the first placement:
+
+- one in the spine row beside its slice pins, so that the net leaves the
+  pins upwards on M7,
+- one in the channel between the columns, at the height of the net's band,
+- one at the far end, at the same height, just outside the macro of that
+  end that stands nearest the slices.
+
+A request lane reaches both east slices, whose pins face each other across
+the spine, so it crosses once, and its first repeater drives the pins of
+both. The nets alternate between the two bands of a row and, for the lanes,
+between the rows, so that each band carries its share of the crossing nets
+and half of its row's payload bus. The two runs of a net (spine to channel
+and channel to far end) are kept from buffering and to M6 and M7. BUFx12f
+drives them, because a run of up to 150 um of M6 and M7 with no room for a
+repeater is within the 320 ps slew limit only with a strong driver.
+
+The following table gives the router's capacities, which the global route
+stage sets so that a count over its budget shows as overflow.
+
+=====================  ====================  ==========================================
+Region                 Layers                Capacity left to the router
+=====================  ====================  ==========================================
+Spine, west to east    M2, M4                290 of their 554 tracks (52%)
+Spine, west to east    M6                    none, so no band run can take the spine
+Each band of a slice   M6                    70% of its tracks
+=====================  ====================  ==========================================
+
+The spine's share gives 290 wires at a cut against the budget of 300, and
+the band share is the budget itself.
+
+13. Edge pins and straps
+========================
+
+The grid is built after the ports are placed, and its straps run to the die
+edges: M6 to the west and east edges, M5 and M7 to the north and south
+edges. A port within 0.5 um of a strap end breaks the end-of-line and
+spacing rules with it, so the stretch of edge in front of every strap pair,
+with 0.5 um on each side, is closed to ports. The M5 straps start 2.7 um
+from the west edge, so that no pair stands on the east edge, and the 1.6 um
+M8 and M9 straps keep 1.0 um between them, as their width asks beside a
+parallel run of 1.8 um or more.
+
+14. Hold margin of the ECO stage
+================================
+
+The ECO stage repairs hold on the flow's own extraction, which must not
+read hold better than sign-off by more than the margin it aims at.
+``make top-hold-spread HOLD_SIGNOFF=FOLDER`` times the worst hold paths of
+a sign-off run (five for each clock group at SS and at FF, in both modes)
+again on the final database with the flow's extraction and two-corner
+session. The following table gives the spread, the flow's slack less
+sign-off's.
+
+================  ===========  ===========  ===========
+Run               Paths        Mean         Largest
+================  ===========  ===========  ===========
+top_route_012     40           +2.4 ps      +4.9 ps
+top_route_015     40           +0.9 ps      +3.2 ps
+================  ===========  ===========  ===========
+
+The flow is never pessimistic by more than 0.5 ps on these paths. The
+largest spreads lie on AHB-Lite paths of ``fab_clk`` and on NoC and payload
+registers in the east end, and the two modes share their worst paths. The margin is the largest spread seen, rounded
+up to a whole picosecond: 5 ps, so that a path the ECO stage leaves at its
+margin keeps 0.1 ps or more at sign-off. On run ``top_route_015`` the
+flow's worst hold at FF was +6.1 ps and sign-off's +5.0 ps. The hold stage
+behind the tree aims at 10 ps and the repair at global route at 5 ps, on
+placement and global route estimates, which this measure does not cover.
