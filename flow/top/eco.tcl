@@ -16,10 +16,10 @@ source $::env(EXTRACT_HOOK)
 set rules $platform_dir/rcx_patterns.rules
 
 # Slack to aim for, in ps, and rounds of repair. They stand here and not in
-# the common settings, which every stage reads. With hold aimed at 15 ps
-# the repair took back all three rounds, since each brought new router
-# markers, and left hold at FF 16.3 ps short by its own extraction; at 5 ps
-# the third round stands (run top_route_010).
+# the common settings, which every stage reads. The hold margin covers the
+# largest amount by which this extraction read hold better than sign-off on
+# sign-off's worst hold paths, 4.9 ps (runs top_route_012 and
+# top_route_015, make top-hold-spread).
 set eco_setup_margin 5
 set eco_hold_margin  5
 set eco_rounds       3
