@@ -10,14 +10,15 @@
 # fixed repeaters: one in the spine row next to its slice pins, one in the
 # channel between the slice columns and one at the far end, both at the
 # height of a band of the slice row, the last just outside the macros of
-# its end. From the spine the net rises on M7 over the pin's slice to the
-# channel, and from there it runs straight in the band over the other
-# column's slice. Both runs are kept from further buffering and to M6 and
-# M7. With the first repeater in the channel the nets from it to the pins
-# ran along the spine, up to 366 wires a cut beside the channel (run
-# top_route_011), and with no channel repeater runs of up to 367 um broke
-# the slew limit (run top_route_014). The nets from the far repeater to the
-# logic stay open to repair.
+# its end. From the spine the net reaches the channel, over the pin's slice
+# on M7 and the band or along the spine, as the router finds room, and from
+# the channel it runs straight in the band over the other column's slice.
+# Both runs are kept from further buffering, and the run from the channel
+# keeps to M6 and M7. With the first repeater in the channel the nets from
+# it to the pins ran along the spine, up to 366 wires a cut beside the
+# channel (run top_route_011), and with no channel repeater runs of up to
+# 367 um broke the slew limit (run top_route_014). The nets from the far
+# repeater to the logic stay open to repair.
 #
 # The nets alternate between the two bands of a row, which the payload bus
 # shares. A request lane net reaches both east slices, whose pins face each
@@ -273,10 +274,10 @@ puts "crossing: $band_nets band nets kept from buffering"
 # =============================================================================
 # Slice chain port buffers
 # =============================================================================
-# A slice chain's port stands on the die edge over its slice, and its port
-# buffer joins no unit. It is fixed in the spine row next to the slice pin,
-# so that port, buffer and pin line up on M7 and the chain wire never runs
-# along the spine.
+# A slice chain's port stands on the south edge below its column, and its
+# port buffer joins no unit. It is fixed in the spine row next to the slice
+# pin, so that port, buffer and pin line up on M7 and the chain wire never
+# runs along the spine.
 set chain_buffers 0
 foreach inst $slices {
     set north [expr {[[$inst getBBox] yMin] > $middle}]

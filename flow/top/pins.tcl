@@ -91,11 +91,12 @@ set_io_pin_constraint -pin_names [port_names ahb_* fab_clk fab_rst_n] \
 # =============================================================================
 # Slice chain ports
 # =============================================================================
-# The ports of a slice's own chains stand on the die edge beyond that slice,
-# over its scan pins, and reach them on M7 across the slice. Left in the
-# channel they put 72 wires along the spine to the mid-edge scan pins. Each
-# port takes the M7 track nearest its pin that keeps the edge pin margin
-# from the other ports and from the M7 supply straps.
+# The ports of a slice's own chains stand on the south edge below its
+# column, level with its scan pins, and reach them on M7 across the south
+# slice and the spine. Left in the channel they put 72 wires along the
+# spine to the mid-edge scan pins. Each port takes the M7 track nearest its
+# pin that keeps the edge pin margin from the other ports and from the M7
+# supply straps.
 set m7        [[[ord::get_db] getTech] findLayer M7]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set m7_step   [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
@@ -113,8 +114,7 @@ set chain_ports {}
 set taken {}
 foreach inst [find_macros $slice_master] {
     set box   [$inst getBBox]
-    set north [expr {[$box yMin] * 2 > [$die yMax]}]
-    set y     [expr {$north ? $die_height : 0.0}]
+    set y     0.0
     set pins  {}
     foreach iterm [$inst getITerms] {
         if {![string match scan_in* [[$iterm getMTerm] getName]] &&
@@ -137,7 +137,7 @@ foreach inst [find_macros $slice_master] {
         lappend chain_ports $name
     }
 }
-puts "pins: [llength $chain_ports] slice chain ports over their slices"
+puts "pins: [llength $chain_ports] slice chain ports on the south edge below their slices"
 
 # The top's own chains, scan enable and test mode leave through the channel
 # between the south slices.

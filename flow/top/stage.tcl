@@ -27,11 +27,13 @@ source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Band runs of the crossing groups keep to the band layers in every stage
-# that routes, so that none of them takes the spine, which has no M6 for
-# the router (see global_route.tcl).
+# The band runs of the crossing groups, from the channel repeaters to the
+# far ends, keep to the band layers in every stage that routes, so that none
+# of them takes the spine, which has no M6 for the router (see
+# global_route.tcl). The short legs from the spine to the channel are left
+# free, so that the router can share them between the spine and the bands.
 source $::env(ROUTE_HOOK)
-set band_runs [get_nets -quiet band_*_run*]
+set band_runs [get_nets -quiet band_*_run_band*]
 if {[llength $band_runs]} {
     keep_net_layers $band_runs $band_run_layers
 }
