@@ -410,8 +410,9 @@ the abstract and timing views of section 10.
 Stage           Work
 ==============  ==============================================================
 1_floorplan     Die, slices (north R0, south MX), staging SRAMs, rows, taps
-2_pins          Ports by interface and edge, slice chain ports over their
-                slices, edge stretches in front of the strap ends closed
+2_pins          Ports by interface and edge, slice chain ports on the south
+                edge below their slices, edge stretches in front of the
+                strap ends closed
 3_pdn           Grid from the rails to M9, M6 kept out of the bands
 4_place         Scan swap, port buffers, band repeaters, unit and payload
                 regions, placement, scan stitching, repair
@@ -441,9 +442,11 @@ the spine, so it crosses once, and its first repeater drives the pins of
 both. The nets alternate between the two bands of a row and, for the lanes,
 between the rows, so that each band carries its share of the crossing nets
 and half of its row's payload bus. The two runs of a net (spine to channel
-and channel to far end) are kept from buffering and to M6 and M7. BUFx12f
-drives them, because a run of up to 150 um of M6 and M7 with no room for a
-repeater is within the 320 ps slew limit only with a strong driver.
+and channel to far end) are kept from buffering, and the run from the
+channel keeps to M6 and M7, so that it can only cross the slice. The leg
+from the spine to the channel may take the spine or the band, as the router
+finds room. BUFx12f drives both, because a run of up to 150 um with no room
+for a repeater is within the 320 ps slew limit only with a strong driver.
 
 The following table gives the router's capacities, which the global route
 stage sets so that a count over its budget shows as overflow.
@@ -452,7 +455,8 @@ stage sets so that a count over its budget shows as overflow.
 Region                 Layers                Capacity left to the router
 =====================  ====================  ==========================================
 Spine, west to east    M2, M4                290 of their 554 tracks (52%)
-Spine, west to east    M6                    none, so no band run can take the spine
+Spine, west to east    M6                    none, so that no run from the channel can
+                                             take the spine
 Each band of a slice   M6                    70% of its tracks
 =====================  ====================  ==========================================
 
