@@ -21,6 +21,14 @@ TOP_B_RTL      = $(addprefix $(STEPPING_B)/,$(TOP_RTL))
 ECO_NETLIST_HOOK := $(ROOT)/tools/eco_netlist.tcl
 ECO_COMMON       := eco/eco_common.tcl
 
+# Units whose registers and macros the patches change, by instance name: the
+# frame allocator for ECO 1, and the AHB-Lite slave, payload registers and
+# NoC master for ECO 2. Only the logic in front of them takes stepping B's
+# synthesis, because elsewhere the two syntheses may resolve the values
+# that the RTL leaves free differently.
+SLICE_ECO_SCOPE := u_frame_alloc.*
+TOP_ECO_SCOPE   := u_reg_block.u_ahb_slave.* u_payload_engine.u_registers.* u_payload_engine.u_noc_master.*
+
 .PHONY: stepping-b slice-b top-b stepping-b-checks
 
 # =============================================================================
@@ -41,8 +49,10 @@ $(SLICE_B_BUILD)/synth.stamp: stepping-b-sources FORCE
 	     $(HASHSTAMP) --write $@ --text "$(SYNTH_VERSION)" --out $(SLICE_B_BUILD)/synth.v -- $(SLICE_B_SYNTH_INPUTS); }
 
 # =============================================================================
-# Slice: target netlist with stepping A's chains
+# Slice: target netlist
 # =============================================================================
+# Stepping A's netlist with stepping B's cones of the ECO's units, and with
+# stepping A's scan cells and chain links.
 SLICE_ECO_VIEWS = ECO_LEFS="$(SLICE_GDS_LEFS)" ECO_LIBS="$(SLICE_LIBS)"
 
 $(SLICE_B_BUILD)/scan_record.stamp: $(SLICE_A_DEPS) FORCE
@@ -56,16 +66,39 @@ $(SLICE_B_BUILD)/scan_record.stamp: $(SLICE_A_DEPS) FORCE
 	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION)" --out $(SLICE_B_BUILD)/scan_record.txt -- \
 	       eco/scan_record.tcl $(SLICE_A_DIR)/6_final.odb; }
 
-$(SLICE_B_BUILD)/target.stamp: $(SLICE_B_BUILD)/synth.stamp $(SLICE_B_BUILD)/scan_record.stamp FORCE
+# Stepping B's cones of the ECO's units, spliced into stepping A's netlist
+$(SLICE_B_BUILD)/cones.stamp: $(SLICE_B_BUILD)/synth.stamp FORCE
+	@$(HASHSTAMP) $@ --text "$(PNR_VERSION) $(SLICE_ECO_SCOPE)" --out $(SLICE_B_BUILD)/cones.txt -- \
+	    eco/cone_record.tcl $(SLICE_B_BUILD)/synth.v \
+	|| { echo "slice B: cones"; \
+	     $(SLICE_ECO_VIEWS) ECO_B_NETLIST=$(SLICE_B_BUILD)/synth.v ECO_CONES=$(SLICE_B_BUILD)/cones.txt \
+	       ECO_TOP=cbc_slice ECO_SCOPE="$(SLICE_ECO_SCOPE)" \
+	       $(call layout,eco/cone_record.tcl) > $(SLICE_B_BUILD)/logs/cones.log 2>&1 \
+	     || { tail -20 $(SLICE_B_BUILD)/logs/cones.log; exit 1; }; \
+	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION) $(SLICE_ECO_SCOPE)" --out $(SLICE_B_BUILD)/cones.txt -- \
+	       eco/cone_record.tcl $(SLICE_B_BUILD)/synth.v; }
+
+$(SLICE_B_BUILD)/spliced.stamp: $(SLICE_B_BUILD)/cones.stamp $(SLICE_A_DEPS) FORCE
+	@$(HASHSTAMP) $@ --text "$(PNR_VERSION)" --out $(SLICE_B_BUILD)/spliced.v -- \
+	    eco/cone_splice.tcl $(SLICE_A_DIR)/synth.v $(SLICE_B_BUILD)/cones.txt \
+	|| { echo "slice B: spliced netlist"; \
+	     $(SLICE_ECO_VIEWS) ECO_A_NETLIST=$(SLICE_A_DIR)/synth.v ECO_CONES=$(SLICE_B_BUILD)/cones.txt \
+	       ECO_SPLICED=$(SLICE_B_BUILD)/spliced.v ECO_TOP=cbc_slice \
+	       $(call layout,eco/cone_splice.tcl) > $(SLICE_B_BUILD)/logs/spliced.log 2>&1 \
+	     || { tail -20 $(SLICE_B_BUILD)/logs/spliced.log; exit 1; }; \
+	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION)" --out $(SLICE_B_BUILD)/spliced.v -- \
+	       eco/cone_splice.tcl $(SLICE_A_DIR)/synth.v $(SLICE_B_BUILD)/cones.txt; }
+
+$(SLICE_B_BUILD)/target.stamp: $(SLICE_B_BUILD)/spliced.stamp $(SLICE_B_BUILD)/scan_record.stamp FORCE
 	@$(HASHSTAMP) $@ --text "$(PNR_VERSION)" --out $(SLICE_B_BUILD)/target.v -- \
-	    eco/scan_target.tcl $(SLICE_B_BUILD)/synth.v $(SLICE_B_BUILD)/scan_record.txt \
+	    eco/scan_target.tcl $(SLICE_B_BUILD)/spliced.v $(SLICE_B_BUILD)/scan_record.txt \
 	|| { echo "slice B: target netlist"; \
-	     $(SLICE_ECO_VIEWS) ECO_B_NETLIST=$(SLICE_B_BUILD)/synth.v ECO_RECORD=$(SLICE_B_BUILD)/scan_record.txt \
+	     $(SLICE_ECO_VIEWS) ECO_B_NETLIST=$(SLICE_B_BUILD)/spliced.v ECO_RECORD=$(SLICE_B_BUILD)/scan_record.txt \
 	       ECO_TARGET=$(SLICE_B_BUILD)/target.v ECO_TOP=cbc_slice \
 	       $(call layout,eco/scan_target.tcl) > $(SLICE_B_BUILD)/logs/target.log 2>&1 \
 	     || { tail -20 $(SLICE_B_BUILD)/logs/target.log; exit 1; }; \
 	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION)" --out $(SLICE_B_BUILD)/target.v -- \
-	       eco/scan_target.tcl $(SLICE_B_BUILD)/synth.v $(SLICE_B_BUILD)/scan_record.txt; }
+	       eco/scan_target.tcl $(SLICE_B_BUILD)/spliced.v $(SLICE_B_BUILD)/scan_record.txt; }
 
 # =============================================================================
 # Slice: ECO 1 stage
@@ -163,7 +196,7 @@ $(TOP_B_BUILD)/synth.stamp: $(SLICE_B_BUILD)/views.stamp stepping-b-sources FORC
 	     $(HASHSTAMP) --write $@ --text "$(SYNTH_VERSION)" --out $(TOP_B_BUILD)/synth.v -- $(TOP_B_SYNTH_INPUTS); }
 
 # =============================================================================
-# Top: target netlist with stepping A's chains
+# Top: target netlist
 # =============================================================================
 $(TOP_B_BUILD)/scan_record.stamp: $(TOP_A_DEPS) FORCE
 	@mkdir -p $(TOP_B_BUILD)/logs
@@ -177,16 +210,38 @@ $(TOP_B_BUILD)/scan_record.stamp: $(TOP_A_DEPS) FORCE
 	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION)" --out $(TOP_B_BUILD)/scan_record.txt -- \
 	       eco/scan_record.tcl $(TOP_A_DIR)/final.odb; }
 
-$(TOP_B_BUILD)/target.stamp: $(TOP_B_BUILD)/synth.stamp $(TOP_B_BUILD)/scan_record.stamp FORCE
-	@$(HASHSTAMP) $@ --text "$(PNR_VERSION)" --out $(TOP_B_BUILD)/target.v -- \
-	    eco/scan_target.tcl $(TOP_B_BUILD)/synth.v $(TOP_B_BUILD)/scan_record.txt \
-	|| { echo "top B: target netlist"; \
+$(TOP_B_BUILD)/cones.stamp: $(TOP_B_BUILD)/synth.stamp FORCE
+	@$(HASHSTAMP) $@ --text "$(PNR_VERSION) $(TOP_ECO_SCOPE)" --out $(TOP_B_BUILD)/cones.txt -- \
+	    eco/cone_record.tcl $(TOP_B_BUILD)/synth.v \
+	|| { echo "top B: cones"; \
 	     ECO_LEFS="$(TOP_B_LEFS)" ECO_LIBS="$(TOP_B_LIBS)" ECO_B_NETLIST=$(TOP_B_BUILD)/synth.v \
+	       ECO_CONES=$(TOP_B_BUILD)/cones.txt ECO_TOP=cbc_top ECO_SCOPE="$(TOP_ECO_SCOPE)" \
+	       $(call layout,eco/cone_record.tcl) > $(TOP_B_BUILD)/logs/cones.log 2>&1 \
+	     || { tail -20 $(TOP_B_BUILD)/logs/cones.log; exit 1; }; \
+	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION) $(TOP_ECO_SCOPE)" --out $(TOP_B_BUILD)/cones.txt -- \
+	       eco/cone_record.tcl $(TOP_B_BUILD)/synth.v; }
+
+$(TOP_B_BUILD)/spliced.stamp: $(TOP_B_BUILD)/cones.stamp $(TOP_A_DEPS) FORCE
+	@$(HASHSTAMP) $@ --text "$(PNR_VERSION)" --out $(TOP_B_BUILD)/spliced.v -- \
+	    eco/cone_splice.tcl $(TOP_A_DIR)/synth.v $(TOP_B_BUILD)/cones.txt \
+	|| { echo "top B: spliced netlist"; \
+	     ECO_LEFS="$(TOP_A_LEFS)" ECO_LIBS="$(TOP_A_LIBS)" ECO_A_NETLIST=$(TOP_A_DIR)/synth.v \
+	       ECO_CONES=$(TOP_B_BUILD)/cones.txt ECO_SPLICED=$(TOP_B_BUILD)/spliced.v ECO_TOP=cbc_top \
+	       $(call layout,eco/cone_splice.tcl) > $(TOP_B_BUILD)/logs/spliced.log 2>&1 \
+	     || { tail -20 $(TOP_B_BUILD)/logs/spliced.log; exit 1; }; \
+	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION)" --out $(TOP_B_BUILD)/spliced.v -- \
+	       eco/cone_splice.tcl $(TOP_A_DIR)/synth.v $(TOP_B_BUILD)/cones.txt; }
+
+$(TOP_B_BUILD)/target.stamp: $(TOP_B_BUILD)/spliced.stamp $(TOP_B_BUILD)/scan_record.stamp FORCE
+	@$(HASHSTAMP) $@ --text "$(PNR_VERSION)" --out $(TOP_B_BUILD)/target.v -- \
+	    eco/scan_target.tcl $(TOP_B_BUILD)/spliced.v $(TOP_B_BUILD)/scan_record.txt \
+	|| { echo "top B: target netlist"; \
+	     ECO_LEFS="$(TOP_B_LEFS)" ECO_LIBS="$(TOP_B_LIBS)" ECO_B_NETLIST=$(TOP_B_BUILD)/spliced.v \
 	       ECO_RECORD=$(TOP_B_BUILD)/scan_record.txt ECO_TARGET=$(TOP_B_BUILD)/target.v ECO_TOP=cbc_top \
 	       $(call layout,eco/scan_target.tcl) > $(TOP_B_BUILD)/logs/target.log 2>&1 \
 	     || { tail -20 $(TOP_B_BUILD)/logs/target.log; exit 1; }; \
 	     $(HASHSTAMP) --write $@ --text "$(PNR_VERSION)" --out $(TOP_B_BUILD)/target.v -- \
-	       eco/scan_target.tcl $(TOP_B_BUILD)/synth.v $(TOP_B_BUILD)/scan_record.txt; }
+	       eco/scan_target.tcl $(TOP_B_BUILD)/spliced.v $(TOP_B_BUILD)/scan_record.txt; }
 
 # =============================================================================
 # Top: ECO 2 stage
@@ -270,3 +325,14 @@ stepping-b-checks:
 	 echo "stepping-b-checks: passed"
 
 flow: stepping-b
+
+# =============================================================================
+# Stepping B sign-off
+# =============================================================================
+# Slice first, since the top's level check reads the slice's own run, one
+# run at a time, each in the folder that the configurations name.
+.PHONY: signoff-b
+
+signoff-b: stepping-b
+	signoff run signoff/cbc_slice_b.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_slice_b
+	signoff run signoff/cbc_top_b.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_top_b

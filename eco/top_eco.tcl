@@ -63,7 +63,7 @@ global_route -end_incremental -allow_congestion
 # Stepping A's top leaves router markers of its own, and each repair pass
 # of the router reworks their regions. With stepping A's twelve passes the
 # route left 18,685 markers and with one 18,565, against 14,397 that the
-# router counts in stepping A, and with none 11,871 (run eco_002). The route
+# router counts in stepping A, and with none 11,863 (run eco_002). The route
 # therefore ends after its first round on the touched nets, and its markers
 # are counted, not refused.
 set eco_route_end_iteration 0
