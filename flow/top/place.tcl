@@ -336,15 +336,31 @@ source $::env(SCAN_STITCH_TCL)
 # put behind it, are kept from buffering and run over the slice bands
 # unbroken. Their drivers may
 # still be sized. Scan stitching connects to these nets, so it comes first.
+#
+# A stage register whose output reaches logic gates at the sink, such as a
+# valid bit, keeps its net open to repair: kept whole, one such net of the
+# install stage drove nine gates over the NE slice at 469 ps of slew (run
+# top_route_017).
 foreach {half patterns} $payload_buses {
     set kept 0
+    set open 0
     foreach inst [matching $patterns] {
         foreach net [register_nets $inst] {
+            set gates 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {![sequential $load] && ![regexp {^(BUF|INV)} [[$load getMaster] getName]]} { incr gates }
+            }
+            if {$gates} {
+                incr open
+                continue
+            }
             $net setDoNotTouch 1
             incr kept
         }
     }
-    puts "place: $kept nets of the $half payload bus kept from buffering"
+    puts "place: $kept nets of the $half payload bus kept from buffering, $open control nets left to repair"
 }
 
 global_placement -density $place_density -timing_driven -incremental
