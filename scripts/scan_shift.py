@@ -18,8 +18,7 @@ CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 MACRO_OUTPUTS = {"fakeram_256x64": {"rd_out"}, "fakeram_256x128": {"rd_out"}}
 
-TOP_OWN_CHAINS = 15
-SLICE_CHAINS = 9
+SLICES = 4
 
 # Cycles beyond the longest chain, and the fewest bits a match must cover
 MARGIN = 256
@@ -213,7 +212,7 @@ def load(level, netlist, slice_netlist):
     slice_module = slice_modules["cbc_slice"]
     slice_outputs = {port for port, (direction, _) in slice_module.ports.items() if direction == "output"}
     outputs = outputs_of_cell(slice_outputs)
-    slice_chains = trace_all(slice_module, driver_map(slice_module, outputs), SLICE_CHAINS)
+    slice_chains = trace_all(slice_module, driver_map(slice_module, outputs), slice_module.ports["scan_in"][1])
     if level == "slice":
         return slice_text, slice_module, slice_chains
     text, modules = read_netlist(netlist)
@@ -388,9 +387,16 @@ def main():
 
     expected = read_report(args.report)
     if args.level == "top":
+        # The top report lists the top's own chains, which come first on the
+        # scan ports, and each slice copy then takes as many as its report lists.
         slice_expected = read_report(args.slice_report)
-        for index in range(TOP_OWN_CHAINS, count):
-            expected[index] = slice_expected[(index - TOP_OWN_CHAINS) % SLICE_CHAINS]
+        own_chains = len(expected)
+        slice_chains = len(slice_expected)
+        if count != own_chains + SLICES * slice_chains:
+            sys.exit(f"ERROR: netlist has {count} chains, reports give {own_chains} "
+                     f"top and {SLICES} x {slice_chains} slice chains")
+        for index in range(own_chains, count):
+            expected[index] = slice_expected[(index - own_chains) % slice_chains]
 
     # Harness build
     longest = max([chain.flops for chain in chains] + list(expected.values()))
