@@ -491,6 +491,7 @@ Run               Paths        Mean         Largest
 ================  ===========  ===========  ===========
 top_route_012     40           +2.4 ps      +4.9 ps
 top_route_015     40           +0.9 ps      +3.2 ps
+top_route_018     40           +0.1 ps      +1.1 ps
 ================  ===========  ===========  ===========
 
 The flow is never pessimistic by more than 0.5 ps on these paths. The
@@ -498,6 +499,7 @@ largest spreads lie on AHB-Lite paths of ``fab_clk`` and on NoC and payload
 registers in the east end, and the two modes share their worst paths. The margin is the largest spread seen, rounded
 up to a whole picosecond: 5 ps, so that a path the ECO stage leaves at its
 margin keeps 0.1 ps or more at sign-off. On run ``top_route_015`` the
-flow's worst hold at FF was +6.1 ps and sign-off's +5.0 ps. The hold stage
+flow's worst hold at FF was +6.1 ps and sign-off's +5.0 ps, and on run
+``top_route_018`` both read +10.5 ps. The hold stage
 behind the tree aims at 10 ps and the repair at global route at 5 ps, on
 placement and global route estimates, which this measure does not cover.
