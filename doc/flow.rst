@@ -500,6 +500,6 @@ registers in the east end, and the two modes share their worst paths. The margin
 up to a whole picosecond: 5 ps, so that a path the ECO stage leaves at its
 margin keeps 0.1 ps or more at sign-off. On run ``top_route_015`` the
 flow's worst hold at FF was +6.1 ps and sign-off's +5.0 ps, and on run
-``top_route_018`` both read +10.5 ps. The hold stage
+``top_route_018`` +10.3 ps and +10.5 ps. The hold stage
 behind the tree aims at 10 ps and the repair at global route at 5 ps, on
 placement and global route estimates, which this measure does not cover.
