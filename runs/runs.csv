@@ -71,3 +71,7 @@ top_route_013,2026-12-23,7d679cf with BUFx12f band repeaters,cbc_top,final (extr
 top_route_014,2026-12-23,8d6628a,cbc_top,final (extracted) after the ECO stage,39.5,0,5.8,0,0,10318.3,59300,spine M6 closed and band runs on M6-M7; routed spine 118 at the centre and 424 at the west end; 22 slew pins on runs up to 367 um
 top_route_015,2026-12-23,8d6628a with channel band repeaters,cbc_top,final (extracted) after the ECO stage,18.3,0,6.1,0,0,11419.6,70729,sign-off slack routing parasitics pass; 3 slew pins; lvs wells open on the east slices; spine 393 at the west end and 64 at the centre; 7 bands over 70%
 flat_006,2026-12-23,layout of top_route_015,cbc_top,flat timing SS and FF,18.9,0.0,6.1,,,,,SS func hold +21.2 ps; shift setup +123.1 ps; every corner and mode met
+top_route_016,2026-12-23,badb174 with the spine beside the west lookup groups closed to cells,cbc_top,final (extracted) after the ECO stage,31.5,0,5.7,0,0,10466.2,60697,blockage dropped: the routed spine west end rose from 393 to 421 wires
+top_route_017,2026-12-23,badb174,cbc_top,final (extracted) after the ECO stage,27.0,0,10.8,0,0,10249.4,58125,slice chain ports on the south edge; 5 slew pins on one install stage control net kept from buffering
+top_route_018,2026-12-23,1b56ef9,cbc_top,final (extracted) after the ECO stage,12.7,0,10.3,0,0,10403.6,60188,sign-off by class: routing parasitics slack electrical clocks pass (setup +4.7 hold +10.5 ps); drc open on slice M4.W.3 pads; lvs wells open; spine west end 380
+flat_007,2026-12-23,layout of top_route_018,cbc_top,flat timing SS and FF,23.8,0.0,8.5,,,,,SS func hold +24.7 ps; shift setup +72.2 ps; every corner and mode met
