@@ -49,13 +49,14 @@ Check              Verdict  Figure
 =================  =======  ==================================================
 routing            pass     no open, short or rule break (stale pending row)
 parasitics         pass     every loaded net extracted (stale pending row)
-slack              pass     both modes at SS, TT and FF (stale pending rows)
-clocks             see 3    the run had not reported when this was written
+slack              pass     setup +23.2 ps, hold +5.0 ps (stale pending rows)
+clocks             pass     latency, skew and clock slew within their limits
 electrical         fail     3 slew pins at SS in both modes, 350.2 ps against
                             320 ps; capacitance passes (stale pending row)
 lvs                fail     shorts and opens pass (stale pending rows); wells
                             1,488 n-wells without a tap, at x = 266.004 um
-drc                see 3    the run had not reported when this was written
+drc                open     1,978 M4.W.3 markers, all over the slices, at the
+                            slice's M4 via pads (record ``top_route_016``)
 flat timing        pass     SS func setup +18.9 ps, hold +21.2 ps; SS shift
                             setup +123.1 ps; FF hold +6.1 ps in both modes
 =================  =======  ==================================================
@@ -86,8 +87,7 @@ The following table compares the runs of this revision with the first pass
 Figure                  top_route_010  top_route_012  top_route_014  top_route_015
 ======================  =============  =============  =============  =============
 Router markers          15,567         0              0              0
-Setup, worst corner     -22.4 ps       +27.8 ps       +39.5 (flow)   pass (flow
-                                                                     +18.3 ps)
+Setup, worst corner     -22.4 ps       +27.8 ps       +39.5 (flow)   +23.2 ps
 Hold, worst corner      -19.5 ps       +5.3 ps        +5.8 (flow)    +5.0 ps at FF
 Slew pins over, SS      198            79             22 (flow)      3
 Spine, worst cut        941 (placed)   448            424            393
