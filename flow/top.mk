@@ -214,13 +214,13 @@ power-sources: $(TOP_DIR)/3_pdn.stamp
 # Each level on the DEF that it placed, each run in a folder of its own.
 .PHONY: early-slice early-top
 early-slice: $(SLICE_BUILD)/3_2_place.stamp
-	@signoff run signoff/cbc_slice.toml --early $(SLICE_BUILD)/3_2_place.def \
+	@signoff run signoff/cbc_slice.toml --early $(SLICE_BUILD)/3_2_place.def -D build=$(BUILD) \
 	    --out $(BUILD)/signoff/cbc_slice.early > $(SLICE_BUILD)/logs/early.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(SLICE_BUILD)/logs/early.log; \
 	    grep -q '^SIGNOFF PARTIAL' $(SLICE_BUILD)/logs/early.log && exit $$status || exit 1
 
 early-top: $(TOP_DIR)/4_place.stamp $(SLICE_BUILD)/views.stamp
-	@signoff run signoff/cbc_top.toml --early $(TOP_DIR)/4_place.def \
+	@signoff run signoff/cbc_top.toml --early $(TOP_DIR)/4_place.def -D build=$(BUILD) \
 	    --out $(BUILD)/signoff/cbc_top.early > $(TOP_DIR)/logs/early.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(TOP_DIR)/logs/early.log; \
 	    grep -q '^SIGNOFF PARTIAL' $(TOP_DIR)/logs/early.log && exit $$status || exit 1
