@@ -16,21 +16,21 @@ cbc_slice,setup_slack_ns,0.183902
 cbc_slice,synth_cells,22183
 cbc_slice,timed_endpoints,33980
 cbc_slice,wire_length_um,202633
-cbc_top,bench_cycles,61517
+cbc_top,bench_cycles,64859
 cbc_top,bench_hit_latency_cycles,10
 cbc_top,bench_payload_read_bytes_per_cycle,32
 cbc_top,bench_payload_write_bytes_per_cycle,32
 cbc_top,bench_slice_lookup_pct,100
-cbc_top,cell_area_um2,10134.3
+cbc_top,cell_area_um2,10403.6
 cbc_top,core_area_um2,100449
 cbc_top,die_area_um2,100449
-cbc_top,excepted_endpoints,772
+cbc_top,excepted_endpoints,788
 cbc_top,exceptions,11
-cbc_top,hold_slack_ns,-0.019466
+cbc_top,hold_slack_ns,0.010467
 cbc_top,max_delays_ns,1.25
 cbc_top,period_ns,1.25
-cbc_top,power_mw,17.918
-cbc_top,setup_slack_ns,-0.02242
-cbc_top,synth_cells,38335
-cbc_top,timed_endpoints,59406
-cbc_top,wire_length_um,1.00167e+06
+cbc_top,power_mw,34.7046
+cbc_top,setup_slack_ns,0.004748
+cbc_top,synth_cells,40171
+cbc_top,timed_endpoints,63036
+cbc_top,wire_length_um,963155
