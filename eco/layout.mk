@@ -248,12 +248,13 @@ $(TOP_B_BUILD)/target.stamp: $(TOP_B_BUILD)/spliced.stamp $(TOP_B_BUILD)/scan_re
 # =============================================================================
 # The stage reads stepping B's slice views in place of stepping A's.
 TOP_B_FAST_LIBS  = $(subst _SS.lib,_FF.lib,$(subst _SS_,_FF_,$(TOP_B_LIBS)))
-TOP_ECO_INPUTS   = eco/top_eco.tcl $(ECO_COMMON) $(ECO_NETLIST_HOOK) $(PNR_ECO_HOOK) $(PNR_EXTRACT_HOOK) \
+TOP_ECO_INPUTS   = eco/top_eco.tcl $(ECO_COMMON) $(ECO_NETLIST_HOOK) $(PNR_ECO_HOOK) $(PNR_ROUTE_HOOK) $(PNR_EXTRACT_HOOK) \
                    $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) \
                    $(TOP_B_LEFS) $(TOP_B_LIBS) $(TOP_B_FAST_LIBS) $(TOP_A_DIR)/final.odb $(TOP_B_BUILD)/target.v
 TOP_ECO_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) TOP_OUT=$(TOP_B_BUILD) TOP_SDC=$(abspath $(TOP_SDC)) \
                    TOP_LEFS="$(TOP_B_LEFS)" TOP_LIBS="$(TOP_B_LIBS)" EXTRACT_HOOK=$(PNR_EXTRACT_HOOK) \
-                   ECO_HOOK=$(ECO_NETLIST_HOOK) ROUTE_HOOK=$(PNR_ECO_HOOK) ECO_A_DB=$(TOP_A_DIR)/final.odb ECO_TARGET=$(TOP_B_BUILD)/target.v \
+                   ECO_HOOK=$(ECO_NETLIST_HOOK) MEND_HOOK=$(PNR_ECO_HOOK) \
+                   ROUTE_HOOK=$(PNR_ROUTE_HOOK) ECO_A_DB=$(TOP_A_DIR)/final.odb ECO_TARGET=$(TOP_B_BUILD)/target.v \
                    FLOW_THREADS=$(FLOW_THREADS)
 
 $(TOP_B_BUILD)/final.stamp: $(TOP_B_BUILD)/target.stamp FORCE

@@ -7,7 +7,7 @@ set ::env(TOP_IN_DB) $::env(ECO_A_DB)
 source [file join [file dirname [info script]] .. flow top stage.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 source $::env(ECO_HOOK)
-source $::env(ROUTE_HOOK)
+source $::env(MEND_HOOK)
 source $::env(EXTRACT_HOOK)
 
 set block [ord::get_db_block]
@@ -121,6 +121,8 @@ report_checks -path_delay min -through [eco_output_pins $block $added] -format f
 # from the chains, so equivalence compares the netlist without them.
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
+        set net [$bterm getNet]
+        if {$net ne "NULL"} { $net setDoNotTouch 0 }
         $bterm disconnect
         odb::dbBTerm_destroy $bterm
     }

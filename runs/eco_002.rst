@@ -119,3 +119,30 @@ were not run on stepping B. The ECO's timing was not repaired in the stage,
 since stepping A's ECO stage already had, and a repair would add buffers
 to the ECO's gate count. Stepping B of the rebuilt top is still to be run,
 once that top is routed.
+
+6. Rebuilt top
+==============
+
+At the end of the session ECO 2 was run once more on the rebuilt top
+(layout of top_route_018, routed without markers), on its own slice copy,
+with ECO 1 on that slice first. Sign-off was not run on it. The stage's
+own figures and the checks outside sign-off are given in the following
+table.
+
+==============================  =============================================
+Item                            Stepping B on top_route_018
+==============================  =============================================
+Gates added, flops added        81, 8 (limits 150, 10)
+Instances moved or removed      9 of 67,190 (0.01%)
+Nets routed again               161 by the stage, 108 of stepping A changed
+Router markers                  0 after the route and after the mend
+Setup at SS, hold at FF         +12.7 ps, +8.2 ps (stage estimate, extracted)
+Equivalence with stepping B     EQUIVALENT (``make top-b-equiv``)
+Scan shift                      53 chains pass, the longest 898 flops
+==============================  =============================================
+
+Two faults of the stage met on this top were fixed before the run: the
+top's stage setup now sources a routing hook of its own under the name
+``ROUTE_HOOK``, which the ECO stage had used for the mend hook, and the new
+top's scan output nets are dont_touch, which the netlist without scan
+outputs now clears first.

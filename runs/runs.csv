@@ -79,3 +79,4 @@ eco_001_older_slice,2026-12-23,3dd3cc9 on the layout of slice_signoff_006 (RTL o
 eco_001,2026-12-23,e704062 on the rebuilt slice (RTL of 771c96e with ECO 1),cbc_slice_b,ECO 1 and part sign-off,183.9,0.0,12.6,,0,5077.3,33705,9 checks pass incl. frozen equiv rtl drc; goals error on the bench figure (bench not run); 22 gates added and 11 cells removed; 61 nets rerouted
 eco_002,2026-12-23,e704062 on the layout of top_route_010 (RTL of b3da482 with both ECOs),cbc_top_b,ECO 2 and part sign-off,-22.4,,-2.8,,3268,10141.9,61955,frozen equiv rtl structure placement pass; routing 15888 markers against 15385 in stepping A (33 on ECO nets); slack electrical drc as stepping A; 77 gates and 8 flops added and 4 cells removed
 top_signoff_005,2026-12-23,4696ee7 (layout of top_route_018; pending of 559fc28),cbc_top,sign-off,4.7,0.0,10.5,,1900,10403.6,40171,SIGNOFF FAIL on record only (old figures); drc open on slice grid M4.W.3 pads in MX copies; lvs wells open (tool row); levels PASS; slice run in the same build SIGNOFF PASS
+eco_002_rebuilt_top,2026-12-23,layout of top_route_018 with ECO 1 and ECO 2 (stage script of this commit),cbc_top_b,ECO 2 stage only,12.7,0.0,8.2,,0,,,stage estimate; no sign-off run; 81 gates and 8 flops added and 9 cells removed; 0 router markers; equivalence and 53 scan chains pass
