@@ -1,7 +1,7 @@
 Top sign-off of the floorplan by side
 =====================================
 
-``signoff run signoff/slice.toml`` and then ``signoff/cbc_top.toml`` were
+``signoff run signoff/cbc_slice.toml`` and then ``signoff/cbc_top.toml`` were
 run with ``-j 8 -D build=build/final`` on a build made by ``make
 BUILD=build/final signoff`` from commit 4696ee7 (its flow stages gave the
 layout of run ``top_route_018`` byte for byte; the make then stopped in the
