@@ -34,9 +34,12 @@ check:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Every level is built first, then signed off slice first, one run at a time.
+# Every level of both steppings is built first, then signed off slice first,
+# stepping A before stepping B, one run at a time.
 SIGNOFF_THREADS ?= 8
 
 signoff: flow
-	signoff run signoff/cbc_slice.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/cbc_slice
-	signoff run signoff/cbc_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/cbc_top
+	signoff run signoff/cbc_slice.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_slice
+	signoff run signoff/cbc_top.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_top
+	signoff run signoff/cbc_slice_b.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_slice_b
+	signoff run signoff/cbc_top_b.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_top_b
