@@ -17,101 +17,85 @@ the design review, the protocol models, the verification plan and the flow.
 
 ## Targets and results
 
-The slice figures come from sign-off run slice_signoff_006 on commit
-4770159, whose slice netlist is that of commit 12ff7b1 (the later commits
-change no slice source). The top figures come from commit 57adf24 (layout run
-top_route_010, sign-off run top_signoff_004). Sign-off figures are from
+Stepping A is the frozen design with the revised slice interface and top
+floorplan. The slice figures come from sign-off run slice_signoff_010
+(commit c77d064, slice sources of cb9cec9, layout slice_route_004), whose
+result the same slice gave again in the build of top_signoff_005. The top
+figures come from sign-off run top_signoff_005 on commit 4696ee7 (layout
+top_route_018) and flat timing run flat_007. Stepping B figures come from
+the ECO stage runs eco_001 (ECO 1 on the slice of slice_route_004) and
+eco_002 (ECO 2 on the top of top_route_018). Sign-off figures are from
 `signoff run`, flow figures are the layout flow's own estimates, and bench
-figures are from `make test`. Each run is recorded in `runs/`
-(`runs/runs.csv` and a record for each run that decided something). Figures
-that rest on the typical-only SRAM models are estimates.
+figures are from `make test`. Each run is recorded in `runs/`. Figures that
+rest on the typical-only SRAM models are estimates.
 
-| Target (specification) | Required | Measured | Run |
-|---|---|---|---|
-| Slice setup at SS, 1.25 ns, 5% OCV | >= 0 | +203.1 ps (sign-off) | slice_signoff_006 |
-| Slice hold at FF | >= 0 | +10.0 ps (sign-off) | slice_signoff_006 |
-| Slice static IR drop | <= 1% (3% shared out) | 0.74% VDD, 0.75% VSS | slice_signoff_006 |
-| Slice clock latency, skew at SS | - | 236 ps, 18 ps | slice_signoff_006 |
-| Slice DRC, LVS | no class beyond a stock block's | 2 V1.S.3 markers (open), pass | slice_signoff_006 |
-| Slice cells at synthesis, `IN_FLIGHT_ENTRIES` = 12 | about 22,000 | 22,057 | slice_signoff_006 |
-| Slice outline at 46% start utilization (frozen) | - | 119.016 x 119.340 um | slice_signoff_006 |
-| Top setup at SS | >= 0 | -22.4 ps, 1 endpoint (open) | top_signoff_004 |
-| Top hold at SS, TT and FF | >= 0 | -19.5 ps at FF, -15.2 ps at SS, 2 to 3 endpoints (open) | top_signoff_004 |
-| Top static IR drop | <= 2% (3% shared out) | 0.99% VDD, 0.92% VSS | top_signoff_004 |
-| Top routing | no violation | 15,567 router markers (open) | top_route_010 |
-| Top slew and capacitance | within the libraries' limits | 198 slew pins at SS (worst 920 ps), 1 capacitance pin (open) | top_signoff_004 |
-| Flat timing, SS setup and FF hold, func and shift | >= 0 | -16.8 ps (func setup) and -2.8 ps (open); shift setup +21.1 ps | flat_005 |
-| Top own cells at synthesis | about 16,000 | 38,335 (13,469 registers) | top_signoff_004 |
-| Top outline (frozen) | 1.6:1 | 400.896 x 250.560 um | top_route_010 |
-| Channels between slices | <= 12 um | 11.88 um | top_route_010 |
-| Spine wires at any cut | <= 300 | 406 to 941 (open) | top_route_010 |
-| Top global route | no overflow | 1 track (open) | top_route_010 |
-| SLVT share | <= 32% | slice 2.1%, top 5.0% | top_route_010 |
-| Scan chain length | <= 1,000 flops | slice 893, top 956 | `make scan-shift` |
-| Hit latency without contention | <= 11 cycles | 10 | `make test` |
-| Slice lookup rate | one a cycle less tag writes | 100.00% | `make test` |
-| Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | `make test` |
-| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | top_signoff_004 |
-| Mutants caught, slice: all and control | >= 85% and >= 70% | 90% and 90% | slice_signoff_006 |
-| Mutants caught, top: all and control | >= 85% and >= 70% | 96.7% and 95% | top_signoff_004 |
+| Target (specification) | Required | Stepping A | Run | Stepping B | Run |
+|---|---|---|---|---|---|
+| Slice setup at SS, 1.25 ns, 5% OCV | >= 0 | +183.9 ps | slice_signoff_010 | +183.9 ps (sign-off slack only) | eco_001 |
+| Slice hold at FF | >= 0 | +12.6 ps | slice_signoff_010 | +12.6 ps (sign-off slack only) | eco_001 |
+| Slice static IR drop | <= 1% | 0.54% | slice_signoff_010 | not run | - |
+| Slice DRC, LVS | no class beyond a stock block's | pass (sampled windows) | slice_signoff_010 | drc pass, lvs not run | eco_001 |
+| Slice verdict | SIGNOFF PASS | SIGNOFF PASS | slice_signoff_010 | not signed off (partial run) | eco_001 |
+| Top setup at SS, func and shift | >= 0 | +4.7 ps, +86.7 ps | top_signoff_005 | +12.7 ps (flow) | eco_002 |
+| Top hold at FF, TT and SS | >= 0 | +10.5, +15.2, +26.8 ps | top_signoff_005 | +8.2 ps at FF (flow) | eco_002 |
+| Top static IR drop | <= 2% | 1.15% | top_signoff_005 | not run | - |
+| Top routing, LVS shorts and opens | none | 0, 0, 0 | top_signoff_005 | 0 router markers | eco_002 |
+| Top DRC | no class beyond a stock block's | 1,900 M4.W.3 (open) | top_signoff_005 | not run | - |
+| Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | top_signoff_005 | not run | - |
+| Top slew, capacitance | within the libraries' limits | pass | top_signoff_005 | not run | - |
+| Top verdict | SIGNOFF PASS | not signed off: drc and lvs open, record failed on old figures | top_signoff_005 | not signed off | - |
+| Flat timing, SS setup and FF hold, func and shift | >= 0 | +23.8 ps and +8.5 ps, every corner and mode | flat_007 | not run | - |
+| Spine wires at any cut (routed) | <= 300 | 381 at x = 76.0 um, 82 at the centre (open) | top_route_018 | - | - |
+| Band tracks in use | <= 70% | 66.8 to 76.5% (open on 6 of 8 bands) | top_route_018 | - | - |
+| Top global route | no overflow | 0 | top_route_018 | - | - |
+| ECO gates, flops, instances moved | <= 150, <= 10, <= 1% | - | - | slice 22, 0, 0.03%; top 81, 8, 0.01% | eco_001, eco_002 |
+| ECO netlist equal to patched RTL | proved | - | - | both levels proved | eco_001, eco_002 |
+| Top own cells at synthesis | planned by unit (plan, section 5.4) | 40,171 | top_signoff_005 | - | - |
+| Outlines (frozen) | slice 119.016 x 119.340 um, top 400.896 x 250.560 um | met (die-area goals pass) | both sign-offs | unchanged | - |
+| Scan chain length | <= 1,000 flops | slice 898, top 897 | `make scan-shift` | slice 898, top 898 | eco_001, eco_002 |
+| Hit latency without contention | <= 11 cycles | 10 | `make test` | 10 | `make stepping-b-test` |
+| Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | `make test` | 32.00 and 32.00 | `make stepping-b-test` |
+| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | top_signoff_005 | 99.6% and 99.3% | bench of stepping B |
+| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 95%, top 96.7% and 95% | both sign-offs | not run | - |
 
-## RTL freeze
+## RTL freeze and outlines
 
-RTL freeze is declared on `rtl/` as of commit 107ffd7: since commit 12ff7b1
-only the two reset modules of `rtl/common`, which the slice does not use,
-and `cbc_top` have changed. Later RTL changes need a
-reason from a report, a review or a failing test, named in their commit.
-The frozen outlines, which can join the limits, are:
-
-| Level | Die (width x height) | Core (width x height) | Area | Derived from |
-|---|---|---|---|---|
-| `cbc_slice` | 119.016 x 119.340 um | 119.016 x 119.340 um, 442 rows | 14,203.4 um2 | 46% start utilization of the synthesized cells (45.8% at 22,057 cells) |
-| `cbc_top` | 400.896 x 250.560 um | 400.896 x 250.560 um | 100,448.5 um2 | the four slices 2x2 with an 11.88 um spine and channel, at 1.6:1 |
-
-Die and core coincide at both levels: the rows fill the die, and the
-supply reaches them from the grid above. The top's routing is still open
-(below); its remedy is physical first, with the slice interfaces spread
-over more of the die or their wires led round the die centre, and an RTL
-change for it would come with the router's report as its reason.
+RTL freeze was declared on `rtl/` as of commit 107ffd7. Since then the RTL
+has changed only for reasons from reports: the serial register links with a
+die-centre stage (spine count, run top_route_010), the arbiter's input
+buffers (setup miss of top_signoff_004) and two more top scan chains (chain
+length). The outlines stay frozen at 119.016 x 119.340 um for the slice and
+400.896 x 250.560 um for the top, and the locked limits carry them as
+die-area goals.
 
 ## Status
 
-Closed:
-- The RTL at full size, the reference model, the self-checking testbench
-  (11 runs, about 10 s) and the two Murphi models.
-- The slice from RTL to GDS and its hand-off views (LEF, Liberty for SS, TT
-  and FF, each written in a session of its own), with every sign-off check
-  passing at both modes except two DRC markers (run slice_signoff_006,
-  excerpt in `runs/`).
-- The top from RTL to a routed database, an ECO stage on it and GDS (run
-  top_route_010), its full sign-off at both modes (run top_signoff_004,
-  excerpt in `runs/`), flat timing across both levels (`make flat-timing`,
-  run flat_005), scan shift through all 51 top chains and the 9 slice
-  chains of the final netlists, and the four-state reset check.
-- Crossings, gate simulations from random starts, equivalence, coverage,
-  mutants, IR drop and the constraint checks pass at the top.
+Signed off: the slice of stepping A (SIGNOFF PASS, slice_signoff_010).
 
-Open, each listed in `signoff/pending` where a check judges it:
-- The top's detailed route leaves 15,567 markers after the ECO stage, most
-  over the west quarter of the east slices, where their pin clusters meet
-  the spine, and in the spine there; the spine carries up to 941 wires at
-  a cut against the plan's 300 (runs top_route_009 and top_route_010). The
-  routing, DRC, LVS and parasitics checks of the top do not pass on them, and the
-  layout tool names the wires over the blocks, most over `u_slice1`, as
-  the cause.
-- Timing at the top misses by tens of picoseconds: setup on the command
-  arbiter's grant loop through the slices, and hold on scan paths into the
-  payload dispatch, one of them on a net that the router left open; about
-  200 pins break the slew limit on nets through the unfinished regions.
-- Two V1.S.3 markers in the slice, between via cuts that the router put on
-  pins of neighbouring rows.
-- Sign-off's LVS well item counts 1,516 n-wells without a tap, all in the
-  two slice copies mirrored in x (`u_slice1`, `u_slice3`), while the copies
-  in R0 and MX, with the same layout, pass. Read flat through every
-  instance in its orientation, every n-well of the merged GDS holds a tap
-  (`make well-taps`, which fails when the slice's taps are dropped). The
-  item stays open as a fault of the sign-off command (a `tool:` row in
-  `signoff/pending`), and the project's check stands in for it.
+Not signed off, with every miss listed in `signoff/pending`:
+- The top of stepping A (top_signoff_005): 27 checks pass, `levels`
+  among them on the slice's PASS. DRC finds 1,900 M4.W.3 markers, all on
+  the M4 pads of the slice grid's via4-5 arrays in the two copies placed
+  MX, which the slice's own sampled DRC windows did not show; the remedy
+  is in the slice grid. The LVS wells item fails on `u_slice1`, whose
+  identical copy `u_slice0` in the same orientation passes; it stays open
+  as a fault of the sign-off command, and `make well-taps` stands in. The
+  record check failed only because `runs/signoff.csv` still held the first
+  floorplan's figures, which were then replaced; no second run confirmed
+  the OPEN verdict.
+- The spine carries 381 routed wires at its west end (x = 76.0 um) against
+  300, where the lane pair to all four slices, the west slices' responses
+  and the register links enter it; six of eight bands are 0.7 to 6.5
+  points over 70% beside the channel (`make spine-count`).
+- Stepping B: both ECOs are scripted stages on stepping A's routed
+  databases, proved equal to the patched RTL and within their bounds
+  (eco_001, eco_002). Only part of the slice's sign-off and none of the
+  rebuilt top's have run on B, so B is not signed off, and release 1.0 is
+  not tagged.
+- ECO approval material: the fragmentation traces show best fit with 507
+  allocation failures against stepping A's 502 on the same workload, and
+  the AWQOS trace is built by the bench (eco/README.rst, section 4). Both
+  ECOs await their approvals.
 
 ## Building and testing
 
@@ -129,8 +113,11 @@ the scan shift. Other targets:
 |---|---|
 | `make test` | every testbench run (`tb/runs.txt`) |
 | `make model` | both Murphi models (needs `rumur`) |
-| `make flow` | every level to its layout, views and GDS |
-| `make signoff` | `make flow`, then the full sign-off of the slice and the top |
+| `make flow` | every level of both steppings to its layout, views and GDS |
+| `make signoff` | `make flow`, then the full sign-off of the slice and the top of stepping A, then of stepping B |
+| `make handoff`, `make handoff-b` | the hand-off views of each stepping (doc/integration.rst, section 8) |
+| `make spine-count` | spine and band wire counts of the globally routed top |
+| `make stepping-b-sources`, `make stepping-b-test` | stepping B's sources from the patches in `eco/`, and its bench |
 | `make flat-timing` | timing of the routed top with every slice copy flat |
 | `make scan-shift`, `make reset-xcheck` | the project's scan and reset checks |
 | `make well-taps` | every n-well of each level's merged GDS holds a tap |
