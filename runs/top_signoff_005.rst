@@ -31,7 +31,7 @@ the slices). The new figures were written there afterwards, from this run's
 report, so the verdict of this layout is OPEN on drc and lvs; that was not
 confirmed by a second run. The drc check ran on 214 of the die's 1,066
 windows. Every M4.W.3 marker lies on the M4 pad of a via4-5 array of the
-slice's own grid, in the two copies placed MX; the cause is in the slice
+slice's own grid, in all four copies; the cause is in the slice
 grid and is listed in ``signoff/pending``. The wells item is listed as a
 fault of the sign-off command, and ``make well-taps`` passes on this GDS
 (2,872 n-wells, each with a tap).

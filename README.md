@@ -75,10 +75,11 @@ Signed off: the slice of stepping A (SIGNOFF PASS, slice_signoff_010).
 Not signed off, with every miss listed in `signoff/pending`:
 - The top of stepping A (top_signoff_005): 27 checks pass, `levels`
   among them on the slice's PASS. DRC finds 1,900 M4.W.3 markers, all on
-  the M4 pads of the slice grid's via4-5 arrays in the two copies placed
-  MX, which the slice's own sampled DRC windows did not show; the remedy
-  is in the slice grid. The LVS wells item fails on `u_slice1`, whose
-  identical copy `u_slice0` in the same orientation passes; it stays open
+  the M4 pads of the slice grid's via4-5 arrays in all four copies, which
+  the slice's own sampled DRC windows did not show; the remedy
+  is in the slice grid. The LVS wells item fails on the east copies,
+  while the west copies in the same orientations and with the same layout
+  pass; it stays open
   as a fault of the sign-off command, and `make well-taps` stands in. The
   record check failed only because `runs/signoff.csv` still held the first
   floorplan's figures, which were then replaced; no second run confirmed
