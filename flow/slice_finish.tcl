@@ -26,6 +26,64 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # -----------------------------------------------------------------------------
+# SRAM supply via pads
+# -----------------------------------------------------------------------------
+# The SRAM grid's via4-5 arrays take the M4 supply bar's full height (96 nm,
+# two cuts). The top's DRC does not draw the pins of the SRAMs inside a
+# slice copy, so there each pad stands alone, and 96 nm is an even multiple
+# of M4's minimum width (1,900 M4.W.3 markers in top_signoff_005). Each such
+# array is replaced by a single cut whose M4 and M5 pads are three minimum
+# widths (72 nm) tall and lie inside the bar and the strap, so the pad is
+# legal with or without the bar beside it. The change removes metal only.
+proc sram_via_pads {block} {
+    set dbu    [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set m4_min [expr {round(0.024 * $dbu)}]
+    set pad    [expr {3 * $m4_min}]
+    set single_vias {}
+    foreach via [$block getVias] {
+        if {![$via hasParams]} continue
+        set params [$via getViaParams]
+        if {[[$params getBottomLayer] getName] ne "M4"} continue
+        set rows   [$params getNumCutRows]
+        set height [expr {2 * [$params getYBottomEnclosure] + $rows * [$params getYCutSize] \
+                          + ($rows - 1) * [$params getYCutSpacing]}]
+        if {$height % (2 * $m4_min) != 0} continue
+        set name [format "via4_5_%d_%d_1_1_pad" [$params getXCutSize] $pad]
+        set single [$block findVia $name]
+        if {$single eq "NULL"} {
+            set enclosure [expr {($pad - [$params getYCutSize]) / 2}]
+            set single [odb::dbVia_create $block $name]
+            $single setViaGenerateRule [$via getViaGenerateRule]
+            $params setNumCutRows 1
+            $params setYBottomEnclosure $enclosure
+            $params setYTopEnclosure $enclosure
+            $single setViaParams $params
+        }
+        dict set single_vias [$via getName] $single
+    }
+    set replaced 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL" || ![dict exists $single_vias [$via getName]]} continue
+                lassign [$sbox getViaXY] x y
+                set shape [$sbox getWireShapeType]
+                odb::dbSBox_destroy $sbox
+                odb::dbSBox_create $swire [dict get $single_vias [$via getName]] $x $y $shape
+                incr replaced
+            }
+        }
+    }
+    return $replaced
+}
+set via_pads [sram_via_pads $block]
+if {$via_pads == 0} {
+    lappend faults "via pads: no SRAM supply via array was found to replace"
+}
+
+# -----------------------------------------------------------------------------
 # Taps
 # -----------------------------------------------------------------------------
 # Every tap of the floorplan must still stand where it was placed.
@@ -80,7 +138,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -global_routing
 report_slice_stage $out_dir/reports/finish.rpt
 set out [open $out_dir/reports/finish.rpt a]
-puts $out "taps [dict size $planned] in place, antenna violations $antennas"
+puts $out "taps [dict size $planned] in place, antenna violations $antennas, SRAM via pads replaced $via_pads"
 close $out
 
 if {[llength $faults]} {
