@@ -151,62 +151,62 @@ plusargs, as in the verification plan.
      - high
      - Slices 1 and 3 are mirrored in x (MY and R180), so the pin cluster of every slice ends at the die centre, while the units that the slices talk to stand in the two end regions. Every slice interface runs along the spine: 406 to 941 wires a cut against 300 (top floorplan, section 9), and the router's markers gather at x = 215 to 250 um, where the east slices' pins meet the spine (run ``top_route_010``).
      - North slices in R0 and south slices in MX. Slice pins in two groups by destination (lookup group at the slice's west end, payload group at its east end), top units by side, and the two bundles that cross the column gap routed over the other column in band tracks reached on M7 (DR-13). Slice port budgets are set from the new pin map, up to 36% (DR-14).
-     - derived spine and band counts (top floorplan, section 8); ``make spine-count`` on the globally routed top (to be run); top detailed route without markers (to be run)
+     - derived spine and band counts (top floorplan, section 8); ``make spine-count`` on the routed top (run ``top_route_018``: 381 wires at x = 76 um, over the bound and listed as pending); top detailed route without markers (run ``top_route_018``)
    * - RV-2
      - high
      - The top routed through free M2 to M5 tracks inside the slices, which the layer plan does not give it. With the abstract closed on M1 to M5, global route overflowed by 1,322 tracks (run ``top_route_006``).
      - The abstract is closed: M1 to M5 are obstructed over the whole slice and M6 outside the two reserved bands. The floorplan check fails on an abstract that leaves any of these open.
-     - floorplan check of the slice abstract (to be run); top global route without overflow on the closed abstract (to be run)
+     - floorplan check of the slice abstract (``make abstract-check``, run ``slice_signoff_009``); top global route without overflow on the closed abstract (runs ``top_route_012`` to ``top_route_018``)
    * - RV-3
      - high
      - The command arbiter's grant closes a combinational path from one slice's ``cmd_valid`` to another slice's ``cmd_ready``. It misses setup by 22.4 ps at sign-off (run ``top_signoff_004``) and by 16.8 ps flat (run ``flat_005``).
      - The arbiter takes each slice's command into an input buffer of its own (two entries, so that one command a cycle can be taken), and ``cmd_ready`` comes from flops. No combinational path runs from one slice's pins to another's, or from a slice input pin to a slice output pin through the top.
-     - top sign-off ``slack`` and flat timing (to be run); the payload figures of ``test=workload`` at 32 bytes a cycle and the random runs, whose commands come from all four slices
+     - top sign-off ``slack`` (run ``top_signoff_006``) and flat timing (run ``flat_007``); the payload figures of ``test=workload`` at 32 bytes a cycle and the random runs, whose commands come from all four slices
    * - RV-4
      - medium
      - The register bus carries 32-bit write and read data to every slice from a bridge in the east, and the AHB-Lite slave to bridge path crosses the die: 240 and 77 wires at the spine cuts.
      - The register bridge stands beside the AHB-Lite slave in the west. Each target (the four slices and the payload registers) has a register link of its own, a 5-wire request line and a 5-wire response line, with one register stage on every line at the die centre.
-     - register accesses of ``test=latency``, ``test=ecc`` and ``test=frames`` to every slice and the payload registers; ``make spine-count`` (to be run)
+     - register accesses of ``test=latency``, ``test=ecc``, ``test=frames`` and ``test=registers`` to every slice and the payload registers; ``make spine-count`` (run ``top_route_018``: 51 register link wires at the spine's west end)
    * - RV-5
      - medium
      - The top's sign-off does not tie its verdict to the slice's: its ``levels`` item reads N/A, because the slice's macro entry names no GDS.
      - The slice's macro entry in the top's sign-off configuration gives its LEF, GDS and Liberty views.
-     - top sign-off ``levels`` (to be run)
+     - top sign-off ``levels`` (runs ``top_signoff_005`` and ``top_signoff_006``)
    * - RV-6
      - medium
      - The layout flow's extraction reads hold several picoseconds more optimistic than sign-off: -2.8 ps at FF in the flow against -19.5 ps at sign-off on the same database (runs ``top_route_010`` and ``top_signoff_004``).
      - The difference between the two is measured on the routed top and the flow's hold margin is set from it.
-     - comparison of flow and sign-off hold on one routed top (to be run)
+     - comparison of flow and sign-off hold on one routed top (runs ``top_route_018`` and ``top_signoff_005``, flow document section 14)
    * - RV-7
      - medium
      - The top's own cells are 38,335 at synthesis, 13,469 of them registers, against the plan's 16,000. The planned size did not count the flop arrays that the 256-bit buses, the dispatch queues and the statistics need.
      - The planned size is corrected in the specification with a table by unit (section 5.4), and the depth of each large flop array is derived from the pipeline and the protocols (section 5.2). No function is cut to meet the old estimate and nothing is added.
-     - specification, sections 5.2 and 5.4 (synthesis of run ``top_route_010``); synthesis of the revised RTL (to be run)
+     - specification, sections 5.2 and 5.4 (synthesis of run ``top_route_010``); synthesis of the revised RTL (40,171 cells, run ``top_signoff_006``)
    * - RV-8
      - high
      - The workload run does not finish in the four-state simulator, so the sustained run has no four-state result.
-     - The cause is to be found. Until then the run stays in as a listed miss.
-     - ``test=workload`` in four states (to be run)
+     - The hang did not reproduce on the RTL of the first pass or of the revision, and no control decision was found to read an unknown value. The bench now fails on any unknown control output, which was seen to fire on an RTL copy whose response register keeps its unknown start value through reset.
+     - ``test=workload`` and the other eleven runs in four states, with the unknown-value check (verification plan, section 4.1)
    * - RV-9
      - medium
      - Three behaviours were left open in the interface specification: where the rebuild's count of cycles starts, the bound on how long an install can be held back, and the install throughput.
      - Each is settled in the interface specification (sections 2.5 and 6.5) and in the reference model, with a bench check.
-     - bench checks of the three behaviours (to be run)
+     - bench checks of the three behaviours in ``test=frames`` and ``test=order`` (verification plan, section 1.4)
    * - DR-13
      - high
      - With the east slices' lookup groups running west and the west slices' payload groups running east in the spine, both bundles cross the channel: about 420 wires at x = 200 um, about 340 at the spine's west end where all four lookup groups converge, and about 355 at its east end, against 300 and 432 long tracks.
      - The two crossing bundles route over the other column's slices in the free band tracks (311 a row), reached on M7. The spine count is taken from global route guides or routed wires, not from pin boxes, and band use is counted as well. Derived from the pin map, the spine peaks at 285 wires and the free bands at 69.6%, with one lane of the pair in each row (top floorplan, section 8).
-     - ``make spine-count``, spine and band tracks at every 0.5 um of the spine and at x = 76, 200 and 325 um, on the globally routed top (to be run); global route without overflow (to be run)
+     - ``make spine-count``, spine and band tracks at every 0.5 um of the spine and at x = 76, 200 and 325 um, on the routed top (run ``top_route_018``: 381, 82 and 277 wires, six bands over 70%, both listed as pending); global route without overflow (runs ``top_route_012`` to ``top_route_018``)
    * - DR-14
      - medium
      - The slice gives the top 250 ps on ``cmd_ready``, the acknowledges, ``rst_n`` and the register inputs. From the arbiter in the east end to the west slices' payload pins is 131 to 155 um, about 247 to 267 ps; a reset or register line launched in the west end reaches the east slices' pins over 155 to 180 um, about 267 to 288 ps.
      - Slice port budgets are set from the new pin map, up to 36% for far pins. A core reset copy and the register link stage stand at the die centre. A difference of one cycle in reset release between the slices and the top, if any, is stated in the interface specification.
-     - flat timing across both levels at SS and FF (to be run); ``test=core_reset``, ``test=fab_reset`` and register access to every slice
+     - flat timing across both levels at SS and FF (run ``flat_007``); ``test=core_reset``, ``test=fab_reset`` and register access to every slice
    * - DR-15
      - medium
      - Sections 4.2, 5.1 and 8 of the architecture plan still put T1, the slice hash, response collection, the command arbiter and the four slice clock pins at the die centre, which would bring back the path that the revision removes.
      - The specification gives T1 as the slices' own request queue, the units by side and the slice clock pins mid-edge between the pin groups (specification, sections 3.2, 4.1, 6.2 and 7).
-     - this specification and the top floorplan; placement by region per unit (to be run)
+     - this specification and the top floorplan; placement by region per unit (floorplan check, run ``top_route_018``)
 
 2. Sound on review
 ==================
