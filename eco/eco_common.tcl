@@ -38,6 +38,47 @@ proc eco_compare {block snapshot} {
 }
 
 # =============================================================================
+# Port buffers
+# =============================================================================
+# The cones come from synthesis, where a port drives its logic directly.
+# Stepping A buffers every input port, so a new gate on a port's net would
+# stand beside the buffer and load the port. Such inputs are moved to the
+# buffer's output. Returns the number of pins moved.
+proc eco_behind_port_buffers {block added} {
+    set new [dict create]
+    foreach inst $added { dict set new [$inst getName] 1 }
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set kept {}
+        set new_pins {}
+        foreach iterm [$net getITerms] {
+            if {[dict exists $new [[$iterm getInst] getName]]} {
+                lappend new_pins $iterm
+            } else {
+                lappend kept $iterm
+            }
+        }
+        if {![llength $new_pins] || [llength $kept] != 1} continue
+        set buffer [[lindex $kept 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set output {}
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        if {$output eq "" || $output eq "NULL"} continue
+        foreach iterm $new_pins {
+            $iterm disconnect
+            $iterm connect $output
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# =============================================================================
 # Placement
 # =============================================================================
 # Stepping A's cells are locked and the new ones legalized within a given

@@ -30,6 +30,7 @@ puts "eco: $changed nets with other pins"
 
 lassign [eco_compare $block $stepping_a] added removed
 puts "eco: [llength $added] cells added, [llength $removed] removed"
+puts "eco: [eco_behind_port_buffers $block $added] new gate inputs moved behind port buffers"
 if {![llength $added] && ![llength $removed]} { error "eco: the target netlist changes nothing" }
 
 # =============================================================================
