@@ -16,6 +16,24 @@ cbc_slice,setup_slack_ns,0.183902
 cbc_slice,synth_cells,22183
 cbc_slice,timed_endpoints,33980
 cbc_slice,wire_length_um,202633
+cbc_slice_b,bench_cycles,65109
+cbc_slice_b,bench_hit_latency_cycles,10
+cbc_slice_b,bench_payload_read_bytes_per_cycle,32
+cbc_slice_b,bench_payload_write_bytes_per_cycle,32
+cbc_slice_b,bench_slice_lookup_pct,100
+cbc_slice_b,cell_area_um2,5077.34
+cbc_slice_b,core_area_um2,14203.4
+cbc_slice_b,die_area_um2,14203.4
+cbc_slice_b,eco_moved_pct,0.0326468
+cbc_slice_b,excepted_endpoints,0
+cbc_slice_b,exceptions,4
+cbc_slice_b,hold_slack_ns,0.012594
+cbc_slice_b,period_ns,1.25
+cbc_slice_b,power_mw,4.2638
+cbc_slice_b,setup_slack_ns,0.183867
+cbc_slice_b,synth_cells,22098
+cbc_slice_b,timed_endpoints,33980
+cbc_slice_b,wire_length_um,202700
 cbc_top,bench_cycles,64859
 cbc_top,bench_hit_latency_cycles,10
 cbc_top,bench_payload_read_bytes_per_cycle,32
@@ -34,3 +52,22 @@ cbc_top,setup_slack_ns,0.004748
 cbc_top,synth_cells,40171
 cbc_top,timed_endpoints,63036
 cbc_top,wire_length_um,963155
+cbc_top_b,bench_cycles,65109
+cbc_top_b,bench_hit_latency_cycles,10
+cbc_top_b,bench_payload_read_bytes_per_cycle,32
+cbc_top_b,bench_payload_write_bytes_per_cycle,32
+cbc_top_b,bench_slice_lookup_pct,100
+cbc_top_b,cell_area_um2,10410.6
+cbc_top_b,core_area_um2,100449
+cbc_top_b,die_area_um2,100449
+cbc_top_b,eco_moved_pct,0.0149531
+cbc_top_b,excepted_endpoints,788
+cbc_top_b,exceptions,11
+cbc_top_b,hold_slack_ns,0.009262
+cbc_top_b,max_delays_ns,1.25
+cbc_top_b,period_ns,1.25
+cbc_top_b,power_mw,34.6608
+cbc_top_b,setup_slack_ns,0.004696
+cbc_top_b,synth_cells,40282
+cbc_top_b,timed_endpoints,63068
+cbc_top_b,wire_length_um,963622

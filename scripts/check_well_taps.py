@@ -7,7 +7,7 @@
 # included, with their placements and orientations. N-wells (layer 1/0) are
 # merged, and a well passes when the active (layer 11/0) of a tap cell lies
 # inside it. The check stands in for sign-off's well item on the top, whose
-# count falls only on the slice copies that are mirrored in x.
+# count falls only on the two slice copies of the east column.
 #
 # --break CELL drops every instance of CELL's tap cells from the copy in
 # memory, so that the wells of that cell must fail.
