@@ -80,3 +80,12 @@ eco_001,2026-12-23,e704062 on the rebuilt slice (RTL of 771c96e with ECO 1),cbc_
 eco_002,2026-12-23,e704062 on the layout of top_route_010 (RTL of b3da482 with both ECOs),cbc_top_b,ECO 2 and part sign-off,-22.4,,-2.8,,3268,10141.9,61955,frozen equiv rtl structure placement pass; routing 15888 markers against 15385 in stepping A (33 on ECO nets); slack electrical drc as stepping A; 77 gates and 8 flops added and 4 cells removed
 top_signoff_005,2026-12-23,4696ee7 (layout of top_route_018; pending of 559fc28),cbc_top,sign-off,4.7,0.0,10.5,,1900,10403.6,40171,SIGNOFF FAIL on record only (old figures); drc open on slice grid M4.W.3 pads in MX copies; lvs wells open (tool row); levels PASS; slice run in the same build SIGNOFF PASS
 eco_002_rebuilt_top,2026-12-23,layout of top_route_018 with ECO 1 and ECO 2 (stage script of this commit),cbc_top_b,ECO 2 stage only,12.7,0.0,8.2,,0,,,stage estimate; no sign-off run; 81 gates and 8 flops added and 9 cells removed; 0 router markers; equivalence and 53 scan chains pass
+top_route_019a,2026-12-23,5c34615 with the centre joined by unanimous vote,cbc_top,global route after repair,23.2,0.0,10.2,0,,,,spine 376 at x = 76 um; 6 bands over 70% (worst 74.6%); 7218 tracks over adjusted capacity; not kept
+top_route_019b,2026-12-23,5c34615 with 019a and the centre cone limited to gates feeding it alone,cbc_top,global route after repair,-18.0,-33.9,10.4,0,,,,spine 378 at x = 76 um; 6 bands over (worst 72.7%); reset gates moved west; not kept
+top_route_019,2026-12-23,5c34615 with lane far repeaters beside the west slice pins,cbc_top,global route after repair,-72.1,-72.1,10.3,0,,,,spine 446 at x = 76 um; bands at x = 76 um freed by 163 tracks; 70 repeated crossings; not kept
+top_route_019c,2026-12-23,019 with the spine's west 30 um kept to 200 wires,cbc_top,global route after repair,-84.0,-84.0,10.3,0,,,,spine 442 at x = 76 um; router exceeded the share; not kept
+top_route_019d,2026-12-23,5c34615 with 211 repeaters at the spine's west end,cbc_top,global route after repair,-79.4,-316.7,10.0,0,,,,spine 373 at x = 76 um; 25 repeated crossings; 6 bands over (worst 74.3%); not kept
+top_route_020a,2026-12-23,5c34615 with near band share 0.57 (leg rule matched no net),cbc_top,global route after repair,-63.2,-129.0,10.0,0,,,,spine 391 at x = 76 um; 4 bands over (worst 74.0%)
+top_route_020b,2026-12-23,020a with 20 legs a group on the spine,cbc_top,global route after repair,-46.3,-113.1,10.7,0,,,,spine 391 at x = 76 um; 2 bands over (worst 71.4%)
+top_route_020c,2026-12-23,020b with north 0.5 and 14 legs and south 0.6 and 26 legs,cbc_top,global route after repair,13.6,0.0,9.9,0,,,,spine 395 at x = 76 um; 3 bands over (worst 72.6%)
+top_route_020,2026-12-23,136a3a6 (layout built before its comment edits),cbc_top,final (extracted) after the ECO stage,25.6,0,11.0,0,0,10623.0,61818,every band within 70% at global route and routed (worst 69.8%); routed spine 410 at x = 76.6 um; sign-off routing and slack pass (setup +27.3 hold +10.8 ps)
