@@ -97,3 +97,16 @@ stale on this layout. The layout picture of global route was looked at,
 the congestion map was not. Not run: the other sign-off classes (among them
 electrical, parasitics, drc and lvs), flat timing and the scan shift check
 of the new layout.
+
+5. Decision
+===========
+
+The change was not taken into stepping A. It trades the band miss for a
+worse spine miss (410 routed wires at the west end against 381), its band
+margin of 0.2 points came from four runs of shares, and the rest of the
+sign-off of the new layout could not be run before the release. Stepping A
+keeps the layout of run ``top_route_018``, and the flow change stays on
+branch ``spine-attempts`` (commit 136a3a6). With runs ``top_route_016``
+(spine rows closed to cells), ``top_route_019`` (repeater places and unit
+labels) and this run, three different attempts stand on record for both
+limits, and both stay in ``signoff/pending``.
