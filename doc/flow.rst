@@ -189,6 +189,15 @@ pins. Over the reserved bands the current flows on M5 alone, and straps of
 0.120 um left 1.18% of static drop there once the bands grew with the square
 outline, so the straps are 0.216 um wide.
 
+The grid's via4-5 arrays on the SRAM bars take the bar's whole height of
+96 nm with two cuts. The top's DRC does not draw the pins of the SRAMs
+inside a slice copy, so there each such pad stood alone and broke M4.W.3,
+which bars M4 heights of an even number of minimum widths (1,900 markers in
+run ``top_signoff_005``). The finish stage therefore replaces each of the
+2,634 arrays by one cut with M4 and M5 pads 72 nm tall, inside the bar and
+the strap, which is legal with the bar or without it (run
+``top_signoff_006``). The static drop stays at 0.54%.
+
 6. Clock and scan
 =================
 
