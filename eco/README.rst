@@ -74,9 +74,15 @@ apply with its whole context, when a patch was applied before, or when a
 patch is missing or not in the order.
 
 The generated configurations differ from stepping A's only in the design file
-that they name, so they serve the function checks. A full sign-off of
-stepping B also needs its own netlist, layout and ``[frozen]`` table, which
-these configurations do not yet give.
+that they name, so they serve the function checks alone. The whole sign-off
+of stepping B reads ``signoff/cbc_slice_b.toml`` and ``signoff/cbc_top_b.toml``,
+which take the netlists and layouts of the ECO stages in ``eco/layout.mk``
+and the ``[frozen]`` exceptions that those stages write (run ``eco_003``).
+The ECO stages splice stepping B's cones into stepping A's routed database,
+move new gate inputs on a buffered input port behind its port buffer, place
+the new cells beside their fan-in with stepping A's cells locked, put new
+flops on a neighbour's clock leaf and scan chain, and route only the touched
+nets.
 
 4. Stepping B bench
 ===================
