@@ -243,30 +243,27 @@ Manifest        make         a view that is missing or empty, a file that no vie
 
 A routed netlist leaves a driver unannotated where its net has no wire,
 which is the case only for an output that drives nothing. In the hand-off of
-the databases of run ``top_route_010``, top and slice, every check passed,
-and the unannotated drivers were 138 in the slice and 34 at the top, all of
-them the unused inverted carry output (CON) of a full adder.
+both steppings from the databases of release 1.0 (runs ``top_route_018`` and
+``eco_003``, ``make BUILD=build/final handoff handoff-b`` on commit dc5df69),
+every check passed, and the unannotated drivers were 144 in the slice and 28
+at the top, all of them the unused inverted carry output (CON) of a full
+adder.
 
 8.4 Open items
 --------------
 
 The following items are not covered by the views:
 
-- Stepping B's views are written by ``make handoff-b`` from the ECO stages
-  of ``eco/layout.mk`` and have not been built yet.
-- The top's route still has opens and shorts, and its sign-off is open
-  (``signoff/pending``), so the top's SPEF and timing models hold the
-  parasitics of an unfinished route.
+- The top of either stepping is not signed off. Its sign-off is open on
+  the wells item of the sign-off command alone (``signoff/pending``), and
+  its route has no opens, shorts or router markers.
 - The SRAMs have a typical timing view only and no layout (section 7), so
   every timing model is an estimate and the GDS holds empty SRAM cells.
-- Stepping A's views will be written again once the revised RTL of the slice
-  interface is routed, and the views of the first pass (run
-  ``top_route_010``) are then replaced.
 
 9. Test
 =======
 
 ``test_mode`` bypasses both reset synchronizers and the port gate copies with
 the reset ports, and ``scan_en`` shifts every chain and enables every clock
-gate. The top has 51 scan chains: 0 to 14 of its own, and nine for each slice
+gate. The top has 53 scan chains: 0 to 16 of its own, and nine for each slice
 (interface specification, section 1.3). Scan shift runs at 100 MHz.
