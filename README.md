@@ -18,45 +18,54 @@ the design review, the protocol models, the verification plan and the flow.
 ## Targets and results
 
 Stepping A is the frozen design with the revised slice interface and top
-floorplan. The slice figures come from sign-off run slice_signoff_010
-(commit c77d064, slice sources of cb9cec9, layout slice_route_004), whose
-result the same slice gave again in the build of top_signoff_005. The top
-figures come from sign-off run top_signoff_005 on commit 4696ee7 (layout
-top_route_018) and flat timing run flat_007. Stepping B figures come from
-the ECO stage runs eco_001 (ECO 1 on the slice of slice_route_004) and
-eco_002 (ECO 2 on the top of top_route_018). Sign-off figures are from
-`signoff run`, flow figures are the layout flow's own estimates, and bench
-figures are from `make test`. Each run is recorded in `runs/`. Figures that
+floorplan. Stepping B is stepping A's routed layout with ECO 1 in the slice
+and ECO 2 at the top (`eco/README.rst`). Every sign-off figure below comes
+from one `make signoff` on a clean checkout of commit 259601c, recorded in
+`runs/release_001.rst` (runs slice_signoff_011, top_signoff_007,
+slice_b_signoff_001 and top_b_signoff_001). Its layouts are byte for byte
+those of runs top_route_018 and eco_003. Flat timing is run flat_007 on the
+same databases, the spine counts come from `make spine-count` on them, and
+bench figures are from `make test` and `make stepping-b-test`. Figures that
 rest on the typical-only SRAM models are estimates.
 
-| Target (specification) | Required | Stepping A | Run | Stepping B | Run |
-|---|---|---|---|---|---|
-| Slice setup at SS, 1.25 ns, 5% OCV | >= 0 | +183.9 ps | slice_signoff_010 | +183.9 ps (sign-off slack only) | eco_001 |
-| Slice hold at FF | >= 0 | +12.6 ps | slice_signoff_010 | +12.6 ps (sign-off slack only) | eco_001 |
-| Slice static IR drop | <= 1% | 0.54% | slice_signoff_010 | not run | - |
-| Slice DRC, LVS | no class beyond a stock block's | pass (sampled windows) | slice_signoff_010 | drc pass, lvs not run | eco_001 |
-| Slice verdict | SIGNOFF PASS | SIGNOFF PASS | slice_signoff_010 | not signed off (partial run) | eco_001 |
-| Top setup at SS, func and shift | >= 0 | +4.7 ps, +86.7 ps | top_signoff_005 | +12.7 ps (flow) | eco_002 |
-| Top hold at FF, TT and SS | >= 0 | +10.5, +15.2, +26.8 ps | top_signoff_005 | +8.2 ps at FF (flow) | eco_002 |
-| Top static IR drop | <= 2% | 1.15% | top_signoff_005 | not run | - |
-| Top routing, LVS shorts and opens | none | 0, 0, 0 | top_signoff_005 | 0 router markers | eco_002 |
-| Top DRC | no class beyond a stock block's | 1,900 M4.W.3 (open) | top_signoff_005 | not run | - |
-| Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | top_signoff_005 | not run | - |
-| Top slew, capacitance | within the libraries' limits | pass | top_signoff_005 | not run | - |
-| Top verdict | SIGNOFF PASS | not signed off: drc and lvs open, record failed on old figures | top_signoff_005 | not signed off | - |
-| Flat timing, SS setup and FF hold, func and shift | >= 0 | +23.8 ps and +8.5 ps, every corner and mode | flat_007 | not run | - |
-| Spine wires at any cut (routed) | <= 300 | 381 at x = 76.0 um, 82 at the centre (open) | top_route_018 | - | - |
-| Band tracks in use | <= 70% | 66.8 to 76.5% (open on 6 of 8 bands) | top_route_018 | - | - |
-| Top global route | no overflow | 0 | top_route_018 | - | - |
-| ECO gates, flops, instances moved | <= 150, <= 10, <= 1% | - | - | slice 22, 0, 0.03%; top 81, 8, 0.01% | eco_001, eco_002 |
-| ECO netlist equal to patched RTL | proved | - | - | both levels proved | eco_001, eco_002 |
-| Top own cells at synthesis | planned by unit (plan, section 5.4) | 40,171 | top_signoff_005 | - | - |
-| Outlines (frozen) | slice 119.016 x 119.340 um, top 400.896 x 250.560 um | met (die-area goals pass) | both sign-offs | unchanged | - |
-| Scan chain length | <= 1,000 flops | slice 898, top 897 | `make scan-shift` | slice 898, top 898 | eco_001, eco_002 |
-| Hit latency without contention | <= 11 cycles | 10 | `make test` | 10 | `make stepping-b-test` |
-| Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | `make test` | 32.00 and 32.00 | `make stepping-b-test` |
-| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | top_signoff_005 | 99.6% and 99.3% | bench of stepping B |
-| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 95%, top 96.7% and 95% | both sign-offs | not run | - |
+| Target (specification) | Required | Stepping A | Stepping B |
+|---|---|---|---|
+| Slice setup at SS, 1.25 ns, 5% OCV | >= 0 | +183.9 ps | +183.9 ps |
+| Slice hold at FF | >= 0 | +12.6 ps | +12.6 ps |
+| Slice static IR drop | <= 1% | 0.54% | 0.54% |
+| Slice DRC, LVS | no class beyond a stock block's | pass (36 of 144 windows) | pass (36 of 144 windows) |
+| Slice verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Top setup at SS, func and shift | >= 0 | +4.7 ps, +86.7 ps | +4.7 ps, +86.7 ps |
+| Top hold at FF, TT and SS | >= 0 | +10.5, +15.2, +26.8 ps | +9.3, +15.2, +26.8 ps |
+| Top static IR drop | <= 2% | 1.15% | 1.14% |
+| Top routing, LVS shorts and opens | none | 0, 0, 0 | 0, 0, 0 |
+| Top DRC | no class beyond a stock block's | pass (214 of 1,066 windows) | pass (214 of 1,066 windows) |
+| Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | open (`tool:` row); `make well-taps` passes |
+| Top slew, capacitance, port buffers | within the limits | pass | pass |
+| Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only) | SIGNOFF OPEN (lvs wells only) |
+| Frozen layout against stepping A | `[frozen]` judged | - | pass at both levels |
+| Flat timing, SS setup and FF hold, func and shift | >= 0 | +23.8 ps and +8.5 ps, every corner and mode (flat_007) | not run |
+| Spine wires at any cut (routed) | <= 300 | 388 at x = 76.0 um, 82 at the centre (open) | as stepping A |
+| Band tracks in use | <= 70% | 66.8 to 76.8% (open on 6 of 8 bands) | as stepping A |
+| Top global route | no overflow | 0 (top_route_018) | - |
+| ECO gates, flops, instances moved | <= 150, <= 10, <= 1% | - | slice 22, 0, 0.03%; top 81, 8, 0.01% (eco_003) |
+| ECO netlist equal to patched RTL | proved | - | both levels proved (eco_003, `equiv` of both sign-offs) |
+| Top own cells at synthesis | planned by unit (plan, section 5.4) | 40,171 | 40,282 |
+| Outlines (frozen) | slice 119.016 x 119.340 um, top 400.896 x 250.560 um | met (die-area goals pass) | unchanged |
+| Scan chain length | <= 1,000 flops | slice 898, top 897 | slice 898, top 898 |
+| Hit latency without contention | <= 11 cycles | 10 | 10 |
+| Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | 32.00 and 32.00 |
+| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | 99.6% and 99.3% |
+| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 95%, top 96.7% and 95% | slice 100% and 90%, top 93.3% and 95% |
+
+Release 1.0 is the tag `v1.0`. Its commit differs from 259601c only in
+records, documents and the wording of project rows in `signoff/pending`, so
+that its `make signoff` rebuilds the same layouts. `signoff run --release`
+on stepping B, recorded in `runs/release_001.rst`, gives SIGNOFF PASS for
+`cbc_slice_b` and SIGNOFF FAIL for `cbc_top_b`, whose one open item, the
+wells row, fails under the release bars. Release 1.0 therefore goes out with
+the top not signed off. The hand-off views of both steppings (`make handoff`,
+`make handoff-b`) were built and checked from the same databases.
 
 ## RTL freeze and outlines
 
@@ -70,33 +79,31 @@ die-area goals.
 
 ## Status
 
-Signed off: the slice of stepping A (SIGNOFF PASS, slice_signoff_010).
+Signed off: the slice of both steppings (SIGNOFF PASS).
 
 Not signed off, with every miss listed in `signoff/pending`:
-- The top of stepping A (top_signoff_005): 27 checks pass, `levels`
-  among them on the slice's PASS. DRC finds 1,900 M4.W.3 markers, all on
-  the M4 pads of the slice grid's via4-5 arrays in all four copies, which
-  the slice's own sampled DRC windows did not show; the remedy
-  is in the slice grid. The LVS wells item fails on the east copies,
-  while the west copies in the same orientations and with the same layout
-  pass; it stays open
-  as a fault of the sign-off command, and `make well-taps` stands in. The
-  record check failed only because `runs/signoff.csv` still held the first
-  floorplan's figures, which were then replaced; no second run confirmed
-  the OPEN verdict.
-- The spine carries 381 routed wires at its west end (x = 76.0 um) against
-  300, where the lane pair to all four slices, the west slices' responses
-  and the register links enter it; six of eight bands are 0.7 to 6.5
-  points over 70% beside the channel (`make spine-count`).
-- Stepping B: both ECOs are scripted stages on stepping A's routed
-  databases, proved equal to the patched RTL and within their bounds
-  (eco_001, eco_002). Only part of the slice's sign-off and none of the
-  rebuilt top's have run on B, so B is not signed off, and release 1.0 is
-  not tagged.
+- The top of both steppings: SIGNOFF OPEN. Every other check passes (28 at
+  stepping A, 29 at stepping B with `frozen`), `levels` among them on the
+  slice's PASS, and no other sign-off item is pending. The LVS wells item of
+  the sign-off command counts 1,488 n-wells without a tap, all in the two copies of the
+  east column, while the west copies with the same layout pass. It stays
+  open as a fault of the command (`tool:` row), and `make well-taps`, which
+  reads the merged GDS flat, finds a tap in every one of its 2,872 n-wells.
+- The spine carries 388 routed wires at its west end (x = 76.0 um) against
+  300, and six of eight bands are 0.7 to 6.8 points over 70% beside the
+  channel (`make spine-count`). At the west end the spine and the four bands
+  together are over their budget, so only fewer signals across that cut, a
+  change of the plan, can close it. Three attempts are recorded for each
+  (top_route_016, top_route_019, top_route_020); the last closed every band
+  but raised the spine to 410 and was not taken into stepping A.
 - ECO approval material: the fragmentation traces show best fit with 507
   allocation failures against stepping A's 502 on the same workload, and
   the AWQOS trace is built by the bench (eco/README.rst, section 4). Both
   ECOs await their approvals.
+- Checks that sample: DRC runs on the sign-off's drawn windows only (a
+  quarter of the slice, a fifth of the top), and the top's DRC does not draw
+  the pins of the SRAMs inside a slice copy, which the slice's own DRC
+  checks.
 
 ## Building and testing
 
