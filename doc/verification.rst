@@ -30,7 +30,7 @@ File                          Part
 ``tb/cbc_axi_slave.sv``       NoC memory with random latency, back-pressure and error responses
 ``tb/cbc_ahb_master.sv``      AHB-Lite master, single or back-to-back transfers, random values in IDLE cycles
 ``tb/cbc_port_checker.sv``    gating of ready and valid outputs across resets and the clear
-``tb/runs.txt``               plusargs of the runs, one run a line
+``tests/cases/runs.txt``      plusargs of the runs, one run a line
 ``tb/tb.mk``                  build and run targets
 ============================  =====================================================================
 
@@ -294,7 +294,7 @@ slice through the payload command queue, which the interface specification
 4. Building and running
 =======================
 
-``make test`` builds the bench and runs every line of ``tb/runs.txt`` with
+``make test`` builds the bench and runs every line of ``tests/cases/runs.txt`` with
 ``+period_ns=1.25``. It fails when a run's last line is not ``BENCH PASS``.
 ``make sim TEST=name ARGS=...`` runs one test, and ``make sim-4state
 TEST=name`` runs one in four states. The simulator command lines are set in

@@ -101,7 +101,7 @@ Patch                   Content
                         ``best_fit`` (smallest larger class while class 8 is free too, only class
                         8 free, none free, with the fallback and ALLOC_FAIL cases that need it);
                         the ``frames`` and ``inflight`` runs made to reach their cases under best
-                        fit; the fragmentation trace; ``+test=best_fit`` in ``tb/runs.txt``, and
+                        fit; the fragmentation trace; ``+test=best_fit`` in ``tests/cases/runs.txt``, and
                         in both design files in place of the second random seed, since the
                         sign-off bench takes at most 12 runs
 ``eco2_bench.patch``    AWQOS of eviction payload and descriptor bursts; EVICT_QOS_THRESHOLD in

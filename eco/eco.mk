@@ -21,7 +21,7 @@ ECO_UNKNOWN := $(filter-out $(foreach name,$(ECO_ORDER),$(ECO_DIR)/$(name).patch
 # Stepping A's files that the copy takes, from the commit STEPPING_A_REF so
 # that edits not yet committed stay out of it. An empty STEPPING_A_REF takes
 # the files of the working tree instead.
-STEPPING_A_FILES := rtl tb designs design.json signoff/cbc_slice.toml signoff/cbc_top.toml
+STEPPING_A_FILES := rtl tb tests designs design.json signoff/cbc_slice.toml signoff/cbc_top.toml
 STEPPING_A_REF   ?= HEAD
 
 # =============================================================================

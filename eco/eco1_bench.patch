@@ -1,6 +1,8 @@
 ECO 1, stepping B bench
 Made with git diff of tb/, design.json and designs/ from b9324a2 to 2e056db Stepping B bench, ECO 1: best-fit split rule in the model, best_fit run and fragmentation trace
 on branch eco-bench. Applied by eco/eco.mk after eco1_best_fit.patch.
+The run list's path was then changed by hand from tb/runs.txt to
+tests/cases/runs.txt, where the project's test inputs stand.
 
 diff --git a/design.json b/design.json
 index 2447251..71fbc7f 100644
@@ -481,10 +483,10 @@ index 59b5f8b..88f8d3d 100644
    // ---------------------------------------------------------------------------
    // Random numbers
    // ---------------------------------------------------------------------------
-diff --git a/tb/runs.txt b/tb/runs.txt
+diff --git a/tests/cases/runs.txt b/tests/cases/runs.txt
 index 11a793a..5a6a745 100644
---- a/tb/runs.txt
-+++ b/tb/runs.txt
+--- a/tests/cases/runs.txt
++++ b/tests/cases/runs.txt
 @@ -10,3 +10,4 @@
  +test=registers
  +test=random +seed=1

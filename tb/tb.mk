@@ -3,7 +3,7 @@
 # Testbench build and runs
 # -----------------------------------------------------------------------------
 TB_BUILD  := $(BUILD)/tb
-TB_RUNS   := tb/runs.txt
+TB_RUNS   := tests/cases/runs.txt
 TB_PERIOD := 1.25
 TB_BIN    := $(TB_BUILD)/obj/bench
 

@@ -119,7 +119,7 @@ the scan shift. Other targets:
 
 | Target | Result |
 |---|---|
-| `make test` | every testbench run (`tb/runs.txt`) |
+| `make test` | every testbench run (`tests/cases/runs.txt`) |
 | `make model` | both Murphi models (needs `rumur`) |
 | `make flow` | every level of both steppings to its layout, views and GDS |
 | `make signoff` | `make flow`, then the full sign-off of the slice and the top of stepping A, then of stepping B |
