@@ -88,7 +88,7 @@ top_route_019d,2026-12-23,5c34615 with 211 repeaters at the spine's west end,cbc
 top_route_020a,2026-12-23,5c34615 with near band share 0.57 (leg rule matched no net),cbc_top,global route after repair,-63.2,-129.0,10.0,0,,,,spine 391 at x = 76 um; 4 bands over (worst 74.0%)
 top_route_020b,2026-12-23,020a with 20 legs a group on the spine,cbc_top,global route after repair,-46.3,-113.1,10.7,0,,,,spine 391 at x = 76 um; 2 bands over (worst 71.4%)
 top_route_020c,2026-12-23,020b with north 0.5 and 14 legs and south 0.6 and 26 legs,cbc_top,global route after repair,13.6,0.0,9.9,0,,,,spine 395 at x = 76 um; 3 bands over (worst 72.6%)
-top_route_020,2026-12-23,136a3a6 (layout built before its comment edits),cbc_top,final (extracted) after the ECO stage,25.6,0,11.0,0,0,10623.0,61818,every band within 70% at global route and routed (worst 69.8%); routed spine 410 at x = 76.6 um; sign-off routing and slack pass (setup +27.3 hold +10.8 ps)
+top_route_020,2026-12-23,5c34615 with the band change of its record (section 2),cbc_top,final (extracted) after the ECO stage,25.6,0,11.0,0,0,10623.0,61818,every band within 70% at global route and routed (worst 69.8%); routed spine 410 at x = 76.6 um; sign-off routing and slack pass (setup +27.3 hold +10.8 ps)
 slice_signoff_011,2026-12-23,259601c (clean checkout),cbc_slice,sign-off,183.9,0.0,12.6,,0,5076.8,33694,SIGNOFF PASS; make signoff of runs/release_001.rst
 top_signoff_007,2026-12-23,259601c (clean checkout),cbc_top,sign-off,4.7,0.0,10.5,,0,10403.6,60188,SIGNOFF OPEN on the lvs wells tool row only; layout of top_route_018
 slice_b_signoff_001,2026-12-23,259601c (clean checkout),cbc_slice_b,sign-off,183.9,0.0,12.6,,0,,33705,SIGNOFF PASS with frozen judged; ECO 1

@@ -2,10 +2,11 @@ Bands beside the channel
 ========================
 
 Runs ``top_route_020a`` to ``top_route_020`` were made from commit 5c34615
-with the band changes of commit 136a3a6 (``make BUILD=build/h_spine
-FLOW_THREADS=4 top-final``). Run ``top_route_020`` is the layout of that
-commit. Its comments were reworded after the run, so a new build remakes
-every stage from placement on.
+with a change of the top's crossing and stage scripts (``make
+BUILD=build/h_spine FLOW_THREADS=4 top-final``). That change was kept on a
+side branch, which the repository does not carry, so section 2 describes it
+fully enough to remake. A remake from that description is a new run, and
+its figures need not equal those of section 3.
 
 1. Cause
 ========
@@ -35,12 +36,34 @@ bus, so the near band fills first.
 2. Fix
 ======
 
-The legs of the pins nearest the channel keep to M2 to M5, so that they run
-along the spine to the channel: 20 a band group in the north row and 26 in
-the south row, 184 in all. The band runs go 57% to the near band in the
-north row and 60% in the south row. In the first run (``020a``) the layer
-rule matched no net, because repair adds a number to each net name, and
-only the shares took effect.
+The change has two parts, both on commit 5c34615. This record kept what
+each part did and its values, not its code, so the rules below are written
+from those values and a remake takes them as its specification.
+
+Band shares. In ``flow/top/crossing.tcl`` the nets of each row and far end
+take the row's two bands in turn (``turn % 2``). With the change, a share
+of them goes to the near band (band 1, nearer the spine) and the rest to
+the far band: 0.57 in the north row and 0.60 in the south row. Dealing the
+jobs in the same order, so that after job k the near band holds the whole
+part of k times the share, gives those shares.
+
+Spine legs. The leg of a crossing group is the net between its repeater in
+the spine and its channel repeater (``band_<row>_<end>_<n>_run``). In
+``flow/top/stage.tcl``, beside the layer rule of the band runs, the legs of
+the west slices' payload groups nearest the channel keep to M2 to M5 by the
+same hook, so that they run along the spine to the channel: the 20 groups
+of each band nearest the channel in the north row and the 26 in the south
+row, 184 legs in all. Repair appends a number to a net's name, so the rule
+must match the leg names with that number and must not match the band runs
+(``band_*_run_band*``). In the first run (``020a``) the rule matched only
+the names as the crossing script gives them, so it took no net and only the
+shares took effect.
+
+The shares and the leg counts were not derived. They were tried in turn,
+one value pair a run (0.57 and 0.57, then 0.5 and 0.6, then 0.57 and 0.6,
+with legs of 20 and 20, 14 and 26, then 20 and 26), and the last pair was
+kept because it was the first to bring every band under 70%. Section 3
+gives each run.
 
 3. Results
 ==========
@@ -105,8 +128,8 @@ The change was not taken into stepping A. It trades the band miss for a
 worse spine miss (410 routed wires at the west end against 381), its band
 margin of 0.2 points came from four runs of shares, and the rest of the
 sign-off of the new layout could not be run before the release. Stepping A
-keeps the layout of run ``top_route_018``, and the flow change stays on
-branch ``spine-attempts`` (commit 136a3a6). With runs ``top_route_016``
+keeps the layout of run ``top_route_018``, and the flow change is not in
+the repository's scripts; section 2 describes it. With runs ``top_route_016``
 (spine rows closed to cells), ``top_route_019`` (repeater places and unit
 labels) and this run, three different attempts stand on record for both
 limits, and both stay in ``signoff/pending``.
