@@ -374,7 +374,16 @@ set free [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
 set utilization [expr {100.0 * $cell_area / $free}]
 set measured [format "%.1f%% (%.0f um2 of cells over %.0f um2 free of macros and halos)" \
     $utilization $cell_area $free]
-if {$level eq "slice"} {
+# The start utilization is a figure of placement. A final database (stepping
+# B, whose placement [frozen] holds to stepping A's) gives it without a verdict.
+set stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "" ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+    result input 0 "CHECK_STAGE is '$stage', not placed or final"
+    finish
+}
+if {$level eq "slice" && $stage eq "final"} {
+    puts [format "%-4s %-22s %s" NOTE utilization "$measured at the final stage, not judged (start and placed range are judged on the placed database)"]
+} elseif {$level eq "slice"} {
     set low  [expr {$target(util_start_pct) - $target(util_below_pct)}]
     set high [expr {$target(util_start_pct) + $target(util_above_pct)}]
     result utilization [expr {$utilization >= $low && $utilization <= $high}] $measured \
@@ -661,11 +670,14 @@ if {$level eq "top"} {
         $target(power_layers,top)
 }
 set high_signals {}
+set shape_walk [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} {
-        foreach shape [$wire getShapes] {
+        $shape_walk begin $wire
+        while {[$shape_walk next $shape]} {
             if {[$shape isVia]} continue
             set layer [$shape getTechLayer]
             if {[$layer getRoutingLevel] > $top_level} { lappend high_signals [$net getName]; break }
