@@ -19,11 +19,13 @@ all: flow
 -include flow/slice.mk
 -include flow/top.mk
 -include tb/checks.mk
+-include tb/unit.mk
 -include flow/flat.mk
 -include flow/measure.mk
 -include eco/eco.mk
 -include eco/layout.mk
 -include flow/handoff.mk
+-include flow/signoff_checks.mk
 
 # -----------------------------------------------------------------------------
 # Landing checks
@@ -35,11 +37,21 @@ check:
 # Sign-off
 # -----------------------------------------------------------------------------
 # Every level of both steppings is built first, then signed off slice first,
-# stepping A before stepping B, one run at a time.
+# stepping A before stepping B, one run at a time, and then the project's own
+# checks run on both steppings (flow/signoff_checks.mk). Every run goes on
+# after another has failed, and the target fails if any failed. A verdict of
+# SIGNOFF OPEN, whose misses all stand in signoff/pending, does not fail it.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_LEVELS  := cbc_slice cbc_top cbc_slice_b cbc_top_b
 
 signoff: flow
-	signoff run signoff/cbc_slice.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_slice
-	signoff run signoff/cbc_top.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_top
-	signoff run signoff/cbc_slice_b.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_slice_b
-	signoff run signoff/cbc_top_b.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cbc_top_b
+	@failed=""; \
+	 for level in $(SIGNOFF_LEVELS); do \
+	   echo "signoff: $$level"; \
+	   signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/$$level \
+	     || failed="$$failed $$level"; \
+	 done; \
+	 echo "signoff: project checks"; \
+	 $(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
+	 if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	 echo "signoff: every level and project check passed or is open in signoff/pending"
