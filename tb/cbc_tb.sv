@@ -2264,6 +2264,75 @@ module cbc_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Two-unit class past 1,024 frames
+    // -------------------------------------------------------------------------
+    // Only a list of more than 1,024 frames reaches bit 10 of the two-unit
+    // class count, and slice 0 has just 1,024 ways. Two ways therefore start
+    // with four units and shrink to two, so that the frees leave 1,026 frames
+    // on the list. Both split rules give every install here a frame.
+    task automatic two_unit_class();
+      int unsigned s = 0;
+      int unsigned listed;
+      logic [42:0] blocks[$];
+
+      step("two-unit class past 1,024 frames: every way of slice 0 holds a two-unit block");
+      for (int set = 0; set < SETS; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          logic [42:0] x = blk(s, set, 64'h5000 + way);
+          send((set + way) % 2, OP_WRITE, x, (set == 0 && way < 2) ? 193 : 65);
+          blocks.push_back(x);
+          throttle(6);
+        end
+      end
+      wait_quiet();
+      send(0, OP_WRITE, blocks[0], 65);
+      send(1, OP_WRITE, blocks[1], 65);
+      wait_quiet();
+      expect_last(blocks[0], ST_UPDATED, "four-unit block rewritten with two units");
+      expect_last(blocks[1], ST_UPDATED, "four-unit block rewritten with two units");
+      check_slice(s);
+
+      step("two-unit class past 1,024 frames: every block invalidated");
+      foreach (blocks[i]) begin
+        send(i % 2, OP_INVALIDATE, blocks[i]);
+        throttle(6);
+      end
+      wait_quiet();
+      check_slice(s);
+      listed = model.slices[s].landed_count[2];
+      if (listed < 1026 || listed > 1030) begin
+        cbc_report::fail("case", $sformatf("slice %0d lists %0d two-unit frames, the case needs 1,026 to 1,030",
+                                           s, listed));
+      end
+
+      // Each install must pop the two-unit list. The model fails a split
+      // while that list holds frames.
+      step("two-unit class past 1,024 frames: installs pop the long list");
+      blocks.delete();
+      for (int i = 0; i < 12; i++) begin
+        blocks.push_back(blk(s, i, 64'h5100));
+        send(i % 2, OP_WRITE, blocks[i], 65);
+      end
+      wait_quiet();
+      check_slice(s);
+      if (model.slices[s].landed_count[2] != listed - 12) begin
+        cbc_report::fail("case", $sformatf("slice %0d lists %0d two-unit frames after 12 installs, expected %0d",
+                                           s, model.slices[s].landed_count[2], listed - 12));
+      end
+
+      step("two-unit class past 1,024 frames: slice 0 emptied and rebuilt");
+      foreach (blocks[i]) begin
+        send(i % 2, OP_INVALIDATE, blocks[i]);
+      end
+      wait_quiet();
+      reg_write(slice_reg(REG_REBUILD, s), 1);
+      model.slices[s].rebuild();
+      reg_expect(slice_reg(REG_REBUILD, s), 1, 3, "rebuild after the two-unit class case");
+      wait_quiet();
+      check_slice(s);
+    endtask
+
+    // -------------------------------------------------------------------------
     // test=frames: frees, splits, exhaustion, fallback reuse and rebuild
     // -------------------------------------------------------------------------
     task automatic test_frames();
@@ -2277,8 +2346,9 @@ module cbc_tb;
       logic [42:0] fills[$];
       logic [31:0] status;
       int unsigned lengths[$] = '{1, 65, 129};
-      watchdog_cycles = 80000;
+      watchdog_cycles = 160000;
       start_up();
+      two_unit_class();
 
       step("DR-3: repeated shrink, grow and invalidate");
       for (int round = 0; round < 5; round++) begin
