@@ -3,6 +3,8 @@ Made with git diff of tb/, design.json and designs/ from b9324a2 to 2e056db Step
 on branch eco-bench. Applied by eco/eco.mk after eco1_best_fit.patch.
 The run list's path was then changed by hand from tb/runs.txt to
 tests/cases/runs.txt, where the project's test inputs stand.
+The split install-rate limit of stepping B (BEST_FIT_SPLIT_CYCLES in the
+model and its use in the frames run) was then added by hand.
 
 diff --git a/design.json b/design.json
 index 2447251..71fbc7f 100644
@@ -34,7 +36,18 @@ diff --git a/tb/cbc_ref_model.sv b/tb/cbc_ref_model.sv
 index db0097e..fc9fa58 100644
 --- a/tb/cbc_ref_model.sv
 +++ b/tb/cbc_ref_model.sv
-@@ -209,6 +209,16 @@ package cbc_ref_model;
+@@ -92,6 +92,10 @@ package cbc_ref_model;
+   // Cycles between WRITE or FILL misses in a stream
+   localparam int POP_INSTALL_CYCLES    = 2;
+   localparam int SPLIT_INSTALL_CYCLES  = 5;
++  // Best fit sends the remainders of a one-unit stream to empty classes,
++  // whose push takes one cycle, so the split's own three cycles set the
++  // rate
++  localparam int BEST_FIT_SPLIT_CYCLES = 3;
+   localparam int VICTIM_INSTALL_CYCLES = 2;
+ 
+   // Only READs issued before a WRITE's install step, and one more, may send
+@@ -209,6 +213,16 @@ package cbc_ref_model;
        return 0;
      endfunction
  
@@ -51,7 +64,7 @@ index db0097e..fc9fa58 100644
      function int largest_any();
        for (int c = CLASSES; c >= 1; c--) begin
          if (landed_count[c] + pending_count[c] > 0) begin
-@@ -295,14 +305,24 @@ package cbc_ref_model;
+@@ -295,14 +309,24 @@ package cbc_ref_model;
                                              what, frame, units, start, size));
          return 1;
        end
@@ -114,7 +127,17 @@ index 9480578..22320fd 100644
            end
          end
          wait_quiet();
-@@ -2453,6 +2457,10 @@ module cbc_tb;
+@@ -2393,7 +2397,8 @@ module cbc_tb;
+         for (int i = 0; i < 64; i++) begin
+           installs.push_back(blk(1, i, 64'hE00 + i));
+         end
+-        install_window("one-unit FILLs that split a frame", installs, SPLIT_INSTALL_CYCLES + 0.25);
++        install_window("one-unit FILLs that split a frame", installs,
++                       (stepping_b ? BEST_FIT_SPLIT_CYCLES : SPLIT_INSTALL_CYCLES) + 0.25);
+         foreach (installs[i]) begin
+           send(i % 2, OP_INVALIDATE, installs[i]);
+         end
+@@ -2453,6 +2458,10 @@ module cbc_tb;
        end
        wait_quiet();
        check_all_slices();
@@ -125,7 +148,7 @@ index 9480578..22320fd 100644
        for (int s = 0; s < SLICES; s++) begin
          if (model.slices[s].largest_landed() != 6) begin
            cbc_report::fail("case", $sformatf("largest free class of slice %0d is %0d, the case needs 6", s,
-@@ -2561,6 +2569,309 @@ module cbc_tb;
+@@ -2561,6 +2570,309 @@ module cbc_tb;
        check_all_slices();
      endtask
  
@@ -435,7 +458,7 @@ index 9480578..22320fd 100644
      // -------------------------------------------------------------------------
      // test=ring: evictions, the full ring and its descriptors
      // -------------------------------------------------------------------------
-@@ -3465,6 +3776,11 @@ module cbc_tb;
+@@ -3465,6 +3777,11 @@ module cbc_tb;
        test = "latency";
      end
      void'($value$plusargs("seed=%d", seed));
@@ -447,7 +470,7 @@ index 9480578..22320fd 100644
      void'($value$plusargs("max_errors=%d", cbc_report::max_errors));
      trace = $test$plusargs("trace");
      cbc_report::test_name = test;
-@@ -3475,7 +3791,7 @@ module cbc_tb;
+@@ -3475,7 +3792,7 @@ module cbc_tb;
      u_port0.random = new(seed * 7 + 4);
      u_port1.random = new(seed * 7 + 5);
      u_ahb.random = new(seed * 7 + 6);
@@ -456,7 +479,7 @@ index 9480578..22320fd 100644
  
      case (test)
        "workload":   bench.test_workload();
-@@ -3489,6 +3805,8 @@ module cbc_tb;
+@@ -3489,6 +3806,8 @@ module cbc_tb;
        "fab_reset":  bench.test_fab_reset();
        "registers":  bench.test_registers();
        "random":     bench.test_random();
