@@ -5,6 +5,7 @@ The run list's path was then changed by hand from tb/runs.txt to
 tests/cases/runs.txt, where the project's test inputs stand.
 The split install-rate limit of stepping B (BEST_FIT_SPLIT_CYCLES in the
 model and its use in the frames run) was then added by hand.
+The best_fit run was then moved by hand from slice 1 to slice 2.
 
 diff --git a/design.json b/design.json
 index 2447251..71fbc7f 100644
@@ -220,7 +221,7 @@ index 9480578..22320fd 100644
 +    // test=best_fit: split class of an empty asked class (stepping B)
 +    // -------------------------------------------------------------------------
 +    task automatic test_best_fit();
-+      int unsigned s = 1;
++      int unsigned s = 2;
 +      logic [42:0] x;
 +      logic [42:0] six;
 +      logic [42:0] big;
