@@ -132,9 +132,9 @@ index 9480578..22320fd 100644
          for (int i = 0; i < 64; i++) begin
            installs.push_back(blk(1, i, 64'hE00 + i));
          end
--        install_window("one-unit FILLs that split a frame", installs, SPLIT_INSTALL_CYCLES + 0.25);
+-        install_window("one-unit FILLs that split a frame", installs, SPLIT_INSTALL_CYCLES);
 +        install_window("one-unit FILLs that split a frame", installs,
-+                       (stepping_b ? BEST_FIT_SPLIT_CYCLES : SPLIT_INSTALL_CYCLES) + 0.25);
++                       stepping_b ? BEST_FIT_SPLIT_CYCLES : SPLIT_INSTALL_CYCLES);
          foreach (installs[i]) begin
            send(i % 2, OP_INVALIDATE, installs[i]);
          end

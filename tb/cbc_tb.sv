@@ -1442,8 +1442,11 @@ module cbc_tb;
     endfunction
 
     // Misses sent back to back from both ports, and the mean cycles between
-    // their responses, which leave with the install step, held to a limit
-    task automatic install_window(string name, logic [42:0] blocks[$], real limit);
+    // their responses, which leave with the install step. The rate is held
+    // to a tenth of a cycle either way, because the interface specification
+    // gives it exactly, and a wait on a wrong in-flight entry or a split
+    // that skips the remainder wait moves it by less than a quarter.
+    task automatic install_window(string name, logic [42:0] blocks[$], real expected);
       longint unsigned response_cycles[$];
       int unsigned     first = accepted_count;
       real             interval;
@@ -1465,9 +1468,9 @@ module cbc_tb;
       end
       interval = cycle_interval(response_cycles);
       cbc_report::note($sformatf("%s: %0d requests, one every %0.2f cycles", name, blocks.size(), interval));
-      if (interval > limit) begin
-        cbc_report::fail("install rate", $sformatf("%s: one every %0.2f cycles, the limit is %0.2f", name, interval,
-                                                   limit));
+      if (interval > expected + 0.1 || interval < expected - 0.1) begin
+        cbc_report::fail("install rate", $sformatf("%s: one every %0.2f cycles, expected %0.2f to %0.2f", name,
+                                                   interval, expected - 0.1, expected + 0.1));
       end
     endtask
 
@@ -2463,7 +2466,7 @@ module cbc_tb;
         for (int i = 0; i < 64; i++) begin
           installs.push_back(blk(1, i, 64'hE00 + i));
         end
-        install_window("one-unit FILLs that split a frame", installs, SPLIT_INSTALL_CYCLES + 0.25);
+        install_window("one-unit FILLs that split a frame", installs, SPLIT_INSTALL_CYCLES);
         foreach (installs[i]) begin
           send(i % 2, OP_INVALIDATE, installs[i]);
         end
@@ -2471,7 +2474,7 @@ module cbc_tb;
         for (int i = 0; i < 48; i++) begin
           stock.push_back(blk(1, 64 + i, 64'hE40 + i));
         end
-        install_window("one-unit FILLs from a stocked class", stock, POP_INSTALL_CYCLES + 0.25);
+        install_window("one-unit FILLs from a stocked class", stock, POP_INSTALL_CYCLES);
 
         // Each miss sends its victim's FREE and then its INSTALL
         installs.delete();
@@ -2485,7 +2488,7 @@ module cbc_tb;
           send(i % 2, OP_INVALIDATE, stock[i]);
         end
         wait_quiet();
-        install_window("one-unit FILLs that free a clean victim", installs, VICTIM_INSTALL_CYCLES + 0.25);
+        install_window("one-unit FILLs that free a clean victim", installs, VICTIM_INSTALL_CYCLES);
         for (int set = 0; set < SETS; set++) begin
           for (int way = 0; way < WAYS; way++) begin
             if (model.slices[1].ways[set][way].valid) begin
