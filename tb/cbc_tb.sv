@@ -2264,6 +2264,68 @@ module cbc_tb;
         wait_quiet();
         check_all_slices();
       end
+      referenced_forward();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Referenced bit forwarded to a later miss of the set
+    // -------------------------------------------------------------------------
+    // A READ hit on way 2 sets its referenced bit while a FILL miss of the
+    // same set, sent zero to three cycles later, chooses its victim. Ways 0
+    // and 1 are referenced and ways 2 and 3 are not, so the miss must take
+    // way 3.
+    task automatic referenced_forward();
+      int unsigned sets[SLICES];
+
+      step("referenced bit of a READ hit forwarded to a FILL miss of its set");
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          sets[s] = SETS;
+          for (int set = SETS - 1; set >= 0 && sets[s] == SETS; set--) begin
+            bit used = 0;
+            for (int way = 0; way < WAYS; way++) begin
+              used |= model.slices[s].ways[set][way].valid;
+            end
+            if (!used) begin
+              sets[s] = set;
+            end
+          end
+          if (sets[s] == SETS) begin
+            cbc_report::fail("case", $sformatf("slice %0d has no empty set left", s));
+            return;
+          end
+          for (int way = 0; way < WAYS; way++) begin
+            send(s % 2, OP_FILL, blk(s, sets[s], 64'h6000 + way), 1);
+          end
+        end
+        wait_quiet();
+
+        // Aging clears every referenced bit and installs in way 0
+        for (int s = 0; s < SLICES; s++) begin
+          send(s % 2, OP_FILL, blk(s, sets[s], 64'h6004), 1);
+        end
+        wait_quiet();
+        for (int s = 0; s < SLICES; s++) begin
+          send(s % 2, OP_READ, blk(s, sets[s], 64'h6001));
+        end
+        wait_quiet();
+
+        for (int s = 0; s < SLICES; s++) begin
+          send(0, OP_READ, blk(s, sets[s], 64'h6002), 1, 8);
+          send(0, OP_FILL, blk(s, sets[s], 64'h6005), 1, gap);
+        end
+        wait_quiet();
+        for (int s = 0; s < SLICES; s++) begin
+          send(s % 2, OP_READ, blk(s, sets[s], 64'h6002));
+          send(s % 2, OP_READ, blk(s, sets[s], 64'h6003));
+        end
+        wait_quiet();
+        for (int s = 0; s < SLICES; s++) begin
+          expect_last(blk(s, sets[s], 64'h6002), ST_HIT, $sformatf("way 2 after a FILL miss %0d cycles behind", gap));
+          expect_last(blk(s, sets[s], 64'h6003), ST_MISS, $sformatf("way 3 after a FILL miss %0d cycles behind", gap));
+        end
+      end
+      check_all_slices();
     endtask
 
     // -------------------------------------------------------------------------
