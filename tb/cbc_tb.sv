@@ -1933,14 +1933,14 @@ module cbc_tb;
 
       // Slow NoC reads back the READ commands up into the slice, which must
       // still let the INSTALL of a WRITE in the stream leave
-      step("READs of other sets do not hold an INSTALL back");
-      begin
+      step("READs of other sets do not hold an INSTALL back, on every slice");
+      for (int s = 0; s < SLICES; s++) begin
         logic [42:0] reads[$];
-        logic [42:0] w = blk(0, 255, 64'h6FFF);
+        logic [42:0] w = blk(s, 255, 64'h6FFF);
         int unsigned read_of_unit[int];
         int unsigned ahead = 0;
         for (int i = 0; i < 120; i++) begin
-          reads.push_back(blk(0, 130 + i, 64'h6000 + i));
+          reads.push_back(blk(s, 130 + i, 64'h6000 + i));
           send(i % 2, OP_WRITE, reads[i], 1);
         end
         wait_quiet();
@@ -1968,15 +1968,16 @@ module cbc_tb;
         u_noc.read_latency_max = 0;
         foreach (read_watch_address[k]) begin
           int unsigned unit = read_watch_address[k][22:11];
-          if (read_watch_cycle[k] < install_watch_cycle && read_of_unit.exists(unit) && read_of_unit[unit] >= 40) begin
+          if (read_watch_cycle[k] < install_watch_cycle && region_of(read_watch_address[k]) == s
+              && read_of_unit.exists(unit) && read_of_unit[unit] >= 40) begin
             ahead++;
           end
         end
-        cbc_report::note($sformatf("INSTALL written at cycle %0d, %0d of the 80 later READs read ahead of it",
-                                   install_watch_cycle, ahead));
+        cbc_report::note($sformatf("slice %0d: INSTALL written at cycle %0d, %0d of the 80 later READs read ahead of it",
+                                   s, install_watch_cycle, ahead));
         if (install_watch_cycle == 0 || ahead > LATER_READS_AHEAD) begin
-          cbc_report::fail("order", $sformatf("%0d of the 80 READs accepted after the WRITE read ahead of its install, the limit is %0d",
-                                              ahead, LATER_READS_AHEAD));
+          cbc_report::fail("order", $sformatf("slice %0d: %0d of the 80 READs accepted after the WRITE read ahead of its install, the limit is %0d",
+                                              s, ahead, LATER_READS_AHEAD));
         end
       end
     endtask
@@ -2785,6 +2786,23 @@ module cbc_tb;
       ring_service();
       wait_quiet();
       ring_service();
+
+      // The slot counter keeps counting past the ring size, so bit 7 of the
+      // slot mask is used only after 128 evictions
+      step("more than 128 evictions since reset");
+      for (int i = 0; i < 36; i++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          send((s + i) % 2, OP_WRITE, blk(s, 80, 64'h7000 + i), 1 + i % 3);
+        end
+        throttle(6);
+      end
+      wait_quiet();
+      ring_service();
+      reg_read(REG_RING_HEAD, status);
+      if (status[15:0] < 128) begin
+        cbc_report::fail("case", $sformatf("RING_HEAD reads %0d, the case needs more than 128 evictions", status[15:0]));
+      end
+
       model.final_ring_check();
       if (ring_slots_read < 10) begin
         cbc_report::fail("case", $sformatf("only %0d ring slots were read", ring_slots_read));
