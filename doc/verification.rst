@@ -135,12 +135,13 @@ Rebuild hold                    frames  REBUILD_s of an empty slice with one REA
                                         after the take, and one taken a cycle earlier must make the slice
                                         refuse it
 Install rate                    frames  mean cycles between the responses of one-unit FILL misses to slice 1,
-                                        over the middle three quarters of each stream: 64 that split a frame
-                                        (at most 5.25), 48 from a stocked class (2.25) and 14 that each free
-                                        a clean victim (2.25)
-INSTALL among later READs       order   80 READ hits of slice 0 follow a WRITE while NoC reads take 40
-                                        cycles, so that the READ commands back up into the slice; at most 16
-                                        of them may read on the NoC before the WRITE's install burst lands
+                                        over the middle three quarters of each stream, within 0.1 cycle of
+                                        the rate: 64 that split a frame (5), 48 from a stocked class (2) and
+                                        14 that each free a clean victim (2)
+INSTALL among later READs       order   on each slice in turn, 80 READ hits follow a WRITE while NoC reads
+                                        take 40 cycles, so that the READ commands back up into the slice; at
+                                        most 16 of them may read on the NoC before the WRITE's install burst
+                                        lands
 ==============================  ======  =====================================================================
 
 Each timing check was seen to fail on a copy of the RTL broken for it: a rebuild
@@ -150,49 +151,58 @@ spends one more cycle on every request (one miss every 3.00 cycles), and a
 blocked install command that no longer holds READs back (all 80 READs read
 ahead of the install).
 
+The install rates were at first held only to a quarter cycle above the
+rate. Two mutants that make a request wait on an unrelated in-flight entry
+slowed the split stream to 5.19 and 5.26 cycles, and one that lets a split
+pass the remainder wait sped it to 3.00, so the window is now 0.1 cycle
+either way (section 8).
+
 2. Runs
 =======
 
 The runs are listed in the following table, with the core cycles each takes.
-All twelve take about 13 s of processor time together (``make test`` on
-commit 3438dce).
+All twelve took 32 s together on commit 749446f (``make test``, while two
+mutant draws ran on the same machine), of which the frames run took 7.8 s.
 
-=========================  ======  ===================================================================================
-Run                        Cycles  Covers
-=========================  ======  ===================================================================================
-``+test=workload``         64,900  payload write and read windows, lookup-rate window with a hot set, then 1,200
-                                   random requests over all slices with evictions, for the power activity
-``+test=latency``          21,400  register reset values, RW and RO registers, ERROR for wrong size, misaligned and
-                                   unmapped accesses, back-to-back transfers, READ hit latency on both ports and all
-                                   slices
-``+test=order``            22,400  DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
-                                   write responses; WRITE after READ under slow reads; free and reuse of one frame
-                                   under a held READ; packets ahead of their requests and STAGING; an INSTALL among
-                                   later READs
-``+test=inflight``         34,400  DR-2; SR-2; DR-5 burst rate and same-set READ, WRITE, aging and INVALIDATE
-                                   sequences; DR-12 invalidate and re-install in one set; aging installs held in
-                                   every entry, with bit 24 of a kept tag set and clear; every in-flight entry of
-                                   every slice in use; responses held back with frames at odd units
-``+test=frames``           51,600  DR-3; DR-12 link words; SR-4; install rates; rebuild hold; DR-6 fragmentation
-                                   on every slice, reuse in place, ALLOC_FAIL and rebuild; SR-1
-``+test=ring``             8,500   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
-                                   descriptors, wrap of an eight-slot ring from all slices, clean victims, NOC_ERRORS
-``+test=ecc``              23,800  SEC-DED injection: corrected and scrubbed, errors in check and parity bits,
-                                   detected errors and ECC_ERROR for every operation, INVALIDATE of the failing way;
-                                   a data bit, a check bit and a double error in each of the four ways
-``+test=core_reset``       13,400  DR-7 at five phases, one with the clock stopped, and with AHB reads waiting;
-                                   DR-8; SR-5 for the core reset
-``+test=fab_reset``        8,200   SR-5 for the fabric reset at five phases, with an AHB write or read waiting or
-                                   an idle bus
-``+test=registers``        18,800  DR-14: every slice and the payload registers written and read over their
-                                   register links with a different nibble in every place, INJECT_GO in every slice,
-                                   back-to-back transfers to all five targets under lookup traffic, and a write to
-                                   each target cut by a core reset and by a fabric reset; prints the AHB wait
-                                   states of each target
-``+test=random +seed=1``   42,700  random traffic of 900 requests with random latency, back-pressure, gaps and
-                                   reserved bits, checked at a quiet point every 150 requests
-``+test=random +seed=2``   47,000  as above with another seed
-=========================  ======  ===================================================================================
+=========================  =======  ===================================================================================
+Run                        Cycles   Covers
+=========================  =======  ===================================================================================
+``+test=workload``         64,900   payload write and read windows, lookup-rate window with a hot set, then 1,200
+                                    random requests over all slices with evictions, for the power activity
+``+test=latency``          21,400   register reset values, RW and RO registers, ERROR for wrong size, misaligned and
+                                    unmapped accesses, back-to-back transfers, READ hit latency on both ports and all
+                                    slices
+``+test=order``            27,500   DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
+                                    write responses; WRITE after READ under slow reads; free and reuse of one frame
+                                    under a held READ; packets ahead of their requests and STAGING; an INSTALL among
+                                    later READs on every slice
+``+test=inflight``         40,100   DR-2; SR-2; DR-5 burst rate and same-set READ, WRITE, aging and INVALIDATE
+                                    sequences; DR-12 invalidate and re-install in one set; aging installs held in
+                                    every entry, with bit 24 of a kept tag set and clear; every in-flight entry of
+                                    every slice in use; responses held back with frames at odd units; a FILL miss
+                                    zero to three cycles behind a READ hit of its set
+``+test=frames``           125,800  two-unit class of slice 0 past 1,024 frames; DR-3; DR-12 link words; SR-4;
+                                    install rates; rebuild hold; DR-6 fragmentation on every slice, reuse in place,
+                                    ALLOC_FAIL and rebuild; SR-1
+``+test=ring``             14,600   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
+                                    descriptors, wrap of an eight-slot ring from all slices, clean victims, NOC_ERRORS,
+                                    more than 128 evictions since reset
+``+test=ecc``              23,800   SEC-DED injection: corrected and scrubbed, errors in check and parity bits,
+                                    detected errors and ECC_ERROR for every operation, INVALIDATE of the failing way;
+                                    a data bit, a check bit and a double error in each of the four ways
+``+test=core_reset``       13,400   DR-7 at five phases, one with the clock stopped, and with AHB reads waiting;
+                                    DR-8; SR-5 for the core reset
+``+test=fab_reset``        8,200    SR-5 for the fabric reset at five phases, with an AHB write or read waiting or
+                                    an idle bus
+``+test=registers``        18,800   DR-14: every slice and the payload registers written and read over their
+                                    register links with a different nibble in every place, INJECT_GO in every slice,
+                                    back-to-back transfers to all five targets under lookup traffic, and a write to
+                                    each target cut by a core reset and by a fabric reset; prints the AHB wait
+                                    states of each target
+``+test=random +seed=1``   42,700   random traffic of 900 requests with random latency, back-pressure, gaps and
+                                    reserved bits, checked at a quiet point every 150 requests
+``+test=random +seed=2``   47,000   as above with another seed
+=========================  =======  ===================================================================================
 
 The registers run was seen to fail, with the design's assertions off, on a
 copy of the RTL whose link target keeps its nibble count through a core reset
@@ -356,16 +366,12 @@ The bench does not cover the following:
 - a fabric reset during the clear after a core reset;
 - a REBUILD_s write during the clear after a core reset, which must be
   refused;
-- two mutant survivors that no input can reach: ``ready_seen`` ignoring the
-  allocator's busy flag (the tag clear and the link clear start and end in
-  the same cycles, and a rebuild needs the slice ready), and the eviction
-  order queue reading empty while an acknowledge arrives (the top only
-  acknowledges an EVICT that has left the slice);
-- a slice mutant survivor in a long counter: bit 10 of the frame count of
-  the two-unit class stuck at 0 on a pop, which shows only when a pop finds
-  more than 1,024 two-unit frames on the list. Freeing that many takes more
-  than 1,024 installs of at least 65 beats, about 67,000 stream cycles,
-  which no run affords;
+- the mutant survivors that no input can reach and those that no check of
+  the bench can judge, which section 8 lists with their reasons;
+- in stepping B, the fallback reuse in place on slices 0, 1 and 3. Best fit
+  keeps class 8 frames whole, so a slice has no class 8 frame left only
+  after about 130,000 cycles of 5-unit installs, and the best_fit run does
+  this on slice 2 alone;
 - the design's own assertions before the second ``core_clk`` edge of a
   run: the core logic's reset asserts on the first edge, so until then it
   holds its unknown starting value, and the bench switches the assertions on
@@ -539,3 +545,113 @@ the same                                    the same with 140 buffers and 9   14
 
 The flow's ECO stage repairs timing and is not a functional ECO. Its row
 shows the counts on a real change of a routed database.
+
+8. Mutant survivors
+===================
+
+Sign-off draws 30 mutants of the RTL over all modules and 20 more in control
+logic at each level, and a mutant that no run fails is a survivor. Draws were
+run at both levels of both steppings, with the default seed and with seed 2
+(run record ``mutants_002``). A mutant is named by the draw that found it
+(stepping, level and seed) and its number in that draw.
+
+8.1 Survivors with a test
+-------------------------
+
+The survivors in the following table now fail the run named, on the bench
+of commit 749446f and stepping B's bench patches.
+
+=====================  ==================================================  ========================================
+Draw and mutant        Place and change                                    Run that fails, and how
+=====================  ==================================================  ========================================
+A slice default, 90    frame allocator, count of the two-unit class: bit   ``test=frames``, two-unit class phase: the
+                       10 of the decremented count stuck at 0 on a pop     third install splits a 4-unit frame while
+                                                                           1,024 two-unit frames are listed
+B slice default, 96    in-flight table, set wait: the set compare of one   ``test=frames``: the split stream takes
+                       entry inverted                                      3.36 cycles a miss in stepping B and 5.26
+                                                                           in stepping A
+B top default, 12      in-flight table of slice 2, fallback decision: the  ``test=best_fit`` (stepping B), now on
+                       miss term stuck at 0, so no fallback is taken       slice 2: frame 0 given to the 8-unit miss
+                                                                           was never free
+A slice seed 2, 20     tag pipe, compare stage: the referenced bit of way  ``test=inflight``, last step: a READ of
+                       2 forwarded from S5 inverted                        the block in way 2 misses after the FILL
+                                                                           miss took way 2
+A slice seed 2, 90     in-flight table, set wait: the set compare of one   ``test=frames``: the split stream takes
+                       entry stuck at 1                                    5.19 cycles a miss
+A slice seed 2, 106    frame allocator, search: the wait for the last      ``test=frames``: the split stream takes
+                       remainder left out                                  3.00 cycles a miss
+A top seed 2, 8        slice 2, blocked install command flag held at 0     ``test=order``: 80 of the 80 later READs
+                                                                           of slice 2 read ahead of the install
+A top seed 2, 19       payload registers, bit 7 of the ring slot mask      ``test=ring``: a payload write to slot 128
+                       inverted                                            of the eight-slot ring
+=====================  ==================================================  ========================================
+
+Mutant 96 of stepping A's default slice draw is the same change as the
+first stepping B entry and was caught there by the split stream at 5.26
+cycles, only 0.01 above the old limit. Mutant 90 of the default draws is
+also caught in stepping B's slice draw.
+
+8.2 Survivors that no input reaches
+-----------------------------------
+
+The survivors in the following table change no output under any input that
+the interface specification allows. Sign-off could not prove them within
+its time, so they stay in the draws.
+
+=====================  ==================================================  ========================================
+Draw and mutant        Place and change                                    Reason
+=====================  ==================================================  ========================================
+A and B top default,   slice 3, ``ready_seen``: the allocator busy term    The tag clear and the link clear start at
+15                     stuck at 1                                          the same reset and end in the same cycle,
+                                                                           so the clear never ends while the
+                                                                           allocator is busy. Once set, the flag is
+                                                                           cleared only by reset, and a rebuild
+                                                                           makes the allocator busy only in a slice
+                                                                           that is ready.
+A and B top default,   slice 0, eviction order queue: empty stuck at 0     The top acknowledges only an EVICT that
+93                                                                         has left the slice, which was pushed onto
+                                                                           the queue as it left, so the queue is
+                                                                           never empty when an acknowledge arrives.
+A and B slice seed 2,  in-flight table, installed flag: the completion     An entry's INSTALL or DROP is queued by
+0                      term of one entry inverted                          its own install step in the cycle that
+                                                                           completes it and leaves the slice a cycle
+                                                                           later at the earliest. The release also
+                                                                           needs that command to have left, so an
+                                                                           early installed flag frees no entry early.
+A and B top seed 2, 4  NoC master, write response flag: its reset lost     The NoC shares ``core_rst_n`` with the
+                                                                           design and abandons its bursts, and the
+                                                                           design queues no write while in reset, so
+                                                                           BVALID is low in every reset cycle and
+                                                                           the flag takes zero either way.
+=====================  ==================================================  ========================================
+
+8.3 Survivors without a test
+----------------------------
+
+The survivors in the following table can be reached, but no check of the
+bench judges what they change.
+
+=====================  ==================================================  ========================================
+Draw and mutant        Place and change                                    Why no run fails
+=====================  ==================================================  ========================================
+A and B slice seed 2,  slice registers: bit 25 of the REBUILD_s read data  The register map defines bits 1 and 0 of
+10                     inverted                                            REBUILD_s only and gives no value for the
+                                                                           others, so the bench masks them.
+A and B slice seed 2,  in-flight table, frame request stage: the decide    The frame request of an entry decided in
+100; A and B top seed  term of the head entry stuck at 0 (slice 3 at the   the cycle in which it heads the allocator
+2, 106                 top)                                                queue leaves one cycle later. The
+                                                                           interface specification gives no latency
+                                                                           for a miss, and the timed streams decide
+                                                                           their entries ahead of the allocator.
+A and B slice seed 2,  frame allocator, pending push flag: the push        SLICE_STATUS can read idle, and a rebuild
+101                    engine term stuck at 0                              can be accepted, in the last cycles of a
+                                                                           push behind a class tail. A check needs a
+                                                                           status read or rebuild timed to those
+                                                                           cycles, which was not written.
+A and B top seed 2,    NoC master, write burst choice: the eviction term   Installs then always win the write channel
+105                    stuck at 0                                          over waiting evictions. Installs and
+                                                                           evictions must alternate by burst
+                                                                           (interface specification, section 8.4),
+                                                                           but the bench does not check the burst
+                                                                           order on the channel.
+=====================  ==================================================  ========================================
