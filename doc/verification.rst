@@ -559,7 +559,8 @@ run at both levels of both steppings, with the default seed and with seed 2
 -------------------------
 
 The survivors in the following table now fail the run named, on the bench
-of commit 749446f and stepping B's bench patches.
+of commit 749446f and stepping B's bench patches, and the draws run again on
+that bench report each of them as caught.
 
 =====================  ==================================================  ========================================
 Draw and mutant        Place and change                                    Run that fails, and how
