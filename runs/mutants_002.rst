@@ -14,10 +14,12 @@ in the verification plan (section 8).
 
 The following table gives every draw, the bench it ran on, and the mutants
 caught of the 30 drawn over all modules and of the 20 in control logic. The
-bars are 26 of 30 and 14 of 20. The default draws ran before the fixes, and
+bars are 26 of 30 and 14 of 20. The first draws ran before the fixes, and
 each survivor that they found was then rerun alone on the new bench (section
-3). The seed 2 draws of stepping B and the last seed 2 draws of stepping A
-ran on the final bench, commit 749446f.
+3). Every draw was then run again on the final bench, commit 749446f, except
+stepping B's seed 2 draws, which ran on it first. In those last draws the
+sign-off itself reports each fixed survivor as caught by its new run, and
+both slice draws at the default seed have no survivor left.
 
 =============  =========  =========  ==========  ==========  =========
 Level          Seed       Bench      All         Control     Time
@@ -31,7 +33,11 @@ cbc_top        2          0418e82    27 of 30    18 of 20    1,032 s
 cbc_slice_b    2          749446f    28 of 30    18 of 20    618 s
 cbc_top_b      2          749446f    29 of 30    18 of 20    978 s
 cbc_slice      2          749446f    28 of 30    18 of 20    604 s
-cbc_top        2          749446f    TOP_ALL     TOP_CTL     TOP_TIME
+cbc_top        2          749446f    29 of 30    18 of 20    853 s
+cbc_top_b      default    749446f    29 of 30    19 of 20    872 s
+cbc_slice_b    default    749446f    30 of 30    20 of 20    451 s
+cbc_slice      default    749446f    30 of 30    20 of 20    453 s
+cbc_top        default    749446f    29 of 30    19 of 20    759 s
 =============  =========  =========  ==========  ==========  =========
 
 The last survivor of each draw was reported as, for example::
@@ -146,6 +152,9 @@ A top 2, 19         ring           payload write to slot 128 of a 8-slot ring
 Four survivors have no test: bit 25 of REBUILD_s, which the register map
 does not define, the one-cycle later frame request of a head entry, for
 which no miss latency is specified, the pending push flag, and the write
-burst order of installs and evictions. The default draws were not run again
-on the final bench. The full sign-off (gates, coverage) was not run on the
-longer runs, which gates and mutants repeat.
+burst order of installs and evictions. Gate-level runs and coverage were
+not run on the longer runs, which gate-level simulation repeats on every
+netlist. Stepping B's sign-off runs take 37 s together, near the 40 s
+allowed. Stepping B's run list (thirteen lines, ``+test=random +seed=2``
+kept) and its design files (twelve runs, with ``+test=best_fit`` in its
+place) differ as the ECO 1 bench patch made them, and were left so.
