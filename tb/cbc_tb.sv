@@ -1442,8 +1442,11 @@ module cbc_tb;
     endfunction
 
     // Misses sent back to back from both ports, and the mean cycles between
-    // their responses, which leave with the install step, held to a limit
-    task automatic install_window(string name, logic [42:0] blocks[$], real limit);
+    // their responses, which leave with the install step. The rate is held
+    // to a tenth of a cycle either way, because the interface specification
+    // gives it exactly, and a wait on a wrong in-flight entry or a split
+    // that skips the remainder wait moves it by less than a quarter.
+    task automatic install_window(string name, logic [42:0] blocks[$], real expected);
       longint unsigned response_cycles[$];
       int unsigned     first = accepted_count;
       real             interval;
@@ -1465,9 +1468,9 @@ module cbc_tb;
       end
       interval = cycle_interval(response_cycles);
       cbc_report::note($sformatf("%s: %0d requests, one every %0.2f cycles", name, blocks.size(), interval));
-      if (interval > limit) begin
-        cbc_report::fail("install rate", $sformatf("%s: one every %0.2f cycles, the limit is %0.2f", name, interval,
-                                                   limit));
+      if (interval > expected + 0.1 || interval < expected - 0.1) begin
+        cbc_report::fail("install rate", $sformatf("%s: one every %0.2f cycles, expected %0.2f to %0.2f", name,
+                                                   interval, expected - 0.1, expected + 0.1));
       end
     endtask
 
@@ -1930,14 +1933,14 @@ module cbc_tb;
 
       // Slow NoC reads back the READ commands up into the slice, which must
       // still let the INSTALL of a WRITE in the stream leave
-      step("READs of other sets do not hold an INSTALL back");
-      begin
+      step("READs of other sets do not hold an INSTALL back, on every slice");
+      for (int s = 0; s < SLICES; s++) begin
         logic [42:0] reads[$];
-        logic [42:0] w = blk(0, 255, 64'h6FFF);
+        logic [42:0] w = blk(s, 255, 64'h6FFF);
         int unsigned read_of_unit[int];
         int unsigned ahead = 0;
         for (int i = 0; i < 120; i++) begin
-          reads.push_back(blk(0, 130 + i, 64'h6000 + i));
+          reads.push_back(blk(s, 130 + i, 64'h6000 + i));
           send(i % 2, OP_WRITE, reads[i], 1);
         end
         wait_quiet();
@@ -1965,15 +1968,16 @@ module cbc_tb;
         u_noc.read_latency_max = 0;
         foreach (read_watch_address[k]) begin
           int unsigned unit = read_watch_address[k][22:11];
-          if (read_watch_cycle[k] < install_watch_cycle && read_of_unit.exists(unit) && read_of_unit[unit] >= 40) begin
+          if (read_watch_cycle[k] < install_watch_cycle && region_of(read_watch_address[k]) == s
+              && read_of_unit.exists(unit) && read_of_unit[unit] >= 40) begin
             ahead++;
           end
         end
-        cbc_report::note($sformatf("INSTALL written at cycle %0d, %0d of the 80 later READs read ahead of it",
-                                   install_watch_cycle, ahead));
+        cbc_report::note($sformatf("slice %0d: INSTALL written at cycle %0d, %0d of the 80 later READs read ahead of it",
+                                   s, install_watch_cycle, ahead));
         if (install_watch_cycle == 0 || ahead > LATER_READS_AHEAD) begin
-          cbc_report::fail("order", $sformatf("%0d of the 80 READs accepted after the WRITE read ahead of its install, the limit is %0d",
-                                              ahead, LATER_READS_AHEAD));
+          cbc_report::fail("order", $sformatf("slice %0d: %0d of the 80 READs accepted after the WRITE read ahead of its install, the limit is %0d",
+                                              s, ahead, LATER_READS_AHEAD));
         end
       end
     endtask
@@ -2261,6 +2265,137 @@ module cbc_tb;
         wait_quiet();
         check_all_slices();
       end
+      referenced_forward();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Referenced bit forwarded to a later miss of the set
+    // -------------------------------------------------------------------------
+    // A READ hit on way 2 sets its referenced bit while a FILL miss of the
+    // same set, sent zero to three cycles later, chooses its victim. Ways 0
+    // and 1 are referenced and ways 2 and 3 are not, so the miss must take
+    // way 3.
+    task automatic referenced_forward();
+      int unsigned sets[SLICES];
+
+      step("referenced bit of a READ hit forwarded to a FILL miss of its set");
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          sets[s] = SETS;
+          for (int set = SETS - 1; set >= 0 && sets[s] == SETS; set--) begin
+            bit used = 0;
+            for (int way = 0; way < WAYS; way++) begin
+              used |= model.slices[s].ways[set][way].valid;
+            end
+            if (!used) begin
+              sets[s] = set;
+            end
+          end
+          if (sets[s] == SETS) begin
+            cbc_report::fail("case", $sformatf("slice %0d has no empty set left", s));
+            return;
+          end
+          for (int way = 0; way < WAYS; way++) begin
+            send(s % 2, OP_FILL, blk(s, sets[s], 64'h6000 + way), 1);
+          end
+        end
+        wait_quiet();
+
+        // Aging clears every referenced bit and installs in way 0
+        for (int s = 0; s < SLICES; s++) begin
+          send(s % 2, OP_FILL, blk(s, sets[s], 64'h6004), 1);
+        end
+        wait_quiet();
+        for (int s = 0; s < SLICES; s++) begin
+          send(s % 2, OP_READ, blk(s, sets[s], 64'h6001));
+        end
+        wait_quiet();
+
+        for (int s = 0; s < SLICES; s++) begin
+          send(0, OP_READ, blk(s, sets[s], 64'h6002), 1, 8);
+          send(0, OP_FILL, blk(s, sets[s], 64'h6005), 1, gap);
+        end
+        wait_quiet();
+        for (int s = 0; s < SLICES; s++) begin
+          send(s % 2, OP_READ, blk(s, sets[s], 64'h6002));
+          send(s % 2, OP_READ, blk(s, sets[s], 64'h6003));
+        end
+        wait_quiet();
+        for (int s = 0; s < SLICES; s++) begin
+          expect_last(blk(s, sets[s], 64'h6002), ST_HIT, $sformatf("way 2 after a FILL miss %0d cycles behind", gap));
+          expect_last(blk(s, sets[s], 64'h6003), ST_MISS, $sformatf("way 3 after a FILL miss %0d cycles behind", gap));
+        end
+      end
+      check_all_slices();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Two-unit class past 1,024 frames
+    // -------------------------------------------------------------------------
+    // Only a list of more than 1,024 frames reaches bit 10 of the two-unit
+    // class count, and slice 0 has just 1,024 ways. Two ways therefore start
+    // with four units and shrink to two, so that the frees leave 1,026 frames
+    // on the list. Both split rules give every install here a frame.
+    task automatic two_unit_class();
+      int unsigned s = 0;
+      int unsigned listed;
+      logic [42:0] blocks[$];
+
+      step("two-unit class past 1,024 frames: every way of slice 0 holds a two-unit block");
+      for (int set = 0; set < SETS; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          logic [42:0] x = blk(s, set, 64'h5000 + way);
+          send((set + way) % 2, OP_WRITE, x, (set == 0 && way < 2) ? 193 : 65);
+          blocks.push_back(x);
+          throttle(6);
+        end
+      end
+      wait_quiet();
+      send(0, OP_WRITE, blocks[0], 65);
+      send(1, OP_WRITE, blocks[1], 65);
+      wait_quiet();
+      expect_last(blocks[0], ST_UPDATED, "four-unit block rewritten with two units");
+      expect_last(blocks[1], ST_UPDATED, "four-unit block rewritten with two units");
+      check_slice(s);
+
+      step("two-unit class past 1,024 frames: every block invalidated");
+      foreach (blocks[i]) begin
+        send(i % 2, OP_INVALIDATE, blocks[i]);
+        throttle(6);
+      end
+      wait_quiet();
+      check_slice(s);
+      listed = model.slices[s].landed_count[2];
+      if (listed < 1026 || listed > 1030) begin
+        cbc_report::fail("case", $sformatf("slice %0d lists %0d two-unit frames, the case needs 1,026 to 1,030",
+                                           s, listed));
+      end
+
+      // Each install must pop the two-unit list. The model fails a split
+      // while that list holds frames.
+      step("two-unit class past 1,024 frames: installs pop the long list");
+      blocks.delete();
+      for (int i = 0; i < 12; i++) begin
+        blocks.push_back(blk(s, i, 64'h5100));
+        send(i % 2, OP_WRITE, blocks[i], 65);
+      end
+      wait_quiet();
+      check_slice(s);
+      if (model.slices[s].landed_count[2] != listed - 12) begin
+        cbc_report::fail("case", $sformatf("slice %0d lists %0d two-unit frames after 12 installs, expected %0d",
+                                           s, model.slices[s].landed_count[2], listed - 12));
+      end
+
+      step("two-unit class past 1,024 frames: slice 0 emptied and rebuilt");
+      foreach (blocks[i]) begin
+        send(i % 2, OP_INVALIDATE, blocks[i]);
+      end
+      wait_quiet();
+      reg_write(slice_reg(REG_REBUILD, s), 1);
+      model.slices[s].rebuild();
+      reg_expect(slice_reg(REG_REBUILD, s), 1, 3, "rebuild after the two-unit class case");
+      wait_quiet();
+      check_slice(s);
     endtask
 
     // -------------------------------------------------------------------------
@@ -2277,8 +2412,9 @@ module cbc_tb;
       logic [42:0] fills[$];
       logic [31:0] status;
       int unsigned lengths[$] = '{1, 65, 129};
-      watchdog_cycles = 80000;
+      watchdog_cycles = 160000;
       start_up();
+      two_unit_class();
 
       step("DR-3: repeated shrink, grow and invalidate");
       for (int round = 0; round < 5; round++) begin
@@ -2393,7 +2529,7 @@ module cbc_tb;
         for (int i = 0; i < 64; i++) begin
           installs.push_back(blk(1, i, 64'hE00 + i));
         end
-        install_window("one-unit FILLs that split a frame", installs, SPLIT_INSTALL_CYCLES + 0.25);
+        install_window("one-unit FILLs that split a frame", installs, SPLIT_INSTALL_CYCLES);
         foreach (installs[i]) begin
           send(i % 2, OP_INVALIDATE, installs[i]);
         end
@@ -2401,7 +2537,7 @@ module cbc_tb;
         for (int i = 0; i < 48; i++) begin
           stock.push_back(blk(1, 64 + i, 64'hE40 + i));
         end
-        install_window("one-unit FILLs from a stocked class", stock, POP_INSTALL_CYCLES + 0.25);
+        install_window("one-unit FILLs from a stocked class", stock, POP_INSTALL_CYCLES);
 
         // Each miss sends its victim's FREE and then its INSTALL
         installs.delete();
@@ -2415,7 +2551,7 @@ module cbc_tb;
           send(i % 2, OP_INVALIDATE, stock[i]);
         end
         wait_quiet();
-        install_window("one-unit FILLs that free a clean victim", installs, VICTIM_INSTALL_CYCLES + 0.25);
+        install_window("one-unit FILLs that free a clean victim", installs, VICTIM_INSTALL_CYCLES);
         for (int set = 0; set < SETS; set++) begin
           for (int way = 0; way < WAYS; way++) begin
             if (model.slices[1].ways[set][way].valid) begin
@@ -2650,6 +2786,23 @@ module cbc_tb;
       ring_service();
       wait_quiet();
       ring_service();
+
+      // The slot counter keeps counting past the ring size, so bit 7 of the
+      // slot mask is used only after 128 evictions
+      step("more than 128 evictions since reset");
+      for (int i = 0; i < 36; i++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          send((s + i) % 2, OP_WRITE, blk(s, 80, 64'h7000 + i), 1 + i % 3);
+        end
+        throttle(6);
+      end
+      wait_quiet();
+      ring_service();
+      reg_read(REG_RING_HEAD, status);
+      if (status[15:0] < 128) begin
+        cbc_report::fail("case", $sformatf("RING_HEAD reads %0d, the case needs more than 128 evictions", status[15:0]));
+      end
+
       model.final_ring_check();
       if (ring_slots_read < 10) begin
         cbc_report::fail("case", $sformatf("only %0d ring slots were read", ring_slots_read));
