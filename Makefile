@@ -37,9 +37,10 @@ check:
 # Sign-off
 # -----------------------------------------------------------------------------
 # Every level of both steppings is built first, then signed off slice first,
-# stepping A before stepping B, one run at a time, and then the project's own
-# checks run on both steppings (flow/signoff_checks.mk). Every run goes on
-# after another has failed, and the target fails if any failed. A verdict of
+# stepping A before stepping B, one run at a time. The project's own checks
+# of both steppings (flow/signoff_checks.mk) and the drop with the
+# specification's SRAM power (ir-sram) follow. Every run goes on after
+# another has failed, and the target fails if any failed. A verdict of
 # SIGNOFF OPEN, whose misses all stand in signoff/pending, does not fail it.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LEVELS  := cbc_slice cbc_top cbc_slice_b cbc_top_b
@@ -53,5 +54,17 @@ signoff: flow
 	 done; \
 	 echo "signoff: project checks"; \
 	 $(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
+	 echo "signoff: drop with 1.2 mW a SRAM"; \
+	 $(MAKE) --no-print-directory ir-sram || failed="$$failed ir-sram"; \
 	 if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	 echo "signoff: every level and project check passed or is open in signoff/pending"
+
+# Power and static drop of stepping A with the specification's 1.2 mW for
+# every SRAM (signoff/*_sram.toml). The top reads the slice's sign-off report,
+# so this runs after the slice's whole run.
+.PHONY: ir-sram
+ir-sram:
+	signoff run signoff/cbc_slice_sram.toml --only power,ir -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
+	    --out $(BUILD)/signoff/cbc_slice_sram
+	signoff run signoff/cbc_top_sram.toml --only power,ir -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
+	    --out $(BUILD)/signoff/cbc_top_sram
