@@ -260,6 +260,31 @@ The following items are not covered by the views:
 - The SRAMs have a typical timing view only and no layout (section 7), so
   every timing model is an estimate and the GDS holds empty SRAM cells.
 
+8.5 Changes since release 1.0
+-----------------------------
+
+Release 1.1 changes no RTL, floorplan, pin, macro, power grid or clock tree.
+Its databases and views are byte for byte those of release 1.0, and its GDS
+files equal them in every shape, so the hand-off views of section 8.1 stand
+as they are. The following table gives
+what changed.
+
+======================================  =================================================================
+Change                                  Effect on integration
+======================================  =================================================================
+``make signoff`` runs the project's     none; flat timing of stepping B now runs (SS setup +24.6 ps, FF
+checks on both steppings                hold +8.5 ps)
+Flat timing reports port paths by       none; the worst port slack of each interface is given
+interface
+Further DRC and mutant draws            none; no judged DRC marker in any draw
+Drop with 1.2 mW a SRAM                 none; both levels together 1.41% (VDD) and 2.07% (VSS)
+Allocator cycle bench, bench tests      none; the run list moved to ``tests/cases/``
+for mutant survivors
+Build stamps hash relative paths        a checkout in another folder no longer rebuilds every stage
+Documents and records                   the plan's top size by unit, the README's targets, the band
+                                        attempt record
+======================================  =================================================================
+
 9. Test
 =======
 

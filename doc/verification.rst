@@ -327,6 +327,19 @@ run in two states (61,091 against 61,517 on commit 0ee5d81). The runs part
 in the start-up, where the first step begins 4 cycles later in four states.
 The cause of that was not traced, and no unknown output was seen in it.
 
+4.2 Frame allocator unit bench
+------------------------------
+
+``make alloc-cycles`` runs a directed bench of the frame allocator alone
+(``tb/unit/``), which measures the cycle figures of the plan, section 3.5,
+that the top bench cannot see: the pop interval of one class (2 cycles), the
+cycles a split adds (1) and the distance from a head's link read to the head
+update (1 cycle). Every frame that it is given is checked against a map of
+units. It reads registers inside the unit, so it runs on the RTL only.
+``make alloc-cycles-b`` runs it on stepping B's copy, and ``ALLOC_BREAK=1``
+on a copy whose direct pops go through the class search, where it fails
+(record ``alloc_cycles_001``).
+
 5. Choices where the specification is open
 ==========================================
 

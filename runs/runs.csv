@@ -93,3 +93,12 @@ slice_signoff_011,2026-12-23,259601c (clean checkout),cbc_slice,sign-off,183.9,0
 top_signoff_007,2026-12-23,259601c (clean checkout),cbc_top,sign-off,4.7,0.0,10.5,,0,10403.6,60188,SIGNOFF OPEN on the lvs wells tool row only; layout of top_route_018
 slice_b_signoff_001,2026-12-23,259601c (clean checkout),cbc_slice_b,sign-off,183.9,0.0,12.6,,0,,33705,SIGNOFF PASS with frozen judged; ECO 1
 top_b_signoff_001,2026-12-23,259601c (clean checkout),cbc_top_b,sign-off,4.7,0.0,9.3,,0,,60260,SIGNOFF OPEN on the lvs wells tool row only; frozen judged; ECO 2
+top_synth_002,2026-12-23,293a848,cbc_top,synthesis,,,,,,,40171,top size by unit for the plan (scripts/unit_cells.tcl): 40171 own cells and 14433 registers; record runs/top_synth_002.rst
+alloc_cycles_001,2026-12-23,a05dd73,cbc_slice,unit bench (RTL),,,,,,,,frame allocator: class pop every 2 cycles; split adds 1 cycle; head update 1 cycle after its link read; fails on a copy with a slower pop
+mutants_002,2026-12-24,749446f,all four,mutant draws (default and seed 2),,,,,,,,every level passes its bars at both seeds on the final bench; four survivors without a test; record runs/mutants_002.rst
+drc_seeds_001,2026-12-24,293a848 (release 1.0 databases),all four,sign-off drc --seed 2 to 5 (top B seeds 2 and 3),,,,,0,,,no judged marker in any draw; five draws cover 80 of 144 slice windows and 469 of 1066 top windows; record runs/release_002.rst section 4
+slice_signoff_012,2026-12-24,8debcee (clean checkout),cbc_slice,sign-off,183.9,0.0,12.6,,0,5076.8,33694,SIGNOFF PASS; make signoff of runs/release_002.rst
+top_signoff_008,2026-12-24,8debcee (clean checkout),cbc_top,sign-off,4.7,0.0,10.5,,0,10403.6,60188,SIGNOFF OPEN on the lvs wells tool row only; same layout as release 1.0
+slice_b_signoff_002,2026-12-24,8debcee (clean checkout),cbc_slice_b,sign-off,183.9,0.0,12.6,,0,,33705,SIGNOFF PASS with frozen judged; ECO 1
+top_b_signoff_002,2026-12-24,8debcee (clean checkout),cbc_top_b,sign-off,4.7,0.0,9.3,,0,,60260,SIGNOFF OPEN on the lvs wells tool row only; frozen judged; ECO 2
+ir_sram_001,2026-12-24,38527f9 (release 1.0 databases),cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice VDD 0.541% VSS 0.510%; top VDD 0.871% VSS 1.560%; both levels 1.41% and 2.07% against 3% a rail
