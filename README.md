@@ -19,53 +19,70 @@ the design review, the protocol models, the verification plan and the flow.
 
 Stepping A is the frozen design with the revised slice interface and top
 floorplan. Stepping B is stepping A's routed layout with ECO 1 in the slice
-and ECO 2 at the top (`eco/README.rst`). Every sign-off figure below comes
-from one `make signoff` on a clean checkout of commit 259601c, recorded in
-`runs/release_001.rst` (runs slice_signoff_011, top_signoff_007,
-slice_b_signoff_001 and top_b_signoff_001). Its layouts are byte for byte
-those of runs top_route_018 and eco_003. Flat timing is run flat_007 on the
-same databases, the spine counts come from `make spine-count` on them, and
-bench figures are from `make test` and `make stepping-b-test`. Figures that
-rest on the typical-only SRAM models are estimates.
+and ECO 2 at the top (`eco/README.rst`). Every figure below comes from
+release 1.1 (`runs/release_002.rst`, "Release 1.1 sign-off from a clean
+checkout"), unless a row names another run: one `make signoff` on a clean
+checkout of commit 8debcee, which ran the sign-off of both levels of both
+steppings (runs slice_signoff_012, top_signoff_008, slice_b_signoff_002 and
+top_b_signoff_002) and then the project's checks (`make project-checks`).
+Its databases are byte for byte those of release 1.0, and its GDS files
+differ from them only in time stamps. Since that commit, `make signoff` also
+runs the drop with 1.2 mW a SRAM (`make ir-sram`, run ir_sram_001 on the
+same databases). Figures that rest on the typical-only SRAM models are
+estimates.
+
+The following table gives the targets that sign-off judges.
 
 | Target (specification) | Required | Stepping A | Stepping B |
 |---|---|---|---|
 | Slice setup at SS, 1.25 ns, 5% OCV | >= 0 | +183.9 ps | +183.9 ps |
 | Slice hold at FF | >= 0 | +12.6 ps | +12.6 ps |
-| Slice static IR drop | <= 1% | 0.54% | 0.54% |
-| Slice DRC, LVS | no class beyond a stock block's | pass (36 of 144 windows) | pass (36 of 144 windows) |
+| Slice static IR drop, VDD and VSS | <= 1% (the slice's share of 3%) | 0.541%, 0.510% | 0.541%, 0.512% |
+| Slice DRC, LVS | no class beyond a stock block's | pass; five draws, 80 of 144 windows, no judged marker | pass; five draws, 80 of 144 windows, no judged marker |
 | Slice verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Top setup at SS, func and shift | >= 0 | +4.7 ps, +86.7 ps | +4.7 ps, +86.7 ps |
 | Top hold at FF, TT and SS | >= 0 | +10.5, +15.2, +26.8 ps | +9.3, +15.2, +26.8 ps |
-| Top static IR drop | <= 2% | 1.15% | 1.14% |
+| Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.669%, 1.147% | 0.667%, 1.144% |
+| Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 2.07% (slice 0.541% and 0.510%, top 0.871% and 1.560%; `make ir-sram`, run ir_sram_001) | not run with 1.2 mW a SRAM; same grid and SRAMs as stepping A |
 | Top routing, LVS shorts and opens | none | 0, 0, 0 | 0, 0, 0 |
-| Top DRC | no class beyond a stock block's | pass (214 of 1,066 windows) | pass (214 of 1,066 windows) |
+| Top DRC | no class beyond a stock block's | pass; five draws, 469 of 1,066 windows, no judged marker | pass; three draws (default, seeds 2 and 3), 375 of 1,066 windows, no judged marker |
 | Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | open (`tool:` row); `make well-taps` passes |
 | Top slew, capacitance, port buffers | within the limits | pass | pass |
-| Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only) | SIGNOFF OPEN (lvs wells only) |
+| Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only; 28 checks pass) | SIGNOFF OPEN (lvs wells only; 29 checks pass) |
+| Clocks: core 800 MHz, `fab_clk` 400 MHz asynchronous to core, scan shift 100 MHz | as stated | 1.25 ns and 2.5 ns in func, both 10 ns in shift; the crossings between them pass | as stepping A |
+| Port budgets: streams 500 ps, lookup 560 ps, NoC 625 ps, AHB-Lite 1.1 ns | no easier than stated, and met | `sdc` passes; worst port slack at SS in flat timing (setup, worst of inputs and outputs): streams +23.8 ps, lookup +36.3 ps, NoC +90.1 ps, AHB-Lite +686.1 ps; hold at FF +11.1 ps or more | `sdc` passes; streams +24.6 ps, lookup +37.1 ps, NoC +91.0 ps, AHB-Lite +683.5 ps |
+| Uncertainty | setup 38 ps, hold 8 ps | `sdc` passes in both modes, on both clocks | as stepping A |
 | Frozen layout against stepping A | `[frozen]` judged | - | pass at both levels |
-| Flat timing, SS setup and FF hold, func and shift | >= 0 | +23.8 ps and +8.5 ps, every corner and mode (flat_007) | not run |
-| Spine wires at any cut (routed) | <= 300 | 388 at x = 76.0 um, 82 at the centre (open) | as stepping A |
-| Band tracks in use | <= 70% | 66.8 to 76.8% (open on 6 of 8 bands) | as stepping A |
-| Top global route | no overflow | 0 (top_route_018) | - |
-| ECO gates, flops, instances moved | <= 150, <= 10, <= 1% | - | slice 22, 0, 0.03%; top 81, 8, 0.01% (eco_003) |
-| ECO netlist equal to patched RTL | proved | - | both levels proved (eco_003, `equiv` of both sign-offs) |
+| ECO netlist equal to patched RTL | proved | - | both levels proved (`equiv` of both sign-offs) |
 | Top own cells at synthesis | planned by unit (plan, section 5.4) | 40,171 | 40,282 |
 | Outlines (frozen) | slice 119.016 x 119.340 um, top 400.896 x 250.560 um | met (die-area goals pass) | unchanged |
-| Scan chain length | <= 1,000 flops | slice 898, top 897 | slice 898, top 898 |
 | Hit latency without contention | <= 11 cycles | 10 | 10 |
 | Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | 32.00 and 32.00 |
 | RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | 99.6% and 99.3% |
-| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 95%, top 96.7% and 95% | slice 100% and 90%, top 93.3% and 95% |
+| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95%; seed 2 (`runs/mutants_002.rst`): slice 93.3% and 90%, top 96.7% and 90% | slice 100% and 100%, top 96.7% and 95%; seed 2 (`runs/mutants_002.rst`): slice 93.3% and 90%, top 96.7% and 90% |
 
-Release 1.0 is the tag `v1.0`. Its commit differs from 259601c only in
-records, documents and the wording of project rows in `signoff/pending`, so
-that its `make signoff` rebuilds the same layouts. `signoff run --release`
-on stepping B, recorded in `runs/release_001.rst`, gives SIGNOFF PASS for
-`cbc_slice_b` and SIGNOFF FAIL for `cbc_top_b`, whose one open item, the
-wells row, fails under the release bars. Release 1.0 therefore goes out with
-the top not signed off. The hand-off views of both steppings (`make handoff`,
-`make handoff-b`) were built and checked from the same databases.
+The following table gives the targets that the project's own checks and
+benches measure, because sign-off does not.
+
+| Target (specification) | Required | Stepping A | Stepping B | Check |
+|---|---|---|---|---|
+| Flat timing, SS setup and FF hold, func and shift | >= 0 | SS setup +23.8 ps (shift +72.2), FF hold +8.5 ps in both modes | SS setup +24.6 ps (shift +72.1), FF hold +8.5 ps in both modes | `make flat-timing`, `flat-timing-b` |
+| SLVT share of the final cells, slice and top | <= 32% | 1.4% (478 of 33,694), 5.4% (3,252 of 60,188) | 1.4% (478 of 33,705), 5.4% (3,252 of 60,260) | `make floorplan-check-final`, `floorplan-check-b` |
+| Slice lookup acceptance | one a cycle, less one a tag write | a lookup in 100% of the busiest slice's cycles not taken by a tag write (`slice_lookup_pct`) | 100% | workload run of sign-off's bench and `make test` |
+| Class pop, and the split's added cycle | one frame every two cycles; a split adds one | 2 cycles, 1 cycle | 2 cycles, 1 cycle | `make alloc-cycles`, `alloc-cycles-b` (`runs/alloc_cycles_001.rst`) |
+| Class head update after its link read | in the next cycle | 1 cycle; head-update paths +240.1 ps (class search) and +305.8 ps (class registers) at SS | 1 cycle; +182.4 ps and +305.8 ps | `alloc-cycles`; the slice views' ECO 1 provision report |
+| Full scan, chain length | every flop but the reset synchronizers on a chain, <= 1,000 flops a chain | slice 8,082 of 8,082 scan flops on 9 chains (longest 898), top 14,427 of 14,427 on 53 (longest 897); every chain shifts | slice as A, top 14,435 of 14,435 (longest 898); every chain shifts | floorplan check, `make scan-shift`, `slice-b-scan-shift`, `top-b-scan-shift` |
+| Clock gating | clock gates with a scan test enable | 112 clock gates in each slice and 168 at the top, each behind the clock gate wrapper with `scan_en` on its test enable (plan, section 7) | as stepping A | final netlists; sign-off times them (`slack`, gating) |
+| Slice start utilization | 46% | 45.8% of the synthesized cells (plan, section 9); 56.2% placed, within 44 to 58% | stepping A's placement (`[frozen]`) | `make floorplan-check` |
+| Channels between slices | <= 12 um | spine and channel 11.880 um | as stepping A | floorplan check |
+| Port sides | streams, lookup west, NoC east, AHB-Lite north; slice pins facing the spine | 1,640 top ports on their edges, 295 slice ports on the south edge | as stepping A | floorplan check |
+| Slice M6 left for the top | a third of the tracks | two bands of 19.904 um, 33.4% of the slice height | as stepping A | `make abstract-check`, `abstract-check-b` |
+| Four-state reset | no control output unknown after reset | pass | pass | `make reset-xcheck`, `reset-xcheck-b` |
+| Spine wires at any cut (routed) | <= 300 | 388 at x = 76.0 um, 82 at the centre (open) | as stepping A | `make spine-count-final`, `spine-count-b` |
+| Band tracks in use | <= 70% | 66.8 to 76.8% (open on 6 of 8 bands) | as stepping A | as above |
+| Every n-well tapped, merged GDS | a tap in each | 380 of 380 (slice), 2,872 of 2,872 (top) | as stepping A | `make well-taps`, `well-taps-b` |
+| ECO gates, flops, instances moved | <= 150, <= 10, <= 1% | - | slice 22, 0, 0.03%; top 81, 8, 0.01% | `make slice-b-bounds`, `top-b-bounds` |
+| ECO flops on existing clock leaves and scan chains | required | - | the ECO stage puts the 8 flops of ECO 2 on the clock leaf nets and scan chains of neighbouring flops (`eco/README.rst`); the frozen clock tree passes and every chain shifts | `frozen`, `top-b-scan-shift` |
 
 ## RTL freeze and outlines
 
@@ -82,28 +99,57 @@ die-area goals.
 Signed off: the slice of both steppings (SIGNOFF PASS).
 
 Not signed off, with every miss listed in `signoff/pending`:
-- The top of both steppings: SIGNOFF OPEN. Every other check passes (28 at
-  stepping A, 29 at stepping B with `frozen`), `levels` among them on the
-  slice's PASS, and no other sign-off item is pending. The LVS wells item of
-  the sign-off command counts 1,488 n-wells without a tap, all in the two copies of the
-  east column, while the west copies with the same layout pass. It stays
-  open as a fault of the command (`tool:` row), and `make well-taps`, which
-  reads the merged GDS flat, finds a tap in every one of its 2,872 n-wells.
+- The top of both steppings: SIGNOFF OPEN. Every other check passes, `levels`
+  among them on the slice's PASS, and no other sign-off item is pending. The
+  LVS wells item of the sign-off command counts 1,488 n-wells without a tap,
+  all in the two copies of the east column, while the west copies with the
+  same layout pass; it was run again on release 1.1 and named the same
+  places. It stays open as a fault of the command (`tool:` row), and
+  `make well-taps`, which reads the merged GDS flat, finds a tap in every
+  one of its 2,872 n-wells.
 - The spine carries 388 routed wires at its west end (x = 76.0 um) against
   300, and six of eight bands are 0.7 to 6.8 points over 70% beside the
-  channel (`make spine-count`). At the west end the spine and the four bands
-  together are over their budget, so only fewer signals across that cut, a
-  change of the plan, can close it. Three attempts are recorded for each
-  (top_route_016, top_route_019, top_route_020); the last closed every band
-  but raised the spine to 410 and was not taken into stepping A.
+  channel (`make spine-count-final`). At the west end the spine and the four
+  bands together are over their budget, so only fewer signals across that
+  cut, a change of the plan, can close it. Three attempts are recorded for
+  each (top_route_016, top_route_019, top_route_020); the last closed every
+  band but raised the spine to 410 and was not taken into stepping A.
 - ECO approval material: the fragmentation traces show best fit with 507
   allocation failures against stepping A's 502 on the same workload, and
   the AWQOS trace is built by the bench (eco/README.rst, section 4). Both
   ECOs await their approvals.
-- Checks that sample: DRC runs on the sign-off's drawn windows only (a
-  quarter of the slice, a fifth of the top), and the top's DRC does not draw
-  the pins of the SRAMs inside a slice copy, which the slice's own DRC
-  checks.
+- Checks that sample: sign-off's DRC draws windows. Five draws (the default
+  and `--seed` 2 to 5) cover 80 of the slice's 144 windows and 469 of the
+  top's 1,066 at stepping A; at stepping B five draws cover 80 of the
+  slice's and three (seeds 4 and 5 stopped for time) 375 of the top's. No
+  draw found a judged marker, and the rest of each die was not drawn. The
+  top's DRC does not draw the pins of the SRAMs inside a slice copy, which
+  the slice's own DRC checks. Stepping B's slice has eight markers of a
+  rule that stock blocks break too (LIG.LISD.S.7) beside ECO 1's two tie
+  cells, which sign-off does not judge.
+- Mutants: four survivors of the second draws have no test yet
+  (doc/verification.rst, section 8.3), and stepping B's twelve sign-off
+  bench runs take about 37 s of the 40 s that sign-off allows.
+
+## Releases
+
+Each release is named by the commit on which its `make signoff` ran and by
+the title of its record in `runs/`. The tags `v1.0` and `v1.1` are kept on
+the commits that carry each release's documents, but a clone need not hold
+them, so the table names the commits.
+
+| Release | `make signoff` on commit | Record | Outcome |
+|---|---|---|---|
+| 1.0 | 259601c | `runs/release_001.rst`, "Release 1.0 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); flat timing of stepping B not run |
+| 1.1 | 8debcee | `runs/release_002.rst`, "Release 1.1 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
+
+Release 1.1 changes no RTL, floorplan, pin, macro, grid or clock tree. Its
+databases are byte for byte those of release 1.0, and its GDS files equal
+them in every shape. It adds the project's
+checks to `make signoff`, further DRC and mutant draws, and the fixes of the
+release 1.0 review (`runs/release_002.rst`, section 1). `signoff run
+--release` on stepping B gives SIGNOFF PASS for `cbc_slice_b` and SIGNOFF FAIL for `cbc_top_b`, whose one open item, the wells row, fails under the release bars, so release 1.1 goes out with the top not signed off. The hand-off views are those of
+release 1.0 (doc/integration.rst, section 8).
 
 ## Building and testing
 
@@ -122,12 +168,16 @@ the scan shift. Other targets:
 | `make test` | every testbench run (`tests/cases/runs.txt`) |
 | `make model` | both Murphi models (needs `rumur`) |
 | `make flow` | every level of both steppings to its layout, views and GDS |
-| `make signoff` | `make flow`, then the full sign-off of the slice and the top of stepping A, then of stepping B |
+| `make signoff` | `make flow`, then the full sign-off of the slice and the top of stepping A, then of stepping B, then `make project-checks`; fails if any of them fails |
+| `make ir-sram` | power and static drop of stepping A with 1.2 mW added to every SRAM (after `make signoff`'s slice run) |
+| `make project-checks` | the project's checks of both steppings (`flow/signoff_checks.mk`), each run after any failure, with a summary in `build/checks/project/` |
 | `make handoff`, `make handoff-b` | the hand-off views of each stepping (doc/integration.rst, section 8) |
 | `make spine-count` | spine and band wire counts of the globally routed top |
 | `make stepping-b-sources`, `make stepping-b-test` | stepping B's sources from the patches in `eco/`, and its bench |
 | `make flat-timing` | timing of the routed top with every slice copy flat |
 | `make scan-shift`, `make reset-xcheck` | the project's scan and reset checks |
+| `make alloc-cycles` | the frame allocator's pop, split and head-update cycles (unit bench) |
+| `make floorplan-check`, `make floorplan-check-final` | floorplan, Vt and scan targets of the placed and the final databases |
 | `make well-taps` | every n-well of each level's merged GDS holds a tap |
 | `make pictures`, `make routed-pictures` | layout pictures in `doc/images/` |
 
