@@ -68,3 +68,12 @@ ir-sram:
 	    --out $(BUILD)/signoff/cbc_slice_sram
 	signoff run signoff/cbc_top_sram.toml --only power,ir -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
 	    --out $(BUILD)/signoff/cbc_top_sram
+
+# The same for stepping B, run on its own and not by make signoff, which it
+# would lengthen by about 40 minutes
+.PHONY: ir-sram-b
+ir-sram-b:
+	signoff run signoff/cbc_slice_b_sram.toml --only power,ir -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
+	    --out $(BUILD)/signoff/cbc_slice_b_sram
+	signoff run signoff/cbc_top_b_sram.toml --only power,ir -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
+	    --out $(BUILD)/signoff/cbc_top_b_sram
