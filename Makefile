@@ -21,6 +21,7 @@ all: flow
 -include tb/checks.mk
 -include tb/unit.mk
 -include flow/flat.mk
+-include flow/profile.mk
 -include flow/measure.mk
 -include eco/eco.mk
 -include eco/layout.mk
