@@ -102,3 +102,4 @@ top_signoff_008,2026-12-24,8debcee (clean checkout),cbc_top,sign-off,4.7,0.0,10.
 slice_b_signoff_002,2026-12-24,8debcee (clean checkout),cbc_slice_b,sign-off,183.9,0.0,12.6,,0,,33705,SIGNOFF PASS with frozen judged; ECO 1
 top_b_signoff_002,2026-12-24,8debcee (clean checkout),cbc_top_b,sign-off,4.7,0.0,9.3,,0,,60260,SIGNOFF OPEN on the lvs wells tool row only; frozen judged; ECO 2
 ir_sram_001,2026-12-24,38527f9 (release 1.0 databases),cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice VDD 0.541% VSS 0.510%; top VDD 0.871% VSS 1.560%; both levels 1.41% and 2.07% against 3% a rail
+timing_profile_001,2026-12-24,f0029cf (release 1.1 databases),all levels and flat,timing profile,,,,,,,,1.25 ns: slice +183.9 and +12.6; top +5.4 and +10.5; top_b +4.8 and +9.2; flat +23.8 and +8.5; 1.111 ns: slices +44.9; top -133.6 (TNS -29128.3 ps; 970 endpoints); top_b -134.2; flat -115.2; flat_b -114.4
