@@ -175,6 +175,7 @@ the scan shift. Other targets:
 | `make spine-count` | spine and band wire counts of the globally routed top |
 | `make stepping-b-sources`, `make stepping-b-test` | stepping B's sources from the patches in `eco/`, and its bench |
 | `make flat-timing` | timing of the routed top with every slice copy flat |
+| `make timing-profile` | worst paths and endpoint groups of the final databases, also at a core period of 1111 ps (`runs/timing_profile_001.rst`); `PROFILE_BUILD` may name a release build |
 | `make scan-shift`, `make reset-xcheck` | the project's scan and reset checks |
 | `make alloc-cycles` | the frame allocator's pop, split and head-update cycles (unit bench) |
 | `make floorplan-check`, `make floorplan-check-final` | floorplan, Vt and scan targets of the placed and the final databases |
