@@ -180,14 +180,14 @@ index 9480578..22320fd 100644
 +      check_slice(0);
 +      reg_write(slice_reg(REG_REBUILD, 0), 1);
 +      model.slices[0].rebuild();
-+      reg_expect(slice_reg(REG_REBUILD, 0), 1, 3, "rebuild of the empty slice");
++      reg_expect(slice_reg(REG_REBUILD, 0), 1, '1, "rebuild of the empty slice");
 +      send(0, OP_WRITE, l, 449);
 +      send(1, OP_READ, l, 1, 2);
 +      wait_quiet();
 +      expect_last(l, ST_HIT, "READ after the rebuild");
 +      expect_lists(0, "8:511", "after the rebuild and one 8-unit install");
 +      reg_write(slice_reg(REG_REBUILD, 0), 1);
-+      reg_expect(slice_reg(REG_REBUILD, 0), 2, 3, "rebuild of a slice that holds a block");
++      reg_expect(slice_reg(REG_REBUILD, 0), 2, '1, "rebuild of a slice that holds a block");
 +      check_all_slices();
 +    endtask
 +
@@ -384,7 +384,7 @@ index 9480578..22320fd 100644
 +      step("rebuild restores class 8");
 +      reg_write(slice_reg(REG_REBUILD, s), 1);
 +      model.slices[s].rebuild();
-+      reg_expect(slice_reg(REG_REBUILD, s), 1, 3, "rebuild of the fragmented empty slice");
++      reg_expect(slice_reg(REG_REBUILD, s), 1, '1, "rebuild of the fragmented empty slice");
 +      send(0, OP_WRITE, x, beats_of_units(8));
 +      send(1, OP_READ, x, 1, 2);
 +      wait_quiet();

@@ -327,4 +327,139 @@ module cbc_axi_slave
     rready_seen <= rvalid & rready;
   end
 
+  // ---------------------------------------------------------------------------
+  // Install and eviction burst order
+  // ---------------------------------------------------------------------------
+  // Bursts are told apart by address: ring payload, ring descriptor, and
+  // installs everywhere else. The bench sets the ring bases as it writes them.
+  localparam int INSTALLS_BETWEEN_UNITS = 3;
+
+  logic [17:0]          ring_base = '0;
+  logic [26:0]          ring_desc_base = '0;
+
+  longint unsigned      read_returned [logic [DATA_BITS-1:0]];
+  logic [DATA_BITS-1:0] read_first;
+  int unsigned          read_beat;
+
+  int unsigned          order_kind[$];
+  int unsigned          order_installs[$];
+  bit                   order_follows[$];
+  logic [7:0]           order_slot[$];
+  logic [2:0]           order_unit[$];
+  int unsigned          installs_since_payload;
+  bit                   payload_seen;
+  logic [7:0]           payload_slot;
+  logic [2:0]           payload_unit;
+
+  longint unsigned      burst_first_cycle[$];
+  logic [DATA_BITS-1:0] burst_first_data[$];
+  bit                   burst_open;
+  longint unsigned      previous_first_cycle;
+  int unsigned          unit_pairs_judged;
+  int unsigned          most_installs_between;
+
+  localparam int INSTALL_BURST    = 0;
+  localparam int PAYLOAD_BURST    = 1;
+  localparam int DESCRIPTOR_BURST = 2;
+
+  function automatic int unsigned burst_kind(logic [ADDR_BITS-1:0] address);
+    if (address[39:22] == ring_base) begin
+      return PAYLOAD_BURST;
+    end
+    if (address[39:13] == ring_desc_base) begin
+      return DESCRIPTOR_BURST;
+    end
+    return INSTALL_BURST;
+  endfunction
+
+  always @(posedge sample) begin
+    if (!rst_n) begin
+      read_returned.delete();
+      read_beat = 0;
+      order_kind.delete();
+      order_installs.delete();
+      order_follows.delete();
+      order_slot.delete();
+      order_unit.delete();
+      installs_since_payload = 0;
+      payload_seen = 0;
+      burst_first_cycle.delete();
+      burst_first_data.delete();
+      burst_open = 0;
+    end else begin
+      // Reads by their first beat, which is unique to one unit of one packet
+      if (rvalid && rready) begin
+        if (read_beat == 0) begin
+          read_first = rdata;
+        end
+        read_beat++;
+        if (rlast) begin
+          read_returned[read_first] = core_cycle;
+          read_beat = 0;
+        end
+      end
+
+      // Write bursts in address order
+      if (awvalid && awready) begin
+        int unsigned kind;
+        kind = burst_kind(awaddr);
+        order_kind.push_back(kind);
+        order_installs.push_back(installs_since_payload);
+        order_slot.push_back(awaddr[21:14]);
+        order_unit.push_back(awaddr[13:11]);
+        order_follows.push_back(kind == PAYLOAD_BURST && payload_seen && awaddr[21:14] == payload_slot
+                                && awaddr[13:11] == payload_unit + 3'd1);
+        case (kind)
+          INSTALL_BURST: installs_since_payload++;
+          PAYLOAD_BURST: begin
+            installs_since_payload = 0;
+            payload_seen = 1;
+            payload_slot = awaddr[21:14];
+            payload_unit = awaddr[13:11];
+          end
+          default: payload_seen = 0;
+        endcase
+      end
+      if (wvalid && wready) begin
+        if (!burst_open) begin
+          burst_first_cycle.push_back(core_cycle);
+          burst_first_data.push_back(wdata);
+        end
+        burst_open = !wlast;
+      end
+
+      while (order_kind.size() > 0 && burst_first_cycle.size() > 0) begin
+        int unsigned          kind;
+        int unsigned          installs;
+        bit                   follows;
+        logic [7:0]           slot;
+        logic [2:0]           unit;
+        longint unsigned      first_cycle;
+        logic [DATA_BITS-1:0] first_data;
+        kind = order_kind.pop_front();
+        installs = order_installs.pop_front();
+        follows = order_follows.pop_front();
+        slot = order_slot.pop_front();
+        unit = order_unit.pop_front();
+        first_cycle = burst_first_cycle.pop_front();
+        first_data = burst_first_data.pop_front();
+        if (kind == PAYLOAD_BURST) begin
+          if (follows && read_returned.exists(first_data) && read_returned[first_data] < previous_first_cycle) begin
+            unit_pairs_judged++;
+            if (installs > most_installs_between) begin
+              most_installs_between = installs;
+            end
+          end
+          if (follows && installs > INSTALLS_BETWEEN_UNITS && read_returned.exists(first_data)
+              && read_returned[first_data] < previous_first_cycle) begin
+            cbc_report::fail("noc", $sformatf(
+              "%0d install bursts between units %0d and %0d of the eviction to ring slot %0d, whose read returned at cycle %0d before unit %0d's data at %0d",
+              installs, unit - 3'd1, unit, slot, read_returned[first_data], unit - 3'd1, previous_first_cycle));
+          end
+          previous_first_cycle = first_cycle;
+        end
+      end
+    end
+  end
+
 endmodule

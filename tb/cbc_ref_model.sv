@@ -99,6 +99,22 @@ package cbc_ref_model;
   // of its slice that is about a dozen, so 16 bounds it with some room.
   localparam int LATER_READS_AHEAD     = 16;
 
+  // Acceptance to rsp_valid of a WRITE or FILL miss into a free way of an
+  // idle slice, popped from a class that holds a frame
+  localparam int MISS_RESPONSE_CYCLES  = 13;
+
+  // Push engine cycles for a frame put on an empty class and behind a tail
+  localparam int EMPTY_PUSH_CYCLES     = 1;
+  localparam int TAIL_PUSH_CYCLES      = 4;
+
+  // SLICE_STATUS read against a timed free (latency run)
+  localparam int PUSH_STATUS_FABRIC_CYCLES = 4;
+  localparam int PUSH_LEAD_FIRST       = 7;
+  localparam int PUSH_LEAD_LAST        = 30;
+
+  // NoC write response latency of the burst order case (ring run)
+  localparam int BURST_ORDER_RESPONSE_CYCLES = 600;
+
   // ---------------------------------------------------------------------------
   // One slice
   // ---------------------------------------------------------------------------

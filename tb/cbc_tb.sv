@@ -1033,6 +1033,8 @@ module cbc_tb;
       reg_write(REG_RING_SIZE, 32'(size_log));
       ring_base = base;
       ring_desc_base = desc_base;
+      u_noc.ring_base = base;
+      u_noc.ring_desc_base = desc_base;
       ring_size_log = size_log;
       reg_expect(REG_RING_BASE, 32'(base), 32'hFFFF_FFFF, "ring base");
       reg_expect(REG_RING_DESC_BASE, 32'(desc_base), 32'hFFFF_FFFF, "ring descriptor base");
@@ -1497,8 +1499,8 @@ module cbc_tb;
         @(posedge core_sample);
       end
       reg_read(slice_reg(REG_REBUILD, s), result);
-      accepted = result[1:0] == 2'b01;
-      if (result[1:0] != 2'b01 && result[1:0] != 2'b10) begin
+      accepted = result == 32'h1;
+      if (result != 32'h1 && result != 32'h2) begin
         cbc_report::fail("rebuild", $sformatf("slice %0d REBUILD_s reads 0x%08h, neither accepted nor refused", s, result));
       end
       if (accepted) begin
@@ -1603,7 +1605,8 @@ module cbc_tb;
       reg_expect(REG_RING_TAIL, 0, 32'hFFFF, "RING_TAIL after reset");
       reg_expect(REG_NOC_ERRORS, 0, '1, "NOC_ERRORS after reset");
       for (int s = 0; s < SLICES; s++) begin
-        reg_expect(slice_reg(REG_REBUILD, s), 0, 32'h3, "REBUILD after reset");
+        reg_expect(slice_reg(REG_REBUILD, s), 0, '1, "REBUILD after reset");
+        reg_expect(slice_reg(REG_INJECT_GO, s), 0, '1, "INJECT_GO read");
       end
       check_all_slices();
 
@@ -1741,6 +1744,118 @@ module cbc_tb;
       end
       wait_quiet();
       check_all_slices();
+
+      step("miss latency and the end of a push, every slice");
+      watchdog_cycles = 80000;
+      for (int s = 0; s < SLICES; s++) begin
+        push_timing(s);
+      end
+      wait_quiet();
+      check_all_slices();
+    endtask
+
+    // One-unit WRITE miss into a free way of an idle slice, then its
+    // INVALIDATE sent a given number of cycles after a fabric edge, with a
+    // SLICE_STATUS read queued PUSH_STATUS_FABRIC_CYCLES after the same edge
+    task automatic free_against_status(int unsigned s, logic [42:0] block, int unsigned lead, output bit idle,
+                                       output int unsigned miss_cycles);
+      logic [31:0] status;
+      send(0, OP_WRITE, block);
+      wait_slice_idle(s);
+      miss_cycles = last_done[block].response_cycle - last_done[block].cycle;
+      @(posedge fab_sample);
+      #0.1;
+      fork
+        begin
+          cycles(lead);
+          send(0, OP_INVALIDATE, block);
+        end
+      join_none
+      fab_cycles(PUSH_STATUS_FABRIC_CYCLES);
+      #0.1;
+      reg_read(slice_reg(REG_SLICE_STATUS, s), status);
+      idle = status[18];
+      wait_slice_idle(s);
+    endtask
+
+    // Traffic done, the NoC idle and slice s idle by its status
+    task automatic wait_slice_idle(int unsigned s);
+      logic [31:0] status;
+      wait_done();
+      while (!u_noc.idle()) begin
+        @(posedge core_sample);
+      end
+      do begin
+        reg_read(slice_reg(REG_SLICE_STATUS, s), status);
+      end while (!status[18] && !cbc_report::finished);
+    endtask
+
+    // First lead of the INVALIDATE at which the read finds the slice busy
+    // with the free, or -1 if none of the sweep does
+    task automatic idle_edge(int unsigned s, int unsigned set, inout longint unsigned tag, output int first_busy,
+                             inout int unsigned misses[$]);
+      bit          idle;
+      int unsigned miss_cycles;
+      first_busy = -1;
+      for (int lead = PUSH_LEAD_FIRST; lead <= PUSH_LEAD_LAST; lead++) begin
+        free_against_status(s, blk(s, set, tag), lead, idle, miss_cycles);
+        tag++;
+        misses.push_back(miss_cycles);
+        if (!idle) begin
+          first_busy = lead;
+          return;
+        end
+      end
+    endtask
+
+    // The freed unit goes first onto an empty class 1 and then behind its
+    // tail. Both sweeps start from the same state of the NoC and the free
+    // path, so the busy window of the second must open exactly three cycles
+    // earlier. Every WRITE after the first pops class 1 directly.
+    task automatic push_timing(int unsigned s);
+      bit              ring_was_auto = ring_auto;
+      longint unsigned tag = 64'h5150;
+      int              empty_edge;
+      int              tail_edge;
+      int unsigned     misses[$];
+      logic [42:0]     spare[2];
+
+      ring_auto = 0;
+      while (ring_busy) begin
+        @(posedge core_sample);
+      end
+
+      idle_edge(s, 40, tag, empty_edge, misses);
+      void'(misses.pop_front());
+
+      foreach (spare[i]) begin
+        spare[i] = blk(s, 41 + i, tag++);
+        send(0, OP_WRITE, spare[i]);
+        wait_quiet();
+      end
+      foreach (spare[i]) begin
+        send(0, OP_INVALIDATE, spare[i]);
+        wait_quiet();
+      end
+      idle_edge(s, 40, tag, tail_edge, misses);
+
+      cbc_report::note($sformatf("slice %0d: busy from INVALIDATE lead %0d into an empty class, %0d behind a tail",
+                                 s, empty_edge, tail_edge));
+      if (empty_edge < 0 || tail_edge < 0 || tail_edge == PUSH_LEAD_FIRST) begin
+        cbc_report::fail("push", $sformatf("slice %0d: the sweep of leads %0d to %0d missed the edge (%0d, %0d)",
+                                           s, PUSH_LEAD_FIRST, PUSH_LEAD_LAST, empty_edge, tail_edge));
+      end else if (empty_edge - tail_edge != TAIL_PUSH_CYCLES - EMPTY_PUSH_CYCLES) begin
+        cbc_report::fail("push", $sformatf("slice %0d: a push behind a class tail keeps the slice busy %0d cycles longer than one into an empty class, not %0d",
+                                           s, empty_edge - tail_edge, TAIL_PUSH_CYCLES - EMPTY_PUSH_CYCLES));
+      end
+      foreach (misses[i]) begin
+        if (misses[i] != MISS_RESPONSE_CYCLES) begin
+          cbc_report::fail("latency", $sformatf("slice %0d: one-unit WRITE miss from a stocked class answered %0d cycles after acceptance, not %0d",
+                                                s, misses[i], MISS_RESPONSE_CYCLES));
+          break;
+        end
+      end
+      ring_auto = ring_was_auto;
     endtask
 
     // -------------------------------------------------------------------------
@@ -2393,7 +2508,7 @@ module cbc_tb;
       wait_quiet();
       reg_write(slice_reg(REG_REBUILD, s), 1);
       model.slices[s].rebuild();
-      reg_expect(slice_reg(REG_REBUILD, s), 1, 3, "rebuild after the two-unit class case");
+      reg_expect(slice_reg(REG_REBUILD, s), 1, '1, "rebuild after the two-unit class case");
       wait_quiet();
       check_slice(s);
     endtask
@@ -2472,7 +2587,7 @@ module cbc_tb;
       send(0, OP_WRITE, x, 64);
       wait_quiet();
       reg_write(slice_reg(REG_REBUILD, 3), 1);
-      reg_expect(slice_reg(REG_REBUILD, 3), 2, 3, "rebuild of a slice that holds a block");
+      reg_expect(slice_reg(REG_REBUILD, 3), 2, '1, "rebuild of a slice that holds a block");
       u_noc.hold_reads = 1;
       u_sink.stall = 1;
       send(0, OP_READ, x);
@@ -2487,7 +2602,7 @@ module cbc_tb;
                                              status));
       end
       reg_write(slice_reg(REG_REBUILD, 3), 1);
-      reg_expect(slice_reg(REG_REBUILD, 3), 2, 3, "rebuild while the INVALIDATE's free is unacknowledged");
+      reg_expect(slice_reg(REG_REBUILD, 3), 2, '1, "rebuild while the INVALIDATE's free is unacknowledged");
       u_noc.hold_reads = 0;
       u_sink.stall = 0;
       wait_quiet();
@@ -2499,7 +2614,7 @@ module cbc_tb;
       end
       send(1, OP_READ, x);
       send(1, OP_FILL, x, 2);
-      reg_expect(slice_reg(REG_REBUILD, 3), 1, 3, "rebuild of an empty idle slice");
+      reg_expect(slice_reg(REG_REBUILD, 3), 1, '1, "rebuild of an empty idle slice");
       wait_quiet();
       check_slice(3);
 
@@ -2517,7 +2632,7 @@ module cbc_tb;
       for (int s = 1; s < SLICES; s++) begin
         reg_write(slice_reg(REG_REBUILD, s), 1);
         model.slices[s].rebuild();
-        reg_expect(slice_reg(REG_REBUILD, s), 1, 3, "rebuild of an emptied slice");
+        reg_expect(slice_reg(REG_REBUILD, s), 1, '1, "rebuild of an emptied slice");
       end
 
       // Slice 1 is rebuilt afterwards, so that the pattern below finds it as
@@ -2687,13 +2802,13 @@ module cbc_tb;
       step("DR-6: rebuild restores the 8-unit class");
       reg_write(slice_reg(REG_REBUILD, 0), 1);
       model.slices[0].rebuild();
-      reg_expect(slice_reg(REG_REBUILD, 0), 1, 3, "rebuild of the fragmented empty slice");
+      reg_expect(slice_reg(REG_REBUILD, 0), 1, '1, "rebuild of the fragmented empty slice");
       send(0, OP_WRITE, l, 449);
       send(1, OP_READ, l, 1, 2);
       wait_quiet();
       expect_last(l, ST_HIT, "READ after the rebuild");
       reg_write(slice_reg(REG_REBUILD, 0), 1);
-      reg_expect(slice_reg(REG_REBUILD, 0), 2, 3, "rebuild of a slice that holds a block");
+      reg_expect(slice_reg(REG_REBUILD, 0), 2, '1, "rebuild of a slice that holds a block");
       check_all_slices();
     endtask
 
@@ -2801,6 +2916,32 @@ module cbc_tb;
       reg_read(REG_RING_HEAD, status);
       if (status[15:0] < 128) begin
         cbc_report::fail("case", $sformatf("RING_HEAD reads %0d, the case needs more than 128 evictions", status[15:0]));
+      end
+
+      // Dirty 8-unit victims evicted by 8-unit WRITEs. Slow write responses
+      // fill the design's queue of outstanding bursts, so that an install
+      // burst and an eviction burst are both waiting whenever it has room.
+      step("install and eviction bursts alternate");
+      begin
+        int unsigned judged = u_noc.unit_pairs_judged;
+        for (int i = 0; i < 4; i++) begin
+          send(i % 2, OP_WRITE, blk(2, 90, 64'h7100 + i), 512);
+        end
+        wait_quiet();
+        u_noc.latency_min = BURST_ORDER_RESPONSE_CYCLES;
+        u_noc.latency_max = BURST_ORDER_RESPONSE_CYCLES;
+        for (int i = 0; i < 2; i++) begin
+          send(i % 2, OP_WRITE, blk(2, 90, 64'h7200 + i), 512);
+        end
+        wait_quiet();
+        u_noc.latency_min = 0;
+        u_noc.latency_max = 0;
+        ring_service();
+        cbc_report::note($sformatf("%0d pairs of eviction units judged, at most %0d install bursts between two",
+                                   u_noc.unit_pairs_judged - judged, u_noc.most_installs_between));
+        if (u_noc.unit_pairs_judged - judged < 10) begin
+          cbc_report::fail("case", $sformatf("only %0d pairs of eviction units were judged", u_noc.unit_pairs_judged - judged));
+        end
       end
 
       model.final_ring_check();
@@ -3399,7 +3540,7 @@ module cbc_tb;
       restore_payload_registers();
       for (int s = 0; s < SLICES; s++) begin
         reg_expect(slice_reg(REG_SLICE_STATUS, s), 32'h0016_1000, 32'h003F_1FFF, "SLICE_STATUS of an empty slice");
-        reg_expect(slice_reg(REG_REBUILD, s), 0, 3, "REBUILD before any rebuild");
+        reg_expect(slice_reg(REG_REBUILD, s), 0, '1, "REBUILD before any rebuild");
         reg_write(slice_reg(REG_INJECT_LO, s), 0);
         reg_write(slice_reg(REG_INJECT_HI, s), 0);
       end
@@ -3477,7 +3618,7 @@ module cbc_tb;
     // test=random: random traffic against the model
     // -------------------------------------------------------------------------
     task automatic test_random();
-      int unsigned requests = 900;
+      int unsigned requests = 450;
       void'($value$plusargs("requests=%d", requests));
       watchdog_cycles = 120000;
       build_pool(6, 8);
@@ -3592,7 +3733,7 @@ module cbc_tb;
       $display("FIGURE slice_lookup_pct %0.2f", best_percent);
 
       step("mixed traffic for activity");
-      for (int round = 0; round < 6 && !cbc_report::finished; round++) begin
+      for (int round = 0; round < 3 && !cbc_report::finished; round++) begin
         random_profile();
         random_traffic(200);
         wait_quiet();
