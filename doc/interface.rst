@@ -205,7 +205,10 @@ Freed units are never merged with their neighbours.
 -------------------------
 
 A READ hit without contention is answered 10 cycles after the cycle in which
-its request was accepted (hit latency at most 11 cycles). Each slice accepts
+its request was accepted (hit latency at most 11 cycles). On an idle slice
+whose class of the asked size holds a frame, a WRITE or FILL miss into a free
+way is answered exactly 13 cycles after the cycle in which it was accepted.
+Each slice accepts
 one lookup per cycle, less one cycle for every tag write. Tag writes come from
 READ hits that set the referenced bit, installs, rewrites, invalidates, victim
 aging and the scrubbing of a corrected tag word. Each lookup port accepts at
@@ -386,6 +389,18 @@ holding the remaining beats. Eviction payload goes to the ring slot
 ``{RING_BASE[17:0], slot[7:0], 14'b0}`` and its descriptor to
 ``{RING_DESC_BASE[26:0], slot[7:0], 5'b0}``.
 
+Install bursts and the bursts of an eviction share the write channel, and
+they alternate by burst while both are waiting. A payload burst of an
+eviction waits once every beat of its unit has been read from the frame
+and, after the first unit, at the latest once the burst of the previous unit
+has sent its last data beat. The write data channel takes the bursts in
+address order from a queue of four. At the ports this gives the following
+rule. Between the write bursts of units ``j`` and ``j + 1`` of one eviction
+(one ring slot), at most three install bursts are issued on the write
+address channel if the read burst that fetched unit ``j + 1`` returned its
+last beat before the first write data beat of unit ``j``. That read burst is
+the last one whose first beat equals the first write beat of unit ``j + 1``.
+
 5. Writeback ring
 =================
 
@@ -471,9 +486,9 @@ Offset                  Access  Register
                                 [18] idle, [19] link parity error seen, [20] ready, [21] injection armed
 0x084 + 0x20*s          RW      INJECT_LO_s: error mask bits 31:0
 0x088 + 0x20*s          RW      INJECT_HI_s: error mask bits 63:32
-0x08C + 0x20*s          WO      INJECT_GO_s: any write arms the mask
+0x08C + 0x20*s          WO      INJECT_GO_s: any write arms the mask; reads zero
 0x090 + 0x20*s          RW      REBUILD_s: a write asks for a free-list rebuild; read [0] last accepted,
-                                [1] last refused
+                                [1] last refused, [31:2] zero
 0x100 + 0x40*s + 4*k    RO      STAT_s_k: 32-bit wrapping event counters, table 6.3
 ======================  ======  =====================================================================
 
