@@ -105,7 +105,9 @@ Lookup responses                   stable until taken; on the accepting port; in
 NoC                                AW, W and AR stable until taken; bursts aligned, at most 64 beats, never across
                                    2 KB; WLAST; frame transfers start a unit; addresses inside a frame region or
                                    the ring; AWQOS and ARQOS from QOS; no write to an unconsumed ring slot;
-                                   every install burst at the unit that its response names
+                                   every install burst at the unit that its response names; at most three install
+                                   bursts between units j and j + 1 of one eviction when the read of unit j + 1
+                                   returned before the first data beat of unit j (specification, section 4)
 AHB-Lite                           zero-wait OKAY on an idle bus and during fabric reset; ERROR lasts two cycles;
                                    no access waits more than 300 fabric cycles; random HSEL, HADDR, HWRITE and
                                    HSIZE in every IDLE cycle, random HWDATA outside write data phases
@@ -120,9 +122,9 @@ Unknown values                     after each domain's first reset, no ready or 
 1.4 Timing checks
 -----------------
 
-Three behaviours of a slice are timed, with the limits that the reference
-model takes from the interface specification (sections 2.5 and 6.5). The
-following table gives them.
+Five behaviours of a slice are timed, with the limits that the reference
+model takes from the interface specification (sections 2.5, 6.2 and 6.5).
+The following table gives them.
 
 ==============================  ======  =====================================================================
 Check                           Run     Case and limit
@@ -142,6 +144,15 @@ INSTALL among later READs       order   on each slice in turn, 80 READ hits foll
                                         take 40 cycles, so that the READ commands back up into the slice; at
                                         most 16 of them may read on the NoC before the WRITE's install burst
                                         lands
+Miss latency                    latency on every slice, one-unit WRITE misses into a free way of an idle slice
+                                        whose class 1 holds a frame: each answered exactly 13 cycles after
+                                        acceptance
+End of a push                   latency on every slice, a SLICE_STATUS read queued 4 fabric cycles after a
+                                        fabric edge and the INVALIDATE of the slice's only one-unit block sent
+                                        7 to 30 cycles after the same edge; the first lead at which the read
+                                        finds the slice not idle, for a free onto an empty class 1 and for one
+                                        behind its tail, must differ by exactly 3 cycles (four push cycles
+                                        against one)
 ==============================  ======  =====================================================================
 
 Each timing check was seen to fail on a copy of the RTL broken for it: a rebuild
@@ -149,7 +160,10 @@ that ends one cycle early and a link clear four cycles short (the READ taken
 two cycles before the take made the slice refuse), an install step that
 spends one more cycle on every request (one miss every 3.00 cycles), and a
 blocked install command that no longer holds READs back (all 80 READs read
-ahead of the install).
+ahead of the install). The miss latency and the end of a push were seen to
+fail on mutants of the seed-2 draws (section 8.1). The miss latency of 13
+cycles and the busy edges (12 and 9 on every slice) were measured on the
+design.
 
 The install rates were at first held only to a quarter cycle above the
 rate. Two mutants that make a request wait on an unrelated in-flight entry
@@ -161,17 +175,24 @@ either way (section 8).
 =======
 
 The runs are listed in the following table, with the core cycles each takes.
-All twelve took 32 s together on commit 749446f (``make test``, while two
-mutant draws ran on the same machine), of which the frames run took 7.8 s.
+All twelve took 34.3 s together on commit 1e26de7 (``make test``, while two
+mutant draws ran on the same machine), of which the frames run took 10.5 s.
+Stepping B's twelve sign-off runs took 48.6 s under the same load, of which
+best_fit took 13.5 s and frames 11.5 s. Both are above the 30 s that
+sign-off needs to keep its 40 s with room (section 6). The runs together
+take 415,800 cycles, against 448,200 on commit 749446f, because the mixed
+traffic of the workload run went from 1,200 to 600 requests and each random
+run from 900 to 450 requests.
 
 =========================  =======  ===================================================================================
 Run                        Cycles   Covers
 =========================  =======  ===================================================================================
-``+test=workload``         64,900   payload write and read windows, lookup-rate window with a hot set, then 1,200
+``+test=workload``         37,600   payload write and read windows, lookup-rate window with a hot set, then 600
                                     random requests over all slices with evictions, for the power activity
-``+test=latency``          21,400   register reset values, RW and RO registers, ERROR for wrong size, misaligned and
-                                    unmapped accesses, back-to-back transfers, READ hit latency on both ports and all
-                                    slices
+``+test=latency``          31,100   register reset values, RW and RO registers, REBUILD_s and INJECT_GO_s read as
+                                    whole words, ERROR for wrong size, misaligned and unmapped accesses,
+                                    back-to-back transfers, READ hit latency on both ports and all slices, miss
+                                    latency and the end of a push on every slice
 ``+test=order``            27,500   DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
                                     write responses; WRITE after READ under slow reads; free and reuse of one frame
                                     under a held READ; packets ahead of their requests and STAGING; an INSTALL among
@@ -184,9 +205,10 @@ Run                        Cycles   Covers
 ``+test=frames``           125,800  two-unit class of slice 0 past 1,024 frames; DR-3; DR-12 link words; SR-4;
                                     install rates; rebuild hold; DR-6 fragmentation on every slice, reuse in place,
                                     ALLOC_FAIL and rebuild; SR-1
-``+test=ring``             14,600   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
+``+test=ring``             21,100   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
                                     descriptors, wrap of an eight-slot ring from all slices, clean victims, NOC_ERRORS,
-                                    more than 128 evictions since reset
+                                    more than 128 evictions since reset, two 8-unit WRITEs that evict dirty 8-unit
+                                    blocks under 600-cycle write responses (install and eviction bursts alternate)
 ``+test=ecc``              23,800   SEC-DED injection: corrected and scrubbed, errors in check and parity bits,
                                     detected errors and ECC_ERROR for every operation, INVALIDATE of the failing way;
                                     a data bit, a check bit and a double error in each of the four ways
@@ -199,9 +221,9 @@ Run                        Cycles   Covers
                                     back-to-back transfers to all five targets under lookup traffic, and a write to
                                     each target cut by a core reset and by a fabric reset; prints the AHB wait
                                     states of each target
-``+test=random +seed=1``   42,700   random traffic of 900 requests with random latency, back-pressure, gaps and
+``+test=random +seed=1``   20,300   random traffic of 450 requests with random latency, back-pressure, gaps and
                                     reserved bits, checked at a quiet point every 150 requests
-``+test=random +seed=2``   47,000   as above with another seed
+``+test=random +seed=2``   23,900   as above with another seed
 =========================  =======  ===================================================================================
 
 The registers run was seen to fail, with the design's assertions off, on a
@@ -379,8 +401,8 @@ The bench does not cover the following:
 - a fabric reset during the clear after a core reset;
 - a REBUILD_s write during the clear after a core reset, which must be
   refused;
-- the mutant survivors that no input can reach and those that no check of
-  the bench can judge, which section 8 lists with their reasons;
+- the mutant survivors that no input can reach, which section 8 lists with
+  their reasons;
 - in stepping B, the fallback reuse in place on slices 0, 1 and 3. Best fit
   keeps class 8 frames whole, so a slice has no class 8 frame left only
   after about 130,000 cycles of 5-unit installs, and the best_fit run does
@@ -390,7 +412,11 @@ The bench does not cover the following:
   holds its unknown starting value, and the bench switches the assertions on
   after the second edge (random-start runs of the netlists fired them on
   garbage state at edge 1);
-- the ECOs, which have their own bench patches.
+- the ECOs, which have their own bench patches;
+- a run time within 30 s for all runs together under load. Stepping A's
+  runs take 34.3 s and stepping B's sign-off runs 48.6 s while two mutant
+  draws run, and the frames and best_fit runs, whose length is set by
+  stream beats, were not shortened.
 
 7. Floorplan and ECO measurements
 =================================
@@ -598,7 +624,22 @@ A top seed 2, 8        slice 2, blocked install command flag held at 0     ``tes
                                                                            of slice 2 read ahead of the install
 A top seed 2, 19       payload registers, bit 7 of the ring slot mask      ``test=ring``: a payload write to slot 128
                        inverted                                            of the eight-slot ring
+A and B slice seed 2,  in-flight table, frame request stage: the decide    ``test=latency``, miss latency: the
+100; A and B top seed  term of the head entry stuck at 0 (slice 3 at the   one-unit WRITE miss from a stocked class
+2, 106                 top)                                                is answered after 14 cycles, not 13
+A and B slice seed 2,  frame allocator, pending push flag: the push        ``test=latency``, end of a push: a push
+101                    engine term stuck at 0                              behind a class tail keeps the slice busy
+                                                                           0 cycles longer than one into an empty
+                                                                           class, not 3
+A and B top seed 2,    NoC master, write burst choice: the eviction term   ``test=ring``, burst order: 4 install
+105                    stuck at 0                                          bursts between units 3 and 4 of one
+                                                                           eviction
 =====================  ==================================================  ========================================
+
+The last four rows were survivors without a test until the bench of
+release 1.2 (run record ``mutants_003``). The miss latency and the rule on
+the write channel were added to the interface specification (sections 2.5
+and 4) for them.
 
 Mutant 96 of stepping A's default slice draw is the same change as the
 first stepping B entry and was caught there by the split stream at 5.26
@@ -637,35 +678,21 @@ A and B top seed 2, 4  NoC master, write response flag: its reset lost     The N
                                                                            design queues no write while in reset, so
                                                                            BVALID is low in every reset cycle and
                                                                            the flag takes zero either way.
+A and B slice seed 2,  slice registers: bit 25 of the default read data    Sign-off names the REBUILD_s line, whose
+10                     inverted (word addresses 3, 5, 6 and 7)             zero constant the synthesized read mux
+                                                                           shares with the default. REBUILD_s reads
+                                                                           take a branch of their own and read zero
+                                                                           in bits 31:2 on every slice. The
+                                                                           register bridge answers a read of
+                                                                           INJECT_GO_s itself, and the AHB-Lite
+                                                                           slave ends every access to offsets
+                                                                           0x094 to 0x09C of a slice window with
+                                                                           ERROR, so no access reaches the default.
 =====================  ==================================================  ========================================
 
 8.3 Survivors without a test
 ----------------------------
 
-The survivors in the following table can be reached, but no check of the
-bench judges what they change.
-
-=====================  ==================================================  ========================================
-Draw and mutant        Place and change                                    Why no run fails
-=====================  ==================================================  ========================================
-A and B slice seed 2,  slice registers: bit 25 of the REBUILD_s read data  The register map defines bits 1 and 0 of
-10                     inverted                                            REBUILD_s only and gives no value for the
-                                                                           others, so the bench masks them.
-A and B slice seed 2,  in-flight table, frame request stage: the decide    The frame request of an entry decided in
-100; A and B top seed  term of the head entry stuck at 0 (slice 3 at the   the cycle in which it heads the allocator
-2, 106                 top)                                                queue leaves one cycle later. The
-                                                                           interface specification gives no latency
-                                                                           for a miss, and the timed streams decide
-                                                                           their entries ahead of the allocator.
-A and B slice seed 2,  frame allocator, pending push flag: the push        SLICE_STATUS can read idle, and a rebuild
-101                    engine term stuck at 0                              can be accepted, in the last cycles of a
-                                                                           push behind a class tail. A check needs a
-                                                                           status read or rebuild timed to those
-                                                                           cycles, which was not written.
-A and B top seed 2,    NoC master, write burst choice: the eviction term   Installs then always win the write channel
-105                    stuck at 0                                          over waiting evictions. Installs and
-                                                                           evictions must alternate by burst
-                                                                           (interface specification, section 8.4),
-                                                                           but the bench does not check the burst
-                                                                           order on the channel.
-=====================  ==================================================  ========================================
+No reachable survivor of the release 1.1 draws is left without a test.
+Mutant 10 of the slice draws cannot be reached (section 8.2), but the bench
+now reads REBUILD_s and INJECT_GO_s as whole words on every slice.
