@@ -175,7 +175,7 @@ either way (section 8).
 =======
 
 The runs are listed in the following table, with the core cycles each takes.
-All twelve took 34.3 s together on commit 1e26de7 (``make test``, while two
+All twelve took 33.8 s together on commit 1e26de7 (``make test``, while two
 mutant draws ran on the same machine), of which the frames run took 10.5 s.
 Stepping B's twelve sign-off runs took 48.6 s under the same load, of which
 best_fit took 13.5 s and frames 11.5 s. Both are above the 30 s that
@@ -414,7 +414,7 @@ The bench does not cover the following:
   garbage state at edge 1);
 - the ECOs, which have their own bench patches;
 - a run time within 30 s for all runs together under load. Stepping A's
-  runs take 34.3 s and stepping B's sign-off runs 48.6 s while two mutant
+  runs take 33.8 s and stepping B's sign-off runs 48.6 s while two mutant
   draws run, and the frames and best_fit runs, whose length is set by
   stream beats, were not shortened.
 
