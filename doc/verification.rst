@@ -126,34 +126,34 @@ Five behaviours of a slice are timed, with the limits that the reference
 model takes from the interface specification (sections 2.5, 6.2 and 6.5).
 The following table gives them.
 
-==============================  ======  =====================================================================
-Check                           Run     Case and limit
-==============================  ======  =====================================================================
-Rebuild hold                    frames  REBUILD_s of an empty slice with one READ miss, each transfer started
-                                        on a fabric clock edge so that the slice takes the write at the same
-                                        offset: a READ sent long after the take gives the take cycle from its
-                                        answer (267 cycles later); a READ that the port takes two cycles
-                                        before it must leave the rebuild accepted and be answered 266 cycles
-                                        after the take, and one taken a cycle earlier must make the slice
-                                        refuse it
-Install rate                    frames  mean cycles between the responses of one-unit FILL misses to slice 1,
-                                        over the middle three quarters of each stream, within 0.1 cycle of
-                                        the rate: 64 that split a frame (5), 48 from a stocked class (2) and
-                                        14 that each free a clean victim (2)
-INSTALL among later READs       order   on each slice in turn, 80 READ hits follow a WRITE while NoC reads
-                                        take 40 cycles, so that the READ commands back up into the slice; at
-                                        most 16 of them may read on the NoC before the WRITE's install burst
-                                        lands
-Miss latency                    latency on every slice, one-unit WRITE misses into a free way of an idle slice
-                                        whose class 1 holds a frame: each answered exactly 13 cycles after
-                                        acceptance
-End of a push                   latency on every slice, a SLICE_STATUS read queued 4 fabric cycles after a
-                                        fabric edge and the INVALIDATE of the slice's only one-unit block sent
-                                        7 to 30 cycles after the same edge; the first lead at which the read
-                                        finds the slice not idle, for a free onto an empty class 1 and for one
-                                        behind its tail, must differ by exactly 3 cycles (four push cycles
-                                        against one)
-==============================  ======  =====================================================================
+==============================  =======  =====================================================================
+Check                           Run      Case and limit
+==============================  =======  =====================================================================
+Rebuild hold                    frames   REBUILD_s of an empty slice with one READ miss, each transfer started
+                                         on a fabric clock edge so that the slice takes the write at the same
+                                         offset: a READ sent long after the take gives the take cycle from its
+                                         answer (267 cycles later); a READ that the port takes two cycles
+                                         before it must leave the rebuild accepted and be answered 266 cycles
+                                         after the take, and one taken a cycle earlier must make the slice
+                                         refuse it
+Install rate                    frames   mean cycles between the responses of one-unit FILL misses to slice 1,
+                                         over the middle three quarters of each stream, within 0.1 cycle of
+                                         the rate: 64 that split a frame (5), 48 from a stocked class (2) and
+                                         14 that each free a clean victim (2)
+INSTALL among later READs       order    on each slice in turn, 80 READ hits follow a WRITE while NoC reads
+                                         take 40 cycles, so that the READ commands back up into the slice; at
+                                         most 16 of them may read on the NoC before the WRITE's install burst
+                                         lands
+Miss latency                    latency  on every slice, one-unit WRITE misses into a free way of an idle slice
+                                         whose class 1 holds a frame: each answered exactly 13 cycles after
+                                         acceptance
+End of a push                   latency  on every slice, a SLICE_STATUS read queued 4 fabric cycles after a
+                                         fabric edge and the INVALIDATE of the slice's only one-unit block sent
+                                         7 to 30 cycles after the same edge; the first lead at which the read
+                                         finds the slice not idle, for a free onto an empty class 1 and for one
+                                         behind its tail, must differ by exactly 3 cycles (four push cycles
+                                         against one)
+==============================  =======  =====================================================================
 
 Each timing check was seen to fail on a copy of the RTL broken for it: a rebuild
 that ends one cycle early and a link clear four cycles short (the READ taken

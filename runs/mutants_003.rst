@@ -47,7 +47,7 @@ that installs and evictions alternate by burst, and that between the bursts
 of units j and j + 1 of one eviction at most three install bursts take the
 write address channel when the read of unit j + 1 had returned before the
 first data beat of unit j. The bound follows from the write data queue of
-four bursts. The design kept it to one in every run.
+four bursts. The design kept it to one in the ring run's case.
 
 The end-of-push check compares two sweeps on each slice. A SLICE_STATUS read
 is queued 4 fabric cycles after a fabric edge, and the INVALIDATE of the
@@ -139,27 +139,27 @@ after the other while two mutant draws ran on the machine (load about 12 on
 15 cores). The release 1.1 column is the record ``mutants_002`` (commit
 749446f, taken while two draws ran).
 
-======================  ==============  ==============  ==========  ==========  ==================
-Run                     A cycles        A cycles, 1.1   A time      B time      Change
-======================  ==============  ==============  ==========  ==========  ==================
-``test=workload``       37,645          64,859          3.2 s       3.9 s       600 random requests
-                                                                                in place of 1,200
-``test=latency``        31,087          21,400          2.8 s       3.5 s       miss latency, end
-                                                                                of a push
-``test=order``          27,457          27,457          2.7 s       2.2 s
-``test=inflight``       40,117          40,117          4.0 s       3.6 s
-``test=frames``         125,849         125,849         10.5 s      11.5 s
-``test=ring``           21,137          14,575          1.5 s       2.8 s       burst order case
-``test=ecc``            23,803          23,803          1.9 s       2.1 s
-``test=core_reset``     13,386          13,386          1.5 s       1.6 s
-``test=fab_reset``      8,213           8,213           0.9 s       0.7 s
-``test=registers``      18,821          18,821          1.3 s       1.6 s
-``test=random +seed=1`` 20,261          42,700          1.7 s       1.6 s       450 requests in
-                                                                                place of 900
-``test=random +seed=2`` 23,947          47,000          1.8 s       2.0 s       as above
-``test=best_fit`` (B)   (150,379 in B)                  none        13.5 s
-Sign-off runs                                           33.8 s      48.6 s
-======================  ==============  ==============  ==========  ==========  ==================
+========================  ==============  ==============  ==========  ==========  ==================
+Run                       A cycles        A cycles, 1.1   A time      B time      Change
+========================  ==============  ==============  ==========  ==========  ==================
+``test=workload``         37,645          64,859          3.2 s       3.9 s       600 random requests
+                                                                                  in place of 1,200
+``test=latency``          31,087          21,400          2.8 s       3.5 s       miss latency, end
+                                                                                  of a push
+``test=order``            27,457          27,457          2.7 s       2.2 s
+``test=inflight``         40,117          40,117          4.0 s       3.6 s
+``test=frames``           125,849         125,849         10.5 s      11.5 s
+``test=ring``             21,137          14,575          1.5 s       2.8 s       burst order case
+``test=ecc``              23,803          23,803          1.9 s       2.1 s
+``test=core_reset``       13,386          13,386          1.5 s       1.6 s
+``test=fab_reset``        8,213           8,213           0.9 s       0.7 s
+``test=registers``        18,821          18,821          1.3 s       1.6 s
+``test=random +seed=1``   20,261          42,700          1.7 s       1.6 s       450 requests in
+                                                                                  place of 900
+``test=random +seed=2``   23,947          47,000          1.8 s       2.0 s       as above
+``test=best_fit`` (B)     (150,379 in B)                  none        13.5 s
+Sign-off runs                                             33.8 s      48.6 s
+========================  ==============  ==============  ==========  ==========  ==================
 
 Stepping B's sign-off runs are its run list less ``+test=random +seed=2``.
 The runs of stepping A take 415,800 cycles together, 32,400 fewer than on
