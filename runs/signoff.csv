@@ -1,5 +1,5 @@
 name,figure,value
-cbc_slice,bench_cycles,64859
+cbc_slice,bench_cycles,37645
 cbc_slice,bench_hit_latency_cycles,10
 cbc_slice,bench_payload_read_bytes_per_cycle,32
 cbc_slice,bench_payload_write_bytes_per_cycle,32
@@ -11,12 +11,12 @@ cbc_slice,excepted_endpoints,0
 cbc_slice,exceptions,4
 cbc_slice,hold_slack_ns,0.012594
 cbc_slice,period_ns,1.25
-cbc_slice,power_mw,4.26286
+cbc_slice,power_mw,4.30752
 cbc_slice,setup_slack_ns,0.183902
 cbc_slice,synth_cells,22183
 cbc_slice,timed_endpoints,33980
 cbc_slice,wire_length_um,202633
-cbc_slice_b,bench_cycles,65109
+cbc_slice_b,bench_cycles,37795
 cbc_slice_b,bench_hit_latency_cycles,10
 cbc_slice_b,bench_payload_read_bytes_per_cycle,32
 cbc_slice_b,bench_payload_write_bytes_per_cycle,32
@@ -29,12 +29,12 @@ cbc_slice_b,excepted_endpoints,0
 cbc_slice_b,exceptions,4
 cbc_slice_b,hold_slack_ns,0.012594
 cbc_slice_b,period_ns,1.25
-cbc_slice_b,power_mw,4.2638
+cbc_slice_b,power_mw,4.30527
 cbc_slice_b,setup_slack_ns,0.183867
 cbc_slice_b,synth_cells,22098
 cbc_slice_b,timed_endpoints,33980
 cbc_slice_b,wire_length_um,202700
-cbc_top,bench_cycles,64859
+cbc_top,bench_cycles,37645
 cbc_top,bench_hit_latency_cycles,10
 cbc_top,bench_payload_read_bytes_per_cycle,32
 cbc_top,bench_payload_write_bytes_per_cycle,32
@@ -47,12 +47,12 @@ cbc_top,exceptions,11
 cbc_top,hold_slack_ns,0.010467
 cbc_top,max_delays_ns,1.25
 cbc_top,period_ns,1.25
-cbc_top,power_mw,34.7046
+cbc_top,power_mw,34.4643
 cbc_top,setup_slack_ns,0.004748
 cbc_top,synth_cells,40171
 cbc_top,timed_endpoints,63036
 cbc_top,wire_length_um,963155
-cbc_top_b,bench_cycles,65109
+cbc_top_b,bench_cycles,37795
 cbc_top_b,bench_hit_latency_cycles,10
 cbc_top_b,bench_payload_read_bytes_per_cycle,32
 cbc_top_b,bench_payload_write_bytes_per_cycle,32
@@ -66,7 +66,7 @@ cbc_top_b,exceptions,11
 cbc_top_b,hold_slack_ns,0.009262
 cbc_top_b,max_delays_ns,1.25
 cbc_top_b,period_ns,1.25
-cbc_top_b,power_mw,34.6608
+cbc_top_b,power_mw,34.4076
 cbc_top_b,setup_slack_ns,0.004696
 cbc_top_b,synth_cells,40282
 cbc_top_b,timed_endpoints,63068
