@@ -285,6 +285,29 @@ Documents and records                   the plan's top size by unit, the README'
                                         attempt record
 ======================================  =================================================================
 
+8.6 Changes since release 1.1
+-----------------------------
+
+Release 1.2 changes no RTL, floorplan, pin, macro, power grid or clock tree,
+so the hand-off views of section 8.1 stand as they are. The following table
+gives what changed.
+
+======================================  =================================================================
+Change                                  Effect on integration
+======================================  =================================================================
+Interface specification, sections 2.5,  none on the design; a WRITE or FILL miss into a free way of an
+4 and 6.2                               idle slice is answered in 13 cycles, installs and evictions
+                                        alternate on the write channel by a rule stated at the ports,
+                                        and REBUILD_s bits 31:2 and INJECT_GO_s read zero
+Bench checks for the last mutant        none; the workload's mixed traffic and the random runs are
+survivors                               half as long
+Drop with 1.2 mW a SRAM on stepping B   none; both levels together 1.41% (VDD) and 2.07% (VSS), as in
+                                        stepping A
+Timing profile of the final databases   none; the paths behind the margins and the groups that miss at
+                                        1.111 ns are listed for the next speed grade
+Further DRC draws of stepping B's top   none; no judged marker
+======================================  =================================================================
+
 9. Test
 =======
 

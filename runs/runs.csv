@@ -103,3 +103,5 @@ slice_b_signoff_002,2026-12-24,8debcee (clean checkout),cbc_slice_b,sign-off,183
 top_b_signoff_002,2026-12-24,8debcee (clean checkout),cbc_top_b,sign-off,4.7,0.0,9.3,,0,,60260,SIGNOFF OPEN on the lvs wells tool row only; frozen judged; ECO 2
 ir_sram_001,2026-12-24,38527f9 (release 1.0 databases),cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice VDD 0.541% VSS 0.510%; top VDD 0.871% VSS 1.560%; both levels 1.41% and 2.07% against 3% a rail
 timing_profile_001,2026-12-24,f0029cf (release 1.1 databases),all levels and flat,timing profile,,,,,,,,1.25 ns: slice +183.9 and +12.6; top +5.4 and +10.5; top_b +4.8 and +9.2; flat +23.8 and +8.5; 1.111 ns: slices +44.9; top -133.6 (TNS -29128.3 ps; 970 endpoints); top_b -134.2; flat -115.2; flat_b -114.4
+ir_sram_002,2026-12-24,6b6647e (release 1.1 databases),cbc_slice_b and cbc_top_b,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice B 11.464 mW VDD 0.541% VSS 0.512%; top B 73.06 mW VDD 0.871% VSS 1.556%; both levels 1.41% and 2.07% against 3% a rail
+top_lvs_retry_002,2026-12-24,8debcee (release 1.1 databases),cbc_top,sign-off lvs,,,,,,,,wells item run again with signoff 1.6d: open with 1488 n-wells and the same five places at x = 266.004 um; 6 of 7 items pass
