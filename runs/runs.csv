@@ -105,3 +105,5 @@ ir_sram_001,2026-12-24,38527f9 (release 1.0 databases),cbc_slice and cbc_top,sig
 timing_profile_001,2026-12-24,f0029cf (release 1.1 databases),all levels and flat,timing profile,,,,,,,,1.25 ns: slice +183.9 and +12.6; top +5.4 and +10.5; top_b +4.8 and +9.2; flat +23.8 and +8.5; 1.111 ns: slices +44.9; top -133.6 (TNS -29128.3 ps; 970 endpoints); top_b -134.2; flat -115.2; flat_b -114.4
 ir_sram_002,2026-12-24,6b6647e (release 1.1 databases),cbc_slice_b and cbc_top_b,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice B 11.464 mW VDD 0.541% VSS 0.512%; top B 73.06 mW VDD 0.871% VSS 1.556%; both levels 1.41% and 2.07% against 3% a rail
 top_lvs_retry_002,2026-12-24,8debcee (release 1.1 databases),cbc_top,sign-off lvs,,,,,,,,wells item run again with signoff 1.6d: open with 1488 n-wells and the same five places at x = 266.004 um; 6 of 7 items pass
+drc_top_b_s4,2026-12-24,8debcee (release 1.1 databases),cbc_top_b,sign-off drc --seed 4,,,,,0,,,pass; 214 windows; 126609 markers in 16 rules that stock blocks break too (not judged); 117 min
+drc_top_b_s5,2026-12-24,8debcee (release 1.1 databases),cbc_top_b,sign-off drc --seed 5,,,,,0,,,pass; 214 windows; 127245 markers in 16 rules that stock blocks break too (not judged); 116 min; five draws cover 469 of 1066 windows (scripts/drc_windows.py)
