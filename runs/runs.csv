@@ -107,3 +107,8 @@ ir_sram_002,2026-12-24,6b6647e (release 1.1 databases),cbc_slice_b and cbc_top_b
 top_lvs_retry_002,2026-12-24,8debcee (release 1.1 databases),cbc_top,sign-off lvs,,,,,,,,wells item run again with signoff 1.6d: open with 1488 n-wells and the same five places at x = 266.004 um; 6 of 7 items pass
 drc_top_b_s4,2026-12-24,8debcee (release 1.1 databases),cbc_top_b,sign-off drc --seed 4,,,,,0,,,pass; 214 windows; 126609 markers in 16 rules that stock blocks break too (not judged); 117 min
 drc_top_b_s5,2026-12-24,8debcee (release 1.1 databases),cbc_top_b,sign-off drc --seed 5,,,,,0,,,pass; 214 windows; 127245 markers in 16 rules that stock blocks break too (not judged); 116 min; five draws cover 469 of 1066 windows (scripts/drc_windows.py)
+slice_signoff_013,2026-12-24,25ebb3a (clean checkout),cbc_slice,sign-off,183.9,0.0,12.6,,0,5076.8,33694,SIGNOFF PASS; release 1.2 bench; same layout as release 1.0; power 4.31 mW
+top_signoff_009,2026-12-24,25ebb3a (clean checkout),cbc_top,sign-off,4.7,0.0,10.5,,0,10403.6,60188,SIGNOFF OPEN on the lvs wells tool row only; IR 0.655% and 1.131%; power 34.46 mW
+slice_b_signoff_003,2026-12-24,25ebb3a (clean checkout),cbc_slice_b,sign-off,183.9,0.0,12.6,,0,,33705,SIGNOFF PASS with frozen judged; ECO 1
+top_b_signoff_003,2026-12-24,25ebb3a (clean checkout),cbc_top_b,sign-off,4.7,0.0,9.3,,0,,60260,SIGNOFF OPEN on the lvs wells tool row only; frozen judged; ECO 2
+ir_sram_003,2026-12-24,25ebb3a (clean checkout),cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice 11.508 mW VDD 0.541% VSS 0.514%; top VDD 0.871% VSS 1.543%; both levels 1.41% and 2.06% against 3% a rail

@@ -20,16 +20,15 @@ the design review, the protocol models, the verification plan and the flow.
 Stepping A is the frozen design with the revised slice interface and top
 floorplan. Stepping B is stepping A's routed layout with ECO 1 in the slice
 and ECO 2 at the top (`eco/README.rst`). Every figure below comes from
-release 1.1 (`runs/release_002.rst`, "Release 1.1 sign-off from a clean
+release 1.2 (`runs/release_003.rst`, "Release 1.2 sign-off from a clean
 checkout"), unless a row names another run: one `make signoff` on a clean
-checkout of commit 8debcee, which ran the sign-off of both levels of both
-steppings (runs slice_signoff_012, top_signoff_008, slice_b_signoff_002 and
-top_b_signoff_002) and then the project's checks (`make project-checks`).
-Its databases are byte for byte those of release 1.0, and its GDS files
-differ from them only in time stamps. Since that commit, `make signoff` also
-runs the drop with 1.2 mW a SRAM (`make ir-sram`, run ir_sram_001 on the
-same databases). Figures that rest on the typical-only SRAM models are
-estimates.
+checkout of commit 25ebb3a, which ran the sign-off of both levels of both
+steppings (runs slice_signoff_013, top_signoff_009, slice_b_signoff_003 and
+top_b_signoff_003), the project's checks (`make project-checks`) and the
+drop with 1.2 mW a SRAM of stepping A (`make ir-sram`, run ir_sram_003).
+Its databases are byte for byte those of releases 1.0 and 1.1, and its GDS
+files differ from them only in time stamps. Figures that rest on the
+typical-only SRAM models are estimates.
 
 The following table gives the targets that sign-off judges.
 
@@ -37,15 +36,15 @@ The following table gives the targets that sign-off judges.
 |---|---|---|---|
 | Slice setup at SS, 1.25 ns, 5% OCV | >= 0 | +183.9 ps | +183.9 ps |
 | Slice hold at FF | >= 0 | +12.6 ps | +12.6 ps |
-| Slice static IR drop, VDD and VSS | <= 1% (the slice's share of 3%) | 0.541%, 0.510% | 0.541%, 0.512% |
+| Slice static IR drop, VDD and VSS | <= 1% (the slice's share of 3%) | 0.541%, 0.514% | 0.541%, 0.512% |
 | Slice DRC, LVS | no class beyond a stock block's | pass; five draws, 80 of 144 windows, no judged marker | pass; five draws, 80 of 144 windows, no judged marker |
 | Slice verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Top setup at SS, func and shift | >= 0 | +4.7 ps, +86.7 ps | +4.7 ps, +86.7 ps |
 | Top hold at FF, TT and SS | >= 0 | +10.5, +15.2, +26.8 ps | +9.3, +15.2, +26.8 ps |
-| Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.669%, 1.147% | 0.667%, 1.144% |
-| Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 2.07% (slice 0.541% and 0.510%, top 0.871% and 1.560%; `make ir-sram`, run ir_sram_001) | not run with 1.2 mW a SRAM; same grid and SRAMs as stepping A |
+| Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.655%, 1.131% | 0.653%, 1.127% |
+| Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 2.06% (slice 0.541% and 0.514%, top 0.871% and 1.543%; `make ir-sram`, run ir_sram_003) | VDD 1.41%, VSS 2.07% (slice 0.541% and 0.512%, top 0.871% and 1.556%; `make ir-sram-b`, run ir_sram_002 on the same databases) |
 | Top routing, LVS shorts and opens | none | 0, 0, 0 | 0, 0, 0 |
-| Top DRC | no class beyond a stock block's | pass; five draws, 469 of 1,066 windows, no judged marker | pass; three draws (default, seeds 2 and 3), 375 of 1,066 windows, no judged marker |
+| Top DRC | no class beyond a stock block's | pass; five draws, 469 of 1,066 windows, no judged marker | pass; five draws, 469 of 1,066 windows, no judged marker (seeds 4 and 5: runs drc_top_b_s4, drc_top_b_s5) |
 | Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | open (`tool:` row); `make well-taps` passes |
 | Top slew, capacitance, port buffers | within the limits | pass | pass |
 | Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only; 28 checks pass) | SIGNOFF OPEN (lvs wells only; 29 checks pass) |
@@ -59,7 +58,7 @@ The following table gives the targets that sign-off judges.
 | Hit latency without contention | <= 11 cycles | 10 | 10 |
 | Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | 32.00 and 32.00 |
 | RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | 99.6% and 99.3% |
-| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95%; seed 2 (`runs/mutants_002.rst`): slice 93.3% and 90%, top 96.7% and 90% | slice 100% and 100%, top 96.7% and 95%; seed 2 (`runs/mutants_002.rst`): slice 93.3% and 90%, top 96.7% and 90% |
+| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95%; seed 2 (`runs/mutants_003.rst`): slice 93.3% and 100%, top 96.7% and 100% | slice 100% and 100%, top 96.7% and 95%; seed 2 (`runs/mutants_003.rst`): slice 93.3% and 100%, top 96.7% and 100% |
 
 The following table gives the targets that the project's own checks and
 benches measure, because sign-off does not.
@@ -103,8 +102,8 @@ Not signed off, with every miss listed in `signoff/pending`:
   among them on the slice's PASS, and no other sign-off item is pending. The
   LVS wells item of the sign-off command counts 1,488 n-wells without a tap,
   all in the two copies of the east column, while the west copies with the
-  same layout pass; it was run again on release 1.1 and named the same
-  places. It stays open as a fault of the command (`tool:` row), and
+  same layout pass; it was run again on releases 1.1 and 1.2 and named the
+  same places. It stays open as a fault of the command (`tool:` row), and
   `make well-taps`, which reads the merged GDS flat, finds a tap in every
   one of its 2,872 n-wells.
 - The spine carries 388 routed wires at its west end (x = 76.0 um) against
@@ -120,16 +119,20 @@ Not signed off, with every miss listed in `signoff/pending`:
   ECOs await their approvals.
 - Checks that sample: sign-off's DRC draws windows. Five draws (the default
   and `--seed` 2 to 5) cover 80 of the slice's 144 windows and 469 of the
-  top's 1,066 at stepping A; at stepping B five draws cover 80 of the
-  slice's and three (seeds 4 and 5 stopped for time) 375 of the top's. No
-  draw found a judged marker, and the rest of each die was not drawn. The
+  top's 1,066 in each stepping. No draw found a judged marker, and the rest
+  of each die was not drawn. The
   top's DRC does not draw the pins of the SRAMs inside a slice copy, which
   the slice's own DRC checks. Stepping B's slice has eight markers of a
   rule that stock blocks break too (LIG.LISD.S.7) beside ECO 1's two tie
   cells, which sign-off does not judge.
-- Mutants: four survivors of the second draws have no test yet
-  (doc/verification.rst, section 8.3), and stepping B's twelve sign-off
-  bench runs take about 37 s of the 40 s that sign-off allows.
+- Mutants: every reachable survivor of the draws has a check that fails on
+  it; the three left in the draws cannot be reached (doc/verification.rst,
+  section 8.2). Stepping B's twelve sign-off bench runs take 35.8 s of CPU
+  time at a load of 8 to 9, within the 40 s that sign-off advises, and more
+  under heavier load.
+- Stepping B's drop with 1.2 mW a SRAM (`make ir-sram-b`) is not part of
+  `make signoff` and ran on the release 1.1 databases, which are byte for
+  byte these.
 
 ## Releases
 
@@ -142,14 +145,18 @@ them, so the table names the commits.
 |---|---|---|---|
 | 1.0 | 259601c | `runs/release_001.rst`, "Release 1.0 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); flat timing of stepping B not run |
 | 1.1 | 8debcee | `runs/release_002.rst`, "Release 1.1 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
+| 1.2 | 25ebb3a | `runs/release_003.rst`, "Release 1.2 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; `--release`: `cbc_slice_b` PASS, `cbc_top_b` FAIL on the wells row |
 
-Release 1.1 changes no RTL, floorplan, pin, macro, grid or clock tree. Its
-databases are byte for byte those of release 1.0, and its GDS files equal
-them in every shape. It adds the project's
-checks to `make signoff`, further DRC and mutant draws, and the fixes of the
-release 1.0 review (`runs/release_002.rst`, section 1). `signoff run
---release` on stepping B gives SIGNOFF PASS for `cbc_slice_b` and SIGNOFF FAIL for `cbc_top_b`, whose one open item, the wells row, fails under the release bars, so release 1.1 goes out with the top not signed off. The hand-off views are those of
-release 1.0 (doc/integration.rst, section 8).
+Release 1.2 changes no RTL, floorplan, pin, macro, grid or clock tree. Its
+databases are byte for byte those of releases 1.0 and 1.1, and its GDS files
+equal them in every shape. It adds checks for the last reachable mutant
+survivors, with the interface specification's sentences that they check
+(miss latency, write burst order, the zero bits of REBUILD_s and
+INJECT_GO_s), stepping B's drop with 1.2 mW a SRAM and remaining DRC draws,
+and the timing profile of the final databases
+(`runs/timing_profile_001.rst`). `signoff run --release` on stepping B gives SIGNOFF PASS for `cbc_slice_b` and SIGNOFF FAIL for `cbc_top_b`, whose one open item, the wells row, fails under the release bars, so release 1.2 goes out with the top not signed off. The hand-off views are those of
+release 1.0 (doc/integration.rst, section 8). Release 1.1 added the
+project's checks to `make signoff` (`runs/release_002.rst`).
 
 ## Building and testing
 
@@ -168,8 +175,9 @@ the scan shift. Other targets:
 | `make test` | every testbench run (`tests/cases/runs.txt`) |
 | `make model` | both Murphi models (needs `rumur`) |
 | `make flow` | every level of both steppings to its layout, views and GDS |
-| `make signoff` | `make flow`, then the full sign-off of the slice and the top of stepping A, then of stepping B, then `make project-checks`; fails if any of them fails |
+| `make signoff` | `make flow`, then the full sign-off of the slice and the top of stepping A, then of stepping B, then `make project-checks` and `make ir-sram`; fails if any of them fails |
 | `make ir-sram` | power and static drop of stepping A with 1.2 mW added to every SRAM (after `make signoff`'s slice run) |
+| `make ir-sram-b` | the same for stepping B, outside `make signoff` |
 | `make project-checks` | the project's checks of both steppings (`flow/signoff_checks.mk`), each run after any failure, with a summary in `build/checks/project/` |
 | `make handoff`, `make handoff-b` | the hand-off views of each stepping (doc/integration.rst, section 8) |
 | `make spine-count` | spine and band wire counts of the globally routed top |
