@@ -20,6 +20,7 @@ all: flow
 -include flow/top.mk
 -include tb/checks.mk
 -include tb/unit.mk
+-include tb/phase.mk
 -include flow/flat.mk
 -include flow/profile.mk
 -include flow/measure.mk
