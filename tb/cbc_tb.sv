@@ -17,6 +17,9 @@ module cbc_tb;
 
   real  core_period = 1.25;
   bit   core_clk_run = 1;
+  real  core_rise_time;
+  int   core_period_ps;
+  real  core_stretch;
   logic core_clk = 0;
   logic core_sample = 0;
   logic fab_clk = 0;
@@ -50,6 +53,7 @@ module cbc_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     #(2 * POWER_ON);
     forever begin
+      core_rise_time = $realtime;
       if (core_clk_run) begin
         core_clk = 1;
         core_cycle++;
@@ -62,6 +66,13 @@ module cbc_tb;
       end
       #(core_period * 0.1);
       core_sample = 0;
+      core_period_ps = int'(($realtime - core_rise_time) * 1000.0);
+
+      // Low phase lengthened to align a timed probe
+      if (core_stretch > 0.0) begin
+        #(core_stretch);
+        core_stretch = 0.0;
+      end
     end
   end
 
@@ -933,6 +944,43 @@ module cbc_tb;
       repeat (count) @(posedge fab_sample);
     endtask
 
+    // Picoseconds since the core clock's last rising edge
+    function automatic int core_phase();
+      return int'(($realtime - core_rise_time) * 1000.0) % core_period_ps;
+    endfunction
+
+    // A fabric sample point with the core clock at start_phase, or the next
+    // one if start_phase is negative, which then records its phase. Probes
+    // that start there see the same crossing delays in core cycles. Waiting
+    // for the phase to recur would take up to 1,111 fabric cycles at 1.111
+    // ns, so one low phase of the core clock is lengthened instead. Callers
+    // keep the bus and the slice idle meanwhile.
+    task automatic phase_edge(inout int start_phase);
+      int fab_ps = int'(FAB_PERIOD * 1000.0);
+      int ahead;
+      int phase;
+      @(posedge fab_sample);
+      phase = core_phase();
+      if (start_phase < 0) begin
+        start_phase = phase;
+        return;
+      end
+      if (phase == start_phase) begin
+        return;
+      end
+
+      // The stretch ends within two core periods, so it is aimed at the
+      // first fabric sample point after them
+      ahead = 2 * core_period_ps / fab_ps + 1;
+      core_stretch = real'((phase + ahead * fab_ps - start_phase) % core_period_ps) / 1000.0;
+      fab_cycles(ahead);
+      phase = core_phase();
+      if (phase != start_phase) begin
+        cbc_report::fail("clock phase", $sformatf("core clock %0d ps past its edge %0d fabric cycles after a stretch, not %0d ps",
+                                                  phase, ahead, start_phase));
+      end
+    endtask
+
     task automatic step(string name);
       cbc_report::step = name;
       if (cbc_report::errors == 0) begin
@@ -1477,14 +1525,15 @@ module cbc_tb;
     endtask
 
     // REBUILD_s of an empty idle slice with a READ miss sent a given number
-    // of cycles into the transfer. The transfer starts on a fabric clock
-    // edge, so that the slice takes the write at the same offset every time.
+    // of cycles into the transfer. Every transfer starts at a fabric sample
+    // point with the core clock at the phase of the first, so that the slice
+    // takes the write at the same offset every time.
     task automatic rebuild_with_read(int unsigned s, int unsigned delay, logic [42:0] probe, output bit accepted,
-                                     output longint unsigned start);
+                                     output longint unsigned start, inout int start_phase);
       logic [31:0]     result;
       bit              written = 0;
       // Queued just after a fabric sample point, the job starts at the next
-      @(posedge fab_sample);
+      phase_edge(start_phase);
       #0.1;
       start = core_cycle;
       fork
@@ -1529,6 +1578,7 @@ module cbc_tb;
       longint unsigned take;
       int unsigned     delay;
       int unsigned     send_lag;
+      int              start_phase = -1;
       logic [42:0]     probe;
 
       // The ring host's accesses would delay the write by their own length
@@ -1539,7 +1589,7 @@ module cbc_tb;
 
       delay = 60;
       probe = blk(s, 250, tag);
-      rebuild_with_read(s, delay, probe, accepted, start);
+      rebuild_with_read(s, delay, probe, accepted, start, start_phase);
       send_lag = last_done[probe].cycle - start - delay;
       take = last_done[probe].response_cycle - FROM_QUEUE;
       cbc_report::note($sformatf("slice %0d rebuild: READ accepted %0d cycles into the transfer, answered at %0d, take at %0d by the hold",
@@ -1557,7 +1607,7 @@ module cbc_tb;
       for (int early = 0; early < 2; early++) begin
         delay = take - 2 - early - send_lag;
         probe = blk(s, 250, tag + 1 + early);
-        rebuild_with_read(s, delay, probe, accepted, start);
+        rebuild_with_read(s, delay, probe, accepted, start, start_phase);
         if (accepted != (early == 0) || last_done[probe].cycle != start + take - 2 - early) begin
           cbc_report::fail("rebuild", $sformatf("slice %0d: READ taken %0d cycles into the transfer, %0d before the take by the hold, %s the rebuild",
                                                 s, last_done[probe].cycle - start, start + take - last_done[probe].cycle,
@@ -1756,14 +1806,15 @@ module cbc_tb;
 
     // One-unit WRITE miss into a free way of an idle slice, then its
     // INVALIDATE sent a given number of cycles after a fabric edge, with a
-    // SLICE_STATUS read queued PUSH_STATUS_FABRIC_CYCLES after the same edge
+    // SLICE_STATUS read queued PUSH_STATUS_FABRIC_CYCLES after the same edge.
+    // The edge has the core clock at start_phase.
     task automatic free_against_status(int unsigned s, logic [42:0] block, int unsigned lead, output bit idle,
-                                       output int unsigned miss_cycles);
+                                       output int unsigned miss_cycles, inout int start_phase);
       logic [31:0] status;
       send(0, OP_WRITE, block);
       wait_slice_idle(s);
       miss_cycles = last_done[block].response_cycle - last_done[block].cycle;
-      @(posedge fab_sample);
+      phase_edge(start_phase);
       #0.1;
       fork
         begin
@@ -1793,12 +1844,12 @@ module cbc_tb;
     // First lead of the INVALIDATE at which the read finds the slice busy
     // with the free, or -1 if none of the sweep does
     task automatic idle_edge(int unsigned s, int unsigned set, inout longint unsigned tag, output int first_busy,
-                             inout int unsigned misses[$]);
+                             inout int unsigned misses[$], inout int start_phase);
       bit          idle;
       int unsigned miss_cycles;
       first_busy = -1;
       for (int lead = PUSH_LEAD_FIRST; lead <= PUSH_LEAD_LAST; lead++) begin
-        free_against_status(s, blk(s, set, tag), lead, idle, miss_cycles);
+        free_against_status(s, blk(s, set, tag), lead, idle, miss_cycles, start_phase);
         tag++;
         misses.push_back(miss_cycles);
         if (!idle) begin
@@ -1810,13 +1861,15 @@ module cbc_tb;
 
     // The freed unit goes first onto an empty class 1 and then behind its
     // tail. Both sweeps start from the same state of the NoC and the free
-    // path, so the busy window of the second must open exactly three cycles
-    // earlier. Every WRITE after the first pops class 1 directly.
+    // path, and every probe at the same clock phase, so the busy window of
+    // the second must open exactly three cycles earlier. Every WRITE after
+    // the first pops class 1 directly.
     task automatic push_timing(int unsigned s);
       bit              ring_was_auto = ring_auto;
       longint unsigned tag = 64'h5150;
       int              empty_edge;
       int              tail_edge;
+      int              start_phase = -1;
       int unsigned     misses[$];
       logic [42:0]     spare[2];
 
@@ -1825,7 +1878,7 @@ module cbc_tb;
         @(posedge core_sample);
       end
 
-      idle_edge(s, 40, tag, empty_edge, misses);
+      idle_edge(s, 40, tag, empty_edge, misses, start_phase);
       void'(misses.pop_front());
 
       foreach (spare[i]) begin
@@ -1837,7 +1890,7 @@ module cbc_tb;
         send(0, OP_INVALIDATE, spare[i]);
         wait_quiet();
       end
-      idle_edge(s, 40, tag, tail_edge, misses);
+      idle_edge(s, 40, tag, tail_edge, misses, start_phase);
 
       cbc_report::note($sformatf("slice %0d: busy from INVALIDATE lead %0d into an empty class, %0d behind a tail",
                                  s, empty_edge, tail_edge));
