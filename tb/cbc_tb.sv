@@ -976,8 +976,8 @@ module cbc_tb;
       fab_cycles(ahead);
       phase = core_phase();
       if (phase != start_phase) begin
-        cbc_report::fail("clock phase", $sformatf("core clock %0d ps past its edge %0d fabric cycles after a stretch, not %0d ps",
-                                                  phase, ahead, start_phase));
+        cbc_report::fail("clock phase", $sformatf("core clock %0d ps past its rising edge after a stretch, not %0d ps",
+                                                  phase, start_phase));
       end
     endtask
 
