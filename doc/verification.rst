@@ -129,8 +129,9 @@ The following table gives them.
 ==============================  =======  =====================================================================
 Check                           Run      Case and limit
 ==============================  =======  =====================================================================
-Rebuild hold                    frames   REBUILD_s of an empty slice with one READ miss, each transfer started
-                                         on a fabric clock edge so that the slice takes the write at the same
+Rebuild hold                    frames   REBUILD_s of an empty slice with one READ miss, every transfer
+                                         started at a fabric edge with the core clock at the phase of the
+                                         first (section 1.5), so that the slice takes the write at the same
                                          offset: a READ sent long after the take gives the take cycle from its
                                          answer (267 cycles later); a READ that the port takes two cycles
                                          before it must leave the rebuild accepted and be answered 266 cycles
@@ -149,10 +150,11 @@ Miss latency                    latency  on every slice, one-unit WRITE misses i
                                          acceptance
 End of a push                   latency  on every slice, a SLICE_STATUS read queued 4 fabric cycles after a
                                          fabric edge and the INVALIDATE of the slice's only one-unit block sent
-                                         7 to 30 cycles after the same edge; the first lead at which the read
-                                         finds the slice not idle, for a free onto an empty class 1 and for one
-                                         behind its tail, must differ by exactly 3 cycles (four push cycles
-                                         against one)
+                                         7 to 30 cycles after the same edge, every edge with the core clock at
+                                         the phase of the slice's first probe (section 1.5); the first lead at
+                                         which the read finds the slice not idle, for a free onto an empty
+                                         class 1 and for one behind its tail, must differ by exactly 3 cycles
+                                         (four push cycles against one)
 ==============================  =======  =====================================================================
 
 Each timing check was seen to fail on a copy of the RTL broken for it: a rebuild
@@ -163,13 +165,79 @@ blocked install command that no longer holds READs back (all 80 READs read
 ahead of the install). The miss latency and the end of a push were seen to
 fail on mutants of the seed-2 draws (section 8.1). The miss latency of 13
 cycles and the busy edges (12 and 9 on every slice) were measured on the
-design.
+design at 1.25 ns. At 1.111 ns the edges are 14 and 11.
+
+Once the probes were held to one clock phase (section 1.5), the rebuild hold
+was seen to fail again on both broken copies, the miss latency on mutant 100
+and the end of a push on mutant 101 of the seed-2 slice draw, each with
+stepping A's bench at core periods of 1.25, 1.111 and 1.13 ns (run record
+"Clock phase runs of the release 1.3 bench", section 4).
 
 The install rates were at first held only to a quarter cycle above the
 rate. Two mutants that make a request wait on an unrelated in-flight entry
 slowed the split stream to 5.19 and 5.26 cycles, and one that lets a split
 pass the remainder wait sped it to 3.00, so the window is now 0.1 cycle
 either way (section 8).
+
+1.5 Clock phase
+---------------
+
+``core_clk`` and ``fab_clk`` are asynchronous. In the zero-delay simulation
+a signal that crosses between them is taken at the first edge of the
+receiving clock after it changes, so a count of core cycles from a fabric
+edge, a register access or an AHB transfer to an event in the core domain
+depends on where that fabric edge falls in the core period, and differs by
+one cycle from one phase to another. At 1.25 ns the fabric period is exactly
+two core periods and every fabric edge finds the core clock at the same
+phase, so such counts repeat. At any other period the phase moves from edge
+to edge and recurs only after the least common multiple of the two periods
+in picoseconds, which is 1,111 fabric cycles at 1.111 ns.
+
+A check that compares such counts between probes therefore starts every
+probe at one phase. Its first probe records the phase of ``core_clk``, in
+picoseconds since its rising edge, at the fabric sample point where it
+starts. Every later probe starts at a fabric sample point with exactly that
+phase. When the next sample point has another phase, the bench lengthens
+the following low phase of ``core_clk`` so that the first sample point more
+than two core periods later has the recorded phase, and the run fails
+(check ``clock phase``) if it does not. The slice and the AHB-Lite bus are
+idle meanwhile, and both clocks run freely through the probe itself. Waiting
+for the phase to recur would cost 1,250 core cycles a probe on average at
+1.111 ns, about 60,000 over the 48 aligned probes of the latency run, which
+the CPU time allowed for the sign-off runs does not cover. At 1.25 ns no
+cycle is lengthened and every run is the same cycle for cycle.
+
+The following table gives every check of the bench, with the ECO bench
+patches applied, that counts core cycles across the crossing, and how each
+is held to the phase.
+
+==============================  =======  =====================================================================
+Check                           Run      Count across the crossing and its treatment
+==============================  =======  =====================================================================
+Rebuild hold                    frames   take of the REBUILD_s write and the READ sent against it, counted
+                                         from the fabric edge that starts the transfer: every transfer at the
+                                         phase of the first
+End of a push                   latency  INVALIDATE lead and the cycle that the SLICE_STATUS read samples,
+                                         both from one fabric edge: every probe of both sweeps at the phase
+                                         of the slice's first probe
+Busy after an accepted rebuild  frames   the SLICE_STATUS read that follows the REBUILD_s write of case 4 must
+                                         land inside the 258-cycle hold: unchanged, because the read reaches
+                                         the slice one register transfer after the take, and one cycle of
+                                         phase cannot move it out of the hold
+==============================  =======  =====================================================================
+
+The other cycle checks count between events of the core domain only (hit and
+miss latency, install rate, INSTALL among later READs, first ready cycle,
+burst order), and the AHB-Lite responses around resets are judged in time
+with graces in fabric cycles, so the phase does not enter them. The eviction
+QOS case of ECO 2 releases the held write addresses after a STAGING read and
+requires only that the payload burst follow the release. The wait states of
+the registers run are printed and not judged.
+
+``make phase-runs`` runs every run of both steppings' run lists at core
+periods of 1.100, 1.105, 1.108, 1.111, 1.114, 1.117, 1.120, 1.130, 1.150,
+1.200 and 1.250 ns, eight at a time, and fails if any run fails or cannot
+run. It is not part of CI.
 
 2. Runs
 =======
