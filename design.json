@@ -78,6 +78,7 @@
       "tb/cbc_lookup_driver.sv",
       "tb/cbc_ahb_master.sv",
       "tb/cbc_port_checker.sv",
+      "tb/cbc_ready_monitor.sv",
       "tb/cbc_tb.sv"
     ],
     "inc": [],

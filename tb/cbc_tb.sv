@@ -314,6 +314,35 @@ module cbc_tb;
     .noc_rready        (noc_rready)
   );
 
+  // Ready patterns with traffic waiting
+  cbc_ready_monitor #(.NAME("lookup0_rsp_ready")) u_ready_lookup0 (
+    .sample (core_sample),
+    .rst_n  (core_rst_n),
+    .valid  (lookup0_rsp_valid),
+    .ready  (lookup0_rsp_ready)
+  );
+
+  cbc_ready_monitor #(.NAME("lookup1_rsp_ready")) u_ready_lookup1 (
+    .sample (core_sample),
+    .rst_n  (core_rst_n),
+    .valid  (lookup1_rsp_valid),
+    .ready  (lookup1_rsp_ready)
+  );
+
+  cbc_ready_monitor #(.NAME("stream_out_tready")) u_ready_stream_out (
+    .sample (core_sample),
+    .rst_n  (core_rst_n),
+    .valid  (stream_out_tvalid),
+    .ready  (stream_out_tready)
+  );
+
+  cbc_ready_monitor #(.NAME("noc_wready")) u_ready_noc_w (
+    .sample (core_sample),
+    .rst_n  (core_rst_n),
+    .valid  (noc_wvalid),
+    .ready  (noc_wready)
+  );
+
   // ===========================================================================
   // Scoreboard
   // ===========================================================================

@@ -13,6 +13,18 @@ package cbc_tb_pkg;
   longint unsigned fab_cycle;
 
   // ---------------------------------------------------------------------------
+  // Ready patterns with traffic waiting, kept by cbc_ready_monitor
+  // ---------------------------------------------------------------------------
+  class cbc_ready_count;
+    string       name;
+    int unsigned waiting;
+    int unsigned drops;
+    int unsigned toggles;
+    int unsigned stalls;
+    int unsigned longest_stall;
+  endclass
+
+  // ---------------------------------------------------------------------------
   // Verdict
   // ---------------------------------------------------------------------------
   class cbc_report;
@@ -21,6 +33,8 @@ package cbc_tb_pkg;
     static string test_name = "";
     static string step = "";
     static bit    finished;
+
+    static cbc_ready_count ready_counts[$];
 
     static function void fail(string check, string text);
       if (finished) begin
@@ -42,6 +56,11 @@ package cbc_tb_pkg;
         return;
       end
       finished = 1;
+      foreach (ready_counts[i]) begin
+        $display("- ready patterns %s: waiting %0d, one-cycle drops %0d, toggling 6+ %0d, low 3+ %0d, longest low %0d",
+                 ready_counts[i].name, ready_counts[i].waiting, ready_counts[i].drops, ready_counts[i].toggles,
+                 ready_counts[i].stalls, ready_counts[i].longest_stall);
+      end
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin

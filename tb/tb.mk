@@ -22,6 +22,7 @@ TB_FILES := tb/cbc_tb_pkg.sv \
             tb/cbc_lookup_driver.sv \
             tb/cbc_ahb_master.sv \
             tb/cbc_port_checker.sv \
+            tb/cbc_ready_monitor.sv \
             tb/cbc_tb.sv
 
 # The simulator command lines are set in tools/tools.mk. The two-state
