@@ -30,6 +30,7 @@ File                          Part
 ``tb/cbc_axi_slave.sv``       NoC memory with random latency, back-pressure and error responses
 ``tb/cbc_ahb_master.sv``      AHB-Lite master, single or back-to-back transfers, random values in IDLE cycles
 ``tb/cbc_port_checker.sv``    gating of ready and valid outputs across resets and the clear
+``tb/cbc_ready_monitor.sv``   ready patterns of four ports while their valids are high (section 2.2)
 ``tests/cases/runs.txt``      plusargs of the runs, one run a line
 ``tb/tb.mk``                  build and run targets
 ============================  =====================================================================
@@ -297,6 +298,76 @@ SR-5   ``test=core_reset``,   a core reset during an AHB read wait state ends th
 The model also runs in every other case: SEC-DED injection, allocation
 failure and splits, payload order on one frame, both ports and all slices,
 evictions, and the random runs.
+
+2.2 Ready patterns
+------------------
+
+The next speed grade of stepping B (1.111 ns core period) registers
+``lookup0_rsp_ready``, ``lookup1_rsp_ready``, ``stream_out_tready`` and
+``noc_wready`` behind two-entry skid buffers, whose spare word is written only
+when a ready falls while its valid is high. One ``cbc_ready_monitor`` per
+ready samples it at the core sample point and counts the patterns of the
+following table. Every run prints the counts on lines that begin with
+``- ready patterns``, together with the cycles in which the valid was high
+and the longest low.
+
+==============  ==========================================================================
+Pattern         Counted when, with the valid high in every cycle of the pattern
+==============  ==========================================================================
+one-cycle drop  ready is high, low and high in three consecutive cycles
+toggling        ready changes in every cycle of six consecutive cycles, once per stretch
+long low        ready is low for three consecutive cycles, once per stretch
+==============  ==========================================================================
+
+Every pattern comes from the random back-pressure of the partners: the
+profiles of the random and workload runs, the 40% response ready in the
+inflight run's step on held-back responses, the 30% ``stream_out`` ready in
+the order run, and the held ``stream_out`` of stepping B's ring run. The
+scoreboard and the port checks run through all of them. The counts are
+printed and not judged, so a run passes whatever they are. The following
+table gives them as drops / toggling / long lows for every run in which any
+of them was seen, at 1.25 ns on commit f40c2d1. No other run sees any of the
+three on these readies.
+
+=====================  =========================  ================  ================
+Ready                  Run                        Stepping A        Stepping B
+=====================  =========================  ================  ================
+``lookup0_rsp_ready``  ``+test=inflight``         147 / 18 / 157    153 / 18 / 136
+                       ``+test=random +seed=1``   29 / 3 / 7        19 / 2 / 6
+                       ``+test=random +seed=2``   12 / 0 / 2        9 / 1 / 6
+                       ``+test=workload``         19 / 1 / 3        17 / 3 / 5
+``lookup1_rsp_ready``  ``+test=inflight``         145 / 21 / 162    158 / 24 / 152
+                       ``+test=random +seed=1``   17 / 1 / 12       21 / 1 / 5
+                       ``+test=random +seed=2``   13 / 1 / 2        8 / 0 / 2
+                       ``+test=workload``         21 / 1 / 5        12 / 1 / 4
+``stream_out_tready``  ``+test=order``            76 / 12 / 116     76 / 11 / 115
+                       ``+test=random +seed=1``   265 / 8 / 57      291 / 14 / 59
+                       ``+test=random +seed=2``   963 / 83 / 205    969 / 85 / 193
+                       ``+test=ring``             0 / 0 / 0         0 / 0 / 7
+                       ``+test=workload``         643 / 60 / 133    646 / 58 / 129
+``noc_wready``         ``+test=random +seed=1``   947 / 45 / 89     982 / 47 / 95
+                       ``+test=random +seed=2``   2122 / 138 / 269  2085 / 117 / 280
+                       ``+test=workload``         1021 / 40 / 80    1032 / 47 / 70
+=====================  =========================  ================  ================
+
+Stepping B's random run with seed 2 is in its run list but not among its
+sign-off runs. At 1.111 ns every pattern is still seen on every ready, and
+counts of 50 or more differ by 22% at most, because ``fab_clk`` keeps its
+period and the register accesses that pace each step fall on other core
+cycles. Toggling of the lookup ports thins out most. On
+``lookup0_rsp_ready`` only the inflight run (14 in A, 17 in B) and stepping
+B's random run with seed 1 (1) still give it.
+
+The counts were seen to fall to zero on a copy of the lookup driver whose
+response ready stays high, in the inflight and seed-1 random runs, both of
+which still passed. Copies that drive only one pattern on the lookup ports
+(a drop every fourth cycle, a five-cycle low in every eight, toggling) each
+gave counts of their own pattern alone, apart from the one-cycle drops that
+toggling contains. On stepping A's bench, a copy of the RTL whose
+``stream_out`` receiver pops on the ready of the cycle before failed the
+order, workload and both random runs on the ``stream_out`` stability check,
+and the other eight runs passed. With ``+max_errors`` raised, the order run
+also fails on the beat count of a READ (49 beats streamed of 50).
 
 3. Figures
 ==========
