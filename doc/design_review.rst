@@ -13,9 +13,13 @@ records and reports, which added the cases marked RV. The revision of the
 slice interface and top floorplan that answers them (Kippen-CBC architecture
 plan, section 11) was reviewed by reading, from one side: whether it routes
 within the layer plan and meets timing without breaking what worked. That
-reading added DR-13 to DR-15. Each row gives the failing case, its severity,
-the fix now in the specification, and the test or run that covers it. A run
-that has not yet been made is marked "to be run".
+reading added DR-13 to DR-15. The plan of the 900 MHz grade of stepping B
+(Kippen-CBC architecture plan, section 12) was read against the
+requirements, the credit loops, the cycle counts of the interface
+specification and the timing profile of release 1.2, which added DR-16 to
+DR-20. Each row gives the failing case, its severity, the fix now in the
+specification or, for the grade, in its plan, and the test or run that
+covers it. A run that has not yet been made is marked "to be run".
 
 1. Findings
 ===========
@@ -207,6 +211,31 @@ plusargs, as in the verification plan.
      - Sections 4.2, 5.1 and 8 of the architecture plan still put T1, the slice hash, response collection, the command arbiter and the four slice clock pins at the die centre, which would bring back the path that the revision removes.
      - The specification gives T1 as the slices' own request queue, the units by side and the slice clock pins mid-edge between the pin groups (specification, sections 3.2, 4.1, 6.2 and 7).
      - this specification and the top floorplan; placement by region per unit (floorplan check, run ``top_route_018``)
+   * - DR-16
+     - high
+     - In the 900 MHz grade of stepping B, a register slice on the NoC write address channel lets the two install bursts of a 100-beat install leave the two-burst queue while AWREADY is low. The eviction burst of a dirty 40-beat victim is then judged at an egress occupancy of 20 units instead of 70, so with THRESHOLD 69 the ECO 2 bench expects AWQOS 15 and sees the install QoS. A register slice on R adds a cycle to the occupancy lag, which the ECO 2 bench bounds at 4 cycles.
+     - Only the failing ready inputs are registered (``lookup*_rsp_ready``, ``stream_out_tready``, ``noc_wready``). AW, AR, B and R stay as in stepping B, and the write address queue keeps exactly two bursts.
+     - the ECO 2 runs of the fixed bench on the grade; the grade's timing reports (to be run)
+   * - DR-17
+     - high
+     - The release 1.2 bench on stepping B's RTL passes every run at 1.111 ns and 1.25 ns, but the rebuild hold (``test=frames``) and the end of a push (``test=latency``) fail at 1.105, 1.117, 1.130 and 1.200 ns, because both checks count core cycles from a fabric edge as if the phase of ``core_clk`` there were the same in every register transfer, which holds only at a ratio of two.
+     - Every probe of both checks starts at a fabric sample point with the core clock at the phase of the check's first probe (verification plan, section 1.5).
+     - ``make phase-runs``: every run of both steppings at eleven core periods from 1.100 to 1.250 ns (run ``phase_runs_001``)
+   * - DR-18
+     - medium
+     - The specification sets 14 response credits as an 11-cycle loop plus 3 cycles behind the other slices' responses. With ``rsp_ready`` registered in the grade the loop is 12 cycles, so when four slices' responses reach port 0 together and the last waits three cycles, the port runs out of credits and drops ``req_ready`` while the host has requests.
+     - The grade gives each lookup port 15 response credits, held by the 13 queue entries and the two words at T3.
+     - the grade's specification derives the count from the loop; the workload run's lookup rate on the grade (to be run)
+   * - DR-19
+     - medium
+     - The grade adds about 1,100 core flops to the top. The 16 core-clock top chains hold about 14,350 flops (longest 964 in stepping B), so stitching by location pushes the longest past 1,000, and the 53 chain ports are fixed.
+     - A chain table before stitching, in which the top segments of the 36 slice chains (at most 898 flops each) take the surplus, with no chain over 1,000.
+     - the grade's scan-shift check with its chain lengths (to be run)
+   * - DR-20
+     - medium
+     - A rule of no logic between any input pin and its flop would move the slice hash and the accept gate after T0, onto ``lane_valid``, which crosses the west column into a slice pin budgeted at 450 ps with +65.8 ps at 1.111 ns. The other way is a stage that makes the hit latency 11 and the idle-slice miss 14, against the 13 that the bench checks.
+     - The registered boundary applies only to the three failing ready inputs and the ingress order queue write. The hash and the accept gate stay ahead of T0.
+     - the grade's flat timing at 1.111 ns; ``test=latency`` of the fixed bench (10 and 13 cycles) on the grade (to be run)
 
 2. Sound on review
 ==================
