@@ -918,6 +918,109 @@ module cbc_tb;
     end
   end
 
+  // Statistics counters read during traffic. Each read is held between the
+  // counts that the ports prove before its address phase and those they
+  // allow by the end of its data phase.
+  localparam int STAT_READS_EACH = 4;
+
+  // The ECC events of one tag read leave the slice one per cycle, so they
+  // can be counted well after the response. The lower bound of ECC_* takes
+  // only the requests answered this many cycles before the access.
+  localparam int ECC_TRAIL_CYCLES = 32;
+
+  bit              stat_reads_on;
+  bit              stat_reads_used;
+  int unsigned     stat_slices;
+  cbc_random       stat_random;
+  int unsigned     stat_order[$];
+  int unsigned     stat_checked;
+  int unsigned     stat_reads_of[SLICES][EVENTS];
+  bit              stat_seen[SLICES][EVENTS];
+  logic [31:0]     stat_last[SLICES][EVENTS];
+  longint unsigned stat_last_start[SLICES][EVENTS];
+
+  // Address phase of the read in progress
+  bit              stat_watch;
+  logic [11:0]     stat_watch_address;
+  int unsigned     stat_watch_slice;
+  int unsigned     stat_watch_counter;
+  longint unsigned stat_start_cycle;
+  longint unsigned stat_low;
+
+  // Model ECC counts by the cycle in which they changed
+  longint unsigned ecc_cycle[SLICES][$];
+  longint unsigned ecc_count[SLICES][2][$];
+
+  // Every counter of every slice once in a random order, then again
+  initial begin
+    forever begin
+      if (stat_reads_on && core_rst_n && fab_rst_n && !cbc_report::finished) begin
+        int unsigned index;
+        if (stat_order.size() == 0) begin
+          for (int i = 0; i < SLICES * EVENTS; i++) begin
+            stat_order.push_back(i);
+          end
+          for (int i = SLICES * EVENTS - 1; i > 0; i--) begin
+            int unsigned j;
+            j = stat_random.below(i + 1);
+            index = stat_order[i];
+            stat_order[i] = stat_order[j];
+            stat_order[j] = index;
+          end
+        end
+        index = stat_order.pop_front();
+        if (!stat_slices[index / EVENTS]) begin
+          continue;
+        end
+
+        // Two reads back to back, so that each is held against the one before
+        bench.stat_read(index / EVENTS, index % EVENTS);
+        bench.stat_read(index / EVENTS, index % EVENTS);
+        bench.fab_cycles(stat_random.below(4));
+      end else begin
+        @(posedge fab_sample);
+      end
+    end
+  end
+
+  // Lower bound at the edge that takes the address phase
+  always @(posedge fab_sample) begin
+    if (stat_watch && ahb_hsel && ahb_htrans == 2'b10 && ahb_hreadyout && !ahb_hwrite
+        && ahb_haddr == stat_watch_address) begin
+      stat_watch = 0;
+      stat_start_cycle = core_cycle;
+      stat_low = bench.stat_lower(stat_watch_slice, stat_watch_counter, core_cycle);
+    end
+  end
+
+  always @(posedge core_sample) begin
+    for (int s = 0; s < SLICES; s++) begin
+      longint unsigned corrected;
+      longint unsigned uncorrected;
+      int              last;
+      corrected = model.slices[s].stat[EV_CORRECTED];
+      uncorrected = model.slices[s].stat[EV_UNCORRECTED];
+      last = ecc_cycle[s].size() - 1;
+      if ((last < 0 && corrected + uncorrected > 0)
+          || (last >= 0 && (ecc_count[s][0][last] != corrected || ecc_count[s][1][last] != uncorrected))) begin
+        ecc_cycle[s].push_back(core_cycle);
+        ecc_count[s][0].push_back(corrected);
+        ecc_count[s][1].push_back(uncorrected);
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < EVENTS; k++) begin
+        stat_seen[s][k] = 0;
+      end
+      ecc_cycle[s].delete();
+      ecc_count[s][0].delete();
+      ecc_count[s][1].delete();
+    end
+  end
+
   // ===========================================================================
   // Bench steps and tests
   // ===========================================================================
@@ -1264,6 +1367,7 @@ module cbc_tb;
     endtask
 
     task automatic wait_quiet(int unsigned limit = 20000);
+      stat_reads_on = 0;
       run_step(STEP_QUIET, limit);
     endtask
 
@@ -1421,6 +1525,149 @@ module cbc_tb;
         percent = 100.0 * real'(lookups) / real'(waits - writes);
       end
     endtask
+
+    // -------------------------------------------------------------------------
+    // Statistics reads during traffic
+    // -------------------------------------------------------------------------
+    // Reads stop at the next quiet point
+    function automatic void stat_reads_start(int unsigned slices = 4'hF);
+      if (stat_random == null) begin
+        stat_random = new(seed * 7 + 7);
+      end
+      stat_slices = slices;
+      stat_reads_on = 1;
+      stat_reads_used = 1;
+    endfunction
+
+    function automatic string counter_name(int unsigned k);
+      case (k)
+        EV_LOOKUP:      return "LOOKUPS";
+        EV_HIT:         return "HITS";
+        EV_MISS:        return "MISSES";
+        EV_INSTALL:     return "INSTALLS";
+        EV_EVICTION:    return "EVICTIONS";
+        EV_ALLOC_FAIL:  return "ALLOC_FAILS";
+        EV_CORRECTED:   return "ECC_CORRECTED";
+        EV_UNCORRECTED: return "ECC_UNCORRECTED";
+        EV_TAG_WRITE:   return "TAG_WRITES";
+        default:        return "WAIT_CYCLES";
+      endcase
+    endfunction
+
+    // Events certainly counted by an access whose address phase is at start
+    function automatic longint unsigned stat_lower(int unsigned s, int unsigned k, longint unsigned start);
+      cbc_slice_model  m = model.slices[s];
+      longint unsigned low = 0;
+      case (k)
+        // An eviction is counted when its EVICT command leaves the slice,
+        // ahead of the victim's descriptor write
+        EV_EVICTION: begin
+          foreach (model.ring_commit[key]) begin
+            if (key[44:43] == 2'(s)) begin
+              low += model.ring_commit[key].size();
+            end
+          end
+        end
+        EV_CORRECTED, EV_UNCORRECTED: begin
+          for (int i = ecc_cycle[s].size() - 1; i >= 0; i--) begin
+            if (ecc_cycle[s][i] + ECC_TRAIL_CYCLES <= start) begin
+              low = ecc_count[s][k - EV_CORRECTED][i];
+              break;
+            end
+          end
+        end
+        EV_TAG_WRITE: begin
+          low = stat_seen[s][k] ? stat_last[s][k] : 0;
+        end
+        // Every request waits in the cycle in which the slice takes it
+        EV_WAIT: begin
+          low = m.stat[EV_LOOKUP];
+          if (stat_seen[s][k] && stat_last[s][k] > low) begin
+            low = stat_last[s][k];
+          end
+        end
+        default: begin
+          low = m.stat[k];
+        end
+      endcase
+      return low;
+    endfunction
+
+    // Events that can have been counted by an access that ends at finish
+    function automatic longint unsigned stat_upper(int unsigned s, int unsigned k, longint unsigned finish);
+      cbc_slice_model  m = model.slices[s];
+      longint unsigned pending = model.waiting[s].size();
+      longint unsigned installs = 0;
+      foreach (model.waiting[s][i]) begin
+        if (model.waiting[s][i].op == OP_WRITE || model.waiting[s][i].op == OP_FILL) begin
+          installs++;
+        end
+      end
+      case (k)
+        EV_LOOKUP, EV_HIT:                      return m.stat[k] + pending;
+        EV_MISS:                                return m.stat[k] + m.ecc_errors + pending;
+        EV_INSTALL, EV_EVICTION, EV_ALLOC_FAIL: return m.stat[k] + installs;
+        EV_CORRECTED, EV_UNCORRECTED:           return m.stat[k] + WAYS * pending;
+        default: begin
+          // At most one a cycle since the last read's address phase
+          return stat_seen[s][k] ? stat_last[s][k] + (finish - stat_last_start[s][k]) : finish;
+        end
+      endcase
+    endfunction
+
+    task automatic stat_read(int unsigned s, int unsigned k);
+      logic [31:0]     value;
+      longint unsigned high;
+      int unsigned     epoch = reset_epoch;
+      string           name = $sformatf("slice %0d %s", s, counter_name(k));
+      stat_watch_address = stat_reg(s, k);
+      stat_watch_slice = s;
+      stat_watch_counter = k;
+      stat_watch = 1;
+      reg_read(stat_reg(s, k), value);
+      if (reset_epoch != epoch || cbc_report::finished) begin
+        stat_watch = 0;
+        return;
+      end
+      if (stat_watch) begin
+        stat_watch = 0;
+        cbc_report::fail("bench", $sformatf("no address phase seen for the read of %s", name));
+        return;
+      end
+      high = stat_upper(s, k, core_cycle);
+      if (stat_seen[s][k] && 32'(value - stat_last[s][k]) >= 32'h8000_0000) begin
+        cbc_report::fail("statistics", $sformatf("%s reads %0d from cycle %0d to %0d, after %0d from cycle %0d",
+                                                 name, value, stat_start_cycle, core_cycle, stat_last[s][k],
+                                                 stat_last_start[s][k]));
+      end else if (64'(value) < stat_low || 64'(value) > high) begin
+        cbc_report::fail("statistics", $sformatf("%s reads %0d from cycle %0d to %0d, expected %0d to %0d",
+                                                 name, value, stat_start_cycle, core_cycle, stat_low, high));
+      end
+      stat_seen[s][k] = 1;
+      stat_last[s][k] = value;
+      stat_last_start[s][k] = stat_start_cycle;
+      stat_reads_of[s][k]++;
+      stat_checked++;
+    endtask
+
+    function automatic void stat_read_summary();
+      int unsigned fewest = stat_checked;
+      int unsigned most = 0;
+      if (!stat_reads_used) begin
+        return;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < EVENTS; k++) begin
+          fewest = (stat_reads_of[s][k] < fewest) ? stat_reads_of[s][k] : fewest;
+          most = (stat_reads_of[s][k] > most) ? stat_reads_of[s][k] : most;
+        end
+      end
+      $display("- statistics reads during traffic: %0d checked, %0d to %0d of each counter", stat_checked, fewest, most);
+      if (fewest < STAT_READS_EACH) begin
+        cbc_report::fail("statistics", $sformatf("a counter was read %0d times during traffic, fewer than %0d",
+                                                 fewest, STAT_READS_EACH));
+      end
+    endfunction
 
     // Bytes per cycle over the middle three quarters of a run of beats
     function automatic real beat_rate(longint unsigned beat_cycles[$]);
@@ -2457,6 +2704,7 @@ module cbc_tb;
       logic [42:0] blocks[$];
 
       step("two-unit class past 1,024 frames: every way of slice 0 holds a two-unit block");
+      stat_reads_start(1 << s);
       for (int set = 0; set < SETS; set++) begin
         for (int way = 0; way < WAYS; way++) begin
           logic [42:0] x = blk(s, set, 64'h5000 + way);
@@ -2690,6 +2938,7 @@ module cbc_tb;
       end
       v = blk(0, 0, 64'hA00);
       wait_quiet();
+      stat_reads_start();
       for (int set = 0; set < SETS; set++) begin
         for (int way = (set == 0) ? 1 : 0; way < WAYS; way++) begin
           for (int s = 0; s < SLICES; s++) begin
@@ -3631,6 +3880,7 @@ module cbc_tb;
         end else begin
           traffic_slices = 4'hF;
         end
+        stat_reads_start();
         random_traffic(150);
         wait_quiet();
         check_all_slices();
@@ -3787,6 +4037,7 @@ module cbc_tb;
     endcase
 
     $display("FIGURE cycles %0d", core_cycle);
+    bench.stat_read_summary();
     cbc_report::finish();
   end
 
