@@ -525,6 +525,21 @@ The sustained lookup rate of a slice is
 ``100 * LOOKUPS / (WAIT_CYCLES - TAG_WRITES)`` over a window, where a cycle
 in which a request is accepted also counts as a waiting cycle.
 
+A counter may be read while it counts. The read returns the exact number of
+its events up to one core cycle of the access. That cycle begins after the
+rising edge of ``fab_clk`` that takes the address phase of the AHB-Lite
+transfer and ends before the edge at which its data phase ends. Successive
+reads of one counter therefore never decrease, except where the count wraps
+from 0xFFFF_FFFF to zero.
+
+The events of a request take place after it is accepted on its lookup port
+and before its response is given there, with two exceptions. An eviction
+takes place when the slice sends the EVICT command, which can be after the
+response but is always before the victim's descriptor is written to the
+ring. The ECC events of one tag read take place one per core cycle, within
+32 core cycles after the response. TAG_WRITES and WAIT_CYCLES count at most
+one event per core cycle.
+
 6.4 Error injection
 -------------------
 
