@@ -119,6 +119,58 @@ Unknown values                     after each domain's first reset, no ready or 
                                    high; only the four-state simulator can fail it
 =================================  ==============================================================================
 
+The statistics counters are also read while they count, in the random runs
+and in two steps of the frames run: the 1,024 two-unit installs into slice 0,
+where only slice 0's counters are read, and the one-unit installs that
+fragment every slice. The bench reads every counter of every slice in a random
+order, twice back to back, with zero to three fabric cycles between pairs,
+until the next quiet point. A read must not be smaller than the previous read
+of the same counter, and must lie within the bounds in the following table.
+Lower bounds are taken at the fabric edge that takes the address phase, upper
+bounds when the data phase ends. A request counts as answered once the model
+has executed it.
+
+===================  ===========================================  ====================================================
+Counter              At least                                     At most
+===================  ===========================================  ====================================================
+LOOKUPS, HITS        the model's count at the start               the model's count at the end, plus the slice's
+                                                                  requests accepted and not answered
+MISSES               the model's count at the start               as LOOKUPS, plus the ECC_ERROR responses
+INSTALLS,            the model's count at the start               the model's count at the end, plus the slice's
+ALLOC_FAILS                                                       WRITE and FILL requests not answered
+EVICTIONS            the slice's descriptors written to the ring  as INSTALLS
+                     before the start
+ECC_CORRECTED,       the model's count 32 cycles before the       the model's count at the end, plus four for each
+ECC_UNCORRECTED      start                                        request not answered
+TAG_WRITES           the previous read                            the previous read, plus the core cycles from its
+                                                                  address phase to the end
+WAIT_CYCLES          the previous read, and the model's LOOKUPS   as TAG_WRITES
+                     at the start
+===================  ===========================================  ====================================================
+
+The model does not count TAG_WRITES and WAIT_CYCLES, so their bounds are the
+ones the ports give: at most one event per cycle, and a waiting cycle for
+every request that the slice takes. Each run with reads prints the number of
+reads checked and fails if a counter of a slice was read fewer than four
+times. On both steppings at 1.25 and 1.111 ns the random runs check 238 to 410
+reads and the frames run 2,456 to 2,760. These runs inject no tag errors, so
+the ECC counters are read only at zero.
+
+In the RTL a read counts the events up to the cycle between the first and
+second core edges after the fabric edge that follows the address phase, more
+than 10 ns before the data phase ends. A counter that takes each event up to
+two core cycles later therefore still meets the specification at any core
+period up to 1.25 ns. Copies of the RTL with every counter split in two, the
+carry folded into the read data and every event registered once or twice more,
+passed the random and frames runs at 1.25 and 1.111 ns.
+
+The check was seen to fail on a copy whose counters are split into a 5-bit low
+part and a high part that takes a registered carry, where a read leaves out
+the pending carry. Its frames run failed at 1.25 ns with "slice 0 WAIT_CYCLES
+reads 7412 from cycle 8493 to 8509, expected 7360 to 7396". The whole-word read
+of INJECT_GO_s in the latency run was seen to fail on a copy of the register
+bridge that answers it with 0x0000_0001.
+
 1.4 Timing checks
 -----------------
 
