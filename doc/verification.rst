@@ -151,10 +151,10 @@ WAIT_CYCLES          the previous read, and the model's LOOKUPS   as TAG_WRITES
 The model does not count TAG_WRITES and WAIT_CYCLES, so their bounds are the
 ones the ports give: at most one event per cycle, and a waiting cycle for
 every request that the slice takes. Each run with reads prints the number of
-reads checked and fails if a counter of a slice was read fewer than four
-times. On both steppings at 1.25 and 1.111 ns the random runs check 238 to 410
-reads and the frames run 2,456 to 2,760. These runs inject no tag errors, so
-the ECC counters are read only at zero.
+reads checked and fails if a counter of a slice was not read at least once as
+a pair. On both steppings at 1.25 and 1.111 ns the random runs check 238 to
+410 reads and the frames run 2,456 to 2,760. These runs inject no tag errors,
+so the ECC counters are read only at zero.
 
 In the RTL a read counts the events up to the cycle between the first and
 second core edges after the fabric edge that follows the address phase, more

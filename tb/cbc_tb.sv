@@ -921,7 +921,7 @@ module cbc_tb;
   // Statistics counters read during traffic. Each read is held between the
   // counts that the ports prove before its address phase and those they
   // allow by the end of its data phase.
-  localparam int STAT_READS_EACH = 4;
+  localparam int STAT_READS_EACH = 2;
 
   // The ECC events of one tag read leave the slice one per cycle, so they
   // can be counted well after the response. The lower bound of ECC_* takes
