@@ -295,17 +295,22 @@ run. It is not part of CI.
 2. Runs
 =======
 
-The runs are listed in the following table, with the core cycles each takes.
-The simulator's own CPU times of all twelve add up to 24.1 s on commit
-1e26de7 (``make test``), of which the frames run takes 8.2 s, and those of
-stepping B's twelve sign-off runs to 35.8 s, of which best_fit takes 8.8 s
-and frames 8.8 s, within the 40 s that sign-off advises for all runs
-together. Both were measured one after the other at a load of 8 to 9 on 15
-cores, while the release sign-off ran; with two mutant draws beside them
-(load 12) the same runs took 33.8 s and 48.6 s of wall time. The runs together
-take 415,800 cycles, against 448,200 on commit 749446f, because the mixed
-traffic of the workload run went from 1,200 to 600 requests and each random
-run from 900 to 450 requests.
+The runs are listed in the following table, with the core cycles each takes
+at 1.25 ns on commit 423a53c. Together they take 392,100 cycles. The
+statistics reads of section 1.3 lengthen the frames run by 230 cycles and
+the random runs by 144 and 42, because the reads share the AHB-Lite bus
+with the steps' own accesses. The grade runs the same bench at 1.111 ns
+(section 1.5), so stepping B's twelve sign-off runs were timed there, one
+after the other, by the simulator's own CPU seconds. They took 30.2 s and
+29.5 s at a load below 1, and 39.7 s at a load of 6, of which best_fit took
+13.5 s and frames 8.7 s. The same runs started eight at a time in ``make
+phase-runs`` took 40.9 s. Sign-off advises 40 s for all runs together, so
+the runs are within it at light and moderate load only. The release 1.2
+bench took 40.7 s against 38.6 s for the phase-aligned bench in one paired
+measurement at a load of about 7, and instruction counts of the random and
+frames runs grew by 1% and 0.5% with the statistics reads, so the changes
+of release 1.3 add no CPU time that the load does not hide. No run was
+shortened.
 
 =========================  =======  ===================================================================================
 Run                        Cycles   Covers
@@ -325,7 +330,7 @@ Run                        Cycles   Covers
                                     every entry, with bit 24 of a kept tag set and clear; every in-flight entry of
                                     every slice in use; responses held back with frames at odd units; a FILL miss
                                     zero to three cycles behind a READ hit of its set
-``+test=frames``           125,800  two-unit class of slice 0 past 1,024 frames; DR-3; DR-12 link words; SR-4;
+``+test=frames``           126,100  two-unit class of slice 0 past 1,024 frames; DR-3; DR-12 link words; SR-4;
                                     install rates; rebuild hold; DR-6 fragmentation on every slice, reuse in place,
                                     ALLOC_FAIL and rebuild; SR-1
 ``+test=ring``             21,100   evictions to a two-slot ring, ring full and drained by RING_TAIL, SR-3,
@@ -344,9 +349,9 @@ Run                        Cycles   Covers
                                     back-to-back transfers to all five targets under lookup traffic, and a write to
                                     each target cut by a core reset and by a fabric reset; prints the AHB wait
                                     states of each target
-``+test=random +seed=1``   20,300   random traffic of 450 requests with random latency, back-pressure, gaps and
+``+test=random +seed=1``   20,400   random traffic of 450 requests with random latency, back-pressure, gaps and
                                     reserved bits, checked at a quiet point every 150 requests
-``+test=random +seed=2``   23,900   as above with another seed
+``+test=random +seed=2``   24,000   as above with another seed
 =========================  =======  ===================================================================================
 
 The registers run was seen to fail, with the design's assertions off, on a
@@ -446,27 +451,27 @@ the order run, and the held ``stream_out`` of stepping B's ring run. The
 scoreboard and the port checks run through all of them. The counts are
 printed and not judged, so a run passes whatever they are. The following
 table gives them as drops / toggling / long lows for every run in which any
-of them was seen, at 1.25 ns on commit f40c2d1. No other run sees any of the
-three on these readies.
+of them was seen, at 1.25 ns on commit 423a53c (``make phase-runs``). No
+other run sees any of the three on these readies.
 
 =====================  =========================  ================  ================
 Ready                  Run                        Stepping A        Stepping B
 =====================  =========================  ================  ================
 ``lookup0_rsp_ready``  ``+test=inflight``         147 / 18 / 157    153 / 18 / 136
-                       ``+test=random +seed=1``   29 / 3 / 7        19 / 2 / 6
-                       ``+test=random +seed=2``   12 / 0 / 2        9 / 1 / 6
+                       ``+test=random +seed=1``   27 / 1 / 6        19 / 2 / 6
+                       ``+test=random +seed=2``   12 / 0 / 2        17 / 0 / 3
                        ``+test=workload``         19 / 1 / 3        17 / 3 / 5
 ``lookup1_rsp_ready``  ``+test=inflight``         145 / 21 / 162    158 / 24 / 152
-                       ``+test=random +seed=1``   17 / 1 / 12       21 / 1 / 5
-                       ``+test=random +seed=2``   13 / 1 / 2        8 / 0 / 2
+                       ``+test=random +seed=1``   13 / 0 / 6        21 / 1 / 5
+                       ``+test=random +seed=2``   14 / 1 / 2        11 / 0 / 5
                        ``+test=workload``         21 / 1 / 5        12 / 1 / 4
 ``stream_out_tready``  ``+test=order``            76 / 12 / 116     76 / 11 / 115
-                       ``+test=random +seed=1``   265 / 8 / 57      291 / 14 / 59
-                       ``+test=random +seed=2``   963 / 83 / 205    969 / 85 / 193
+                       ``+test=random +seed=1``   278 / 12 / 53     291 / 14 / 59
+                       ``+test=random +seed=2``   983 / 87 / 209    976 / 84 / 193
                        ``+test=ring``             0 / 0 / 0         0 / 0 / 7
                        ``+test=workload``         643 / 60 / 133    646 / 58 / 129
-``noc_wready``         ``+test=random +seed=1``   947 / 45 / 89     982 / 47 / 95
-                       ``+test=random +seed=2``   2122 / 138 / 269  2085 / 117 / 280
+``noc_wready``         ``+test=random +seed=1``   943 / 44 / 88     982 / 47 / 95
+                       ``+test=random +seed=2``   2101 / 142 / 258  2138 / 139 / 271
                        ``+test=workload``         1021 / 40 / 80    1032 / 47 / 70
 =====================  =========================  ================  ================
 
@@ -475,8 +480,8 @@ sign-off runs. At 1.111 ns every pattern is still seen on every ready, and
 counts of 50 or more differ by 22% at most, because ``fab_clk`` keeps its
 period and the register accesses that pace each step fall on other core
 cycles. Toggling of the lookup ports thins out most. On
-``lookup0_rsp_ready`` only the inflight run (14 in A, 17 in B) and stepping
-B's random run with seed 1 (1) still give it.
+``lookup0_rsp_ready`` the inflight run gives 14 stretches in A and 17 in B,
+and every other run one at most.
 
 The counts were seen to fall to zero on a copy of the lookup driver whose
 response ready stays high, in the inflight and seed-1 random runs, both of

@@ -112,3 +112,5 @@ top_signoff_009,2026-12-24,25ebb3a (clean checkout),cbc_top,sign-off,4.7,0.0,10.
 slice_b_signoff_003,2026-12-24,25ebb3a (clean checkout),cbc_slice_b,sign-off,183.9,0.0,12.6,,0,,33705,SIGNOFF PASS with frozen judged; ECO 1
 top_b_signoff_003,2026-12-24,25ebb3a (clean checkout),cbc_top_b,sign-off,4.7,0.0,9.3,,0,,60260,SIGNOFF OPEN on the lvs wells tool row only; frozen judged; ECO 2
 ir_sram_003,2026-12-24,25ebb3a (clean checkout),cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice 11.508 mW VDD 0.541% VSS 0.514%; top VDD 0.871% VSS 1.543%; both levels 1.41% and 2.06% against 3% a rail
+top_lvs_retry_003,2026-12-24,6a6d1c9 (release 1.2 databases),cbc_top,sign-off lvs,,,,,,,,wells item run again with signoff 1.6d: open with 1488 n-wells and the same five places at x = 266.004 um; 6 of 7 items pass; 512 s
+phase_runs_001,2026-12-24,0c65c5b and 452d068,both steppings,bench runs at eleven core periods,,,,,,,,23 of 275 frames and latency runs failed on the release 1.2 bench; 275 of 275 passed on the phase-aligned bench; 275 of 275 on 423a53c
