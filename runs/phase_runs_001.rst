@@ -168,12 +168,40 @@ generator ignores the lengthened low phase, at 1.111 ns in the latency run
 probe) and the frames run (286 ps, not 526 ps, at the rebuild hold's second
 transfer). That run printed an older wording of the same line.
 
-5. Not run
+5. Release bench
+================
+
+The release 1.3 bench adds the statistics reads during traffic and the
+ready-pattern monitor (verification plan, sections 1.3 and 2.2) to the bench
+above. ``make phase-runs`` passed all 275 runs on its commit 423a53c. The
+four copies of section 4 were made again on that commit, together with the
+copy whose counters miss a carry and the copy of the register bridge whose
+INJECT_GO_s reads return 0x0000_0001, and each failed at 1.25, 1.111 and
+1.13 ns as the following table gives (step and cycle left out).
+
+===================  =======  ===================================================================================
+Copy                 Run      Failure at 1.25 ns (the same check at 1.111 and 1.13 ns)
+===================  =======  ===================================================================================
+Rebuild one cycle    frames   rebuild: slice 1: READ taken 19 cycles into the transfer, 2 before the take by the
+early                         hold, made the slice refuse
+Link clear four      frames   rebuild: slice 1: READ taken 16 cycles into the transfer, 2 before the take by the
+cycles short                  hold, made the slice refuse
+Mutant 100           latency  latency: slice 0: one-unit WRITE miss from a stocked class answered 14 cycles
+                              after acceptance, not 13
+Mutant 101           latency  push: slice 0: a push behind a class tail keeps the slice busy 0 cycles longer
+                              than one into an empty class, not 3
+Counter carry        frames   statistics: slice 0 WAIT_CYCLES reads 7412 from cycle 8493 to 8509, expected 7360
+missed                        to 7396
+INJECT_GO_s read     latency  register: INJECT_GO read: 0x08c reads 0x00000001, expected 0x00000000 under mask
+nonzero                       0xffffffff
+===================  =======  ===================================================================================
+
+6. Not run
 ==========
 
-The broken copies and mutants were run on stepping A's bench only, and the
-mutant draws of sign-off were not run again. The sign-off bench check and
-the four-state simulator were not run on the new bench. Periods outside the
+The broken copies and mutants were run on stepping A's bench only. The
+sign-off's bench, gatesim and mutant checks of the release bench are in the
+record of release 1.3. Periods outside the
 eleven above were not run, and a core period above 2.5 ns, for which the
 alignment aims several fabric cycles ahead, was not tried. Each aligned
 check now runs at the single phase that its first probe finds, so a
