@@ -19,16 +19,22 @@ the design review, the protocol models, the verification plan and the flow.
 
 Stepping A is the frozen design with the revised slice interface and top
 floorplan. Stepping B is stepping A's routed layout with ECO 1 in the slice
-and ECO 2 at the top (`eco/README.rst`). Every figure below comes from
-release 1.2 (`runs/release_003.rst`, "Release 1.2 sign-off from a clean
-checkout"), unless a row names another run: one `make signoff` on a clean
-checkout of commit 25ebb3a, which ran the sign-off of both levels of both
-steppings (runs slice_signoff_013, top_signoff_009, slice_b_signoff_003 and
-top_b_signoff_003), the project's checks (`make project-checks`) and the
-drop with 1.2 mW a SRAM of stepping A (`make ir-sram`, run ir_sram_003).
-Its databases are byte for byte those of releases 1.0 and 1.1, and its GDS
-files differ from them only in time stamps. Figures that rest on the
-typical-only SRAM models are estimates.
+and ECO 2 at the top (`eco/README.rst`). Every layout, timing, drop,
+power and verdict figure below comes from release 1.2 (`runs/release_003.rst`,
+"Release 1.2 sign-off from a clean checkout"), unless a row names another
+run: one `make signoff` on a clean checkout of commit 25ebb3a, which ran the
+sign-off of both levels of both steppings (runs slice_signoff_013,
+top_signoff_009, slice_b_signoff_003 and top_b_signoff_003), the project's
+checks (`make project-checks`) and the drop with 1.2 mW a SRAM of stepping A
+(`make ir-sram`, run ir_sram_003). Its databases are byte for byte those of
+releases 1.0 and 1.1, and its GDS files differ from them only in time
+stamps. Release 1.3 (`runs/release_004.rst`, "Release 1.3 bench checks from
+a clean checkout") changed only the bench and built the same databases byte
+for byte. The bench, coverage and mutant figures come from its function
+checks on a clean checkout of commit 423a53c (runs slice_bench_r13,
+top_bench_r13, slice_b_bench_r13 and top_b_bench_r13) and its seed-2 draws
+(`runs/mutants_004.rst`). Figures that rest on the typical-only SRAM models
+are estimates.
 
 The following table gives the targets that sign-off judges.
 
@@ -102,8 +108,8 @@ Not signed off, with every miss listed in `signoff/pending`:
   among them on the slice's PASS, and no other sign-off item is pending. The
   LVS wells item of the sign-off command counts 1,488 n-wells without a tap,
   all in the two copies of the east column, while the west copies with the
-  same layout pass; it was run again on releases 1.1 and 1.2 and named the
-  same places. It stays open as a fault of the command (`tool:` row), and
+  same layout pass; it was run again on releases 1.1, 1.2 and 1.3 and named
+  the same places. It stays open as a fault of the command (`tool:` row), and
   `make well-taps`, which reads the merged GDS flat, finds a tap in every
   one of its 2,872 n-wells.
 - The spine carries 388 routed wires at its west end (x = 76.0 um) against
@@ -127,9 +133,18 @@ Not signed off, with every miss listed in `signoff/pending`:
   cells, which sign-off does not judge.
 - Mutants: every reachable survivor of the draws has a check that fails on
   it; the three left in the draws cannot be reached (doc/verification.rst,
-  section 8.2). Stepping B's twelve sign-off bench runs take 35.8 s of CPU
-  time at a load of 8 to 9, within the 40 s that sign-off advises, and more
-  under heavier load.
+  section 8.2).
+- Bench run time: stepping B's twelve sign-off runs at the grade's 1.111 ns
+  take 29.5 to 30.2 s of CPU time at a light load and 39.7 s at a load of 6,
+  within the 40 s that sign-off advises, but 40.9 s when started eight at a
+  time (`runs/release_004.rst`, section 2).
+- Bench checks that hold at any core period: the rebuild hold and the end of
+  a push run at the one clock phase that each check's first probe finds, so
+  other phases of a period are not tried (`runs/phase_runs_001.rst`). A
+  statistics read catches a carry left out of it only in the cycle after the
+  low part wraps, which the runs hit for a 5-bit low part and are not likely
+  to hit for 8 bits or more. The ready-pattern counts are printed and not
+  judged.
 - Stepping B's drop with 1.2 mW a SRAM (`make ir-sram-b`) is not part of
   `make signoff` and ran on the release 1.1 databases, which are byte for
   byte these.
@@ -146,6 +161,19 @@ them, so the table names the commits.
 | 1.0 | 259601c | `runs/release_001.rst`, "Release 1.0 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); flat timing of stepping B not run |
 | 1.1 | 8debcee | `runs/release_002.rst`, "Release 1.1 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
 | 1.2 | 25ebb3a | `runs/release_003.rst`, "Release 1.2 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; `--release`: `cbc_slice_b` PASS, `cbc_top_b` FAIL on the wells row |
+| 1.3 | 25ebb3a; function checks on 423a53c | `runs/release_004.rst`, "Release 1.3 bench checks from a clean checkout" | databases byte for byte release 1.2's; design, bench, coverage, mutants and gatesim pass at every level of both steppings; release 1.2's verdicts stand |
+
+Release 1.3 changes no RTL, constraint or layout stage and fixes the bench
+for the 900 MHz grade of stepping B, which will run it unchanged at
+1.111 ns. The rebuild hold and the end of a push no longer depend on the
+phase of the core clock against the fabric clock, and `make phase-runs`
+passes every run of both steppings at eleven core periods from 1.100 to
+1.250 ns (`runs/phase_runs_001.rst`). Statistics counters are read during
+traffic against bounds from the ports, with the interface specification's
+rule for such reads (section 6.3), and a monitor counts the ready patterns
+of the four inputs that the grade registers (verification plan, section
+2.2). Its function checks ran on the release 1.2 databases, which `make
+flow` found up to date, and no whole sign-off ran.
 
 Release 1.2 changes no RTL, floorplan, pin, macro, grid or clock tree. Its
 databases are byte for byte those of releases 1.0 and 1.1, and its GDS files
@@ -184,6 +212,7 @@ the scan shift. Other targets:
 | `make stepping-b-sources`, `make stepping-b-test` | stepping B's sources from the patches in `eco/`, and its bench |
 | `make flat-timing` | timing of the routed top with every slice copy flat |
 | `make timing-profile` | worst paths and endpoint groups of the final databases, also at a core period of 1111 ps (`runs/timing_profile_001.rst`); `PROFILE_BUILD` may name a release build |
+| `make phase-runs` | every run of both steppings' run lists at eleven core periods from 1.100 to 1.250 ns (`runs/phase_runs_001.rst`), outside CI |
 | `make scan-shift`, `make reset-xcheck` | the project's scan and reset checks |
 | `make alloc-cycles` | the frame allocator's pop, split and head-update cycles (unit bench) |
 | `make floorplan-check`, `make floorplan-check-final` | floorplan, Vt and scan targets of the placed and the final databases |
