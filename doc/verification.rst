@@ -838,6 +838,9 @@ The last four rows were survivors without a test until the bench of
 release 1.2 (run record ``mutants_003``). The miss latency and the rule on
 the write channel were added to the interface specification (sections 2.5
 and 4) for them.
+The draws of release 1.3, on the bench whose rebuild hold and end of a push
+are held to one clock phase, report them caught by the same runs (run record
+``mutants_004``).
 
 Mutant 96 of stepping A's default slice draw is the same change as the
 first stepping B entry and was caught there by the split stream at 5.26

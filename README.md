@@ -63,8 +63,8 @@ The following table gives the targets that sign-off judges.
 | Outlines (frozen) | slice 119.016 x 119.340 um, top 400.896 x 250.560 um | met (die-area goals pass) | unchanged |
 | Hit latency without contention | <= 11 cycles | 10 | 10 |
 | Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | 32.00 and 32.00 |
-| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | 99.6% and 99.3% |
-| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95%; seed 2 (`runs/mutants_003.rst`): slice 93.3% and 100%, top 96.7% and 100% | slice 100% and 100%, top 96.7% and 95%; seed 2 (`runs/mutants_003.rst`): slice 93.3% and 100%, top 96.7% and 100% |
+| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% (run top_bench_r13) | 99.6% and 99.3% (run top_b_bench_r13) |
+| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95%; seed 2: slice 93.3% and 100%, top 96.7% and 100% (release 1.3 bench, `runs/mutants_004.rst`) | slice 100% and 100%, top 96.7% and 95%; seed 2: slice 93.3% and 100%, top 96.7% and 100% (`runs/mutants_004.rst`) |
 
 The following table gives the targets that the project's own checks and
 benches measure, because sign-off does not.
