@@ -308,6 +308,25 @@ Timing profile of the final databases   none; the paths behind the margins and t
 Further DRC draws of stepping B's top   none; no judged marker
 ======================================  =================================================================
 
+8.7 Changes since release 1.2
+-----------------------------
+
+Release 1.3 changes no RTL, constraint, floorplan or layout stage, and its
+databases are byte for byte those of release 1.2, so the hand-off views of
+section 8.1 stand as they are. The following table gives what changed.
+
+======================================  =================================================================
+Change                                  Effect on integration
+======================================  =================================================================
+Interface specification, section 6.3    none on the design; a statistics counter read while it counts
+                                        returns the exact count up to one core cycle inside the access
+Bench checks held to one clock phase    none; every run of both steppings passes at core periods from
+                                        1.100 to 1.250 ns
+Statistics reads during traffic,        none; the bench is fixed for the 900 MHz grade of stepping B
+ready-pattern monitor
+Locked limits of the 900 MHz grade      none; no configuration uses them yet
+======================================  =================================================================
+
 9. Test
 =======
 
