@@ -216,6 +216,8 @@ The following were not run, or stay open:
   random back-pressure.
 - Stepping B's sign-off runs are within the 40 s that sign-off advises at a
   light or moderate load only (section 2).
-- The four-state simulator was not run on the release bench.
+- Stepping A's twelve runs passed in the four-state simulator on the
+  release bench (``make sim-4state``, one run at a time); stepping B's were
+  not run in four states.
 - The default DRC draws, spine and band rows, ECO approvals and hand-off
   views are as release 1.2 left them.
