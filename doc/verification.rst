@@ -33,6 +33,7 @@ File                          Part
 ``tb/cbc_ready_monitor.sv``   ready patterns of four ports while their valids are high (section 2.2)
 ``tests/cases/runs.txt``      plusargs of the runs, one run a line
 ``tb/tb.mk``                  build and run targets
+``tb/phase.mk``               runs of both steppings at eleven core periods (section 1.5)
 ============================  =====================================================================
 
 ``core_clk`` has the period given by ``+period_ns`` (1.25 ns by default) and
