@@ -141,9 +141,9 @@ Not signed off, with every miss listed in `signoff/pending`:
 - Bench checks that hold at any core period: the rebuild hold and the end of
   a push run at the one clock phase that each check's first probe finds, so
   other phases of a period are not tried (`runs/phase_runs_001.rst`). A
-  statistics read catches a carry left out of it only in the cycle after the
-  low part wraps, which the runs hit for a 5-bit low part and are not likely
-  to hit for 8 bits or more. The ready-pattern counts are printed and not
+  statistics read finds a missed carry only when it falls in the cycle after
+  the low part wraps, which the runs hit for a 5-bit low part and are not
+  likely to hit for 8 bits or more. The ready-pattern counts are printed and not
   judged.
 - Stepping B's drop with 1.2 mW a SRAM (`make ir-sram-b`) is not part of
   `make signoff` and ran on the release 1.1 databases, which are byte for
@@ -171,7 +171,7 @@ passes every run of both steppings at eleven core periods from 1.100 to
 1.250 ns (`runs/phase_runs_001.rst`). Statistics counters are read during
 traffic against bounds from the ports, with the interface specification's
 rule for such reads (section 6.3), and a monitor counts the ready patterns
-of the four inputs that the grade registers (verification plan, section
+of the four ready inputs that the grade registers (verification plan, section
 2.2). Its function checks ran on the release 1.2 databases, which `make
 flow` found up to date, and no whole sign-off ran.
 
