@@ -3,7 +3,7 @@
 # phase_runs.sh
 # Bench run lists of both steppings at several core periods
 # -----------------------------------------------------------------------------
-# phase_runs.sh LOG_DIR JOBS TIMEOUT PERIODS -- STEPPING:BENCH:RUN_LIST ...
+# phase_runs.sh LOG_DIR JOBS TIMEOUT PERIODS -- STEPPING:BENCH:RUN_LIST[:START_ARGS] ...
 set -uo pipefail
 
 log_dir=$1
@@ -40,7 +40,7 @@ table=$log_dir/runs.tsv
 : > "$table"
 missing=0
 for entry in "$@"; do
-    IFS=: read -r stepping bench run_list <<< "$entry"
+    IFS=: read -r stepping bench run_list start_args <<< "$entry"
     mkdir -p "$log_dir/$stepping"
     if [ ! -x "$bench" ]; then
         echo "ERROR: stepping $stepping: no bench at $bench"
@@ -56,7 +56,7 @@ for entry in "$@"; do
         [ -n "$args" ] || continue
         name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
         for period in $periods; do
-            printf '%s\t%s\t%s\t%s\t%s\n' "$stepping" "$bench" "$name" "$period" "$args" >> "$table"
+            printf '%s\t%s\t%s\t%s\t%s\n' "$stepping" "$bench" "$name" "$period" "$args $start_args" >> "$table"
         done
     done < "$run_list"
 done

@@ -43,6 +43,20 @@ module cbc_ahb_master
   assign hsel   = hsel_q & rst_n;
   assign htrans = rst_n ? htrans_q : IDLE;
 
+  // The slave takes a transfer from the third cycle after fab_rst_n rises.
+  // An address phase is presented after the second rising edge at the
+  // earliest, because one taken earlier meets the slave still in reset and
+  // ends OKAY with stale read data.
+  int unsigned edges_up;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edges_up = 0;
+    end else if (edges_up < 2) begin
+      edges_up++;
+    end
+  end
+
   initial begin
     random = new(seed);
     hsel_q = 0;
@@ -93,6 +107,9 @@ module cbc_ahb_master
         @(posedge sample);
       end
       @(negedge clk);
+      while (edges_up < 2) begin
+        @(negedge clk);
+      end
     end
 
     // Address phase
@@ -180,6 +197,9 @@ module cbc_ahb_master
       @(posedge sample);
     end
     @(negedge clk);
+    while (edges_up < 2) begin
+      @(negedge clk);
+    end
     present(write[0], address[0], 3'd2);
 
     forever begin

@@ -716,7 +716,7 @@ module cbc_tb;
     end
   end
 
-  always @(negedge core_clk) begin
+  function automatic void score_captured();
     if (captured_epoch == reset_epoch) begin
       // Port 0 goes first within a cycle
       for (int port = 0; port < 2; port++) begin
@@ -743,6 +743,10 @@ module cbc_tb;
       captured_request[port].delete();
       captured_response[port].delete();
     end
+  endfunction
+
+  always @(negedge core_clk) begin
+    score_captured();
   end
 
   // No unknown control output once each domain has been reset, and no
@@ -777,8 +781,12 @@ module cbc_tb;
     end
   end
 
-  // A core reset loses everything in flight and every register
+  // A core reset loses everything in flight and every register. Transfers
+  // taken at the edge before the reset are scored first, with the registers
+  // they were made under, because a reset that falls while the clock is high
+  // comes ahead of their scoring at the falling edge.
   always @(negedge core_rst_n) begin
+    score_captured();
     reset_epoch++;
     model.reset();
     for (int port = 0; port < 2; port++) begin
