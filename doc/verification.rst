@@ -288,10 +288,21 @@ QOS case of ECO 2 releases the held write addresses after a STAGING read and
 requires only that the payload burst follow the release. The wait states of
 the registers run are printed and not judged.
 
+Two more places depend on the phase, and both are held to what the ports
+allow. The AHB-Lite master presents no address phase before the second
+rising edge of ``fab_clk`` after ``fab_rst_n`` rises, so that the front end
+takes the first transfer no earlier than the third cycle (interface
+specification, section 1.2). An earlier transfer meets the front end still
+in reset and ends OKAY with stale read data. A core reset that falls while
+``core_clk`` is high comes after the edge at which the last transfers were
+taken and before the falling edge at which they are scored, so the bench
+scores them before it clears its model and register copy.
+
 ``make phase-runs`` runs every run of both steppings' run lists at core
 periods of 1.100, 1.105, 1.108, 1.111, 1.114, 1.117, 1.120, 1.130, 1.150,
-1.200 and 1.250 ns, eight at a time, and fails if any run fails or cannot
-run. It is not part of CI.
+1.200 and 1.250 ns, each from the simulator's default starting state, from
+all ones and from one random start, as sign-off's netlist runs draw them
+(825 runs), and fails if any run fails or cannot run. It is not part of CI.
 
 2. Runs
 =======
