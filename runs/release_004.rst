@@ -9,7 +9,7 @@ during traffic, a ready-pattern monitor), the interface specification
 (section 6.3, reads of a counter while it counts), the verification plan,
 the design review and the records.
 
-Commit 423a53c was cloned into an empty folder. Its build folder was a copy
+Commit aabb845 was cloned into an empty folder. Its build folder was a copy
 of release 1.2's (``make signoff`` of commit 25ebb3a), and ``make flow
 FLOW_THREADS=8`` with an empty HOME then ran in 12 s: every stage of both
 steppings found its stamp up to date by the content of its inputs, and only
@@ -68,7 +68,12 @@ RV-22   The rebuild hold (``test=frames``) and the end of a push
         more, the busy bit read right after an accepted rebuild, which one
         cycle of phase cannot move out of the 258-cycle hold. ``make
         phase-runs`` runs both steppings' run lists at eleven core periods
-        from 1.100 to 1.250 ns (section 2). Both checks still fail on the
+        from 1.100 to 1.250 ns, from three starting states (section 2). Its
+        all-ones starts found two more places where the bench depended on
+        the phase: the AHB-Lite master could present a transfer while the
+        front end was still in its synchronized fabric reset, and a write
+        taken at the edge before a core reset was scored against the cleared
+        registers. Both are fixed. Both timing checks still fail on the
         broken copies and mutants 100 and 101 (section 3).
 RV-23   The interface specification (section 6.3) states that a read of a
         counter returns the exact count of its events up to one core cycle
@@ -111,19 +116,36 @@ Period     A frames         A latency        B frames         B latency
 1.200 ns   fail             fail             fail             fail
 =========  ===============  ===============  ===============  ===============
 
-The periods 1.100, 1.111 and 1.250 ns passed every run. On the release
-bench (commit 423a53c) all 275 runs passed. Stepping B's twelve sign-off
-runs at 1.111 ns took 30.2 s and 29.5 s of the simulator's CPU time one
-after the other at a load below 1, 39.7 s at a load of 6 and 40.9 s eight at
-a time. No run was shortened, because the release changes add about 1% to
-the instruction counts of the runs that read counters and nothing
-measurable to the others (verification plan, section 2).
+The periods 1.100, 1.111 and 1.250 ns passed every run. On commit 423a53c,
+with the statistics reads and the ready monitor, all 275 runs passed.
+
+Sign-off runs the bench on netlists from three random starting states and
+from all ones, so the target now runs every run from the simulator's
+default start, from all ones and from one random start. From all ones, the
+latency run of commit 423a53c failed at 1.100 to 1.130 ns ("every slice
+ready: 0x004 reads 0x00000000"), because its first STATUS poll was taken
+while the AHB-Lite front end was still in its synchronized reset and ended
+OKAY with stale data. With the master held to the third cycle after the
+reset, the core reset run failed at 1.117 ns from every start, on a write
+scored after a core reset against the cleared registers. On the release
+bench (commit aabb845) all 825 runs passed, and at 1.25 ns every run from
+the default start has the cycles and lines of commit 423a53c (record
+``phase_runs_001``, section 6).
+
+Stepping B's twelve sign-off runs at 1.111 ns took 30.2 s and 29.5 s of the
+simulator's CPU time one after the other at a load below 1, 39.7 s at a
+load of 6 and 40.9 s eight at a time, on commit 423a53c. The two bench
+fixes that followed add no cycle at 1.25 ns and at most a fabric cycle after
+each fabric reset at other periods. No run was shortened, because the
+release changes add about 1% to the instruction counts of the runs that read
+counters and nothing measurable to the others (verification plan,
+section 2).
 
 3. Checks seen failing
 ======================
 
 Each check that this release adds or changes was run on a copy of the RTL
-broken for it, made from commit 423a53c with one change and run with its
+broken for it, made from commit aabb845 with one change and run with its
 own build of stepping A's bench at 1.25, 1.111 and 1.13 ns. Every copy failed
 at all three periods, and the unchanged RTL passes the same runs. The
 following table gives the failures at 1.25 ns.
