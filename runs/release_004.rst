@@ -238,8 +238,9 @@ The following were not run, or stay open:
   random back-pressure.
 - Stepping B's sign-off runs are within the 40 s that sign-off advises at a
   light or moderate load only (section 2).
-- Stepping A's twelve runs passed in the four-state simulator on the
-  release bench (``make sim-4state``, one run at a time); stepping B's were
-  not run in four states.
+- The four-state simulator ran stepping A's twelve runs (``make
+  sim-4state``) and stepping B's twelve sign-off runs (the same call on
+  stepping B's sources, by hand) on the release bench at 1.25 and 1.111 ns,
+  one run at a time and from its seed 1 only, and every run passed.
 - The default DRC draws, spine and band rows, ECO approvals and hand-off
   views are as release 1.2 left them.
