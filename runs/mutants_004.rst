@@ -2,7 +2,7 @@ Mutant draws of release 1.3
 ===========================
 
 The default and seed-2 draws of both levels of both steppings were run on
-the release 1.3 bench (commit 423a53c), which holds the rebuild hold and the
+the release 1.3 bench (commit aabb845), which holds the rebuild hold and the
 end of a push to one clock phase, reads the statistics counters during
 traffic and counts ready patterns. The RTL is release 1.2's, so sign-off
 drew the same mutants as in release 1.2 and record ``mutants_003``. Each
@@ -21,10 +21,10 @@ modules and of the 20 in control logic. The bars are 26 of 30 and 14 of 20.
 =============  =======  ==========  ==========  ================  =========
 Level          Seed     All         Control     Release 1.2       Time
 =============  =======  ==========  ==========  ================  =========
-cbc_slice      default  30 of 30    20 of 20    30 and 20         1,188 s
-cbc_top        default  29 of 30    19 of 20    29 and 19         1,642 s
-cbc_slice_b    default  30 of 30    20 of 20    30 and 20         1,271 s
-cbc_top_b      default  29 of 30    19 of 20    29 and 19         1,820 s
+cbc_slice      default  30 of 30    20 of 20    30 and 20         1,153 s
+cbc_top        default  29 of 30    19 of 20    29 and 19         1,644 s
+cbc_slice_b    default  30 of 30    20 of 20    30 and 20         1,217 s
+cbc_top_b      default  29 of 30    19 of 20    29 and 19         1,762 s
 cbc_slice      2        28 of 30    20 of 20    28 and 20         739 s
 cbc_top        2        29 of 30    20 of 20    29 and 20         895 s
 cbc_slice_b    2        28 of 30    20 of 20    28 and 20         727 s

@@ -28,16 +28,16 @@ seed-2 mutant draws (``--only mutants --seed 2``, record
 ===================  ===========  ====================================================  ==========
 Run                  Level        Result                                                Time
 ===================  ===========  ====================================================  ==========
-slice_bench_r13      cbc_slice    design, bench, coverage, mutants, gatesim pass        1,193 s
-top_bench_r13        cbc_top      design, bench, coverage, mutants, gatesim pass        1,647 s
-slice_b_bench_r13    cbc_slice_b  design, bench, coverage, mutants, gatesim pass        1,276 s
-top_b_bench_r13      cbc_top_b    design, bench, coverage, mutants, gatesim pass        1,825 s
+slice_bench_r13      cbc_slice    design, bench, coverage, mutants, gatesim pass        1,158 s
+top_bench_r13        cbc_top      design, bench, coverage, mutants, gatesim pass        1,649 s
+slice_b_bench_r13    cbc_slice_b  design, bench, coverage, mutants, gatesim pass        1,222 s
+top_b_bench_r13      cbc_top_b    design, bench, coverage, mutants, gatesim pass        1,767 s
 ===================  ===========  ====================================================  ==========
 
 .. code-block:: text
 
-   PASS  gatesim      24 of 24 items passed, 1244 s
-   PASS  mutants      2 of 2 items passed, 1820 s
+   PASS  gatesim      24 of 24 items passed, 1188 s
+   PASS  mutants      2 of 2 items passed, 1762 s
            note: survivor 15 (all): ../build/stepping_b/rtl/slice/cbc_slice.sv:117: '!alloc_busy' stuck at 1, in the logic of u_slice3.ready_seen
            note: survivor 93 (control): ../build/stepping_b/rtl/common/cbc_fifo.sv:52: u_slice0.u_inflight_table.u_evict_order.empty stuck at 0
    figures: bench_payload_write_bytes_per_cycle=32 bench_payload_read_bytes_per_cycle=32 bench_slice_lookup_pct=100 bench_cycles=37795 bench_hit_latency_cycles=10
@@ -184,7 +184,7 @@ Figure                        cbc_slice       cbc_top         cbc_slice_b     cb
 ============================  ==============  ==============  ==============  ==============
 Bench cycles (workload)       37,645          37,645          37,795          37,795
 Release 1.2                   37,645          37,645          37,795          37,795
-Bench run time (sign-off)     62 s            66 s            84 s            85 s
+Bench run time (sign-off)     58 s            56 s            82 s            78 s
 Release 1.2                   45 s            43 s            58 s            57 s
 Line / branch coverage        99.8% / 99.7%   99.6% / 99.3%   99.8% / 99.7%   99.6% / 99.3%
 Release 1.2                   99.8% / 99.7%   99.6% / 99.3%   99.8% / 99.7%   99.6% / 99.3%

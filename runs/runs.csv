@@ -114,8 +114,8 @@ top_b_signoff_003,2026-12-24,25ebb3a (clean checkout),cbc_top_b,sign-off,4.7,0.0
 ir_sram_003,2026-12-24,25ebb3a (clean checkout),cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice 11.508 mW VDD 0.541% VSS 0.514%; top VDD 0.871% VSS 1.543%; both levels 1.41% and 2.06% against 3% a rail
 top_lvs_retry_003,2026-12-24,6a6d1c9 (release 1.2 databases),cbc_top,sign-off lvs,,,,,,,,wells item run again with signoff 1.6d: open with 1488 n-wells and the same five places at x = 266.004 um; 6 of 7 items pass; 512 s
 phase_runs_001,2026-12-24,0c65c5b and 452d068,both steppings,bench runs at eleven core periods,,,,,,,,23 of 275 frames and latency runs failed on the release 1.2 bench; 275 of 275 passed on the phase-aligned bench; 275 of 275 on 423a53c
-slice_bench_r13,2026-12-24,423a53c (clean checkout; release 1.2 databases),cbc_slice,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.8% and 99.7%; mutants 30 of 30 and 20 of 20; bench_cycles 37645; 1193 s at -j 3
-top_bench_r13,2026-12-24,423a53c (clean checkout; release 1.2 databases),cbc_top,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 (survivors 15 and 93); bench_cycles 37645; 1647 s at -j 3
-slice_b_bench_r13,2026-12-24,423a53c (clean checkout; release 1.2 databases),cbc_slice_b,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.8% and 99.7%; mutants 30 of 30 and 20 of 20; bench_cycles 37795; 1276 s at -j 3
-top_b_bench_r13,2026-12-24,423a53c (clean checkout; release 1.2 databases),cbc_top_b,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 (survivors 15 and 93); bench_cycles 37795; 1825 s at -j 3
-mutants_s2_r13,2026-12-24,423a53c (clean checkout),all four levels,sign-off mutants --seed 2,,,,,,,,slices 28 of 30 and 20 of 20 (survivors 0 and 10); tops 29 of 30 and 20 of 20 (survivor 4); 727 to 927 s at -j 3
+slice_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_slice,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.8% and 99.7%; mutants 30 of 30 and 20 of 20; bench_cycles 37645; 1158 s at -j 3
+top_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_top,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 (survivors 15 and 93); bench_cycles 37645; 1649 s at -j 3
+slice_b_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_slice_b,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.8% and 99.7%; mutants 30 of 30 and 20 of 20; bench_cycles 37795; 1222 s at -j 3
+top_b_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_top_b,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 (survivors 15 and 93); bench_cycles 37795; 1767 s at -j 3
+mutants_s2_r13,2026-12-24,aabb845 (clean checkout),all four levels,sign-off mutants --seed 2,,,,,,,,slices 28 of 30 and 20 of 20 (survivors 0 and 10); tops 29 of 30 and 20 of 20 (survivor 4); 727 to 927 s at -j 3

@@ -31,7 +31,7 @@ releases 1.0 and 1.1, and its GDS files differ from them only in time
 stamps. Release 1.3 (`runs/release_004.rst`, "Release 1.3 bench checks from
 a clean checkout") changed only the bench and built the same databases byte
 for byte. The bench, coverage and mutant figures come from its function
-checks on a clean checkout of commit 423a53c (runs slice_bench_r13,
+checks on a clean checkout of commit aabb845 (runs slice_bench_r13,
 top_bench_r13, slice_b_bench_r13 and top_b_bench_r13) and its seed-2 draws
 (`runs/mutants_004.rst`). Figures that rest on the typical-only SRAM models
 are estimates.
@@ -161,7 +161,7 @@ them, so the table names the commits.
 | 1.0 | 259601c | `runs/release_001.rst`, "Release 1.0 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); flat timing of stepping B not run |
 | 1.1 | 8debcee | `runs/release_002.rst`, "Release 1.1 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
 | 1.2 | 25ebb3a | `runs/release_003.rst`, "Release 1.2 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; `--release`: `cbc_slice_b` PASS, `cbc_top_b` FAIL on the wells row |
-| 1.3 | 25ebb3a; function checks on 423a53c | `runs/release_004.rst`, "Release 1.3 bench checks from a clean checkout" | databases byte for byte release 1.2's; design, bench, coverage, mutants and gatesim pass at every level of both steppings; release 1.2's verdicts stand |
+| 1.3 | 25ebb3a; function checks on aabb845 | `runs/release_004.rst`, "Release 1.3 bench checks from a clean checkout" | databases byte for byte release 1.2's; design, bench, coverage, mutants and gatesim pass at every level of both steppings; release 1.2's verdicts stand |
 
 Release 1.3 changes no RTL, constraint or layout stage and fixes the bench
 for the 900 MHz grade of stepping B, which will run it unchanged at
