@@ -321,7 +321,7 @@ Change                                  Effect on integration
 Interface specification, section 6.3    none on the design; a statistics counter read while it counts
                                         returns the exact count up to one core cycle inside the access
 Bench checks held to one clock phase    none; every run of both steppings passes at core periods from
-                                        1.100 to 1.250 ns
+                                        1.100 to 1.250 ns, from three starting states
 Statistics reads during traffic,        none; the bench is fixed for the 900 MHz grade of stepping B
 ready-pattern monitor
 Locked limits of the 900 MHz grade      none; no configuration uses them yet

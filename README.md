@@ -168,7 +168,8 @@ for the 900 MHz grade of stepping B, which will run it unchanged at
 1.111 ns. The rebuild hold and the end of a push no longer depend on the
 phase of the core clock against the fabric clock, and `make phase-runs`
 passes every run of both steppings at eleven core periods from 1.100 to
-1.250 ns (`runs/phase_runs_001.rst`). Statistics counters are read during
+1.250 ns, from the default, all-ones and a random starting state (825 runs,
+`runs/phase_runs_001.rst`). Statistics counters are read during
 traffic against bounds from the ports, with the interface specification's
 rule for such reads (section 6.3), and a monitor counts the ready patterns
 of the four ready inputs that the grade registers (verification plan, section
@@ -212,7 +213,7 @@ the scan shift. Other targets:
 | `make stepping-b-sources`, `make stepping-b-test` | stepping B's sources from the patches in `eco/`, and its bench |
 | `make flat-timing` | timing of the routed top with every slice copy flat |
 | `make timing-profile` | worst paths and endpoint groups of the final databases, also at a core period of 1111 ps (`runs/timing_profile_001.rst`); `PROFILE_BUILD` may name a release build |
-| `make phase-runs` | every run of both steppings' run lists at eleven core periods from 1.100 to 1.250 ns (`runs/phase_runs_001.rst`), outside CI |
+| `make phase-runs` | every run of both steppings' run lists at eleven core periods from 1.100 to 1.250 ns and three starting states (`runs/phase_runs_001.rst`), outside CI |
 | `make scan-shift`, `make reset-xcheck` | the project's scan and reset checks |
 | `make alloc-cycles` | the frame allocator's pop, split and head-update cycles (unit bench) |
 | `make floorplan-check`, `make floorplan-check-final` | floorplan, Vt and scan targets of the placed and the final databases |
