@@ -25,10 +25,10 @@ cbc_slice      default  30 of 30    20 of 20    30 and 20         1,153 s
 cbc_top        default  29 of 30    19 of 20    29 and 19         1,644 s
 cbc_slice_b    default  30 of 30    20 of 20    30 and 20         1,217 s
 cbc_top_b      default  29 of 30    19 of 20    29 and 19         1,762 s
-cbc_slice      2        28 of 30    20 of 20    28 and 20         739 s
-cbc_top        2        29 of 30    20 of 20    29 and 20         895 s
-cbc_slice_b    2        28 of 30    20 of 20    28 and 20         727 s
-cbc_top_b      2        29 of 30    20 of 20    29 and 20         927 s
+cbc_slice      2        28 of 30    20 of 20    28 and 20         603 s
+cbc_top        2        29 of 30    20 of 20    29 and 20         806 s
+cbc_slice_b    2        28 of 30    20 of 20    28 and 20         602 s
+cbc_top_b      2        29 of 30    20 of 20    29 and 20         853 s
 =============  =======  ==========  ==========  ================  =========
 
 Every mutant has the verdict that it had on the release 1.2 bench. The

@@ -118,4 +118,4 @@ slice_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_s
 top_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_top,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 (survivors 15 and 93); bench_cycles 37645; 1649 s at -j 3
 slice_b_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_slice_b,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.8% and 99.7%; mutants 30 of 30 and 20 of 20; bench_cycles 37795; 1222 s at -j 3
 top_b_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_top_b,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 (survivors 15 and 93); bench_cycles 37795; 1767 s at -j 3
-mutants_s2_r13,2026-12-24,aabb845 (clean checkout),all four levels,sign-off mutants --seed 2,,,,,,,,slices 28 of 30 and 20 of 20 (survivors 0 and 10); tops 29 of 30 and 20 of 20 (survivor 4); 727 to 927 s at -j 3
+mutants_s2_r13,2026-12-24,aabb845 (clean checkout),all four levels,sign-off mutants --seed 2,,,,,,,,slices 28 of 30 and 20 of 20 (survivors 0 and 10); tops 29 of 30 and 20 of 20 (survivor 4); 602 to 853 s at -j 3
