@@ -11,7 +11,7 @@ the design review and the records.
 
 Commit aabb845 was cloned into an empty folder. Its build folder was a copy
 of release 1.2's (``make signoff`` of commit 25ebb3a), and ``make flow
-FLOW_THREADS=8`` with an empty HOME then ran in 12 s: every stage of both
+FLOW_THREADS=8`` with an empty HOME then ran in 16 s: every stage of both
 steppings found its stamp up to date by the content of its inputs, and only
 stepping B's sources were copied and patched again. The 92 databases,
 netlists, DEF, timing views, abstracts, SPEF and GDS files that the release
