@@ -46,7 +46,9 @@ top_b_bench_r13      cbc_top_b    design, bench, coverage, mutants, gatesim pass
 The workload run gives 37,645 cycles on stepping A and 37,795 on stepping B,
 as in release 1.2, and its stimulus is unchanged, so its activity and the
 power and recorded figures that rest on it stand. Power and record were not
-run again, and ``runs/signoff.csv`` is unchanged. ``signoff lock`` passes on
+run again, and ``runs/signoff.csv`` is unchanged. The test command of CI (``.ci/run``)
+passed on a clean clone of commit bd771c3, which holds the same bench, with
+an empty HOME (5 of 5 steps, 30 minutes). ``signoff lock`` passes on
 the four locked files, with the two limits files of the grade
 (``cbc_slice_900``, ``cbc_top_900``), which no configuration uses yet.
 
