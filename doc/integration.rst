@@ -71,10 +71,12 @@ registers: streams 500 ps, lookup 560 ps, NoC 625 ps and AHB-Lite 1.1 ns in
 ``shift``. Inputs are assumed driven
 by a BUFx2 cell and outputs loaded with 5 fF.
 
-Both resets are active low, may be asserted at any time and independently,
-and are released through a synchronizer in their own domain. The stream and
-NoC partners must share ``core_rst_n`` with the block, because a burst in
-flight when the core reset arrives is abandoned. The host must wait for
+Both resets are active low and may be asserted at any time and
+independently. Each must be held low, with both clocks running, for the
+minimum width of the interface specification, section 1.2, and is released
+through a synchronizer in its own domain. The stream and NoC partners must
+share ``core_rst_n`` with the block, because a burst in flight when the core
+reset arrives is abandoned. The host must wait for
 STATUS[3:0] to read all ones before it sends lookups; until then the lookup
 ports do not accept.
 

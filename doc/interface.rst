@@ -31,11 +31,13 @@ In scan shift both clocks run at 10 ns.
 1.2 Resets
 ----------
 
-Both resets are active low and are asserted asynchronously. Each is released
-through a two-flop synchronizer in its own domain. The port gates close in
-the same cycle as the reset arrives; the core logic behind them takes its
-reset at the first ``core_clk`` edge after ``core_rst_n`` falls. The following
-table gives what each reset does when it is asserted alone.
+Both resets are active low and are asserted asynchronously. Each reset must
+stay low across at least four rising edges of ``core_clk`` and four of
+``fab_clk``, and a clock may be stopped during a reset only after these edges.
+Each is released through a two-flop synchronizer in its own domain. The port
+gates close in the same cycle as the reset arrives; the core logic behind them
+takes its reset at the first ``core_clk`` edge after ``core_rst_n`` falls.
+The following table gives what each reset does when it is asserted alone.
 
 ================  =====================================================================================
 Reset             Effect when asserted alone

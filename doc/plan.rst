@@ -57,11 +57,16 @@ synchronized reset at each edge of the die clears asynchronously and gates
 every ready and valid output of the lookup, stream and NoC interfaces. It is
 released one cycle after the core logic leaves reset, so that no transfer is
 accepted in the cycle in which the reset arrives and no valid stays high while
-the clock may be stopped. After release, the slices clear their tag ways and
-link banks in 256 cycles, all ways and both banks in parallel, and the ports
-accept nothing until the clear has ended. The AHB-Lite front end keeps
-running. It answers every access with ERROR while the core domain is in reset,
-and ends an access that was waiting when the reset arrived with ERROR.
+the clock is stopped. This holds only for a reset of the minimum width of the
+interface specification, section 1.2, and the clock may be stopped only after
+that width. A pulse that holds no ``core_clk`` edge releases the copies at the
+next edge, one cycle before the core logic takes its reset, and a clock
+stopped before that edge keeps the reset from the core logic and the fabric
+side. After release, the slices clear their tag ways and link banks in 256
+cycles, all ways and both banks in parallel, and the ports accept nothing
+until the clear has ended. The AHB-Lite front end keeps running. It answers
+every access with ERROR while the core domain is in reset, and ends an access
+that was waiting when the reset arrived with ERROR.
 
 2.2 Fabric reset alone
 ----------------------
@@ -83,6 +88,12 @@ clears by its reset is compared only after more stages than the reset
 indication takes, and the local reference copy is cleared while the
 indication is asserted, so that a cleared toggle is never taken as a new
 request or acknowledge.
+
+All of this needs resets of the minimum width of the interface
+specification, section 1.2. A core reset pulse that holds no ``core_clk``
+edge gives a synchronized reset of two core cycles, one ``fab_clk`` period,
+which the two fabric flops can miss. The bridge can then take the request
+toggle that the fabric side kept as a new request and repeat the last access.
 
 3. Slice
 ========

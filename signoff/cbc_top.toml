@@ -77,7 +77,7 @@ reason = "only htrans[1] tells a transfer from IDLE or BUSY, and NONSEQ and SEQ 
 scheme = "other"
 from   = ["core_rst_n"]
 to     = ["u_west_reset.stage", "u_east_reset.stage"]
-reason = "port gate copies: cleared at once by the reset port and released one cycle after the synchronized reset, which is their data input"
+reason = "port gate copies: cleared at once by the reset port and released one cycle after the synchronized reset, which is their data input, given the minimum reset width of four rising edges of each clock (Kippen-CBC interface specification, section 1.2)"
 
 [[crossing]]
 scheme = "reset"
@@ -92,7 +92,7 @@ reason = "register bridge request and acknowledge toggles, each through two flop
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset_sync.g_sync_assert.stage3", "u_fab_reset_sync.stage2"]
-reason = "each domain sees the other's synchronized reset through its own synchronizer and two plain flops"
+reason = "each domain sees the other's synchronized reset through its own synchronizer and two plain flops, given the minimum reset width of four rising edges of each clock (Kippen-CBC interface specification, section 1.2)"
 
 [[crossing]]
 scheme = "qualified"
