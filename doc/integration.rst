@@ -85,7 +85,9 @@ ports do not accept.
 
 The host must keep the rules of the interface specification, section 2.7:
 packet order, the ring search after a READ MISS, FILL only after a fresh
-fetch, the storage write after an ALLOC_FAIL, and the consumption of the ring.
+fetch and never overlapping a WRITE or INVALIDATE of the block at the other
+port, the storage write after an ALLOC_FAIL, the consumption of the ring,
+and taking ``stream_out`` beats without waiting for responses.
 Frame regions and the ring must not overlap, and RING_SIZE must be set before
 the first eviction.
 

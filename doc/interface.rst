@@ -280,7 +280,8 @@ READ after WRITE of the same block              The READ hits and streams the wr
                                                 is issued only after the write has completed on the NoC.
 WRITE after READ of the same block              The rewrite's NoC write waits for the last read beat of the READ.
                                                 The READ streams the old data.
-FILL after WRITE of the same block              The FILL hits, changes nothing, and its packet is dropped.
+FILL after WRITE of the same block              While the block is still cached, the FILL hits, changes nothing,
+                                                and its packet is dropped.
 Requests to the same set, different blocks      Served in acceptance order. A request waits while an earlier
                                                 WRITE or FILL of the set holds an in-flight entry.
 Same frame or unit range                        A freed range is reused only after every earlier transfer that
@@ -298,8 +299,8 @@ Payload reads of different slices               Their packets leave ``stream_out
 --------------
 
 The cache keeps the newest copy of a block only if the host keeps the rules
-in the following table. The protocol model of the plan's verification section
-found each rule necessary.
+in the following table. The protocol model of the plan's verification
+section, which has a single lookup port, found rules H1 to H5 necessary.
 
 ====  =================================================================================
 Rule  The host
@@ -309,11 +310,15 @@ H1    sends the payload packets in the order in which the ports accepted the WRI
 H2    after a READ MISS, looks for the block in the unconsumed ring slots, from the slot
       nearest RING_HEAD back to RING_TAIL, before it goes to storage.
 H3    sends a FILL only with data fetched after a READ MISS of that block, and drops the
-      FILL if it has issued a WRITE or INVALIDATE of the block since that READ.
+      FILL if it has issued a WRITE or INVALIDATE of the block since that READ. It sends
+      no WRITE or INVALIDATE of a block while a FILL of that block waits at the other
+      port, and makes no FILL from a READ sent while a WRITE or INVALIDATE of the block
+      waited at the other port.
 H4    after an ALLOC_FAIL of a WRITE, keeps the data itself (in storage). Before that
       storage write it takes every copy of the block out of the unconsumed ring slots,
       and it never lets that storage write replace a later WRITE of the same block.
 H5    consumes ring slots and advances RING_TAIL, so that evictions can proceed.
+H6    takes ``stream_out`` beats without waiting for any lookup response.
 ====  =================================================================================
 
 3. Compressed streams
@@ -428,8 +433,9 @@ Bits     Field      Meaning
 
 A block that is evicted leaves the cache only when its copy is in the ring,
 because the evicting request holds its set until ``RING_HEAD`` has advanced.
-After a READ MISS, the host must look for the block in the unconsumed ring
-slots, from ``RING_TAIL`` to ``RING_HEAD``, before going to storage.
+After a READ MISS, the host searches the unconsumed slots newest first, from
+the slot nearest ``RING_HEAD`` back to ``RING_TAIL`` (rule H2), because only
+that order finds the newest copy of a block that several slots hold.
 
 6. Registers
 ============
