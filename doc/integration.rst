@@ -88,8 +88,9 @@ packet order, the ring search after a READ MISS, FILL only after a fresh
 fetch and never overlapping a WRITE or INVALIDATE of the block at the other
 port, the storage write after an ALLOC_FAIL, the consumption of the ring,
 and taking ``stream_out`` beats without waiting for responses.
-Frame regions and the ring must not overlap, and RING_SIZE must be set before
-the first eviction.
+Frame regions and the ring must not overlap. The region and ring registers
+can be set before the first lookup, and later only in the quiet state that
+the interface specification, section 6.2, asks for.
 
 5. Power
 ========

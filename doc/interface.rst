@@ -500,8 +500,10 @@ Offset                  Access  Register
 0x100 + 0x40*s + 4*k    RO      STAT_s_k: 32-bit wrapping event counters, table 6.3
 ======================  ======  =====================================================================
 
-All RW registers reset to zero. RING_SIZE must not be changed while RING_HEAD
-differs from RING_TAIL.
+All RW registers reset to zero. RING_SIZE, RING_BASE and RING_DESC_BASE may
+be written only while no lookup request is outstanding, every slice is idle
+and RING_HEAD equals RING_TAIL, and REGION_BASE_s only while slice ``s`` is
+also empty.
 
 ``free units`` counts the units on the slice's free lists and in its queue of
 acknowledged frees. ``empty`` means that the slice holds no valid block.
