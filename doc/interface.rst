@@ -216,31 +216,37 @@ READ hits that set the referenced bit, installs, rewrites, invalidates, victim
 aging and the scrubbing of a corrected tag word. Each lookup port accepts at
 most one request per cycle.
 
-A request waits while an earlier WRITE or FILL of the same set still holds
-an in-flight entry, or while all in-flight entries of its slice are taken (for
-a WRITE or FILL). A slice also holds issue while 16 of its responses are
-outstanding, while its payload command queue has no room for the request's
-command, while a WRITE, FILL or INVALIDATE finds all 16 places of the free
-queue claimed (a free must never find the queue full, because its
-acknowledge cannot be refused), and while a READ or INVALIDATE would pass a
-command of an earlier WRITE or FILL that finds no room in the command queue
-(below). While the writeback ring is full, evictions wait and the slices soon
-stop accepting requests, so the host must consume ring slots without waiting
-for outstanding responses. A waiting request also holds back later requests
-of its slice. Responses of different slices can return in any order, so the
-host must match responses by id. Responses of one slice on one port return in
-request order.
+A request waits while an earlier WRITE or FILL of the same set still holds an
+in-flight entry, or while all in-flight entries of its slice are taken (for a
+WRITE or FILL). A slice also holds issue while 16 of its requests have issued
+and their responses have not yet left the slice, while its payload command
+queue has no room for the request's command, while a WRITE, FILL or INVALIDATE
+finds all 16 places of the free queue claimed (a free must never find the
+queue full, because its acknowledge cannot be refused), and while a READ or
+INVALIDATE would pass a command of an earlier WRITE or FILL that finds no room
+in the command queue (below). While the writeback ring is full, evictions wait
+and the slices soon stop accepting requests, so the host must consume ring
+slots without waiting for outstanding responses. A waiting request also holds
+back later requests of its slice. Responses of different slices can return in
+any order, so the host must match responses by id. Responses of one slice on
+one port return in request order.
 
 WRITE and FILL requests of a slice pass its install step one at a time, in
 acceptance order, after their frame has been allocated. The step writes the
 tag, gives the response of a miss and sends the request's commands in
 consecutive cycles (EVICT, FREE, then INSTALL or DROP). A class that holds a
 frame gives it two cycles after the request reaches the allocator, and a
-split takes three. A split waits until the remainder of the previous split is
-on its list. Frees and remainders are put on their lists by one push engine,
-which takes four cycles for a frame that goes behind the tail of a class
-(one cycle for an empty class) and gives way to every pop. The following
-table gives the resulting rates of a stream of one-unit misses to one slice.
+split takes three. A split waits until the push engine has taken the
+remainder of the previous split, and its class search sees that remainder
+only once it is on its list. Frees and remainders are put on their lists by
+one push engine, which takes four cycles for a frame that goes behind the
+tail of a class (one cycle for an empty class) and gives way to every pop.
+
+The rates below assume the fastest NoC that AXI4 allows, which takes every
+address and data beat at once, gives each write response in the cycle after
+the last data beat and returns read data from the cycle after the address.
+The following table gives the rates of a stream of one-unit misses to one
+slice.
 
 ==================================================  ==================
 Stream of one-unit misses                           Cycles per miss
@@ -251,8 +257,9 @@ each miss frees a clean victim, the class holds     2, while the free
 frames                                              queue has room
 ==================================================  ==================
 
-In a longer stream in which every miss frees a frame, the free queue fills,
-and the push engine then sets the rate near one miss every four cycles.
+In a longer stream in which every miss frees a frame, the free queue fills.
+The push engine then sets the pace, and the stream
+runs at 4.49 cycles a miss.
 
 READ and INVALIDATE commands go into the same queue when they leave S5,
 which is earlier than the install step, so those of later requests to other
