@@ -185,17 +185,19 @@ any          ECC_ERROR (5)   The set holds a way with an uncorrectable tag error
                              FILL packet is dropped.
 ===========  ==============  ===================================================================
 
-A WRITE or FILL that misses takes an invalid way of its set if there is one,
-else the lowest-numbered way whose referenced bit is clear. If every
-referenced bit is set, all four are cleared and way 0 is taken. A valid victim
-is removed. A dirty victim is first copied to the writeback ring (section 5).
+A WRITE or FILL that misses takes the lowest-numbered invalid way of its set
+if there is one, else the lowest-numbered way whose referenced bit is clear.
+If every referenced bit is set, all four are cleared and way 0 is taken. A
+valid victim is removed. A dirty victim is first copied to the writeback ring
+(section 5).
 
 Frames are allocated from eight free lists, one for each size class. When the
 asked class is empty, the largest nonempty class is split and its remainder
 returned to the list of its own size. When no class of at least the asked size
 is nonempty, a miss takes as victim the lowest-numbered valid way of its set
 whose frame is at least the asked size, and reuses that frame in place (its
-units beyond the asked size are freed). When there is no such way, the
+units beyond the asked size are freed). A fallback victim leaves the
+referenced bits of the other ways unchanged. When there is no such way, the
 request ends with ALLOC_FAIL. A growing rewrite never uses this fallback. It
 allocates its new frame before the old one is freed, so a rewrite always ends
 either in a new frame or with the block removed, and never with a tag that
@@ -401,7 +403,8 @@ Unit ``u`` of slice ``s`` lies at ``{REGION_BASE_s[16:0], u[11:0], 11'b0}``.
 A frame of ``n`` units is moved as ``n`` bursts, one for each unit, the last
 holding the remaining beats. Eviction payload goes to the ring slot
 ``{RING_BASE[17:0], slot[7:0], 14'b0}`` and its descriptor to
-``{RING_DESC_BASE[26:0], slot[7:0], 5'b0}``.
+``{RING_DESC_BASE[26:0], slot[7:0], 5'b0}``. Unit ``j`` of the frame goes to
+offset ``j`` x 2 KB of the slot.
 
 Install bursts and the bursts of an eviction share the write channel, and
 they alternate by burst while both are waiting. A payload burst of an
@@ -454,10 +457,10 @@ The AHB-Lite slave runs on ``fab_clk``. Only 32-bit accesses to aligned
 addresses are supported. Every access is passed to the core domain and
 completes with wait states. The slice and payload registers are reached over
 register links (section 7.1), which add the two frames and the die-centre
-stage to the crossing. With ``core_clk`` at 1.25 ns and ``fab_clk`` at 2.5 ns
-in the testbench's phase, a read of ID has 7 wait states, an access to a
-slice register at most 18 and one to a payload register at most 19 (testbench
-run ``test=registers`` on commit 771c96e). An access with ``ahb_hsize`` other than 2, a
+stage to the crossing. With ``core_clk`` at 1.25 ns and ``fab_clk`` at 2.5 ns,
+at any phase of ``fab_clk`` against ``core_clk``, a read of ID has exactly 7
+wait states, an access to a slice register at most 18 and one to a payload
+register exactly 19. An access with ``ahb_hsize`` other than 2, a
 misaligned address, an unmapped address or any access while the core domain
 is in reset gets a two-cycle ERROR response. Writes to read-only registers
 are ignored.
@@ -510,7 +513,8 @@ Offset                  Access  Register
 All RW registers reset to zero. RING_SIZE, RING_BASE and RING_DESC_BASE may
 be written only while no lookup request is outstanding, every slice is idle
 and RING_HEAD equals RING_TAIL, and REGION_BASE_s only while slice ``s`` is
-also empty.
+also empty. Bits outside the listed fields read as zero, and writes to them
+are ignored.
 
 ``free units`` counts the units on the slice's free lists and in its queue of
 acknowledged frees. ``empty`` means that the slice holds no valid block.
@@ -528,19 +532,25 @@ k    Counter            Counts
 ===  =================  ===================================================================
 0    LOOKUPS            requests accepted by the slice
 1    HITS               requests that hit a valid way
-2    MISSES             requests that missed
-3    INSTALLS           WRITE and FILL requests that installed or moved a frame
+2    MISSES             requests that missed, ECC_ERROR included
+3    INSTALLS           WRITE and FILL requests that installed or moved a frame (a rewrite in
+                        place is not counted)
 4    EVICTIONS          dirty victims copied to the ring
 5    ALLOC_FAILS        requests that ended with ALLOC_FAIL
-6    ECC_CORRECTED      tag words corrected (one per way and read)
+6    ECC_CORRECTED      tag words corrected (one per way and read, none for a word that a
+                        forwarded scrub replaced)
 7    ECC_UNCORRECTED    tag words with an uncorrectable error (one per way and read)
-8    TAG_WRITES         cycles in which a tag write held issue at S0
-9    WAIT_CYCLES        cycles in which a request waited at the slice input
+8    TAG_WRITES         tag writes, whether or not a request waits at S0
+9    WAIT_CYCLES        cycles in which a request waits to enter S0, the cycle in which it
+                        enters included (a request held at S0 is not counted)
 ===  =================  ===================================================================
 
+A request makes at most one tag write, except that a WRITE or FILL that asks
+for a frame also scrubs a corrected word in a write of its own. Victim aging
+is part of the install's write.
+
 The sustained lookup rate of a slice is
-``100 * LOOKUPS / (WAIT_CYCLES - TAG_WRITES)`` over a window, where a cycle
-in which a request is accepted also counts as a waiting cycle.
+``100 * LOOKUPS / (WAIT_CYCLES - TAG_WRITES)`` over a window.
 
 A counter may be read while it counts. The read returns the exact number of
 its events up to one core cycle of the access. That cycle begins after the
@@ -562,9 +572,10 @@ one event per core cycle.
 
 Writing INJECT_GO_s arms the 64-bit mask in INJECT_HI_s and INJECT_LO_s. The
 next tag write of slice ``s`` XORs the mask into every way word that it
-writes, and the mask is disarmed. A mask with one bit set gives a correctable
-error on the next read of that set, two bits an uncorrectable one. A
-correctable error is corrected on read, counted, and written back corrected
+writes, and the mask is disarmed. The tag write uses the mask that INJECT_HI_s
+and INJECT_LO_s hold when it is made. A mask with one bit set gives a
+correctable error on the next read of that set, two bits an uncorrectable one.
+A correctable error is corrected on read, counted, and written back corrected
 (a scrub, which is a tag write).
 
 6.5 Free-list rebuild
