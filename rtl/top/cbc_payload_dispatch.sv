@@ -6,7 +6,7 @@ module cbc_payload_dispatch
   import cbc_pkg::*;
 #(
   parameter int QUEUE_DEPTH   = 5,
-  parameter int INSTALL_DEPTH = 4,
+  parameter int INSTALL_DEPTH = 6,
   parameter int READ_DEPTH    = 8,
   parameter int FREE_DEPTH    = 4,
   parameter int KIND_DEPTH    = 4
@@ -400,13 +400,13 @@ module cbc_payload_dispatch
         install_valid[s] <= '0;
       end else begin
         if (push) begin
-          write_ptr <= write_ptr + 1'b1;
+          write_ptr <= (write_ptr == INSTALL_PTR_BITS'(INSTALL_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
         end
         if (pair_take[s]) begin
-          pair_ptr <= pair_ptr + 1'b1;
+          pair_ptr <= (pair_ptr == INSTALL_PTR_BITS'(INSTALL_DEPTH - 1)) ? '0 : pair_ptr + 1'b1;
         end
         if (install_done[s]) begin
-          retire_ptr <= retire_ptr + 1'b1;
+          retire_ptr <= (retire_ptr == INSTALL_PTR_BITS'(INSTALL_DEPTH - 1)) ? '0 : retire_ptr + 1'b1;
         end
         count    <= count + INSTALL_COUNT_BITS'(push) - INSTALL_COUNT_BITS'(install_done[s]);
         unpaired <= unpaired + INSTALL_COUNT_BITS'(push) - INSTALL_COUNT_BITS'(pair_take[s]);
