@@ -367,6 +367,7 @@ Array                       Entries         Bits     Depth from
 Install receive buffer      7               256      credit loop of the install bus, 7 cycles
 Stream receive buffer       7               269      credit loop of the read bus, 7 cycles
 Dispatch command queues     5 a slice       80       credit loop of the command bus, 5 cycles
+Install entries             6 a slice       34       install loop, 9 + beats cycles
 Arbiter input buffers       2 a slice       80       registered ``cmd_ready`` (section 4.4)
 Read list                   8               78       egress space, 512 beats over bursts of 64
 Eviction buffer             3               256      room test one cycle behind the write channel
@@ -417,10 +418,23 @@ counts at most once a cycle, so it wraps no sooner than 2^32 cycles, 5.4 s at
 800 MHz. The 40 event lines are registered once at the counters, because
 they arrive from slices across the die.
 
-The install entries of dispatch (four a slice, each held from dispatch to the
-write response of the install's last burst) and its free queues (four a
-slice) are the RTL's figures and are not derived from a loop. The payload
-write figure of 32 bytes a cycle was measured with them (``test=workload``).
+An install entry is written when dispatch takes the INSTALL (cycle 0) and
+is freed by the write response of the install's last burst. The packet kind
+reaches ingress staging in cycle 1, the first beat is read from the staging
+SRAM in cycle 2 and announced to the NoC master in cycle 4, the install is
+paired with its entry in cycle 5, and its address is taken on the write
+address channel in cycle 6. An install of ``b`` beats sends them in cycles
+7 to 6 + ``b``. With the fastest NoC the write response comes in cycle
+7 + ``b``, and its register retires the entry in cycle 8 + ``b``, so a new
+install can take the entry in cycle 9 + ``b``. A slice sends at most one
+install every two cycles, because a class pops one frame every two cycles
+and a rewrite needs its own tag write, and an install of ``b`` beats holds
+the write channel for ``b`` cycles. A stream of such installs therefore needs
+(9 + ``b``) / max(2, ``b``) entries, rounded up. That is 5 entries for
+installs of one beat, 6 for two beats, 4 for three or four and 2 for a whole
+unit, so six entries a slice keep every stream of installs at its rate. The
+free queues (four a slice) are the RTL's figure and are not derived from a
+loop.
 
 5.3 Budgets for the flow
 ------------------------
