@@ -15,8 +15,10 @@ report_stage cts_timing
 # =============================================================================
 # Repair
 # =============================================================================
+keep_port_nets 1
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
+keep_port_nets 0
 detailed_placement
 check_placement
 global_connect

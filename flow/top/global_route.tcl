@@ -76,8 +76,10 @@ report_stage global_route
 # nets that run over the slices for sharper edges, which no limit asks for,
 # and the 15,000 buffers took another 5,000 hold buffers.
 global_route -start_incremental -allow_congestion
+keep_port_nets 1
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+keep_port_nets 0
 detailed_placement
 check_placement
 global_connect

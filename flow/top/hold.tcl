@@ -13,7 +13,9 @@ estimate_parasitics -placement
 # Repair
 # =============================================================================
 # The margin covers the spread between this estimate and extracted wires.
+keep_port_nets 1
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+keep_port_nets 0
 detailed_placement
 check_placement
 global_connect

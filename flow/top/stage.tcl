@@ -39,6 +39,20 @@ if {[llength $band_runs]} {
 }
 
 # =============================================================================
+# Port nets
+# =============================================================================
+# Repairs are run with the signal port nets kept, because a setup repair
+# otherwise moves a critical load in front of a port buffer and leaves the
+# port without one. The flag is cleared again before the stage is saved.
+proc keep_port_nets {keep} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        $net setDoNotTouch $keep
+    }
+}
+
+# =============================================================================
 # Stage report
 # =============================================================================
 # Setup and hold by corner, clock spread and limits, then the top's own cells
