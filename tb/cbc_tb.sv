@@ -827,6 +827,43 @@ module cbc_tb;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Miss stream on lookup port 0
+  // ---------------------------------------------------------------------------
+  // Between the first and last acceptance a request is due in every cycle
+  // and stream_in must show a packet while any is left. A request accepted
+  // before its packet was shown is counted apart, because only the design's
+  // stream_in ready can cause it.
+  bit          stream_watch;
+  int unsigned stream_length;
+  int unsigned stream_accepted;
+  int unsigned stream_packets;
+  int unsigned stream_shown;
+  int unsigned stream_held;
+  int unsigned stream_idle;
+  int unsigned stream_starved;
+  int unsigned stream_unready;
+
+  always @(posedge core_sample) begin
+    if (stream_watch && core_rst_n) begin
+      if (stream_accepted > 0 && stream_accepted < stream_length) begin
+        stream_idle += int'(!lookup0_req_valid);
+        stream_starved += int'(!stream_in_tvalid && stream_packets < stream_length);
+      end
+      stream_unready += int'(!lookup0_rsp_ready);
+      if (lookup0_req_valid && lookup0_req_ready) begin
+        stream_held += int'(stream_shown <= stream_accepted);
+        stream_accepted++;
+      end
+      if (stream_in_tvalid) begin
+        stream_shown = stream_packets + 1;
+      end
+      if (stream_in_tvalid && stream_in_tready && stream_in_tlast) begin
+        stream_packets++;
+      end
+    end
+  end
+
   // ===========================================================================
   // Bench processes
   // ===========================================================================
@@ -2086,6 +2123,9 @@ module cbc_tb;
       end
       wait_quiet();
       check_all_slices();
+
+      free_way_streams();
+      check_all_slices();
     endtask
 
     // One-unit WRITE miss into a free way of an idle slice, then its
@@ -2193,6 +2233,207 @@ module cbc_tb;
         end
       end
       ring_auto = ring_was_auto;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // test=install_stream: streams of one-unit WRITE misses
+    // -------------------------------------------------------------------------
+    // Reset and configuration in mid-run. The ring host is stopped first, so
+    // that no register access is cut, and the reset falls between sample
+    // points, where the port checks see the outputs already low.
+    task automatic restart();
+      bit ring_was_auto = ring_auto;
+      ring_auto = 0;
+      while (ring_busy) begin
+        @(posedge core_sample);
+      end
+      @(posedge core_clk);
+      #(core_period * 0.3);
+      start_up();
+      ring_auto = ring_was_auto;
+    endtask
+
+    // One-unit WRITEs of the given blocks back to back on port 0, every
+    // packet given to stream_in 32 cycles ahead of the requests
+    task automatic miss_stream(string name, logic [42:0] blocks[$]);
+      bit ring_was_auto = ring_auto;
+      ring_auto = 0;
+      while (ring_busy) begin
+        @(posedge core_sample);
+      end
+
+      stream_length = blocks.size();
+      stream_accepted = 0;
+      stream_packets = 0;
+      stream_shown = 0;
+      stream_held = 0;
+      stream_idle = 0;
+      stream_starved = 0;
+      stream_unready = 0;
+      stream_watch = 1;
+      foreach (blocks[i]) begin
+        int unsigned version = next_version++;
+        u_source.push(version, 0);
+        early_versions.push_back(version);
+      end
+      cycles(32);
+      foreach (blocks[i]) begin
+        send(0, OP_WRITE, blocks[i]);
+      end
+      wait_quiet();
+      stream_watch = 0;
+      ring_auto = ring_was_auto;
+
+      if (stream_accepted != blocks.size() || stream_idle > 0 || stream_starved > 0 || stream_unready > 0) begin
+        cbc_report::fail("case", $sformatf("%s: %0d of %0d requests accepted, %0d cycles without a request, %0d without a packet on stream_in, %0d without response ready",
+                                           name, stream_accepted, blocks.size(), stream_idle, stream_starved, stream_unready));
+      end
+      cbc_report::note($sformatf("%s: %0d of %0d requests accepted before their packet was on stream_in, held by its ready", name,
+                                 stream_held, blocks.size()));
+      foreach (blocks[i]) begin
+        expect_last(blocks[i], ST_INSTALLED, name);
+      end
+    endtask
+
+    // Cycles from acceptance and response of miss first to those of miss last
+    function automatic void stream_spans(logic [42:0] blocks[$], int unsigned first, int unsigned last,
+                                         output longint unsigned accept_span, output longint unsigned response_span);
+      accept_span = 0;
+      response_span = 0;
+      if (last_done.exists(blocks[first]) && last_done.exists(blocks[last])) begin
+        accept_span = last_done[blocks[last]].cycle - last_done[blocks[first]].cycle;
+        response_span = last_done[blocks[last]].response_cycle - last_done[blocks[first]].response_cycle;
+      end
+    endfunction
+
+    localparam int STREAM_FIRST = 20;
+    localparam int STREAM_LAST  = 140;
+
+    // Slice s from reset: 160 one-unit WRITE misses and their INVALIDATEs
+    // leave 160 frames in class 1, then 150 more misses into free ways
+    // pop them.
+    task automatic free_way_stream(int unsigned s, output longint unsigned accept_span,
+                                   output longint unsigned response_span);
+      localparam int STOCK = 160;
+      localparam int MISSES = 150;
+      logic [42:0] stock[$];
+      logic [42:0] misses[$];
+
+      step($sformatf("free-way miss stream, slice %0d", s));
+      restart();
+      profile(100, 0, 100, 100, 100);
+      for (int i = 0; i < STOCK; i++) begin
+        stock.push_back(blk(s, i, 64'h6100 + i));
+        send(0, OP_WRITE, stock[i]);
+      end
+      wait_quiet();
+      foreach (stock[i]) begin
+        send(0, OP_INVALIDATE, stock[i]);
+      end
+      wait_quiet();
+      if (model.slices[s].landed_count[1] < STOCK) begin
+        cbc_report::fail("case", $sformatf("slice %0d: class 1 holds %0d frames, the stream needs %0d", s,
+                                           model.slices[s].landed_count[1], STOCK));
+      end
+
+      for (int i = 0; i < MISSES; i++) begin
+        misses.push_back(blk(s, i, 64'h6300 + i));
+      end
+      miss_stream($sformatf("slice %0d free-way miss", s), misses);
+      stream_spans(misses, STREAM_FIRST, STREAM_LAST, accept_span, response_span);
+      check_slice(s);
+    endtask
+
+    // All four slices one after the other, each from reset, judged once every
+    // slice has printed its figures
+    task automatic free_way_streams();
+      longint unsigned limit = POP_INSTALL_CYCLES * (STREAM_LAST - STREAM_FIRST);
+      longint unsigned worst = 0;
+      string           slow = "";
+      watchdog_cycles = core_cycle + 8000 * SLICES;
+      for (int s = 0; s < SLICES; s++) begin
+        longint unsigned accept_span;
+        longint unsigned response_span;
+        free_way_stream(s, accept_span, response_span);
+        cbc_report::note($sformatf("slice %0d free-way misses %0d to %0d: responses %0d cycles apart (%0.2f a miss), acceptances %0d (%0.2f)",
+                                   s, STREAM_FIRST, STREAM_LAST, response_span, real'(response_span) / (STREAM_LAST - STREAM_FIRST),
+                                   accept_span, real'(accept_span) / (STREAM_LAST - STREAM_FIRST)));
+        if (response_span > limit || accept_span > limit || response_span == 0 || accept_span == 0) begin
+          slow = $sformatf("%s %0d", slow, s);
+        end
+        worst = (response_span > worst) ? response_span : worst;
+        worst = (accept_span > worst) ? accept_span : worst;
+      end
+      $display("FIGURE free_way_miss_cycles %0.2f", real'(worst) / (STREAM_LAST - STREAM_FIRST));
+      if (slow != "") begin
+        cbc_report::fail("install rate", $sformatf("one-unit misses into free ways from a stocked class: up to %0.2f cycles a miss over misses %0d to %0d (slices%s), at most %0d allowed",
+                                                   real'(worst) / (STREAM_LAST - STREAM_FIRST), STREAM_FIRST, STREAM_LAST,
+                                                   slow, POP_INSTALL_CYCLES));
+      end
+    endtask
+
+    // Slice s from reset: four one-unit FILLs in each of 80 sets, and 192
+    // frames stocked in class 1 from other sets. Then four rounds of misses
+    // over the 80 sets each free a clean victim. Round one clears the
+    // referenced bits and takes way 0, the later rounds take ways 1 to 3.
+    // The rate is printed over misses 100 to 300, after the free queue has
+    // filled, and not judged.
+    task automatic clean_victim_stream(int unsigned s);
+      localparam int VICTIM_SETS = 80;
+      localparam int STOCK = 192;
+      localparam int FIRST = 100;
+      localparam int LAST = 300;
+      logic [42:0]     stock[$];
+      logic [42:0]     misses[$];
+      longint unsigned accept_span;
+      longint unsigned response_span;
+
+      step($sformatf("clean-victim miss stream, slice %0d", s));
+      restart();
+      profile(100, 0, 100, 100, 100);
+      for (int i = 0; i < STOCK; i++) begin
+        stock.push_back(blk(s, VICTIM_SETS + i / 2, 64'h6500 + i));
+        send(i % 2, OP_WRITE, stock[i]);
+      end
+      for (int set = 0; set < VICTIM_SETS; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          send(way % 2, OP_FILL, blk(s, set, 64'h6700 + way));
+        end
+      end
+      wait_quiet();
+      foreach (stock[i]) begin
+        send(i % 2, OP_INVALIDATE, stock[i]);
+      end
+      wait_quiet();
+      if (model.slices[s].landed_count[1] < STOCK) begin
+        cbc_report::fail("case", $sformatf("slice %0d: class 1 holds %0d frames, the stream needs %0d", s,
+                                           model.slices[s].landed_count[1], STOCK));
+      end
+
+      for (int round = 0; round < WAYS; round++) begin
+        for (int set = 0; set < VICTIM_SETS; set++) begin
+          misses.push_back(blk(s, set, 64'h6900 + round));
+        end
+      end
+      miss_stream($sformatf("slice %0d clean-victim miss", s), misses);
+      if (model.slices[s].stat[EV_EVICTION] != 0) begin
+        cbc_report::fail("case", $sformatf("slice %0d: %0d dirty victims in the clean-victim stream", s,
+                                           model.slices[s].stat[EV_EVICTION]));
+      end
+      stream_spans(misses, FIRST, LAST, accept_span, response_span);
+      cbc_report::note($sformatf("slice %0d clean-victim misses %0d to %0d: responses %0d cycles apart (%0.2f a miss), acceptances %0d (%0.2f)",
+                                 s, FIRST, LAST, response_span, real'(response_span) / (LAST - FIRST), accept_span,
+                                 real'(accept_span) / (LAST - FIRST)));
+      $display("FIGURE clean_victim_miss_cycles %0.2f", real'(response_span) / (LAST - FIRST));
+      check_slice(s);
+    endtask
+
+    task automatic test_install_stream();
+      free_way_streams();
+      watchdog_cycles = core_cycle + 16000;
+      clean_victim_stream(2);
+      wait_quiet();
+      check_all_slices();
     endtask
 
     // -------------------------------------------------------------------------
@@ -4114,6 +4355,7 @@ module cbc_tb;
     case (test)
       "workload":   bench.test_workload();
       "latency":    bench.test_latency();
+      "install_stream": bench.test_install_stream();
       "order":      bench.test_order();
       "inflight":   bench.test_inflight();
       "frames":     bench.test_frames();
