@@ -176,7 +176,7 @@ bridge that answers it with 0x0000_0001.
 1.4 Timing checks
 -----------------
 
-Five behaviours of a slice are timed, with the limits that the reference
+Six behaviours of a slice are timed, with the limits that the reference
 model takes from the interface specification (sections 2.5, 6.2 and 6.5).
 The following table gives them.
 
@@ -209,6 +209,13 @@ End of a push                   latency  on every slice, a SLICE_STATUS read que
                                          which the read finds the slice not idle, for a free onto an empty
                                          class 1 and for one behind its tail, must differ by exactly 3 cycles
                                          (four push cycles against one)
+Miss stream rate                latency  on every slice in turn from reset, 160 one-unit WRITE misses and their
+                                         INVALIDATEs leave 160 frames in class 1; 150 more one-unit WRITE
+                                         misses into free ways then go back to back on port 0, each packet
+                                         offered on ``stream_in`` before its request, with the NoC ready in
+                                         every cycle and answering without added latency; the responses of
+                                         misses 20 and 140 must be at most 240 cycles apart (2 cycles a
+                                         miss), and so must their acceptances
 ==============================  =======  =====================================================================
 
 Each timing check was seen to fail on a copy of the RTL broken for it: a rebuild
@@ -220,6 +227,29 @@ ahead of the install). The miss latency and the end of a push were seen to
 fail on mutants of the seed-2 draws (section 8.1). The miss latency of 13
 cycles and the busy edges (12 and 9 on every slice) were measured on the
 design at 1.25 ns. At 1.111 ns the edges are 14 and 11.
+
+The miss stream rate is also run alone as ``+test=install_stream``, which is
+not in the run list because sign-off takes twelve runs at most. It fails on
+the RTL of commit d6b8327 at 2.35 cycles a miss on every slice of both
+steppings (responses 282 cycles apart, acceptances 278), at 1.25, 1.111 and
+1.13 ns and from the all-ones start. Each install holds one of the four
+install entries of its slice in the payload dispatch from its dispatch to its
+write response. A copy of that RTL with eight entries a slice
+(``INSTALL_DEPTH``) gives 2.00 in the same runs. The NoC model answers as
+AXI4 allows at its default settings: every ready high, each write response
+in the cycle after the last W beat and read data from the cycle after the AR
+handshake, which cycle stamps of the ports confirmed in the latency and
+install_stream runs.
+
+``stream_in`` takes a packet only while fewer than 16 packets wait for their
+install commands, and the slice takes the first 15 requests of the stream
+one a cycle. Of the 150 requests, 133 are therefore accepted before their
+packet is on ``stream_in``, on both steppings, with four or eight install
+entries. The interface specification (section 3) counts only the packets
+that wait for their requests, and the bench does not judge the difference.
+The run prints the count. It fails when ``stream_in`` shows no packet while
+one is left, when a cycle between the first and the last acceptance has no
+request, or when ``lookup0_rsp_ready`` is low.
 
 Once the probes were held to one clock phase (section 1.5), the rebuild hold
 was seen to fail again on both broken copies, the miss latency on mutant 100
@@ -281,9 +311,10 @@ Busy after an accepted rebuild  frames   the SLICE_STATUS read that follows the 
 ==============================  =======  =====================================================================
 
 The other cycle checks count between events of the core domain only (hit and
-miss latency, install rate, INSTALL among later READs, first ready cycle,
-burst order), and the AHB-Lite responses around resets are judged in time
-with graces in fabric cycles, so the phase does not enter them. The eviction
+miss latency, install rate, miss stream rate, INSTALL among later READs,
+first ready cycle, burst order), and the AHB-Lite responses around resets
+are judged in time with graces in fabric cycles, so the phase does not enter
+them. The eviction
 QOS case of ECO 2 releases the held write addresses after a STAGING read and
 requires only that the payload burst follow the release. The wait states of
 the registers run are printed and not judged.
@@ -332,7 +363,7 @@ Run                        Cycles   Covers
 ``+test=latency``          31,100   register reset values, RW and RO registers, REBUILD_s and INJECT_GO_s read as
                                     whole words, ERROR for wrong size, misaligned and unmapped accesses,
                                     back-to-back transfers, READ hit latency on both ports and all slices, miss
-                                    latency and the end of a push on every slice
+                                    latency, the end of a push and the miss stream rate on every slice
 ``+test=order``            27,500   DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
                                     write responses; WRITE after READ under slow reads; free and reuse of one frame
                                     under a held READ; packets ahead of their requests and STAGING; an INSTALL among
@@ -365,6 +396,15 @@ Run                        Cycles   Covers
                                     reserved bits, checked at a quiet point every 150 requests
 ``+test=random +seed=2``   24,000   as above with another seed
 =========================  =======  ===================================================================================
+
+The miss stream rate check (section 1.4) came later and lengthens the
+latency run to 46,559 cycles at 1.25 ns on a copy of the RTL with eight
+install entries a slice, where the run passes. On the RTL of commit d6b8327
+the run fails at cycle 45,777. Its CPU time, the least of five runs at a
+load of 2 to 4, rose from 0.99 to 1.66 s at 1.25 ns and from 1.08 to 1.70 s
+at 1.111 ns on stepping A, and from 1.12 to 1.56 s and from 1.11 to 1.62 s on
+stepping B. The instruction count of stepping A's run rose by 53% at 1.25 ns
+and 49% at 1.111 ns.
 
 The registers run was seen to fail, with the design's assertions off, on a
 copy of the RTL whose link target keeps its nibble count through a core reset
@@ -511,22 +551,36 @@ also fails on the beat count of a READ (49 beats streamed of 50).
 
 The runs print the figures in the following table.
 
-==================================  ============  ===================================================================
-Figure                              Run           Measurement
-==================================  ============  ===================================================================
-``hit_latency_cycles``              latency       the largest of eight READ hits, one per port and slice, each alone:
-                                                  rising edges from the one that accepts the request to the first one
-                                                  with ``rsp_valid``; the run fails above 11
-``payload_write_bytes_per_cycle``   workload      16 installs of 256 beats into free ways, NoC with no added latency
-                                                  and no back-pressure; 32 times the W beats between the beat at one
-                                                  eighth and the beat at seven eighths, over the cycles between them
-``payload_read_bytes_per_cycle``    workload      the same over ``stream_out`` beats of 16 READ hits of those blocks
-``slice_lookup_pct``                workload      LOOKUPS, WAIT_CYCLES and TAG_WRITES of every slice read at quiet
-                                                  points around 1,600 lookups, most to slice 2 from both ports, the
-                                                  second half to one set; 100 times LOOKUPS over WAIT_CYCLES less
-                                                  TAG_WRITES, for the slice with most lookups
-``cycles``                          every run     core cycles of the run
-==================================  ============  ===================================================================
+==================================  ================  ===================================================================
+Figure                              Run               Measurement
+==================================  ================  ===================================================================
+``hit_latency_cycles``              latency           the largest of eight READ hits, one per port and slice, each alone:
+                                                      rising edges from the one that accepts the request to the first one
+                                                      with ``rsp_valid``; the run fails above 11
+``payload_write_bytes_per_cycle``   workload          16 installs of 256 beats into free ways, NoC with no added latency
+                                                      and no back-pressure; 32 times the W beats between the beat at one
+                                                      eighth and the beat at seven eighths, over the cycles between them
+``payload_read_bytes_per_cycle``    workload          the same over ``stream_out`` beats of 16 READ hits of those blocks
+``slice_lookup_pct``                workload          LOOKUPS, WAIT_CYCLES and TAG_WRITES of every slice read at quiet
+                                                      points around 1,600 lookups, most to slice 2 from both ports, the
+                                                      second half to one set; 100 times LOOKUPS over WAIT_CYCLES less
+                                                      TAG_WRITES, for the slice with most lookups
+``free_way_miss_cycles``            latency,          the larger mean of the miss stream rate check (section 1.4), of
+                                    install_stream    responses and of acceptances, over the four slices; the run fails
+                                                      above 2.00
+``clean_victim_miss_cycles``        install_stream    320 one-unit WRITE misses to slice 2, four rounds over 80 sets that
+                                                      each hold four clean one-unit blocks, with 192 frames in class 1 and
+                                                      the NoC and ports as in the miss stream rate check; mean cycles
+                                                      between the responses of misses 100 and 300, after the free queue
+                                                      has filled; printed, not judged
+``cycles``                          every run         core cycles of the run
+==================================  ================  ===================================================================
+
+The clean-victim stream gives 4.50 cycles a miss on both steppings, with four
+or eight install entries, at 1.25, 1.111 and 1.13 ns. Its first 20 misses
+come 2.05 cycles apart and those from the 40th on 4.50 cycles apart, where
+the interface specification (section 2.5) gives near one miss every four
+cycles.
 
 The lookup-rate window uses one-beat blocks, and no more than a quarter of its
 lookups are READ hits. Heavier streams of small READ hits back up into the
