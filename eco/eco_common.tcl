@@ -40,6 +40,52 @@ proc eco_compare {block snapshot} {
 # =============================================================================
 # Port buffers
 # =============================================================================
+# A port buffer of stepping A goes with the old cone when every load that it
+# had is replaced, and the new gates would then load the port. Each input
+# port's buffer is recorded before the netlist is taken, as
+# {name master x y orient input output net}, and a buffer that went is put
+# back in its place on the same nets. Returns the names put back.
+proc eco_port_buffers {block} {
+    set buffers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set input [lindex [$net getITerms] 0]
+        set inst  [$input getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set buffers [$bterm getName] [list [$inst getName] [[$inst getMaster] getName] \
+                    {*}[$inst getLocation] [$inst getOrient] [[$input getMTerm] getName] \
+                    [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+            }
+        }
+    }
+    return $buffers
+}
+
+proc eco_restore_port_buffers {block buffers} {
+    set db [ord::get_db]
+    set restored {}
+    dict for {port entry} $buffers {
+        lassign $entry name master x y orient input output output_net
+        if {[$block findInst $name] ne "NULL"} continue
+        set net [[$block findBTerm $port] getNet]
+        if {$net eq "NULL"} continue
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm $input] connect $net
+        set driven [$block findNet $output_net]
+        if {$driven eq "NULL"} { set driven [odb::dbNet_create $block $output_net] }
+        [$inst findITerm $output] connect $driven
+        lappend restored $name
+    }
+    return $restored
+}
+
 # The cones come from synthesis, where a port drives its logic directly.
 # Stepping A buffers every input port, so a new gate on a port's net would
 # stand beside the buffer and load the port. Such inputs are moved to the

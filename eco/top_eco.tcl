@@ -25,8 +25,10 @@ global_route -start_incremental
 # =============================================================================
 # Stepping B logic
 # =============================================================================
+set port_buffers [eco_port_buffers $block]
 set changed [eco_take_netlist $::env(ECO_TARGET)]
 puts "eco: $changed nets with other pins"
+puts "eco: port buffers put back: [eco_restore_port_buffers $block $port_buffers]"
 
 lassign [eco_compare $block $stepping_a] added removed
 puts "eco: [llength $added] cells added, [llength $removed] removed"
