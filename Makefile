@@ -27,6 +27,7 @@ all: flow
 -include eco/eco.mk
 -include eco/layout.mk
 -include flow/handoff.mk
+-include flow/release.mk
 -include flow/signoff_checks.mk
 
 # -----------------------------------------------------------------------------
