@@ -432,7 +432,7 @@ and a rewrite needs its own tag write, and an install of ``b`` beats holds
 the write channel for ``b`` cycles. A stream of such installs therefore needs
 (9 + ``b``) / max(2, ``b``) entries, rounded up. That is 5 entries for
 installs of one beat, 6 for two beats, 4 for three or four and 2 for a whole
-unit, so six entries a slice keep every stream of installs at its rate. The
+unit, so with six entries a slice the entries limit no stream of installs. The
 free queues (four a slice) are the RTL's figure and are not derived from a
 loop.
 
