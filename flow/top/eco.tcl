@@ -39,6 +39,45 @@ set after [eco_mend_route]
 puts "eco: $after router markers left after the repair"
 
 # =============================================================================
+# Scan input repeaters into the slices
+# =============================================================================
+# A slice's timing model gives each pin its setup against the slice clock
+# pin, ahead of the slice's own clock tree. A path into a slice under the
+# crossing bound, which ignores clock latency, therefore gets that tree's
+# latency (about 200 ps at SS) as credit that flat timing does not give.
+# Only the scan inputs of the slice chains reach a slice that way, from the
+# scan_in ports timed on fab_clk, and flat timing missed two of them by up to
+# 16.9 ps (run top_route_021). Once the repairs are done, the repeaters
+# between each such port and its slice pin go to SLVT, which keeps their
+# footprints and wires.
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set swapped 0
+foreach slice [$block getInsts] {
+    if {![[$slice getMaster] isBlock]} continue
+    foreach iterm [$slice getITerms] {
+        if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            if {[regexp {^(\w+)_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] -> cell]} {
+                $driver swapMaster [$db findMaster ${cell}_ASAP7_75t_SL]
+                incr swapped
+            }
+            set net "NULL"
+            foreach pin [$driver getITerms] {
+                if {[$pin isInputSignal]} { set net [$pin getNet] }
+            }
+        }
+    }
+}
+puts "eco: $swapped scan input repeaters into the slices moved to SLVT"
+
+# =============================================================================
 # Report
 # =============================================================================
 extract_routed $rules
