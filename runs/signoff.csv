@@ -1,5 +1,6 @@
 name,figure,value
-cbc_slice,bench_cycles,37645
+cbc_slice,bench_cycles,37649
+cbc_slice,bench_free_way_miss_cycles,2
 cbc_slice,bench_hit_latency_cycles,10
 cbc_slice,bench_payload_read_bytes_per_cycle,32
 cbc_slice,bench_payload_write_bytes_per_cycle,32
@@ -11,12 +12,13 @@ cbc_slice,excepted_endpoints,0
 cbc_slice,exceptions,4
 cbc_slice,hold_slack_ns,0.012594
 cbc_slice,period_ns,1.25
-cbc_slice,power_mw,4.30752
+cbc_slice,power_mw,4.30742
 cbc_slice,setup_slack_ns,0.183902
 cbc_slice,synth_cells,22183
 cbc_slice,timed_endpoints,33980
 cbc_slice,wire_length_um,202633
-cbc_slice_b,bench_cycles,37795
+cbc_slice_b,bench_cycles,37797
+cbc_slice_b,bench_free_way_miss_cycles,2
 cbc_slice_b,bench_hit_latency_cycles,10
 cbc_slice_b,bench_payload_read_bytes_per_cycle,32
 cbc_slice_b,bench_payload_write_bytes_per_cycle,32
@@ -29,45 +31,47 @@ cbc_slice_b,excepted_endpoints,0
 cbc_slice_b,exceptions,4
 cbc_slice_b,hold_slack_ns,0.012594
 cbc_slice_b,period_ns,1.25
-cbc_slice_b,power_mw,4.30527
+cbc_slice_b,power_mw,4.30512
 cbc_slice_b,setup_slack_ns,0.183867
 cbc_slice_b,synth_cells,22098
 cbc_slice_b,timed_endpoints,33980
 cbc_slice_b,wire_length_um,202700
-cbc_top,bench_cycles,37645
+cbc_top,bench_cycles,37649
+cbc_top,bench_free_way_miss_cycles,2
 cbc_top,bench_hit_latency_cycles,10
 cbc_top,bench_payload_read_bytes_per_cycle,32
 cbc_top,bench_payload_write_bytes_per_cycle,32
 cbc_top,bench_slice_lookup_pct,100
-cbc_top,cell_area_um2,10403.6
+cbc_top,cell_area_um2,10813.4
 cbc_top,core_area_um2,100449
 cbc_top,die_area_um2,100449
 cbc_top,excepted_endpoints,788
 cbc_top,exceptions,11
-cbc_top,hold_slack_ns,0.010467
+cbc_top,hold_slack_ns,0.010912
 cbc_top,max_delays_ns,1.25
 cbc_top,period_ns,1.25
-cbc_top,power_mw,34.4643
-cbc_top,setup_slack_ns,0.004748
-cbc_top,synth_cells,40171
-cbc_top,timed_endpoints,63036
-cbc_top,wire_length_um,963155
-cbc_top_b,bench_cycles,37795
+cbc_top,power_mw,34.5746
+cbc_top,setup_slack_ns,0.023783
+cbc_top,synth_cells,41466
+cbc_top,timed_endpoints,64348
+cbc_top,wire_length_um,976604
+cbc_top_b,bench_cycles,37797
+cbc_top_b,bench_free_way_miss_cycles,2
 cbc_top_b,bench_hit_latency_cycles,10
 cbc_top_b,bench_payload_read_bytes_per_cycle,32
 cbc_top_b,bench_payload_write_bytes_per_cycle,32
 cbc_top_b,bench_slice_lookup_pct,100
-cbc_top_b,cell_area_um2,10410.6
+cbc_top_b,cell_area_um2,10819.9
 cbc_top_b,core_area_um2,100449
 cbc_top_b,die_area_um2,100449
-cbc_top_b,eco_moved_pct,0.0149531
+cbc_top_b,eco_moved_pct,0.0318056
 cbc_top_b,excepted_endpoints,788
 cbc_top_b,exceptions,11
-cbc_top_b,hold_slack_ns,0.009262
+cbc_top_b,hold_slack_ns,0.010912
 cbc_top_b,max_delays_ns,1.25
 cbc_top_b,period_ns,1.25
-cbc_top_b,power_mw,34.4076
-cbc_top_b,setup_slack_ns,0.004696
-cbc_top_b,synth_cells,40282
-cbc_top_b,timed_endpoints,63068
-cbc_top_b,wire_length_um,963622
+cbc_top_b,power_mw,34.5185
+cbc_top_b,setup_slack_ns,0.023852
+cbc_top_b,synth_cells,41708
+cbc_top_b,timed_endpoints,64380
+cbc_top_b,wire_length_um,977090
