@@ -248,7 +248,7 @@ The rates below assume the fastest NoC that AXI4 allows, which takes every
 address and data beat at once, gives each write response in the cycle after
 the last data beat and returns read data from the cycle after the address.
 The following table gives the rates of a stream of one-unit misses to one
-slice.
+slice, each with a packet of one beat.
 
 ==================================================  ==================
 Stream of one-unit misses                           Cycles per miss
@@ -260,8 +260,8 @@ frames                                              queue has room
 ==================================================  ==================
 
 In a longer stream in which every miss frees a frame, the free queue fills.
-The push engine then sets the pace, and the stream
-runs at 4.49 cycles a miss.
+The push engine then sets the pace, and the stream runs at 4.50 cycles a
+miss.
 
 READ and INVALIDATE commands go into the same queue when they leave S5,
 which is earlier than the install step, so those of later requests to other

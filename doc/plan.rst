@@ -453,7 +453,7 @@ Vt          LVT for flops and clock buffers, SLVT at most 32% of cells
 Layers      slice M1 to M6 with a third of M6 reserved; top M1 to M7 for
             signals, M8 and M9 for power; over a slice the top has M7 and
             the reserved M6 bands only (section 6.3)
-Cells       slice about 22,000; top 40,171 of its own (section 5.4)
+Cells       slice about 22,000; top 41,466 of its own (section 5.4)
 Channels    at most 12 um between slices
 IR drop     3% per rail, shared as 1% in the slice and 2% at the top
 ==========  ==================================================================
@@ -466,11 +466,10 @@ the SRAM clocks are gated when the macro is idle.
 5.4 Top size
 ------------
 
-The top's own cells at synthesis are 40,171, 14,433 of them registers, in the
-synthesis of release 1.1, from commit 293a848 (make flow), recorded as run
-``top_synth_002``. The RTL is unchanged since release 1.0. The netlist also
-contains the four slices and the eight staging SRAMs, 40,183 instances in
-all. The first estimate was 16,000 cells. The difference lies in the flop
+The top's own cells at synthesis are 41,466, 14,757 of them registers, in the
+synthesis of the RTL with six install entries a slice (make flow of commit
+8012e5f), recorded as run ``top_synth_003``. The netlist also contains the
+four slices and the eight staging SRAMs, 41,478 instances in all. The first estimate was 16,000 cells. The difference lies in the flop
 arrays of section 5.2 with their write and read logic, and in the 40
 statistics counters with their read multiplexer. No function is cut to meet
 the first estimate. Sign-off holds the synthesized cells to 48,000, 1.5 times
@@ -487,39 +486,31 @@ such net with a labelled cell stand in the last row.
 =======  ====================================  ======  =========  =================================
 Place    Unit                                  Cells   Registers  Largest array
 =======  ====================================  ======  =========  =================================
-west     Response collection (T2, T3, queues)  4,097   1,050      port response queues, 2 x 13 x 32
-west     Lookup router (T0, lanes, credits)    491     146        T0 registers, 2 x 65
-west     Ingress staging                       2,914   857        input and bus registers, 2 x 256
-west     Stream receiver                       3,323   1,897      receive buffer, 7 x 269
-west     Statistics counters                   5,655   1,353      counters, 40 x 32
-west     Register bridge                       448     97
-west     Register link initiators              723     215        read data registers, 5 x 32
-west     AHB-Lite slave, fabric reset          299     86
-channel  Channel stages                        554     533        bus registers, 256 and 269
+west     Response collection (T2, T3, queues)  4,075   1,050      port response queues, 2 x 13 x 32
+west     Lookup router (T0, lanes, credits)    493     146        T0 registers, 2 x 65
+west     Ingress staging                       2,925   857        input and bus registers, 2 x 256
+west     Stream receiver                       3,330   1,897      receive buffer, 7 x 269
+west     Statistics counters                   5,643   1,353      counters, 40 x 32
+west     Register bridge                       402     97
+west     Register link initiators              771     215        read data registers, 5 x 32
+west     AHB-Lite slave, fabric reset          304     86
+channel  Channel stages                        553     533        bus registers, 256 and 269
 centre   Core reset synchronizer               6       3
 centre   Register stage                        113     50
-east     Command arbiter                       1,331   761        input buffers, 4 x 2 x 80
-east     Payload dispatch                      9,802   3,177      command queues, 4 x 5 x 80
-east     Install receiver                      3,157   1,806      receive buffer, 7 x 256
+east     Command arbiter                       1,334   761        input buffers, 4 x 2 x 80
+east     Payload dispatch                      10,994  3,501      command queues, 4 x 5 x 80
+east     Install receiver                      3,158   1,806      receive buffer, 7 x 256
 east     Egress staging                        3,462   1,425      eviction buffer, 3 x 256
-east     NoC master                            2,351   628        write data register, 256
-east     Payload registers                     1,198   303
-east     Register link target                  176     43
-other    Port gates, ready register, ties      71      3
-all      **Total**                             40,171  14,433
+east     NoC master                            2,473   628        write data register, 256
+east     Payload registers                     1,188   303
+east     Register link target                  175     43
+other    Port gates, ready register, ties      67      3
+all      **Total**                             41,466  14,757
 =======  ====================================  ======  =========  =================================
 
-With the units on the sides of section 4.1, the west end holds 17,950 cells
-(5,701 registers) and the east end 21,477 (8,143 registers). The channel
-holds 554 cells and the die centre 119. Against the synthesis of run
-``top_route_010`` (38,335 cells, 13,469 registers), on the RTL before the
-revision of the slice interface, the revised RTL adds 1,836 cells and 964
-registers. The new registers lie in the units that the revision changes. The
-command arbiter gains its input buffers (656 registers), the register links
-add 215 at the initiators and 43 at the target, and ``u_reg_stage`` adds 50.
-The other units keep their register counts. The cells of those units move by
-at most 254 either way, a shift that the combinational split between
-neighbouring units can explain, and the moves were not traced further.
+With the units on the sides of section 4.1, the west end holds 17,943 cells
+(5,701 registers) and the east end 22,784 (8,467 registers). The channel
+holds 553 cells and the die centre 119.
 
 6. Floorplan
 ============
