@@ -17,7 +17,9 @@ reading added DR-13 to DR-15. The plan of the 900 MHz grade of stepping B
 (Kippen-CBC architecture plan, section 12) was read against the
 requirements, the credit loops, the cycle counts of the interface
 specification and the timing profile of release 1.2, which added DR-16 to
-DR-20. Each row gives the failing case, its severity, the fix now in the
+DR-20. A measurement of the rates of the interface specification, section
+2.5, against the arrays of payload dispatch added DR-21 and DR-22. Each row
+gives the failing case, its severity, the fix now in the
 specification or, for the grade, in its plan, and the test or run that
 covers it. A run that has not yet been made is marked "to be run".
 
@@ -236,6 +238,16 @@ plusargs, as in the verification plan.
      - A rule of no logic between any input pin and its flop would move the slice hash and the accept gate after T0, onto ``lane_valid``, which crosses the west column into a slice pin budgeted at 450 ps with +65.8 ps at 1.111 ns. The other way is a stage that makes the hit latency 11 and the idle-slice miss 14, against the 13 that the bench checks.
      - The registered boundary applies only to the three failing ready inputs and the ingress order queue write. The hash and the accept gate stay ahead of T0.
      - the grade's flat timing at 1.111 ns; ``test=latency`` of the fixed bench (10 and 13 cycles) on the grade (to be run)
+   * - DR-21
+     - high
+     - A stream of 150 one-unit WRITE misses of one beat to one slice, into free ways from a stocked class, with the fastest NoC, runs at 2.35 cycles a miss against 2. Dispatch holds each install entry from dispatch to the write response, a loop of 10 cycles for one beat, and has four a slice, so it carries one install every 2.5 cycles at most, and the slice's commands back up into its install step. Depths 5 and 6 hang, because the entry pointers wrap only at a power of two.
+     - Six install entries a slice, derived from the loop of 9 + b cycles for b beats (specification, section 5.2), with pointers that wrap at the last entry.
+     - ``test=latency`` (and ``test=install_stream``): the stream on every slice, 2.00 cycles a miss, fails at 2.35 on four entries (run ``top_route_021``)
+   * - DR-22
+     - medium
+     - The same stream with packets of two beats runs at 2.82 cycles a miss with six entries and 2.84 with five. Ingress staging's writer takes the bank first, and with two-beat packets arriving as they are read, the reader meets the writer in the same bank at the start of every packet, so both move two beats every three cycles, 21 bytes a cycle against 32.
+     - None in this release, which changes the install entries alone. The rates table of the interface specification, section 2.5, is stated for one-beat packets, and the case is listed as open in the README.
+     - a probe of the install stream with two-beat packets (run ``top_route_021``); no bench check yet
 
 2. Sound on review
 ==================
