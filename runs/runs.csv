@@ -119,3 +119,8 @@ top_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_top
 slice_b_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_slice_b,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.8% and 99.7%; mutants 30 of 30 and 20 of 20; bench_cycles 37795; 1222 s at -j 3
 top_b_bench_r13,2026-12-24,aabb845 (clean checkout; release 1.2 databases),cbc_top_b,sign-off design bench coverage mutants gatesim,,,,,,,,all five pass; coverage 99.6% and 99.3%; mutants 29 of 30 and 19 of 20 (survivors 15 and 93); bench_cycles 37795; 1767 s at -j 3
 mutants_s2_r13,2026-12-24,aabb845 (clean checkout),all four levels,sign-off mutants --seed 2,,,,,,,,slices 28 of 30 and 20 of 20 (survivors 0 and 10); tops 29 of 30 and 20 of 20 (survivor 4); 602 to 853 s at -j 3
+install_entries_001,2026-12-25,20d8871 and 6bf7563,both steppings,bench runs,,,,,,,,free-way stream of one-beat misses: 2.35 cycles a miss with four install entries (fails) and 2.00 with six; clean-victim stream 4.50; two-beat probe 2.82 with six and 2.84 with five entries
+top_synth_003,2026-12-25,8012e5f,cbc_top,synthesis,,,,,,,41466,six install entries a slice; 14757 registers; payload dispatch 10994 cells and 3501 registers (scripts/unit_cells.tcl); stepping B 41708 cells
+top_route_021a,2026-12-25,615b421,cbc_top,final and sign-off slack and electrical,1.4,0.0,11.0,0,0,10728.9,62088,flow SS +16.3 and FF hold +11.6 ps; port_buffers fails on stream_out_tready (a load moved in front of the port buffer by the setup repair of 5_2_cts_repair); not kept
+top_route_021,2026-12-25,f3a7df6,cbc_top,final and sign-off slack and electrical,7.8,0.0,10.9,0,0,10813.4,62882,port nets kept from the repairs; electrical 13 of 13; flow SS +15.7 and FF hold +11.3 ps
+eco_004,2026-12-25,54a2645 (layout of top_route_021),cbc_top_b,ECO 2 stage and sign-off slack and electrical,7.9,0.0,10.9,0,0,,,85 cells added (8 flops) and 20 removed; slack before the port buffer fix (q_top_b2); port_buffers fails there on ahb_haddr[0] ahb_haddr[1] ahb_hsize[2] and passes after it (q_top_b3)
