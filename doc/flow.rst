@@ -432,6 +432,11 @@ Stage           Work
 final, gds      Filler, layout checks, final database, GDS merge
 ==============  ==============================================================
 
+The repairs of 5_2, 5_3 and 6_1 run with the signal port nets set
+dont-touch, and the flag is cleared before each stage is saved. A setup
+repair otherwise moves a critical load of an input port in front of its
+port buffer, which sign-off's port buffer item refuses.
+
 12. Crossing groups
 ===================
 

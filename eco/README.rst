@@ -79,7 +79,9 @@ of stepping B reads ``signoff/cbc_slice_b.toml`` and ``signoff/cbc_top_b.toml``,
 which take the netlists and layouts of the ECO stages in ``eco/layout.mk``
 and the ``[frozen]`` exceptions that those stages write (run ``eco_003``).
 The ECO stages splice stepping B's cones into stepping A's routed database,
-move new gate inputs on a buffered input port behind its port buffer, place
+put back a port buffer of stepping A that the splice removed with the old
+cone (the top's stage), move new gate inputs on a buffered input port behind
+its port buffer, place
 the new cells beside their fan-in with stepping A's cells locked, put new
 flops on a neighbour's clock leaf and scan chain, and route only the touched
 nets.
