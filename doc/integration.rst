@@ -332,6 +332,34 @@ ready-pattern monitor
 Locked limits of the 900 MHz grade      none; no configuration uses them yet
 ======================================  =================================================================
 
+8.8 Changes since release 1.3
+-----------------------------
+
+Release 1.4 changes the top's RTL, so the top of both steppings was laid out
+again with the same floorplan, pins, macros, power grid and flow settings,
+and its hand-off views are new. The slices' databases and views of both
+steppings are byte for byte those of release 1.2. Release 1.2's own
+databases are rebuilt by ``make release-flow`` from its sign-off commit. The
+following table gives what changed.
+
+======================================  =================================================================
+Change                                  Effect on integration
+======================================  =================================================================
+Six install entries a slice in payload  a stream of one-unit misses of one beat to one slice runs at two
+dispatch (specification, section 5.2)   cycles a miss, as the interface specification, section 2.5,
+                                        states; the top's outline, pins and abstract are unchanged, and
+                                        its netlist, timing models, SPEF and GDS are new
+Minimum reset width (interface          each reset must stay low across four rising edges of both clocks,
+specification, section 1.2)             and a clock may stop in reset only after them
+Host rules H3 and H6 (section 2.7)      the host keeps a FILL and a WRITE or INVALIDATE of one block off
+                                        the two ports at once, and takes ``stream_out`` beats without
+                                        waiting for lookup responses
+Ring and region registers (section      RING_SIZE, RING_BASE, RING_DESC_BASE and REGION_BASE_s are
+6.2)                                    written only in the quiet state that the section gives
+Statements of sections 2.4 to 6.4       none on the design; open points of the specification are stated
+Top flow and ECO 2 stage                none; every port keeps its port buffer as its only load
+======================================  =================================================================
+
 9. Test
 =======
 
