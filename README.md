@@ -18,23 +18,19 @@ the design review, the protocol models, the verification plan and the flow.
 ## Targets and results
 
 Stepping A is the frozen design with the revised slice interface and top
-floorplan. Stepping B is stepping A's routed layout with ECO 1 in the slice
-and ECO 2 at the top (`eco/README.rst`). Every layout, timing, drop,
-power and verdict figure below comes from release 1.2 (`runs/release_003.rst`,
-"Release 1.2 sign-off from a clean checkout"), unless a row names another
-run: one `make signoff` on a clean checkout of commit 25ebb3a, which ran the
-sign-off of both levels of both steppings (runs slice_signoff_013,
-top_signoff_009, slice_b_signoff_003 and top_b_signoff_003), the project's
-checks (`make project-checks`) and the drop with 1.2 mW a SRAM of stepping A
-(`make ir-sram`, run ir_sram_003). Its databases are byte for byte those of
-releases 1.0 and 1.1, and its GDS files differ from them only in time
-stamps. Release 1.3 (`runs/release_004.rst`, "Release 1.3 bench checks from
-a clean checkout") changed only the bench and built the same databases byte
-for byte. The bench, coverage and mutant figures come from its function
-checks on a clean checkout of commit aabb845 (runs slice_bench_r13,
-top_bench_r13, slice_b_bench_r13 and top_b_bench_r13) and its seed-2 draws
-(`runs/mutants_004.rst`). Figures that rest on the typical-only SRAM models
-are estimates.
+floorplan, and from release 1.4 six install entries a slice in payload
+dispatch. Stepping B is stepping A's routed layout with ECO 1 in the slice
+and ECO 2 at the top (`eco/README.rst`). Every layout, timing, drop, power,
+bench, coverage and verdict figure below comes from release 1.4
+(`runs/release_005.rst`, "Release 1.4 sign-off"), unless a row names another
+run: the whole sign-off of both levels of both steppings on commit 8012e5f
+in the project's build after `make flow` (runs slice_signoff_014,
+top_signoff_010, slice_b_signoff_004 and top_b_signoff_004), the project's
+checks (`make project-checks`) and the drop with 1.2 mW a SRAM (`make
+ir-sram`). The tops of both steppings were laid out again for the six
+install entries (`runs/top_route_021.rst`); the slices' databases are byte
+for byte those of release 1.2. Figures that rest on the typical-only SRAM
+models are estimates.
 
 The following table gives the targets that sign-off judges.
 
@@ -43,28 +39,29 @@ The following table gives the targets that sign-off judges.
 | Slice setup at SS, 1.25 ns, 5% OCV | >= 0 | +183.9 ps | +183.9 ps |
 | Slice hold at FF | >= 0 | +12.6 ps | +12.6 ps |
 | Slice static IR drop, VDD and VSS | <= 1% (the slice's share of 3%) | 0.541%, 0.514% | 0.541%, 0.512% |
-| Slice DRC, LVS | no class beyond a stock block's | pass; five draws, 80 of 144 windows, no judged marker | pass; five draws, 80 of 144 windows, no judged marker |
+| Slice DRC, LVS | no class beyond a stock block's | pass; five draws on these same databases in releases 1.0 to 1.2, 80 of 144 windows, and the default draw again in this release, no judged marker | pass; as stepping A |
 | Slice verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Top setup at SS, func and shift | >= 0 | +4.7 ps, +86.7 ps | +4.7 ps, +86.7 ps |
-| Top hold at FF, TT and SS | >= 0 | +10.5, +15.2, +26.8 ps | +9.3, +15.2, +26.8 ps |
-| Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.655%, 1.131% | 0.653%, 1.127% |
+| Top setup at SS, func and shift | >= 0 | +7.8 ps, +63.0 ps | B_SETUP |
+| Top hold at FF, TT and SS | >= 0 | +10.9, +17.8, +29.6 ps | B_HOLD |
+| Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.760%, 0.995% | B_IR |
 | Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 2.06% (slice 0.541% and 0.514%, top 0.871% and 1.543%; `make ir-sram`, run ir_sram_003) | VDD 1.41%, VSS 2.07% (slice 0.541% and 0.512%, top 0.871% and 1.556%; `make ir-sram-b`, run ir_sram_002 on the same databases) |
 | Top routing, LVS shorts and opens | none | 0, 0, 0 | 0, 0, 0 |
-| Top DRC | no class beyond a stock block's | pass; five draws, 469 of 1,066 windows, no judged marker | pass; five draws, 469 of 1,066 windows, no judged marker (seeds 4 and 5: runs drc_top_b_s4, drc_top_b_s5) |
+| Top DRC | no class beyond a stock block's | pass; the default draw, 214 of 1,066 windows, no judged marker (other draws were not run on this layout) | B_DRC |
 | Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | open (`tool:` row); `make well-taps` passes |
 | Top slew, capacitance, port buffers | within the limits | pass | pass |
-| Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only; 28 checks pass) | SIGNOFF OPEN (lvs wells only; 29 checks pass) |
+| Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only; 28 checks pass) | B_VERDICT |
 | Clocks: core 800 MHz, `fab_clk` 400 MHz asynchronous to core, scan shift 100 MHz | as stated | 1.25 ns and 2.5 ns in func, both 10 ns in shift; the crossings between them pass | as stepping A |
 | Port budgets: streams 500 ps, lookup 560 ps, NoC 625 ps, AHB-Lite 1.1 ns | no easier than stated, and met | `sdc` passes; worst port slack at SS in flat timing (setup, worst of inputs and outputs): streams +23.8 ps, lookup +36.3 ps, NoC +90.1 ps, AHB-Lite +686.1 ps; hold at FF +11.1 ps or more | `sdc` passes; streams +24.6 ps, lookup +37.1 ps, NoC +91.0 ps, AHB-Lite +683.5 ps |
 | Uncertainty | setup 38 ps, hold 8 ps | `sdc` passes in both modes, on both clocks | as stepping A |
 | Frozen layout against stepping A | `[frozen]` judged | - | pass at both levels |
 | ECO netlist equal to patched RTL | proved | - | both levels proved (`equiv` of both sign-offs) |
-| Top own cells at synthesis | planned by unit (plan, section 5.4) | 40,171 | 40,282 |
+| Top own cells at synthesis | planned by unit (plan, section 5.4) | 41,466 | 41,708 |
 | Outlines (frozen) | slice 119.016 x 119.340 um, top 400.896 x 250.560 um | met (die-area goals pass) | unchanged |
 | Hit latency without contention | <= 11 cycles | 10 | 10 |
+| Stream of one-beat one-unit misses to one slice, into free ways | 2 cycles a miss (interface specification, section 2.5) | 2.00 on every slice (`bench_free_way_miss_cycles`) | 2.00 |
 | Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | 32.00 and 32.00 |
-| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% (run top_bench_r13) | 99.6% and 99.3% (run top_b_bench_r13) |
-| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95%; seed 2: slice 93.3% and 100%, top 96.7% and 100% (release 1.3 bench, `runs/mutants_004.rst`) | slice 100% and 100%, top 96.7% and 95%; seed 2: slice 93.3% and 100%, top 96.7% and 100% (`runs/mutants_004.rst`) |
+| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | B_COV |
+| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93, verification plan, section 8.2); seed 2 on the release 1.3 bench: slice 93.3% and 100%, top 96.7% and 100% (`runs/mutants_004.rst`) | B_MUT |
 
 The following table gives the targets that the project's own checks and
 benches measure, because sign-off does not.
@@ -94,8 +91,10 @@ benches measure, because sign-off does not.
 RTL freeze was declared on `rtl/` as of commit 107ffd7. Since then the RTL
 has changed only for reasons from reports: the serial register links with a
 die-centre stage (spine count, run top_route_010), the arbiter's input
-buffers (setup miss of top_signoff_004) and two more top scan chains (chain
-length). The outlines stay frozen at 119.016 x 119.340 um for the slice and
+buffers (setup miss of top_signoff_004), two more top scan chains (chain
+length) and, in release 1.4, six install entries a slice in payload dispatch
+(a miss stream slower than the interface specification's rate, run
+install_entries_001). The outlines stay frozen at 119.016 x 119.340 um for the slice and
 400.896 x 250.560 um for the top, and the locked limits carry them as
 die-area goals.
 
@@ -108,36 +107,55 @@ Not signed off, with every miss listed in `signoff/pending`:
   among them on the slice's PASS, and no other sign-off item is pending. The
   LVS wells item of the sign-off command counts 1,488 n-wells without a tap,
   all in the two copies of the east column, while the west copies with the
-  same layout pass; it was run again on releases 1.1, 1.2 and 1.3 and named
-  the same places. It stays open as a fault of the command (`tool:` row), and
+  same layout pass; it was run again on releases 1.1, 1.2, 1.3 and on the
+  new tops of release 1.4, and named the same places. It stays open as a fault of the command (`tool:` row), and
   `make well-taps`, which reads the merged GDS flat, finds a tap in every
   one of its 2,872 n-wells.
-- The spine carries 388 routed wires at its west end (x = 76.0 um) against
-  300, and six of eight bands are 0.7 to 6.8 points over 70% beside the
-  channel (`make spine-count-final`). At the west end the spine and the four
-  bands together are over their budget, so only fewer signals across that
-  cut, a change of the plan, can close it. Three attempts are recorded for
-  each (top_route_016, top_route_019, top_route_020); the last closed every
-  band but raised the spine to 410 and was not taken into stepping A.
+- The spine carries 386 routed wires at its west end (x = 75.6 um) against
+  300, and six of eight bands are 0.4 to 4.6 points over 70% beside the
+  channel (`make spine-count-final`, run top_route_021). At the west end the
+  spine and the four bands together are over their budget, so only fewer
+  signals across that cut, a change of the plan, can close it. Three
+  attempts on the release 1.2 layout are recorded for each (top_route_016,
+  top_route_019, top_route_020); the last closed every band but raised the
+  spine to 410 and was not taken into stepping A.
 - ECO approval material: the fragmentation traces show best fit with 507
   allocation failures against stepping A's 502 on the same workload, and
   the AWQOS trace is built by the bench (eco/README.rst, section 4). Both
   ECOs await their approvals.
-- Checks that sample: sign-off's DRC draws windows. Five draws (the default
-  and `--seed` 2 to 5) cover 80 of the slice's 144 windows and 469 of the
-  top's 1,066 in each stepping. No draw found a judged marker, and the rest
-  of each die was not drawn. The
-  top's DRC does not draw the pins of the SRAMs inside a slice copy, which
-  the slice's own DRC checks. Stepping B's slice has eight markers of a
-  rule that stock blocks break too (LIG.LISD.S.7) beside ECO 1's two tie
-  cells, which sign-off does not judge.
+- Checks that sample: sign-off's DRC draws windows. On the slices, whose
+  databases are those of release 1.2, five draws (the default and `--seed`
+  2 to 5) cover 80 of the 144 windows. On the new tops only the default draw
+  ran, 214 of the 1,066 windows; the four other draws of release 1.2 were on
+  the old layout. No draw found a judged marker, and the rest of each die
+  was not drawn. The top's DRC does not draw the pins of the SRAMs inside a
+  slice copy, which the slice's own DRC checks. Stepping B's slice has eight
+  markers of a rule that stock blocks break too (LIG.LISD.S.7) beside ECO
+  1's two tie cells, which sign-off does not judge.
 - Mutants: every reachable survivor of the draws has a check that fails on
   it; the three left in the draws cannot be reached (doc/verification.rst,
   section 8.2).
-- Bench run time: stepping B's twelve sign-off runs at the grade's 1.111 ns
-  take 29.5 to 30.2 s of CPU time at a light load and 39.7 s at a load of 6,
-  within the 40 s that sign-off advises, but 40.9 s when started eight at a
-  time (`runs/release_004.rst`, section 2).
+- Bench run time: the miss stream check lengthens the latency run to 46,559
+  cycles. Stepping B's thirteen runs of its run list at the grade's 1.111 ns
+  took 25.4 s of CPU time together at a load of 12 on this machine, within
+  the 40 s that sign-off advises; the release 1.3 figures (29.5 to 40.9 s)
+  were taken on another machine of the same kind.
+- Miss streams with larger packets: a stream of one-unit misses with
+  two-beat packets into free ways runs at 2.82 cycles a miss (probe, not a
+  bench check; `runs/install_entries_001.rst`), held by ingress staging,
+  whose writer and reader meet in the same bank at the start of every
+  packet, and not by the install entries. The rates table of the interface
+  specification, section 2.5, is stated for one-beat packets (design review
+  DR-22). The miss stream check itself has no margin: one lost cycle in 120
+  misses fails it.
+- Open points of the specification found while it was revised: the lookup
+  rate formula of section 6.3 counts tag writes made while nothing waited,
+  so it reads high in light traffic; the error weight of INJECT_HI_s and
+  INJECT_LO_s is registered one cycle after the mask, so a tag write in the
+  cycle after a mask write uses the new mask with the old weight; the bench
+  does not cover host rules H6 and the two-port part of H3, nor the minimum
+  reset width of section 1.2; an RTL comment in `cbc_top.sv` on valids held
+  low while the clock is stopped holds only under that minimum width.
 - Bench checks that hold at any core period: the rebuild hold and the end of
   a push run at the one clock phase that each check's first probe finds, so
   other phases of a period are not tried (`runs/phase_runs_001.rst`). A
@@ -146,8 +164,11 @@ Not signed off, with every miss listed in `signoff/pending`:
   likely to hit for 8 bits or more. The ready-pattern counts are printed and not
   judged.
 - Stepping B's drop with 1.2 mW a SRAM (`make ir-sram-b`) is not part of
-  `make signoff` and ran on the release 1.1 databases, which are byte for
-  byte these.
+  `make signoff`. B_IRSRAM
+- Released steppings: `make flow` builds the tops with six install entries.
+  Release 1.2's databases are rebuilt by `make release-flow`, which clones
+  commit 25ebb3a, runs its flow and compares 180 files with
+  `runs/release_1.2.sha256`. RELFLOW
 
 ## Releases
 
