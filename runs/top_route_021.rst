@@ -64,7 +64,48 @@ its place, on the same nets, before it moves the new inputs (commit
 ``q_top_b3`` passes electrical (13 of 13). The ECO adds 85 cells, 8 of them
 flops, and removes 20.
 
-4. Figures
+4. Flat timing: scan inputs into the slices
+===========================================
+
+Flat timing of the second layout (``make flat-timing``) missed on two paths
+at SS, in both modes, while the top's own timing passed them.
+
+.. code-block:: text
+
+   Startpoint: scan_in[34] (input port clocked by fab_clk)
+   Endpoint: u_slice1/u_command_queue.g_slot[3].value[14]$_DFF_P_
+      1250.3   data arrival time
+      1233.4   data required time   (max_delay 1250, setup 16.6)
+       -16.9   slack (VIOLATED)
+   scan_in[32] to u_slice1/u_command_queue.g_slot[3].value[19]: -1.9
+
+Both run under the crossing bound (1,250 ps, clock latency ignored) from a
+scan_in port timed on fab_clk into a slice chain. The top's run with the
+slice's timing model gave the same path +182 ps to ``u_slice1/scan_in[8]``,
+because the model's setup at the pin (-71.7 ps) is taken against the slice
+clock pin and so carries the slice's clock latency, about 200 ps at SS, as
+credit that flat timing does not give. The scan inputs of the slice chains
+are the only paths into a slice under that bound. The ECO stage of the top
+now moves the repeaters between those ports and their slice pins to SLVT
+once its repairs are done (100 cells, commit e4441d4), which keeps their
+footprints and wires. A trial on the final database first gave the figures
+below, and the flow then gave the same.
+
+==================================  ============  ============
+Flat timing, stepping A             Before        After
+==================================  ============  ============
+SS setup, func                      -16.9 ps      +25.0 ps
+SS setup, shift                     -16.9 ps      +51.0 ps
+FF hold, func and shift             +11.3 ps      +11.3 ps
+Top SLVT share (final report)       4.5%          4.5%
+==================================  ============  ============
+
+Stepping B gives +25.7 ps, +50.5 ps and +11.3 ps after the change. A first
+try that swapped the repeaters ahead of the stage's repairs left 73 swapped
+and two paths at -24.1 and -0.8 ps, because the repairs then sized the
+scan inputs' first buffers down; it was not kept.
+
+5. Figures
 ==========
 
 The following table gives the figures of the layouts. The flow's figures
