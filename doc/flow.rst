@@ -428,7 +428,8 @@ Stage           Work
 5_1 to 5_3      Clock tree, setup repair on the tree, hold repair at SS and FF
 6_1_grt         Global route with the spine and band capacities, repair
 6_2_route       Detailed route
-6_3_eco         Repair on extracted parasitics, touched nets routed again
+6_3_eco         Repair on extracted parasitics, touched nets routed again,
+                scan input repeaters into the slices moved to SLVT
 final, gds      Filler, layout checks, final database, GDS merge
 ==============  ==============================================================
 
@@ -436,6 +437,14 @@ The repairs of 5_2, 5_3 and 6_1 run with the signal port nets set
 dont-touch, and the flag is cleared before each stage is saved. A setup
 repair otherwise moves a critical load of an input port in front of its
 port buffer, which sign-off's port buffer item refuses.
+
+A slice's timing model gives each pin its setup against the slice clock
+pin, so a path into a slice under the crossing bound, which ignores clock
+latency, gets the slice's clock tree latency as credit that flat timing
+does not give. The scan inputs of the slice chains, from the scan_in ports
+timed on fab_clk, are the only such paths, and 6_3_eco moves their
+repeaters to SLVT once its repairs are done. Flat timing (``make
+flat-timing``) judges them.
 
 12. Crossing groups
 ===================

@@ -124,3 +124,5 @@ top_synth_003,2026-12-25,8012e5f,cbc_top,synthesis,,,,,,,41466,six install entri
 top_route_021a,2026-12-25,615b421,cbc_top,final and sign-off slack and electrical,1.4,0.0,11.0,0,0,10728.9,62088,flow SS +16.3 and FF hold +11.6 ps; port_buffers fails on stream_out_tready (a load moved in front of the port buffer by the setup repair of 5_2_cts_repair); not kept
 top_route_021,2026-12-25,f3a7df6,cbc_top,final and sign-off slack and electrical,7.8,0.0,10.9,0,0,10813.4,62882,port nets kept from the repairs; electrical 13 of 13; flow SS +15.7 and FF hold +11.3 ps
 eco_004,2026-12-25,54a2645 (layout of top_route_021),cbc_top_b,ECO 2 stage and sign-off slack and electrical,7.9,0.0,10.9,0,0,,,85 cells added (8 flops) and 20 removed; slack before the port buffer fix (q_top_b2); port_buffers fails there on ahb_haddr[0] ahb_haddr[1] ahb_hsize[2] and passes after it (q_top_b3)
+flat_008,2026-12-25,f3a7df6 (layout of top_route_021 before the SLVT repeaters),flat cbc_top with cbc_slice,flat timing SS and FF,-16.9,-18.8,11.3,,,,,scan_in[34] and scan_in[32] into u_slice1 chains under the crossing bound miss by 16.9 and 1.9 ps in both modes; the top's own timing passes them by over 180 ps (slice model credit of its clock latency)
+flat_009,2026-12-25,e4441d4 (top_route_021 with its scan input repeaters at SLVT),flat cbc_top and cbc_top_b with cbc_slice,flat timing SS and FF,25.0,0.0,11.3,,,,,stepping A SS setup +25.0 (shift +51.0) and FF hold +11.3 ps; stepping B +25.7 (+50.5) and +11.3 ps; 100 repeaters moved to SLVT
