@@ -248,11 +248,10 @@ Manifest        make         a view that is missing or empty, a file that no vie
 
 A routed netlist leaves a driver unannotated where its net has no wire,
 which is the case only for an output that drives nothing. In the hand-off of
-both steppings from the databases of release 1.0 (runs ``top_route_018`` and
-``eco_003``, ``make BUILD=build/final handoff handoff-b`` on commit dc5df69),
-every check passed, and the unannotated drivers were 144 in the slice and 28
-at the top, all of them the unused inverted carry output (CON) of a full
-adder.
+both steppings from the databases of release 1.4 (``make handoff handoff-b
+FLOW_THREADS=4`` on commit e4441d4), every check passed, and the unannotated
+drivers were 144 in the slice and 32 at the top, all of them unused outputs
+of a full adder (the inverted carry CON, and at the top one sum SN).
 
 8.4 Open items
 --------------

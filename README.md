@@ -51,7 +51,7 @@ The following table gives the targets that sign-off judges.
 | Top slew, capacitance, port buffers | within the limits | pass | pass |
 | Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only; 28 checks pass) | B_VERDICT |
 | Clocks: core 800 MHz, `fab_clk` 400 MHz asynchronous to core, scan shift 100 MHz | as stated | 1.25 ns and 2.5 ns in func, both 10 ns in shift; the crossings between them pass | as stepping A |
-| Port budgets: streams 500 ps, lookup 560 ps, NoC 625 ps, AHB-Lite 1.1 ns | no easier than stated, and met | `sdc` passes; worst port slack at SS in flat timing (setup, worst of inputs and outputs): streams +23.8 ps, lookup +36.3 ps, NoC +90.1 ps, AHB-Lite +686.1 ps; hold at FF +11.1 ps or more | `sdc` passes; streams +24.6 ps, lookup +37.1 ps, NoC +91.0 ps, AHB-Lite +683.5 ps |
+| Port budgets: streams 500 ps, lookup 560 ps, NoC 625 ps, AHB-Lite 1.1 ns | no easier than stated, and met | `sdc` passes; worst port slack at SS in flat timing (setup, worst of inputs and outputs): streams +70.4 ps, lookup +25.0 ps, NoC +79.1 ps, AHB-Lite +644.2 ps; hold at FF +13.3 ps or more | `sdc` passes; streams +66.3 ps, lookup +25.7 ps, NoC +79.8 ps, AHB-Lite +643.8 ps; hold at FF +13.1 ps or more |
 | Uncertainty | setup 38 ps, hold 8 ps | `sdc` passes in both modes, on both clocks | as stepping A |
 | Frozen layout against stepping A | `[frozen]` judged | - | pass at both levels |
 | ECO netlist equal to patched RTL | proved | - | both levels proved (`equiv` of both sign-offs) |
@@ -68,22 +68,22 @@ benches measure, because sign-off does not.
 
 | Target (specification) | Required | Stepping A | Stepping B | Check |
 |---|---|---|---|---|
-| Flat timing, SS setup and FF hold, func and shift | >= 0 | SS setup +23.8 ps (shift +72.2), FF hold +8.5 ps in both modes | SS setup +24.6 ps (shift +72.1), FF hold +8.5 ps in both modes | `make flat-timing`, `flat-timing-b` |
-| SLVT share of the final cells, slice and top | <= 32% | 1.4% (478 of 33,694), 5.4% (3,252 of 60,188) | 1.4% (478 of 33,705), 5.4% (3,252 of 60,260) | `make floorplan-check-final`, `floorplan-check-b` |
+| Flat timing, SS setup and FF hold, func and shift | >= 0 | SS setup +25.0 ps (shift +51.0), FF hold +11.3 ps in both modes, with the scan input repeaters into the slices at SLVT (`runs/top_route_021.rst`, section 4) | SS setup +25.7 ps (shift +50.5), FF hold +11.3 ps in both modes | `make flat-timing`, `flat-timing-b` |
+| SLVT share of the final cells, slice and top | <= 32% | 1.4% (478 of 33,694), 4.5% (2,833 of 62,882) | 1.4% (478 of 33,705), 4.5% (2,833 of 62,947) | `make floorplan-check-final`, `floorplan-check-b` |
 | Slice lookup acceptance | one a cycle, less one a tag write | a lookup in 100% of the busiest slice's cycles not taken by a tag write (`slice_lookup_pct`) | 100% | workload run of sign-off's bench and `make test` |
 | Class pop, and the split's added cycle | one frame every two cycles; a split adds one | 2 cycles, 1 cycle | 2 cycles, 1 cycle | `make alloc-cycles`, `alloc-cycles-b` (`runs/alloc_cycles_001.rst`) |
 | Class head update after its link read | in the next cycle | 1 cycle; head-update paths +240.1 ps (class search) and +305.8 ps (class registers) at SS | 1 cycle; +182.4 ps and +305.8 ps | `alloc-cycles`; the slice views' ECO 1 provision report |
-| Full scan, chain length | every flop but the reset synchronizers on a chain, <= 1,000 flops a chain | slice 8,082 of 8,082 scan flops on 9 chains (longest 898), top 14,427 of 14,427 on 53 (longest 897); every chain shifts | slice as A, top 14,435 of 14,435 (longest 898); every chain shifts | floorplan check, `make scan-shift`, `slice-b-scan-shift`, `top-b-scan-shift` |
+| Full scan, chain length | every flop but the reset synchronizers on a chain, <= 1,000 flops a chain | slice 8,082 of 8,082 scan flops on 9 chains (longest 898), top 14,751 of 14,751 on 53 (longest 917); every chain shifts | slice as A, top 14,759 of 14,759 (longest 920); every chain shifts | floorplan check, `make scan-shift`, `slice-b-scan-shift`, `top-b-scan-shift` |
 | Clock gating | clock gates with a scan test enable | 112 clock gates in each slice and 168 at the top, each behind the clock gate wrapper with `scan_en` on its test enable (plan, section 7) | as stepping A | final netlists; sign-off times them (`slack`, gating) |
 | Slice start utilization | 46% | 45.8% of the synthesized cells (plan, section 9); 56.2% placed, within 44 to 58% | stepping A's placement (`[frozen]`) | `make floorplan-check` |
 | Channels between slices | <= 12 um | spine and channel 11.880 um | as stepping A | floorplan check |
 | Port sides | streams, lookup west, NoC east, AHB-Lite north; slice pins facing the spine | 1,640 top ports on their edges, 295 slice ports on the south edge | as stepping A | floorplan check |
 | Slice M6 left for the top | a third of the tracks | two bands of 19.904 um, 33.4% of the slice height | as stepping A | `make abstract-check`, `abstract-check-b` |
 | Four-state reset | no control output unknown after reset | pass | pass | `make reset-xcheck`, `reset-xcheck-b` |
-| Spine wires at any cut (routed) | <= 300 | 388 at x = 76.0 um, 82 at the centre (open) | as stepping A | `make spine-count-final`, `spine-count-b` |
-| Band tracks in use | <= 70% | 66.8 to 76.8% (open on 6 of 8 bands) | as stepping A | as above |
+| Spine wires at any cut (routed) | <= 300 | 386 at x = 75.6 um, 92 at the centre (open) | 386 at x = 75.6 um (open) | `make spine-count-final`, `spine-count-b` |
+| Band tracks in use | <= 70% | 67.1 to 74.6% (open on 6 of 8 bands) | as stepping A | as above |
 | Every n-well tapped, merged GDS | a tap in each | 380 of 380 (slice), 2,872 of 2,872 (top) | as stepping A | `make well-taps`, `well-taps-b` |
-| ECO gates, flops, instances moved | <= 150, <= 10, <= 1% | - | slice 22, 0, 0.03%; top 81, 8, 0.01% | `make slice-b-bounds`, `top-b-bounds` |
+| ECO gates, flops, instances moved | <= 150, <= 10, <= 1% | - | slice 22, 0, 0.03%; top 85, 8, 0.03% (three port buffers put back in place, `runs/top_route_021.rst`) | `make slice-b-bounds`, `top-b-bounds` |
 | ECO flops on existing clock leaves and scan chains | required | - | the ECO stage puts the 8 flops of ECO 2 on the clock leaf nets and scan chains of neighbouring flops (`eco/README.rst`); the frozen clock tree passes and every chain shifts | `frozen`, `top-b-scan-shift` |
 
 ## RTL freeze and outlines
