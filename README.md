@@ -23,8 +23,9 @@ dispatch. Stepping B is stepping A's routed layout with ECO 1 in the slice
 and ECO 2 at the top (`eco/README.rst`). Every layout, timing, drop, power,
 bench, coverage and verdict figure below comes from release 1.4
 (`runs/release_005.rst`, "Release 1.4 sign-off"), unless a row names another
-run: the whole sign-off of both levels of both steppings on commit 8012e5f
-in the project's build after `make flow` (runs slice_signoff_014,
+run: the whole sign-off of both levels of both steppings, the slices on
+commit 8012e5f and the tops on commit e4441d4, in the project's build after
+`make flow` (runs slice_signoff_014,
 top_signoff_010, slice_b_signoff_004 and top_b_signoff_004), the project's
 checks (`make project-checks`) and the drop with 1.2 mW a SRAM (`make
 ir-sram`). The tops of both steppings were laid out again for the six
@@ -41,10 +42,10 @@ The following table gives the targets that sign-off judges.
 | Slice static IR drop, VDD and VSS | <= 1% (the slice's share of 3%) | 0.541%, 0.514% | 0.541%, 0.512% |
 | Slice DRC, LVS | no class beyond a stock block's | pass; five draws on these same databases in releases 1.0 to 1.2, 80 of 144 windows, and the default draw again in this release, no judged marker | pass; as stepping A |
 | Slice verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Top setup at SS, func and shift | >= 0 | +7.8 ps, +63.0 ps | B_SETUP |
+| Top setup at SS, func and shift | >= 0 | +23.8 ps, +63.0 ps | B_SETUP |
 | Top hold at FF, TT and SS | >= 0 | +10.9, +17.8, +29.6 ps | B_HOLD |
 | Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.760%, 0.995% | B_IR |
-| Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 2.06% (slice 0.541% and 0.514%, top 0.871% and 1.543%; `make ir-sram`, run ir_sram_003) | VDD 1.41%, VSS 2.07% (slice 0.541% and 0.512%, top 0.871% and 1.556%; `make ir-sram-b`, run ir_sram_002 on the same databases) |
+| Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 1.91% (slice 0.541% and 0.514%, top 0.871% and 1.394%; `make ir-sram`, run ir_sram_004) | VDD 1.41%, VSS 2.07% (slice 0.541% and 0.512%, top 0.871% and 1.556%; `make ir-sram-b`, run ir_sram_002 on the same databases) |
 | Top routing, LVS shorts and opens | none | 0, 0, 0 | 0, 0, 0 |
 | Top DRC | no class beyond a stock block's | pass; the default draw, 214 of 1,066 windows, no judged marker (other draws were not run on this layout) | B_DRC |
 | Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | open (`tool:` row); `make well-taps` passes |
@@ -92,10 +93,10 @@ RTL freeze was declared on `rtl/` as of commit 107ffd7. Since then the RTL
 has changed only for reasons from reports: the serial register links with a
 die-centre stage (spine count, run top_route_010), the arbiter's input
 buffers (setup miss of top_signoff_004), two more top scan chains (chain
-length) and, in release 1.4, six install entries a slice in payload dispatch
-(a miss stream slower than the interface specification's rate, run
-install_entries_001). The outlines stay frozen at 119.016 x 119.340 um for the slice and
-400.896 x 250.560 um for the top, and the locked limits carry them as
+length) and, in release 1.4, six install entries a slice in payload
+dispatch (a miss stream slower than the interface specification's rate,
+run install_entries_001). The outlines stay frozen at 119.016 x 119.340 um
+for the slice and 400.896 x 250.560 um for the top, and the locked limits carry them as
 die-area goals.
 
 ## Status
@@ -108,7 +109,8 @@ Not signed off, with every miss listed in `signoff/pending`:
   LVS wells item of the sign-off command counts 1,488 n-wells without a tap,
   all in the two copies of the east column, while the west copies with the
   same layout pass; it was run again on releases 1.1, 1.2, 1.3 and on the
-  new tops of release 1.4, and named the same places. It stays open as a fault of the command (`tool:` row), and
+  new tops of release 1.4, and named the same places. It stays open as a
+  fault of the command (`tool:` row), and
   `make well-taps`, which reads the merged GDS flat, finds a tap in every
   one of its 2,872 n-wells.
 - The spine carries 386 routed wires at its west end (x = 75.6 um) against
@@ -183,6 +185,23 @@ them, so the table names the commits.
 | 1.1 | 8debcee | `runs/release_002.rst`, "Release 1.1 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
 | 1.2 | 25ebb3a | `runs/release_003.rst`, "Release 1.2 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; `--release`: `cbc_slice_b` PASS, `cbc_top_b` FAIL on the wells row |
 | 1.3 | 25ebb3a; function checks on aabb845 | `runs/release_004.rst`, "Release 1.3 bench checks from a clean checkout" | databases byte for byte release 1.2's; design, bench, coverage, mutants and gatesim pass at every level of both steppings; release 1.2's verdicts stand |
+| 1.4 | whole sign-offs level by level: slices on 8012e5f, tops on e4441d4 | `runs/release_005.rst`, "Release 1.4 sign-off" | six install entries a slice, tops laid out again; slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
+
+Release 1.4 gives payload dispatch six install entries a slice, sized from
+their loop (plan, section 5.2), so that a stream of one-unit misses of one
+beat to one slice runs at the two cycles a miss of the interface
+specification, section 2.5, where four entries gave 2.35. The latency run
+checks the stream on every slice. The tops of both steppings were laid out
+again from synthesis with the same floorplan and settings. The top flow now
+keeps the port nets from its repairs and moves the scan input repeaters into
+the slices to SLVT, and the ECO 2 stage puts back a port buffer that the
+splice removed. The slices' databases are byte for byte release 1.2's, and
+`make release-flow` rebuilds release 1.2 from its commit. The interface
+specification and the plan also state the minimum reset width, host rules
+H3 and H6, when the ring and region registers may be written, and the open
+points of their sections 2.4 to 6.4. Each level was signed off by a whole
+run with `--record` in the project's build, and no `make signoff` from a
+clean checkout was run.
 
 Release 1.3 changes no RTL, constraint or layout stage and fixes the bench
 for the 900 MHz grade of stepping B, which will run it unchanged at
@@ -230,6 +249,7 @@ the scan shift. Other targets:
 | `make ir-sram-b` | the same for stepping B, outside `make signoff` |
 | `make project-checks` | the project's checks of both steppings (`flow/signoff_checks.mk`), each run after any failure, with a summary in `build/checks/project/` |
 | `make handoff`, `make handoff-b` | the hand-off views of each stepping (doc/integration.rst, section 8) |
+| `make release-flow` | release 1.2's databases rebuilt from its sign-off commit and compared with `runs/release_1.2.sha256` |
 | `make spine-count` | spine and band wire counts of the globally routed top |
 | `make stepping-b-sources`, `make stepping-b-test` | stepping B's sources from the patches in `eco/`, and its bench |
 | `make flat-timing` | timing of the routed top with every slice copy flat |
