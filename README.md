@@ -45,7 +45,7 @@ The following table gives the targets that sign-off judges.
 | Top setup at SS, func and shift | >= 0 | +23.8 ps, +63.0 ps | B_SETUP |
 | Top hold at FF, TT and SS | >= 0 | +10.9, +17.8, +29.6 ps | B_HOLD |
 | Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.760%, 0.995% | B_IR |
-| Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 1.91% (slice 0.541% and 0.514%, top 0.871% and 1.394%; `make ir-sram`, run ir_sram_004) | VDD 1.41%, VSS 2.07% (slice 0.541% and 0.512%, top 0.871% and 1.556%; `make ir-sram-b`, run ir_sram_002 on the same databases) |
+| Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 1.91% (slice 0.541% and 0.514%, top 0.871% and 1.394%; `make ir-sram`, run ir_sram_004) | VDD 1.41%, VSS 1.90% (slice 0.541% and 0.512%, top 0.871% and 1.392%; `make ir-sram-b`, run ir_sram_005) |
 | Top routing, LVS shorts and opens | none | 0, 0, 0 | 0, 0, 0 |
 | Top DRC | no class beyond a stock block's | pass; the default draw, 214 of 1,066 windows, no judged marker (other draws were not run on this layout) | B_DRC |
 | Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | open (`tool:` row); `make well-taps` passes |
@@ -166,7 +166,8 @@ Not signed off, with every miss listed in `signoff/pending`:
   likely to hit for 8 bits or more. The ready-pattern counts are printed and not
   judged.
 - Stepping B's drop with 1.2 mW a SRAM (`make ir-sram-b`) is not part of
-  `make signoff`. B_IRSRAM
+  `make signoff`; it ran by hand on the release 1.4 databases (run
+  ir_sram_005).
 - Released steppings: `make flow` builds the tops with six install entries.
   Release 1.2's databases are rebuilt by `make release-flow`, which clones
   commit 25ebb3a, runs its flow and compares 180 files with
