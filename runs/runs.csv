@@ -126,3 +126,8 @@ top_route_021,2026-12-25,f3a7df6,cbc_top,final and sign-off slack and electrical
 eco_004,2026-12-25,54a2645 (layout of top_route_021),cbc_top_b,ECO 2 stage and sign-off slack and electrical,7.9,0.0,10.9,0,0,,,85 cells added (8 flops) and 20 removed; slack before the port buffer fix (q_top_b2); port_buffers fails there on ahb_haddr[0] ahb_haddr[1] ahb_hsize[2] and passes after it (q_top_b3)
 flat_008,2026-12-25,f3a7df6 (layout of top_route_021 before the SLVT repeaters),flat cbc_top with cbc_slice,flat timing SS and FF,-16.9,-18.8,11.3,,,,,scan_in[34] and scan_in[32] into u_slice1 chains under the crossing bound miss by 16.9 and 1.9 ps in both modes; the top's own timing passes them by over 180 ps (slice model credit of its clock latency)
 flat_009,2026-12-25,e4441d4 (top_route_021 with its scan input repeaters at SLVT),flat cbc_top and cbc_top_b with cbc_slice,flat timing SS and FF,25.0,0.0,11.3,,,,,stepping A SS setup +25.0 (shift +51.0) and FF hold +11.3 ps; stepping B +25.7 (+50.5) and +11.3 ps; 100 repeaters moved to SLVT
+slice_signoff_014,2026-12-25,8012e5f (project build; release 1.2 slice database),cbc_slice,sign-off --record,183.9,0.0,12.6,,0,5076.8,33694,SIGNOFF PASS 28 checks; bench_cycles 37649; free-way miss stream 2.00 cycles a miss; power 4.31 mW; 541 s
+top_signoff_010,2026-12-25,e4441d4 (project build; layout of top_route_021 with SLVT scan input repeaters),cbc_top,sign-off --record,23.8,0.0,10.9,,0,10813.4,62882,SIGNOFF OPEN on the lvs wells tool row only (1488 n-wells at x = 266.004 um as before); IR 0.760% and 0.995%; power 34.57 mW; coverage 99.6% and 99.3%; mutants 96.7% and 95%; 1688 s
+slice_b_signoff_004,2026-12-25,8012e5f (project build; release 1.2 slice B database),cbc_slice_b,sign-off --record,183.9,0.0,12.6,,0,5077.3,33705,SIGNOFF PASS 29 checks; bench_cycles 37797; power 4.31 mW; 593 s
+ir_sram_004,2026-12-25,e4441d4,cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice VDD 0.541% VSS 0.514%; top VDD 0.871% VSS 1.394%; both levels 1.41% and 1.91% against 3% a rail
+ir_sram_005,2026-12-25,e4441d4,cbc_slice_b and cbc_top_b,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice B VDD 0.541% VSS 0.512%; top B VDD 0.871% VSS 1.392%; both levels 1.41% and 1.90% against 3% a rail
