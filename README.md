@@ -171,7 +171,8 @@ Not signed off, with every miss listed in `signoff/pending`:
 - Released steppings: `make flow` builds the tops with six install entries.
   Release 1.2's databases are rebuilt by `make release-flow`, which clones
   commit 25ebb3a, runs its flow and compares 180 files with
-  `runs/release_1.2.sha256`. RELFLOW
+  `runs/release_1.2.sha256`; it passed in 7 minutes in this release. Its GDS
+  files are not compared, because they carry time stamps.
 
 ## Releases
 
