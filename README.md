@@ -42,15 +42,15 @@ The following table gives the targets that sign-off judges.
 | Slice static IR drop, VDD and VSS | <= 1% (the slice's share of 3%) | 0.541%, 0.514% | 0.541%, 0.512% |
 | Slice DRC, LVS | no class beyond a stock block's | pass; five draws on these same databases in releases 1.0 to 1.2, 80 of 144 windows, and the default draw again in this release, no judged marker | pass; as stepping A |
 | Slice verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Top setup at SS, func and shift | >= 0 | +23.8 ps, +63.0 ps | B_SETUP |
-| Top hold at FF, TT and SS | >= 0 | +10.9, +17.8, +29.6 ps | B_HOLD |
-| Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.760%, 0.995% | B_IR |
+| Top setup at SS, func and shift | >= 0 | +23.8 ps, +63.0 ps | +23.9 ps, +63.1 ps |
+| Top hold at FF, TT and SS | >= 0 | +10.9, +17.8, +29.6 ps | +10.9, +17.0, +29.1 ps |
+| Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.760%, 0.995% | 0.759%, 0.994% |
 | Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 1.91% (slice 0.541% and 0.514%, top 0.871% and 1.394%; `make ir-sram`, run ir_sram_004) | VDD 1.41%, VSS 1.90% (slice 0.541% and 0.512%, top 0.871% and 1.392%; `make ir-sram-b`, run ir_sram_005) |
 | Top routing, LVS shorts and opens | none | 0, 0, 0 | 0, 0, 0 |
-| Top DRC | no class beyond a stock block's | pass; the default draw, 214 of 1,066 windows, no judged marker (other draws were not run on this layout) | B_DRC |
+| Top DRC | no class beyond a stock block's | pass; the default draw, 214 of 1,066 windows, no judged marker (other draws were not run on this layout) | pass; the default draw, 214 of 1,066 windows, no judged marker |
 | Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | open (`tool:` row); `make well-taps` passes |
 | Top slew, capacitance, port buffers | within the limits | pass | pass |
-| Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only; 28 checks pass) | B_VERDICT |
+| Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only; 28 checks pass) | SIGNOFF OPEN (lvs wells only; 29 checks pass) |
 | Clocks: core 800 MHz, `fab_clk` 400 MHz asynchronous to core, scan shift 100 MHz | as stated | 1.25 ns and 2.5 ns in func, both 10 ns in shift; the crossings between them pass | as stepping A |
 | Port budgets: streams 500 ps, lookup 560 ps, NoC 625 ps, AHB-Lite 1.1 ns | no easier than stated, and met | `sdc` passes; worst port slack at SS in flat timing (setup, worst of inputs and outputs): streams +70.4 ps, lookup +25.0 ps, NoC +79.1 ps, AHB-Lite +644.2 ps; hold at FF +13.3 ps or more | `sdc` passes; streams +66.3 ps, lookup +25.7 ps, NoC +79.8 ps, AHB-Lite +643.8 ps; hold at FF +13.1 ps or more |
 | Uncertainty | setup 38 ps, hold 8 ps | `sdc` passes in both modes, on both clocks | as stepping A |
@@ -61,8 +61,8 @@ The following table gives the targets that sign-off judges.
 | Hit latency without contention | <= 11 cycles | 10 | 10 |
 | Stream of one-beat one-unit misses to one slice, into free ways | 2 cycles a miss (interface specification, section 2.5) | 2.00 on every slice (`bench_free_way_miss_cycles`) | 2.00 |
 | Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | 32.00 and 32.00 |
-| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | B_COV |
-| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93, verification plan, section 8.2); seed 2 on the release 1.3 bench: slice 93.3% and 100%, top 96.7% and 100% (`runs/mutants_004.rst`) | B_MUT |
+| RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | 99.6% and 99.3% |
+| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93, verification plan, section 8.2); seed 2 on the release 1.3 bench: slice 93.3% and 100%, top 96.7% and 100% (`runs/mutants_004.rst`) | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93); seed 2 on the release 1.3 bench: slice 93.3% and 100%, top 96.7% and 100% |
 
 The following table gives the targets that the project's own checks and
 benches measure, because sign-off does not.
