@@ -131,3 +131,4 @@ top_signoff_010,2026-12-25,e4441d4 (project build; layout of top_route_021 with 
 slice_b_signoff_004,2026-12-25,8012e5f (project build; release 1.2 slice B database),cbc_slice_b,sign-off --record,183.9,0.0,12.6,,0,5077.3,33705,SIGNOFF PASS 29 checks; bench_cycles 37797; power 4.31 mW; 593 s
 ir_sram_004,2026-12-25,e4441d4,cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice VDD 0.541% VSS 0.514%; top VDD 0.871% VSS 1.394%; both levels 1.41% and 1.91% against 3% a rail
 ir_sram_005,2026-12-25,e4441d4,cbc_slice_b and cbc_top_b,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice B VDD 0.541% VSS 0.512%; top B VDD 0.871% VSS 1.392%; both levels 1.41% and 1.90% against 3% a rail
+top_b_signoff_004,2026-12-25,e4441d4 (project build; ECO 2 stage on top_route_021),cbc_top_b,sign-off --record,23.9,0.0,10.9,,0,10819.9,62947,SIGNOFF OPEN on the lvs wells tool row only (same 1488 n-wells); frozen and equiv pass; IR 0.759% and 0.994%; power 34.52 mW; coverage 99.6% and 99.3%; mutants 96.7% and 95%; 1615 s
