@@ -346,7 +346,9 @@ port accepts one request per cycle. The slices take one lookup per cycle less
 one per tag write, so a READ hit whose referenced bit is already set costs no
 issue cycle. Payload moves 32 bytes per cycle each way, because each staging
 buffer alternates its two banks by beat, so that the writer and the reader
-each find a free bank in every cycle once they are out of phase.
+each find a free bank in every cycle once they are out of phase. Ingress
+staging falls back into phase at every packet while its limit of 16 whole
+packets holds ``stream_in`` (design review, DR-22).
 
 5.2 Staging, queues and buffers
 -------------------------------

@@ -142,14 +142,17 @@ Not signed off, with every miss listed in `signoff/pending`:
   took 25.4 s of CPU time together at a load of 12 on this machine, within
   the 40 s that sign-off advises; the release 1.3 figures (29.5 to 40.9 s)
   were taken on another machine of the same kind.
-- Miss streams with larger packets: a stream of one-unit misses with
-  two-beat packets into free ways runs at 2.82 cycles a miss (probe, not a
-  bench check; `runs/install_entries_001.rst`), held by ingress staging,
-  whose writer and reader meet in the same bank at the start of every
-  packet, and not by the install entries. The rates table of the interface
-  specification, section 2.5, is stated for one-beat packets (design review
-  DR-22). The miss stream check itself has no margin: one lost cycle in 120
-  misses fails it.
+- Miss streams with two-beat packets: while `stream_in` runs far enough
+  ahead to fill ingress staging's limit of 16 whole packets, a stream of
+  one-unit misses with two-beat packets into free ways runs at 2.82 cycles
+  a miss, 21 bytes a cycle on the NoC against the 32 of the requirements,
+  because ingress staging's writer then starts every packet in the bank that
+  its reader needs; with `stream_in_tready` high it runs at 2.00 (probe, not
+  a bench check; run ingress_phase_001).
+  Design review DR-22 gives the input at the ports. The rates table of the
+  interface specification, section 2.5, is stated for one-beat packets. The
+  miss stream check itself has no margin: one lost cycle in 120 misses
+  fails it.
 - Open points of the specification found while it was revised: the lookup
   rate formula of section 6.3 counts tag writes made while nothing waited,
   so it reads high in light traffic; the error weight of INJECT_HI_s and
