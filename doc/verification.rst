@@ -894,7 +894,9 @@ the write channel were added to the interface specification (sections 2.5
 and 4) for them.
 The draws of release 1.3, on the bench whose rebuild hold and end of a push
 are held to one clock phase, report them caught by the same runs (run record
-``mutants_004``).
+``mutants_004``), and so do the seed-2 draws of release 1.4, on the bench
+with the miss stream check, which leave the same survivors (run
+``mutants_s2_r14``).
 
 Mutant 96 of stepping A's default slice draw is the same change as the
 first stepping B entry and was caught there by the split stream at 5.26

@@ -135,3 +135,4 @@ top_b_signoff_004,2026-12-25,e4441d4 (project build; ECO 2 stage on top_route_02
 ingress_phase_001,2026-12-25,e5f7e42 (bench copy with two-beat packets),both steppings,bench probe,,,,,,,,two-beat free-way miss stream: 2.00 cycles a miss with packets offered 0 to 10 cycles ahead (stream_in_tready high) and 2.82 to 2.83 with 12 to 32 (ingress staging at 16 packets; reader waits on the writer 135 times in 150 packets)
 top_lvs_retry_004,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off lvs,,,,,,,,wells item run again with signoff 1.6d: open with 1488 n-wells and the same five places at x = 266.004 um; 6 of 7 items pass; 219 s
 phase_runs_002,2026-12-25,e5f7e42 (release 1.4 bench),both steppings,bench runs at eleven core periods,,,,,,,,825 of 825 runs pass from the default, all-ones and random starts at 1.100 to 1.250 ns (make phase-runs PHASE_JOBS=3; 8 min 39 s); longest run 10.4 s
+mutants_s2_r14,2026-12-25,e5f7e42 (release 1.4 bench and RTL),all four levels,sign-off mutants --seed 2,,,,,,,,slices 28 of 30 and 20 of 20 (survivors 0 and 10); tops 29 of 30 and 20 of 20 (survivor 4); the same survivors as on the release 1.3 bench; 284 to 616 s at -j 3

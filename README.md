@@ -62,7 +62,7 @@ The following table gives the targets that sign-off judges.
 | Stream of one-beat one-unit misses to one slice, into free ways | 2 cycles a miss (interface specification, section 2.5) | 2.00 on every slice (`bench_free_way_miss_cycles`) | 2.00 |
 | Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | 32.00 and 32.00 |
 | RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | 99.6% and 99.3% |
-| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93, verification plan, section 8.2); seed 2 on the release 1.3 bench: slice 93.3% and 100%, top 96.7% and 100% (`runs/mutants_004.rst`) | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93); seed 2 on the release 1.3 bench: slice 93.3% and 100%, top 96.7% and 100% |
+| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93, verification plan, section 8.2); seed 2 on the release 1.4 bench: slice 93.3% and 100%, top 96.7% and 100% (run mutants_s2_r14) | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93); seed 2 on the release 1.4 bench: slice 93.3% and 100%, top 96.7% and 100% |
 
 The following table gives the targets that the project's own checks and
 benches measure, because sign-off does not.
@@ -163,7 +163,8 @@ Not signed off, with every miss listed in `signoff/pending`:
   low while the clock is stopped holds only under that minimum width.
 - Bench checks that hold at any core period: the rebuild hold and the end of
   a push run at the one clock phase that each check's first probe finds, so
-  other phases of a period are not tried (`runs/phase_runs_001.rst`). A
+  other phases of a period are not tried (`runs/phase_runs_001.rst`; on
+  the release 1.4 bench, 825 of 825 runs pass, run phase_runs_002). A
   statistics read finds a missed carry only when it falls in the cycle after
   the low part wraps, which the runs hit for a 5-bit low part and are not
   likely to hit for 8 bits or more. The ready-pattern counts are printed and not
