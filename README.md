@@ -148,11 +148,10 @@ Not signed off, with every miss listed in `signoff/pending`:
   a miss, 21 bytes a cycle on the NoC against the 32 of the requirements,
   because ingress staging's writer then starts every packet in the bank that
   its reader needs; with `stream_in_tready` high it runs at 2.00 (probe, not
-  a bench check; run ingress_phase_001).
-  Design review DR-22 gives the input at the ports. The rates table of the
-  interface specification, section 2.5, is stated for one-beat packets. The
-  miss stream check itself has no margin: one lost cycle in 120 misses
-  fails it.
+  a bench check; run ingress_phase_001). Design review DR-22 gives the input
+  at the ports. The rates table of the interface specification, section
+  2.5, is stated for one-beat packets. The miss stream check itself has no
+  margin: one lost cycle in 120 misses fails it.
 - Open points of the specification found while it was revised: the lookup
   rate formula of section 6.3 counts tag writes made while nothing waited,
   so it reads high in light traffic; the error weight of INJECT_HI_s and
