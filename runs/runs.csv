@@ -136,3 +136,11 @@ ingress_phase_001,2026-12-25,e5f7e42 (bench copy with two-beat packets),both ste
 top_lvs_retry_004,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off lvs,,,,,,,,wells item run again with signoff 1.6d: open with 1488 n-wells and the same five places at x = 266.004 um; 6 of 7 items pass; 219 s
 phase_runs_002,2026-12-25,e5f7e42 (release 1.4 bench),both steppings,bench runs at eleven core periods,,,,,,,,825 of 825 runs pass from the default, all-ones and random starts at 1.100 to 1.250 ns (make phase-runs PHASE_JOBS=3; 8 min 39 s); longest run 10.4 s
 mutants_s2_r14,2026-12-25,e5f7e42 (release 1.4 bench and RTL),all four levels,sign-off mutants --seed 2,,,,,,,,slices 28 of 30 and 20 of 20 (survivors 0 and 10); tops 29 of 30 and 20 of 20 (survivor 4); the same survivors as on the release 1.3 bench; 284 to 616 s at -j 3
+drc_top_s2_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off drc --seed 2,,,,,0,,,pass; 214 windows; 124527 markers in 17 rules that stock blocks break too (not judged); 57 min at -j 2
+drc_top_s3_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off drc --seed 3,,,,,0,,,pass; 214 windows; 127336 markers in 17 rules that stock blocks break too (not judged); 57 min at -j 2
+drc_top_s4_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off drc --seed 4,,,,,0,,,pass; 214 windows; 126286 markers in 17 rules that stock blocks break too (not judged); 58 min at -j 2
+drc_top_s5_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off drc --seed 5,,,,,0,,,pass; 214 windows; 128076 markers in 17 rules that stock blocks break too (not judged); 57 min at -j 2; with the default draw five draws cover 468 of 1066 windows (scripts/drc_windows.py)
+drc_top_b_s2_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 2,,,,,0,,,pass; 214 windows; 124556 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
+drc_top_b_s3_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 3,,,,,0,,,pass; 214 windows; 127365 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
+drc_top_b_s4_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 4,,,,,0,,,pass; 214 windows; 126319 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
+drc_top_b_s5_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 5,,,,,0,,,pass; 214 windows; 128113 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2

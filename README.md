@@ -47,7 +47,7 @@ The following table gives the targets that sign-off judges.
 | Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.760%, 0.995% | 0.759%, 0.994% |
 | Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 1.91% (slice 0.541% and 0.514%, top 0.871% and 1.394%; `make ir-sram`, run ir_sram_004) | VDD 1.41%, VSS 1.90% (slice 0.541% and 0.512%, top 0.871% and 1.392%; `make ir-sram-b`, run ir_sram_005) |
 | Top routing, LVS shorts and opens | none | 0, 0, 0 | 0, 0, 0 |
-| Top DRC | no class beyond a stock block's | pass; the default draw, 214 of 1,066 windows, no judged marker (other draws were not run on this layout) | pass; the default draw, 214 of 1,066 windows, no judged marker |
+| Top DRC | no class beyond a stock block's | pass; five draws (the default and `--seed` 2 to 5), 468 of 1,066 windows, no judged marker | pass; as stepping A, 468 of 1,066 windows |
 | Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | open (`tool:` row); `make well-taps` passes |
 | Top slew, capacitance, port buffers | within the limits | pass | pass |
 | Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only; 28 checks pass) | SIGNOFF OPEN (lvs wells only; 29 checks pass) |
@@ -127,11 +127,12 @@ Not signed off, with every miss listed in `signoff/pending`:
   ECOs await their approvals.
 - Checks that sample: sign-off's DRC draws windows. On the slices, whose
   databases are those of release 1.2, five draws (the default and `--seed`
-  2 to 5) cover 80 of the 144 windows. On the new tops only the default draw
-  ran, 214 of the 1,066 windows; the four other draws of release 1.2 were on
-  the old layout. No draw found a judged marker, and the rest of each die
-  was not drawn. The top's DRC does not draw the pins of the SRAMs inside a
-  slice copy, which the slice's own DRC checks. Stepping B's slice has eight
+  2 to 5) cover 80 of the 144 windows. On the new tops of both steppings the
+  same five draws cover 468 of the 1,066 windows (runs drc_top_s2_r14 to
+  drc_top_b_s5_r14). No draw found a judged marker, and the rest of each
+  die (64 slice and 598 top windows) was not drawn. The top's DRC does not
+  draw the pins of the SRAMs inside a slice copy, which the slice's own DRC
+  checks. Stepping B's slice has eight
   markers of a rule that stock blocks break too (LIG.LISD.S.7) beside ECO
   1's two tie cells, which sign-off does not judge.
 - Mutants: every reachable survivor of the draws has a check that fails on
@@ -172,10 +173,12 @@ Not signed off, with every miss listed in `signoff/pending`:
   `make signoff`; it ran by hand on the release 1.4 databases (run
   ir_sram_005).
 - Released steppings: `make flow` builds the tops with six install entries.
-  Release 1.2's databases are rebuilt by `make release-flow`, which clones
-  commit 25ebb3a, runs its flow and compares 180 files with
-  `runs/release_1.2.sha256`; it passed in 7 minutes in this release. Its GDS
-  files are not compared, because they carry time stamps.
+  `make release-flow` rebuilds a release's databases in a clone of its
+  sign-off commit and compares 180 files with its checksums: release 1.2
+  from 25ebb3a (`runs/release_1.2.sha256`, passed in 7 minutes) and, with
+  `RELEASE=1.4`, release 1.4 from e4441d4 (`runs/release_1.4.sha256`,
+  passed in 10 minutes). GDS files are not compared, because they carry
+  time stamps.
 
 ## Releases
 
@@ -254,7 +257,7 @@ the scan shift. Other targets:
 | `make ir-sram-b` | the same for stepping B, outside `make signoff` |
 | `make project-checks` | the project's checks of both steppings (`flow/signoff_checks.mk`), each run after any failure, with a summary in `build/checks/project/` |
 | `make handoff`, `make handoff-b` | the hand-off views of each stepping (doc/integration.rst, section 8) |
-| `make release-flow` | release 1.2's databases rebuilt from its sign-off commit and compared with `runs/release_1.2.sha256` |
+| `make release-flow` | release 1.2's databases rebuilt from its sign-off commit and compared with `runs/release_1.2.sha256`; `RELEASE=1.4` does the same for release 1.4 (`runs/release_1.4.sha256`) |
 | `make spine-count` | spine and band wire counts of the globally routed top |
 | `make stepping-b-sources`, `make stepping-b-test` | stepping B's sources from the patches in `eco/`, and its bench |
 | `make flat-timing` | timing of the routed top with every slice copy flat |
