@@ -144,3 +144,4 @@ drc_top_b_s2_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off d
 drc_top_b_s3_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 3,,,,,0,,,pass; 214 windows; 127365 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
 drc_top_b_s4_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 4,,,,,0,,,pass; 214 windows; 126319 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
 drc_top_b_s5_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 5,,,,,0,,,pass; 214 windows; 128113 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
+release_flow_14,2026-12-25,e4441d4 (make release-flow RELEASE=1.4),both steppings,flow from a clone,,,,,,,,180 of 180 files equal to runs/release_1.4.sha256; 10 min at FLOW_THREADS=8
