@@ -146,3 +146,5 @@ drc_top_b_s4_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off d
 drc_top_b_s5_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 5,,,,,0,,,pass; 214 windows; 128113 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
 release_flow_14,2026-12-25,e4441d4 (make release-flow RELEASE=1.4),both steppings,flow from a clone,,,,,,,,180 of 180 files equal to runs/release_1.4.sha256; 10 min at FLOW_THREADS=8
 signoff_clean_r14,2026-12-25,84f82d9 (clean checkout with an empty build folder; layout inputs of e4441d4),all four levels,make signoff,,,,,,,,slices SIGNOFF PASS and tops SIGNOFF OPEN on the wells row only; the record item passes at every level (figures equal runs/signoff.csv); project checks of both steppings pass (flat timing A +25.0/+11.3 ps and B +25.7/+11.3 ps); drop with 1.2 mW a SRAM 1.41% and 1.91% (slice 0.541/0.514%, top 0.871/1.394%); 180 of 180 files equal to runs/release_1.4.sha256; 127 min at FLOW_THREADS=8 SIGNOFF_THREADS=8
+release_slice_b_r14,2026-12-25,141cdaf (release 1.4 databases; project build),cbc_slice_b,sign-off --release,,,,,0,,,SIGNOFF PASS 30 checks (record 21 of 21 equal); 615 s at -j 8
+release_top_b_r14,2026-12-25,141cdaf (release 1.4 databases; project build),cbc_top_b,sign-off --release,,,,,0,,,SIGNOFF FAIL on the lvs wells item alone (a tool: row counts as a failure under --release); 30 checks pass (record 22 of 22 equal); 1869 s at -j 8

@@ -193,7 +193,7 @@ them, so the table names the commits.
 | 1.1 | 8debcee | `runs/release_002.rst`, "Release 1.1 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
 | 1.2 | 25ebb3a | `runs/release_003.rst`, "Release 1.2 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; `--release`: `cbc_slice_b` PASS, `cbc_top_b` FAIL on the wells row |
 | 1.3 | 25ebb3a; function checks on aabb845 | `runs/release_004.rst`, "Release 1.3 bench checks from a clean checkout" | databases byte for byte release 1.2's; design, bench, coverage, mutants and gatesim pass at every level of both steppings; release 1.2's verdicts stand |
-| 1.4 | whole sign-offs level by level: slices on 8012e5f, tops on e4441d4; after the merge, 84f82d9 from a clean checkout | `runs/release_005.rst`, "Release 1.4 sign-off" | six install entries a slice, tops laid out again; slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; the clean checkout gives the same verdicts and figures |
+| 1.4 | whole sign-offs level by level: slices on 8012e5f, tops on e4441d4; after the merge, 84f82d9 from a clean checkout | `runs/release_005.rst`, "Release 1.4 sign-off" | six install entries a slice, tops laid out again; slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; the clean checkout gives the same verdicts and figures; `--release` on stepping B: slice PASS, top FAIL on the wells row |
 
 Release 1.4 gives payload dispatch six install entries a slice, sized from
 their loop (plan, section 5.2), so that a stream of one-unit misses of one
