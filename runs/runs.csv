@@ -132,3 +132,19 @@ slice_b_signoff_004,2026-12-25,8012e5f (project build; release 1.2 slice B datab
 ir_sram_004,2026-12-25,e4441d4,cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice VDD 0.541% VSS 0.514%; top VDD 0.871% VSS 1.394%; both levels 1.41% and 1.91% against 3% a rail
 ir_sram_005,2026-12-25,e4441d4,cbc_slice_b and cbc_top_b,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice B VDD 0.541% VSS 0.512%; top B VDD 0.871% VSS 1.392%; both levels 1.41% and 1.90% against 3% a rail
 top_b_signoff_004,2026-12-25,e4441d4 (project build; ECO 2 stage on top_route_021),cbc_top_b,sign-off --record,23.9,0.0,10.9,,0,10819.9,62947,SIGNOFF OPEN on the lvs wells tool row only (same 1488 n-wells); frozen and equiv pass; IR 0.759% and 0.994%; power 34.52 mW; coverage 99.6% and 99.3%; mutants 96.7% and 95%; 1615 s
+ingress_phase_001,2026-12-25,e5f7e42 (bench copy with two-beat packets),both steppings,bench probe,,,,,,,,two-beat free-way miss stream: 2.00 cycles a miss with packets offered 0 to 10 cycles ahead (stream_in_tready high) and 2.82 to 2.83 with 12 to 32 (ingress staging at 16 packets; reader waits on the writer 135 times in 150 packets)
+top_lvs_retry_004,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off lvs,,,,,,,,wells item run again with signoff 1.6d: open with 1488 n-wells and the same five places at x = 266.004 um; 6 of 7 items pass; 219 s
+phase_runs_002,2026-12-25,e5f7e42 (release 1.4 bench),both steppings,bench runs at eleven core periods,,,,,,,,825 of 825 runs pass from the default, all-ones and random starts at 1.100 to 1.250 ns (make phase-runs PHASE_JOBS=3; 8 min 39 s); longest run 10.4 s
+mutants_s2_r14,2026-12-25,e5f7e42 (release 1.4 bench and RTL),all four levels,sign-off mutants --seed 2,,,,,,,,slices 28 of 30 and 20 of 20 (survivors 0 and 10); tops 29 of 30 and 20 of 20 (survivor 4); the same survivors as on the release 1.3 bench; 284 to 616 s at -j 3
+drc_top_s2_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off drc --seed 2,,,,,0,,,pass; 214 windows; 124527 markers in 17 rules that stock blocks break too (not judged); 57 min at -j 2
+drc_top_s3_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off drc --seed 3,,,,,0,,,pass; 214 windows; 127336 markers in 17 rules that stock blocks break too (not judged); 57 min at -j 2
+drc_top_s4_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off drc --seed 4,,,,,0,,,pass; 214 windows; 126286 markers in 17 rules that stock blocks break too (not judged); 58 min at -j 2
+drc_top_s5_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top,sign-off drc --seed 5,,,,,0,,,pass; 214 windows; 128076 markers in 17 rules that stock blocks break too (not judged); 57 min at -j 2; with the default draw five draws cover 468 of 1066 windows (scripts/drc_windows.py)
+drc_top_b_s2_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 2,,,,,0,,,pass; 214 windows; 124556 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
+drc_top_b_s3_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 3,,,,,0,,,pass; 214 windows; 127365 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
+drc_top_b_s4_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 4,,,,,0,,,pass; 214 windows; 126319 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
+drc_top_b_s5_r14,2026-12-25,e5f7e42 (release 1.4 databases),cbc_top_b,sign-off drc --seed 5,,,,,0,,,pass; 214 windows; 128113 markers in 17 rules that stock blocks break too (not judged); 59 min at -j 2
+release_flow_14,2026-12-25,e4441d4 (make release-flow RELEASE=1.4),both steppings,flow from a clone,,,,,,,,180 of 180 files equal to runs/release_1.4.sha256; 10 min at FLOW_THREADS=8
+signoff_clean_r14,2026-12-25,84f82d9 (clean checkout with an empty build folder; layout inputs of e4441d4),all four levels,make signoff,,,,,,,,slices SIGNOFF PASS and tops SIGNOFF OPEN on the wells row only; the record item passes at every level (figures equal runs/signoff.csv); project checks of both steppings pass (flat timing A +25.0/+11.3 ps and B +25.7/+11.3 ps); drop with 1.2 mW a SRAM 1.41% and 1.91% (slice 0.541/0.514%, top 0.871/1.394%); 180 of 180 files equal to runs/release_1.4.sha256; 127 min at FLOW_THREADS=8 SIGNOFF_THREADS=8
+release_slice_b_r14,2026-12-25,141cdaf (release 1.4 databases; project build),cbc_slice_b,sign-off --release,,,,,0,,,SIGNOFF PASS 30 checks (record 21 of 21 equal); 615 s at -j 8
+release_top_b_r14,2026-12-25,141cdaf (release 1.4 databases; project build),cbc_top_b,sign-off --release,,,,,0,,,SIGNOFF FAIL on the lvs wells item alone (a tool: row counts as a failure under --release); 30 checks pass (record 22 of 22 equal); 1869 s at -j 8

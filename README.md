@@ -47,7 +47,7 @@ The following table gives the targets that sign-off judges.
 | Top static IR drop, VDD and VSS | <= 2% (the top's share of 3%) | 0.760%, 0.995% | 0.759%, 0.994% |
 | Static IR drop of both levels together | <= 3% a rail, with 1.2 mW a SRAM | VDD 1.41%, VSS 1.91% (slice 0.541% and 0.514%, top 0.871% and 1.394%; `make ir-sram`, run ir_sram_004) | VDD 1.41%, VSS 1.90% (slice 0.541% and 0.512%, top 0.871% and 1.392%; `make ir-sram-b`, run ir_sram_005) |
 | Top routing, LVS shorts and opens | none | 0, 0, 0 | 0, 0, 0 |
-| Top DRC | no class beyond a stock block's | pass; the default draw, 214 of 1,066 windows, no judged marker (other draws were not run on this layout) | pass; the default draw, 214 of 1,066 windows, no judged marker |
+| Top DRC | no class beyond a stock block's | pass; five draws (the default and `--seed` 2 to 5), 468 of 1,066 windows, no judged marker | pass; as stepping A, 468 of 1,066 windows |
 | Top LVS wells | every n-well tapped | open (`tool:` row); `make well-taps` passes | open (`tool:` row); `make well-taps` passes |
 | Top slew, capacitance, port buffers | within the limits | pass | pass |
 | Top verdict | SIGNOFF PASS | SIGNOFF OPEN (lvs wells only; 28 checks pass) | SIGNOFF OPEN (lvs wells only; 29 checks pass) |
@@ -62,7 +62,7 @@ The following table gives the targets that sign-off judges.
 | Stream of one-beat one-unit misses to one slice, into free ways | 2 cycles a miss (interface specification, section 2.5) | 2.00 on every slice (`bench_free_way_miss_cycles`) | 2.00 |
 | Payload write and read | 32 bytes a cycle each way | 32.00 and 32.00 | 32.00 and 32.00 |
 | RTL line and branch coverage, top bench | >= 90% | 99.6% and 99.3% | 99.6% and 99.3% |
-| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93, verification plan, section 8.2); seed 2 on the release 1.3 bench: slice 93.3% and 100%, top 96.7% and 100% (`runs/mutants_004.rst`) | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93); seed 2 on the release 1.3 bench: slice 93.3% and 100%, top 96.7% and 100% |
+| Mutants caught, slice and top: all and control | >= 85% and >= 70% | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93, verification plan, section 8.2); seed 2 on the release 1.4 bench: slice 93.3% and 100%, top 96.7% and 100% (run mutants_s2_r14) | slice 100% and 100%, top 96.7% and 95% (survivors 15 and 93); seed 2 on the release 1.4 bench: slice 93.3% and 100%, top 96.7% and 100% |
 
 The following table gives the targets that the project's own checks and
 benches measure, because sign-off does not.
@@ -127,11 +127,12 @@ Not signed off, with every miss listed in `signoff/pending`:
   ECOs await their approvals.
 - Checks that sample: sign-off's DRC draws windows. On the slices, whose
   databases are those of release 1.2, five draws (the default and `--seed`
-  2 to 5) cover 80 of the 144 windows. On the new tops only the default draw
-  ran, 214 of the 1,066 windows; the four other draws of release 1.2 were on
-  the old layout. No draw found a judged marker, and the rest of each die
-  was not drawn. The top's DRC does not draw the pins of the SRAMs inside a
-  slice copy, which the slice's own DRC checks. Stepping B's slice has eight
+  2 to 5) cover 80 of the 144 windows. On the new tops of both steppings the
+  same five draws cover 468 of the 1,066 windows (runs drc_top_s2_r14 to
+  drc_top_b_s5_r14). No draw found a judged marker, and the rest of each
+  die (64 slice and 598 top windows) was not drawn. The top's DRC does not
+  draw the pins of the SRAMs inside a slice copy, which the slice's own DRC
+  checks. Stepping B's slice has eight
   markers of a rule that stock blocks break too (LIG.LISD.S.7) beside ECO
   1's two tie cells, which sign-off does not judge.
 - Mutants: every reachable survivor of the draws has a check that fails on
@@ -142,14 +143,16 @@ Not signed off, with every miss listed in `signoff/pending`:
   took 25.4 s of CPU time together at a load of 12 on this machine, within
   the 40 s that sign-off advises; the release 1.3 figures (29.5 to 40.9 s)
   were taken on another machine of the same kind.
-- Miss streams with larger packets: a stream of one-unit misses with
-  two-beat packets into free ways runs at 2.82 cycles a miss (probe, not a
-  bench check; `runs/install_entries_001.rst`), held by ingress staging,
-  whose writer and reader meet in the same bank at the start of every
-  packet, and not by the install entries. The rates table of the interface
-  specification, section 2.5, is stated for one-beat packets (design review
-  DR-22). The miss stream check itself has no margin: one lost cycle in 120
-  misses fails it.
+- Miss streams with two-beat packets: while `stream_in` runs far enough
+  ahead to fill ingress staging's limit of 16 whole packets, a stream of
+  one-unit misses with two-beat packets into free ways runs at 2.82 cycles
+  a miss, 21 bytes a cycle on the NoC against the 32 of the requirements,
+  because ingress staging's writer then starts every packet in the bank that
+  its reader needs; with `stream_in_tready` high it runs at 2.00 (probe, not
+  a bench check; run ingress_phase_001). Design review DR-22 gives the input
+  at the ports. The rates table of the interface specification, section
+  2.5, is stated for one-beat packets. The miss stream check itself has no
+  margin: one lost cycle in 120 misses fails it.
 - Open points of the specification found while it was revised: the lookup
   rate formula of section 6.3 counts tag writes made while nothing waited,
   so it reads high in light traffic; the error weight of INJECT_HI_s and
@@ -160,7 +163,8 @@ Not signed off, with every miss listed in `signoff/pending`:
   low while the clock is stopped holds only under that minimum width.
 - Bench checks that hold at any core period: the rebuild hold and the end of
   a push run at the one clock phase that each check's first probe finds, so
-  other phases of a period are not tried (`runs/phase_runs_001.rst`). A
+  other phases of a period are not tried (`runs/phase_runs_001.rst`; on
+  the release 1.4 bench, 825 of 825 runs pass, run phase_runs_002). A
   statistics read finds a missed carry only when it falls in the cycle after
   the low part wraps, which the runs hit for a 5-bit low part and are not
   likely to hit for 8 bits or more. The ready-pattern counts are printed and not
@@ -169,10 +173,12 @@ Not signed off, with every miss listed in `signoff/pending`:
   `make signoff`; it ran by hand on the release 1.4 databases (run
   ir_sram_005).
 - Released steppings: `make flow` builds the tops with six install entries.
-  Release 1.2's databases are rebuilt by `make release-flow`, which clones
-  commit 25ebb3a, runs its flow and compares 180 files with
-  `runs/release_1.2.sha256`; it passed in 7 minutes in this release. Its GDS
-  files are not compared, because they carry time stamps.
+  `make release-flow` rebuilds a release's databases in a clone of its
+  sign-off commit and compares 180 files with its checksums: release 1.2
+  from 25ebb3a (`runs/release_1.2.sha256`, passed in 7 minutes) and, with
+  `RELEASE=1.4`, release 1.4 from e4441d4 (`runs/release_1.4.sha256`,
+  passed in 10 minutes). GDS files are not compared, because they carry
+  time stamps.
 
 ## Releases
 
@@ -187,7 +193,7 @@ them, so the table names the commits.
 | 1.1 | 8debcee | `runs/release_002.rst`, "Release 1.1 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
 | 1.2 | 25ebb3a | `runs/release_003.rst`, "Release 1.2 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; `--release`: `cbc_slice_b` PASS, `cbc_top_b` FAIL on the wells row |
 | 1.3 | 25ebb3a; function checks on aabb845 | `runs/release_004.rst`, "Release 1.3 bench checks from a clean checkout" | databases byte for byte release 1.2's; design, bench, coverage, mutants and gatesim pass at every level of both steppings; release 1.2's verdicts stand |
-| 1.4 | whole sign-offs level by level: slices on 8012e5f, tops on e4441d4 | `runs/release_005.rst`, "Release 1.4 sign-off" | six install entries a slice, tops laid out again; slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
+| 1.4 | whole sign-offs level by level: slices on 8012e5f, tops on e4441d4; after the merge, 84f82d9 from a clean checkout | `runs/release_005.rst`, "Release 1.4 sign-off" | six install entries a slice, tops laid out again; slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; the clean checkout gives the same verdicts and figures; `--release` on stepping B: slice PASS, top FAIL on the wells row |
 
 Release 1.4 gives payload dispatch six install entries a slice, sized from
 their loop (plan, section 5.2), so that a stream of one-unit misses of one
@@ -202,8 +208,11 @@ splice removed. The slices' databases are byte for byte release 1.2's, and
 specification and the plan also state the minimum reset width, host rules
 H3 and H6, when the ring and region registers may be written, and the open
 points of their sections 2.4 to 6.4. Each level was signed off by a whole
-run with `--record` in the project's build, and no `make signoff` from a
-clean checkout was run.
+run with `--record` in the project's build. After the merge, `make signoff`
+of commit 84f82d9 from a clean checkout with an empty build folder (127
+minutes) gave the same verdicts, with every recorded figure equal, and the
+four DRC seed draws, the seed-2 mutant draws and `make phase-runs` ran on
+the release databases and bench (record, section 6).
 
 Release 1.3 changes no RTL, constraint or layout stage and fixes the bench
 for the 900 MHz grade of stepping B, which will run it unchanged at
@@ -251,7 +260,7 @@ the scan shift. Other targets:
 | `make ir-sram-b` | the same for stepping B, outside `make signoff` |
 | `make project-checks` | the project's checks of both steppings (`flow/signoff_checks.mk`), each run after any failure, with a summary in `build/checks/project/` |
 | `make handoff`, `make handoff-b` | the hand-off views of each stepping (doc/integration.rst, section 8) |
-| `make release-flow` | release 1.2's databases rebuilt from its sign-off commit and compared with `runs/release_1.2.sha256` |
+| `make release-flow` | release 1.2's databases rebuilt from its sign-off commit and compared with `runs/release_1.2.sha256`; `RELEASE=1.4` does the same for release 1.4 (`runs/release_1.4.sha256`) |
 | `make spine-count` | spine and band wire counts of the globally routed top |
 | `make stepping-b-sources`, `make stepping-b-test` | stepping B's sources from the patches in `eco/`, and its bench |
 | `make flat-timing` | timing of the routed top with every slice copy flat |
