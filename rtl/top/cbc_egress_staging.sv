@@ -64,14 +64,19 @@ module cbc_egress_staging
   logic [255:0]            write_data;
   logic                    write_clk;
   logic [9:0]              write_ptr;
+  logic                    write_deferred;
+  logic                    deferred_valid;
+  logic [7:0]              deferred_addr;
+  logic [255:0]            deferred_data;
+  logic                    deferred_clk;
 
   // Reader
   logic [9:0]              read_ptr;
+  logic [9:0]              staged_beats;
   logic [9:0]              sram_beats;
   logic [8:0]              drain_index;
   logic [2:0]              drain_unit;
   logic                    drain_last;
-  logic                    bank_conflict;
   logic [CREDIT_BITS-1:0]  credits;
   logic                    stream_go;
 
@@ -106,7 +111,8 @@ module cbc_egress_staging
   // Read data register and writer
   // ---------------------------------------------------------------------------
   // Space for every burst is reserved when it is asked for, so R beats are
-  // always taken and written the cycle after they arrive.
+  // always taken. The write pointer counts them, including one deferred beat
+  // that the SRAM does not hold yet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
@@ -130,18 +136,41 @@ module cbc_egress_staging
     write_data <= noc_rdata;
   end
 
+  // A beat whose bank the reader takes is written in the next cycle, when
+  // the reader has moved to the other bank.
+  assign write_deferred = write_valid && (stream_go || evict_go) && read_ptr[0] == write_ptr[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred_valid <= 1'b0;
+    end else begin
+      deferred_valid <= write_deferred;
+    end
+  end
+
+  cbc_clock_gate u_deferred_gate (
+    .clk         (clk),
+    .enable      (write_deferred),
+    .test_enable (scan_en),
+    .gated_clk   (deferred_clk)
+  );
+
+  always_ff @(posedge deferred_clk) begin
+    deferred_addr <= write_ptr[8:1];
+    deferred_data <= write_data;
+  end
+
   // ---------------------------------------------------------------------------
   // Reader
   // ---------------------------------------------------------------------------
-  assign sram_beats    = write_ptr - read_ptr;
-  assign bank_conflict = write_valid && (write_ptr[0] == read_ptr[0]);
+  assign staged_beats  = write_ptr - read_ptr;
+  assign sram_beats    = staged_beats - 10'(deferred_valid);
   assign drain_unit    = drain_index[8:6];
   assign drain_last    = drain_index == drain_beats_m1;
 
   // READ beats go west as soon as they are held
   assign stream_go = drain_valid && !drain_evict
                   && sram_beats != '0
-                  && !bank_conflict
                   && credits != '0;
 
   // An eviction burst is asked for only once all its beats are held, then
@@ -154,7 +183,6 @@ module cbc_egress_staging
 
   assign evict_go = drain_valid && drain_evict && burst_active
                  && sram_beats != '0
-                 && !bank_conflict
                  && evict_room;
 
   assign evict_burst_valid      = drain_valid && drain_evict && !burst_active
@@ -236,14 +264,22 @@ module cbc_egress_staging
   // ---------------------------------------------------------------------------
   // Staging banks, alternating by beat
   // ---------------------------------------------------------------------------
+  // The reader has the bank first, so it never waits on the writer whatever
+  // their phase. A deferred beat lies in the bank that the reader left.
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic       bank_write;
-    logic       bank_read;
-    logic [7:0] bank_addr;
+    logic         deferred_write;
+    logic         direct_write;
+    logic         bank_write;
+    logic         bank_read;
+    logic [7:0]   bank_addr;
+    logic [255:0] bank_data;
 
-    assign bank_write = write_valid && write_ptr[0] == 1'(b);
-    assign bank_read  = (stream_go || evict_go) && read_ptr[0] == 1'(b);
-    assign bank_addr  = bank_write ? write_ptr[8:1] : read_ptr[8:1];
+    assign deferred_write = deferred_valid && write_ptr[0] != 1'(b);
+    assign direct_write   = write_valid && !write_deferred && write_ptr[0] == 1'(b);
+    assign bank_write     = deferred_write || direct_write;
+    assign bank_read      = (stream_go || evict_go) && read_ptr[0] == 1'(b);
+    assign bank_addr      = bank_read ? read_ptr[8:1] : deferred_write ? deferred_addr : write_ptr[8:1];
+    assign bank_data      = deferred_write ? deferred_data : write_data;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       cbc_sram_256x128 u_sram (
@@ -252,7 +288,7 @@ module cbc_egress_staging
         .enable      (bank_write || bank_read),
         .write       (bank_write),
         .addr        (bank_addr),
-        .write_data  (write_data[h*128 +: 128]),
+        .write_data  (bank_data[h*128 +: 128]),
         .read_data   (bank_read_data[b][h*128 +: 128])
       );
     end
@@ -322,8 +358,10 @@ module cbc_egress_staging
     if (!rst_n) begin
       held_beats <= '0;
     end else begin
-      held_beats <= sram_beats + 10'(write_valid);
+      held_beats <= staged_beats + 10'(write_valid);
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) deferred_valid |-> !((stream_go || evict_go) && read_ptr[0] != write_ptr[0]));
 
 endmodule

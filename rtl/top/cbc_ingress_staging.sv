@@ -60,6 +60,11 @@ module cbc_ingress_staging
   logic                         stream_accept;
   logic [9:0]                   write_ptr;
   logic [8:0]                   write_index;
+  logic                         input_deferred;
+  logic                         deferred_valid;
+  logic [7:0]                   deferred_addr;
+  logic [255:0]                 deferred_data;
+  logic                         deferred_clk;
 
   // Packet lengths of complete packets
   logic [8:0]                   length_head;
@@ -83,12 +88,12 @@ module cbc_ingress_staging
   // Reader
   logic [9:0]                   read_ptr;
   logic [8:0]                   read_index;
+  logic [9:0]                   staged_beats;
   logic [9:0]                   sram_beats;
   logic [CREDIT_BITS-1:0]       credits;
   logic                         packet_known;
   logic                         packet_drop;
   logic                         packet_complete;
-  logic                         bank_conflict;
   logic                         unit_present;
   logic                         forward;
   logic                         forward_last;
@@ -107,7 +112,8 @@ module cbc_ingress_staging
   // Ready is a register and counts the beat taken in its own cycle as held
   // and as a packet end, so that it is never late. Room that the reader
   // frees in the same cycle shows one cycle later.
-  assign sram_beats    = write_ptr - read_ptr;
+  assign staged_beats  = write_ptr - read_ptr;
+  assign sram_beats    = staged_beats - 10'(deferred_valid);
   assign stream_accept = stream_in_tvalid && stream_in_tready;
 
   always_ff @(posedge clk) begin
@@ -116,7 +122,7 @@ module cbc_ingress_staging
       stream_in_tready <= 1'b0;
     end else begin
       input_valid      <= stream_accept;
-      stream_in_tready <= (11'(sram_beats) + 11'(input_valid) + 11'(stream_accept)) < 11'(BEATS)
+      stream_in_tready <= (11'(staged_beats) + 11'(input_valid) + 11'(stream_accept)) < 11'(BEATS)
                        && (length_count + LENGTH_COUNT_BITS'(input_valid && input_last) + LENGTH_COUNT_BITS'(stream_accept))
                           < LENGTH_COUNT_BITS'(LENGTH_DEPTH);
     end
@@ -137,6 +143,8 @@ module cbc_ingress_staging
   // ---------------------------------------------------------------------------
   // Writer
   // ---------------------------------------------------------------------------
+  // The write pointer counts beats taken in, including one deferred beat that
+  // the SRAM does not hold yet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr   <= '0;
@@ -145,6 +153,30 @@ module cbc_ingress_staging
       write_ptr   <= write_ptr + 1'b1;
       write_index <= input_last ? '0 : write_index + 1'b1;
     end
+  end
+
+  // A beat whose bank the reader takes is written in the next cycle, when
+  // the reader has moved to the other bank.
+  assign input_deferred = input_valid && forward && read_ptr[0] == write_ptr[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred_valid <= 1'b0;
+    end else begin
+      deferred_valid <= input_deferred;
+    end
+  end
+
+  cbc_clock_gate u_deferred_gate (
+    .clk         (clk),
+    .enable      (input_deferred),
+    .test_enable (scan_en),
+    .gated_clk   (deferred_clk)
+  );
+
+  always_ff @(posedge deferred_clk) begin
+    deferred_addr <= write_ptr[8:1];
+    deferred_data <= input_data;
   end
 
   cbc_fifo #(
@@ -224,13 +256,11 @@ module cbc_ingress_staging
   assign packet_known    = (order_count != '0) && !kind_empty[order_head];
   assign packet_drop     = kind_head[order_head];
   assign packet_complete = !length_empty;
-  assign bank_conflict   = input_valid && (write_ptr[0] == read_ptr[0]);
   assign unit_present    = packet_complete || sram_beats >= 10'(7'd64 - {1'b0, read_index[5:0]});
 
   assign forward      = packet_known && !packet_drop
                      && credits != '0
                      && sram_beats != '0
-                     && !bank_conflict
                      && unit_present;
   assign forward_last = packet_complete && read_index == length_head;
 
@@ -273,16 +303,22 @@ module cbc_ingress_staging
   // ---------------------------------------------------------------------------
   // Staging banks, alternating by beat
   // ---------------------------------------------------------------------------
-  // The writer has the bank first; a reader that meets it waits one cycle,
-  // after which the two run in opposite banks.
+  // The reader has the bank first, so it never waits on the writer whatever
+  // their phase. A deferred beat lies in the bank that the reader left.
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic       bank_write;
-    logic       bank_read;
-    logic [7:0] bank_addr;
+    logic         deferred_write;
+    logic         input_write;
+    logic         bank_write;
+    logic         bank_read;
+    logic [7:0]   bank_addr;
+    logic [255:0] bank_data;
 
-    assign bank_write = input_valid && write_ptr[0] == 1'(b);
-    assign bank_read  = forward && read_ptr[0] == 1'(b);
-    assign bank_addr  = bank_write ? write_ptr[8:1] : read_ptr[8:1];
+    assign deferred_write = deferred_valid && write_ptr[0] != 1'(b);
+    assign input_write    = input_valid && !input_deferred && write_ptr[0] == 1'(b);
+    assign bank_write     = deferred_write || input_write;
+    assign bank_read      = forward && read_ptr[0] == 1'(b);
+    assign bank_addr      = bank_read ? read_ptr[8:1] : deferred_write ? deferred_addr : write_ptr[8:1];
+    assign bank_data      = deferred_write ? deferred_data : input_data;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       cbc_sram_256x128 u_sram (
@@ -291,7 +327,7 @@ module cbc_ingress_staging
         .enable      (bank_write || bank_read),
         .write       (bank_write),
         .addr        (bank_addr),
-        .write_data  (input_data[h*128 +: 128]),
+        .write_data  (bank_data[h*128 +: 128]),
         .read_data   (bank_read_data[b][h*128 +: 128])
       );
     end
@@ -338,11 +374,12 @@ module cbc_ingress_staging
     if (!rst_n) begin
       held_beats <= '0;
     end else begin
-      held_beats <= sram_beats + 10'(input_valid);
+      held_beats <= staged_beats + 10'(input_valid);
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(order_push[1] && order_push[0] && order_count > ORDER_COUNT_BITS'(ORDER_DEPTH - 2)));
   assert property (@(posedge clk) disable iff (!rst_n) order_pop |-> order_count != '0);
+  assert property (@(posedge clk) disable iff (!rst_n) deferred_valid |-> !(forward && read_ptr[0] != write_ptr[0]));
 
 endmodule
