@@ -830,27 +830,44 @@ module cbc_tb;
   // ---------------------------------------------------------------------------
   // Miss stream on lookup port 0
   // ---------------------------------------------------------------------------
-  // Between the first and last acceptance a request is due in every cycle
-  // and stream_in must show a packet while any is left. A request accepted
-  // before its packet was shown is counted apart, because only the design's
-  // stream_in ready can cause it.
-  bit          stream_watch;
-  int unsigned stream_length;
-  int unsigned stream_accepted;
-  int unsigned stream_packets;
-  int unsigned stream_shown;
-  int unsigned stream_held;
-  int unsigned stream_idle;
-  int unsigned stream_starved;
-  int unsigned stream_unready;
+  // Between the first and last acceptance a request is due in every cycle,
+  // and from its first packet stream_in must show one while any is left. A
+  // request accepted before its packet was shown is counted apart, because
+  // only the design's stream_in ready can cause it. W beats are logged by
+  // their first word, which names the install burst of a packet's first beat.
+  bit              stream_watch;
+  int unsigned     stream_length;
+  int unsigned     stream_accepted;
+  int unsigned     stream_packets;
+  int unsigned     stream_shown;
+  int unsigned     stream_held;
+  int unsigned     stream_idle;
+  int unsigned     stream_starved;
+  int unsigned     stream_unready;
+  longint unsigned stream_offered;
+  longint unsigned stream_presented;
+  longint unsigned stream_w_cycles[$];
+  logic [31:0]     stream_w_keys[$];
 
   always @(posedge core_sample) begin
     if (stream_watch && core_rst_n) begin
+      if (stream_offered == 0 && stream_in_tvalid) begin
+        stream_offered = core_cycle;
+      end
+      if (stream_presented == 0 && lookup0_req_valid) begin
+        stream_presented = core_cycle;
+      end
       if (stream_accepted > 0 && stream_accepted < stream_length) begin
         stream_idle += int'(!lookup0_req_valid);
+      end
+      if (stream_offered > 0) begin
         stream_starved += int'(!stream_in_tvalid && stream_packets < stream_length);
       end
       stream_unready += int'(!lookup0_rsp_ready);
+      if (noc_wvalid && noc_wready) begin
+        stream_w_cycles.push_back(core_cycle);
+        stream_w_keys.push_back(noc_wdata[31:0]);
+      end
       if (lookup0_req_valid && lookup0_req_ready) begin
         stream_held += int'(stream_shown <= stream_accepted);
         stream_accepted++;
@@ -1791,11 +1808,13 @@ module cbc_tb;
       end
     endfunction
 
-    // Bytes per cycle over the middle three quarters of a run of beats
-    function automatic real beat_rate(longint unsigned beat_cycles[$]);
-      int unsigned first = beat_cycles.size() / 8;
-      int unsigned last = beat_cycles.size() - 1 - beat_cycles.size() / 8;
-      if (beat_cycles.size() < 16) begin
+    // Bytes per cycle over a run of beats less skip beats at each end, or
+    // over its middle three quarters
+    function automatic real beat_rate(longint unsigned beat_cycles[$], int unsigned skip = 0);
+      int unsigned trim = (skip > 0) ? skip : beat_cycles.size() / 8;
+      int unsigned first = trim;
+      int unsigned last = beat_cycles.size() - 1 - trim;
+      if (beat_cycles.size() < 16 || beat_cycles.size() <= 2 * trim) begin
         return 0.0;
       end
       return 32.0 * real'(last - first + 1) / real'(beat_cycles[last] - beat_cycles[first] + 1);
@@ -2238,9 +2257,10 @@ module cbc_tb;
     // -------------------------------------------------------------------------
     // test=install_stream: streams of one-unit WRITE misses
     // -------------------------------------------------------------------------
-    // Reset and configuration in mid-run. The ring host is stopped first, so
-    // that no register access is cut, and the reset falls between sample
-    // points, where the port checks see the outputs already low.
+    // Reset and configuration in mid-run, with every partner at full speed.
+    // The ring host is stopped first, so that no register access is cut, and
+    // the reset falls between sample points, where the port checks see the
+    // outputs already low.
     task automatic restart();
       bit ring_was_auto = ring_auto;
       ring_auto = 0;
@@ -2250,12 +2270,13 @@ module cbc_tb;
       @(posedge core_clk);
       #(core_period * 0.3);
       start_up();
+      profile(100, 0, 100, 100, 100);
       ring_auto = ring_was_auto;
     endtask
 
-    // One-unit WRITEs of the given blocks back to back on port 0, every
-    // packet given to stream_in 32 cycles ahead of the requests
-    task automatic miss_stream(string name, logic [42:0] blocks[$]);
+    // One-unit WRITEs of the given blocks back to back on port 0 from lead
+    // cycles after their packets of the given beats are offered on stream_in
+    task automatic miss_stream(string name, logic [42:0] blocks[$], int unsigned beats = 1, int unsigned lead = 32);
       bit ring_was_auto = ring_auto;
       ring_auto = 0;
       while (ring_busy) begin
@@ -2270,15 +2291,19 @@ module cbc_tb;
       stream_idle = 0;
       stream_starved = 0;
       stream_unready = 0;
+      stream_offered = 0;
+      stream_presented = 0;
+      stream_w_cycles.delete();
+      stream_w_keys.delete();
       stream_watch = 1;
       foreach (blocks[i]) begin
         int unsigned version = next_version++;
-        u_source.push(version, 0);
+        u_source.push(version, beats - 1);
         early_versions.push_back(version);
       end
-      cycles(32);
+      cycles(lead);
       foreach (blocks[i]) begin
-        send(0, OP_WRITE, blocks[i]);
+        send(0, OP_WRITE, blocks[i], beats);
       end
       wait_quiet();
       stream_watch = 0;
@@ -2287,6 +2312,10 @@ module cbc_tb;
       if (stream_accepted != blocks.size() || stream_idle > 0 || stream_starved > 0 || stream_unready > 0) begin
         cbc_report::fail("case", $sformatf("%s: %0d of %0d requests accepted, %0d cycles without a request, %0d without a packet on stream_in, %0d without response ready",
                                            name, stream_accepted, blocks.size(), stream_idle, stream_starved, stream_unready));
+      end
+      if (stream_presented - stream_offered != lead) begin
+        cbc_report::fail("case", $sformatf("%s: first request %0d cycles after the first packet on stream_in, not %0d",
+                                           name, stream_presented - stream_offered, lead));
       end
       cbc_report::note($sformatf("%s: %0d of %0d requests accepted before their packet was on stream_in, held by its ready", name,
                                  stream_held, blocks.size()));
@@ -2306,22 +2335,49 @@ module cbc_tb;
       end
     endfunction
 
+    // W beats from the first beat of miss first's install burst up to that of
+    // miss last's, and the cycles between those two beats
+    function automatic void write_window(logic [42:0] blocks[$], int unsigned first, int unsigned last,
+                                         output int unsigned beats, output longint unsigned span);
+      logic [31:0] from;
+      logic [31:0] to;
+      int          start = -1;
+      beats = 0;
+      span = 0;
+      if (!last_done.exists(blocks[first]) || !last_done.exists(blocks[last])) begin
+        return;
+      end
+      from = payload_beat(last_done[blocks[first]].version, 0)[31:0];
+      to = payload_beat(last_done[blocks[last]].version, 0)[31:0];
+      foreach (stream_w_keys[i]) begin
+        if (start < 0 && stream_w_keys[i] == from) begin
+          start = i;
+        end else if (start >= 0 && stream_w_keys[i] == to) begin
+          beats = i - start;
+          span = stream_w_cycles[i] - stream_w_cycles[start];
+          return;
+        end
+      end
+    endfunction
+
     localparam int STREAM_FIRST = 20;
     localparam int STREAM_LAST  = 140;
 
     // Slice s from reset: 160 one-unit WRITE misses and their INVALIDATEs
     // leave 160 frames in class 1, then 150 more misses into free ways
-    // pop them.
-    task automatic free_way_stream(int unsigned s, output longint unsigned accept_span,
-                                   output longint unsigned response_span);
+    // pop them. Spans are in cycles from miss STREAM_FIRST to STREAM_LAST.
+    task automatic free_way_stream(int unsigned s, int unsigned beats, int unsigned lead,
+                                   output longint unsigned accept_span, output longint unsigned response_span,
+                                   output int unsigned write_beats, output longint unsigned write_span);
       localparam int STOCK = 160;
       localparam int MISSES = 150;
+      string       name = $sformatf("slice %0d free-way misses with %0d-beat packets, requests from cycle %0d", s, beats,
+                                    lead);
       logic [42:0] stock[$];
       logic [42:0] misses[$];
 
-      step($sformatf("free-way miss stream, slice %0d", s));
+      step(name);
       restart();
-      profile(100, 0, 100, 100, 100);
       for (int i = 0; i < STOCK; i++) begin
         stock.push_back(blk(s, i, 64'h6100 + i));
         send(0, OP_WRITE, stock[i]);
@@ -2339,8 +2395,14 @@ module cbc_tb;
       for (int i = 0; i < MISSES; i++) begin
         misses.push_back(blk(s, i, 64'h6300 + i));
       end
-      miss_stream($sformatf("slice %0d free-way miss", s), misses);
+      miss_stream(name, misses, beats, lead);
       stream_spans(misses, STREAM_FIRST, STREAM_LAST, accept_span, response_span);
+      write_window(misses, STREAM_FIRST, STREAM_LAST, write_beats, write_span);
+      cbc_report::note($sformatf("%s, misses %0d to %0d: responses %0d cycles apart (%0.2f a miss), acceptances %0d (%0.2f), %0d W beats in %0d cycles (%0.2f bytes a cycle)",
+                                 name, STREAM_FIRST, STREAM_LAST, response_span,
+                                 real'(response_span) / (STREAM_LAST - STREAM_FIRST), accept_span,
+                                 real'(accept_span) / (STREAM_LAST - STREAM_FIRST), write_beats, write_span,
+                                 (write_span > 0) ? 32.0 * write_beats / write_span : 0.0));
       check_slice(s);
     endtask
 
@@ -2354,10 +2416,9 @@ module cbc_tb;
       for (int s = 0; s < SLICES; s++) begin
         longint unsigned accept_span;
         longint unsigned response_span;
-        free_way_stream(s, accept_span, response_span);
-        cbc_report::note($sformatf("slice %0d free-way misses %0d to %0d: responses %0d cycles apart (%0.2f a miss), acceptances %0d (%0.2f)",
-                                   s, STREAM_FIRST, STREAM_LAST, response_span, real'(response_span) / (STREAM_LAST - STREAM_FIRST),
-                                   accept_span, real'(accept_span) / (STREAM_LAST - STREAM_FIRST)));
+        int unsigned     write_beats;
+        longint unsigned write_span;
+        free_way_stream(s, 1, 32, accept_span, response_span, write_beats, write_span);
         if (response_span > limit || accept_span > limit || response_span == 0 || accept_span == 0) begin
           slow = $sformatf("%s %0d", slow, s);
         end
@@ -2390,7 +2451,6 @@ module cbc_tb;
 
       step($sformatf("clean-victim miss stream, slice %0d", s));
       restart();
-      profile(100, 0, 100, 100, 100);
       for (int i = 0; i < STOCK; i++) begin
         stock.push_back(blk(s, VICTIM_SETS + i / 2, 64'h6500 + i));
         send(i % 2, OP_WRITE, stock[i]);
@@ -2434,6 +2494,167 @@ module cbc_tb;
       clean_victim_stream(2);
       wait_quiet();
       check_all_slices();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // test=staging: payload rates through ingress and egress staging
+    // -------------------------------------------------------------------------
+    // The model's referenced bit of a cached block
+    function automatic bit referenced(logic [42:0] block);
+      cbc_slice_model m = model.slices[slice_of(block)];
+      for (int w = 0; w < WAYS; w++) begin
+        if (m.ways[block[9:2]][w].valid && m.ways[block[9:2]][w].tag == block[42:10]) begin
+          return m.ways[block[9:2]][w].referenced;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Slice s from reset: 128 WRITE misses to sets 0 to 127, then 384 READ
+    // hits of them, every block three times in order, on ports 0 and 1 in
+    // turn. stream_out is held from the first READ for hold cycles, and the
+    // rate leaves out 32 packets at each end.
+    task automatic held_reads(int unsigned s, int unsigned beats, int unsigned hold, output real rate);
+      localparam int BLOCKS = 128;
+      localparam int PASSES = 3;
+      string       name = $sformatf("slice %0d READ hits of %0d-beat blocks after a hold of %0d cycles", s, beats, hold);
+      logic [42:0] blocks[$];
+
+      step(name);
+      restart();
+      for (int i = 0; i < BLOCKS; i++) begin
+        blocks.push_back(blk(s, i, 64'h6500 + i));
+        send(i % 2, OP_WRITE, blocks[i], beats);
+      end
+      wait_quiet();
+      foreach (blocks[i]) begin
+        if (!referenced(blocks[i])) begin
+          cbc_report::fail("case", $sformatf("%s: block 0x%011h is not cached with its referenced bit set", name,
+                                             blocks[i]));
+        end
+      end
+
+      u_sink.beat_cycles.delete();
+      u_sink.record_beats = 1;
+      u_sink.stall = hold > 0;
+      for (int i = 0; i < PASSES * BLOCKS; i++) begin
+        send(i % 2, OP_READ, blocks[i % BLOCKS]);
+      end
+      cycles(hold);
+      u_sink.stall = 0;
+      wait_quiet();
+      u_sink.record_beats = 0;
+
+      foreach (blocks[i]) begin
+        expect_last(blocks[i], ST_HIT, name);
+      end
+      if (u_sink.beat_cycles.size() != PASSES * BLOCKS * beats) begin
+        cbc_report::fail("case", $sformatf("%s: %0d beats left stream_out, not %0d", name, u_sink.beat_cycles.size(),
+                                           PASSES * BLOCKS * beats));
+      end
+      rate = beat_rate(u_sink.beat_cycles, BLOCKS / 4 * beats);
+      cbc_report::note($sformatf("%s: %0d beats, %0.2f bytes a cycle from beat %0d to %0d beats before the end", name,
+                                 u_sink.beat_cycles.size(), rate, BLOCKS / 4 * beats, BLOCKS / 4 * beats));
+      check_slice(s);
+    endtask
+
+    // Every case starts from reset, and all are printed before any is judged.
+    // A miss stream offers all its packets from cycle 0, so that ingress
+    // staging fills before the requests start. One-beat misses and reads
+    // without a hold are the controls.
+    task automatic test_staging();
+      int unsigned     miss_beats[$] = '{1, 2, 2, 2, 3, 3, 3, 4, 4, 4};
+      int unsigned     miss_leads[$] = '{36, 36, 50, 64, 36, 50, 64, 45, 54, 64};
+      int unsigned     read_beats[$] = '{2, 2, 2, 4};
+      int unsigned     read_holds[$] = '{200, 400, 0, 300};
+      longint unsigned miss_span[5];
+      string           miss_case[5];
+      real             write_rate[5];
+      string           write_case[5];
+      real             read_rate[5];
+      string           read_case[5];
+      bit              read_held[5];
+      string           unmeasured = "";
+      watchdog_cycles = 120000;
+      for (int b = 1; b <= 4; b++) begin
+        write_rate[b] = 32.0;
+        read_rate[b] = 32.0;
+      end
+
+      // Miss streams, the slices in turn
+      foreach (miss_beats[k]) begin
+        int unsigned     b = miss_beats[k];
+        int unsigned     s = k % SLICES;
+        string           label = $sformatf("slice %0d, requests from cycle %0d", s, miss_leads[k]);
+        longint unsigned accept_span;
+        longint unsigned response_span;
+        int unsigned     write_beats;
+        longint unsigned write_span;
+        free_way_stream(s, b, miss_leads[k], accept_span, response_span, write_beats, write_span);
+        if (accept_span == 0 || response_span == 0 || write_span == 0) begin
+          unmeasured = {unmeasured, $sformatf(" %0d-beat misses on %s;", b, label)};
+          continue;
+        end
+        if (accept_span > miss_span[b] || response_span > miss_span[b]) begin
+          miss_span[b] = (accept_span > response_span) ? accept_span : response_span;
+          miss_case[b] = label;
+        end
+        if (32.0 * write_beats / write_span < write_rate[b]) begin
+          write_rate[b] = 32.0 * write_beats / write_span;
+          write_case[b] = label;
+        end
+      end
+
+      // Reads after a hold of stream_out
+      foreach (read_beats[k]) begin
+        int unsigned b = read_beats[k];
+        int unsigned s = k % SLICES;
+        real         rate;
+        held_reads(s, b, read_holds[k], rate);
+        read_held[b] |= read_holds[k] > 0;
+        if (rate < read_rate[b]) begin
+          read_rate[b] = rate;
+          read_case[b] = $sformatf("slice %0d, hold of %0d cycles", s, read_holds[k]);
+        end
+      end
+      wait_quiet();
+      check_all_slices();
+
+      // Figures
+      for (int b = 1; b <= 4; b++) begin
+        if (miss_span[b] > 0) begin
+          $display("FIGURE staging_miss_cycles_b%0d %0.2f", b, real'(miss_span[b]) / (STREAM_LAST - STREAM_FIRST));
+          $display("FIGURE staging_write_bytes_per_cycle_b%0d %0.2f", b, write_rate[b]);
+        end
+      end
+      for (int b = 1; b <= 4; b++) begin
+        if (read_held[b]) begin
+          $display("FIGURE staging_read_bytes_per_cycle_b%0d %0.2f", b, read_rate[b]);
+        end
+      end
+
+      step("staging rates");
+      if (unmeasured != "") begin
+        cbc_report::fail("case", $sformatf("no miss or W span measured for%s", unmeasured));
+      end
+      for (int b = 1; b <= 4; b++) begin
+        int unsigned limit = (b > POP_INSTALL_CYCLES) ? b : POP_INSTALL_CYCLES;
+        if (miss_span[b] > limit * (STREAM_LAST - STREAM_FIRST)) begin
+          cbc_report::fail("install rate", $sformatf("staging_miss_cycles_b%0d %0.2f over misses %0d to %0d on %s, at most %0d allowed",
+                                                     b, real'(miss_span[b]) / (STREAM_LAST - STREAM_FIRST), STREAM_FIRST,
+                                                     STREAM_LAST, miss_case[b], limit));
+        end
+        if (b > 1 && write_rate[b] < 32.0) begin
+          cbc_report::fail("payload rate", $sformatf("staging_write_bytes_per_cycle_b%0d %0.2f of NoC W beats over misses %0d to %0d on %s, 32 needed",
+                                                     b, write_rate[b], STREAM_FIRST, STREAM_LAST, write_case[b]));
+        end
+      end
+      for (int b = 1; b <= 4; b++) begin
+        if (read_rate[b] < 32.0) begin
+          cbc_report::fail("payload rate", $sformatf("staging_read_bytes_per_cycle_b%0d %0.2f out of stream_out on %s, 32 needed",
+                                                     b, read_rate[b], read_case[b]));
+        end
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -4356,6 +4577,7 @@ module cbc_tb;
       "workload":   bench.test_workload();
       "latency":    bench.test_latency();
       "install_stream": bench.test_install_stream();
+      "staging":    bench.test_staging();
       "order":      bench.test_order();
       "inflight":   bench.test_inflight();
       "frames":     bench.test_frames();
