@@ -93,6 +93,7 @@
       "+test=ring",
       "+test=ecc",
       "+test=core_reset",
+      "+test=staging",
       "+test=fab_reset",
       "+test=registers",
       "+test=random +seed=1",
