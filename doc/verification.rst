@@ -177,8 +177,10 @@ bridge that answers it with 0x0000_0001.
 -----------------
 
 Six behaviours of a slice are timed, with the limits that the reference
-model takes from the interface specification (sections 2.5, 6.2 and 6.5).
-The following table gives them.
+model takes from the interface specification (sections 2.5, 6.2 and 6.5), and
+so are the payload rates of the two staging buffers, with the 32 bytes a
+cycle of the design specification (section 5.1). The following table gives
+them.
 
 ==============================  =======  =====================================================================
 Check                           Run      Case and limit
@@ -216,6 +218,22 @@ Miss stream rate                latency  on every slice in turn from reset, 160 
                                          every cycle and answering without added latency; the responses of
                                          misses 20 and 140 must be at most 240 cycles apart (2 cycles a
                                          miss), and so must their acceptances
+Staging, miss streams           staging  on each slice in turn from reset, with class 1 stocked as for the
+                                         miss stream rate, 150 one-unit WRITE misses into free ways whose
+                                         packets of b beats are offered back to back on ``stream_in`` from
+                                         cycle 0, and whose requests go back to back on port 0 from cycle L,
+                                         for b = 1 with L = 36, b = 2 and 3 with L = 36, 50 and 64, and b = 4
+                                         with L = 45, 54 and 64; over misses 20 to 140 at most max(2, b)
+                                         cycles a miss in acceptances and responses, and for b of 2 or more a
+                                         W beat on the NoC in every cycle from the first beat of miss 20's
+                                         install burst to that of miss 140's
+Staging, reads after a hold     staging  from reset, 128 WRITE misses of b beats to sets 0 to 127 of one
+                                         slice, then 384 READ hits of them with the referenced bit set, each
+                                         block three times in order, on ports 0 and 1 in turn, with
+                                         ``stream_out_tready`` low from the first READ for 200 or 400 cycles
+                                         (b = 2) or 300 (b = 4), and for b = 2 also without a hold; one
+                                         ``stream_out`` beat in every cycle from beat 32b to 32b beats before
+                                         the end
 ==============================  =======  =====================================================================
 
 Each timing check was seen to fail on a copy of the RTL broken for it: a rebuild
@@ -245,9 +263,11 @@ install commands, and the slice takes the first 15 requests of the stream
 one a cycle. Of the 150 requests, 133 are therefore accepted before their
 packet is on ``stream_in``, on both steppings. The interface specification (section 3) counts only the packets
 that wait for their requests, and the bench does not judge the difference.
-The run prints the count. It fails when ``stream_in`` shows no packet while
-one is left, when a cycle between the first and the last acceptance has no
-request, or when ``lookup0_rsp_ready`` is low.
+The run prints the count. It fails when ``stream_in`` shows no packet from
+the first one until the last is taken, when a cycle between the first and
+the last acceptance has no request, when the first request is not presented
+exactly its lead after the first packet (32 cycles in the latency run), or
+when ``lookup0_rsp_ready`` is low.
 
 Once the probes were held to one clock phase (section 1.5), the rebuild hold
 was seen to fail again on both broken copies, the miss latency on mutant 100
@@ -260,6 +280,38 @@ rate. Two mutants that make a request wait on an unrelated in-flight entry
 slowed the split stream to 5.19 and 5.26 cycles, and one that lets a split
 pass the remainder wait sped it to 3.00, so the window is now 0.1 cycle
 either way (section 8).
+
+The staging run prints every case and then judges the worst of each kind.
+The NoC write rate is counted from the W beats on the NoC, and each install
+burst is found by its first beat. The run fails on the RTL of release 1.4 on
+both steppings, whose staging buffers give a bank to the writer first
+(design review, DR-22). The following table gives its figures at 1.25 and
+1.111 ns, which are the same on both steppings. Every lead and slice of the
+run gives the same figure, except for four-beat misses (6.86 to 6.88 cycles a
+miss).
+
+=====================================  ====================================  ========  =====
+Case                                   Figure                                Measured  Limit
+=====================================  ====================================  ========  =====
+one-beat misses (control)              ``staging_miss_cycles_b1``            2.00      2
+two-beat misses                        ``staging_miss_cycles_b2``            2.82      2
+                                       ``staging_write_bytes_per_cycle_b2``  21.57     32
+three-beat misses                      ``staging_miss_cycles_b3``            3.83      3
+                                       ``staging_write_bytes_per_cycle_b3``  24.20     32
+four-beat misses                       ``staging_miss_cycles_b4``            6.88      4
+                                       ``staging_write_bytes_per_cycle_b4``  18.60     32
+two-beat READ hits after a hold        ``staging_read_bytes_per_cycle_b2``   27.42     32
+four-beat READ hits after a hold       ``staging_read_bytes_per_cycle_b4``   28.44     32
+two-beat READ hits without a hold      printed in a note                     32.00     32
+=====================================  ====================================  ========  =====
+
+The controls meet their limits exactly, so the staging checks have no
+margin, like the miss stream rate. Outside the leads of the run, three-beat
+misses with their requests from cycle 30 ran at 5.85 cycles a miss, and
+four-beat misses from cycles 36 to 39 ran at 3.85 with a W beat in every
+cycle. The staging run stands in both run lists, which then hold thirteen
+runs, one more than the sign-off bench takes, and it adds about 2 s of CPU
+time.
 
 1.5 Clock phase
 ---------------
@@ -337,10 +389,10 @@ all ones and from one random start, as sign-off's netlist runs draw them
 =======
 
 The runs are listed in the following table, with the core cycles each takes
-at 1.25 ns on commit 423a53c. Together they take 392,100 cycles. The
-statistics reads of section 1.3 lengthen the frames run by 230 cycles and
-the random runs by 144 and 42, because the reads share the AHB-Lite bus
-with the steps' own accesses. The grade runs the same bench at 1.111 ns
+at 1.25 ns on commit 423a53c, and the staging run's on the bench that added
+it. Together they take 447,400 cycles. The statistics reads of section 1.3
+lengthen the frames run by 230 cycles and the random runs by 144 and 42,
+because the reads share the AHB-Lite bus with the steps' own accesses. The grade runs the same bench at 1.111 ns
 (section 1.5), so stepping B's twelve sign-off runs were timed there, one
 after the other, by the simulator's own CPU seconds. They took 30.2 s and
 29.5 s at a load below 1, and 39.7 s at a load of 6, of which best_fit took
@@ -383,6 +435,9 @@ Run                        Cycles   Covers
                                     a data bit, a check bit and a double error in each of the four ways
 ``+test=core_reset``       13,400   DR-7 at five phases, one with the clock stopped, and with AHB reads waiting;
                                     DR-8; SR-5 for the core reset
+``+test=staging``          55,300   miss streams of one- to four-beat packets offered on ``stream_in`` ahead of
+                                    their requests, and READ hits after a hold of ``stream_out``, on every slice
+                                    (section 1.4)
 ``+test=fab_reset``        8,200    SR-5 for the fabric reset at five phases, with an AHB write or read waiting or
                                     an idle bus
 ``+test=registers``        18,800   DR-14: every slice and the payload registers written and read over their
