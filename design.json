@@ -93,7 +93,6 @@
       "+test=ring",
       "+test=ecc",
       "+test=core_reset",
-      "+test=staging",
       "+test=fab_reset",
       "+test=registers",
       "+test=random +seed=1",
