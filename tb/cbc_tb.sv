@@ -2145,6 +2145,8 @@ module cbc_tb;
 
       free_way_streams();
       check_all_slices();
+
+      test_staging();
     endtask
 
     // One-unit WRITE miss into a free way of an idle slice, then its
@@ -2575,7 +2577,7 @@ module cbc_tb;
       string           read_case[5];
       bit              read_held[5];
       string           unmeasured = "";
-      watchdog_cycles = 120000;
+      watchdog_cycles = core_cycle + 80000;
       for (int b = 1; b <= 4; b++) begin
         write_rate[b] = 32.0;
         read_rate[b] = 32.0;
