@@ -245,9 +245,9 @@ plusargs, as in the verification plan.
      - ``test=latency`` (and ``test=install_stream``): the stream on every slice, 2.00 cycles a miss, fails at 2.35 on four entries (run ``top_route_021``)
    * - DR-22
      - medium
-     - The same stream with packets of two beats runs at 2.82 cycles a miss, 21 bytes a cycle on the NoC against 32, once ``stream_in`` runs far enough ahead to fill ingress staging's limit of 16 whole packets. Input at the ports: reset and configuration; 160 one-unit WRITE misses of one beat to slice s and an INVALIDATE of each, so that class 1 holds 160 frames, and a wait until SLICE_STATUS_s reads idle; then all 150 two-beat packets (``beats_m1`` = 1) offered back to back on ``stream_in`` from 32 cycles before the first of their 150 one-unit WRITE misses into free ways is presented, ``stream_in_tvalid`` high until the last beat is taken, the misses back to back on lookup port 0, ``lookup0_rsp_ready`` high and the NoC of the interface specification, section 2.5. Ingress staging then holds 15 whole packets and lowers ``stream_in_tready`` one cycle in three, since it admits a packet only as one leaves; its writer, which has the bank first, starts every packet in the bank that the reader needs next, and both move two beats every three cycles. With the packets offered 10 cycles or less ahead of the first miss, ``stream_in_tready`` stays high and the stream runs at 2.00 cycles a miss.
-     - None; the case is listed as open in the README. The rates table of the interface specification, section 2.5, is stated for one-beat packets.
-     - a probe of the stream with two-beat packets offered 0 to 32 cycles ahead, on both steppings (run ``ingress_phase_001``); no bench check
+     - The same stream with packets of two beats runs at 2.82 cycles a miss, 21 bytes a cycle on the NoC against 32, once ``stream_in`` runs far enough ahead to fill ingress staging's limit of 16 whole packets; with the first request 36 to 64 cycles after the first packet, three-beat packets run at 3.83 cycles a miss, and four-beat packets at 6.88 from 45 to 64 cycles. Input at the ports: reset and configuration; 160 one-unit WRITE misses of one beat to slice s and an INVALIDATE of each, so that class 1 holds 160 frames, and a wait until SLICE_STATUS_s reads idle; then all 150 two-beat packets (``beats_m1`` = 1) offered back to back on ``stream_in`` from 32 cycles before the first of their 150 one-unit WRITE misses into free ways is presented, ``stream_in_tvalid`` high until the last beat is taken, the misses back to back on lookup port 0, ``lookup0_rsp_ready`` high and the NoC of the interface specification, section 2.5. Ingress staging then holds 15 whole packets and lowers ``stream_in_tready`` one cycle in three, since it admits a packet only as one leaves; its writer, which had the bank first, starts every packet in the bank that the reader needs next, and both move two beats every three cycles. Egress staging loses a cycle in the same way after a hold of ``stream_out``: READ hits of two-beat blocks then leave at 27.4 bytes a cycle.
+     - Both staging buffers give a bank to the reader first. A beat that meets the reader in its bank waits one cycle in a deferred-beat register and is written into the bank that the reader has just left, so neither side waits whatever the phase in which the writer resumes (specification, section 5.1). ``stream_in_tready``, the 16-packet limit and the egress reservation are unchanged.
+     - ``test=latency``: miss streams of one to four beats with ``stream_in`` held by its ready (2.00, 2.00, 2.83 and 3.84 cycles a miss, a W beat every cycle) and READ hits after holds of ``stream_out`` (32 bytes a cycle), on both steppings; fails on the release 1.4 RTL (run ``staging_banks_001``)
 
 2. Sound on review
 ==================

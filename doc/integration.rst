@@ -360,6 +360,29 @@ Statements of sections 2.4 to 6.4       none on the design; open points of the s
 Top flow and ECO 2 stage                none; every port keeps its port buffer as its only load
 ======================================  =================================================================
 
+8.9 Changes since release 1.4
+-----------------------------
+
+Release 1.5 changes the top's RTL, so the top of both steppings was laid out
+again with the same floorplan, pins, macros, power grid and flow settings,
+and its hand-off views are new. The slices' databases and views of both
+steppings are byte for byte those of release 1.2. Release 1.4's own
+databases are rebuilt by ``make release-flow RELEASE=1.4``. The following
+table gives what changed.
+
+======================================  =================================================================
+Change                                  Effect on integration
+======================================  =================================================================
+Staging buffers give a bank to their    payload moves 32 bytes a cycle each way whatever the phase of
+reader first (specification, section    ``stream_in`` and ``stream_out``: misses of ``b`` beats into free
+5.1)                                    ways run at max(2, ``b``) cycles a miss while ``stream_in`` is held
+                                        by its ready, and READ hits leave at one beat a cycle after a hold
+                                        of ``stream_out``; the top's outline, pins and abstract are
+                                        unchanged, and its netlist, timing models, SPEF and GDS are new
+Rates table of the interface            stated for packets of one or two beats, with the rate of longer
+specification, section 2.5              packets and of READ hits after a hold
+======================================  =================================================================
+
 9. Test
 =======
 

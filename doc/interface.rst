@@ -248,7 +248,7 @@ The rates below assume the fastest NoC that AXI4 allows, which takes every
 address and data beat at once, gives each write response in the cycle after
 the last data beat and returns read data from the cycle after the address.
 The following table gives the rates of a stream of one-unit misses to one
-slice, each with a packet of one beat.
+slice, each with a packet of one or two beats.
 
 ==================================================  ==================
 Stream of one-unit misses                           Cycles per miss
@@ -262,6 +262,15 @@ frames                                              queue has room
 In a longer stream in which every miss frees a frame, the free queue fills.
 The push engine then sets the pace, and the stream runs at 4.50 cycles a
 miss.
+
+An install of ``b`` beats holds the write channel for ``b`` cycles, so a
+stream of one-unit misses into free ways with packets of ``b`` beats runs at
+max(2, ``b``) cycles a miss, with a W beat in every cycle for ``b`` of 2 or
+more. These rates hold whether the packets arrive with their requests or run
+ahead of them up to the limits of section 3. A stream of READ hits whose
+referenced bit is set moves one beat a cycle out of ``stream_out`` while the
+host takes beats, also once it takes them again after holding
+``stream_out_tready`` low.
 
 READ and INVALIDATE commands go into the same queue when they leave S5,
 which is earlier than the install step, so those of later requests to other

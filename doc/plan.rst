@@ -345,10 +345,12 @@ The hit latency is 10 cycles against a budget of 11 (section 3.2). Each lookup
 port accepts one request per cycle. The slices take one lookup per cycle less
 one per tag write, so a READ hit whose referenced bit is already set costs no
 issue cycle. Payload moves 32 bytes per cycle each way, because each staging
-buffer alternates its two banks by beat, so that the writer and the reader
-each find a free bank in every cycle once they are out of phase. Ingress
-staging falls back into phase at every packet while its limit of 16 whole
-packets holds ``stream_in`` (design review, DR-22).
+buffer alternates its two banks by beat and gives a bank to its reader
+first. A beat that the writer cannot write because the reader holds its bank
+waits one cycle in a deferred-beat register and is then written into the
+bank that the reader has just left, which the reader cannot take in that
+cycle. Neither side waits on the other, whatever the phase in which either
+resumes after a gap.
 
 5.2 Staging, queues and buffers
 -------------------------------
@@ -455,7 +457,7 @@ Vt          LVT for flops and clock buffers, SLVT at most 32% of cells
 Layers      slice M1 to M6 with a third of M6 reserved; top M1 to M7 for
             signals, M8 and M9 for power; over a slice the top has M7 and
             the reserved M6 bands only (section 6.3)
-Cells       slice about 22,000; top 41,466 of its own (section 5.4)
+Cells       slice about 22,000; top 43,110 of its own (section 5.4)
 Channels    at most 12 um between slices
 IR drop     3% per rail, shared as 1% in the slice and 2% at the top
 ==========  ==================================================================
@@ -468,10 +470,11 @@ the SRAM clocks are gated when the macro is idle.
 5.4 Top size
 ------------
 
-The top's own cells at synthesis are 41,466, 14,757 of them registers, in the
-synthesis of the RTL with six install entries a slice (make flow of commit
-8012e5f), recorded as run ``top_synth_003``. The netlist also contains the
-four slices and the eight staging SRAMs, 41,478 instances in all. The first estimate was 16,000 cells. The difference lies in the flop
+The top's own cells at synthesis are 43,110, 15,287 of them registers, in the
+synthesis of the RTL with six install entries a slice and a deferred-beat
+register in each staging buffer (make flow of commit b2b9152), recorded as
+run ``top_synth_004``. The netlist also contains the four slices and the
+eight staging SRAMs, 43,122 instances in all. The first estimate was 16,000 cells. The difference lies in the flop
 arrays of section 5.2 with their write and read logic, and in the 40
 statistics counters with their read multiplexer. No function is cut to meet
 the first estimate. Sign-off holds the synthesized cells to 48,000, 1.5 times
@@ -482,37 +485,37 @@ counted by their names in the netlist, and the clock gates go to their unit
 by name as well. Every other cell is given to the unit of most of the cells
 with which it shares a net of up to 32 pins, as placement does before its
 first pass, so the split of combinational cells between neighbouring units
-is an estimate. The 57 buffers, inverters and the tie cell that share no
+is an estimate. The 53 buffers, inverters and the tie cell that share no
 such net with a labelled cell stand in the last row.
 
 =======  ====================================  ======  =========  =================================
 Place    Unit                                  Cells   Registers  Largest array
 =======  ====================================  ======  =========  =================================
-west     Response collection (T2, T3, queues)  4,075   1,050      port response queues, 2 x 13 x 32
-west     Lookup router (T0, lanes, credits)    493     146        T0 registers, 2 x 65
-west     Ingress staging                       2,925   857        input and bus registers, 2 x 256
-west     Stream receiver                       3,330   1,897      receive buffer, 7 x 269
-west     Statistics counters                   5,643   1,353      counters, 40 x 32
-west     Register bridge                       402     97
-west     Register link initiators              771     215        read data registers, 5 x 32
+west     Response collection (T2, T3, queues)  4,084   1,050      port response queues, 2 x 13 x 32
+west     Lookup router (T0, lanes, credits)    468     146        T0 registers, 2 x 65
+west     Ingress staging                       3,789   1,122      input, deferred and bus registers, 3 x 256
+west     Stream receiver                       3,313   1,897      receive buffer, 7 x 269
+west     Statistics counters                   5,631   1,353      counters, 40 x 32
+west     Register bridge                       447     97
+west     Register link initiators              721     215        read data registers, 5 x 32
 west     AHB-Lite slave, fabric reset          304     86
-channel  Channel stages                        553     533        bus registers, 256 and 269
+channel  Channel stages                        551     533        bus registers, 256 and 269
 centre   Core reset synchronizer               6       3
-centre   Register stage                        113     50
-east     Command arbiter                       1,334   761        input buffers, 4 x 2 x 80
-east     Payload dispatch                      10,994  3,501      command queues, 4 x 5 x 80
-east     Install receiver                      3,158   1,806      receive buffer, 7 x 256
-east     Egress staging                        3,462   1,425      eviction buffer, 3 x 256
-east     NoC master                            2,473   628        write data register, 256
-east     Payload registers                     1,188   303
-east     Register link target                  175     43
-other    Port gates, ready register, ties      67      3
-all      **Total**                             41,466  14,757
+centre   Register stage                        112     50
+east     Command arbiter                       1,318   761        input buffers, 4 x 2 x 80
+east     Payload dispatch                      11,033  3,501      command queues, 4 x 5 x 80
+east     Install receiver                      3,164   1,806      receive buffer, 7 x 256
+east     Egress staging                        4,302   1,690      eviction buffer, 3 x 256
+east     NoC master                            2,417   628        write data register, 256
+east     Payload registers                     1,203   303
+east     Register link target                  179     43
+other    Port gates, ready register, ties      68      3
+all      **Total**                             43,110  15,287
 =======  ====================================  ======  =========  =================================
 
-With the units on the sides of section 4.1, the west end holds 17,943 cells
-(5,701 registers) and the east end 22,784 (8,467 registers). The channel
-holds 553 cells and the die centre 119.
+With the units on the sides of section 4.1, the west end holds 18,757 cells
+(5,966 registers) and the east end 23,616 (8,732 registers). The channel
+holds 551 cells and the die centre 118.
 
 6. Floorplan
 ============

@@ -178,9 +178,8 @@ bridge that answers it with 0x0000_0001.
 
 Six behaviours of a slice are timed, with the limits that the reference
 model takes from the interface specification (sections 2.5, 6.2 and 6.5), and
-so are the payload rates of the two staging buffers, with the 32 bytes a
-cycle of the design specification (section 5.1). The following table gives
-them.
+so are the payload rates of the two staging buffers (interface
+specification, section 2.5). The following table gives them.
 
 ==============================  =======  =====================================================================
 Check                           Run      Case and limit
@@ -218,7 +217,7 @@ Miss stream rate                latency  on every slice in turn from reset, 160 
                                          every cycle and answering without added latency; the responses of
                                          misses 20 and 140 must be at most 240 cycles apart (2 cycles a
                                          miss), and so must their acceptances
-Staging, miss streams           staging  on each slice in turn from reset, with class 1 stocked as for the
+Staging, miss streams           latency  on each slice in turn from reset, with class 1 stocked as for the
                                          miss stream rate, 150 one-unit WRITE misses into free ways whose
                                          packets of b beats are offered back to back on ``stream_in`` from
                                          cycle 0, and whose requests go back to back on port 0 from cycle L,
@@ -227,7 +226,7 @@ Staging, miss streams           staging  on each slice in turn from reset, with 
                                          cycles a miss in acceptances and responses, and for b of 2 or more a
                                          W beat on the NoC in every cycle from the first beat of miss 20's
                                          install burst to that of miss 140's
-Staging, reads after a hold     staging  from reset, 128 WRITE misses of b beats to sets 0 to 127 of one
+Staging, reads after a hold     latency  from reset, 128 WRITE misses of b beats to sets 0 to 127 of one
                                          slice, then 384 READ hits of them with the referenced bit set, each
                                          block three times in order, on ports 0 and 1 in turn, with
                                          ``stream_out_tready`` low from the first READ for 200 or 400 cycles
@@ -281,37 +280,45 @@ slowed the split stream to 5.19 and 5.26 cycles, and one that lets a split
 pass the remainder wait sped it to 3.00, so the window is now 0.1 cycle
 either way (section 8).
 
-The staging run prints every case and then judges the worst of each kind.
-The NoC write rate is counted from the W beats on the NoC, and each install
-burst is found by its first beat. The run fails on the RTL of release 1.4 on
-both steppings, whose staging buffers give a bank to the writer first
-(design review, DR-22). The following table gives its figures at 1.25 and
-1.111 ns, which are the same on both steppings. Every lead and slice of the
-run gives the same figure, except for four-beat misses (6.86 to 6.88 cycles a
-miss).
+The staging cases end the latency run, because the sign-off bench takes
+twelve runs at most, and ``+test=staging`` runs them alone. Every case is
+printed before the worst of each kind is judged. The NoC write rate is
+counted from the W beats on the NoC, and each install burst is found by its
+first beat. The check failed on the RTL of release 1.4 on both steppings,
+whose staging buffers gave a bank to the writer first (design review,
+DR-22), and passes on the RTL that gives it to the reader. The following
+table gives the figures of both at 1.25 ns, which are the same on both
+steppings and, for release 1.4, also at 1.111 ns.
 
-=====================================  ====================================  ========  =====
-Case                                   Figure                                Measured  Limit
-=====================================  ====================================  ========  =====
-one-beat misses (control)              ``staging_miss_cycles_b1``            2.00      2
-two-beat misses                        ``staging_miss_cycles_b2``            2.82      2
-                                       ``staging_write_bytes_per_cycle_b2``  21.57     32
-three-beat misses                      ``staging_miss_cycles_b3``            3.83      3
-                                       ``staging_write_bytes_per_cycle_b3``  24.20     32
-four-beat misses                       ``staging_miss_cycles_b4``            6.88      4
-                                       ``staging_write_bytes_per_cycle_b4``  18.60     32
-two-beat READ hits after a hold        ``staging_read_bytes_per_cycle_b2``   27.42     32
-four-beat READ hits after a hold       ``staging_read_bytes_per_cycle_b4``   28.44     32
-two-beat READ hits without a hold      printed in a note                     32.00     32
-=====================================  ====================================  ========  =====
+=====================================  ====================================  ===========  =======  =====
+Case                                   Figure                                Release 1.4  Mended   Limit
+=====================================  ====================================  ===========  =======  =====
+one-beat misses (control)              ``staging_miss_cycles_b1``            2.00         2.00     2
+two-beat misses                        ``staging_miss_cycles_b2``            2.82         2.00     2
+                                       ``staging_write_bytes_per_cycle_b2``  21.57        32.00    32
+three-beat misses                      ``staging_miss_cycles_b3``            3.83         2.83     3
+                                       ``staging_write_bytes_per_cycle_b3``  24.20        32.00    32
+four-beat misses                       ``staging_miss_cycles_b4``            6.88         3.84     4
+                                       ``staging_write_bytes_per_cycle_b4``  18.60        32.00    32
+two-beat READ hits after a hold        ``staging_read_bytes_per_cycle_b2``   27.42        32.00    32
+four-beat READ hits after a hold       ``staging_read_bytes_per_cycle_b4``   28.44        32.00    32
+two-beat READ hits without a hold      printed in a note                     32.00        32.00    32
+=====================================  ====================================  ===========  =======  =====
 
-The controls meet their limits exactly, so the staging checks have no
-margin, like the miss stream rate. Outside the leads of the run, three-beat
+Three- and four-beat misses are answered ahead of their installs, which
+wait in the slice's command queue and dispatch, so over misses 20 to 140
+their responses come faster than one every ``b`` cycles while the W beats
+run at one a cycle. Every lead and slice gives the same figure, except for
+four-beat misses on release 1.4 (6.86 to 6.88 cycles a miss). The controls
+meet their limits exactly, so the staging checks have no margin, like the
+miss stream rate. Outside the leads of the run, on release 1.4, three-beat
 misses with their requests from cycle 30 ran at 5.85 cycles a miss, and
 four-beat misses from cycles 36 to 39 ran at 3.85 with a W beat in every
-cycle. The staging run stands in both run lists, which then hold thirteen
-runs, one more than the sign-off bench takes, and it adds about 2 s of CPU
-time.
+cycle; these leads were not run on the mended RTL. The split and
+clean-victim rows of the interface specification's rates table are checked
+with one-beat packets only (install rate, above); with two-beat FILLs a
+probe gave 5.00 and 2.00 cycles a miss on both RTLs (run
+``staging_banks_001``), which is not a bench check.
 
 1.5 Clock phase
 ---------------
@@ -389,8 +396,8 @@ all ones and from one random start, as sign-off's netlist runs draw them
 =======
 
 The runs are listed in the following table, with the core cycles each takes
-at 1.25 ns on commit 423a53c, and the staging run's on the bench that added
-it. Together they take 447,400 cycles. The statistics reads of section 1.3
+at 1.25 ns on commit 423a53c, and the latency run's on commit d5a074d, which
+added the staging cases to it. Together they take 445,000 cycles. The statistics reads of section 1.3
 lengthen the frames run by 230 cycles and the random runs by 144 and 42,
 because the reads share the AHB-Lite bus with the steps' own accesses. The grade runs the same bench at 1.111 ns
 (section 1.5), so stepping B's twelve sign-off runs were timed there, one
@@ -410,10 +417,12 @@ Run                        Cycles   Covers
 =========================  =======  ===================================================================================
 ``+test=workload``         37,600   payload write and read windows, lookup-rate window with a hot set, then 600
                                     random requests over all slices with evictions, for the power activity
-``+test=latency``          46,600   register reset values, RW and RO registers, REBUILD_s and INJECT_GO_s read as
+``+test=latency``          99,500   register reset values, RW and RO registers, REBUILD_s and INJECT_GO_s read as
                                     whole words, ERROR for wrong size, misaligned and unmapped accesses,
                                     back-to-back transfers, READ hit latency on both ports and all slices, miss
-                                    latency, the end of a push and the miss stream rate on every slice
+                                    latency, the end of a push and the miss stream rate on every slice; miss streams
+                                    of one- to four-beat packets offered on ``stream_in`` ahead of their requests,
+                                    and READ hits after a hold of ``stream_out``, on every slice (section 1.4)
 ``+test=order``            27,500   DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
                                     write responses; WRITE after READ under slow reads; free and reuse of one frame
                                     under a held READ; packets ahead of their requests and STAGING; an INSTALL among
@@ -435,9 +444,6 @@ Run                        Cycles   Covers
                                     a data bit, a check bit and a double error in each of the four ways
 ``+test=core_reset``       13,400   DR-7 at five phases, one with the clock stopped, and with AHB reads waiting;
                                     DR-8; SR-5 for the core reset
-``+test=staging``          55,300   miss streams of one- to four-beat packets offered on ``stream_in`` ahead of
-                                    their requests, and READ hits after a hold of ``stream_out``, on every slice
-                                    (section 1.4)
 ``+test=fab_reset``        8,200    SR-5 for the fabric reset at five phases, with an AHB write or read waiting or
                                     an idle bus
 ``+test=registers``        18,800   DR-14: every slice and the payload registers written and read over their
