@@ -248,10 +248,12 @@ Manifest        make         a view that is missing or empty, a file that no vie
 
 A routed netlist leaves a driver unannotated where its net has no wire,
 which is the case only for an output that drives nothing. In the hand-off of
-both steppings from the databases of release 1.4 (``make handoff handoff-b
-FLOW_THREADS=4`` on commit e4441d4), every check passed, and the unannotated
-drivers were 144 in the slice and 32 at the top, all of them unused outputs
-of a full adder (the inverted carry CON, and at the top one sum SN).
+both steppings from the databases of release 1.5 (``make handoff handoff-b
+FLOW_THREADS=4`` on commit c71f37c, whose layout inputs are those of
+b2b9152), every check passed, and the unannotated drivers were 144 in the
+slice and 32 at the top, all of them unused outputs of a full adder (the
+inverted carry CON, and at the top one sum SN). The top's own views give SS
+setup +32.0 ps and FF hold +10.8 ps in ``func`` on both steppings.
 
 8.4 Open items
 --------------

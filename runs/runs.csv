@@ -148,3 +148,17 @@ release_flow_14,2026-12-25,e4441d4 (make release-flow RELEASE=1.4),both stepping
 signoff_clean_r14,2026-12-25,84f82d9 (clean checkout with an empty build folder; layout inputs of e4441d4),all four levels,make signoff,,,,,,,,slices SIGNOFF PASS and tops SIGNOFF OPEN on the wells row only; the record item passes at every level (figures equal runs/signoff.csv); project checks of both steppings pass (flat timing A +25.0/+11.3 ps and B +25.7/+11.3 ps); drop with 1.2 mW a SRAM 1.41% and 1.91% (slice 0.541/0.514%, top 0.871/1.394%); 180 of 180 files equal to runs/release_1.4.sha256; 127 min at FLOW_THREADS=8 SIGNOFF_THREADS=8
 release_slice_b_r14,2026-12-25,141cdaf (release 1.4 databases; project build),cbc_slice_b,sign-off --release,,,,,0,,,SIGNOFF PASS 30 checks (record 21 of 21 equal); 615 s at -j 8
 release_top_b_r14,2026-12-25,141cdaf (release 1.4 databases; project build),cbc_top_b,sign-off --release,,,,,0,,,SIGNOFF FAIL on the lvs wells item alone (a tool: row counts as a failure under --release); 30 checks pass (record 22 of 22 equal); 1869 s at -j 8
+staging_banks_001,2026-12-25,bc7ee31 and b2b9152 (latency run of d5a074d),both steppings,bench runs,,,,,,,,latency run staging cases at 1.25 ns: release 1.4 RTL 2.82/3.83/6.88 cycles a miss for 2/3/4-beat misses with W at 21.57/24.20/18.60 bytes a cycle and reads after a hold at 27.42/28.44 (eight failures); mended RTL 2.00/2.83/3.84 and 32.00 everywhere on both steppings and at 1.111 ns; two-beat FILL probe: split 5.00 stocked 2.00 clean victim 2.00 on both RTLs
+top_synth_004,2026-12-25,b2b9152,cbc_top,synthesis,,,,,,,43110,deferred-beat registers in both staging buffers; 15287 registers; ingress staging 3789 cells and 1122 registers; egress staging 4302 and 1690 (scripts/unit_cells.tcl); stepping B 43188 cells
+top_route_022,2026-12-25,b2b9152,cbc_top,make flow,33.5,0.0,10.8,0,0,,,tops of both steppings laid out again from synthesis (5 min 23 s at FLOW_THREADS=8); 0 router markers; setup at placement -31.4 ps; spine 415 routed wires at x = 76.0 um (386 before); bands 65.8 to 74.6% with 5 of 8 over 70%; longest top chain 950
+eco_005,2026-12-25,b2b9152 (layout of top_route_022),cbc_top_b,ECO 2 stage,33.5,0.0,10.8,0,0,,,81 gates added (8 flops); 6 of 71598 instances of stepping A moved (0.01%); 0 router markers
+flat_010,2026-12-25,b2b9152 (layout of top_route_022),flat cbc_top and cbc_top_b with cbc_slice,flat timing SS and FF,43.3,0.0,10.4,,,,,stepping A SS setup +43.3 (shift +72.0) and FF hold +10.4 ps; stepping B +43.3 (+76.7) and +9.9 ps; worst port hold at FF on NoC inputs
+top_signoff_011,2026-12-25,d5a074d (project build; layout of top_route_022),cbc_top,sign-off --record,39.0,0.0,10.7,,0,11105,,SIGNOFF FAIL: levels fails because the slice's report predates the staging RTL that the slice's bench simulates; lvs open on the wells tool row; 27 checks pass; 1828 s
+slice_signoff_015,2026-12-25,c71f37c (project build; release 1.2 slice database),cbc_slice,sign-off --record,183.9,0.0,12.6,,0,5076.8,33694,SIGNOFF PASS 28 checks on the release 1.5 bench; bench_cycles 37595; power 4.31 mW; 549 s
+top_signoff_012,2026-12-25,94780a7 (project build; layout of top_route_022),cbc_top,sign-off --record,39.0,0.0,10.7,,0,11105,64596,SIGNOFF OPEN on the lvs wells tool row only (same 1488 n-wells); IR 0.888% and 1.176%; power 34.78 mW; coverage 99.6% and 99.3%; mutants 96.7% and 95% (survivors 15 and 93); staging figures 2.00/2.00/2.83/3.84 cycles a miss and 32 bytes a cycle; 1889 s
+slice_b_signoff_005,2026-12-25,94780a7 (project build; release 1.2 slice B database),cbc_slice_b,sign-off --record,183.9,0.0,12.6,,0,5077.3,33705,SIGNOFF PASS 29 checks on the release 1.5 bench; bench_cycles 37607; power 4.31 mW; 640 s
+ir_sram_006,2026-12-25,b2b9152 (release 1.5 databases),cbc_slice and cbc_top,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice VDD 0.541% VSS 0.514%; top VDD 1.182% VSS 1.589%; both levels 1.72% and 2.10% against 3% a rail
+ir_sram_007,2026-12-25,b2b9152 (release 1.5 databases),cbc_slice_b and cbc_top_b,sign-off power and ir with 1.2 mW a SRAM,,,,,,,,slice B VDD 0.541% VSS 0.512%; top B VDD 1.181% VSS 1.589%; both levels 1.72% and 2.10% against 3% a rail
+handoff_r15,2026-12-25,c71f37c (release 1.5 databases),both steppings,make handoff handoff-b,,,,,,,,every hand-off check passes; top views SS setup +32.0 ps and FF hold +10.8 ps on both steppings; 144 and 32 unannotated unused full-adder outputs; 7 min each at FLOW_THREADS=4
+project_checks_r15,2026-12-25,d5a074d (release 1.5 databases),both steppings,make project-checks,,,,,,,,every check passes but spine-count-final and spine-count-b that failed on the band u_slice3_1 row now passing; with signoff/pending updated both end with every item passed or open; 12 min
+top_b_signoff_005,2026-12-25,94780a7 (project build; ECO 2 stage on top_route_022),cbc_top_b,sign-off --record,40.7,0.0,10.7,,0,11113,64671,SIGNOFF OPEN on the lvs wells tool row only (same 1488 n-wells); frozen and equiv pass; IR 0.887% and 1.175%; power 34.78 mW; coverage 99.6% and 99.3%; mutants 96.7% and 95% (survivors 15 and 93); 1872 s
