@@ -10,6 +10,7 @@
 RELEASE          ?= 1.2
 RELEASE_COMMIT_1.2 := 25ebb3a
 RELEASE_COMMIT_1.4 := e4441d4
+RELEASE_COMMIT_1.5 := b2b9152
 RELEASE_DIR      := $(abspath $(BUILD))/release_$(RELEASE)
 RELEASE_SUMS     := runs/release_$(RELEASE).sha256
 
