@@ -601,30 +601,38 @@ also fails on the beat count of a READ (49 beats streamed of 50).
 
 The runs print the figures in the following table.
 
-==================================  ================  ===================================================================
-Figure                              Run               Measurement
-==================================  ================  ===================================================================
-``hit_latency_cycles``              latency           the largest of eight READ hits, one per port and slice, each alone:
-                                                      rising edges from the one that accepts the request to the first one
-                                                      with ``rsp_valid``; the run fails above 11
-``payload_write_bytes_per_cycle``   workload          16 installs of 256 beats into free ways, NoC with no added latency
-                                                      and no back-pressure; 32 times the W beats between the beat at one
-                                                      eighth and the beat at seven eighths, over the cycles between them
-``payload_read_bytes_per_cycle``    workload          the same over ``stream_out`` beats of 16 READ hits of those blocks
-``slice_lookup_pct``                workload          LOOKUPS, WAIT_CYCLES and TAG_WRITES of every slice read at quiet
-                                                      points around 1,600 lookups, most to slice 2 from both ports, the
-                                                      second half to one set; 100 times LOOKUPS over WAIT_CYCLES less
-                                                      TAG_WRITES, for the slice with most lookups
-``free_way_miss_cycles``            latency,          the larger mean of the miss stream rate check (section 1.4), of
-                                    install_stream    responses and of acceptances, over the four slices; the run fails
-                                                      above 2.00
-``clean_victim_miss_cycles``        install_stream    320 one-unit WRITE misses to slice 2, four rounds over 80 sets that
-                                                      each hold four clean one-unit blocks, with 192 frames in class 1 and
-                                                      the NoC and ports as in the miss stream rate check; mean cycles
-                                                      between the responses of misses 100 and 300, after the free queue
-                                                      has filled; printed, not judged
-``cycles``                          every run         core cycles of the run
-==================================  ================  ===================================================================
+======================================  ================  ===================================================================
+Figure                                  Run               Measurement
+======================================  ================  ===================================================================
+``hit_latency_cycles``                  latency           the largest of eight READ hits, one per port and slice, each alone:
+                                                          rising edges from the one that accepts the request to the first one
+                                                          with ``rsp_valid``; the run fails above 11
+``payload_write_bytes_per_cycle``       workload          16 installs of 256 beats into free ways, NoC with no added latency
+                                                          and no back-pressure; 32 times the W beats between the beat at one
+                                                          eighth and the beat at seven eighths, over the cycles between them
+``payload_read_bytes_per_cycle``        workload          the same over ``stream_out`` beats of 16 READ hits of those blocks
+``slice_lookup_pct``                    workload          LOOKUPS, WAIT_CYCLES and TAG_WRITES of every slice read at quiet
+                                                          points around 1,600 lookups, most to slice 2 from both ports, the
+                                                          second half to one set; 100 times LOOKUPS over WAIT_CYCLES less
+                                                          TAG_WRITES, for the slice with most lookups
+``free_way_miss_cycles``                latency,          the larger mean of the miss stream rate check (section 1.4), of
+                                        install_stream    responses and of acceptances, over the four slices; the run fails
+                                                          above 2.00
+``clean_victim_miss_cycles``            install_stream    320 one-unit WRITE misses to slice 2, four rounds over 80 sets that
+                                                          each hold four clean one-unit blocks, with 192 frames in class 1 and
+                                                          the NoC and ports as in the miss stream rate check; mean cycles
+                                                          between the responses of misses 100 and 300, after the free queue
+                                                          has filled; printed, not judged
+``staging_miss_cycles_bN``              latency, staging  the worst mean of the staging miss streams of N-beat packets (section
+                                                          1.4), of responses and of acceptances, over their leads and slices;
+                                                          the run fails above max(2, N)
+``staging_write_bytes_per_cycle_bN``    latency, staging  the lowest rate of W beats over the same streams, from the first beat
+                                                          of miss 20's install burst to that of miss 140's; the run fails below
+                                                          32 for N of 2 or more
+``staging_read_bytes_per_cycle_bN``     latency, staging  the lowest ``stream_out`` rate of the READ hits of N-beat blocks after
+                                                          a hold (section 1.4); the run fails below 32
+``cycles``                              every run         core cycles of the run
+======================================  ================  ===================================================================
 
 The clean-victim stream gives 4.50 cycles a miss on both steppings at 1.25,
 1.111 and 1.13 ns, the figure of the interface specification, section 2.5.

@@ -102,13 +102,13 @@ two-beat FILLs in those windows (one line of the bench changed in a scratch
 copy, not committed) gave the same figures on the release 1.4 and the
 mended RTL:
 
-======================================  =====  ===========
-Window, two-beat FILLs                  Rate   Measured
-======================================  =====  ===========
-one-unit FILLs that split a frame       5      5.00
-one-unit FILLs from a stocked class     2      2.00
-one-unit FILLs that free a clean victim 2      2.00
-======================================  =====  ===========
+=======================================  =====  ========
+Window, two-beat FILLs                   Rate   Measured
+=======================================  =====  ========
+one-unit FILLs that split a frame        5      5.00
+one-unit FILLs from a stocked class      2      2.00
+one-unit FILLs that free a clean victim  2      2.00
+=======================================  =====  ========
 
 4. Not run
 ==========
