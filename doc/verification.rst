@@ -284,40 +284,35 @@ The staging cases end the latency run, because the sign-off bench takes
 twelve runs at most, and ``+test=staging`` runs them alone. Every case is
 printed before the worst of each kind is judged. The NoC write rate is
 counted from the W beats on the NoC, and each install burst is found by its
-first beat. The check failed on the RTL of release 1.4 on both steppings,
-whose staging buffers gave a bank to the writer first (design review,
-DR-22), and passes on the RTL that gives it to the reader. The following
-table gives the figures of both at 1.25 ns, which are the same on both
-steppings and, for release 1.4, also at 1.111 ns.
+first beat. The check was seen to fail on both steppings on staging buffers
+that give a bank to the writer first (design review, DR-22; run
+``staging_banks_001``). The following table gives its figures at 1.25 and
+1.111 ns, which are the same on both steppings and on every lead and slice.
 
-=====================================  ====================================  ===========  =======  =====
-Case                                   Figure                                Release 1.4  Mended   Limit
-=====================================  ====================================  ===========  =======  =====
-one-beat misses (control)              ``staging_miss_cycles_b1``            2.00         2.00     2
-two-beat misses                        ``staging_miss_cycles_b2``            2.82         2.00     2
-                                       ``staging_write_bytes_per_cycle_b2``  21.57        32.00    32
-three-beat misses                      ``staging_miss_cycles_b3``            3.83         2.83     3
-                                       ``staging_write_bytes_per_cycle_b3``  24.20        32.00    32
-four-beat misses                       ``staging_miss_cycles_b4``            6.88         3.84     4
-                                       ``staging_write_bytes_per_cycle_b4``  18.60        32.00    32
-two-beat READ hits after a hold        ``staging_read_bytes_per_cycle_b2``   27.42        32.00    32
-four-beat READ hits after a hold       ``staging_read_bytes_per_cycle_b4``   28.44        32.00    32
-two-beat READ hits without a hold      printed in a note                     32.00        32.00    32
-=====================================  ====================================  ===========  =======  =====
+=====================================  ====================================  ========  =====
+Case                                   Figure                                Measured  Limit
+=====================================  ====================================  ========  =====
+one-beat misses (control)              ``staging_miss_cycles_b1``            2.00      2
+two-beat misses                        ``staging_miss_cycles_b2``            2.00      2
+                                       ``staging_write_bytes_per_cycle_b2``  32.00     32
+three-beat misses                      ``staging_miss_cycles_b3``            2.83      3
+                                       ``staging_write_bytes_per_cycle_b3``  32.00     32
+four-beat misses                       ``staging_miss_cycles_b4``            3.84      4
+                                       ``staging_write_bytes_per_cycle_b4``  32.00     32
+two-beat READ hits after a hold        ``staging_read_bytes_per_cycle_b2``   32.00     32
+four-beat READ hits after a hold       ``staging_read_bytes_per_cycle_b4``   32.00     32
+two-beat READ hits without a hold      printed in a note                     32.00     32
+=====================================  ====================================  ========  =====
 
 Three- and four-beat misses are answered ahead of their installs, which
 wait in the slice's command queue and dispatch, so over misses 20 to 140
 their responses come faster than one every ``b`` cycles while the W beats
-run at one a cycle. Every lead and slice gives the same figure, except for
-four-beat misses on release 1.4 (6.86 to 6.88 cycles a miss). The controls
-meet their limits exactly, so the staging checks have no margin, like the
-miss stream rate. Outside the leads of the run, on release 1.4, three-beat
-misses with their requests from cycle 30 ran at 5.85 cycles a miss, and
-four-beat misses from cycles 36 to 39 ran at 3.85 with a W beat in every
-cycle; these leads were not run on the mended RTL. The split and
-clean-victim rows of the interface specification's rates table are checked
-with one-beat packets only (install rate, above); with two-beat FILLs a
-probe gave 5.00 and 2.00 cycles a miss on both RTLs (run
+run at one a cycle. The W beat and read rates meet their limits exactly, so
+the staging checks have no margin, like the miss stream rate. Leads outside
+those of the run (below 36 cycles, or below 45 for four beats) are not
+tried. The split and clean-victim rows of the interface specification's
+rates table are checked with one-beat packets only (install rate, above);
+two-beat FILLs gave 5.00 and 2.00 cycles a miss in a probe (run
 ``staging_banks_001``), which is not a bench check.
 
 1.5 Clock phase
@@ -965,7 +960,8 @@ The draws of release 1.3, on the bench whose rebuild hold and end of a push
 are held to one clock phase, report them caught by the same runs (run record
 ``mutants_004``), and so do the seed-2 draws of release 1.4, on the bench
 with the miss stream check, which leave the same survivors (run
-``mutants_s2_r14``).
+``mutants_s2_r14``), and the seed-2 draws of both tops on the release 1.5
+bench, which leave survivor 4 (run ``mutants_s2_r15``).
 
 Mutant 96 of stepping A's default slice draw is the same change as the
 first stepping B entry and was caught there by the split stream at 5.26

@@ -162,3 +162,11 @@ ir_sram_007,2026-12-25,b2b9152 (release 1.5 databases),cbc_slice_b and cbc_top_b
 handoff_r15,2026-12-25,c71f37c (release 1.5 databases),both steppings,make handoff handoff-b,,,,,,,,every hand-off check passes; top views SS setup +32.0 ps and FF hold +10.8 ps on both steppings; 144 and 32 unannotated unused full-adder outputs; 7 min each at FLOW_THREADS=4
 project_checks_r15,2026-12-25,d5a074d (release 1.5 databases),both steppings,make project-checks,,,,,,,,every check passes but spine-count-final and spine-count-b that failed on the band u_slice3_1 row now passing; with signoff/pending updated both end with every item passed or open; 12 min
 top_b_signoff_005,2026-12-25,94780a7 (project build; ECO 2 stage on top_route_022),cbc_top_b,sign-off --record,40.7,0.0,10.7,,0,11113,64671,SIGNOFF OPEN on the lvs wells tool row only (same 1488 n-wells); frozen and equiv pass; IR 0.887% and 1.175%; power 34.78 mW; coverage 99.6% and 99.3%; mutants 96.7% and 95% (survivors 15 and 93); 1872 s
+phase_runs_003,2026-12-25,4315c72 (release 1.5 bench),both steppings,bench runs at eleven core periods,,,,,,,,825 of 825 runs pass from the default and all-ones and random starts at 1.100 to 1.250 ns (make phase-runs PHASE_JOBS=3; 9 min 11 s); longest run 8.8 s (best_fit)
+drc_top_s2_r15,2026-12-25,b2b9152 (release 1.5 databases),cbc_top,sign-off drc --seed 2,,,,,0,,,pass; 214 windows; 128454 markers in 16 rules that stock blocks break too (not judged); 56 min at -j 2
+drc_top_s3_r15,2026-12-25,b2b9152 (release 1.5 databases),cbc_top,sign-off drc --seed 3,,,,,0,,,pass; 214 windows; 132575 markers in 14 rules that stock blocks break too (not judged); 56 min at -j 2; with the default draw and seed 2: 373 of 1066 windows (scripts/drc_windows.py)
+release_flow_15,2026-12-25,b2b9152 (make release-flow RELEASE=1.5),both steppings,flow from a clone,,,,,,,,180 of 180 files equal to runs/release_1.5.sha256; 7 min at FLOW_THREADS=8
+release_flow_14b,2026-12-25,e4441d4 (make release-flow RELEASE=1.4 from 4315c72),both steppings,flow from a clone,,,,,,,,180 of 180 files equal to runs/release_1.4.sha256 after the release 1.5 changes; 8 min at FLOW_THREADS=8
+drc_top_b_s2_r15,2026-12-25,b2b9152 (release 1.5 databases),cbc_top_b,sign-off drc --seed 2,,,,,0,,,pass; 214 windows; 128469 markers in 16 rules that stock blocks break too (not judged); 55 min at -j 2
+drc_top_b_s3_r15,2026-12-25,b2b9152 (release 1.5 databases),cbc_top_b,sign-off drc --seed 3,,,,,0,,,pass; 214 windows; 132594 markers in 14 rules that stock blocks break too (not judged); 55 min at -j 2; with the default draw and seed 2: 373 of 1066 windows (scripts/drc_windows.py)
+mutants_s2_r15,2026-12-25,4315c72 (release 1.5 bench),cbc_top and cbc_top_b,sign-off mutants --seed 2,,,,,,,,cbc_top 29 of 30 and 20 of 20; cbc_top_b 29 of 30 and 20 of 20; survivor 4 in both (as on the release 1.4 bench); 10 and 9 min at -j 3

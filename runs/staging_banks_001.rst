@@ -92,6 +92,16 @@ Wait  Beats  Release 1.4  Mended
 The release 1.4 figure for two beats is that of run ``ingress_phase_001``;
 the dashes were not run.
 
+Each module asserts that the bank of a deferred beat is never read in the
+cycle in which the beat is written. In the four-state simulator, which
+checks concurrent assertions, the latency run passes with both assertions
+on the mended RTL (``make sim-4state TEST=latency``, 100,537 cycles). Each
+assertion was seen to fail on a broken copy of the RTL, not committed:
+ingress staging deferring a beat when the reader takes the other bank
+failed its assertion 2,519 times, and egress staging's reader moving two
+beats after a deferral failed its assertion at cycle 87,296, in the reads
+after a hold; the bench failed on both copies.
+
 3. The other rows of the rates table
 ====================================
 
