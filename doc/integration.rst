@@ -369,8 +369,9 @@ Release 1.5 changes the top's RTL, so the top of both steppings was laid out
 again with the same floorplan, pins, macros, power grid and flow settings,
 and its hand-off views are new. The slices' databases and views of both
 steppings are byte for byte those of release 1.2. Release 1.4's own
-databases are rebuilt by ``make release-flow RELEASE=1.4``. The following
-table gives what changed.
+databases are rebuilt by ``make release-flow RELEASE=1.4``, and release
+1.5's by ``make release-flow RELEASE=1.5``. The following table gives what
+changed.
 
 ======================================  =================================================================
 Change                                  Effect on integration

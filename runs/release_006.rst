@@ -137,11 +137,47 @@ default draw and seeds 2 and 3 at each stepping, and 693 windows of each
 top were not drawn. Stepping B's draws report 128,469 and 132,594 markers
 in the same rules.
 
-7. Not run
+7. Sign-off from a clean checkout
+=================================
+
+Commit 4315c72, whose layout inputs are those of b2b9152 (later commits
+change only documents and records), was cloned into an empty folder with an
+empty build folder, and ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` ran
+in 110 minutes while other runs shared the cores. It built every level of
+both steppings from the committed sources, signed them off one at a time,
+and ran the project checks of both steppings and the drop with 1.2 mW a
+SRAM.
+
+.. code-block:: text
+
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS cbc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF OPEN cbc_top (not signed off): 28 passed; open: lvs; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS cbc_slice_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF OPEN cbc_top_b (not signed off): 29 passed; open: lvs; not applicable: lock, antenna, rebuilt, faults
+   project-checks: passed
+   signoff: every level and project check passed or is open in signoff/pending
+
+The verdicts are those of section 1, with the wells row the only open item,
+and each run's ``record`` item passed, so its figures equal those that
+section 1's runs wrote to ``runs/signoff.csv``. Every project check passed,
+the spine counts included, since ``signoff/pending`` at that commit already
+held the new rows. Flat timing gives the same slack (A +43.3 ps and
++10.4 ps, B +43.3 ps and +9.9 ps), and the drop with SRAM power the same
+0.541% and 0.514% in the slice and 1.182% and 1.589% at the top. The 180
+files of ``runs/release_1.5.sha256`` in the clean build are byte for byte
+those of the project build. The ``lock`` item is not applicable in a clone
+outside the project's folder, since the locked copies it compares with are
+not there; in the project build it passed (section 1).
+
+8. Not run
 ==========
 
-- ``make signoff`` from a clean checkout, which releases 1.0 to 1.4 ran
-  after their merge.
 - ``--release`` runs.
+- DRC draws with seeds 4 and 5 on the new tops.
+- Timing of stepping B's bench runs on the release 1.5 bench.
 - Mutant draws of the slices with seeds other than the default on the
   release 1.5 bench, and of the tops with seeds other than the default and 2.

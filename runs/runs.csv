@@ -170,3 +170,4 @@ release_flow_14b,2026-12-25,e4441d4 (make release-flow RELEASE=1.4 from 4315c72)
 drc_top_b_s2_r15,2026-12-25,b2b9152 (release 1.5 databases),cbc_top_b,sign-off drc --seed 2,,,,,0,,,pass; 214 windows; 128469 markers in 16 rules that stock blocks break too (not judged); 55 min at -j 2
 drc_top_b_s3_r15,2026-12-25,b2b9152 (release 1.5 databases),cbc_top_b,sign-off drc --seed 3,,,,,0,,,pass; 214 windows; 132594 markers in 14 rules that stock blocks break too (not judged); 55 min at -j 2; with the default draw and seed 2: 373 of 1066 windows (scripts/drc_windows.py)
 mutants_s2_r15,2026-12-25,4315c72 (release 1.5 bench),cbc_top and cbc_top_b,sign-off mutants --seed 2,,,,,,,,cbc_top 29 of 30 and 20 of 20; cbc_top_b 29 of 30 and 20 of 20; survivor 4 in both (as on the release 1.4 bench); 10 and 9 min at -j 3
+signoff_clean_r15,2026-12-25,4315c72 (clean checkout with an empty build folder; layout inputs of b2b9152),all four levels,make signoff,,,,,,,,slices SIGNOFF PASS and tops SIGNOFF OPEN on the wells row only; the record item passes at every level (figures equal runs/signoff.csv); project checks of both steppings pass (flat timing A +43.3/+10.4 ps and B +43.3/+9.9 ps); drop with 1.2 mW a SRAM: slice 0.541/0.514% and top 1.182/1.589%; 180 of 180 files equal to runs/release_1.5.sha256; 110 min at FLOW_THREADS=8 SIGNOFF_THREADS=8

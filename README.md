@@ -197,7 +197,7 @@ them, so the table names the commits.
 | 1.2 | 25ebb3a | `runs/release_003.rst`, "Release 1.2 sign-off from a clean checkout" | slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; `--release`: `cbc_slice_b` PASS, `cbc_top_b` FAIL on the wells row |
 | 1.3 | 25ebb3a; function checks on aabb845 | `runs/release_004.rst`, "Release 1.3 bench checks from a clean checkout" | databases byte for byte release 1.2's; design, bench, coverage, mutants and gatesim pass at every level of both steppings; release 1.2's verdicts stand |
 | 1.4 | whole sign-offs level by level: slices on 8012e5f, tops on e4441d4; after the merge, 84f82d9 from a clean checkout | `runs/release_005.rst`, "Release 1.4 sign-off" | six install entries a slice, tops laid out again; slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; the clean checkout gives the same verdicts and figures; `--release` on stepping B: slice PASS, top FAIL on the wells row |
-| 1.5 | whole sign-offs level by level: slice on c71f37c, top and both levels of stepping B on 94780a7 | `runs/release_006.rst`, "Release 1.5 sign-off" | staging buffers that give a bank to their reader first, tops laid out again; slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending` |
+| 1.5 | whole sign-offs level by level: slice on c71f37c, top and both levels of stepping B on 94780a7; 4315c72 from a clean checkout | `runs/release_006.rst`, "Release 1.5 sign-off" | staging buffers that give a bank to their reader first, tops laid out again; slices SIGNOFF PASS, tops SIGNOFF OPEN (wells row); every project check passes or is open in `signoff/pending`; the clean checkout gives the same verdicts and figures |
 
 Release 1.5 gives each staging buffer a deferred-beat register, so that its
 reader has the bank first and payload moves 32 bytes a cycle each way
@@ -212,7 +212,9 @@ databases are byte for byte release 1.2's. The top's ECO stage and
 stepping B's ECO 2 stage ran on the new layout as they are, so no ECO
 script or patch of release 1.4 is left without use. Each level was signed
 off by a whole run with `--record` in the project's build. The slices were
-signed off again because their bench holds the top's RTL.
+signed off again because their bench holds the top's RTL. `make signoff` of
+commit 4315c72 from a clean checkout with an empty build folder (110
+minutes) gave the same verdicts, with every recorded figure equal.
 
 Release 1.4 gives payload dispatch six install entries a slice, sized from
 their loop (plan, section 5.2), so that a stream of one-unit misses of one
