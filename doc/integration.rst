@@ -248,10 +248,12 @@ Manifest        make         a view that is missing or empty, a file that no vie
 
 A routed netlist leaves a driver unannotated where its net has no wire,
 which is the case only for an output that drives nothing. In the hand-off of
-both steppings from the databases of release 1.4 (``make handoff handoff-b
-FLOW_THREADS=4`` on commit e4441d4), every check passed, and the unannotated
-drivers were 144 in the slice and 32 at the top, all of them unused outputs
-of a full adder (the inverted carry CON, and at the top one sum SN).
+both steppings from the databases of release 1.5 (``make handoff handoff-b
+FLOW_THREADS=4`` on commit c71f37c, whose layout inputs are those of
+b2b9152), every check passed, and the unannotated drivers were 144 in the
+slice and 32 at the top, all of them unused outputs of a full adder (the
+inverted carry CON, and at the top one sum SN). The top's own views give SS
+setup +32.0 ps and FF hold +10.8 ps in ``func`` on both steppings.
 
 8.4 Open items
 --------------
@@ -358,6 +360,30 @@ Ring and region registers (section      RING_SIZE, RING_BASE, RING_DESC_BASE and
 6.2)                                    written only in the quiet state that the section gives
 Statements of sections 2.4 to 6.4       none on the design; open points of the specification are stated
 Top flow and ECO 2 stage                none; every port keeps its port buffer as its only load
+======================================  =================================================================
+
+8.9 Changes since release 1.4
+-----------------------------
+
+Release 1.5 changes the top's RTL, so the top of both steppings was laid out
+again with the same floorplan, pins, macros, power grid and flow settings,
+and its hand-off views are new. The slices' databases and views of both
+steppings are byte for byte those of release 1.2. Release 1.4's own
+databases are rebuilt by ``make release-flow RELEASE=1.4``, and release
+1.5's by ``make release-flow RELEASE=1.5``. The following table gives what
+changed.
+
+======================================  =================================================================
+Change                                  Effect on integration
+======================================  =================================================================
+Staging buffers give a bank to their    payload moves 32 bytes a cycle each way whatever the phase of
+reader first (specification, section    ``stream_in`` and ``stream_out``: misses of ``b`` beats into free
+5.1)                                    ways run at max(2, ``b``) cycles a miss while ``stream_in`` is held
+                                        by its ready, and READ hits leave at one beat a cycle after a hold
+                                        of ``stream_out``; the top's outline, pins and abstract are
+                                        unchanged, and its netlist, timing models, SPEF and GDS are new
+Rates table of the interface            stated for packets of one or two beats, with the rate of longer
+specification, section 2.5              packets and of READ hits after a hold
 ======================================  =================================================================
 
 9. Test

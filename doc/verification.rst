@@ -177,8 +177,9 @@ bridge that answers it with 0x0000_0001.
 -----------------
 
 Six behaviours of a slice are timed, with the limits that the reference
-model takes from the interface specification (sections 2.5, 6.2 and 6.5).
-The following table gives them.
+model takes from the interface specification (sections 2.5, 6.2 and 6.5), and
+so are the payload rates of the two staging buffers (interface
+specification, section 2.5). The following table gives them.
 
 ==============================  =======  =====================================================================
 Check                           Run      Case and limit
@@ -216,6 +217,22 @@ Miss stream rate                latency  on every slice in turn from reset, 160 
                                          every cycle and answering without added latency; the responses of
                                          misses 20 and 140 must be at most 240 cycles apart (2 cycles a
                                          miss), and so must their acceptances
+Staging, miss streams           latency  on each slice in turn from reset, with class 1 stocked as for the
+                                         miss stream rate, 150 one-unit WRITE misses into free ways whose
+                                         packets of b beats are offered back to back on ``stream_in`` from
+                                         cycle 0, and whose requests go back to back on port 0 from cycle L,
+                                         for b = 1 with L = 36, b = 2 and 3 with L = 36, 50 and 64, and b = 4
+                                         with L = 45, 54 and 64; over misses 20 to 140 at most max(2, b)
+                                         cycles a miss in acceptances and responses, and for b of 2 or more a
+                                         W beat on the NoC in every cycle from the first beat of miss 20's
+                                         install burst to that of miss 140's
+Staging, reads after a hold     latency  from reset, 128 WRITE misses of b beats to sets 0 to 127 of one
+                                         slice, then 384 READ hits of them with the referenced bit set, each
+                                         block three times in order, on ports 0 and 1 in turn, with
+                                         ``stream_out_tready`` low from the first READ for 200 or 400 cycles
+                                         (b = 2) or 300 (b = 4), and for b = 2 also without a hold; one
+                                         ``stream_out`` beat in every cycle from beat 32b to 32b beats before
+                                         the end
 ==============================  =======  =====================================================================
 
 Each timing check was seen to fail on a copy of the RTL broken for it: a rebuild
@@ -245,9 +262,11 @@ install commands, and the slice takes the first 15 requests of the stream
 one a cycle. Of the 150 requests, 133 are therefore accepted before their
 packet is on ``stream_in``, on both steppings. The interface specification (section 3) counts only the packets
 that wait for their requests, and the bench does not judge the difference.
-The run prints the count. It fails when ``stream_in`` shows no packet while
-one is left, when a cycle between the first and the last acceptance has no
-request, or when ``lookup0_rsp_ready`` is low.
+The run prints the count. It fails when ``stream_in`` shows no packet from
+the first one until the last is taken, when a cycle between the first and
+the last acceptance has no request, when the first request is not presented
+exactly its lead after the first packet (32 cycles in the latency run), or
+when ``lookup0_rsp_ready`` is low.
 
 Once the probes were held to one clock phase (section 1.5), the rebuild hold
 was seen to fail again on both broken copies, the miss latency on mutant 100
@@ -260,6 +279,41 @@ rate. Two mutants that make a request wait on an unrelated in-flight entry
 slowed the split stream to 5.19 and 5.26 cycles, and one that lets a split
 pass the remainder wait sped it to 3.00, so the window is now 0.1 cycle
 either way (section 8).
+
+The staging cases end the latency run, because the sign-off bench takes
+twelve runs at most, and ``+test=staging`` runs them alone. Every case is
+printed before the worst of each kind is judged. The NoC write rate is
+counted from the W beats on the NoC, and each install burst is found by its
+first beat. The check was seen to fail on both steppings on staging buffers
+that give a bank to the writer first (design review, DR-22; run
+``staging_banks_001``). The following table gives its figures at 1.25 and
+1.111 ns, which are the same on both steppings and on every lead and slice.
+
+=====================================  ====================================  ========  =====
+Case                                   Figure                                Measured  Limit
+=====================================  ====================================  ========  =====
+one-beat misses (control)              ``staging_miss_cycles_b1``            2.00      2
+two-beat misses                        ``staging_miss_cycles_b2``            2.00      2
+                                       ``staging_write_bytes_per_cycle_b2``  32.00     32
+three-beat misses                      ``staging_miss_cycles_b3``            2.83      3
+                                       ``staging_write_bytes_per_cycle_b3``  32.00     32
+four-beat misses                       ``staging_miss_cycles_b4``            3.84      4
+                                       ``staging_write_bytes_per_cycle_b4``  32.00     32
+two-beat READ hits after a hold        ``staging_read_bytes_per_cycle_b2``   32.00     32
+four-beat READ hits after a hold       ``staging_read_bytes_per_cycle_b4``   32.00     32
+two-beat READ hits without a hold      printed in a note                     32.00     32
+=====================================  ====================================  ========  =====
+
+Three- and four-beat misses are answered ahead of their installs, which
+wait in the slice's command queue and dispatch, so over misses 20 to 140
+their responses come faster than one every ``b`` cycles while the W beats
+run at one a cycle. The W beat and read rates meet their limits exactly, so
+the staging checks have no margin, like the miss stream rate. Leads outside
+those of the run (below 36 cycles, or below 45 for four beats) are not
+tried. The split and clean-victim rows of the interface specification's
+rates table are checked with one-beat packets only (install rate, above);
+two-beat FILLs gave 5.00 and 2.00 cycles a miss in a probe (run
+``staging_banks_001``), which is not a bench check.
 
 1.5 Clock phase
 ---------------
@@ -337,10 +391,10 @@ all ones and from one random start, as sign-off's netlist runs draw them
 =======
 
 The runs are listed in the following table, with the core cycles each takes
-at 1.25 ns on commit 423a53c. Together they take 392,100 cycles. The
-statistics reads of section 1.3 lengthen the frames run by 230 cycles and
-the random runs by 144 and 42, because the reads share the AHB-Lite bus
-with the steps' own accesses. The grade runs the same bench at 1.111 ns
+at 1.25 ns on commit 423a53c, and the latency run's on commit d5a074d, which
+added the staging cases to it. Together they take 445,000 cycles. The statistics reads of section 1.3
+lengthen the frames run by 230 cycles and the random runs by 144 and 42,
+because the reads share the AHB-Lite bus with the steps' own accesses. The grade runs the same bench at 1.111 ns
 (section 1.5), so stepping B's twelve sign-off runs were timed there, one
 after the other, by the simulator's own CPU seconds. They took 30.2 s and
 29.5 s at a load below 1, and 39.7 s at a load of 6, of which best_fit took
@@ -358,10 +412,12 @@ Run                        Cycles   Covers
 =========================  =======  ===================================================================================
 ``+test=workload``         37,600   payload write and read windows, lookup-rate window with a hot set, then 600
                                     random requests over all slices with evictions, for the power activity
-``+test=latency``          46,600   register reset values, RW and RO registers, REBUILD_s and INJECT_GO_s read as
+``+test=latency``          99,500   register reset values, RW and RO registers, REBUILD_s and INJECT_GO_s read as
                                     whole words, ERROR for wrong size, misaligned and unmapped accesses,
                                     back-to-back transfers, READ hit latency on both ports and all slices, miss
-                                    latency, the end of a push and the miss stream rate on every slice
+                                    latency, the end of a push and the miss stream rate on every slice; miss streams
+                                    of one- to four-beat packets offered on ``stream_in`` ahead of their requests,
+                                    and READ hits after a hold of ``stream_out``, on every slice (section 1.4)
 ``+test=order``            27,500   DR-4; DR-1; same block from both ports in one cycle; READ after WRITE under slow
                                     write responses; WRITE after READ under slow reads; free and reuse of one frame
                                     under a held READ; packets ahead of their requests and STAGING; an INSTALL among
@@ -540,30 +596,38 @@ also fails on the beat count of a READ (49 beats streamed of 50).
 
 The runs print the figures in the following table.
 
-==================================  ================  ===================================================================
-Figure                              Run               Measurement
-==================================  ================  ===================================================================
-``hit_latency_cycles``              latency           the largest of eight READ hits, one per port and slice, each alone:
-                                                      rising edges from the one that accepts the request to the first one
-                                                      with ``rsp_valid``; the run fails above 11
-``payload_write_bytes_per_cycle``   workload          16 installs of 256 beats into free ways, NoC with no added latency
-                                                      and no back-pressure; 32 times the W beats between the beat at one
-                                                      eighth and the beat at seven eighths, over the cycles between them
-``payload_read_bytes_per_cycle``    workload          the same over ``stream_out`` beats of 16 READ hits of those blocks
-``slice_lookup_pct``                workload          LOOKUPS, WAIT_CYCLES and TAG_WRITES of every slice read at quiet
-                                                      points around 1,600 lookups, most to slice 2 from both ports, the
-                                                      second half to one set; 100 times LOOKUPS over WAIT_CYCLES less
-                                                      TAG_WRITES, for the slice with most lookups
-``free_way_miss_cycles``            latency,          the larger mean of the miss stream rate check (section 1.4), of
-                                    install_stream    responses and of acceptances, over the four slices; the run fails
-                                                      above 2.00
-``clean_victim_miss_cycles``        install_stream    320 one-unit WRITE misses to slice 2, four rounds over 80 sets that
-                                                      each hold four clean one-unit blocks, with 192 frames in class 1 and
-                                                      the NoC and ports as in the miss stream rate check; mean cycles
-                                                      between the responses of misses 100 and 300, after the free queue
-                                                      has filled; printed, not judged
-``cycles``                          every run         core cycles of the run
-==================================  ================  ===================================================================
+======================================  ================  ===================================================================
+Figure                                  Run               Measurement
+======================================  ================  ===================================================================
+``hit_latency_cycles``                  latency           the largest of eight READ hits, one per port and slice, each alone:
+                                                          rising edges from the one that accepts the request to the first one
+                                                          with ``rsp_valid``; the run fails above 11
+``payload_write_bytes_per_cycle``       workload          16 installs of 256 beats into free ways, NoC with no added latency
+                                                          and no back-pressure; 32 times the W beats between the beat at one
+                                                          eighth and the beat at seven eighths, over the cycles between them
+``payload_read_bytes_per_cycle``        workload          the same over ``stream_out`` beats of 16 READ hits of those blocks
+``slice_lookup_pct``                    workload          LOOKUPS, WAIT_CYCLES and TAG_WRITES of every slice read at quiet
+                                                          points around 1,600 lookups, most to slice 2 from both ports, the
+                                                          second half to one set; 100 times LOOKUPS over WAIT_CYCLES less
+                                                          TAG_WRITES, for the slice with most lookups
+``free_way_miss_cycles``                latency,          the larger mean of the miss stream rate check (section 1.4), of
+                                        install_stream    responses and of acceptances, over the four slices; the run fails
+                                                          above 2.00
+``clean_victim_miss_cycles``            install_stream    320 one-unit WRITE misses to slice 2, four rounds over 80 sets that
+                                                          each hold four clean one-unit blocks, with 192 frames in class 1 and
+                                                          the NoC and ports as in the miss stream rate check; mean cycles
+                                                          between the responses of misses 100 and 300, after the free queue
+                                                          has filled; printed, not judged
+``staging_miss_cycles_bN``              latency, staging  the worst mean of the staging miss streams of N-beat packets (section
+                                                          1.4), of responses and of acceptances, over their leads and slices;
+                                                          the run fails above max(2, N)
+``staging_write_bytes_per_cycle_bN``    latency, staging  the lowest rate of W beats over the same streams, from the first beat
+                                                          of miss 20's install burst to that of miss 140's; the run fails below
+                                                          32 for N of 2 or more
+``staging_read_bytes_per_cycle_bN``     latency, staging  the lowest ``stream_out`` rate of the READ hits of N-beat blocks after
+                                                          a hold (section 1.4); the run fails below 32
+``cycles``                              every run         core cycles of the run
+======================================  ================  ===================================================================
 
 The clean-victim stream gives 4.50 cycles a miss on both steppings at 1.25,
 1.111 and 1.13 ns, the figure of the interface specification, section 2.5.
@@ -896,7 +960,8 @@ The draws of release 1.3, on the bench whose rebuild hold and end of a push
 are held to one clock phase, report them caught by the same runs (run record
 ``mutants_004``), and so do the seed-2 draws of release 1.4, on the bench
 with the miss stream check, which leave the same survivors (run
-``mutants_s2_r14``).
+``mutants_s2_r14``), and the seed-2 draws of both tops on the release 1.5
+bench, which leave survivor 4 (run ``mutants_s2_r15``).
 
 Mutant 96 of stepping A's default slice draw is the same change as the
 first stepping B entry and was caught there by the split stream at 5.26
